@@ -1,0 +1,81 @@
+LEVELS := rs_codec edac_top
+BUILD := build
+SYNTH_DIR := $(BUILD)/synth
+
+.PHONY: all synth lanes clean-synth help
+all: synth
+
+.DELETE_ON_ERROR:
+
+help:
+	@echo "make synth                 synthesize every level into $(SYNTH_DIR)/<level>/synth.v"
+	@echo "make synth-<level>         one level"
+	@echo "make lanes                 rs_codec at LANES=1 and LANES=2, for the area comparison"
+	@echo "make sdc-<level>           list the constraint files of a level"
+
+# KIT
+PDK_ROOT ?= /opt/pdk
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+STDCELL_SLOW_LIB ?= $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+STDCELL_TYP_LIB ?= $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+STDCELL_FAST_LIB ?= $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SRAM_NAME := RM_IHPSG13_1P_256x64_c2_bm_bist
+SRAM_SLOW_LIB ?= $(KIT_REF)/sg13g2_sram/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+SRAM_TYP_LIB ?= $(KIT_REF)/sg13g2_sram/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
+SRAM_FAST_LIB ?= $(KIT_REF)/sg13g2_sram/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+SRAM_LEF ?= $(KIT_REF)/sg13g2_sram/lef/$(SRAM_NAME).lef
+TECH_LEF ?= $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
+STDCELL_LEF ?= $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+
+# RTL
+# The partition takes every file but the top's own, the top every file but the partition's inner ones,
+# with rs_codec kept as a hardened block.
+RTL_PACKAGES = $(wildcard rtl/*_pkg.sv)
+RTL_SHARED = $(addprefix rtl/,clock_gate.sv sync_2ff.sv reset_sync.sv ring_node.sv)
+RTL_TOP_ONLY = $(wildcard $(addprefix rtl/,edac_top.sv sram_256x64.sv bank_ctrl.sv host_ingress.sv host_egress.sv top_regs.sv xbar_*.sv))
+RTL_rs_codec ?= $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES) $(RTL_TOP_ONLY),$(wildcard rtl/*.sv))
+RTL_edac_top ?= $(RTL_PACKAGES) $(RTL_SHARED) $(RTL_TOP_ONLY) rtl/rs_codec.sv
+
+# CONSTRAINTS
+SDC_FUNC_rs_codec := constraints/rs_codec_func.sdc
+SDC_SHIFT_rs_codec := constraints/rs_codec_shift.sdc
+SDC_VIEWS_rs_codec := constraints/rs_codec_views.sdc
+SDC_BODY_rs_codec := constraints/rs_codec.sdc
+SDC_FUNC_edac_top := constraints/edac_top_func.sdc
+SDC_SHIFT_edac_top := constraints/edac_top_shift.sdc
+SDC_BODY_edac_top := constraints/edac_top.sdc
+
+sdc-%:
+	@echo $(SDC_FUNC_$*) $(SDC_SHIFT_$*) $(SDC_VIEWS_$*) $(SDC_BODY_$*)
+
+# SYNTHESIS
+# LANES is left to the RTL's default unless given, and then only for the partition.
+LANES ?=
+PARAMETERS_rs_codec = $(if $(LANES),LANES=$(LANES))
+PARAMETERS_edac_top =
+LIBS_rs_codec = $(STDCELL_SLOW_LIB)
+LEFS_rs_codec = $(STDCELL_LEF)
+BLACKBOXES_rs_codec =
+
+# The partition's slow view joins the top once the layout has written it.
+RS_CODEC_SLOW_LIB ?= $(wildcard $(ABSTRACT_DIR)/rs_codec_slow.lib)
+LIBS_edac_top = $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIB) $(RS_CODEC_SLOW_LIB)
+LEFS_edac_top = $(STDCELL_LEF) $(SRAM_LEF)
+BLACKBOXES_edac_top = rs_codec
+
+SYNTH_NETLIST_rs_codec := $(SYNTH_DIR)/rs_codec/synth.v
+SYNTH_NETLIST_edac_top := $(SYNTH_DIR)/edac_top/synth.v
+
+synth: $(addprefix synth-,$(LEVELS))
+
+synth-%: $(SYNTH_DIR)/%/synth.v
+	@cat $(SYNTH_DIR)/$*/summary.txt
+
+lanes: synth-rs_codec_lanes1 synth-rs_codec_lanes2
+
+clean-synth:
+	rm -rf $(SYNTH_DIR)
+
+include tools/tools.mk
+-include tools/pnr.mk
+-include flow/flow.mk

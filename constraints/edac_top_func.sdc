@@ -1,0 +1,3 @@
+set sdc_mode func
+set sdc_driving_cell 1
+source [file join [file dirname [info script]] edac_top.sdc]

@@ -1,0 +1,3 @@
+set sdc_mode shift
+set sdc_driving_cell 1
+source [file join [file dirname [info script]] rs_codec.sdc]

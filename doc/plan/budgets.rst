@@ -1,0 +1,85 @@
+==========================
+Partition port budgets
+==========================
+
+The partition ``rs_codec`` is hardened once and timed alone, so each of its ports gets a share of the
+flat path that crosses it. The top's budgets are fixed by the requirements (section Targets). We derive
+the partition's from the floorplan of the plan (section Floorplan), where every flat path through a
+partition port is short and known.
+
+Both levels count a port delay from the mean clock arrival at their own registers (``at_mean_arrival``
+in the constraints). The top's clock tree brings the partitions' registers to that same mean, using the
+insertion delay that the partition's timing views give, so the two references agree within the clock
+skew at port registers. The 0.3 ns that we add on the device ports covers that skew together with the
+top's port buffer.
+
+Every partition output is driven straight by a flop and every input is captured by a flop before any
+logic (the Moundou-EDAC interface, section Partition ports), so the partition's own share of each path is one
+clock-to-output or one setup time, plus its port buffer and the wire to the register.
+
+Budgets
+=======
+
+All budgets are for ``func`` at 6.667 ns on ``clk`` and 40 ns on ``ring_clk``, with 0.2 ns of setup
+uncertainty. Minimum delays are 0 ns everywhere.
+
+=================================== ============== ============== ===============================================
+Ports                               Clock          Budget (ns)    Flat path outside the partition
+=================================== ============== ============== ===============================================
+``ch_rx_*``, ``ch_tx_*``,           ``clk``        3.0            top budget 2.7 ns, the top's port buffer and
+``ch_cmd_*`` (in and out)                                         about 6 um of wire to the top pin below
+``bank_*`` (in and out)             ``clk``        4.0            one register-to-register cycle to or from the
+                                                                  half crossbar in the corridor above
+``ring_in_*``, ``ring_out_*``       ``ring_clk``   18.0           the neighbouring ring node, across a plain
+                                                                  channel or the spine
+``chan_id``                         ``clk``        2.7            a tie cell at the top
+``scan_in``, ``scan_out`` (shift)   ``clk``,       18.0           the neighbouring partition's chain
+                                    ``ring_clk``
+``rst_n``, ``ring_rst_n``           none           6.0 bound      asynchronous, released by ``reset_sync``
+=================================== ============== ============== ===============================================
+
+Chains 0 to 7 are timed on ``clk`` and chain 8 on ``ring_clk``. Outside ``shift`` the scan inputs are
+held low and ``scan_out`` is not sampled, so neither carries a budget in ``func``.
+
+Device ports
+------------
+
+The partition sits 6 um above the die's south edge, and its south pins lie straight above the top's pins
+in the sequencer's order. A device signal therefore passes the sequencer's 2.7 ns, the top's port buffer
+(about 0.2 ns at the slow corner with the 5% derate) and a wire of a few micrometres before it reaches
+the partition pin. We give the partition a budget of 3.0 ns, which leaves 3.47 ns inside for the input
+buffer and the wire to the capture flop, and the same on outputs.
+
+Bank port
+---------
+
+A read request leaves the partition's north-edge register at edge 0 and is captured by the lane ingress
+buffer of the half crossbar at edge 1 (the plan, section Bank round trip). Responses and credits make
+the same trip in the other direction, from the response or pad register in the corridor to the
+partition's input register. One cycle holds 6.47 ns after the uncertainty. We split it as follows:
+
+- The partition keeps 2.47 ns: the clock-to-output of its port flop (about 0.45 ns), the output buffer
+  and up to 100 um of wire to the north pin.
+- The top gets 4.0 ns: the wire from the partition's north pin into the corridor and along it to the
+  lane's register, at most about 1.1 mm (the partition's 905 um width plus the 170 um corridor), with
+  repeaters, and the setup of the capture flop.
+
+The far hops of the bank round trip are 2.5 to 3.5 mm in one cycle, so 1.1 mm in 3.85 ns leaves margin
+for the repeaters and for the tree's skew between the levels.
+
+Register ring
+-------------
+
+The ring runs on ``ring_clk`` at 40 ns and every node registers its input and output. A hop from one
+partition to the next crosses a 30 um plain channel or the 250 um spine, so 18 ns on each side of the
+pin (36 ns in a 39.8 ns window) is far more than the wire needs. The budget matches the top's ring ports,
+so the first and last partitions need no special case.
+
+Resets and crossings
+--------------------
+
+``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through ``reset_sync`` in each
+domain, so they carry a bound of 6.0 ns (``set_max_delay -ignore_clock_latency``) and no hold check. The
+same bound applies to every path between ``clk`` and ``ring_clk``, which all pass the ``ring_node``
+handshake with the address and data held stable, so each qualified bit settles within one core period of
+its request.

@@ -1,0 +1,4 @@
+run,commit,level,stage,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,drc,note
+synth-1-lanes1,e59099f,rs_codec,synthesis,36161,582447,-0.58,-23.06,,,,LANES=1 for area only; 662052 um2 with scan flops; ideal clocks before repair
+synth-1,e59099f,rs_codec,synthesis,45643,702840,-0.63,-49.56,,,,LANES=2; 786137 um2 with scan flops; ideal clocks before repair
+synth-1,e59099f,edac_top,synthesis,62126,1227356,-1.51,-766.82,,,,own logic; 1462549 um2 with scan flops; rs_codec black box; ideal clocks before repair
