@@ -1,0 +1,238 @@
+Partition control
+-----------------
+
+Around the decoder the partition has a device-in stage, two write lanes and two read lanes toward the
+banks, a device-out stage with the encoder, the scrub sequencer, and the register ring node with the
+partition registers. Every unit runs on ``clk`` and is reset by the synchronized ``rst_n``, except the ring
+side of ``ring_node``, which runs on ``ring_clk``.
+
+================== ================== ===================================================================
+Unit               Instance           Job
+================== ================== ===================================================================
+``codec_rx_port``  ``u_rx_port``      registered ``ch_rx_ready``, and at one lane a held-beat register
+``bank_port``      ``u_bank_port``    decoder stall register, two ``write_lane``, two ``read_lane``
+``write_lane``     ``u_write`` (x2)   two-entry skid buffer, push credits, push port register
+``read_lane``      ``u_read`` (x2)    pop credits, pop port register, response register, return buffer
+``codec_tx``       ``u_tx``           record pops and pairs, ``codec_encoder``, device-out port register
+``scrub_sequencer`` ``u_scrub``       burst timer, scrub state machine, rewrite mask, command port
+``codec_regs``     ``u_regs``         partition registers and counters
+``ring_node``      ``u_ring_node``    ring framing and the handshake into the core domain
+================== ================== ===================================================================
+
+Every output of the partition comes from a flop. Every input goes to a flop first: ``ch_rx_*`` to the
+decoder's port register at two lanes (to the held-beat register at one lane), ``ch_tx_ready``,
+``ch_cmd_ready``, the credit pulses, ``bank_rsp_*`` and ``chan_id`` to registers of their own.
+
+Device-in and stall
+-------------------
+
+The decode pipeline moves only in cycles where the registered signal ``advance`` is high. It is the
+clock-gate enable of every decoder stage, and nothing else stalls the decoder. ``advance`` is set for the
+next cycle when each write lane will still have a free skid entry after the current edge. The beat that
+leaves the decoder in the cycle that ``advance`` falls therefore always has a place.
+
+At two lanes ``ch_rx_ready`` is a second register loaded with the same value as ``advance``, so a beat is
+transferred exactly in the cycles that the decoder's port register takes one. The two registers must not be
+merged by synthesis, because the ready register sits at the south pins and ``advance`` at the clock gates.
+
+At one lane the decoder takes a beat every other cycle. A held-beat register in ``codec_rx_port``
+captures the port while ready is high and keeps a beat that the decoder has not yet taken. Ready is raised
+only after a cycle low and only while no beat is held, which gives one beat every two cycles.
+
+Write lanes
+-----------
+
+A decoded beat gives one payload to each lane, with ``bank_wr_flag`` set when that codeword was
+uncorrectable. A playback beat (``scrub`` low) is pushed to MAIN_Q[l], a scrub beat to SCRUB_Q[l].
+
+Each lane holds 4 credits after reset. The credit pulse is captured in a register and counted in the same
+cycle, so a lane with no stored credit may still push in the cycle its captured credit is seen. With the
+round trip of the top (push at edge 0, credit captured at edge 3), 4 credits keep one push per cycle.
+
+When the lane has a credit, its oldest skid entry is pushed, or the arriving payload goes straight to the
+push register when the skid is empty. Without a credit, the payload enters the skid. The skid never
+holds more than two entries because of the stall rule above.
+
+Each lane also counts the pushes that are still owed a credit up to and including its newest scrub push.
+Credits return in push order, because the ingress buffer of the top is in order. A lane is free of
+scrub work when this count is zero and no scrub payload waits in its skid.
+
+Read lanes
+----------
+
+Each read lane holds 4 pop credits, counted in the same way as push credits, and a return buffer of 8
+entries. A pop reserves the next entry and writes into it whether the pop is a record or a scrub pop. A
+pop is issued only when a credit is available and an entry is free, so every response has a place.
+``bank_rsp_*`` is captured in a response register, and the next edge writes the payload and the empty bit
+into the oldest reserved entry. The head entry of each lane, with its tag and empty bit, is visible to
+``codec_tx`` and ``scrub_sequencer``, which take it.
+
+Record and scrub pops never share a lane at the same time. Record pops stop before a scrub burst pops, and
+they resume only after every pop of the burst has returned.
+
+Device-out
+----------
+
+``codec_tx`` pops both MAIN queues while CTRL.record is set and the sequencer does not hold record
+stopped. Pops go out in pairs, one on each lane in the same cycle. At the heads of the lanes:
+
+- an empty record response is discarded;
+- two record payloads form a pair, which is encoded and loaded into the device-out register;
+- a payload whose partner lane has no payload at its head waits there.
+
+While a payload waits, no pair is popped. The other lane pops alone, once it has no pop in flight and no
+entry, and repeats until a payload comes back. These single pops go on while record is stopped, so a pair
+is complete before any scrub pop.
+
+The device-out register is loaded when it is free. ``ch_tx_ready`` is seen only through its port register,
+one cycle late. Each beat is therefore shown with ``ch_tx_valid`` high for one cycle, followed by one cycle
+with ``ch_tx_valid`` low. If ``ch_tx_ready`` was low in the shown cycle, the same beat is shown again in
+the next cycle. Otherwise the register takes the next beat. Device-out thus carries at most one beat every
+two cycles, and ``ch_tx_valid`` can fall without a transfer. The command port works in the same way.
+
+Scrub sequencer
+---------------
+
+A timer runs while CTRL.scrub is set and requests a burst every (SCRUB_RATE + 1) x 64 cycles, counted from
+the cycle the bit was set. A request waits while a burst is in progress, and a later request while one is
+waiting is dropped.
+
+=========== =================================================================== ======================
+State       Work                                                                Next
+=========== =================================================================== ======================
+IDLE        record runs                                                         STOP on a request
+STOP        record stopped; waits until no record pop, entry or beat is left    READ after the read
+            in the lanes or the device-out register; loads the read command     command is loaded
+READ        waits until the read command is accepted                            COLLECT
+COLLECT     builds the rewrite mask from the first SCRUB_BEATS scrub beats      POP
+            out of the decoder; waits until both lanes are free of scrub work
+POP         pops both SCRUB queues in pairs, SCRUB_BEATS pairs; handles the     DRAIN on an empty
+            pairs in order (see below)                                          response, else CLOSE
+                                                                                or FINISH
+CLOSE       loads the zero-beat close                                           FINISH
+DRAIN       loads the zero-beat close if the burst is open; pops each lane      FINISH
+            until it returns an empty response; discards every scrub entry
+FINISH      waits until the last command and the last rewrite beat are          IDLE
+            accepted; advances the scrub address; record resumes
+=========== =================================================================== ======================
+
+A scrub beat joins the rewrite mask when it has a corrected codeword and no uncorrectable one. In POP the
+k-th pair (k from 0) is handled as follows:
+
+- if either lane is empty, the pair is discarded, EMPTY is counted and the state goes to DRAIN;
+- if beat k is in the mask, a rewrite command (``write`` 1, ``addr`` burst address + k, ``beats`` 1) and
+  the re-encoded beat with ``ch_tx_scrub`` high are loaded together, once both port registers are free;
+- otherwise the pair is dropped.
+
+``last`` is set on the rewrite of the highest masked beat. A burst without a masked beat ends with the
+zero-beat close (``write`` 1, ``addr`` burst address, ``beats`` 0, ``last`` 1) after all its pairs have
+been handled. After an empty response the zero-beat close is sent unless ``last`` has already been sent,
+so every burst has exactly one command with ``last``. DRAIN ends when each lane has returned an empty
+response and no pop is outstanding. The scrub queues are then empty, because no scrub beat arrives
+outside a burst.
+
+The burst address is the scrub address, or SCRUB_START when the scrub address lies outside
+[SCRUB_START, SCRUB_END). At FINISH the scrub address becomes the burst address plus SCRUB_BEATS, or
+SCRUB_START once that sum reaches SCRUB_END. A burst is always SCRUB_BEATS long, so a window whose length
+is not a multiple of it is read past SCRUB_END at its last burst. SCRUB_BEATS is taken at the start of
+each burst, and the scrub address survives a clear of CTRL.scrub.
+
+A scrub beat that arrives outside a burst, or beyond SCRUB_BEATS, is pushed to the scrub queue but not
+counted. The memory sequencer must not send one, because the next burst would pop it.
+
+Register node
+-------------
+
+``ring_node`` is used by the partition and by the top. Its ring side has one register stage, the output
+flops, so a node delays the ring by one ring cycle. It counts bytes from the rising frame, decrements the
+hop field of byte 0 (bits [3:0], modulo 16) and marks itself addressed when the hop it received is 0.
+Bytes after the fourth are forwarded unchanged.
+
+An addressed read or write is refused at byte 1 when the previous access is still pending. Otherwise
+byte 1 is taken as the address and byte 2 as the write data, and the access starts as byte 2 passes. The
+addressed node replaces byte 2 by the data of its last completed access (the read data, or the written
+value after a write) and byte 3 by the status after this packet's command.
+
+============= ==================================================================================
+Status        Value in byte 3
+============= ==================================================================================
+DONE          the last access completed; cleared when an access starts
+ERROR         the last access ended without effect; set at once when an access is sent while the
+              core is in reset, cleared when an access starts
+REFUSED       this packet's read or write was refused; nothing else changed
+WRITE         the last access, pending or not, was a write
+============= ==================================================================================
+
+DONE and ERROR are never set together, and both are low while an access is pending. A read is finished
+by sending any packet to the node (a status packet, op 0) once the access has completed. Completion is
+held off by one ring cycle while byte 2 of a packet passes, so bytes 2 and 3 of one packet always agree.
+
+The crossing is a four-phase handshake. The ring side raises ``request`` with the address, data and
+direction held in ring-side registers. The core side sees it through ``sync_2ff``, copies the fields into
+core registers, pulses ``reg_access`` for one cycle with ``reg_addr``, ``reg_write`` and ``reg_wdata``
+stable, samples ``reg_rdata`` in that cycle, and raises ``acknowledge``. The ring side sees the acknowledge
+through ``sync_2ff`` and drops the request. The core side drops the acknowledge, and the access completes
+when the ring side sees it low. At 25 MHz and 150 MHz an access completes at most 6 ring cycles after its
+byte 2 is taken, or 7 when another byte 2 passes at that moment. A status packet that follows the access
+packet after three idle ring cycles (frame low) therefore finds it done, and one after two idle cycles does
+not.
+
+Each side synchronizes the reset state of the other. The ring side ends a pending access with ERROR when
+it sees the core in reset, and waits for the acknowledge to fall before it accepts another. The core side
+starts an access only while it sees the ring out of reset.
+
+Registers and counters
+----------------------
+
+``codec_regs`` holds the partition registers of the interface note (section Partition registers). The
+queue registers store their difference from the channel default, so their reset value is a constant and
+they read the default of ``chan_id`` after reset. SCRUB_BEATS stores the clamped value (a write of 0 reads
+back 1, above 16 reads back 16). The counters count at the decoder output for both playback and scrub
+beats (CORRECTED, UNCORR, one per codeword), at the acceptance of a command with ``last`` (BURSTS), at the
+acceptance of a rewrite beat on device-out (REWRITES) and at the empty pair (EMPTY). A write to a counter
+clears it, and the write wins over a count in the same cycle.
+
+Flows of a channel
+------------------
+
+Latencies are in core clock edges, counted from the edge that launches or captures the first event.
+
+======================================================== ===================================================
+Path                                                     Edges
+======================================================== ===================================================
+device-in transfer to push launched on ``bank_wr_valid`` LATENCY of the decoder (5 at two lanes); one more
+                                                         at one lane for the held-beat register
+credit pulse captured to next push launched              1
+pop launched on ``bank_rd_valid`` to its record beat     9 without contention (response captured at 7,
+launched on ``ch_tx_valid``                              return buffer at 8)
+======================================================== ===================================================
+
+Playback: with rx valid held high and every push granted, a channel takes one beat per cycle at two lanes
+and one every two cycles at one lane.
+
+Record: pairs are popped as long as both lanes have credits and free entries. Because of the device-out
+handshake a channel sends at most one record beat every two cycles, which matches the 128-bit rate of one
+host-in stream.
+
+Scrub: a burst of n beats takes the record drain, the read command, the memory sequencer's read time, the
+decoder latency, the push credits, n pairs of pops and one command and one device-out beat per masked
+beat, each at most one every two cycles.
+
+Resets
+------
+
+``rst_n`` passes ``reset_sync`` into ``core_rst_n``, which resets every control register of the partition:
+decoder valid bits, ``advance``, skid, credit and return-buffer pointers, the sequencer, both port
+handshakes and the registers. Wide data registers (payloads, return-buffer entries, port data) are not
+reset. While ``core_rst_n`` is low, ``ch_rx_ready``, ``ch_tx_valid``, ``ch_cmd_valid``, ``bank_wr_valid`` and
+``bank_rd_valid`` are low. Credits restart at 4, which matches the top, whose ingress buffers are reset by
+the same ``rst_n``. A burst cut by the reset is not closed by the partition, because the memory sequencer
+ends open bursts on ``rst_n``.
+
+``ring_rst_n`` passes a ``reset_sync`` inside ``ring_node`` and resets the ring side only. ``ring_out_frame``
+is low during it, and the core side keeps its registers. A ring reset during an access drops the request.
+An access whose ``reg_access`` cycle has already passed keeps its effect, and the ring side has lost its
+status.
+
+After ``rst_n`` rises, ``ch_rx_ready`` rises at the third edge (two synchronizer edges and the ready
+register), and the registers keep their reset values until the first ring access.
