@@ -1,0 +1,221 @@
+Buffer top
+==========
+
+The top ``edac_top`` holds ten buffer banks, the crossbar that joins them to the four partitions and the two
+host streams, the host stream ports, the top register block and the first node of the register ring. The
+crossbar is split into a west half and an east half that meet at a cross link in the centre of the corridor.
+Every bank access takes one bank cycle, and every read returns a fixed 7 edges after its request when
+nothing contends.
+
+Units
+-----
+
+================== =========================== ========================================================
+Unit               Instances                   Job
+================== =========================== ========================================================
+``xbar_half``      ``u_xbar_west``,            ingress buffers, near pads, cross-link sender and
+                   ``u_xbar_east``             response registers of the requesters of one half
+``xbar_ingress``   20, inside the halves       four-entry ingress buffer of one requester
+``xbar_link``      ``u_link_west_east``,       one direction of the cross link: receive buffer, grant
+                   ``u_link_east_west``        notices and free-space view sent back
+``xbar_arbiter``   one per bank, one per half  round-robin arbiter
+``bank_ctrl``      ``u_bank0`` to ``u_bank9``  arbitration, two circular queues, flagged entries,
+                                               access and read-data registers of one bank
+``sram_256x64``    ``u_sram`` in each bank     two ``RM_IHPSG13_1P_256x64_c2_bm_bist`` (``u_low``,
+                                               ``u_high``), 128 bits by 256 entries
+``host_ingress``   ``u_host_in0``, ``_in1``    AXI4-Stream in, requester 16 + h
+``host_egress``    ``u_host_out0``, ``_out1``  AXI4-Stream out, requester 18 + h, return buffer
+``top_regs``       ``u_regs``                  top registers behind the ring node
+``ring_node``      ``u_ring_node``             first node of the register ring
+================== =========================== ========================================================
+
+Half h serves partitions 2h and 2h+1, host stream h and banks h, h+2, h+4, h+6 and h+8. Inside a half the
+five push requesters are the four write lanes and host-in, and the five pop requesters are the four read
+lanes and host-out. Queue q lives in bank q/2, which lies in half q[1] at local position q[4:2].
+
+The SRAM macros take ``clk`` in the RTL. The layout may feed them from an earlier clock tap to give the read
+path more room. The macro data output changes after the edge that samples the address, so the read-data
+register captures it one cycle later.
+
+Pipeline
+--------
+
+Edges are counted from the partition's output register. The table is the uncontended path of a pop. A near
+pop stays in its own half, and a far pop crosses the centre once each way. The number of registers is the
+same on both routes, so every partition and bank pair sees the same latency.
+
+==== ========================================= ================================================
+Edge Near pop                                  Far pop
+==== ========================================= ================================================
+0    partition output register                 partition output register
+1    ingress head register (own half)          ingress head register (own half)
+2    pad register (own half)                   cross-link head register (far half)
+3    bank access register: address, controls, bank access register (far half)
+     write data, response tag
+4    SRAM samples the address                  SRAM samples the address
+5    read-data register beside the SRAM pins   read-data register beside the SRAM pins
+6    response register of the requester        response register of the requester (own half),
+     (own half)                                through the far half's cross-link response select
+7    partition input register                  partition input register
+==== ========================================= ================================================
+
+At the partition's ports ``bank_rsp_valid`` therefore rises 6 cycles after ``bank_rd_valid``. Host-out
+runs the same pipeline, and its return buffer captures at edge 7.
+
+Pushes have no latency target. A near push is arbitrated straight from its ingress head, so its bank access
+register loads at edge 2 and the SRAM writes at edge 3. A far push crosses the link at edge 2 and reaches
+the access register at edge 3. A pop granted in the cycle after a push of the same queue reads the new
+entry, because the SRAM writes before it reads.
+
+Each long hop is a single register-to-register cycle with only selection logic on it: ingress head to
+cross-link register (across the centre), pad or cross-link register to access register (corridor to bank
+field) and read-data register to response register (bank field to corridor, and across the centre for a
+far read).
+
+Ingress and credits
+-------------------
+
+Every requester has a four-entry ingress buffer. Its oldest entry sits in a fixed head register, and the
+route of the request (local bank, near or far, queue above 19) and its owner bit are decoded on entry. The
+owner bit tells whether the requester is the producer (push) or consumer (pop) of the named queue, from
+the PRODUCER and CONSUMER registers at the time the request enters its buffer.
+
+An entry leaves the ingress buffer as follows, and a one-cycle credit pulse is registered at the edge it
+leaves:
+
+- a near push leaves when its bank grants it, so a push to a full queue holds its entry and its credit
+  until the queue has room;
+- a far push leaves into the cross link, and a push by the producer does so only when the far queue has
+  room for it and for the requester's far pushes still in flight (see Cross link);
+- a push to a queue above 19 leaves at once and is dropped, host-in counts it in HIN_DROPS;
+- a near pop leaves into the requester's pad, a far pop into the cross link.
+
+An uncontended push launched at edge 0 returns its credit at edge 2, and the partition captures it at
+edge 3. A lane that uses the captured credit at once keeps one push per cycle with four credits.
+
+Pop ordering
+------------
+
+Responses of one requester come back in issue order. A bank answers every grant after the same number of
+cycles, so it is enough to grant each requester's pops in order. The near pad is a two-entry queue with a
+registered ready, and the cross-link buffer is in order. A pop leaves for its pad only while none of the
+requester's far pops awaits its grant notice, and leaves for the cross link only while its pad is empty.
+A requester that switches between near and far queues loses up to three cycles at the switch.
+
+Bank arbitration
+----------------
+
+A bank sees up to eleven requests a cycle: the heads of the five local push requesters, the pads of the five
+local pop requesters and the head of the incoming cross-link buffer. Round-robin arbitration starts after
+the last grant. The only request that is not eligible is a push by the producer to a full queue. The
+ingress check keeps such a push away from the cross link, so the link head never waits for space.
+
+================================= ================================================================
+Granted request                   Effect
+================================= ================================================================
+push, owner                       written at the tail, count + 1, flag recorded
+push, not the producer            dropped, DROPS[q] + 1 (saturating)
+pop, owner, queue not empty       read at the head, count - 1, response with data and flag
+pop, not the consumer, or empty   empty response, nothing changes
+================================= ================================================================
+
+Queues
+------
+
+Bank b holds queue 2b in entries 0 to SPLIT-1 and queue 2b+1 in entries SPLIT to 255, so queue 2b holds
+SPLIT entries and queue 2b+1 holds 256 - SPLIT. A queue is full when its count equals its size. With SPLIT
+= 0 queue 2b holds nothing, and pushes by its producer wait for ever. A write to SPLIT[b] empties both
+queues of bank b (pointers, counts, flag slots and overflow state). The sticky overflow status and the
+drop counters are kept. LEVEL[q] is the count, 255 for 255 and 256.
+
+SPLIT, PRODUCER and CONSUMER are meant to be written while the queues they touch are idle. Requests already
+in an ingress buffer keep the owner bit that they were given on entry.
+
+Flagged entries
+---------------
+
+Each queue has four flag slots and an overflow state, as in the Moundou-EDAC interface, section Flagged
+entries. The rules below are exactly those of the reference queue model.
+
+- A flagged push takes the lowest free slot, unless every slot is in use or the overflow state is active.
+  Then the overflow state is set (or kept), its index moves to the new entry, and the sticky status bit is
+  set.
+- A popped entry is flagged when its index is in a slot or the overflow state is active. A matching slot is
+  freed. Popping the entry at the overflow index ends the overflow state.
+- FLAGS[q][2:0] is the number of slots in use. A write to FLAGS[q] clears bit 3. A status set in the same
+  cycle wins over the clear.
+
+Cross link
+----------
+
+Each direction carries one request and one response a cycle. A half's sender arbitrates round robin among
+its requesters whose heads name a far bank and may leave. The request is written into a two-entry buffer at
+the receiving half, whose ready is registered, so the sender never waits for the far arbitration within a
+cycle. The buffer head is the eleventh request of its bank.
+
+Two registered signals return from the receiving half, each passing one register on each side of the
+centre:
+
+- a grant notice with the requester number, which ends the requester's far request in flight;
+- the free space of each of the ten far queues, saturated at 7.
+
+A producer's far push may leave when the far queue's free space exceeds the requester's far pushes in
+flight. The free space is counted from the bank's registered count, and a push stays in flight until its
+grant is visible in that space, so the check never admits a push that finds its queue full. At most four far
+requests of one requester are in flight, enough for one a cycle. Far responses need no arbitration,
+because at most one far request a cycle is granted in each direction.
+
+Host streams
+------------
+
+``hostH_in_tready`` is registered and is high while host-in holds a credit of its ingress buffer. The beat
+goes straight into that buffer, which is its first register. TDEST is checked at the buffer head: a beat
+with TDEST above 19 is dropped and counted in HIN_DROPS (both streams, saturating at 255).
+
+Host-out is enabled by HOUT_EN[h]. It holds four credits and a return buffer of eight entries, four for QA
+and four for QB, and pops only against a free entry of the side it pops. Pops alternate between QA and QB,
+and a side with no free entry is skipped. Payloads leave strictly QA, QB, QA, so a QB payload waits in the
+buffer until the next QA payload is out. An empty response frees its entry. TDEST is the queue named by the
+pop, and TUSER is the flag of the popped entry. QA and QB must name different queues, because two sides
+popping one queue can deliver its entries out of order.
+
+``hostH_out_tready`` drives the enables of the output register and of the return buffer read side directly.
+An AXI4-Stream source with registered outputs has to see the ready in the cycle it is sampled, so this is the
+one input of the top that reaches logic before a register.
+
+Resets
+------
+
+``rst_n`` enters the top through ``reset_sync`` and resets the whole core domain of the top: ingress buffers,
+pads, cross link, arbiter pointers, queue pointers, counters, flag state, host ports and every top register
+(to the values of the Moundou-EDAC interface, section Default configuration). Wide data registers (payload
+entries, access and read-data registers, response data) have no reset and are qualified by their valid
+bits. During reset ``hostH_in_tready`` and ``hostH_out_tvalid`` are low, every credit and response pulse
+toward the partitions is low, and no bank is accessed. Host-in ready rises at the first edge after the
+synchronizer releases, and the first beat may be taken in that cycle. The partitions receive the raw
+``rst_n`` and synchronize it themselves. ``ring_rst_n`` reaches only the ring node, so the banks keep their
+contents and traffic continues through a ring reset.
+
+Size
+----
+
+A trial synthesis of the top with the partitions as black boxes, on the slow library and without scan,
+gives the figures below. Most registers are required by the interface: twenty ingress entries of 142 bits
+per half, eight return entries per host-out stream, the access and read-data registers of each bank and a
+response register per read lane.
+
+=================================== ==========
+Figure                              Value
+=================================== ==========
+standard cells                      56,337
+registers                           16,193
+clock gates                         102
+ingress buffers                     6,252 registers
+bank access and read-data stages    2,910 registers
+host-out ports                      2,590 registers
+bank queue state                    1,590 registers
+response registers                  1,296 registers
+cross link                          706 registers
+=================================== ==========
+
+These are estimates from a trial synthesis, not sign-off results.

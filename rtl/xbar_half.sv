@@ -1,0 +1,434 @@
+// Half crossbar: ingress buffers, near pads, cross-link sender and response registers of one half.
+module xbar_half #(
+  parameter int HALF = 0
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               test_mode,
+
+  // PUSH REQUESTERS (write lanes of the two partitions, host-in)
+  input  logic [4:0]         push_valid,
+  input  logic [4:0][4:0]    push_queue,
+  input  logic [4:0]         push_flag,
+  input  logic [4:0][127:0]  push_data,
+  output logic [4:0]         push_credit,
+  output logic               host_drop,
+
+  // POP REQUESTERS (read lanes of the two partitions, host-out)
+  input  logic [4:0]         pop_valid,
+  input  logic [4:0][4:0]    pop_queue,
+  output logic [4:0]         pop_credit,
+  output logic [4:0]         rsp_valid,
+  output logic [4:0]         rsp_empty,
+  output logic [4:0]         rsp_flag,
+  output logic [4:0][127:0]  rsp_data,
+
+  input  logic [19:0][4:0]   producer,
+  input  logic [19:0][4:0]   consumer,
+
+  // LOCAL BANKS
+  output logic [4:0][10:0]   bank_valid,
+  output logic [10:0]        src_write,
+  output logic [10:0]        src_odd,
+  output logic [10:0]        src_owner,
+  output logic [10:0]        src_flag,
+  output logic [10:0][4:0]   src_requester,
+  output logic [10:0][127:0] src_data,
+  input  logic [4:0][10:0]   bank_grant,
+  input  logic [4:0]         bank_rsp_valid,
+  input  logic [4:0]         bank_rsp_empty,
+  input  logic [4:0]         bank_rsp_flag,
+  input  logic [4:0][4:0]    bank_rsp_requester,
+  input  logic [4:0][127:0]  bank_rsp_data,
+
+  // CROSS LINK, REQUESTS TO THE OTHER HALF
+  output logic               send_valid,
+  output logic               send_write,
+  output logic [2:0]         send_bank,
+  output logic               send_odd,
+  output logic               send_owner,
+  output logic [4:0]         send_requester,
+  output logic               send_flag,
+  output logic [127:0]       send_data,
+  input  logic               send_ready,
+  input  logic               notice_valid,
+  input  logic [4:0]         notice_requester,
+  input  logic [9:0][2:0]    far_free,
+
+  // CROSS LINK, REQUESTS FROM THE OTHER HALF
+  input  logic               link_valid,
+  input  logic               link_write,
+  input  logic [2:0]         link_bank,
+  input  logic               link_odd,
+  input  logic               link_owner,
+  input  logic [4:0]         link_requester,
+  input  logic               link_flag,
+  input  logic [127:0]       link_data,
+  output logic               link_grant,
+
+  // CROSS LINK, RESPONSES
+  output logic               cross_rsp_valid,
+  output logic               cross_rsp_empty,
+  output logic               cross_rsp_flag,
+  output logic [4:0]         cross_rsp_requester,
+  output logic [127:0]       cross_rsp_data,
+  input  logic               far_rsp_valid,
+  input  logic               far_rsp_empty,
+  input  logic               far_rsp_flag,
+  input  logic [4:0]         far_rsp_requester,
+  input  logic [127:0]       far_rsp_data
+);
+
+  localparam logic THIS_HALF = 1'(HALF);
+
+  function automatic logic [4:0] push_id(input int i);
+    return (i < 4) ? 5'(4 * HALF + i) : 5'(16 + HALF);
+  endfunction
+
+  function automatic logic [4:0] pop_id(input int i);
+    return (i < 4) ? 5'(8 + 4 * HALF + i) : 5'(18 + HALF);
+  endfunction
+
+  // Route of a queue: {above 19, in this half, one-hot local bank}; queues above 19 name no bank
+  function automatic logic [6:0] route_of(input logic [4:1] queue);
+    logic invalid;
+    invalid = (queue[4:2] > 3'd4);
+    return {invalid, queue[1] == THIS_HALF, invalid ? 5'd1 : 5'(5'd1 << queue[4:2])};
+  endfunction
+
+  function automatic logic [4:0] owner_of(input logic [19:0][4:0] owners, input logic [4:0] queue);
+    logic [4:0] result;
+    result = 5'd31;
+    for (int q = 0; q < 20; q++) begin
+      if (queue == 5'(q)) begin
+        result = owners[q];
+      end
+    end
+    return result;
+  endfunction
+
+  // Queues of the other half are numbered by their local bank and queue bit
+  function automatic logic [2:0] far_space(input logic [9:0][2:0] space, input logic [4:0] bank, input logic odd);
+    logic [2:0] result;
+    result = 3'd0;
+    for (int k = 0; k < 5; k++) begin
+      if (bank[k]) begin
+        result = result | space[2 * k + int'(odd)];
+      end
+    end
+    return result;
+  endfunction
+
+  logic [10:0]       source_grant;
+  logic [9:0]        send_candidate;
+  logic [9:0]        send_grant;
+
+  // PUSH SIDE
+  logic [4:0]        push_head_valid;
+  logic [4:0][4:0]   push_head_queue;
+  logic [4:0]        push_head_flag;
+  logic [4:0][127:0] push_head_data;
+  logic [4:0]        push_invalid;
+  logic [4:0]        push_near;
+  logic [4:0][4:0]   push_bank;       // one-hot local bank
+  logic [4:0]        push_owner;      // the requester is the queue's producer
+  logic [4:0]        push_taken;
+  logic [4:0][2:0]   push_pending;    // far pushes not yet seen in far_free
+
+  // POP SIDE
+  logic [4:0]        pop_head_valid;
+  logic [4:0][4:0]   pop_head_queue;
+  logic [4:0]        pop_invalid;
+  logic [4:0]        pop_near;
+  logic [4:0][4:0]   pop_bank;
+  logic [4:0]        pop_owner;       // the requester is the queue's consumer
+  logic [4:0]        pop_exit_near;
+  logic [4:0]        pop_taken;
+  logic [4:0][2:0]   pop_pending;     // far pops not yet granted
+
+  // NEAR PADS, A HEAD AND A SECOND ENTRY
+  logic [4:0]        pad_valid;
+  logic [4:0]        pad_odd;
+  logic [4:0]        pad_owner;
+  logic [4:0][4:0]   pad_bank;
+  logic [4:0]        pad_ready;       // registered: the pad can take a pop
+  logic [4:0]        spare_valid;
+  logic [4:0]        spare_odd;
+  logic [4:0]        spare_owner;
+  logic [4:0][4:0]   spare_bank;
+
+  always_comb begin
+    source_grant = '0;
+    for (int k = 0; k < 5; k++) begin
+      source_grant = source_grant | bank_grant[k];
+    end
+  end
+
+  assign link_grant = source_grant[10];
+
+  // PUSH REQUESTERS
+  for (genvar i = 0; i < 5; i++) begin : g_push
+    logic [2:0] pending_next;
+
+    // The route and the producer match are decoded on entry, so the head feeds the banks from registers
+    xbar_ingress #(
+      .WIDTH (142)
+    ) u_ingress (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .test_mode  (test_mode),
+      .push       (push_valid[i]),
+      .push_data  ({owner_of(producer, push_queue[i]) == push_id(i), route_of(push_queue[i][4:1]),
+                    push_flag[i], push_queue[i], push_data[i]}),
+      .head_valid (push_head_valid[i]),
+      .head_data  ({push_owner[i], push_invalid[i], push_near[i], push_bank[i], push_head_flag[i], push_head_queue[i],
+                    push_head_data[i]}),
+      .pop        (push_taken[i])
+    );
+
+    // A producer's far push leaves only when the far queue has room for it and the pushes in flight
+    assign send_candidate[i] = push_head_valid[i] && !push_invalid[i] && !push_near[i] && send_ready
+                             && (push_pending[i] != 3'd4)
+                             && (!push_owner[i] || (far_space(far_free, push_bank[i], push_head_queue[i][0]) > push_pending[i]));
+
+    // A near push leaves when its bank takes it
+    assign push_taken[i] = source_grant[i] || send_grant[i] || (push_head_valid[i] && push_invalid[i]);
+
+    assign pending_next = push_pending[i] + 3'(send_grant[i])
+                        - 3'(notice_valid && notice_requester == push_id(i));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        push_pending[i] <= 3'd0;
+        push_credit[i]  <= 1'b0;
+      end else begin
+        push_pending[i] <= pending_next;
+        push_credit[i]  <= push_taken[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_drop <= 1'b0;
+    end else begin
+      host_drop <= push_head_valid[4] && push_invalid[4];
+    end
+  end
+
+  // POP REQUESTERS
+  for (genvar p = 0; p < 5; p++) begin : g_pop
+    logic [2:0] pending_next;
+
+    xbar_ingress #(
+      .WIDTH (13)
+    ) u_ingress (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .test_mode  (test_mode),
+      .push       (pop_valid[p]),
+      .push_data  ({owner_of(consumer, pop_queue[p]) == pop_id(p), route_of(pop_queue[p][4:1]), pop_queue[p]}),
+      .head_valid (pop_head_valid[p]),
+      .head_data  ({pop_owner[p], pop_invalid[p], pop_near[p], pop_bank[p], pop_head_queue[p]}),
+      .pop        (pop_taken[p])
+    );
+
+    // Grants of one requester stay in issue order: near and far pops never overlap.
+    // A pop of a queue above 19 has no owner and goes to local bank 0, which answers it as empty.
+    assign pop_exit_near[p]      = pop_head_valid[p] && (pop_near[p] || pop_invalid[p])
+                                 && (pop_pending[p] == 3'd0) && pad_ready[p];
+    assign send_candidate[5 + p] = pop_head_valid[p] && !pop_near[p] && !pop_invalid[p]
+                                 && !pad_valid[p] && !spare_valid[p]
+                                 && (pop_pending[p] != 3'd4) && send_ready;
+    assign pop_taken[p] = pop_exit_near[p] || send_grant[5 + p];
+
+    assign pending_next = pop_pending[p] + 3'(send_grant[5 + p])
+                        - 3'(notice_valid && notice_requester == pop_id(p));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pop_pending[p] <= 3'd0;
+        pop_credit[p]  <= 1'b0;
+      end else begin
+        pop_pending[p] <= pending_next;
+        pop_credit[p]  <= pop_taken[p];
+      end
+    end
+
+    // NEAR PAD
+    logic head_free;
+    logic head_next;
+    logic spare_next;
+
+    assign head_free  = !pad_valid[p] || source_grant[5 + p];
+    assign head_next  = head_free ? (spare_valid[p] || pop_exit_near[p]) : 1'b1;
+    assign spare_next = head_free ? (spare_valid[p] && pop_exit_near[p]) : (spare_valid[p] || pop_exit_near[p]);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pad_valid[p]   <= 1'b0;
+        spare_valid[p] <= 1'b0;
+        pad_ready[p]   <= 1'b0;
+      end else begin
+        pad_valid[p]   <= head_next;
+        spare_valid[p] <= spare_next;
+        pad_ready[p]   <= !(head_next && spare_next);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (head_free && spare_valid[p]) begin
+        pad_odd[p]   <= spare_odd[p];
+        pad_owner[p] <= spare_owner[p];
+        pad_bank[p]  <= spare_bank[p];
+      end else if (head_free) begin
+        pad_odd[p]   <= pop_head_queue[p][0];
+        pad_owner[p] <= pop_owner[p];
+        pad_bank[p]  <= pop_bank[p];
+      end
+      if (pop_exit_near[p] && !(head_free && !spare_valid[p])) begin
+        spare_odd[p]   <= pop_head_queue[p][0];
+        spare_owner[p] <= pop_owner[p];
+        spare_bank[p]  <= pop_bank[p];
+      end
+    end
+  end
+
+  // CROSS-LINK SENDER
+  xbar_arbiter #(
+    .N (10)
+  ) u_send_arbiter (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (send_candidate),
+    .grant   (send_grant)
+  );
+
+  always_comb begin
+    send_bank      = 3'd0;
+    send_odd       = 1'b0;
+    send_owner     = 1'b0;
+    send_requester = 5'd0;
+    send_flag      = 1'b0;
+    send_data      = 128'd0;
+    for (int i = 0; i < 5; i++) begin
+      if (send_grant[i]) begin
+        send_bank      = send_bank | push_head_queue[i][4:2];
+        send_odd       = send_odd | push_head_queue[i][0];
+        send_owner     = send_owner | push_owner[i];
+        send_requester = send_requester | push_id(i);
+        send_flag      = send_flag | push_head_flag[i];
+        send_data      = send_data | push_head_data[i];
+      end
+      if (send_grant[5 + i]) begin
+        send_bank      = send_bank | pop_head_queue[i][4:2];
+        send_odd       = send_odd | pop_head_queue[i][0];
+        send_owner     = send_owner | pop_owner[i];
+        send_requester = send_requester | pop_id(i);
+      end
+    end
+  end
+
+  assign send_valid = (send_grant != '0);
+  assign send_write = (send_grant[4:0] != '0);
+
+  // BANK SOURCES: PUSH HEADS 0-4, POP PADS 5-9, CROSS LINK 10
+  for (genvar k = 0; k < 5; k++) begin : g_bank
+    for (genvar i = 0; i < 5; i++) begin : g_source
+      assign bank_valid[k][i]     = push_head_valid[i] && !push_invalid[i] && push_near[i] && push_bank[i][k];
+      assign bank_valid[k][5 + i] = pad_valid[i] && pad_bank[i][k];
+    end
+    assign bank_valid[k][10] = link_valid && (link_bank == 3'(k));
+  end
+
+  for (genvar i = 0; i < 5; i++) begin : g_source
+    assign src_write[i]         = 1'b1;
+    assign src_odd[i]           = push_head_queue[i][0];
+    assign src_owner[i]         = push_owner[i];
+    assign src_flag[i]          = push_head_flag[i];
+    assign src_requester[i]     = push_id(i);
+    assign src_data[i]          = push_head_data[i];
+    assign src_write[5 + i]     = 1'b0;
+    assign src_odd[5 + i]       = pad_odd[i];
+    assign src_owner[5 + i]     = pad_owner[i];
+    assign src_flag[5 + i]      = 1'b0;
+    assign src_requester[5 + i] = pop_id(i);
+    assign src_data[5 + i]      = 128'd0;
+  end
+
+  assign src_write[10]     = link_write;
+  assign src_odd[10]       = link_odd;
+  assign src_owner[10]     = link_owner;
+  assign src_flag[10]      = link_flag;
+  assign src_requester[10] = link_requester;
+  assign src_data[10]      = link_data;
+
+  // RESPONSES FOR THE OTHER HALF
+  logic [4:0] rsp_far_half;
+
+  // Requester half: bit 0 for host streams, bit 2 for partition lanes
+  for (genvar k = 0; k < 5; k++) begin : g_far
+    assign rsp_far_half[k] = (bank_rsp_requester[k][4] ? bank_rsp_requester[k][0] : bank_rsp_requester[k][2]) != THIS_HALF;
+  end
+
+  always_comb begin
+    cross_rsp_valid     = 1'b0;
+    cross_rsp_empty     = 1'b0;
+    cross_rsp_flag      = 1'b0;
+    cross_rsp_requester = 5'd0;
+    cross_rsp_data      = 128'd0;
+    for (int k = 0; k < 5; k++) begin
+      if (bank_rsp_valid[k] && rsp_far_half[k]) begin
+        cross_rsp_valid     = 1'b1;
+        cross_rsp_empty     = cross_rsp_empty | bank_rsp_empty[k];
+        cross_rsp_flag      = cross_rsp_flag | bank_rsp_flag[k];
+        cross_rsp_requester = cross_rsp_requester | bank_rsp_requester[k];
+        cross_rsp_data      = cross_rsp_data | bank_rsp_data[k];
+      end
+    end
+  end
+
+  // RESPONSE REGISTERS
+  // Near and far responses are captured at the same edge, so every read has the same latency.
+  for (genvar p = 0; p < 5; p++) begin : g_response
+    logic [5:0]   hit;
+    logic         hit_empty;
+    logic         hit_flag;
+    logic [127:0] hit_data;
+
+    for (genvar k = 0; k < 5; k++) begin : g_hit
+      assign hit[k] = bank_rsp_valid[k] && (bank_rsp_requester[k] == pop_id(p));
+    end
+    assign hit[5] = far_rsp_valid && (far_rsp_requester == pop_id(p));
+
+    always_comb begin
+      hit_empty = hit[5] && far_rsp_empty;
+      hit_flag  = hit[5] && far_rsp_flag;
+      hit_data  = hit[5] ? far_rsp_data : 128'd0;
+      for (int k = 0; k < 5; k++) begin
+        if (hit[k]) begin
+          hit_empty = hit_empty | bank_rsp_empty[k];
+          hit_flag  = hit_flag | bank_rsp_flag[k];
+          hit_data  = hit_data | bank_rsp_data[k];
+        end
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        rsp_valid[p] <= 1'b0;
+        rsp_empty[p] <= 1'b0;
+        rsp_flag[p]  <= 1'b0;
+      end else begin
+        rsp_valid[p] <= (hit != 6'd0);
+        rsp_empty[p] <= hit_empty;
+        rsp_flag[p]  <= hit_flag;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      rsp_data[p] <= hit_data;
+    end
+  end
+
+endmodule
