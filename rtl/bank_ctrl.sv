@@ -5,13 +5,15 @@ module bank_ctrl (
 
   // CONFIGURATION
   input  logic [7:0]         split,
+  input  logic [7:0]         split_last,      // SPLIT - 1, registered beside SPLIT
+  input  logic [8:0]         split_room,      // 256 - SPLIT, registered beside SPLIT
   input  logic               split_write,
 
   // REQUESTS
   input  logic [10:0]        src_valid,
   input  logic [10:0]        src_write,
   input  logic [10:0]        src_odd,
-  input  logic [10:0]        src_owner,       // producer of a push, consumer of a pop
+  input  logic [10:0][3:0]   src_owner,       // consumer of queue 1 or 0, producer of queue 1 or 0
   input  logic [10:0]        src_flag,
   input  logic [10:0][4:0]   src_requester,
   input  logic [10:0][127:0] src_data,
@@ -26,7 +28,7 @@ module bank_ctrl (
 
   // STATUS
   output logic [1:0][7:0]    level,
-  output logic [1:0][2:0]    free_clip,
+  output logic [1:0][3:0]    free_above,      // more than 0, 1, 2 or 3 free entries
   output logic [1:0][2:0]    flag_count,
   output logic [1:0]         flag_sticky,
   output logic [1:0][7:0]    drops,
@@ -36,11 +38,16 @@ module bank_ctrl (
 
   localparam int SOURCES = 11;
   localparam logic [7:0] RESET_SPLIT = 8'h80;   // reset value of SPLIT in the top registers
+  localparam int         RESET_ROOM  = 128;     // capacity of either queue at that split
 
   // QUEUE STATE
+  // The state registers hold the queues as they stood in the last cycle. The outcome of the last
+  // grant is registered beside them and applied on the way out, so the grant never drives the wide
+  // pointer, count and slot updates. Every reader uses the current state (the *_now signals).
   logic [1:0][7:0]      head;
   logic [1:0][7:0]      tail;
   logic [1:0][8:0]      count;
+  logic [1:0][8:0]      room;              // capacity - count, kept beside the count
   logic [1:0][3:0]      slot_valid;
   logic [1:0][3:0][7:0] slot_index;
   logic [1:0]           overflow;          // unindexed flagged entries are queued
@@ -48,30 +55,48 @@ module bank_ctrl (
   logic [1:0]           sticky;
   logic [1:0][7:0]      drop_count;
 
+  // OUTCOME OF THE LAST CYCLE, ONE-HOT PER QUEUE
+  logic                 resplit;
+  logic [1:0]           grew;
+  logic [1:0]           shrank;
+  logic [1:0]           held;
+  logic [1:0]           flagged;
+  logic [1:0]           dropped;
+  logic [1:0]           drops_cleared;
+  logic [1:0]           sticky_cleared;
+
+  // CURRENT STATE
+  logic [1:0][7:0]      head_now;
+  logic [1:0][7:0]      tail_now;
+  logic [1:0][8:0]      count_now;
+  logic [1:0][3:0]      slot_now;
+  logic [1:0]           overflow_now;
+  logic [1:0]           sticky_now;
+  logic [1:0][7:0]      drops_now;
+
   logic [1:0][7:0]      base;
   logic [1:0][7:0]      last;
   logic [1:0][8:0]      capacity;
-  logic [1:0][8:0]      free_entries;
-  logic [1:0][8:0]      count_next;
-  logic [1:0]           full;              // registered, from the next count and the split
+  logic [1:0]           full;              // registered, from the current count and the grant
   logic [1:0][3:0]      head_match;
   logic [1:0]           head_flag;
-  logic [1:0][3:0]      first_free_slot;
 
   // ARBITRATION
-  logic [SOURCES-1:0]   will_write;
-  logic [SOURCES-1:0]   will_drop;
-  logic [SOURCES-1:0]   will_read;
+  logic [1:0][SOURCES-1:0] write_to;      // push by the producer of queue j
+  logic [1:0][SOURCES-1:0] flagged_to;
+  logic [1:0][SOURCES-1:0] drop_to;       // push by another requester
+  logic [1:0][SOURCES-1:0] pop_of;        // pop by the consumer of queue j
   logic [SOURCES-1:0]   blocked;
   logic [SOURCES-1:0]   eligible;
-  logic                 sel_odd;
-  logic                 sel_flag;
   logic [4:0]           sel_requester;
   logic [127:0]         sel_data;
 
-  logic                 do_write;
-  logic                 do_drop;
-  logic                 do_read;
+  logic [1:0]           write_here;
+  logic [1:0]           flag_here;
+  logic [1:0]           drop_here;
+  logic [1:0]           pop_here;
+  logic [1:0]           read_here;
+  logic [1:0]           not_empty;
   logic                 is_pop;
   logic [7:0]           access_addr;
 
@@ -94,39 +119,53 @@ module bank_ctrl (
   // QUEUE REGIONS
   assign base[0]     = 8'd0;
   assign base[1]     = split;
-  assign last[0]     = split - 8'd1;
+  assign last[0]     = split_last;
   assign last[1]     = 8'hff;
   assign capacity[0] = {1'b0, split};
-  assign capacity[1] = 9'd256 - {1'b0, split};
+  assign capacity[1] = split_room;
 
   for (genvar j = 0; j < 2; j++) begin : g_status
-    assign free_entries[j] = capacity[j] - count[j];
-    assign free_clip[j]    = (free_entries[j] > 9'd7) ? 3'd7 : free_entries[j][2:0];
-    assign level[j]        = count[j][8] ? 8'hff : count[j][7:0];
-    assign flag_count[j]   = 3'(slot_valid[j][0]) + 3'(slot_valid[j][1]) + 3'(slot_valid[j][2]) + 3'(slot_valid[j][3]);
-    assign flag_sticky[j]  = sticky[j];
-    assign drops[j]        = drop_count[j];
+    // The space is taken from the room register and corrected for the last outcome. SPLIT is
+    // written only while both queues of the bank are empty, so in the cycle of a split write, before
+    // the room register follows, the space is the new capacity.
+    for (genvar v = 0; v < 4; v++) begin : g_above
+      assign free_above[j][v] = (split_write || resplit) ? (capacity[j] > 9'(v))
+                              : grew[j] ? (room[j] > 9'(v + 1))
+                              : shrank[j] ? ((v == 0) || (room[j] > 9'(v - 1)))
+                              : (room[j] > 9'(v));
+    end
+    assign level[j]        = count_now[j][8] ? 8'hff : count_now[j][7:0];
+    assign flag_sticky[j]  = sticky_now[j];
+    assign drops[j]        = drops_now[j];
 
     for (genvar i = 0; i < 4; i++) begin : g_match
-      assign head_match[j][i] = slot_valid[j][i] && (slot_index[j][i] == head[j]);
+      assign head_match[j][i] = slot_now[j][i] && (slot_index[j][i] == head_now[j]);
     end
 
-    assign head_flag[j]       = overflow[j] || (head_match[j] != 4'd0);
-    assign first_free_slot[j] = ~slot_valid[j] & (slot_valid[j] + 4'd1);
+    assign head_flag[j] = overflow_now[j] || (head_match[j] != 4'd0);
   end
 
   // OUTCOME OF EACH REQUEST, DECIDED BEFORE ARBITRATION
-  // Ownership was checked when the request entered its ingress buffer.
-  // A push from the producer to a full queue waits; the ingress check keeps this rare.
-  always_comb begin
-    for (int s = 0; s < SOURCES; s++) begin
-      will_write[s] = src_write[s] && src_owner[s];
-      will_drop[s]  = src_write[s] && !src_owner[s];
-      will_read[s]  = !src_write[s] && src_owner[s] && (count[src_odd[s]] != 9'd0);
-      blocked[s]    = will_write[s] && full[src_odd[s]];
+  // Ownership was checked when the request entered its ingress buffer, and src_owner already names
+  // the queue and the direction. Each outcome is a vector over the sources, so the grant is only
+  // ANDed and reduced.
+  for (genvar j = 0; j < 2; j++) begin : g_outcome
+    for (genvar s = 0; s < SOURCES; s++) begin : g_source
+      logic here;
+
+      assign here             = (src_odd[s] == 1'(j));
+      assign write_to[j][s]   = src_owner[s][j];
+      assign flagged_to[j][s] = src_owner[s][j] && src_flag[s];
+      assign drop_to[j][s]    = here && src_write[s] && (src_owner[s][1:0] == 2'b00);
+      assign pop_of[j][s]     = src_owner[s][2 + j];
     end
+
+    // Compared per outcome from the registers, so no adder sits on the way
+    assign not_empty[j] = grew[j] || (held[j] && count[j] != 9'd0) || (shrank[j] && count[j] != 9'd1);
   end
 
+  // A push from the producer to a full queue waits, which the ingress check keeps rare
+  assign blocked  = (write_to[0] & {SOURCES{full[0]}}) | (write_to[1] & {SOURCES{full[1]}});
   assign eligible = src_valid & ~blocked;
 
   xbar_arbiter #(
@@ -139,114 +178,162 @@ module bank_ctrl (
   );
 
   // GRANTED REQUEST
+  // Write data is used only by a push of the producer, and the requester only by a pop, so each
+  // select is narrowed to those grants. The wide data select then hangs off its own signals and
+  // leaves the grant itself lightly loaded.
   always_comb begin
-    sel_odd       = 1'b0;
-    sel_flag      = 1'b0;
     sel_requester = 5'd0;
     sel_data      = 128'd0;
     for (int s = 0; s < SOURCES; s++) begin
-      if (src_grant[s]) begin
-        sel_odd       = sel_odd | src_odd[s];
-        sel_flag      = sel_flag | src_flag[s];
+      if (src_grant[s] && !src_write[s]) begin
         sel_requester = sel_requester | src_requester[s];
-        sel_data      = sel_data | src_data[s];
+      end
+      if (src_grant[s] && (write_to[0][s] || write_to[1][s])) begin
+        sel_data = sel_data | src_data[s];
       end
     end
   end
 
-  assign is_pop      = ((src_grant & ~src_write) != '0);
-  assign do_write    = ((src_grant & will_write) != '0);
-  assign do_drop     = ((src_grant & will_drop) != '0);
-  assign do_read     = ((src_grant & will_read) != '0);
-  assign access_addr = do_write ? tail[sel_odd] : head[sel_odd];
+  for (genvar j = 0; j < 2; j++) begin : g_here
+    assign write_here[j] = ((src_grant & write_to[j]) != '0);
+    assign flag_here[j]  = ((src_grant & flagged_to[j]) != '0);
+    assign drop_here[j]  = ((src_grant & drop_to[j]) != '0);
+    assign pop_here[j]   = ((src_grant & pop_of[j]) != '0);
+    assign read_here[j]  = pop_here[j] && not_empty[j];
+  end
+
+  assign is_pop = ((src_grant & ~src_write) != '0);
+
+  // The address matters only when the SRAM is enabled, so the four cases are simply ORed
+  assign access_addr = ({8{write_here[0]}} & tail_now[0]) | ({8{write_here[1]}} & tail_now[1])
+                     | ({8{pop_here[0]}} & head_now[0]) | ({8{pop_here[1]}} & head_now[1]);
 
   // QUEUE UPDATE
-  for (genvar j = 0; j < 2; j++) begin : g_queue
-    logic write_here;
-    logic read_here;
-    logic drop_here;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resplit        <= 1'b0;
+      grew           <= 2'b00;
+      shrank         <= 2'b00;
+      held           <= 2'b11;
+      flagged        <= 2'b00;
+      dropped        <= 2'b00;
+      drops_cleared  <= 2'b00;
+      sticky_cleared <= 2'b00;
+    end else begin
+      resplit        <= split_write;
+      grew           <= write_here & ~{2{split_write}};
+      shrank         <= read_here & ~{2{split_write}};
+      held           <= ~write_here & ~read_here & ~{2{split_write}};
+      flagged        <= flag_here;
+      dropped        <= drop_here;
+      drops_cleared  <= drops_clear;
+      sticky_cleared <= sticky_clear;
+    end
+  end
 
-    assign write_here = do_write && (sel_odd == 1'(j));
-    assign read_here  = do_read && (sel_odd == 1'(j));
-    assign drop_here  = do_drop && (sel_odd == 1'(j));
+  for (genvar j = 0; j < 2; j++) begin : g_queue
+    logic [7:0] head_step;
+    logic [7:0] tail_step;
+    logic [3:0] first_free_slot;
+    logic       slot_take;         // the last flagged push found a free slot
+    logic [3:0] slot_read;         // slot state after the last pop
+    logic       full_up;
+    logic       room_zero;
+    logic       room_one;
+    logic       full_keep;
+    logic       keep_now;
+
+    assign head_step = (head[j] == last[j]) ? base[j] : head[j] + 8'd1;
+    assign tail_step = (tail[j] == last[j]) ? base[j] : tail[j] + 8'd1;
+
+    for (genvar i = 0; i < 4; i++) begin : g_last_match
+      assign slot_read[i] = slot_valid[j][i] && !(slot_index[j][i] == head[j]);
+    end
+
+    assign first_free_slot = ~slot_valid[j] & (slot_valid[j] + 4'd1);
+    assign slot_take       = !overflow[j] && (first_free_slot != 4'd0);
 
     logic [8:0] count_up;
     logic [8:0] count_down;
 
-    // Both neighbours are formed ahead of the grant, which only selects
     assign count_up   = count[j] + 9'd1;
     assign count_down = count[j] - 9'd1;
 
+    // The registered outcome is one-hot, so each current value is a plain AND-OR. A split write
+    // empties both queues whatever the grant of its cycle did.
+    assign head_now[j]     = ({8{resplit}} & base[j]) | ({8{shrank[j]}} & head_step) | ({8{!resplit && !shrank[j]}} & head[j]);
+    assign tail_now[j]     = ({8{resplit}} & base[j]) | ({8{grew[j]}} & tail_step) | ({8{!resplit && !grew[j]}} & tail[j]);
+    assign count_now[j]    = ({9{grew[j]}} & count_up) | ({9{shrank[j]}} & count_down) | ({9{held[j]}} & count[j]);
+
+    // While unindexed entries are queued, a new flagged entry moves the overflow index
     always_comb begin
-      count_next[j] = count[j];
-      if (split_write) begin
-        count_next[j] = 9'd0;
-      end else if (write_here) begin
-        count_next[j] = count_up;
-      end else if (read_here) begin
-        count_next[j] = count_down;
+      slot_now[j]     = slot_valid[j];
+      overflow_now[j] = overflow[j];
+      if (resplit) begin
+        slot_now[j]     = 4'd0;
+        overflow_now[j] = 1'b0;
+      end else if (flagged[j]) begin
+        slot_now[j]     = slot_take ? (slot_valid[j] | first_free_slot) : slot_valid[j];
+        overflow_now[j] = overflow[j] || !slot_take;
+      end else if (shrank[j]) begin
+        slot_now[j]     = slot_read;
+        overflow_now[j] = overflow[j] && !(overflow_index[j] == head[j]);
       end
     end
 
+    // The slot count for the status read is formed per outcome from the registers, beside slot_now
+    logic [2:0] slots_held;
+    logic [2:0] slots_left;
+
+    assign slots_held    = 3'(slot_valid[j][0]) + 3'(slot_valid[j][1]) + 3'(slot_valid[j][2]) + 3'(slot_valid[j][3]);
+    assign slots_left    = 3'(slot_read[0]) + 3'(slot_read[1]) + 3'(slot_read[2]) + 3'(slot_read[3]);
+    assign flag_count[j] = resplit ? 3'd0
+                         : (flagged[j] && slot_take) ? slots_held + 3'd1
+                         : shrank[j] ? slots_left
+                         : slots_held;
+
+    assign sticky_now[j] = (flagged[j] && !slot_take) || (sticky[j] && !sticky_cleared[j]);
+
+    always_comb begin
+      drops_now[j] = drop_count[j];
+      if (drops_cleared[j]) begin
+        drops_now[j] = 8'd0;
+      end else if (dropped[j] && drop_count[j] != 8'hff) begin
+        drops_now[j] = drop_count[j] + 8'd1;
+      end
+    end
+
+    // The full flag closes the loop through the arbiter, so it alone follows the grant at once
+    assign keep_now  = !write_here[j] && !read_here[j];
+    // Full is tested on the room register moved by the last outcome, so no adder sits on the way
+    assign room_zero = (resplit && capacity[j] == 9'd0) || (grew[j] && room[j] == 9'd1) || (held[j] && room[j] == 9'd0);
+    assign room_one  = (resplit && capacity[j] == 9'd1) || (grew[j] && room[j] == 9'd2) || (held[j] && room[j] == 9'd1)
+                     || (shrank[j] && room[j] == 9'd0);
+    assign full_up   = split_write ? (capacity[j] == 9'd0) : room_one;
+    assign full_keep = split_write ? (capacity[j] == 9'd0) : room_zero;
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        head[j]           <= (j == 0) ? 8'd0 : RESET_SPLIT;
-        tail[j]           <= (j == 0) ? 8'd0 : RESET_SPLIT;
-        count[j]          <= 9'd0;
-        full[j]           <= 1'b0;
-        slot_valid[j]     <= 4'd0;
-        overflow[j]       <= 1'b0;
-        sticky[j]         <= 1'b0;
-        drop_count[j]     <= 8'd0;
+        head[j]       <= (j == 0) ? 8'd0 : RESET_SPLIT;
+        tail[j]       <= (j == 0) ? 8'd0 : RESET_SPLIT;
+        count[j]      <= 9'd0;
+        room[j]       <= 9'(RESET_ROOM);
+        full[j]       <= 1'b0;
+        slot_valid[j] <= 4'd0;
+        overflow[j]   <= 1'b0;
+        sticky[j]     <= 1'b0;
+        drop_count[j] <= 8'd0;
       end else begin
-        count[j] <= count_next[j];
-        // Each case is compared ahead of the grant, which only selects
-        if (split_write) begin
-          full[j] <= (capacity[j] == 9'd0);
-        end else if (write_here) begin
-          full[j] <= (count_up == capacity[j]);
-        end else if (read_here) begin
-          full[j] <= 1'b0;
-        end else begin
-          full[j] <= (count[j] == capacity[j]);
-        end
-
-        // A new split empties both queues of the bank
-        if (split_write) begin
-          head[j]       <= base[j];
-          tail[j]       <= base[j];
-          slot_valid[j] <= 4'd0;
-          overflow[j]   <= 1'b0;
-        end else begin
-          if (write_here) begin
-            tail[j]  <= (tail[j] == last[j]) ? base[j] : tail[j] + 8'd1;
-            // While unindexed entries are queued, a new flagged entry moves the overflow index
-            if (sel_flag && !overflow[j] && first_free_slot[j] != 4'd0) begin
-              slot_valid[j] <= slot_valid[j] | first_free_slot[j];
-            end else if (sel_flag) begin
-              overflow[j] <= 1'b1;
-            end
-          end
-          if (read_here) begin
-            head[j]       <= (head[j] == last[j]) ? base[j] : head[j] + 8'd1;
-            slot_valid[j] <= slot_valid[j] & ~head_match[j];
-            if (overflow[j] && overflow_index[j] == head[j]) begin
-              overflow[j] <= 1'b0;
-            end
-          end
-        end
-
-        if (write_here && sel_flag && (overflow[j] || first_free_slot[j] == 4'd0)) begin
-          sticky[j] <= 1'b1;
-        end else if (sticky_clear[j]) begin
-          sticky[j] <= 1'b0;
-        end
-
-        if (drops_clear[j]) begin
-          drop_count[j] <= 8'd0;
-        end else if (drop_here && drop_count[j] != 8'hff) begin
-          drop_count[j] <= drop_count[j] + 8'd1;
-        end
+        head[j]       <= head_now[j];
+        tail[j]       <= tail_now[j];
+        count[j]      <= count_now[j];
+        room[j]       <= ({9{resplit}} & capacity[j]) | ({9{grew[j]}} & (room[j] - 9'd1))
+                       | ({9{shrank[j]}} & (room[j] + 9'd1)) | ({9{held[j]}} & room[j]);
+        full[j]       <= (write_here[j] && full_up) || (keep_now && full_keep) || (read_here[j] && split_write && full_keep);
+        slot_valid[j] <= slot_now[j];
+        overflow[j]   <= overflow_now[j];
+        sticky[j]     <= sticky_now[j];
+        drop_count[j] <= drops_now[j];
       end
     end
 
@@ -254,11 +341,11 @@ module bank_ctrl (
     // A free slot follows the tail, so it holds the right index when a flagged push marks it valid.
     always_ff @(posedge clk) begin
       for (int i = 0; i < 4; i++) begin
-        if (!slot_valid[j][i]) begin
-          slot_index[j][i] <= tail[j];
+        if (!slot_now[j][i]) begin
+          slot_index[j][i] <= tail_now[j];
         end
       end
-      if (write_here && sel_flag && (overflow[j] || first_free_slot[j] == 4'd0)) begin
+      if (flagged[j] && !slot_take) begin
         overflow_index[j] <= tail[j];
       end
     end
@@ -274,12 +361,12 @@ module bank_ctrl (
       access_empty <= 1'b0;
       access_flag  <= 1'b0;
     end else begin
-      sram_enable  <= do_write || do_read;
-      sram_write   <= do_write;
-      sram_read    <= do_read;
+      sram_enable  <= (write_here != 2'b00) || (read_here != 2'b00);
+      sram_write   <= (write_here != 2'b00);
+      sram_read    <= (read_here != 2'b00);
       access_valid <= is_pop;
-      access_empty <= !do_read;
-      access_flag  <= do_read && head_flag[sel_odd];
+      access_empty <= (read_here == 2'b00);
+      access_flag  <= (read_here[0] && head_flag[0]) || (read_here[1] && head_flag[1]);
     end
   end
 

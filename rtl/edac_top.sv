@@ -145,6 +145,8 @@ module edac_top (
 
   // CONFIGURATION AND STATUS
   logic [9:0][7:0]      split;
+  logic [9:0][7:0]      split_last;
+  logic [9:0][8:0]      split_room;
   logic [9:0]           split_write;
   logic [19:0][4:0]     producer;
   logic [19:0][4:0]     consumer;
@@ -157,7 +159,7 @@ module edac_top (
   logic [9:0][1:0][7:0] bank_drops;
   logic [9:0][1:0]      bank_drops_clear;
   logic [9:0][1:0]      bank_sticky_clear;
-  logic [9:0][1:0][2:0] bank_free;
+  logic [9:0][1:0][3:0] bank_free;
   logic [1:0]           host_drop;
 
   // HALF CROSSBAR PORTS, INDEXED BY HALF (0 WEST, 1 EAST)
@@ -177,7 +179,7 @@ module edac_top (
   logic [1:0][4:0][10:0]   half_bank_valid;
   logic [1:0][10:0]        half_src_write;
   logic [1:0][10:0]        half_src_odd;
-  logic [1:0][10:0]        half_src_owner;
+  logic [1:0][10:0][3:0]   half_src_owner;
   logic [1:0][10:0]        half_src_flag;
   logic [1:0][10:0][4:0]   half_src_requester;
   logic [1:0][10:0][127:0] half_src_data;
@@ -187,26 +189,26 @@ module edac_top (
   logic [1:0][4:0]         half_bank_rsp_flag;
   logic [1:0][4:0][4:0]    half_bank_rsp_requester;
   logic [1:0][4:0][127:0]  half_bank_rsp_data;
-  logic [1:0][9:0][2:0]    half_free;       // queues of a half, by local bank and queue bit
+  logic [1:0][9:0][3:0]    half_free;       // queues of a half, by local bank and queue bit
 
   // CROSS LINK, INDEXED BY SENDING HALF
   logic [1:0]              send_valid;
   logic [1:0]              send_write;
-  logic [1:0][2:0]         send_bank;
+  logic [1:0][4:0]         send_bank;
   logic [1:0]              send_odd;
-  logic [1:0]              send_owner;
+  logic [1:0][3:0]         send_owner;
   logic [1:0][4:0]         send_requester;
   logic [1:0]              send_flag;
   logic [1:0][127:0]       send_data;
   logic [1:0]              send_ready;
   logic [1:0]              notice_valid;
   logic [1:0][4:0]         notice_requester;
-  logic [1:0][9:0][2:0]    far_free;
+  logic [1:0][9:0][3:0]    far_free;
   logic [1:0]              link_valid;
   logic [1:0]              link_write;
-  logic [1:0][2:0]         link_bank;
+  logic [1:0][4:0]         link_bank;
   logic [1:0]              link_odd;
-  logic [1:0]              link_owner;
+  logic [1:0][3:0]         link_owner;
   logic [1:0][4:0]         link_requester;
   logic [1:0]              link_flag;
   logic [1:0][127:0]       link_data;
@@ -298,6 +300,8 @@ module edac_top (
     .reg_wdata    (reg_wdata),
     .reg_rdata    (reg_rdata),
     .split        (split),
+    .split_last   (split_last),
+    .split_room   (split_room),
     .split_write  (split_write),
     .producer     (producer),
     .consumer     (consumer),
@@ -654,7 +658,7 @@ module edac_top (
     .head_flag        (link_flag[0]),
     .head_data        (link_data[0]),
     .head_grant       (link_grant[0]),
-    .free_clip        (half_free[1])
+    .free_above       (half_free[1])
   );
 
   // CROSS LINK, EAST TO WEST
@@ -683,7 +687,7 @@ module edac_top (
     .head_flag        (link_flag[1]),
     .head_data        (link_data[1]),
     .head_grant       (link_grant[1]),
-    .free_clip        (half_free[0])
+    .free_above       (half_free[0])
   );
 
   // BANK 0
@@ -691,6 +695,8 @@ module edac_top (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .split         (split[0]),
+    .split_last    (split_last[0]),
+    .split_room    (split_room[0]),
     .split_write   (split_write[0]),
     .src_valid     (bank_src_valid[0]),
     .src_write     (half_src_write[0]),
@@ -706,7 +712,7 @@ module edac_top (
     .rsp_requester (bank_rsp_requester[0]),
     .rsp_data      (bank_rsp_data[0]),
     .level         (bank_level[0]),
-    .free_clip     (bank_free[0]),
+    .free_above    (bank_free[0]),
     .flag_count    (bank_flag_count[0]),
     .flag_sticky   (bank_flag_sticky[0]),
     .drops         (bank_drops[0]),
@@ -719,6 +725,8 @@ module edac_top (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .split         (split[1]),
+    .split_last    (split_last[1]),
+    .split_room    (split_room[1]),
     .split_write   (split_write[1]),
     .src_valid     (bank_src_valid[1]),
     .src_write     (half_src_write[1]),
@@ -734,7 +742,7 @@ module edac_top (
     .rsp_requester (bank_rsp_requester[1]),
     .rsp_data      (bank_rsp_data[1]),
     .level         (bank_level[1]),
-    .free_clip     (bank_free[1]),
+    .free_above    (bank_free[1]),
     .flag_count    (bank_flag_count[1]),
     .flag_sticky   (bank_flag_sticky[1]),
     .drops         (bank_drops[1]),
@@ -747,6 +755,8 @@ module edac_top (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .split         (split[2]),
+    .split_last    (split_last[2]),
+    .split_room    (split_room[2]),
     .split_write   (split_write[2]),
     .src_valid     (bank_src_valid[2]),
     .src_write     (half_src_write[0]),
@@ -762,7 +772,7 @@ module edac_top (
     .rsp_requester (bank_rsp_requester[2]),
     .rsp_data      (bank_rsp_data[2]),
     .level         (bank_level[2]),
-    .free_clip     (bank_free[2]),
+    .free_above    (bank_free[2]),
     .flag_count    (bank_flag_count[2]),
     .flag_sticky   (bank_flag_sticky[2]),
     .drops         (bank_drops[2]),
@@ -775,6 +785,8 @@ module edac_top (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .split         (split[3]),
+    .split_last    (split_last[3]),
+    .split_room    (split_room[3]),
     .split_write   (split_write[3]),
     .src_valid     (bank_src_valid[3]),
     .src_write     (half_src_write[1]),
@@ -790,7 +802,7 @@ module edac_top (
     .rsp_requester (bank_rsp_requester[3]),
     .rsp_data      (bank_rsp_data[3]),
     .level         (bank_level[3]),
-    .free_clip     (bank_free[3]),
+    .free_above    (bank_free[3]),
     .flag_count    (bank_flag_count[3]),
     .flag_sticky   (bank_flag_sticky[3]),
     .drops         (bank_drops[3]),
@@ -803,6 +815,8 @@ module edac_top (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .split         (split[4]),
+    .split_last    (split_last[4]),
+    .split_room    (split_room[4]),
     .split_write   (split_write[4]),
     .src_valid     (bank_src_valid[4]),
     .src_write     (half_src_write[0]),
@@ -818,7 +832,7 @@ module edac_top (
     .rsp_requester (bank_rsp_requester[4]),
     .rsp_data      (bank_rsp_data[4]),
     .level         (bank_level[4]),
-    .free_clip     (bank_free[4]),
+    .free_above    (bank_free[4]),
     .flag_count    (bank_flag_count[4]),
     .flag_sticky   (bank_flag_sticky[4]),
     .drops         (bank_drops[4]),
@@ -831,6 +845,8 @@ module edac_top (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .split         (split[5]),
+    .split_last    (split_last[5]),
+    .split_room    (split_room[5]),
     .split_write   (split_write[5]),
     .src_valid     (bank_src_valid[5]),
     .src_write     (half_src_write[1]),
@@ -846,7 +862,7 @@ module edac_top (
     .rsp_requester (bank_rsp_requester[5]),
     .rsp_data      (bank_rsp_data[5]),
     .level         (bank_level[5]),
-    .free_clip     (bank_free[5]),
+    .free_above    (bank_free[5]),
     .flag_count    (bank_flag_count[5]),
     .flag_sticky   (bank_flag_sticky[5]),
     .drops         (bank_drops[5]),
@@ -859,6 +875,8 @@ module edac_top (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .split         (split[6]),
+    .split_last    (split_last[6]),
+    .split_room    (split_room[6]),
     .split_write   (split_write[6]),
     .src_valid     (bank_src_valid[6]),
     .src_write     (half_src_write[0]),
@@ -874,7 +892,7 @@ module edac_top (
     .rsp_requester (bank_rsp_requester[6]),
     .rsp_data      (bank_rsp_data[6]),
     .level         (bank_level[6]),
-    .free_clip     (bank_free[6]),
+    .free_above    (bank_free[6]),
     .flag_count    (bank_flag_count[6]),
     .flag_sticky   (bank_flag_sticky[6]),
     .drops         (bank_drops[6]),
@@ -887,6 +905,8 @@ module edac_top (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .split         (split[7]),
+    .split_last    (split_last[7]),
+    .split_room    (split_room[7]),
     .split_write   (split_write[7]),
     .src_valid     (bank_src_valid[7]),
     .src_write     (half_src_write[1]),
@@ -902,7 +922,7 @@ module edac_top (
     .rsp_requester (bank_rsp_requester[7]),
     .rsp_data      (bank_rsp_data[7]),
     .level         (bank_level[7]),
-    .free_clip     (bank_free[7]),
+    .free_above    (bank_free[7]),
     .flag_count    (bank_flag_count[7]),
     .flag_sticky   (bank_flag_sticky[7]),
     .drops         (bank_drops[7]),
@@ -915,6 +935,8 @@ module edac_top (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .split         (split[8]),
+    .split_last    (split_last[8]),
+    .split_room    (split_room[8]),
     .split_write   (split_write[8]),
     .src_valid     (bank_src_valid[8]),
     .src_write     (half_src_write[0]),
@@ -930,7 +952,7 @@ module edac_top (
     .rsp_requester (bank_rsp_requester[8]),
     .rsp_data      (bank_rsp_data[8]),
     .level         (bank_level[8]),
-    .free_clip     (bank_free[8]),
+    .free_above    (bank_free[8]),
     .flag_count    (bank_flag_count[8]),
     .flag_sticky   (bank_flag_sticky[8]),
     .drops         (bank_drops[8]),
@@ -943,6 +965,8 @@ module edac_top (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .split         (split[9]),
+    .split_last    (split_last[9]),
+    .split_room    (split_room[9]),
     .split_write   (split_write[9]),
     .src_valid     (bank_src_valid[9]),
     .src_write     (half_src_write[1]),
@@ -958,7 +982,7 @@ module edac_top (
     .rsp_requester (bank_rsp_requester[9]),
     .rsp_data      (bank_rsp_data[9]),
     .level         (bank_level[9]),
-    .free_clip     (bank_free[9]),
+    .free_above    (bank_free[9]),
     .flag_count    (bank_flag_count[9]),
     .flag_sticky   (bank_flag_sticky[9]),
     .drops         (bank_drops[9]),

@@ -38,50 +38,111 @@ module host_egress (
 
   logic                  issue_side;     // side preferred for the next pop
   logic                  expect_side;    // side of the next payload out
+  logic                  has_payload;
   logic                  output_load;
   logic                  take;
-  logic [1:0]            take_side;
-  logic [1:0]            room;
+
+  // Pop issue for either outcome of the output register
+  logic [1:0]            issue_case;
+  logic [1:0]            issue_to_case;
+  logic [1:0][1:0][2:0]  reserved_case;
+  logic [1:0][2:0]       credit_case;
+  logic [1:0][1:0][2:0]  stored_case;
+  logic [1:0][2:0]       reserved_up;
+  logic [1:0][2:0]       reserved_down;
+  logic [1:0][2:0]       reserved_down2;
+  logic [1:0][2:0]       stored_up;
+  logic [1:0][2:0]       stored_down;
+  logic [2:0]            credit_up;
+  logic [2:0]            credit_down;
   logic                  issue;
   logic                  issue_to;
-  logic [1:0]            issue_here;
 
   // Side and queue of every pop in flight, in issue order
   logic [7:0][5:0]       flight;
   logic [2:0]            flight_write;
+  logic                  pop_side;
   logic [2:0]            flight_read;
   logic                  response_side;
   logic [4:0]            response_queue;
   logic [1:0]            store_here;
   logic [1:0]            empty_here;
+  logic [1:0]            take_side;
 
   logic                  out_clk;
 
   // OUTPUT REGISTER
+  assign has_payload = (stored[expect_side] != 3'd0);
   assign output_load = !tvalid || tready;
-  assign take        = output_load && (stored[expect_side] != 3'd0);
+  assign take        = output_load && has_payload;
   assign take_side   = {take && expect_side, take && !expect_side};
 
   // POP ISSUE
   // A slot freed by the payload leaving now can be reused at once, which keeps one pop per cycle.
-  for (genvar x = 0; x < 2; x++) begin : g_room
-    assign room[x] = (reserved[x] != 3'd4) || take_side[x];
-  end
+  // tready arrives late, so the issue and its counters are formed for both values of output_load,
+  // which selects between them.
+  for (genvar t = 0; t < 2; t++) begin : g_case
+    logic [1:0] leave;
+    logic [1:0] room;
+    logic [1:0] issue_here;
 
-  always_comb begin
-    issue    = 1'b0;
-    issue_to = issue_side;
-    if (enable && (credit != 3'd0 || pop_credit)) begin
-      if (room[issue_side]) begin
-        issue = 1'b1;
-      end else if (room[!issue_side]) begin
-        issue    = 1'b1;
-        issue_to = !issue_side;
+    assign leave = (t == 1) ? {has_payload && expect_side, has_payload && !expect_side} : 2'b00;
+
+    for (genvar x = 0; x < 2; x++) begin : g_room
+      assign room[x] = (reserved[x] != 3'd4) || leave[x];
+    end
+
+    always_comb begin
+      issue_case[t]    = 1'b0;
+      issue_to_case[t] = issue_side;
+      if (enable && (credit != 3'd0 || pop_credit)) begin
+        if (room[issue_side]) begin
+          issue_case[t] = 1'b1;
+        end else if (room[!issue_side]) begin
+          issue_case[t]    = 1'b1;
+          issue_to_case[t] = !issue_side;
+        end
       end
     end
+
+    assign issue_here = {issue_case[t] && issue_to_case[t], issue_case[t] && !issue_to_case[t]};
+
+    // Each counter moves by at most two, and its neighbours are formed from the register alone
+    for (genvar x = 0; x < 2; x++) begin : g_reserved
+      always_comb begin
+        case ({issue_here[x], leave[x], empty_here[x]})
+          3'b100:                 reserved_case[t][x] = reserved_up[x];
+          3'b010, 3'b001, 3'b111: reserved_case[t][x] = reserved_down[x];
+          3'b011:                 reserved_case[t][x] = reserved_down2[x];
+          default:                reserved_case[t][x] = reserved[x];
+        endcase
+      end
+
+      always_comb begin
+        case ({store_here[x], leave[x]})
+          2'b10:   stored_case[t][x] = stored_up[x];
+          2'b01:   stored_case[t][x] = stored_down[x];
+          default: stored_case[t][x] = stored[x];
+        endcase
+      end
+    end
+
+    assign credit_case[t] = (issue_case[t] == pop_credit) ? credit : issue_case[t] ? credit_down : credit_up;
   end
 
-  assign issue_here = {issue && issue_to, issue && !issue_to};
+  for (genvar x = 0; x < 2; x++) begin : g_step
+    assign reserved_up[x]    = reserved[x] + 3'd1;
+    assign reserved_down[x]  = reserved[x] - 3'd1;
+    assign reserved_down2[x] = reserved[x] - 3'd2;
+    assign stored_up[x]      = stored[x] + 3'd1;
+    assign stored_down[x]    = stored[x] - 3'd1;
+  end
+
+  assign credit_up   = credit + 3'd1;
+  assign credit_down = credit - 3'd1;
+
+  assign issue    = output_load ? issue_case[1] : issue_case[0];
+  assign issue_to = output_load ? issue_to_case[1] : issue_to_case[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -91,18 +152,26 @@ module host_egress (
       flight_write <= 3'd0;
     end else begin
       pop_valid <= issue;
-      credit    <= credit - 3'(issue) + 3'(pop_credit);
+      credit    <= output_load ? credit_case[1] : credit_case[0];
       if (issue) begin
-        issue_side   <= !issue_to;
+        issue_side <= !issue_to;
+      end
+      if (pop_valid) begin
         flight_write <= flight_write + 3'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (issue) begin
-      pop_queue            <= issue_to ? queue_b : queue_a;
-      flight[flight_write] <= {issue_to, issue_to ? queue_b : queue_a};
+    pop_queue <= issue_to ? queue_b : queue_a;
+    pop_side  <= issue_to;
+  end
+
+  // The flight record is written from the pop register a cycle after the issue, which keeps tready
+  // away from its enables. Its response comes back at least six cycles later.
+  always_ff @(posedge clk) begin
+    if (pop_valid) begin
+      flight[flight_write] <= {pop_side, pop_queue};
     end
   end
 
@@ -128,8 +197,8 @@ module host_egress (
         write_pointer[x] <= 2'd0;
         read_pointer[x]  <= 2'd0;
       end else begin
-        reserved[x] <= reserved[x] + 3'(issue_here[x]) - 3'(take_side[x]) - 3'(empty_here[x]);
-        stored[x]   <= stored[x] + 3'(store_here[x]) - 3'(take_side[x]);
+        reserved[x] <= output_load ? reserved_case[1][x] : reserved_case[0][x];
+        stored[x]   <= output_load ? stored_case[1][x] : stored_case[0][x];
         if (store_here[x]) begin
           write_pointer[x] <= write_pointer[x] + 2'd1;
         end

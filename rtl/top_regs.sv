@@ -12,6 +12,8 @@ module top_regs (
 
   // CONFIGURATION
   output logic [9:0][7:0]  split,
+  output logic [9:0][7:0]  split_last,
+  output logic [9:0][8:0]  split_room,
   output logic [9:0]       split_write,
   output logic [19:0][4:0] producer,
   output logic [19:0][4:0] consumer,
@@ -66,15 +68,21 @@ module top_regs (
   assign write_strobe = reg_access && reg_write;
 
   // SPLIT POINTS
+  // The last entry of the lower queue and the size of the upper queue are loaded together with the
+  // split, so the banks get them from registers.
   for (genvar b = 0; b < 10; b++) begin : g_split
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         split[b]       <= 8'h80;
+        split_last[b]  <= 8'h7f;
+        split_room[b]  <= 9'd128;
         split_write[b] <= 1'b0;
       end else begin
         split_write[b] <= write_strobe && (reg_addr == ADDR_SPLIT + 8'(b));
         if (write_strobe && (reg_addr == ADDR_SPLIT + 8'(b))) begin
-          split[b] <= reg_wdata;
+          split[b]      <= reg_wdata;
+          split_last[b] <= reg_wdata - 8'd1;
+          split_room[b] <= 9'd256 - {1'b0, reg_wdata};
         end
       end
     end
@@ -138,39 +146,25 @@ module top_regs (
 
   // READ DATA
   // The ring node samples the read data in the access cycle, so this multiplexer is not registered.
+  // Every address names one register, so the terms are simply ORed, which keeps the tree shallow.
   always_comb begin
     reg_rdata = 8'd0;
     for (int b = 0; b < 10; b++) begin
-      if (reg_addr == ADDR_SPLIT + 8'(b)) begin
-        reg_rdata = split[b];
-      end
+      reg_rdata = reg_rdata | ({8{reg_addr == ADDR_SPLIT + 8'(b)}} & split[b]);
     end
     for (int q = 0; q < 20; q++) begin
-      if (reg_addr == ADDR_PRODUCER + 8'(q)) begin
-        reg_rdata = {3'd0, producer[q]};
-      end
-      if (reg_addr == ADDR_CONSUMER + 8'(q)) begin
-        reg_rdata = {3'd0, consumer[q]};
-      end
-      if (reg_addr == ADDR_FLAGS + 8'(q)) begin
-        reg_rdata = {4'd0, flag_sticky[q], flag_count[q]};
-      end
-      if (reg_addr == ADDR_DROPS + 8'(q)) begin
-        reg_rdata = drops[q];
-      end
-      if (reg_addr == ADDR_LEVEL + 8'(q)) begin
-        reg_rdata = level[q];
-      end
+      reg_rdata = reg_rdata | ({8{reg_addr == ADDR_PRODUCER + 8'(q)}} & {3'd0, producer[q]})
+                            | ({8{reg_addr == ADDR_CONSUMER + 8'(q)}} & {3'd0, consumer[q]})
+                            | ({8{reg_addr == ADDR_FLAGS + 8'(q)}} & {4'd0, flag_sticky[q], flag_count[q]})
+                            | ({8{reg_addr == ADDR_DROPS + 8'(q)}} & drops[q])
+                            | ({8{reg_addr == ADDR_LEVEL + 8'(q)}} & level[q]);
     end
-    case (reg_addr)
-      ADDR_HOUT0_QA:  reg_rdata = {3'd0, hout_queue_a[0]};
-      ADDR_HOUT0_QB:  reg_rdata = {3'd0, hout_queue_b[0]};
-      ADDR_HOUT1_QA:  reg_rdata = {3'd0, hout_queue_a[1]};
-      ADDR_HOUT1_QB:  reg_rdata = {3'd0, hout_queue_b[1]};
-      ADDR_HOUT_EN:   reg_rdata = {6'd0, hout_enable};
-      ADDR_HIN_DROPS: reg_rdata = hin_drops;
-      default: ;
-    endcase
+    reg_rdata = reg_rdata | ({8{reg_addr == ADDR_HOUT0_QA}} & {3'd0, hout_queue_a[0]})
+                          | ({8{reg_addr == ADDR_HOUT0_QB}} & {3'd0, hout_queue_b[0]})
+                          | ({8{reg_addr == ADDR_HOUT1_QA}} & {3'd0, hout_queue_a[1]})
+                          | ({8{reg_addr == ADDR_HOUT1_QB}} & {3'd0, hout_queue_b[1]})
+                          | ({8{reg_addr == ADDR_HOUT_EN}} & {6'd0, hout_enable})
+                          | ({8{reg_addr == ADDR_HIN_DROPS}} & hin_drops);
   end
 
 endmodule

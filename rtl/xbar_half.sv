@@ -30,7 +30,7 @@ module xbar_half #(
   output logic [4:0][10:0]   bank_valid,
   output logic [10:0]        src_write,
   output logic [10:0]        src_odd,
-  output logic [10:0]        src_owner,
+  output logic [10:0][3:0]   src_owner,       // consumer of queue 1 or 0, producer of queue 1 or 0
   output logic [10:0]        src_flag,
   output logic [10:0][4:0]   src_requester,
   output logic [10:0][127:0] src_data,
@@ -44,23 +44,23 @@ module xbar_half #(
   // CROSS LINK, REQUESTS TO THE OTHER HALF
   output logic               send_valid,
   output logic               send_write,
-  output logic [2:0]         send_bank,
+  output logic [4:0]         send_bank,
   output logic               send_odd,
-  output logic               send_owner,
+  output logic [3:0]         send_owner,
   output logic [4:0]         send_requester,
   output logic               send_flag,
   output logic [127:0]       send_data,
   input  logic               send_ready,
   input  logic               notice_valid,
   input  logic [4:0]         notice_requester,
-  input  logic [9:0][2:0]    far_free,
+  input  logic [9:0][3:0]    far_free,
 
   // CROSS LINK, REQUESTS FROM THE OTHER HALF
   input  logic               link_valid,
   input  logic               link_write,
-  input  logic [2:0]         link_bank,
+  input  logic [4:0]         link_bank,
   input  logic               link_odd,
-  input  logic               link_owner,
+  input  logic [3:0]         link_owner,
   input  logic [4:0]         link_requester,
   input  logic               link_flag,
   input  logic [127:0]       link_data,
@@ -89,28 +89,30 @@ module xbar_half #(
     return (i < 4) ? 5'(8 + 4 * HALF + i) : 5'(18 + HALF);
   endfunction
 
-  // Route of a queue: {above 19, in this half, one-hot local bank}; queues above 19 name no bank
+  // Route of a queue: above 19, near (valid and in this half), one-hot local bank
   function automatic logic [6:0] route_of(input logic [4:1] queue);
     logic invalid;
     invalid = (queue[4:2] > 3'd4);
-    return {invalid, queue[1] == THIS_HALF, invalid ? 5'd1 : 5'(5'd1 << queue[4:2])};
+    return {invalid, !invalid && queue[1] == THIS_HALF, invalid ? 5'd1 : 5'(5'd1 << queue[4:2])};
   endfunction
 
-  function automatic logic [4:0] owner_of(input logic [19:0][4:0] owners, input logic [4:0] queue);
-    logic [4:0] result;
-    result = 5'd31;
+  // The owner registers are compared with the requester ahead of time, so a request that arrives
+  // late in the cycle (host-in) only selects one bit
+  function automatic logic [19:0] owned_by(input logic [19:0][4:0] owners, input logic [4:0] requester);
+    logic [19:0] result;
     for (int q = 0; q < 20; q++) begin
-      if (queue == 5'(q)) begin
-        result = owners[q];
-      end
+      result[q] = (owners[q] == requester);
     end
     return result;
   endfunction
 
-  // Queues of the other half are numbered by their local bank and queue bit
-  function automatic logic [2:0] far_space(input logic [9:0][2:0] space, input logic [4:0] bank, input logic odd);
-    logic [2:0] result;
-    result = 3'd0;
+  function automatic logic owner_of(input logic [19:0] owned, input logic [4:0] queue);
+    return (queue < 5'd20) ? owned[queue] : 1'b0;
+  endfunction
+
+  function automatic logic [3:0] far_room(input logic [9:0][3:0] space, input logic [4:0] bank, input logic odd);
+    logic [3:0] result;
+    result = 4'd0;
     for (int k = 0; k < 5; k++) begin
       if (bank[k]) begin
         result = result | space[2 * k + int'(odd)];
@@ -118,6 +120,7 @@ module xbar_half #(
     end
     return result;
   endfunction
+
 
   logic [10:0]       source_grant;
   logic [9:0]        send_candidate;
@@ -131,9 +134,11 @@ module xbar_half #(
   logic [4:0]        push_invalid;
   logic [4:0]        push_near;
   logic [4:0][4:0]   push_bank;       // one-hot local bank
-  logic [4:0]        push_owner;      // the requester is the queue's producer
+  logic [4:0][1:0]   push_owner;      // the requester is the producer, by queue bit
   logic [4:0]        push_taken;
   logic [4:0][2:0]   push_pending;    // far pushes not yet seen in far_free
+  logic [4:0][3:0]   head_room;       // far queue of the head has more than v free entries
+  logic [4:0][4:0]   push_request;    // the head requests local bank k
 
   // POP SIDE
   logic [4:0]        pop_head_valid;
@@ -148,13 +153,11 @@ module xbar_half #(
 
   // NEAR PADS, A HEAD AND A SECOND ENTRY
   logic [4:0]        pad_valid;
-  logic [4:0]        pad_odd;
-  logic [4:0]        pad_owner;
+  logic [4:0][1:0]   pad_owner;
   logic [4:0][4:0]   pad_bank;
   logic [4:0]        pad_ready;       // registered: the pad can take a pop
   logic [4:0]        spare_valid;
-  logic [4:0]        spare_odd;
-  logic [4:0]        spare_owner;
+  logic [4:0][1:0]   spare_owner;
   logic [4:0][4:0]   spare_bank;
 
   always_comb begin
@@ -168,44 +171,78 @@ module xbar_half #(
 
   // PUSH REQUESTERS
   for (genvar i = 0; i < 5; i++) begin : g_push
+    logic       owner;
+    logic [6:0] route;
+    logic       head_load;
+    logic [6:0] next_look;       // queue bit, near bit and one-hot bank of the next head
     logic [2:0] pending_next;
+    logic [3:0] room_next;
+    logic       room_ok;
+    logic [4:0] request_next;
 
-    // The route and the producer match are decoded on entry, so the head feeds the banks from registers
+    // The route and the producer match are decoded on entry, so the head feeds the banks from registers.
+    // The queue bit, the near bit and the bank are adjacent, so they can be looked at ahead of the
+    // head's load.
+    assign owner = owner_of(owned_by(producer, push_id(i)), push_queue[i]);
+    assign route = route_of(push_queue[i][4:1]);
+
     xbar_ingress #(
-      .WIDTH (142)
+      .WIDTH      (143),
+      .LOOK_LOW   (128),
+      .LOOK_WIDTH (7)
     ) u_ingress (
       .clk        (clk),
       .rst_n      (rst_n),
       .test_mode  (test_mode),
       .push       (push_valid[i]),
-      .push_data  ({owner_of(producer, push_queue[i]) == push_id(i), route_of(push_queue[i][4:1]),
-                    push_flag[i], push_queue[i], push_data[i]}),
+      .push_data  ({owner && push_queue[i][0], owner && !push_queue[i][0], route[6], push_flag[i], push_queue[i],
+                    route[5:0], push_data[i]}),
       .head_valid (push_head_valid[i]),
-      .head_data  ({push_owner[i], push_invalid[i], push_near[i], push_bank[i], push_head_flag[i], push_head_queue[i],
+      .head_data  ({push_owner[i], push_invalid[i], push_head_flag[i], push_head_queue[i], push_near[i], push_bank[i],
                     push_head_data[i]}),
+      .head_load  (head_load),
+      .next_look  (next_look),
       .pop        (push_taken[i])
     );
 
-    // A producer's far push leaves only when the far queue has room for it and the pushes in flight
-    assign send_candidate[i] = push_head_valid[i] && !push_invalid[i] && !push_near[i] && send_ready
-                             && (push_pending[i] != 3'd4)
-                             && (!push_owner[i] || (far_space(far_free, push_bank[i], push_head_queue[i][0]) > push_pending[i]));
+    // SEND CHECK
+    // A producer's far push leaves only when the far queue has room for it and the pushes in flight.
+    // Queues of the other half are numbered by their local bank and queue bit, and their space comes
+    // compared with every possible count in flight. The space passes two registers after the bank:
+    // far_free in the link and head_room here, which already picks the queue of the head that the
+    // ingress buffer holds in the next cycle. The check itself then starts from registers.
+    assign room_next = head_load ? far_room(far_free, next_look[4:0], next_look[6])
+                                 : far_room(far_free, push_bank[i], push_head_queue[i][0]);
 
-    // A near push leaves when its bank takes it
-    assign push_taken[i] = source_grant[i] || send_grant[i] || (push_head_valid[i] && push_invalid[i]);
+    assign room_ok = (push_pending[i] == 3'd0 && head_room[i][0]) || (push_pending[i] == 3'd1 && head_room[i][1])
+                  || (push_pending[i] == 3'd2 && head_room[i][2]) || (push_pending[i] == 3'd3 && head_room[i][3]);
 
-    assign pending_next = push_pending[i] + 3'(send_grant[i])
-                        - 3'(notice_valid && notice_requester == push_id(i));
+    // The request of the head to its local bank is registered the same way, so the bank arbiters
+    // start from flops
+    assign request_next = head_load ? (next_look[4:0] & {5{next_look[5]}})
+                                    : (push_bank[i] & {5{push_head_valid[i] && push_near[i] && !push_taken[i]}});
+
+    assign pending_next = push_pending[i] + 3'(send_grant[i]) - 3'(notice_valid && notice_requester == push_id(i));
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         push_pending[i] <= 3'd0;
         push_credit[i]  <= 1'b0;
+        head_room[i]    <= 4'd0;
+        push_request[i] <= 5'd0;
       end else begin
         push_pending[i] <= pending_next;
         push_credit[i]  <= push_taken[i];
+        head_room[i]    <= room_next;
+        push_request[i] <= request_next;
       end
     end
+
+    assign send_candidate[i] = push_head_valid[i] && !push_invalid[i] && !push_near[i] && send_ready
+                             && (push_pending[i] != 3'd4) && ((push_owner[i] == 2'b00) || room_ok);
+
+    // A near push leaves when its bank takes it
+    assign push_taken[i] = source_grant[i] || send_grant[i] || (push_head_valid[i] && push_invalid[i]);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -227,9 +264,11 @@ module xbar_half #(
       .rst_n      (rst_n),
       .test_mode  (test_mode),
       .push       (pop_valid[p]),
-      .push_data  ({owner_of(consumer, pop_queue[p]) == pop_id(p), route_of(pop_queue[p][4:1]), pop_queue[p]}),
+      .push_data  ({owner_of(owned_by(consumer, pop_id(p)), pop_queue[p]), route_of(pop_queue[p][4:1]), pop_queue[p]}),
       .head_valid (pop_head_valid[p]),
       .head_data  ({pop_owner[p], pop_invalid[p], pop_near[p], pop_bank[p], pop_head_queue[p]}),
+      .head_load  (),
+      .next_look  (),
       .pop        (pop_taken[p])
     );
 
@@ -256,13 +295,18 @@ module xbar_half #(
     end
 
     // NEAR PAD
-    logic head_free;
-    logic head_next;
-    logic spare_next;
+    // The bank grant comes late, so both of its outcomes are formed first and the grant selects.
+    logic       granted;
+    logic [1:0] head_case;
+    logic [1:0] spare_case;
+    logic [1:0] owner_to;
 
-    assign head_free  = !pad_valid[p] || source_grant[5 + p];
-    assign head_next  = head_free ? (spare_valid[p] || pop_exit_near[p]) : 1'b1;
-    assign spare_next = head_free ? (spare_valid[p] && pop_exit_near[p]) : (spare_valid[p] || pop_exit_near[p]);
+    assign granted = source_grant[5 + p];
+
+    assign head_case[1]  = spare_valid[p] || pop_exit_near[p];
+    assign spare_case[1] = spare_valid[p] && pop_exit_near[p];
+    assign head_case[0]  = pad_valid[p] || head_case[1];
+    assign spare_case[0] = pad_valid[p] ? head_case[1] : spare_case[1];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -270,25 +314,23 @@ module xbar_half #(
         spare_valid[p] <= 1'b0;
         pad_ready[p]   <= 1'b0;
       end else begin
-        pad_valid[p]   <= head_next;
-        spare_valid[p] <= spare_next;
-        pad_ready[p]   <= !(head_next && spare_next);
+        pad_valid[p]   <= granted ? head_case[1] : head_case[0];
+        spare_valid[p] <= granted ? spare_case[1] : spare_case[0];
+        pad_ready[p]   <= granted ? !(head_case[1] && spare_case[1]) : !(head_case[0] && spare_case[0]);
       end
     end
 
+    assign owner_to   = {pop_owner[p] && pop_head_queue[p][0], pop_owner[p] && !pop_head_queue[p][0]};
+
     always_ff @(posedge clk) begin
-      if (head_free && spare_valid[p]) begin
-        pad_odd[p]   <= spare_odd[p];
-        pad_owner[p] <= spare_owner[p];
-        pad_bank[p]  <= spare_bank[p];
-      end else if (head_free) begin
-        pad_odd[p]   <= pop_head_queue[p][0];
-        pad_owner[p] <= pop_owner[p];
-        pad_bank[p]  <= pop_bank[p];
+      if (granted || !pad_valid[p]) begin
+        pad_owner[p] <= spare_valid[p] ? spare_owner[p] : owner_to;
+        pad_bank[p]  <= spare_valid[p] ? spare_bank[p] : pop_bank[p];
       end
-      if (pop_exit_near[p] && !(head_free && !spare_valid[p])) begin
-        spare_odd[p]   <= pop_head_queue[p][0];
-        spare_owner[p] <= pop_owner[p];
+      // A pop leaves for the pad only while the spare is empty, and the spare keeps it only when the
+      // head is taken, so the spare can load on every exit
+      if (pop_exit_near[p]) begin
+        spare_owner[p] <= owner_to;
         spare_bank[p]  <= pop_bank[p];
       end
     end
@@ -305,52 +347,56 @@ module xbar_half #(
   );
 
   always_comb begin
-    send_bank      = 3'd0;
+    send_bank      = 5'd0;
     send_odd       = 1'b0;
-    send_owner     = 1'b0;
+    send_owner     = 4'd0;
     send_requester = 5'd0;
     send_flag      = 1'b0;
     send_data      = 128'd0;
     for (int i = 0; i < 5; i++) begin
       if (send_grant[i]) begin
-        send_bank      = send_bank | push_head_queue[i][4:2];
+        send_bank      = send_bank | push_bank[i];
         send_odd       = send_odd | push_head_queue[i][0];
-        send_owner     = send_owner | push_owner[i];
+        send_owner     = send_owner | {2'b00, push_owner[i]};
         send_requester = send_requester | push_id(i);
-        send_flag      = send_flag | push_head_flag[i];
-        send_data      = send_data | push_head_data[i];
+      end
+      // Only a push of the producer is written, so the wide data select leaves send_grant lightly loaded
+      if (send_grant[i] && push_owner[i] != 2'b00) begin
+        send_flag = send_flag | push_head_flag[i];
+        send_data = send_data | push_head_data[i];
       end
       if (send_grant[5 + i]) begin
-        send_bank      = send_bank | pop_head_queue[i][4:2];
+        send_bank      = send_bank | pop_bank[i];
         send_odd       = send_odd | pop_head_queue[i][0];
-        send_owner     = send_owner | pop_owner[i];
+        send_owner     = send_owner | {pop_owner[i] && pop_head_queue[i][0], pop_owner[i] && !pop_head_queue[i][0], 2'b00};
         send_requester = send_requester | pop_id(i);
       end
     end
   end
 
-  assign send_valid = (send_grant != '0);
+  // The arbiter grants whenever it has a candidate, so the valid does not wait for the grant
+  assign send_valid = (send_candidate != '0);
   assign send_write = (send_grant[4:0] != '0);
 
   // BANK SOURCES: PUSH HEADS 0-4, POP PADS 5-9, CROSS LINK 10
   for (genvar k = 0; k < 5; k++) begin : g_bank
     for (genvar i = 0; i < 5; i++) begin : g_source
-      assign bank_valid[k][i]     = push_head_valid[i] && !push_invalid[i] && push_near[i] && push_bank[i][k];
+      assign bank_valid[k][i]     = push_request[i][k];
       assign bank_valid[k][5 + i] = pad_valid[i] && pad_bank[i][k];
     end
-    assign bank_valid[k][10] = link_valid && (link_bank == 3'(k));
+    assign bank_valid[k][10] = link_valid && link_bank[k];
   end
 
   for (genvar i = 0; i < 5; i++) begin : g_source
     assign src_write[i]         = 1'b1;
     assign src_odd[i]           = push_head_queue[i][0];
-    assign src_owner[i]         = push_owner[i];
+    assign src_owner[i]         = {2'b00, push_owner[i]};
     assign src_flag[i]          = push_head_flag[i];
     assign src_requester[i]     = push_id(i);
     assign src_data[i]          = push_head_data[i];
     assign src_write[5 + i]     = 1'b0;
-    assign src_odd[5 + i]       = pad_odd[i];
-    assign src_owner[5 + i]     = pad_owner[i];
+    assign src_odd[5 + i]       = 1'b0;
+    assign src_owner[5 + i]     = {pad_owner[i], 2'b00};
     assign src_flag[5 + i]      = 1'b0;
     assign src_requester[5 + i] = pop_id(i);
     assign src_data[5 + i]      = 128'd0;

@@ -7,31 +7,31 @@ module xbar_link (
   // SENDING HALF
   input  logic             send_valid,
   input  logic             send_write,
-  input  logic [2:0]       send_bank,       // local bank in the receiving half
+  input  logic [4:0]       send_bank,       // one-hot local bank in the receiving half
   input  logic             send_odd,
-  input  logic             send_owner,
+  input  logic [3:0]       send_owner,      // consumer of queue 1 or 0, producer of queue 1 or 0
   input  logic [4:0]       send_requester,
   input  logic             send_flag,
   input  logic [127:0]     send_data,
   output logic             send_ready,
   output logic             notice_valid,
   output logic [4:0]       notice_requester,
-  output logic [9:0][2:0]  far_free,
+  output logic [9:0][3:0]  far_free,        // far queue q has more than v free entries, registered here
 
   // RECEIVING HALF
   output logic             head_valid,
   output logic             head_write,
-  output logic [2:0]       head_bank,
+  output logic [4:0]       head_bank,
   output logic             head_odd,
-  output logic             head_owner,
+  output logic [3:0]       head_owner,
   output logic [4:0]       head_requester,
   output logic             head_flag,
   output logic [127:0]     head_data,
   input  logic             head_grant,
-  input  logic [9:0][2:0]  free_clip
+  input  logic [9:0][3:0]  free_above
 );
 
-  localparam int WIDTH = 140;
+  localparam int WIDTH = 145;
 
   logic [WIDTH-1:0] send_record;
   logic [WIDTH-1:0] head_record;
@@ -45,7 +45,6 @@ module xbar_link (
 
   logic             notice_near_valid;
   logic [4:0]       notice_near_requester;
-  logic [9:0][2:0]  free_near;
 
   assign send_record = {send_write, send_bank, send_odd, send_owner, send_requester, send_flag, send_data};
   assign {head_write, head_bank, head_odd, head_owner, head_requester, head_flag, head_data} = head_record;
@@ -90,18 +89,18 @@ module xbar_link (
     skid_record <= send_record;
   end
 
-  // GRANT NOTICES AND FREE SPACE, ONE REGISTER ON EACH SIDE OF THE CENTRE
+  // GRANT NOTICES, ONE REGISTER ON EACH SIDE OF THE CENTRE
+  // The free space has its register here only. The sending half selects it into a register for
+  // each push requester, which is the second register of that path.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       notice_near_valid <= 1'b0;
       notice_valid      <= 1'b0;
-      free_near         <= '0;
       far_free          <= '0;
     end else begin
       notice_near_valid <= head_grant;
       notice_valid      <= notice_near_valid;
-      free_near         <= free_clip;
-      far_free          <= free_near;
+      far_free          <= free_above;
     end
   end
 

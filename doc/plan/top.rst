@@ -69,8 +69,8 @@ entry, because the SRAM writes before it reads.
 
 Each long hop is a single register-to-register cycle with only selection logic on it: ingress head to
 cross-link register (across the centre), pad or cross-link register to access register (corridor to bank
-field) and read-data register to response register (bank field to corridor, and across the centre for a
-far read).
+field), read-data register to response register (bank field to corridor, and across the centre for a
+far read) and the free-space register of the link to the room register of a far push (across the centre).
 
 Ingress and credits
 -------------------
@@ -78,7 +78,9 @@ Ingress and credits
 Every requester has a four-entry ingress buffer. Its oldest entry sits in a fixed head register, and the
 route of the request (local bank, near or far, queue above 19) and its owner bit are decoded on entry. The
 owner bit tells whether the requester is the producer (push) or consumer (pop) of the named queue, from
-the PRODUCER and CONSUMER registers at the time the request enters its buffer.
+the PRODUCER and CONSUMER registers at the time the request enters its buffer. Those registers are compared
+with the requester's number ahead of time, so a request that arrives late in the cycle (host-in, from its
+port) only selects one bit.
 
 An entry leaves the ingress buffer as follows, and a one-cycle credit pulse is registered at the edge it
 leaves:
@@ -110,6 +112,19 @@ local pop requesters and the head of the incoming cross-link buffer. Round-robin
 the last grant. The only request that is not eligible is a push by the producer to a full queue. The
 ingress check keeps such a push away from the cross link, so the link head never waits for space.
 
+The loop from the full flag through the arbiter back to the full flag must close in one cycle, so every
+input of the arbiter comes from a register through at most two gates:
+
+- Each push requester keeps a registered request to each local bank (its head is valid, near and names
+  that bank). It is formed for the head of the next cycle, and the pop of the head only selects.
+- The owner bit of a request is stored per queue and direction (producer of queue 0 or 1, consumer of
+  queue 0 or 1), decoded on entry, so the bank forms each outcome (write, drop, read of queue j) as a
+  vector over its sources and the grant is only ANDed with it and reduced.
+- The arbiter keeps a thermometer of the requesters above the last grant. A priority matrix is formed from
+  it alone, and each grant is one AND of its request with a NOR of the requests that beat it.
+- The write data select uses only grants of producer pushes, and the requester select only grants of pops,
+  so the 128-bit select has its own drivers and the grant stays lightly loaded.
+
 ================================= ================================================================
 Granted request                   Effect
 ================================= ================================================================
@@ -123,10 +138,20 @@ Queues
 ------
 
 Bank b holds queue 2b in entries 0 to SPLIT-1 and queue 2b+1 in entries SPLIT to 255, so queue 2b holds
-SPLIT entries and queue 2b+1 holds 256 - SPLIT. A queue is full when its count equals its size. With SPLIT
+SPLIT entries and queue 2b+1 holds 256 - SPLIT. The top registers load SPLIT - 1 and 256 - SPLIT together
+with SPLIT, so the banks take the last entry and the size of their queues from registers. A queue is full when its count equals its size. With SPLIT
 = 0 queue 2b holds nothing, and pushes by its producer wait for ever. A write to SPLIT[b] empties both
 queues of bank b (pointers, counts, flag slots and overflow state). The sticky overflow status and the
 drop counters are kept. LEVEL[q] is the count, 255 for 255 and 256.
+
+The wide queue state (head, tail, count, flag slots, overflow state, sticky bit and drop counter) is
+written one cycle after the grant. The bank registers the outcome of each grant (pushed, popped, flagged,
+dropped, split, one-hot per queue) and its state registers hold the queues as they stood in the cycle
+before. Every reader (address, flag of a popped entry, empty and full, status and free space) uses the
+current state, an AND-OR of the state registers and their neighbours selected by the registered outcome.
+Only the full flag follows the grant at once, from the room register (size - count), so the arbiter loop
+has no adder. In the cycle of a SPLIT write the free space sent to the other half is the new size, which
+is exact because SPLIT is written only while both queues are empty.
 
 SPLIT, PRODUCER and CONSUMER are meant to be written while the queues they touch are idle. Requests already
 in an ingress buffer keep the owner bit that they were given on entry.
@@ -157,10 +182,12 @@ Two registered signals return from the receiving half, each passing one register
 centre:
 
 - a grant notice with the requester number, which ends the requester's far request in flight;
-- the free space of each of the ten far queues, saturated at 7.
+- the free space of each of the ten far queues, as four bits that tell whether it exceeds 0, 1, 2 or 3.
+  It is registered in the link, and on the sending side the space of the queue named by the next head of
+  each push requester is selected into that requester's room register.
 
 A producer's far push may leave when the far queue's free space exceeds the requester's far pushes in
-flight. The free space is counted from the bank's registered count, and a push stays in flight until its
+flight. The room register and the count in flight are both registers, so the send check is two gates deep. The free space is counted from the bank's registered count, and a push stays in flight until its
 grant is visible in that space, so the check never admits a push that finds its queue full. At most four far
 requests of one requester are in flight, enough for one a cycle. Far responses need no arbitration,
 because at most one far request a cycle is granted in each direction.
@@ -181,7 +208,10 @@ popping one queue can deliver its entries out of order.
 
 ``hostH_out_tready`` drives the enables of the output register and of the return buffer read side directly.
 An AXI4-Stream source with registered outputs has to see the ready in the cycle it is sampled, so this is the
-one input of the top that reaches logic before a register.
+one input of the top that reaches logic before a register. Its budget leaves about 3 ns, so the pop issue
+and every counter of host-out are formed for both values of the output register's load enable, which then
+only selects. The record of a pop in flight (side and queue) is written from the pop register a cycle after
+the issue, well before its response.
 
 Resets
 ------
@@ -200,22 +230,23 @@ Size
 ----
 
 A trial synthesis of the top with the partitions as black boxes, on the slow library and without scan,
-gives the figures below. Most registers are required by the interface: twenty ingress entries of 142 bits
+gives the figures below. Most registers are required by the interface: twenty ingress entries of 143 bits
 per half, eight return entries per host-out stream, the access and read-data registers of each bank and a
 response register per read lane.
 
 =================================== ==========
 Figure                              Value
 =================================== ==========
-standard cells                      56,337
-registers                           16,193
+standard cells                      64,803
+registers                           16,537
 clock gates                         102
-ingress buffers                     6,252 registers
+ingress buffers                     6,020 registers
 bank access and read-data stages    2,910 registers
-host-out ports                      2,590 registers
-bank queue state                    1,590 registers
-response registers                  1,296 registers
-cross link                          706 registers
+host-out ports                      2,586 registers
+bank queue state                    2,040 registers
+response registers                  1,302 registers
+cross link                          690 registers
+top registers                       530 registers
 =================================== ==========
 
 These are estimates from a trial synthesis, not sign-off results.
