@@ -54,3 +54,13 @@ eqcheck-%: $(SYNTH_DIR)/%/synth.v
 	/usr/bin/time -f "%e %M" -o time.txt $(EQCHECK) --config job.yaml > run.log 2>&1 || status=$$?; \
 	tail -5 run.log; \
 	echo "exit $$status"; test $$status -eq 0
+
+# LATENCY BENCH
+.PHONY: latency
+latency:
+	@mkdir -p $(LATENCY_DIR)
+	poppy sim --timescale 1ns/1ps -DFUNCTIONAL -Itb --top latency_tb --threads 4 --build-threads 4 --cache $(LATENCY_DIR)/cache \
+	  $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v -v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	  $(LATENCY_MODELS) $(LATENCY_RTL) tb/latency_tb.sv +seed=$(LATENCY_SEED) > $(LATENCY_DIR)/latency.log
+	@sed -n '/^worst-case/,/^LATENCY/p' $(LATENCY_DIR)/latency.log
+	@grep -q '^LATENCY PASS' $(LATENCY_DIR)/latency.log
