@@ -1,0 +1,121 @@
+Top testbench
+=============
+
+The top testbench ``tb/edac_top_tb.sv`` drives ``edac_top`` through its ports only. It stands for the
+memory sequencer on the four channels, for the host on both streams and for the ring master, and it
+checks every payload and beat that leaves the design against the reference model's vectors in
+``tests/cases``. The design stands once, as ``dut``, with its default parameters. The bench reads the
+vector files and writes none.
+
+Each run builds the same bench and selects its case with ``+test``. Signoff appends
+``+period_ns=6.667``, which sets ``clk``. ``ring_clk`` runs at 40 ns in every run, with a start phase
+drawn from ``+seed``, so the two clocks keep no fixed relation between runs.
+
+How the bench checks
+--------------------
+
+The bench keeps its own copy of every configuration register that it writes over the ring, and a model
+of the 20 queues. The queue model follows the specification's rules for producers, consumers, drops and
+flagged entries, and names an entry by its push order, so it needs no view of the bank indices.
+
+- Device in: playback beats are taken from the decode vectors. When a beat is accepted, the expected
+  payload of lane l is queued for the channel's main queue of lane l, flagged when the vector marks that
+  codeword uncorrectable. A beat that has been offered stays offered until it is accepted, also across a
+  reset.
+- Host-out: every payload must name the queue that the alternation expects (QA, then QB), come from a queue
+  that this stream consumes, and equal the head of that queue. TUSER must equal the flag that the queue
+  model gives for the entry.
+- Device out: a record beat must equal the encoding of the heads of the channel's two main queues. The
+  bench encoder is held to every encode vector at the start of each run, so a record beat is checked
+  against the encode vectors.
+- Scrub: the bench keeps a 64-beat memory image per channel, filled from the decode vectors. It answers
+  each read burst with the image's beats and the erase sets of their vectors. A rewrite command must name
+  a beat of the open burst that the vectors mark corrected in some codeword and uncorrectable in none, in
+  rising address order, and its device-out beat must equal the encoding of that beat's expected payload.
+  The image then holds the rewritten beat. Every burst must close with exactly one command with ``last``
+  (the last rewrite, or a zero-beat close at the burst's first address), read bursts follow the scrub
+  window, and no record beat may leave between a read burst and the acceptance of its last rewrite beat.
+- Counters: CORRECTED, UNCORR, BURSTS, REWRITES and EMPTY of every partition are compared with the counts
+  that the bench kept, saturated at 255.
+- Resets: while ``rst_n`` is low, ``chC_rx_ready``, ``chC_tx_valid``, ``chC_cmd_valid``,
+  ``hostH_in_tready`` and ``hostH_out_tvalid`` must be low in every cycle. While ``ring_rst_n`` is low,
+  ``ring_out_frame`` must be low. When the bench sees ``rst_n`` low it empties its queue model, returns its
+  register copy to the reset values and ends every open scrub burst, as the sequencer contract asks.
+- Ring: every reply must carry the op and the hop count less five, the address unchanged, and zero in the
+  upper status bits. A packet to a hop beyond the last node must come back with bytes 2 and 3 unchanged. An
+  access has ended when DONE or ERROR is set. A write that ends with ERROR is not taken into the register
+  copy.
+
+A run passes when it ends with ``BENCH PASS``. Any mismatch prints ``ERROR`` with the time and the run
+ends with ``BENCH FAIL``. A watchdog ends a run that stalls.
+
+Runs
+----
+
+============================= ==================================================================== ==================
+Plusargs                      What it checks                                                       Covers
+============================= ==================================================================== ==================
+``+test=workload``            Main queues split at 240 entries and host-out disabled over the ring. ``FIGURE``, power
+                              224 beats on all four channels at once, rx valid held high. Prints
+                              ``FIGURE channel_beat_rate_pct`` for the slowest channel and fails
+                              below 100 at two lanes. Then drains every queue through host-out,
+                              channels 1 and 3 after pointing host-out at their queues.
+``+test=playback``            Playback of 100 beats on every channel with random gaps, scrub of a  DR1, DR2, DR3,
+                              64-beat window on all four channels at the fastest rate, host-out    DR5, DR7, DR8,
+                              tready at 60 %. Three f = 5 beats per channel. Two full passes of    S1
+                              the window: each corrected beat rewritten once, none other, the
+                              second pass closing every burst with a zero-beat write. Counters
+                              compared at the end.
+``+test=record``              Host-in feeds the main queues, whose consumers are set to the read   DR3, S2, S3
+                              lanes, and 64 pairs per channel leave on device-out with tx_ready
+                              at 60 % and host-in tvalid at 70 %. Scrub runs at the same time.
+                              Host-out, no longer a consumer, must stay silent.
+``+test=overflow``            Six f = 5 beats among 16 in channel 0's queues with host-out off.    DR8, S5
+                              FLAGS reads four indices and the sticky bit. Clearing the bit over
+                              the ring changes no flag: the first ten payloads of each queue (up
+                              to the newest unindexed flagged entry) leave with TUSER, the rest
+                              without. Then three flagged among eight leave with TUSER on exactly
+                              those.
+``+test=queues``              Reset values of every PRODUCER, CONSUMER, SPLIT and HOUT register.   queue rules
+                              Queue 16 split to four entries makes host-in wait (tready low, LEVEL
+                              4). Host-out 1, not the consumer, pops and gets nothing, and LEVEL
+                              is unchanged. The consumer drains and host-in goes on. A push by a
+                              foreign producer and a TDEST of 25 are dropped and counted (DROPS,
+                              HIN_DROPS, cleared by a write). 130 pairs in queues 17 and 19 show
+                              the moved split points.
+``+test=ring``                Reset values read from every node, writes that reach their own node  ring rules
+                              only, hops 5 to 15 that address nothing, unlisted addresses, a
+                              command one cycle behind a pending one refused at every node, and
+                              every access to every node ending with ERROR while ``rst_n`` is low.
+``+test=reset_core``          Three rounds of full traffic with scrub running and host-in active,  resets, DR5
+                              each cut by ``rst_n`` alone: 200 ns in the first round, longer in
+                              the others, with ring accesses ending in ERROR during the second.
+                              Held beats are taken in the first ready cycle after the reset, the
+                              held host-in beat is dropped for want of a producer, and registers
+                              read their reset values.
+``+test=reset_ring``          ``ring_rst_n`` alone for 200 ns in the middle of a packet while      resets
+                              playback goes on: the core keeps its registers and its traffic, and
+                              the first packet at the earliest ring cycle after the reset is
+                              answered. Then both resets together for 200 ns from a random state,
+                              and ``ring_rst_n`` alone once more at its minimum length.
+``+test=reset_cross``         ``rst_n`` for 200 ns asserted in each core cycle from 40 cycles      resets
+                              before to 50 cycles after a ring write reaches its node (top node
+                              and ``u_codec3``), so the reset starts and ends in every cycle of
+                              the handshake. Then ``ring_rst_n`` for 200 ns in each of 14 ring
+                              cycles of a write. The cut access must end, an access that ended
+                              in ERROR must leave no effect, and the next command at the earliest
+                              cycle is not refused.
+============================= ==================================================================== ==================
+
+Latency bench
+-------------
+
+``tb/latency_tb.sv`` drives the same ports with the same ring and host tasks, and watches the bank port
+of each partition through the hierarchy. For every partition and bank it points the partition's main
+queue of lane 0 at queue 2b and that of lane 1 at a queue in another bank of its own half, fills both
+through host-in 0 with host-out disabled, and turns record on. No other requester is active, so the pops
+meet no contention at a bank or on the cross link. Each pop is matched to its response in issue order. The
+latency in clock edges is the number of cycles from ``bank_rd_valid`` seen to ``bank_rsp_valid`` seen,
+plus one, which counts from the launch of the request at the partition's output register to the capture
+of the response at its input register. The bench prints the 4 x 10 table of worst cases and
+``LATENCY PASS`` when every entry is at most 7, as the requirements ask.

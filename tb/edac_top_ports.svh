@@ -1,0 +1,405 @@
+  // TRAFFIC SETTINGS
+  localparam int LIST_DEPTH = 1024;
+  localparam int WINDOW = 64;
+
+  int  playback_vector [4][LIST_DEPTH];
+  int  playback_total [4];
+  int  playback_sent [4];
+  bit  playback_on [4];
+  int  playback_rate;
+  bit  playback_start;
+  int  rate_tx;
+  int  rate_cmd;
+  int  rate_host_in;
+  int  rate_host_out [2];
+
+  logic [127:0] host_in_data [2][LIST_DEPTH];
+  int           host_in_dest [2][LIST_DEPTH];
+  int           host_in_total [2];
+  int           host_in_sent [2];
+
+  // measured
+  longint cycle;
+  longint first_offer [4];
+  longint last_accept [4];
+  int     rx_accepted [4];
+  int     host_out_count [2];
+  int     host_out_user [2];
+  int     record_beats [4];
+  int     hold_ready_low [2];
+  int     codec_corrected [4];
+  int     codec_uncorr [4];
+  bit     host_out_phase [2];
+  bit     in_reset;
+  bit     ports_checked;
+
+  // SEQUENCER MODEL
+  logic [319:0] mem_beat [4][WINDOW];
+  logic [19:0]  mem_erase [4][WINDOW];
+  logic [255:0] mem_payload [4][WINDOW];
+  logic [1:0]   mem_corr [4][WINDOW];
+  logic [1:0]   mem_unc [4][WINDOW];
+  bit           mem_needs [4][WINDOW];
+  int           mem_rewrites [4][WINDOW];
+  int  scrub_rx_addr [4][32];
+  int  scrub_rx_head [4];
+  int  scrub_rx_tail [4];
+  bit  rx_is_scrub [4];
+  int  rx_vector [4];
+  int  rx_address [4];
+  bit  burst_open [4];
+  int  burst_addr [4];
+  int  burst_beats [4];
+  logic [15:0] burst_mask [4];
+  logic [15:0] burst_done [4];
+  int  burst_previous [4];
+  int  write_addr [4][32];
+  int  write_head [4];
+  int  write_tail [4];
+  logic [319:0] beat_data [4][32];
+  int  beat_head [4];
+  int  beat_tail [4];
+  int  rewrites_due [4];
+  bit  record_hold [4];
+  int  scrub_next_addr [4];
+  int  bursts_closed [4];
+  int  rewrites_seen [4];
+  int  reads_seen [4];
+
+  task automatic sequencer_clear();
+    for (int c = 0; c < 4; c++) begin
+      scrub_rx_head[c] = 0;
+      scrub_rx_tail[c] = 0;
+      burst_open[c] = 1'b0;
+      write_head[c] = 0;
+      write_tail[c] = 0;
+      beat_head[c] = 0;
+      beat_tail[c] = 0;
+      rewrites_due[c] = 0;
+      record_hold[c] = 1'b0;
+      scrub_next_addr[c] = 0;
+    end
+  endtask
+
+  // Memory image of a channel's scrub window: clean beats, corrected beats and flagged beats
+  task automatic memory_fill(int c, int fixed_percent, int flagged_percent);
+    int v;
+    int pick;
+    for (int a = 0; a < WINDOW; a++) begin
+      pick = $urandom_range(99);
+      if (pick < flagged_percent)
+        v = ($urandom_range(1) == 0) ? pick_five() : pick_bad();
+      else if (pick < flagged_percent + fixed_percent)
+        v = pick_fixed();
+      else
+        v = pick_good();
+      mem_beat[c][a] = dec_beat[v];
+      mem_erase[c][a] = dec_erase[v];
+      mem_payload[c][a] = dec_payload[v];
+      mem_corr[c][a] = dec_corr[v];
+      mem_unc[c][a] = dec_unc[v];
+      mem_needs[c][a] = (dec_corr[v] != 2'b00) && (dec_unc[v] == 2'b00);
+      mem_rewrites[c][a] = 0;
+    end
+  endtask
+
+  // RESET OF THE BENCH MODEL
+  task automatic core_reset_seen();
+    queues_clear();
+    config_defaults();
+    sequencer_clear();
+    for (int c = 0; c < 4; c++) begin
+      codec_corrected[c] = 0;
+      codec_uncorr[c] = 0;
+      if (rx_is_scrub[c]) begin
+        rx_valid[c] <= 1'b0;
+        rx_is_scrub[c] = 1'b0;
+      end
+    end
+    host_out_phase[0] = 1'b0;
+    host_out_phase[1] = 1'b0;
+  endtask
+
+  // DEVICE IN
+  task automatic present_playback(int c);
+    int v;
+    v = playback_vector[c][playback_sent[c]];
+    rx_valid[c] <= 1'b1;
+    rx_data[c] <= dec_beat[v];
+    rx_erase[c] <= dec_erase[v];
+    rx_scrub[c] <= 1'b0;
+    rx_is_scrub[c] = 1'b0;
+    rx_vector[c] = v;
+  endtask
+
+  task automatic present_scrub(int c);
+    int a;
+    a = scrub_rx_addr[c][scrub_rx_head[c] % 32];
+    rx_valid[c] <= 1'b1;
+    rx_data[c] <= mem_beat[c][a];
+    rx_erase[c] <= mem_erase[c][a];
+    rx_scrub[c] <= 1'b1;
+    rx_is_scrub[c] = 1'b1;
+    rx_address[c] = a;
+  endtask
+
+  task automatic device_in(int c);
+    bit offered;
+    bit scrub_waiting;
+    bit playback_waiting;
+    if (rx_valid[c] && rx_ready[c]) begin
+      if (rx_is_scrub[c]) begin
+        scrub_rx_head[c]++;
+        codec_corrected[c] += ones({30'd0, mem_corr[c][rx_address[c]]});
+        codec_uncorr[c] += ones({30'd0, mem_unc[c][rx_address[c]]});
+      end else begin
+        playback_sent[c]++;
+        rx_accepted[c]++;
+        last_accept[c] = cycle;
+        codec_corrected[c] += ones({30'd0, dec_corr[rx_vector[c]]});
+        codec_uncorr[c] += ones({30'd0, dec_unc[rx_vector[c]]});
+        model_push(main_q[c][0], 2*c, dec_payload[rx_vector[c]][127:0], dec_unc[rx_vector[c]][0]);
+        model_push(main_q[c][1], 2*c + 1, dec_payload[rx_vector[c]][255:128], dec_unc[rx_vector[c]][1]);
+      end
+      offered = 1'b0;
+    end else begin
+      offered = rx_valid[c];
+    end
+    if (offered)
+      return;
+
+    scrub_waiting = scrub_rx_tail[c] != scrub_rx_head[c];
+    playback_waiting = playback_on[c] && playback_sent[c] < playback_total[c];
+    if (scrub_waiting && (!playback_waiting || $urandom_range(1) == 0)) begin
+      present_scrub(c);
+    end else if (playback_waiting && (playback_rate >= 100 || $urandom_range(99) < playback_rate)) begin
+      if (first_offer[c] < 0)
+        first_offer[c] = cycle;
+      present_playback(c);
+    end else begin
+      rx_valid[c] <= 1'b0;
+      rx_is_scrub[c] = 1'b0;
+    end
+  endtask
+
+  // Rewrite commands and scrub beats are paired in order, whichever comes first
+  task automatic match_rewrites(int c);
+    logic [319:0] expected;
+    int           a;
+    while (write_head[c] != write_tail[c] && beat_head[c] != beat_tail[c]) begin
+      a = write_addr[c][write_head[c] % 32];
+      expected = encode_beat(mem_payload[c][a]);
+      if (beat_data[c][beat_head[c] % 32] !== expected)
+        fail($sformatf("channel %0d: rewrite of address %0d is %h, expected %h", c, a, beat_data[c][beat_head[c] % 32], expected));
+      mem_beat[c][a] = beat_data[c][beat_head[c] % 32];
+      mem_erase[c][a] = 20'd0;
+      mem_corr[c][a] = 2'b00;
+      mem_unc[c][a] = 2'b00;
+      mem_rewrites[c][a]++;
+      rewrites_seen[c]++;
+      write_head[c]++;
+      beat_head[c]++;
+    end
+  endtask
+
+  // DEVICE OUT
+  task automatic device_out(int c);
+    logic [127:0] lane_a;
+    logic [127:0] lane_b;
+    logic         user;
+    logic [319:0] expected;
+    int           a;
+    bit           got_a;
+    bit           got_b;
+    if (tx_valid[c] && tx_ready[c]) begin
+      if (tx_scrub[c]) begin
+        if (rewrites_due[c] == 0) begin
+          fail($sformatf("channel %0d: scrub beat beyond the rewrites of the burst", c));
+        end else begin
+          rewrites_due[c]--;
+          if (rewrites_due[c] == 0)
+            record_hold[c] = 1'b0;
+          beat_data[c][beat_tail[c] % 32] = tx_data[c];
+          beat_tail[c]++;
+          match_rewrites(c);
+        end
+      end else begin
+        if (record_hold[c])
+          fail($sformatf("channel %0d: record beat inside an open scrub burst", c));
+        got_a = model_pop(main_q[c][0], 8 + 2*c, lane_a, user);
+        got_b = model_pop(main_q[c][1], 8 + 2*c + 1, lane_b, user);
+        if (!got_a || !got_b) begin
+          fail($sformatf("channel %0d: record beat with no queued pair", c));
+        end else begin
+          expected = encode_beat({lane_b, lane_a});
+          if (tx_data[c] !== expected)
+            fail($sformatf("channel %0d: record beat %0d is %h, expected %h", c, record_beats[c], tx_data[c], expected));
+        end
+        record_beats[c]++;
+      end
+    end
+    tx_ready[c] <= (rate_tx >= 100) || ($urandom_range(99) < rate_tx);
+  endtask
+
+  // SCRUB COMMANDS
+  task automatic scrub_command(int c);
+    int a;
+    if (cmd_valid[c] && cmd_ready[c]) begin
+      a = int'(cmd_addr[c]);
+      if (!cmd_write[c]) begin
+        reads_seen[c]++;
+        if (burst_open[c])
+          fail($sformatf("channel %0d: read burst at %0d while the burst at %0d is open", c, a, burst_addr[c]));
+        if (cmd_last[c])
+          fail($sformatf("channel %0d: read burst with last set", c));
+        if (a != scrub_next_addr[c])
+          fail($sformatf("channel %0d: read burst at %0d, expected %0d", c, a, scrub_next_addr[c]));
+        if (int'(cmd_beats[c]) != scrub_beats[c])
+          fail($sformatf("channel %0d: read burst of %0d beats, expected %0d", c, cmd_beats[c], scrub_beats[c]));
+        if (a + int'(cmd_beats[c]) > WINDOW || cmd_beats[c] == 0 || cmd_beats[c] > 16) begin
+          fail($sformatf("channel %0d: read burst %0d+%0d outside the bench memory", c, a, cmd_beats[c]));
+        end else begin
+          burst_open[c] = 1'b1;
+          record_hold[c] = 1'b1;
+          burst_addr[c] = a;
+          burst_beats[c] = int'(cmd_beats[c]);
+          burst_mask[c] = '0;
+          burst_done[c] = '0;
+          burst_previous[c] = -1;
+          for (int k = 0; k < burst_beats[c]; k++) begin
+            burst_mask[c][k] = (mem_corr[c][a + k] != 2'b00) && (mem_unc[c][a + k] == 2'b00);
+            rewrites_due[c] += int'(burst_mask[c][k]);
+            scrub_rx_addr[c][scrub_rx_tail[c] % 32] = a + k;
+            scrub_rx_tail[c]++;
+          end
+          scrub_next_addr[c] = a + burst_beats[c];
+          if (scrub_next_addr[c] >= scrub_end[c])
+            scrub_next_addr[c] = scrub_start[c];
+        end
+      end else if (!burst_open[c]) begin
+        fail($sformatf("channel %0d: write command at %0d outside a burst", c, a));
+      end else if (cmd_beats[c] == 5'd1) begin
+        if (a < burst_addr[c] || a >= burst_addr[c] + burst_beats[c] || !burst_mask[c][a - burst_addr[c]])
+          fail($sformatf("channel %0d: rewrite of address %0d, which needs none", c, a));
+        else if (a <= burst_previous[c])
+          fail($sformatf("channel %0d: rewrite of address %0d out of order", c, a));
+        else
+          burst_done[c][a - burst_addr[c]] = 1'b1;
+        burst_previous[c] = a;
+        write_addr[c][write_tail[c] % 32] = a;
+        write_tail[c]++;
+        match_rewrites(c);
+        if (cmd_last[c]) begin
+          if (burst_done[c] != burst_mask[c])
+            fail($sformatf("channel %0d: burst at %0d closed with rewrites %04h of %04h", c, burst_addr[c], burst_done[c], burst_mask[c]));
+          burst_open[c] = 1'b0;
+          bursts_closed[c]++;
+        end
+      end else if (cmd_beats[c] == 5'd0) begin
+        if (!cmd_last[c])
+          fail($sformatf("channel %0d: zero-beat write without last", c));
+        if (a != burst_addr[c])
+          fail($sformatf("channel %0d: close at %0d for the burst at %0d", c, a, burst_addr[c]));
+        if (burst_mask[c] != '0 || burst_done[c] != '0)
+          fail($sformatf("channel %0d: burst at %0d closed without its rewrites (%04h)", c, burst_addr[c], burst_mask[c]));
+        burst_open[c] = 1'b0;
+        record_hold[c] = 1'b0;
+        bursts_closed[c]++;
+      end else begin
+        fail($sformatf("channel %0d: write command of %0d beats", c, cmd_beats[c]));
+      end
+    end
+    cmd_ready[c] <= (rate_cmd >= 100) || ($urandom_range(99) < rate_cmd);
+  endtask
+
+  // HOST STREAMS
+  task automatic host_in(int h);
+    if (hin_valid[h] && hin_ready[h]) begin
+      model_push(host_in_dest[h][host_in_sent[h]], 16 + h, host_in_data[h][host_in_sent[h]], 1'b0);
+      host_in_sent[h]++;
+    end else if (hin_valid[h]) begin
+      return;
+    end
+    if (host_in_sent[h] < host_in_total[h] && (rate_host_in >= 100 || $urandom_range(99) < rate_host_in)) begin
+      hin_valid[h] <= 1'b1;
+      hin_data[h] <= host_in_data[h][host_in_sent[h]];
+      hin_dest[h] <= 5'(host_in_dest[h][host_in_sent[h]]);
+    end else begin
+      hin_valid[h] <= 1'b0;
+    end
+  endtask
+
+  task automatic host_out(int h);
+    int           q;
+    logic [127:0] data;
+    logic         user;
+    if (hout_valid[h] && hout_ready[h]) begin
+      q = host_out_phase[h] ? hout_qb[h] : hout_qa[h];
+      if (int'(hout_dest[h]) != q)
+        fail($sformatf("host-out %0d: payload %0d from queue %0d, expected queue %0d", h, host_out_count[h], hout_dest[h], q));
+      q = int'(hout_dest[h]);
+      if (!model_pop(q, 18 + h, data, user)) begin
+        fail($sformatf("host-out %0d: payload %h from queue %0d, which holds nothing for it", h, hout_data[h], q));
+      end else begin
+        if (hout_data[h] !== data)
+          fail($sformatf("host-out %0d: queue %0d payload %h, expected %h", h, q, hout_data[h], data));
+        if (hout_user[h] !== user)
+          fail($sformatf("host-out %0d: queue %0d entry %0d tuser %b, expected %b", h, q, mq_head[q] - 1, hout_user[h], user));
+      end
+      host_out_phase[h] = !host_out_phase[h];
+      host_out_count[h]++;
+      if (hout_user[h])
+        host_out_user[h]++;
+    end
+    hout_ready[h] <= (rate_host_out[h] >= 100) || ($urandom_range(99) < rate_host_out[h]);
+  endtask
+
+  // Nothing is accepted or offered while the core is in reset
+  task automatic reset_ports();
+    for (int c = 0; c < 4; c++) begin
+      if (rx_ready[c] !== 1'b0)
+        fail($sformatf("channel %0d: rx_ready %b in reset", c, rx_ready[c]));
+      if (tx_valid[c] !== 1'b0)
+        fail($sformatf("channel %0d: tx_valid %b in reset", c, tx_valid[c]));
+      if (cmd_valid[c] !== 1'b0)
+        fail($sformatf("channel %0d: cmd_valid %b in reset", c, cmd_valid[c]));
+    end
+    for (int h = 0; h < 2; h++) begin
+      if (hin_ready[h] !== 1'b0)
+        fail($sformatf("host-in %0d: tready %b in reset", h, hin_ready[h]));
+      if (hout_valid[h] !== 1'b0)
+        fail($sformatf("host-out %0d: tvalid %b in reset", h, hout_valid[h]));
+    end
+  endtask
+
+  // CYCLE ENGINE
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (rst_n === 1'b0) begin
+      if (ports_checked)
+        reset_ports();
+      if (!in_reset)
+        core_reset_seen();
+      in_reset = 1'b1;
+    end else begin
+      in_reset = 1'b0;
+    end
+    if (playback_start) begin
+      for (int c = 0; c < 4; c++)
+        playback_on[c] = 1'b1;
+      playback_start = 1'b0;
+    end
+    for (int c = 0; c < 4; c++) begin
+      device_in(c);
+      device_out(c);
+      scrub_command(c);
+    end
+    for (int h = 0; h < 2; h++) begin
+      host_in(h);
+      host_out(h);
+    end
+  end
+
+  always @(posedge ring_clk)
+    if (ring_rst_n === 1'b0 && ports_checked && ring_out_frame !== 1'b0)
+      fail("ring_out_frame high in ring reset");

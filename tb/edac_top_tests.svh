@@ -1,0 +1,673 @@
+  // BENCH SET-UP
+  task automatic bench_init();
+    rx_valid = '0;
+    rx_data = '0;
+    rx_erase = '0;
+    rx_scrub = '0;
+    tx_ready = '0;
+    cmd_ready = '0;
+    hin_valid = '0;
+    hin_data = '0;
+    hin_dest = '0;
+    hout_ready = '0;
+    ring_in_data = 8'h00;
+    ring_in_frame = 1'b0;
+    ring_collected = 0;
+    ring_reply_count = 0;
+    ring_partial = 0;
+    cycle = 0;
+    in_reset = 1'b0;
+    ports_checked = 1'b0;
+    playback_rate = 100;
+    playback_start = 1'b0;
+    rate_tx = 100;
+    rate_cmd = 100;
+    rate_host_in = 100;
+    rate_host_out[0] = 100;
+    rate_host_out[1] = 100;
+    dec_count = 0;
+    enc_count = 0;
+    for (int c = 0; c < 4; c++) begin
+      playback_total[c] = 0;
+      playback_sent[c] = 0;
+      playback_on[c] = 1'b0;
+      first_offer[c] = -1;
+      last_accept[c] = -1;
+      rx_accepted[c] = 0;
+      record_beats[c] = 0;
+      rx_is_scrub[c] = 1'b0;
+      bursts_closed[c] = 0;
+      rewrites_seen[c] = 0;
+      reads_seen[c] = 0;
+    end
+    for (int h = 0; h < 2; h++) begin
+      host_in_total[h] = 0;
+      host_in_sent[h] = 0;
+      host_out_count[h] = 0;
+      host_out_user[h] = 0;
+    end
+    for (int q = 0; q < QUEUES; q++) begin
+      mq_pushes[q] = 0;
+      mq_pops[q] = 0;
+    end
+    queues_clear();
+    config_defaults();
+    sequencer_clear();
+    for (int c = 0; c < 4; c++)
+      memory_fill_clean(c);
+  endtask
+
+  task automatic memory_fill_clean(int c);
+    for (int a = 0; a < WINDOW; a++) begin
+      mem_beat[c][a] = '0;
+      mem_erase[c][a] = '0;
+      mem_payload[c][a] = '0;
+      mem_corr[c][a] = '0;
+      mem_unc[c][a] = '0;
+      mem_needs[c][a] = 1'b0;
+      mem_rewrites[c][a] = 0;
+    end
+  endtask
+
+  // Both resets from the start, released apart
+  task automatic power_on_reset();
+    #1;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #1;
+    ports_checked = 1'b1;
+    #(300.0 + real'($urandom_range(40)));
+    ring_rst_n = 1'b1;
+    #(real'($urandom_range(50)));
+    rst_n = 1'b1;
+    repeat (4) @(posedge ring_clk);
+    repeat (4) @(posedge clk);
+  endtask
+
+  // Reset the core for a time in ns from a point inside a cycle
+  task automatic core_reset(real length_ns);
+    @(posedge clk);
+    #(period_ns * (0.1 + 0.8 * real'($urandom_range(100)) / 100.0));
+    rst_n = 1'b0;
+    #(length_ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // TRAFFIC LISTS
+  task automatic add_playback(int c, int count, int fixed_percent);
+    for (int k = 0; k < count; k++) begin
+      if (playback_total[c] >= LIST_DEPTH) begin
+        fail("playback list full");
+        return;
+      end
+      playback_vector[c][playback_total[c]++] = ($urandom_range(99) < fixed_percent) ? pick_fixed() : pick_good();
+    end
+  endtask
+
+  task automatic add_playback_vector(int c, int v);
+    playback_vector[c][playback_total[c]++] = v;
+  endtask
+
+  task automatic add_host_in(int h, int q, logic [127:0] data);
+    if (host_in_total[h] >= LIST_DEPTH) begin
+      fail("host-in list full");
+      return;
+    end
+    host_in_dest[h][host_in_total[h]] = q;
+    host_in_data[h][host_in_total[h]] = data;
+    host_in_total[h]++;
+  endtask
+
+  function automatic logic [127:0] random_payload();
+    return {$urandom(), $urandom(), $urandom(), $urandom()};
+  endfunction
+
+  // WAITS
+  function automatic bit playback_done();
+    for (int c = 0; c < 4; c++)
+      if (playback_sent[c] < playback_total[c])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit queues_empty(logic [QUEUES-1:0] which);
+    for (int q = 0; q < QUEUES; q++)
+      if (which[q] && queue_level(q) != 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic logic [QUEUES-1:0] main_queues(logic [3:0] channels);
+    logic [QUEUES-1:0] which;
+    which = '0;
+    for (int c = 0; c < 4; c++)
+      if (channels[c]) begin
+        which[main_q[c][0]] = 1'b1;
+        which[main_q[c][1]] = 1'b1;
+      end
+    return which;
+  endfunction
+
+  task automatic wait_playback(int limit, string what);
+    int waited;
+    waited = 0;
+    while (!playback_done() && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!playback_done())
+      fail($sformatf("%s: playback stalled, accepted %0d/%0d %0d/%0d %0d/%0d %0d/%0d beats", what,
+                     playback_sent[0], playback_total[0], playback_sent[1], playback_total[1],
+                     playback_sent[2], playback_total[2], playback_sent[3], playback_total[3]));
+  endtask
+
+  task automatic wait_drained(logic [QUEUES-1:0] which, int limit, string what);
+    int waited;
+    waited = 0;
+    while (!queues_empty(which) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    for (int q = 0; q < QUEUES; q++)
+      if (which[q] && queue_level(q) != 0)
+        fail($sformatf("%s: %0d payloads of queue %0d never left", what, queue_level(q), q));
+  endtask
+
+  task automatic wait_host_in(int limit, string what);
+    int waited;
+    waited = 0;
+    while ((host_in_sent[0] < host_in_total[0] || host_in_sent[1] < host_in_total[1]) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    for (int h = 0; h < 2; h++)
+      if (host_in_sent[h] < host_in_total[h])
+        fail($sformatf("%s: host-in %0d took %0d of %0d beats", what, h, host_in_sent[h], host_in_total[h]));
+  endtask
+
+  task automatic wait_bursts_closed(int limit, string what);
+    int  waited;
+    bit  open;
+    waited = 0;
+    do begin
+      open = 1'b0;
+      for (int c = 0; c < 4; c++)
+        if (burst_open[c] || record_hold[c] || write_head[c] != write_tail[c] || beat_head[c] != beat_tail[c])
+          open = 1'b1;
+      if (open) begin
+        @(posedge clk);
+        waited++;
+      end
+    end while (open && waited < limit);
+    if (open)
+      fail($sformatf("%s: a scrub burst stayed open", what));
+  endtask
+
+  // Point the host-out streams at the channel 1 and 3 queues once the others are empty
+  task automatic drain_odd_channels(int limit, string what);
+    wait_drained(main_queues(4'b0101), limit, what);
+    top_write('h54, 0);
+    wait_cycles(16);
+    top_write('h50, main_q[1][0]);
+    top_write('h51, main_q[1][1]);
+    top_write('h52, main_q[3][0]);
+    top_write('h53, main_q[3][1]);
+    top_write('h54, 3);
+    wait_drained(main_queues(4'b1010), limit, what);
+  endtask
+
+  task automatic scrub_window(int c, int rate);
+    codec_write(c, 'h04, rate);
+    codec_write(c, 'h09, WINDOW);
+    codec_write(c, 'h0a, 0);
+  endtask
+
+  task automatic report_channels(string what);
+    for (int c = 0; c < 4; c++)
+      $display("%s: channel %0d: %0d playback beats, %0d record beats, %0d read bursts, %0d closed, %0d rewrites",
+               what, c, rx_accepted[c], record_beats[c], reads_seen[c], bursts_closed[c], rewrites_seen[c]);
+    for (int h = 0; h < 2; h++)
+      $display("%s: host-out %0d: %0d payloads, %0d with tuser", what, h, host_out_count[h], host_out_user[h]);
+  endtask
+
+  task automatic check_counters(string what);
+    for (int c = 0; c < 4; c++) begin
+      reg_expect(c + 1, 'h10, (codec_corrected[c] > 255) ? 255 : codec_corrected[c], {what, " CORRECTED"});
+      reg_expect(c + 1, 'h11, (codec_uncorr[c] > 255) ? 255 : codec_uncorr[c], {what, " UNCORR"});
+      reg_expect(c + 1, 'h12, (bursts_closed[c] > 255) ? 255 : bursts_closed[c], {what, " BURSTS"});
+      reg_expect(c + 1, 'h13, (rewrites_seen[c] > 255) ? 255 : rewrites_seen[c], {what, " REWRITES"});
+      reg_expect(c + 1, 'h14, 0, {what, " EMPTY"});
+    end
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    int beats;
+    int rate;
+    int slowest;
+    int span;
+    beats = 224;
+
+    // main queues deep enough for the whole burst, and no pops to compete with the pushes
+    for (int b = 0; b < 8; b++)
+      top_write(b, 'hf0);
+    top_write('h54, 0);
+    for (int c = 0; c < 4; c++)
+      add_playback(c, beats, 50);
+    playback_rate = 100;
+
+    @(posedge clk);
+    playback_start = 1'b1;
+    wait_playback(beats * 4, "workload");
+
+    slowest = 100;
+    for (int c = 0; c < 4; c++) begin
+      span = int'(last_accept[c] - first_offer[c]);
+      rate = (span > 0) ? (100 * rx_accepted[c]) / span : 0;
+      $display("channel %0d: %0d beats in %0d cycles", c, rx_accepted[c], span);
+      if (rate < slowest)
+        slowest = rate;
+    end
+    $display("FIGURE channel_beat_rate_pct %0d", slowest);
+    if (slowest < 50 * lanes)
+      fail($sformatf("workload: %0d beats per 100 cycles on the slowest channel, %0d expected at %0d lanes",
+                     slowest, 50 * lanes, lanes));
+
+    // drain and check every payload
+    rate_host_out[0] = 100;
+    rate_host_out[1] = 90;
+    top_write('h54, 3);
+    drain_odd_channels(4000, "workload");
+    for (int h = 0; h < 2; h++)
+      if (host_out_count[h] != 4 * beats)
+        fail($sformatf("workload: host-out %0d gave %0d payloads, expected %0d", h, host_out_count[h], 4 * beats));
+    report_channels("workload");
+  endtask
+
+  // PLAYBACK WITH SCRUB
+  function automatic bit bursts_done(logic [3:0] channels, int count);
+    for (int c = 0; c < 4; c++)
+      if (channels[c] && bursts_closed[c] < count)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic test_playback();
+    int position;
+    int expected_user;
+    int stalled_at;
+
+    for (int c = 0; c < 4; c++) begin
+      memory_fill(c, 40, 10);
+      scrub_window(c, 0);
+    end
+
+    // channel 1's lane 0 queue holds 48 entries and is not drained at first, so its write lane
+    // blocks behind a full playback queue while scrub bursts are decoded
+    top_write('h04, 48);
+
+    // three f = 5 beats on every channel, so no queue holds more than four flagged entries
+    for (int c = 0; c < 4; c++) begin
+      add_playback(c, 100, 40);
+      for (int k = 0; k < 3; k++) begin
+        position = 10 + 30 * k + $urandom_range(19);
+        playback_vector[c][position] = pick_five();
+      end
+    end
+    playback_rate = 80;
+    rate_tx = 70;
+    rate_cmd = 70;
+    rate_host_out[0] = 60;
+    rate_host_out[1] = 60;
+    for (int c = 0; c < 4; c++)
+      codec_write(c, 'h00, 1);
+    playback_start = 1'b1;
+
+    for (int t = 0; t < 8000 && !bursts_done(4'b1101, 9); t++)
+      @(posedge clk);
+    wait_drained(main_queues(4'b0101), 4000, "playback");
+    stalled_at = playback_sent[1];
+    if (stalled_at >= playback_total[1])
+      fail("playback: channel 1 never filled its 48-entry queue");
+
+    // host-out moves to channels 1 and 3, and channel 1 resumes
+    top_write('h54, 0);
+    wait_cycles(16);
+    top_write('h50, main_q[1][0]);
+    top_write('h51, main_q[1][1]);
+    top_write('h52, main_q[3][0]);
+    top_write('h53, main_q[3][1]);
+    top_write('h54, 3);
+    wait_playback(4000, "playback");
+    for (int t = 0; t < 8000 && !bursts_done(4'b0010, 9); t++)
+      @(posedge clk);
+    for (int c = 0; c < 4; c++) begin
+      codec_write(c, 'h00, 0);
+      if (bursts_closed[c] < 8)
+        fail($sformatf("playback: channel %0d closed %0d scrub bursts, expected two passes", c, bursts_closed[c]));
+    end
+    wait_bursts_closed(2000, "playback");
+    $display("playback: channel 1 stalled after %0d beats with its queue full", stalled_at);
+
+    // every corrected beat of the window rewritten once, no other
+    for (int c = 0; c < 4; c++)
+      for (int a = 0; a < WINDOW; a++)
+        if (mem_rewrites[c][a] != int'(mem_needs[c][a]))
+          fail($sformatf("playback: channel %0d address %0d rewritten %0d times, expected %0d",
+                         c, a, mem_rewrites[c][a], mem_needs[c][a]));
+    wait_drained(main_queues(4'b1010), 4000, "playback");
+    check_counters("playback");
+
+    for (int h = 0; h < 2; h++) begin
+      expected_user = 0;
+      for (int c = h * 2; c < h * 2 + 2; c++)
+        for (int k = 0; k < playback_total[c]; k++)
+          expected_user += ones({30'd0, dec_unc[playback_vector[c][k]]});
+      if (host_out_user[h] != expected_user)
+        fail($sformatf("playback: host-out %0d raised tuser %0d times, expected %0d", h, host_out_user[h], expected_user));
+      if (host_out_count[h] != 400)
+        fail($sformatf("playback: host-out %0d gave %0d payloads, expected 400", h, host_out_count[h]));
+    end
+    report_channels("playback");
+  endtask
+
+  // RECORD
+  task automatic test_record();
+    int pairs;
+    int v;
+    int c;
+    pairs = 64;
+
+    // host-in h feeds channels 2h and 2h+1, whose read lanes consume the main queues
+    for (c = 0; c < 4; c++)
+      for (int l = 0; l < 2; l++) begin
+        top_write('h10 + main_q[c][l], 16 + c / 2);
+        top_write('h30 + main_q[c][l], 8 + 2 * c + l);
+      end
+    for (int k = 0; k < pairs; k++)
+      for (int h = 0; h < 2; h++)
+        for (int side = 0; side < 2; side++) begin
+          c = 2 * h + side;
+          v = (c * pairs + k) % enc_count;
+          add_host_in(h, main_q[c][0], enc_payload[v][127:0]);
+          add_host_in(h, main_q[c][1], enc_payload[v][255:128]);
+        end
+
+    for (c = 0; c < 4; c++) begin
+      memory_fill(c, 25, 5);
+      scrub_window(c, 1);
+    end
+    rate_tx = 60;
+    rate_cmd = 80;
+    rate_host_in = 70;
+    rate_host_out[0] = 50;
+    rate_host_out[1] = 50;
+    for (c = 0; c < 4; c++)
+      codec_write(c, 'h00, 3);
+
+    wait_host_in(6000, "record");
+    for (int t = 0; t < 6000; t++) begin
+      if (record_beats[0] >= pairs && record_beats[1] >= pairs && record_beats[2] >= pairs && record_beats[3] >= pairs)
+        break;
+      @(posedge clk);
+    end
+    for (c = 0; c < 4; c++) begin
+      if (record_beats[c] != pairs)
+        fail($sformatf("record: channel %0d sent %0d beats, expected %0d", c, record_beats[c], pairs));
+      codec_write(c, 'h00, 0);
+    end
+    wait_bursts_closed(2000, "record");
+    for (c = 0; c < 4; c++)
+      if (reads_seen[c] == 0)
+        fail($sformatf("record: channel %0d ran no scrub burst", c));
+    for (int q = 0; q < 16; q += 2)
+      reg_expect(0, 'ha0 + q, 0, "record LEVEL");
+    if (host_out_count[0] != 0 || host_out_count[1] != 0)
+      fail("record: host-out gave payloads of queues it does not consume");
+    report_channels("record");
+  endtask
+
+  // STICKY OVERFLOW
+  task automatic test_overflow();
+    int slots;
+    int flagged_positions [6] = '{1, 3, 4, 6, 7, 9};
+    int user_before;
+
+    top_write('h54, 0);
+    for (int k = 0; k < 16; k++)
+      add_playback_vector(0, pick_good());
+    foreach (flagged_positions[i])
+      playback_vector[0][flagged_positions[i]] = pick_five();
+    playback_on[0] = 1'b1;
+    wait_playback(400, "overflow");
+    wait_cycles(100);
+    reg_expect(0, 'ha0, 16, "overflow LEVEL[0]");
+
+    // four indices and the sticky bit on both lanes' queues
+    reg_expect(0, 'h60, 'h0c, "overflow FLAGS[0]");
+    reg_expect(0, 'h64, 'h0c, "overflow FLAGS[4]");
+    reg_expect(0, 'h62, 'h00, "overflow FLAGS[2]");
+
+    // clearing the status bit changes no flag
+    top_write('h60, 0);
+    reg_expect(0, 'h60, 'h04, "overflow FLAGS[0] after clear");
+    reg_expect(0, 'h64, 'h0c, "overflow FLAGS[4] kept");
+    user_before = host_out_user[0];
+    top_write('h54, 3);
+    wait_drained(main_queues(4'b0001), 1000, "overflow");
+    if (host_out_user[0] - user_before != 20)
+      fail($sformatf("overflow: tuser on %0d payloads, expected the first 10 of each queue", host_out_user[0] - user_before));
+    reg_expect(0, 'h60, 'h00, "overflow FLAGS[0] drained");
+    reg_expect(0, 'h64, 'h08, "overflow FLAGS[4] drained");
+
+    // after the overflow only indexed entries are flagged
+    top_write('h54, 0);
+    for (int k = 0; k < 8; k++)
+      add_playback_vector(0, (k == 2 || k == 3 || k == 6) ? pick_five() : pick_good());
+    wait_playback(400, "overflow");
+    wait_cycles(100);
+    reg_expect(0, 'h60, 'h03, "overflow FLAGS[0] three");
+    user_before = host_out_user[0];
+    top_write('h54, 3);
+    wait_drained(main_queues(4'b0001), 1000, "overflow");
+    if (host_out_user[0] - user_before != 6)
+      fail($sformatf("overflow: tuser on %0d payloads, expected 6", host_out_user[0] - user_before));
+  endtask
+
+  // QUEUE CONFIGURATION
+  task automatic test_queues();
+    int level;
+    int low_cycles;
+
+    // default producers and consumers
+    for (int q = 0; q < QUEUES; q++) begin
+      reg_expect(0, 'h10 + q, producer[q], "queues default PRODUCER");
+      reg_expect(0, 'h30 + q, consumer[q], "queues default CONSUMER");
+    end
+    for (int b = 0; b < 10; b++)
+      reg_expect(0, b, 'h80, "queues default SPLIT");
+    reg_expect(0, 'h50, 0, "queues default HOUT0_QA");
+    reg_expect(0, 'h51, 4, "queues default HOUT0_QB");
+    reg_expect(0, 'h52, 2, "queues default HOUT1_QA");
+    reg_expect(0, 'h53, 6, "queues default HOUT1_QB");
+    reg_expect(0, 'h54, 3, "queues default HOUT_EN");
+
+    // queue 16 of four entries, queues 16 and 18 for host stream 0, 17 and 19 for stream 1
+    top_write('h54, 0);
+    top_write('h08, 4);
+    top_write('h09, 'h40);
+    top_write('h10 + 16, 16);
+    top_write('h30 + 16, 18);
+    top_write('h10 + 18, 16);
+    top_write('h30 + 18, 18);
+    top_write('h10 + 17, 17);
+    top_write('h30 + 17, 19);
+    top_write('h10 + 19, 17);
+    top_write('h30 + 19, 19);
+    top_write('h50, 16);
+    top_write('h51, 18);
+    top_write('h52, 16);
+    top_write('h53, 18);
+
+    // a full queue makes host-in wait
+    for (int k = 0; k < 8; k++) begin
+      add_host_in(0, 16, random_payload());
+      add_host_in(0, 18, random_payload());
+    end
+    rate_host_in = 100;
+    low_cycles = 0;
+    for (int t = 0; t < 200; t++) begin
+      @(posedge clk);
+      if (hin_valid[0] && !hin_ready[0])
+        low_cycles++;
+    end
+    if (low_cycles < 150)
+      fail($sformatf("queues: host-in 0 waited %0d cycles on a full queue", low_cycles));
+    if (host_in_sent[0] >= host_in_total[0])
+      fail("queues: host-in 0 took every beat for a four-entry queue");
+    reg_expect(0, 'ha0 + 16, 4, "queues LEVEL[16] full");
+    reg_read(0, 'ha0 + 18, level);
+    if (level < 4)
+      fail($sformatf("queues: LEVEL[18] reads %0d", level));
+
+    // host-out 1 is not the consumer: its pops come back empty and change nothing
+    top_write('h54, 2);
+    wait_cycles(200);
+    if (host_out_count[1] != 0)
+      fail("queues: host-out 1 popped a queue it does not consume");
+    reg_expect(0, 'ha0 + 16, 4, "queues LEVEL[16] after foreign pops");
+    top_write('h54, 0);
+    wait_cycles(20);
+
+    // the consumer drains, host-in goes on
+    top_write('h54, 1);
+    wait_host_in(1000, "queues");
+    wait_drained(20'h50000, 1000, "queues");
+    if (host_out_count[0] != 16)
+      fail($sformatf("queues: host-out 0 gave %0d payloads, expected 16", host_out_count[0]));
+
+    // dropped pushes: foreign producer and a destination above 19
+    add_host_in(1, 16, random_payload());
+    add_host_in(1, 16, random_payload());
+    add_host_in(1, 25, random_payload());
+    wait_host_in(200, "queues");
+    wait_cycles(20);
+    reg_expect(0, 'h80 + 16, 2, "queues DROPS[16]");
+    reg_expect(0, 'hc0, 1, "queues HIN_DROPS");
+    reg_expect(0, 'ha0 + 16, 0, "queues LEVEL[16] after drops");
+    top_write('h80 + 16, 0);
+    top_write('hc0, 0);
+    reg_expect(0, 'h80 + 16, 0, "queues DROPS[16] cleared");
+    reg_expect(0, 'hc0, 0, "queues HIN_DROPS cleared");
+
+    // split 4 leaves 252 entries to queue 17, split 0x40 gives queue 19 192
+    top_write('h54, 0);
+    top_write('h52, 17);
+    top_write('h53, 19);
+    for (int k = 0; k < 130; k++) begin
+      add_host_in(1, 17, random_payload());
+      add_host_in(1, 19, random_payload());
+    end
+    wait_host_in(1000, "queues split");
+    wait_cycles(20);
+    reg_expect(0, 'ha0 + 17, 130, "queues LEVEL[17]");
+    reg_expect(0, 'ha0 + 19, 130, "queues LEVEL[19]");
+    rate_host_out[1] = 80;
+    top_write('h54, 2);
+    wait_drained(20'ha0000, 2000, "queues split");
+    if (host_out_count[1] != 260)
+      fail($sformatf("queues: host-out 1 gave %0d payloads, expected 260", host_out_count[1]));
+  endtask
+
+  // RING ACCESS
+  task automatic ring_pair(input int node, input int op, input int address, input int data, input int gap,
+                           output logic [3:0][7:0] first, output logic [3:0][7:0] second);
+    int expected;
+    expected = ring_reply_count + 2;
+    ring_send({op[1:0], 2'b00, node[3:0]}, address[7:0], data[7:0], 8'h00);
+    repeat (gap - 1) @(posedge ring_clk);
+    ring_send({op[1:0], 2'b00, node[3:0]}, address[7:0], data[7:0], 8'h00);
+    for (int t = 0; t < ring_timeout_cycles && ring_reply_count < expected; t++)
+      @(posedge ring_clk);
+    if (ring_reply_count < expected)
+      fail("ring: packet pair lost");
+    first = ring_reply[(expected - 2) % 16];
+    second = ring_reply[(expected - 1) % 16];
+  endtask
+
+  task automatic test_ring();
+    logic [3:0][7:0] reply;
+    logic [3:0][7:0] second;
+    logic [7:0]      data;
+    logic [7:0]      status;
+    bit              received;
+
+    // every node answers from its own registers
+    reg_expect(0, 'h00, 'h80, "ring top SPLIT[0]");
+    reg_expect(0, 'h52, 2, "ring top HOUT1_QA");
+    for (int c = 0; c < 4; c++) begin
+      reg_expect(c + 1, 'h0c, main_q[c][0], "ring MAIN_Q0");
+      reg_expect(c + 1, 'h0f, scrub_q[c][1], "ring SCRUB_Q1");
+      reg_expect(c + 1, 'h04, 'h0f, "ring SCRUB_RATE");
+      reg_expect(c + 1, 'h05, 16, "ring SCRUB_BEATS");
+      reg_expect(c + 1, 'h0a, 1, "ring SCRUB_END[15:8]");
+    end
+
+    // a write reaches its own node only
+    top_write('h01, 'h55);
+    for (int c = 0; c < 4; c++)
+      codec_write(c, 'h04, 'h20 + c);
+    reg_expect(0, 'h01, 'h55, "ring top SPLIT[1]");
+    reg_expect(0, 'h00, 'h80, "ring top SPLIT[0] kept");
+    for (int c = 0; c < 4; c++)
+      reg_expect(c + 1, 'h04, 'h20 + c, "ring SCRUB_RATE written");
+
+    // hops beyond the last node address nothing
+    for (int hop = NODES; hop < 16; hop++) begin
+      ring_packet(OP_WRITE, hop, 'h04, 'h77, reply, received);
+      if (!received)
+        fail($sformatf("ring: packet to hop %0d lost", hop));
+    end
+    for (int c = 0; c < 4; c++)
+      reg_expect(c + 1, 'h04, 'h20 + c, "ring SCRUB_RATE after absent hops");
+    reg_expect(0, 'h04, 'h80, "ring top SPLIT[4] after absent hops");
+
+    // unlisted addresses
+    reg_expect(0, 'h0c, 0, "ring top unlisted");
+    top_write('hf0, 'h5a);
+    reg_expect(0, 'hf0, 0, "ring top unlisted after write");
+    reg_expect(2, 'h20, 0, "ring codec unlisted");
+
+    // a command behind a pending access is refused
+    for (int node = 0; node < NODES; node++) begin
+      ring_pair(node, OP_READ, 'h04, 0, 1, reply, second);
+      if (reply[3][ST_REFUSED])
+        fail($sformatf("ring: first of two reads refused at node %0d", node));
+      if (!second[3][ST_REFUSED])
+        fail($sformatf("ring: second read one cycle behind the first not refused at node %0d (status %02h)", node, second[3]));
+      ring_access(node, OP_STATUS, 'h04, 0, data, status);
+      if (data !== ((node == 0) ? 8'h80 : 8'h20 + 8'(node - 1)))
+        fail($sformatf("ring: read of node %0d behind a refused command gave %02h", node, data));
+    end
+
+    // the core in reset ends every access with ERROR, the ring keeps going
+    rst_n = 1'b0;
+    for (int node = 0; node < NODES; node++) begin
+      ring_access(node, OP_WRITE, 'h04, 'h3c, data, status);
+      if (!status[ST_ERROR] || status[ST_REFUSED])
+        fail($sformatf("ring: write to node %0d in core reset gave status %02h", node, status));
+      ring_access(node, OP_READ, 'h04, 0, data, status);
+      if (!status[ST_ERROR] || status[ST_REFUSED])
+        fail($sformatf("ring: read of node %0d in core reset gave status %02h", node, status));
+    end
+    #(real'($urandom_range(40)));
+    rst_n = 1'b1;
+    wait_cycles(4);
+    for (int c = 0; c < 4; c++)
+      reg_expect(c + 1, 'h04, 'h0f, "ring SCRUB_RATE after core reset");
+    reg_expect(0, 'h04, 'h80, "ring top SPLIT[4] after core reset");
+  endtask
