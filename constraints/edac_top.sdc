@@ -76,8 +76,11 @@ if {$sdc_mode eq "shift"} {
 } else {
   # Outside shift the scan inputs must be held low, and with scan_en low no flop reads them
   set_case_analysis 0 [get_ports scan_in*]
-  # Outside shift the last flop of each chain still drives scan_out, but nothing samples it there
-  set_false_path -to [get_ports scan_out*]
+  # Outside shift the last flop of each chain still drives scan_out, so it is held to the cycle of its own clock
+  set_output_delay {*}$core -max 1.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+  set_output_delay {*}$core -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+  set_output_delay {*}$ring -max 1.0 [get_ports {scan_out[8]}]
+  set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[8]}]
 }
 
 # ASYNCHRONOUS RESETS
