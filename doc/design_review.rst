@@ -1,0 +1,167 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work against the requirements alone, by working concrete cases
+through it. A second review of the plan added cases S1 to S6, and the change of the bank round trip to a
+register on every long hop (C1) was reviewed the same way. Each row names the failing case, its severity,
+the fix, and the test or run of this project that covers it.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 10 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR1
+     - With a single scrub queue per channel only one lane can push, so in a four-beat burst lane 1's payloads
+       are dropped and a corrected beat is rewritten with a wrong codeword B.
+     - serious
+     - One scrub queue per lane.
+     - @DR1@
+   * - DR2
+     - Ten single-queue banks cannot hold playback on four channels together with scrub queues, which need 16
+       lane queues.
+     - serious
+     - Two queues per bank, 20 in all, four per channel on its own side.
+     - @DR2@
+   * - DR3
+     - A read lane had nowhere to put popped data when ``tx_ready`` fell, so up to seven payloads in flight
+       were lost. Host-out had the same fault.
+     - serious
+     - A return buffer as deep as the bank latency on every read lane and host-out stream, and a pop only
+       against a free entry.
+     - @DR3@
+   * - DR4
+     - The uncorrectable test ignored the error locator. With three erasures and one error, 16 of the 255
+       error values give a degree-4 Psi with four roots, and the codeword left as corrected with wrong data.
+       One erasure with two errors fails the same way.
+     - serious
+     - Flag on the locator as well as on f > 4 and on a root-count mismatch (made exact by S1).
+     - model brute-force check; @DR4@
+   * - DR5
+     - The scrub exclusion window had no end. A clean burst sent no rewrite and blocked record writes for
+       ever, closing on the first rewrite let stale scrub data overwrite a record write, and a reset between
+       read and rewrite left the window open.
+     - serious
+     - Exactly one command with ``last`` closes every burst, a zero-beat write when nothing is rewritten, and
+       the sequencer ends open bursts on ``rst_n``.
+     - @DR5@
+   * - DR6
+     - A scrub pop could overtake its own push when the write path was blocked by a full playback queue, and
+       the burst was rewritten with an empty payload or at the wrong address.
+     - serious
+     - Pop a burst only after every push of it has been granted. An empty response ends the burst.
+     - @DR6@
+   * - DR7
+     - One uncorrectable beat stopped the rewrite of its whole burst, so a correctable beat next to a
+       permanently bad one was never scrubbed.
+     - moderate
+     - Rewrite per beat, skipping only beats with an uncorrectable codeword.
+     - @DR7@
+   * - DR8
+     - An uncorrectable playback payload reached the host unmarked, because a bank entry holds no status bit.
+     - moderate
+     - Each queue stores up to four flagged indices and an overflow state, and host-out sets TUSER.
+     - @DR8@
+   * - DR9
+     - The partition did not fit its first outline at 68 % once scan flops and the payload line were counted.
+     - serious
+     - Size by area with scan flops and growth, fill each decoder stage to the period, and report both values
+       of ``LANES`` with the die each gives before choosing the outline.
+     - first synthesis and placement, per level (runs)
+   * - DR10
+     - A single crossbar at the corridor centre needed about 2,000 east-west wires through 690 tracks and
+       more cell area than the corridor holds.
+     - serious
+     - Two half crossbars joined by a cross link of about 540 wires, with equal latency for near and far
+       banks.
+     - top global route with congestion map (runs); latency bench, near and far equal
+   * - DR11
+     - The vertical gaps between bank columns were loaded to 73 to 76 % of their tracks.
+     - serious
+     - Gaps sized for at most 65 %: west 200, middle 400, east 200 um.
+     - top global route with congestion map, overflow zero (runs)
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 10 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - With two erasures and two further errors, one error value in 255 gives Forney syndromes with T0
+       nonzero and T1 = T2 = 0. The locator collapses to a constant, the degree test passes, and wrong data
+       leaves unflagged, after which scrub makes it permanent. Syndromes (S0, 0, 0, 0) without erasures pass
+       the same way.
+     - serious
+     - Use the Berlekamp-Massey length L: flag when f + 2L > 4 or the root count differs from f + L.
+     - model brute-force check; @S1@
+   * - S2
+     - Record beats waiting in the sequencer's buffer during an open scrub burst fill it, ``tx_ready``
+       falls, and the next record beat on device-out blocks the rewrite that would close the burst. The
+       channel hangs.
+     - serious
+     - Record beats stop before the read command and resume after the last rewrite is accepted, and the
+       sequencer writes every earlier record beat before it executes the read.
+     - @S2@
+   * - S3
+     - A record payload popped alone on one lane pairs with a scrub payload of the other lane, or the pair
+       waits for ever while scrub payloads fill the other lane's return buffer.
+     - serious
+     - Record pops go in pairs, an empty lane pops again alone, and no scrub pop is issued until the pair is
+       complete.
+     - @S3@
+   * - S4
+     - Two bank links enter each SRAM channel at one end, about 540 wires in a 70 um channel of 333 tracks.
+     - serious
+     - Each SRAM's half of a link enters through its nearest gap, and the channels are sized for 270 wires at
+       each end.
+     - @S4@
+   * - S5
+     - Clearing the sticky overflow bit over the ring lets unindexed uncorrectable payloads leave without
+       TUSER, while keeping it until reset marks every later good payload.
+     - serious
+     - The overflow state holds the index of the newest unindexed flagged entry, and hardware ends the
+       override when that entry is popped. The status bit is separate.
+     - @S5@
+   * - S6
+     - A burst ended by an empty response on one lane leaves the other lane's payloads queued, and every
+       later burst rewrites each beat with the codeword of another address.
+     - serious
+     - After an empty response the burst closes, and both scrub queues are popped and discarded until both
+       are empty with nothing outstanding.
+     - @S6@
+
+Changes after review
+====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 10 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C1
+     - In the six-edge round trip a far request is arbitrated at a bank in the other half and its grant must
+       return across the centre in the same cycle, about 3 mm each way plus a 20-way arbiter.
+     - moderate
+     - A far request passes a cross-link request register and a near request a pad register, so every
+       request reaches its bank arbiter at edge 3 and every response reaches the partition at edge 7. That
+       is within the requirement of 7.
+     - latency bench (4 x 10 table)

@@ -1,0 +1,114 @@
+=========================
+Moundou-EDAC specification
+=========================
+
+Moundou-EDAC sits between the memory sequencer of a space mass-memory controller and two host streams.
+The controller drives four channels, and each channel is a stripe of twenty x16 SDRAMs. Every device
+contributes one 8-bit symbol to each of two interleaved RS(20,16) codewords per beat, so a dead device costs
+each codeword one erasure. We decode on the way in, encode on the way out, buffer payloads in ten SRAM
+banks, and scrub each channel in the background. The design is in IHP SG13G2 with a 150 MHz core clock.
+
+Ports, registers and every protocol that can be seen from outside are specified in the Moundou-EDAC
+interface note. This document gives the structure behind them.
+
+Levels
+======
+
+========== ============= ================================ ==========================================
+Level      Module        Instances                        Contents
+========== ============= ================================ ==========================================
+partition  ``rs_codec``  ``u_codec0`` to ``u_codec3``, R0  one channel's codec, hardened once, placed four times
+top        ``edac_top``  one                              crossbar, ten banks (20 SRAMs), host streams, ring node
+========== ============= ================================ ==========================================
+
+``rs_codec`` has the sizing parameter ``LANES`` (1 or 2). At 2 a channel takes one device beat per cycle,
+at 1 a beat every other cycle. The value is set from the first synthesis (see Floorplan).
+
+.. include:: plan/code.rst
+
+Partition ``rs_codec``
+======================
+
+The partition holds one channel's decoder, encoder, scrub sequencer, bank port and ring node. Device-in
+beats enter at the south edge, payloads leave toward the banks at the north edge, and record and scrub
+payloads come back the same way to the encoder and device-out.
+
+.. include:: plan/decoder.rst
+
+.. include:: plan/partition.rst
+
+Top ``edac_top``
+================
+
+.. include:: plan/top.rst
+
+Clocks
+======
+
+============ ============ ========= =============================================
+Clock        Port         Period    Domain
+============ ============ ========= =============================================
+``clk``      ``clk``      6.667 ns  core, both levels
+``ring_clk`` ``ring_clk`` 40 ns     register ring, both levels
+============ ============ ========= =============================================
+
+The two clocks are asynchronous. Every crossing between them is inside a ``ring_node``: a four-phase
+request and acknowledge handshake through ``sync_2ff`` synchronizers, with the address and data held stable
+while the request is up (a qualified crossing). Each side also synchronizes the other side's reset state.
+Nothing else crosses.
+
+Clock gates are ``sg13g2_slgcp_1`` behind the wrapper ``clock_gate``, with the scan enable (SCE) on
+``test_mode`` so that every gated register shifts in scan mode. The decode pipeline, the payload line and the
+return buffers are clock gated.
+
+Resets
+======
+
+``rst_n`` resets the core domain at both levels and ``ring_rst_n`` resets the ring domain. Each is asserted
+asynchronously and released through a ``reset_sync`` in its own domain at each level. In ``test_mode`` the
+synchronizers pass the port directly, so scan controls every reset.
+
+A reset of the core alone clears every decoder stage, queue pointer, ingress buffer, return buffer, scrub
+state, counter and configuration register, and holds every core port closed (ready and valid outputs low).
+The ring keeps forwarding packets, and an access to a node whose core is in reset ends with ERROR. A reset
+of the ring alone clears the ring registers and the ring side of every handshake. The core keeps running,
+its configuration is unchanged, and a handshake cut by the reset ends without effect, because the core side
+sees the request fall and drops its acknowledge.
+
+The minimum length of each reset is 200 ns (5 ring cycles or 30 core cycles), alone or together, with
+both clocks running:
+
+- the ring side needs up to 3 ring cycles to see the core's reset state through its synchronizer and one
+  more to drop a pending request, so that the core cannot repeat an access after its reset ends;
+- the core side needs 2 core cycles to see a ring reset;
+- every pipeline and buffer is cleared by the asynchronous assertion itself, so its depth adds nothing.
+
+Modes
+=====
+
+=========== ==================================== =========================================
+Mode        Case analysis                        Clocks
+=========== ==================================== =========================================
+``func``    ``scan_en`` = 0, ``test_mode`` = 0   ``clk`` 6.667 ns, ``ring_clk`` 40 ns
+``shift``   ``scan_en`` = 1, ``test_mode`` = 1   both 40 ns (25 MHz)
+=========== ==================================== =========================================
+
+Scan
+====
+
+Full scan with mux-D scan flops (``sg13g2_sdfrbpq_1``), swapped in after the floorplan and stitched by
+location after a first global placement. Chains 0 to 7 are on ``clk`` and chain 8 on ``ring_clk``, at both
+levels, so no chain mixes clocks. No chain ends on the first stage of a synchronizer. At the top, chain k runs
+through ``u_codec0`` to ``u_codec3`` and then the top's own segment before ``scan_out[k]``. The scan ports are
+declared in the RTL of both levels, with the outputs tied low until the chains are stitched.
+
+.. include:: plan/floorplan.rst
+
+.. include:: plan/budgets.rst
+
+Verification
+============
+
+.. include:: plan/tests_partition.rst
+
+.. include:: plan/tests_top.rst
