@@ -24,27 +24,27 @@ First review
        are dropped and a corrected beat is rewritten with a wrong codeword B.
      - serious
      - One scrub queue per lane.
-     - @DR1@
+     - partition bench ``+test=scrub``, top bench ``+test=playback``
    * - DR2
      - Ten single-queue banks cannot hold playback on four channels together with scrub queues, which need 16
        lane queues.
      - serious
      - Two queues per bank, 20 in all, four per channel on its own side.
-     - @DR2@
+     - top bench ``+test=playback``
    * - DR3
      - A read lane had nowhere to put popped data when ``tx_ready`` fell, so up to seven payloads in flight
        were lost. Host-out had the same fault.
      - serious
      - A return buffer as deep as the bank latency on every read lane and host-out stream, and a pop only
        against a free entry.
-     - @DR3@
+     - partition bench ``+test=record``, top bench ``+test=record``
    * - DR4
      - The uncorrectable test ignored the error locator. With three erasures and one error, 16 of the 255
        error values give a degree-4 Psi with four roots, and the codeword left as corrected with wrong data.
        One erasure with two errors fails the same way.
      - serious
      - Flag on the locator as well as on f > 4 and on a root-count mismatch (made exact by S1).
-     - model brute-force check; @DR4@
+     - model brute-force check; partition bench ``+test=decode``
    * - DR5
      - The scrub exclusion window had no end. A clean burst sent no rewrite and blocked record writes for
        ever, closing on the first rewrite let stale scrub data overwrite a record write, and a reset between
@@ -52,24 +52,24 @@ First review
      - serious
      - Exactly one command with ``last`` closes every burst, a zero-beat write when nothing is rewritten, and
        the sequencer ends open bursts on ``rst_n``.
-     - @DR5@
+     - partition bench ``+test=scrub``, top bench ``+test=playback``, top bench ``+test=reset_core``
    * - DR6
      - A scrub pop could overtake its own push when the write path was blocked by a full playback queue, and
        the burst was rewritten with an empty payload or at the wrong address.
      - serious
      - Pop a burst only after every push of it has been granted. An empty response ends the burst.
-     - @DR6@
+     - partition bench ``+test=scrub``
    * - DR7
      - One uncorrectable beat stopped the rewrite of its whole burst, so a correctable beat next to a
        permanently bad one was never scrubbed.
      - moderate
      - Rewrite per beat, skipping only beats with an uncorrectable codeword.
-     - @DR7@
+     - partition bench ``+test=scrub``, top bench ``+test=playback``
    * - DR8
      - An uncorrectable playback payload reached the host unmarked, because a bank entry holds no status bit.
      - moderate
      - Each queue stores up to four flagged indices and an overflow state, and host-out sets TUSER.
-     - @DR8@
+     - top bench ``+test=playback``, top bench ``+test=overflow``
    * - DR9
      - The partition did not fit its first outline at 68 % once scan flops and the payload line were counted.
      - serious
@@ -108,7 +108,7 @@ Second review
        the same way.
      - serious
      - Use the Berlekamp-Massey length L: flag when f + 2L > 4 or the root count differs from f + L.
-     - model brute-force check; @S1@
+     - model brute-force check; partition bench ``+test=decode``, top bench ``+test=playback``
    * - S2
      - Record beats waiting in the sequencer's buffer during an open scrub burst fill it, ``tx_ready``
        falls, and the next record beat on device-out blocks the rewrite that would close the burst. The
@@ -116,34 +116,34 @@ Second review
      - serious
      - Record beats stop before the read command and resume after the last rewrite is accepted, and the
        sequencer writes every earlier record beat before it executes the read.
-     - @S2@
+     - partition bench ``+test=review``, top bench ``+test=record``
    * - S3
      - A record payload popped alone on one lane pairs with a scrub payload of the other lane, or the pair
        waits for ever while scrub payloads fill the other lane's return buffer.
      - serious
      - Record pops go in pairs, an empty lane pops again alone, and no scrub pop is issued until the pair is
        complete.
-     - @S3@
+     - partition bench ``+test=record``, partition bench ``+test=review``, top bench ``+test=record``
    * - S4
      - Two bank links enter each SRAM channel at one end, about 540 wires in a 70 um channel of 333 tracks.
      - serious
      - Each SRAM's half of a link enters through its nearest gap, and the channels are sized for 270 wires at
        each end.
-     - @S4@
+     - top placement and global route (runs), channels of 87.36 um
    * - S5
      - Clearing the sticky overflow bit over the ring lets unindexed uncorrectable payloads leave without
        TUSER, while keeping it until reset marks every later good payload.
      - serious
      - The overflow state holds the index of the newest unindexed flagged entry, and hardware ends the
        override when that entry is popped. The status bit is separate.
-     - @S5@
+     - top bench ``+test=overflow``
    * - S6
      - A burst ended by an empty response on one lane leaves the other lane's payloads queued, and every
        later burst rewrites each beat with the codeword of another address.
      - serious
      - After an empty response the burst closes, and both scrub queues are popped and discarded until both
        are empty with nothing outstanding.
-     - @S6@
+     - partition bench ``+test=review``
 
 Changes after review
 ====================

@@ -1,6 +1,6 @@
-=====================
+======================
 Moundou-EDAC interface
-=====================
+======================
 
 This note specifies what is seen at the ports and registers of the two levels, ``edac_top`` and the
 partition ``rs_codec``. Times are in core clock cycles (``clk``, 6.667 ns) unless a ring cycle
@@ -12,9 +12,9 @@ Top ports
 
 ``C`` is 0 to 3 and ``H`` is 0 or 1.
 
-=========================== ========= ====== ==========================================================
+=========================== ========= ====== ===============================================================
 Port                        Dir       Width  Meaning
-=========================== ========= ====== ==========================================================
+=========================== ========= ====== ===============================================================
 ``clk``                     in        1      core clock, 150 MHz
 ``rst_n``                   in        1      core reset, active low, asynchronous assert
 ``ring_clk``                in        1      register ring clock, 25 MHz, asynchronous to ``clk``
@@ -51,7 +51,7 @@ Port                        Dir       Width  Meaning
 ``test_mode``               in        1      scan test mode (clock gates open, reset synchronizers bypassed)
 ``scan_in``                 in        9      scan chain inputs, chain 8 on ``ring_clk``
 ``scan_out``                out       9      scan chain outputs
-=========================== ========= ====== ==========================================================
+=========================== ========= ====== ===============================================================
 
 Partition ports
 ===============
@@ -60,30 +60,33 @@ The partition ``rs_codec`` has the device, command, ring and test ports of one c
 prefixes below, a bank port toward the top, and a channel number strap. The four copies are identical,
 so every difference between channels comes from ``chan_id`` and from ring registers.
 
-=========================== ========= ====== ==========================================================
-Port                        Dir       Width  Meaning
-=========================== ========= ====== ==========================================================
-``clk``, ``rst_n``          in        1      as at the top
-``ring_clk``, ``ring_rst_n`` in       1      as at the top
-``chan_id``                 in        2      channel number, tied at the top; selects register defaults
-``ch_rx_*``                 see top          device-in port (``valid``, ``ready``, ``data``, ``erase``, ``scrub``)
-``ch_tx_*``                 see top          device-out port (``valid``, ``ready``, ``data``, ``scrub``)
-``ch_cmd_*``                see top          scrub command port
-``bank_wr_valid``           out       2      push request, lane l on bit l
-``bank_wr_queue``           out       10     destination queue, lane l on [5l+4:5l]
-``bank_wr_data``            out       256    payload, lane l on [128l+127:128l]
-``bank_wr_flag``            out       2      payload holds an uncorrectable codeword
-``bank_wr_credit``          in        2      one push credit returned
-``bank_rd_valid``           out       2      pop request
-``bank_rd_queue``           out       10     queue to pop, lane l on [5l+4:5l]
-``bank_rd_credit``          in        2      one pop credit returned
-``bank_rsp_valid``          in        2      pop response, one for each pop, in order
-``bank_rsp_empty``          in        2      the queue was empty, or the lane is not its consumer
-``bank_rsp_data``           in        256    popped payload, lane l on [128l+127:128l]
-``ring_in_data``, ``ring_in_frame``   in     ring from the previous node (west edge)
-``ring_out_data``, ``ring_out_frame`` out    ring to the next node (east edge)
-``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``    as at the top
-=========================== ========= ====== ==========================================================
+=============================== ====== ====== =====================================================================
+Port                            Dir    Width  Meaning
+=============================== ====== ====== =====================================================================
+``clk``, ``rst_n``              in     1      as at the top
+``ring_clk``, ``ring_rst_n``    in     1      as at the top
+``chan_id``                     in     2      channel number, tied at the top; selects register defaults
+``ch_rx_*``                     \-     \-     device-in port (``valid``, ``ready``, ``data``, ``erase``, ``scrub``)
+``ch_tx_*``                     \-     \-     device-out port (``valid``, ``ready``, ``data``, ``scrub``)
+``ch_cmd_*``                    \-     \-     scrub command port, as at the top
+``bank_wr_valid``               out    2      push request, lane l on bit l
+``bank_wr_queue``               out    10     destination queue, lane l on [5l+4:5l]
+``bank_wr_data``                out    256    payload, lane l on [128l+127:128l]
+``bank_wr_flag``                out    2      payload holds an uncorrectable codeword
+``bank_wr_credit``              in     2      one push credit returned
+``bank_rd_valid``               out    2      pop request
+``bank_rd_queue``               out    10     queue to pop, lane l on [5l+4:5l]
+``bank_rd_credit``              in     2      one pop credit returned
+``bank_rsp_valid``              in     2      pop response, one for each pop, in order
+``bank_rsp_empty``              in     2      the queue was empty, or the lane is not its consumer
+``bank_rsp_data``               in     256    popped payload, lane l on [128l+127:128l]
+``ring_in_data``                in     8      ring byte from the previous node (west edge)
+``ring_in_frame``               in     1      ring frame from the previous node
+``ring_out_data``               out    8      ring byte to the next node (east edge)
+``ring_out_frame``              out    1      ring frame to the next node
+``scan_en``, ``test_mode``      in     1      as at the top
+``scan_in``, ``scan_out``       in/out 9      as at the top
+=============================== ====== ====== =====================================================================
 
 Every partition output is driven directly by a flop, and every input is captured by a flop before any
 logic, with two exceptions: the ring ports, which are registered in ``ring_clk``, and the scan ports.
@@ -96,22 +99,26 @@ Beats with ``ch_rx_scrub`` low are playback beats. Beats with ``ch_rx_scrub`` hi
 read command, in address order, exactly ``chC_cmd_beats`` of them. At two lanes ``ch_rx_ready`` stays high
 as long as the playback and scrub queues accept pushes, so a channel takes one beat every cycle.
 
-A device-out beat is transferred when ``ch_tx_valid`` and ``ch_tx_ready`` are both high. Record beats have
+A device-out beat is transferred when ``ch_tx_valid`` and ``ch_tx_ready`` are both high. The partition registers
+``ch_tx_ready`` before using it, so it sends at most one device-out beat every other cycle.
+``ch_tx_valid`` can fall without a transfer, and a refused beat is offered again unchanged. Record beats have
 ``ch_tx_scrub`` low. Scrub rewrites have it high, and the k-th scrub beat after a scrub read command holds
 the data of the k-th write command of that burst.
 
 Scrub commands
 ==============
 
-A command is transferred when ``ch_cmd_valid`` and ``ch_cmd_ready`` are both high.
+A command is transferred when ``ch_cmd_valid`` and ``ch_cmd_ready`` are both high. The partition registers ``ch_cmd_ready``
+before using it, so it sends at most one command every other cycle. ``ch_cmd_valid`` can fall without a
+transfer, and a refused command is offered again unchanged.
 
-========================= ============================================================================
+========================= ==============================================================================
 Command                   Fields
-========================= ============================================================================
+========================= ==============================================================================
 read burst                ``write`` 0, ``addr`` first beat, ``beats`` 1 to 16, ``last`` 0
 rewrite of one beat       ``write`` 1, ``addr`` beat address, ``beats`` 1, ``last`` on the final rewrite
 close without rewrite     ``write`` 1, ``addr`` first beat of the burst, ``beats`` 0, ``last`` 1
-========================= ============================================================================
+========================= ==============================================================================
 
 Contract with the memory sequencer:
 
@@ -134,7 +141,9 @@ Write lanes use credits. After reset a partition holds 4 credits for each write 
 (``bank_wr_valid`` high) spends one. The top returns it with a one-cycle pulse on ``bank_wr_credit``
 when the push leaves the lane's ingress buffer: when the bank takes it, or when it is dropped because
 the lane is not the queue's producer. A push to a full queue stays in the ingress buffer, so its credit
-returns only once the queue has room.
+returns only once the queue has room. Without contention the credit reaches the partition's input register 3 edges
+after the partition's output register launched the push (edge 1 ingress buffer, edge 2 the bank takes the
+push), so 4 credits sustain one push per cycle.
 
 Read lanes use credits the same way (4 after reset, returned by ``bank_rd_credit``). A read lane issues a
 pop only against a free entry of its return buffer, which has 8 entries. Every pop gets exactly one
@@ -181,7 +190,9 @@ buffer until the queue has room.
 
 A split of 0 leaves queue 2b without entries, so it is always both full and empty. Software must change a
 bank's SPLIT only while both of its queues are empty, and a queue's PRODUCER or CONSUMER only while no
-request of the old or new requester to that queue is in flight. Otherwise the outcome is undefined.
+request of the old or new requester to that queue is in flight. Otherwise the outcome is undefined. A lane's scrub queue must be in a bank of the partition's own
+half, because a far push returns its credit when it enters the cross link, before the far bank takes it,
+and the scrub sequencer pops a burst once every credit of it has returned.
 
 Each bank serves one access per cycle and arbitrates round robin among the requests that name it. The
 order between a push and a pop of one queue in one cycle is decided by arbitration. A pop never returns
@@ -193,14 +204,14 @@ Default configuration
 After reset each channel owns four queues, so the design runs without configuration. Host-out 0 drains
 channel 0 and host-out 1 drains channel 2.
 
-========== ============ ============ ============ ============
-Channel    main, lane 0 scrub, lane 0 main, lane 1 scrub, lane 1
-========== ============ ============ ============ ============
-0          0 (bank 0)   1            4 (bank 2)   5
-1          8 (bank 4)   9            12 (bank 6)  13
-2          2 (bank 1)   3            6 (bank 3)   7
-3          10 (bank 5)  11           14 (bank 7)  15
-========== ============ ============ ============ ============
+========== ============== =============== ============== ===============
+Channel    Main, lane 0   Scrub, lane 0   Main, lane 1   Scrub, lane 1
+========== ============== =============== ============== ===============
+0          0 (bank 0)     1               4 (bank 2)     5
+1          8 (bank 4)     9               12 (bank 6)    13
+2          2 (bank 1)     3               6 (bank 3)     7
+3          10 (bank 5)    11              14 (bank 7)    15
+========== ============== =============== ============== ===============
 
 The main queue of lane l has the channel's write lane l as producer and the host-out stream of its half
 as consumer (playback). Its scrub queue has write lane l as producer and read lane l as consumer. Queues
@@ -317,9 +328,9 @@ Address   Name         Bits  Reset   Meaning
 Top registers
 -------------
 
-========= ============ ===== ======= ================================================================
+========= ============ ===== ======= ============================================================================
 Address   Name         Bits  Reset   Meaning
-========= ============ ===== ======= ================================================================
+========= ============ ===== ======= ============================================================================
 0x00-09   SPLIT[b]     8     0x80    split entry of bank b
 0x10-23   PRODUCER[q]  5     table   producer requester of queue q
 0x30-43   CONSUMER[q]  5     table   consumer requester of queue q
@@ -332,7 +343,7 @@ Address   Name         Bits  Reset   Meaning
 0x80-93   DROPS[q]     8     0       pushes dropped at queue q, saturating; a write clears
 0xa0-b3   LEVEL[q]     8     0       read only: entries in queue q, 255 when 255 or more
 0xc0      HIN_DROPS    8     0       host-in beats with tdest above 19, saturating; a write clears
-========= ============ ===== ======= ================================================================
+========= ============ ===== ======= ============================================================================
 
 Unlisted addresses read as 0 and ignore writes.
 

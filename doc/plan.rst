@@ -1,6 +1,6 @@
-=========================
+==========================
 Moundou-EDAC specification
-=========================
+==========================
 
 Moundou-EDAC sits between the memory sequencer of a space mass-memory controller and two host streams.
 The controller drives four channels, and each channel is a stripe of twenty x16 SDRAMs. Every device
@@ -14,12 +14,12 @@ interface note. This document gives the structure behind them.
 Levels
 ======
 
-========== ============= ================================ ==========================================
+========== ============= ================================ =======================================================
 Level      Module        Instances                        Contents
-========== ============= ================================ ==========================================
-partition  ``rs_codec``  ``u_codec0`` to ``u_codec3``, R0  one channel's codec, hardened once, placed four times
+========== ============= ================================ =======================================================
+partition  ``rs_codec``  ``u_codec0`` to ``u_codec3``, R0 one channel's codec, hardened once, placed four times
 top        ``edac_top``  one                              crossbar, ten banks (20 SRAMs), host streams, ring node
-========== ============= ================================ ==========================================
+========== ============= ================================ =======================================================
 
 ``rs_codec`` has the sizing parameter ``LANES`` (1 or 2). At 2 a channel takes one device beat per cycle,
 at 1 a beat every other cycle. The value is set from the first synthesis (see Floorplan).

@@ -114,12 +114,12 @@ regenerates the vectors and fails when the files in ``tests/cases/`` differ from
 Test vectors
 ------------
 
-================= ======= ==================================================================
+================= ======= ============================================================================
 File              Lines   Fields (hex, separated by spaces)
-================= ======= ==================================================================
+================= ======= ============================================================================
 ``rs_decode.hex`` 2,070   beat[319:0], erase[19:0], payload[255:0], corrected[1:0], uncorrectable[1:0]
 ``rs_encode.hex`` 458     payload[255:0], beat[319:0]
-================= ======= ==================================================================
+================= ======= ============================================================================
 
 Bit l of the two status fields belongs to lane l. The decode file holds clean beats, erased devices with
 intact data, 1,000 correctable mixes, the sweep of 255 magnitudes at f = 3 with one error on codeword A and

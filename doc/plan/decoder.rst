@@ -57,13 +57,13 @@ Latency
 ``LATENCY`` is a localparam of ``codec_decoder``. It counts the cycles with ``advance`` high from
 the cycle that accepts a beat to the cycle that presents it.
 
-====== ======== ================================================================================
+====== ======== =================================================================================
 LANES  LATENCY  Beats accepted
-====== ======== ================================================================================
+====== ======== =================================================================================
 2      5        one per cycle, ``in_ready`` is constant high
 1      6        one every other cycle, ``in_ready`` is a register that is low for the cycle after
                 each acceptance
-====== ======== ================================================================================
+====== ======== =================================================================================
 
 Arithmetic
 ~~~~~~~~~~
@@ -101,12 +101,12 @@ Size
 The estimates below come from synthesis at the slow corner without scan. Scan adds about 15 um2 to each
 flop, and the figures exclude the encoder and the partition's other units.
 
-====== ======== ========= =============== ============================================
+====== ======== ========= =============== ==============================================
 LANES  Cells    Flops     Area (um2)      Largest units (cells)
-====== ======== ========= =============== ============================================
+====== ======== ========= =============== ==============================================
 2      22,000   1,838     316,000         ``chien_forney`` 2 x 6,100, ``codec_rx`` 3,000
 1      13,600   1,264     195,000         ``chien_forney`` 6,200, ``codec_rx`` 2,800
-====== ======== ========= =============== ============================================
+====== ======== ========= =============== ==============================================
 
 The payload line and the port register hold 1,344 of the flops at two lanes (320 + 3 x 256 + 256).
 

@@ -6,18 +6,18 @@ banks, a device-out stage with the encoder, the scrub sequencer, and the registe
 partition registers. Every unit runs on ``clk`` and is reset by the synchronized ``rst_n``, except the ring
 side of ``ring_node``, which runs on ``ring_clk``.
 
-================== ================== ===================================================================
-Unit               Instance           Job
-================== ================== ===================================================================
-``codec_rx_port``  ``u_rx_port``      registered ``ch_rx_ready``, and at one lane a held-beat register
-``bank_port``      ``u_bank_port``    decoder stall register, two ``write_lane``, two ``read_lane``
-``write_lane``     ``u_write`` (x2)   two-entry skid buffer, push credits, push port register
-``read_lane``      ``u_read`` (x2)    pop credits, pop port register, response register, return buffer
-``codec_tx``       ``u_tx``           record pops and pairs, ``codec_encoder``, device-out port register
-``scrub_sequencer`` ``u_scrub``       burst timer, scrub state machine, rewrite mask, command port
-``codec_regs``     ``u_regs``         partition registers and counters
-``ring_node``      ``u_ring_node``    ring framing and the handshake into the core domain
-================== ================== ===================================================================
+=============================== ================== ===================================================================
+Unit                            Instance           Job
+=============================== ================== ===================================================================
+``codec_rx_port``               ``u_rx_port``      registered ``ch_rx_ready``, and at one lane a held-beat register
+``bank_port``                   ``u_bank_port``    decoder stall register, two ``write_lane``, two ``read_lane``
+``write_lane``                  ``u_write`` (x2)   two-entry skid buffer, push credits, push port register
+``read_lane``                   ``u_read`` (x2)    pop credits, pop port register, response register, return buffer
+``codec_tx``                    ``u_tx``           record pops and pairs, ``codec_encoder``, device-out port register
+``scrub_sequencer`` ``u_scrub`` burst timer, scrub state machine, rewrite mask, command port
+``codec_regs``                  ``u_regs``         partition registers and counters
+``ring_node``                   ``u_ring_node``    ring framing and the handshake into the core domain
+=============================== ================== ===================================================================
 
 Every output of the partition comes from a flop. Every input goes to a flop first: ``ch_rx_*`` to the
 decoder's port register at two lanes (to the held-beat register at one lane), ``ch_tx_ready``,

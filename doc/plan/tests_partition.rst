@@ -9,10 +9,10 @@ the exclusion window until ``last``, record beats accepted before a read burst w
 pushed toward the banks and every device-out beat is checked against the reference model's decode and
 encode vectors in ``tests/cases``. A watchdog ends a run that stalls.
 
-============================= ==================================================================== ==================
-Plusargs                      What it checks                                                       Covers
-============================= ==================================================================== ==================
-``+test=workload``            Sustained playback of more than 200 beats with rx valid held high    ``FIGURE``
+============================= ================================================================================== ==================
+Plusargs                      What it checks                                                                     Covers
+============================= ================================================================================== ==================
+``+test=workload``            Sustained playback of more than 200 beats with rx valid held high                  ``FIGURE``
                               and the queues not drained. Prints ``FIGURE channel_beat_rate_pct``.
 ``+test=decode``              Every decode vector, with random rx gaps and bursts of              DR4, S1
                               back-pressure: the exhaustive f = 3, e = 1 magnitude sweep, f = 1
@@ -32,4 +32,4 @@ Plusargs                      What it checks                                    
                               the minimum length, an access in the first cycle after each reset,
                               ``rst_n`` in every core cycle of a ring-to-core handshake and
                               ``ring_rst_n`` at every quarter ring cycle of one.
-============================= ==================================================================== ==================
+============================= ================================================================================== ==================

@@ -52,60 +52,60 @@ ends with ``BENCH FAIL``. A watchdog ends a run that stalls.
 Runs
 ----
 
-============================= ==================================================================== ==================
-Plusargs                      What it checks                                                       Covers
-============================= ==================================================================== ==================
+============================= ======================================================================================= ==================
+Plusargs                      What it checks                                                                          Covers
+============================= ======================================================================================= ==================
 ``+test=workload``            Main queues split at 240 entries and host-out disabled over the ring. ``FIGURE``, power
                               224 beats on all four channels at once, rx valid held high. Prints
                               ``FIGURE channel_beat_rate_pct`` for the slowest channel and fails
                               below 100 at two lanes. Then drains every queue through host-out,
                               channels 1 and 3 after pointing host-out at their queues.
-``+test=playback``            Playback of 100 beats on every channel with random gaps, scrub of a  DR1, DR2, DR3,
-                              64-beat window on all four channels at the fastest rate, host-out    DR5, DR7, DR8,
-                              tready at 60 %. Three f = 5 beats per channel. Two full passes of    S1
+``+test=playback``            Playback of 100 beats on every channel with random gaps, scrub of a                     DR1, DR2, DR3,
+                              64-beat window on all four channels at the fastest rate, host-out                       DR5, DR7, DR8,
+                              tready at 60 %. Three f = 5 beats per channel. Two full passes of                       S1
                               the window: each corrected beat rewritten once, none other, the
                               second pass closing every burst with a zero-beat write. Counters
                               compared at the end.
-``+test=record``              Host-in feeds the main queues, whose consumers are set to the read   DR3, S2, S3
+``+test=record``              Host-in feeds the main queues, whose consumers are set to the read                      DR3, S2, S3
                               lanes, and 64 pairs per channel leave on device-out with tx_ready
                               at 60 % and host-in tvalid at 70 %. Scrub runs at the same time.
                               Host-out, no longer a consumer, must stay silent.
-``+test=overflow``            Six f = 5 beats among 16 in channel 0's queues with host-out off.    DR8, S5
+``+test=overflow``            Six f = 5 beats among 16 in channel 0's queues with host-out off.                       DR8, S5
                               FLAGS reads four indices and the sticky bit. Clearing the bit over
                               the ring changes no flag: the first ten payloads of each queue (up
                               to the newest unindexed flagged entry) leave with TUSER, the rest
                               without. Then three flagged among eight leave with TUSER on exactly
                               those.
-``+test=queues``              Reset values of every PRODUCER, CONSUMER, SPLIT and HOUT register.   queue rules
+``+test=queues``              Reset values of every PRODUCER, CONSUMER, SPLIT and HOUT register.                      queue rules
                               Queue 16 split to four entries makes host-in wait (tready low, LEVEL
                               4). Host-out 1, not the consumer, pops and gets nothing, and LEVEL
                               is unchanged. The consumer drains and host-in goes on. A push by a
                               foreign producer and a TDEST of 25 are dropped and counted (DROPS,
                               HIN_DROPS, cleared by a write). 130 pairs in queues 17 and 19 show
                               the moved split points.
-``+test=ring``                Reset values read from every node, writes that reach their own node  ring rules
+``+test=ring``                Reset values read from every node, writes that reach their own node                     ring rules
                               only, hops 5 to 15 that address nothing, unlisted addresses, a
                               command one cycle behind a pending one refused at every node, and
                               every access to every node ending with ERROR while ``rst_n`` is low.
-``+test=reset_core``          Three rounds of full traffic with scrub running and host-in active,  resets, DR5
+``+test=reset_core``          Three rounds of full traffic with scrub running and host-in active,                     resets, DR5
                               each cut by ``rst_n`` alone: 200 ns in the first round, longer in
                               the others, with ring accesses ending in ERROR during the second.
                               Held beats are taken in the first ready cycle after the reset, the
                               held host-in beat is dropped for want of a producer, and registers
                               read their reset values.
-``+test=reset_ring``          ``ring_rst_n`` alone for 200 ns in the middle of a packet while      resets
+``+test=reset_ring``          ``ring_rst_n`` alone for 200 ns in the middle of a packet while                         resets
                               playback goes on: the core keeps its registers and its traffic, and
                               the first packet at the earliest ring cycle after the reset is
                               answered. Then both resets together for 200 ns from a random state,
                               and ``ring_rst_n`` alone once more at its minimum length.
-``+test=reset_cross``         ``rst_n`` for 200 ns asserted in each core cycle from 40 cycles      resets
+``+test=reset_cross``         ``rst_n`` for 200 ns asserted in each core cycle from 40 cycles                         resets
                               before to 50 cycles after a ring write reaches its node (top node
                               and ``u_codec3``), so the reset starts and ends in every cycle of
                               the handshake. Then ``ring_rst_n`` for 200 ns in each of 14 ring
                               cycles of a write. The cut access must end, an access that ended
                               in ERROR must leave no effect, and the next command at the earliest
                               cycle is not refused.
-============================= ==================================================================== ==================
+============================= ======================================================================================= ==================
 
 Latency bench
 -------------

@@ -44,20 +44,20 @@ Edges are counted from the partition's output register. The table is the unconte
 pop stays in its own half, and a far pop crosses the centre once each way. The number of registers is the
 same on both routes, so every partition and bank pair sees the same latency.
 
-==== ========================================= ================================================
-Edge Near pop                                  Far pop
-==== ========================================= ================================================
-0    partition output register                 partition output register
-1    ingress head register (own half)          ingress head register (own half)
-2    pad register (own half)                   cross-link head register (far half)
+==== ======================================================================== =================================================
+Edge Near pop                                                                 Far pop
+==== ======================================================================== =================================================
+0    partition output register                                                partition output register
+1    ingress head register (own half)                                         ingress head register (own half)
+2    pad register (own half)                                                  cross-link head register (far half)
 3    bank access register: address, controls, bank access register (far half)
      write data, response tag
-4    SRAM samples the address                  SRAM samples the address
-5    read-data register beside the SRAM pins   read-data register beside the SRAM pins
-6    response register of the requester        response register of the requester (own half),
-     (own half)                                through the far half's cross-link response select
-7    partition input register                  partition input register
-==== ========================================= ================================================
+4    SRAM samples the address                                                 SRAM samples the address
+5    read-data register beside the SRAM pins                                  read-data register beside the SRAM pins
+6    response register of the requester                                       response register of the requester (own half),
+     (own half)                                                               through the far half's cross-link response select
+7    partition input register                                                 partition input register
+==== ======================================================================== =================================================
 
 At the partition's ports ``bank_rsp_valid`` therefore rises 6 cycles after ``bank_rd_valid``. Host-out
 runs the same pipeline, and its return buffer captures at edge 7.
@@ -234,9 +234,9 @@ gives the figures below. Most registers are required by the interface: twenty in
 per half, eight return entries per host-out stream, the access and read-data registers of each bank and a
 response register per read lane.
 
-=================================== ==========
+=================================== ===============
 Figure                              Value
-=================================== ==========
+=================================== ===============
 standard cells                      64,803
 registers                           16,537
 clock gates                         102
@@ -247,6 +247,6 @@ bank queue state                    2,040 registers
 response registers                  1,302 registers
 cross link                          690 registers
 top registers                       530 registers
-=================================== ==========
+=================================== ===============
 
 These are estimates from a trial synthesis, not sign-off results.
