@@ -64,3 +64,11 @@ latency:
 	  $(LATENCY_MODELS) $(LATENCY_RTL) tb/latency_tb.sv +seed=$(LATENCY_SEED) > $(LATENCY_DIR)/latency.log
 	@sed -n '/^worst-case/,/^LATENCY/p' $(LATENCY_DIR)/latency.log
 	@grep -q '^LATENCY PASS' $(LATENCY_DIR)/latency.log
+
+# The project's names for the equivalence targets, which follow the layout's last netlist
+.PHONY: equivalence
+equivalence: $(addprefix equivalence-,$(LEVELS))
+equivalence-%: eqcheck-%
+	@true
+eqcheck-rs_codec: $(BUILD)/rs_codec/2_place.odb
+eqcheck-edac_top: $(BUILD)/edac_top/4_groute.odb

@@ -1,0 +1,14 @@
+# PLACE AND ROUTE
+PNR_EXE     ?= laypnr
+PNR_THREADS ?= 4
+PNR          = $(PNR_EXE) -exit -no_splash -threads $(PNR_THREADS)
+
+# PICTURES AND CHECKS
+# Layouts reach these as DEF, because the open tool cannot read the router's database
+VIEW_EXE    ?= openroad
+VIEW         = QT_QPA_PLATFORM=offscreen $(VIEW_EXE) -exit -no_splash -no_init
+CHECK        = $(VIEW_EXE) -exit -no_splash -no_init
+
+# OVERFLOW
+# The router's congestion table in its log ends with the total overflow of the last global route
+pnr_overflow = awk '/^Total .*\/.*\//{value = $$NF} END{print "overflow", value + 0}' $(1)
