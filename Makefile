@@ -79,3 +79,44 @@ clean-synth:
 include tools/tools.mk
 -include tools/pnr.mk
 -include flow/flow.mk
+
+# LATENCY BENCH
+# The bench watches each partition's bank port and prints the 4 x 10 table of worst-case read latencies.
+LATENCY_DIR = $(BUILD)/latency
+LATENCY_SEED ?= 1
+LATENCY_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/edac_top.json'))['files']))")
+LATENCY_MODELS = $(KIT_REF)/sg13g2_sram/verilog/$(SRAM_NAME).v $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# CONTINUOUS INTEGRATION
+# The sign-off command judges function and the placed layout of each level; the stage checks hold the
+# layout's slack and overflow to signoff/pending, and the layout checks hold it to the floorplan.
+SIGNOFF ?= signoff
+CI_DIR = $(BUILD)/ci
+
+.PHONY: ci ci-model ci-function ci-latency ci-layout ci-early ci-checks
+ci: ci-model ci-function ci-latency ci-layout ci-early ci-checks equivalence
+
+ci-model:
+	$(MAKE) -C model check
+
+ci-function:
+	$(SIGNOFF) run signoff/rs_codec.toml --only lock,design,bench --out $(CI_DIR)/rs_codec_function
+	$(SIGNOFF) run signoff/edac_top.toml --only lock,design,bench --out $(CI_DIR)/edac_top_function
+
+ci-latency: latency
+
+ci-layout: rs_codec-place rs_codec-abstract edac_top-place edac_top-groute edac_top-congestion
+
+ci-early: ci-layout
+	$(SIGNOFF) run signoff/rs_codec.toml --early $(BUILD)/rs_codec/2_place.def --out $(CI_DIR)/rs_codec_early
+	$(SIGNOFF) run signoff/edac_top.toml --early $(BUILD)/edac_top/2_place.def --out $(CI_DIR)/edac_top_early
+
+ci-checks: ci-layout
+	python3 scripts/check_stage.py rs_codec $(BUILD)/rs_codec/reports/2_place.rpt signoff/pending
+	python3 scripts/check_stage.py edac_top $(BUILD)/edac_top/reports/2_place.rpt signoff/pending
+	python3 scripts/check_stage.py edac_top $(BUILD)/edac_top/reports/4_groute.rpt signoff/pending
+	$(MAKE) rs_codec-check edac_top-check
+
+# The equivalence check takes the last netlist of the layout flow
+FINAL_NETLIST_rs_codec = $(BUILD)/rs_codec/2_place.v
+FINAL_NETLIST_edac_top = $(BUILD)/edac_top/4_groute.v

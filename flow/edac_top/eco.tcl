@@ -1,0 +1,57 @@
+source $::env(FLOW_DIR)/lib/procs.tcl
+source $::env(FLOW_DIR)/edac_top/setup.tcl
+
+# An ECO is a script of edits on the routed database (ECO_SCRIPT), so the frozen stages stay as
+# make builds them. Only the cells that it adds or resizes may move.
+load_stage $::env(ECO_FROM)
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $route_min_layer-$route_max_layer
+foreach layer [array names route_adjust] {
+  set_global_routing_layer_adjustment $layer $route_adjust($layer)
+}
+set block [ord::get_db_block]
+remove_fillers
+
+# EDITS
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+source $::env(ECO_SCRIPT)
+
+# LEGALIZE
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && [[$inst getMaster] getType] eq "CORE"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Wires of every net at a changed cell are routed again
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $build_dir/reports/eco_drc.rpt
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage 6_eco
+save_stage 6_eco

@@ -1,0 +1,77 @@
+set design edac_top
+set codec_master rs_codec
+set codec_lef    $::env(ABSTRACT_DIR)/$codec_master.lef
+foreach corner $corners {
+  lappend corner_libs($corner) $sram_libs($corner) $::env(ABSTRACT_DIR)/${codec_master}_$corner.lib
+}
+
+# OUTLINE
+# The die is as wide as the bank field, and as tall as the partition row, the corridor and the
+# bank field stacked from the south edge
+set die_width       3950.0
+set codec_y         6.0
+set plain_channel   29.76   ;# codec0 to codec1 and codec2 to codec3, no wider than 30 um
+set spine_width     250.08  ;# codec1 to codec2
+set corridor_min    174.0   ;# cross link of 540 wires on 65% of the Metal3 and Metal5 tracks
+set link_width      500.0   ;# cross links at the corridor centre
+set bank_channel    87.36   ;# channels A and B
+set gap_west        200.0
+set gap_middle      400.0
+set gap_east        200.0
+set north_margin    8.0
+set target_util     0.68   ;# of the rows left beside the macros, after routing
+set growth          0.175
+set core_inset_x    4.80
+set core_inset_y    3.78
+
+# LAYERS
+set signal_layers   {Metal1 Metal2 Metal3 Metal4 Metal5}
+set route_min_layer Metal2
+set route_max_layer Metal5
+
+# The gaps and the channel mouths need every vertical track, so the top keeps less in reserve
+# than the partition
+set route_adjust(Metal2) 0.3
+set route_adjust(Metal3) 0.3
+
+# MACROS
+# Rows 0 and 1, and rows 2 and 3, stand back to back, so each pair faces away from the other
+set row_orient {R0 MX R0 MX R0}
+set sram_halves {*u_low *u_high}   ;# west and east SRAM of a bank
+set macro_halo  4.0
+
+# PINS
+set south_layers {Metal2 Metal4}
+set side_layer   Metal3
+set north_layer  Metal2
+set spine_keep   6.0   ;# free spine edge beside each partition
+set host_pins {}
+foreach stream {0 1} {
+  lappend host_pins host${stream}_in_tvalid host${stream}_in_tready
+  lappend host_pins {*}[bus_bits host${stream}_in_tdata 0 127] {*}[bus_bits host${stream}_in_tdest 0 4]
+  lappend host_pins host${stream}_out_tvalid host${stream}_out_tready
+  lappend host_pins {*}[bus_bits host${stream}_out_tdata 0 127] {*}[bus_bits host${stream}_out_tdest 0 4]
+  lappend host_pins host${stream}_out_tuser
+}
+lappend host_pins clk rst_n
+set test_pins [concat scan_en test_mode [bus_bits scan_in 0 8] [bus_bits scan_out 0 8]]
+
+# POWER GRID
+set rail_width        0.44
+set top_strap_width   6.0
+set top_strap_pitch   60.0
+set top_strap_offset  20.0
+set sram_strap_width  2.0
+set sram_strap_pitch  9.0
+set sram_strap_offset 2.0
+
+# PLACEMENT
+set place_density    0.70
+set guide_passes     6
+set guide_max_fanout 16
+set guide_fill       0.65
+set guide_limit      0.70   ;# a unit fuller than this in its guide is left free
+
+# TIMING REPAIR
+# Hold into the SRAMs needs more than the kit's models show at the fast corner
+set hold_margin 0.1

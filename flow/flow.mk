@@ -1,0 +1,115 @@
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+LAYOUT_BUILD ?= build
+
+# Netlists and constraints come from synthesis and constraints/, under the names that the Makefile gives
+NETLIST_rs_codec ?= $(or $(SYNTH_NETLIST_rs_codec),build/synth/rs_codec/synth.v)
+NETLIST_edac_top ?= $(or $(SYNTH_NETLIST_edac_top),build/synth/edac_top/synth.v)
+SDC_rs_codec     ?= $(or $(SDC_FUNC_rs_codec),constraints/rs_codec_func.sdc)
+SDC_edac_top     ?= $(or $(SDC_FUNC_edac_top),constraints/edac_top_func.sdc)
+SDC_VIEWS        ?= $(or $(SDC_VIEWS_rs_codec),constraints/rs_codec_views.sdc)
+
+# Stage that global routing starts from. The top routes its placement until the partition's
+# views carry a clock tree, which the top's own tree must allow for.
+GROUTE_FROM_rs_codec ?= 3_cts
+GROUTE_FROM_edac_top ?= 2_place
+
+# Placed DEF that the floorplan and scan check reads
+CHECK_DEF_rs_codec ?= $(LAYOUT_BUILD)/rs_codec/2_place.def
+CHECK_DEF_edac_top ?= $(LAYOUT_BUILD)/edac_top/2_place.def
+
+# Routed stage that an ECO edits
+ECO_FROM   ?= 5_route
+ECO_SCRIPT ?=
+
+# Stage of the partition that its abstract and timing views come from
+ABSTRACT_FROM ?= 2_place
+ABSTRACT_DIR   = $(LAYOUT_BUILD)/rs_codec/abstract
+
+# Pictures go to 8 colours, small enough to keep
+shrink_png = convert $(1) -colors 8 PNG8:$(1)
+
+FLOW_LIB = $(wildcard flow/lib/*.tcl)
+
+# run_stage LEVEL SCRIPT [VARIABLES] [LOG]
+define run_stage
+	@mkdir -p $(LAYOUT_BUILD)/$(1)/logs
+	FLOW_DIR=flow BUILD_DIR=$(LAYOUT_BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(PNR_THREADS) \
+	NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) ABSTRACT_DIR=$(ABSTRACT_DIR) $(3) \
+	$(PNR) -log $(LAYOUT_BUILD)/$(1)/logs/$(or $(4),$(2)).log flow/$(1)/$(2).tcl
+endef
+
+define layout_level
+$(LAYOUT_BUILD)/$(1)/1_floorplan.odb: $$(NETLIST_$(1)) $$(SDC_$(1)) $(FLOW_LIB) $(2) \
+    $$(wildcard flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl flow/$(1)/macros.tcl flow/$(1)/pdn.tcl flow/$(1)/scan.tcl)
+	$$(call run_stage,$(1),floorplan)
+
+$(LAYOUT_BUILD)/$(1)/2_place.odb: $(LAYOUT_BUILD)/$(1)/1_floorplan.odb flow/$(1)/place.tcl flow/$(1)/scan.tcl
+	$$(call run_stage,$(1),place)
+
+$(LAYOUT_BUILD)/$(1)/3_cts.odb: $(LAYOUT_BUILD)/$(1)/2_place.odb flow/$(1)/clock.tcl
+	$$(call run_stage,$(1),clock)
+
+$(LAYOUT_BUILD)/$(1)/4_groute.odb: $(LAYOUT_BUILD)/$(1)/$$(GROUTE_FROM_$(1)).odb flow/$(1)/route.tcl
+	$$(call run_stage,$(1),route,ROUTE_STEP=global ROUTE_FROM=$$(GROUTE_FROM_$(1)),groute)
+	$$(call pnr_overflow,$(LAYOUT_BUILD)/$(1)/logs/groute.log) >> $(LAYOUT_BUILD)/$(1)/reports/4_groute.rpt
+
+$(LAYOUT_BUILD)/$(1)/5_route.odb: $(LAYOUT_BUILD)/$(1)/4_groute.odb flow/$(1)/route.tcl
+	$$(call run_stage,$(1),route,ROUTE_STEP=detail ROUTE_FROM=4_groute,droute)
+
+$(LAYOUT_BUILD)/$(1)/%.png: $(LAYOUT_BUILD)/$(1)/%.odb scripts/picture.tcl
+	FLOW_DIR=flow BUILD_DIR=$(LAYOUT_BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) ABSTRACT_DIR=$(ABSTRACT_DIR) \
+	LEVEL=$(1) DEF=$(LAYOUT_BUILD)/$(1)/$$*.def IMAGE=$$@ $(VIEW) scripts/picture.tcl
+	$$(call shrink_png,$$@)
+
+$(1)-floorplan: $(LAYOUT_BUILD)/$(1)/1_floorplan.odb
+$(1)-place: $(LAYOUT_BUILD)/$(1)/2_place.odb $(LAYOUT_BUILD)/$(1)/2_place.png
+$(1)-cts: $(LAYOUT_BUILD)/$(1)/3_cts.odb
+$(1)-groute: $(LAYOUT_BUILD)/$(1)/4_groute.odb
+$(1)-route: $(LAYOUT_BUILD)/$(1)/5_route.odb
+
+$(1)-check: $$(CHECK_DEF_$(1)) scripts/check_layout.tcl
+	FLOW_DIR=flow BUILD_DIR=$(LAYOUT_BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) ABSTRACT_DIR=$(ABSTRACT_DIR) \
+	LEVEL=$(1) DEF=$$(CHECK_DEF_$(1)) $(CHECK) scripts/check_layout.tcl
+
+# The ECO runs the edits in ECO_SCRIPT on the routed stage
+$(LAYOUT_BUILD)/$(1)/6_eco.odb: $(LAYOUT_BUILD)/$(1)/$$(ECO_FROM).odb flow/$(1)/eco.tcl $$(ECO_SCRIPT)
+	$$(if $$(ECO_SCRIPT),,$$(error ECO_SCRIPT names no edit script))
+	$$(call run_stage,$(1),eco,ECO_FROM=$$(ECO_FROM) ECO_SCRIPT=$$(ECO_SCRIPT))
+
+$(1)-eco: $(LAYOUT_BUILD)/$(1)/6_eco.odb
+
+$(1)-clean-layout:
+	rm -rf $(LAYOUT_BUILD)/$(1)/*.odb $(LAYOUT_BUILD)/$(1)/*.def $(LAYOUT_BUILD)/$(1)/*.sdc
+
+.PHONY: $(1)-floorplan $(1)-place $(1)-cts $(1)-groute $(1)-route $(1)-check $(1)-eco $(1)-clean-layout
+endef
+
+ABSTRACT_FILES = $(ABSTRACT_DIR)/rs_codec.lef $(ABSTRACT_DIR)/rs_codec_slow.lib $(ABSTRACT_DIR)/rs_codec_typ.lib \
+  $(ABSTRACT_DIR)/rs_codec_fast.lib
+
+$(eval $(call layout_level,rs_codec,))
+$(eval $(call layout_level,edac_top,$(ABSTRACT_FILES)))
+
+# Each timing view is written in a session with its corner alone, so that the fast view
+# does not take the slow corner's clock-to-output. The typical view is for sign-off alone.
+$(ABSTRACT_DIR)/rs_codec.lef: $(LAYOUT_BUILD)/rs_codec/$(ABSTRACT_FROM).odb flow/rs_codec/abstract.tcl
+	$(call run_stage,rs_codec,abstract,ABSTRACT_FROM=$(ABSTRACT_FROM) VIEW=lef,abstract_lef)
+
+$(ABSTRACT_DIR)/rs_codec_%.lib: $(LAYOUT_BUILD)/rs_codec/$(ABSTRACT_FROM).odb $(SDC_VIEWS) flow/rs_codec/abstract.tcl
+	$(call run_stage,rs_codec,abstract,ABSTRACT_FROM=$(ABSTRACT_FROM) VIEW=$* SDC_VIEWS=$(SDC_VIEWS),abstract_$*)
+
+rs_codec-abstract: $(ABSTRACT_FILES)
+
+# The top's congestion map: the placed top with the router's crowded gcells laid over it
+edac_top-congestion: $(LAYOUT_BUILD)/edac_top/4_groute.odb scripts/picture.tcl
+	FLOW_DIR=flow BUILD_DIR=$(LAYOUT_BUILD)/edac_top PLATFORM_DIR=$(PLATFORM_DIR) ABSTRACT_DIR=$(ABSTRACT_DIR) \
+	LEVEL=edac_top DEF=$(LAYOUT_BUILD)/edac_top/4_groute.def IMAGE=$(LAYOUT_BUILD)/edac_top/congestion.png \
+	MARKERS=$(LAYOUT_BUILD)/edac_top/reports/congestion.rpt OVERLAY=$(LAYOUT_BUILD)/edac_top/congestion.pam \
+	$(VIEW) scripts/picture.tcl
+	convert $(LAYOUT_BUILD)/edac_top/congestion.png $(LAYOUT_BUILD)/edac_top/congestion.pam -composite \
+	  $(LAYOUT_BUILD)/edac_top/congestion.png
+	$(call shrink_png,$(LAYOUT_BUILD)/edac_top/congestion.png)
+
+layout: edac_top-groute edac_top-congestion rs_codec-place
+
+.PHONY: rs_codec-abstract edac_top-congestion layout

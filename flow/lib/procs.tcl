@@ -1,0 +1,155 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+set build_dir $::env(BUILD_DIR)
+file mkdir $build_dir/reports
+set_thread_count $::env(THREADS)
+
+proc read_corner_libraries {} {
+  define_corners {*}$::corners
+  foreach corner $::corners {
+    foreach lib $::corner_libs($corner) {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# Wire values for every step that times the design; the constraints carry the derates
+proc set_timing_context {} {
+  source $::platform_dir/setRC.tcl
+  set_dont_use $::dont_use_cells
+}
+
+proc make_signal_tracks {layers} {
+  foreach layer $layers {
+    make_tracks $layer -x_offset 0 -x_pitch $::track_pitch_x -y_offset 0 -y_pitch $::track_pitch_y
+  }
+  foreach layer {TopMetal1 TopMetal2} {
+    lassign $::top_track($layer) offset pitch
+    make_tracks $layer -x_offset $offset -x_pitch $pitch -y_offset $offset -y_pitch $pitch
+  }
+}
+
+proc load_stage {stage} {
+  read_corner_libraries
+  read_db $::build_dir/$stage.odb
+  read_sdc $::env(SDC)
+  set_timing_context
+}
+
+proc save_stage {stage} {
+  write_db $::build_dir/$stage.odb
+  write_def $::build_dir/$stage.def
+  write_verilog $::build_dir/$stage.v
+}
+
+# Slow-corner setup and fast-corner hold, with area, into one report per stage
+proc report_stage {stage} {
+  set report $::build_dir/reports/$stage.rpt
+  set stream [open $report w]
+  puts $stream [format "stage %s" $stage]
+  puts $stream [format "setup_wns_ns %.3f" [sta::worst_slack -max -corner slow]]
+  puts $stream [format "setup_tns_ns %.3f" [sta::total_negative_slack -max -corner slow]]
+  puts $stream [format "hold_wns_ns %.3f" [sta::worst_slack -min -corner fast]]
+  puts $stream [format "instances %d" [llength [[ord::get_db_block] getInsts]]]
+  puts $stream [format "cell_area_um2 %.0f" [cell_area [core_insts]]]
+  close $stream
+  report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
+    > $::build_dir/reports/$stage.setup.rpt
+  puts [exec cat $report]
+}
+
+proc core_insts {} {
+  set insts {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE"} {
+      lappend insts $inst
+    }
+  }
+  return $insts
+}
+
+proc um {value} {
+  return [ord::microns_to_dbu $value]
+}
+
+proc snap {value pitch} {
+  return [expr {round($value / $pitch) * $pitch}]
+}
+
+# Spread pins evenly between two points of an edge, each on a track of its layer
+proc place_pin_row {pins layer edge from to} {
+  set count [llength $pins]
+  if {$edge in {south north}} {
+    set pitch $::track_pitch_x
+  } else {
+    set pitch $::track_pitch_y
+  }
+  set step [expr {$count > 1 ? ($to - $from) / ($count - 1) : 0}]
+  if {$step < $pitch} {
+    error "pins: $count pins do not fit $from to $to on $layer"
+  }
+  set die [[ord::get_db_block] getDieArea]
+  set index 0
+  foreach pin $pins {
+    set along [snap [expr {$from + $index * $step}] $pitch]
+    switch $edge {
+      south { set location [list $along 0] }
+      north { set location [list $along [ord::dbu_to_microns [$die yMax]]] }
+      west  { set location [list 0 $along] }
+      east  { set location [list [ord::dbu_to_microns [$die xMax]] $along] }
+    }
+    place_pin -pin_name $pin -layer $layer -location $location -force_to_die_boundary
+    incr index
+  }
+}
+
+proc bus_bits {name first last} {
+  set bits {}
+  for {set i $first} {$i <= $last} {incr i} {
+    lappend bits "$name\[$i\]"
+  }
+  return $bits
+}
+
+proc cell_area {insts} {
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  return $area
+}
+
+
+# Area covered by a set of rectangles {x1 y1 x2 y2}, overlaps counted once
+proc union_area {boxes} {
+  set edges {}
+  foreach box $boxes {
+    lappend edges [lindex $box 0] [lindex $box 2]
+  }
+  set edges [lsort -real -unique $edges]
+  set area 0.0
+  for {set i 0} {$i < [llength $edges] - 1} {incr i} {
+    set left [lindex $edges $i]
+    set right [lindex $edges [expr {$i + 1}]]
+    set spans {}
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2
+      if {$x1 <= $left && $x2 >= $right} {
+        lappend spans [list $y1 $y2]
+      }
+    }
+    set covered 0.0
+    set top -1e9
+    foreach span [lsort -real -index 0 $spans] {
+      lassign $span y1 y2
+      set y1 [expr {max($y1, $top)}]
+      if {$y2 > $y1} {
+        set covered [expr {$covered + $y2 - $y1}]
+        set top $y2
+      }
+    }
+    set area [expr {$area + $covered * ($right - $left)}]
+  }
+  return $area
+}

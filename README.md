@@ -45,7 +45,7 @@ global route, the early sign-off checks on each placed DEF, the layout and stage
 equivalence check of the last netlist of the flow.
 
 Other targets: `make synth`, `make lanes`, `make rs_codec-place`, `make edac_top-groute`,
-`make latency`, `make eqcheck`.
+`make latency`, `make equivalence`.
 
 Tools the project needs:
 
