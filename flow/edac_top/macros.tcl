@@ -157,16 +157,17 @@ set spine_east [lindex $codec_x 2]
 set link_west [expr {$center - $link_width / 2}]
 set link_east [expr {$center + $link_width / 2}]
 
-# Host streams in their halves of the spine, half crossbars and cross links in the corridor
+# Host streams in their halves of the spine, cross links at the centre of the corridor
 set guide(host0) [list [list $spine_west $codec_y $center $corridor_bottom] north]
 set guide(host1) [list [list $center $codec_y $spine_east $corridor_bottom] north]
-set guide(xbar_west) [list [list 0 $corridor_bottom $link_west $corridor_top] west]
-set guide(xbar_east) [list [list $link_east $corridor_bottom $die_width $corridor_top] east]
 set guide(link) [list [list $link_west $corridor_bottom $link_east $corridor_top] both]
 set unit_pattern(host0) {u_host_*0.*}
 set unit_pattern(host1) {u_host_*1.*}
 set unit_pattern(xbar_west) {u_xbar_west.*}
 set unit_pattern(xbar_east) {u_xbar_east.*}
+
+# The half crossbars take most of the corridor. A guide there would leave no room for the repair
+# buffers, which belong to no unit, so they only take part in sorting the gates.
 set unit_pattern(link) {u_link_*}
 
 # Bank controllers of rows 1 to 4 in the half channel that their SRAMs' pins face; those of
