@@ -9,29 +9,36 @@ two AXI4-Stream host streams and the first node of the register ring.
 
 ![edac_top placed](doc/images/edac_top_place.png)
 
-The placed top at the state of this commit: the four partitions along the south edge, the corridor with
+The placed top from the same run: the four partitions along the south edge, the corridor with
 the half crossbars above them, and the field of 20 SRAMs (banks of two) at the top.
 
 ## Status
 
 This is the trial netlist: specification, reference model, the full RTL of both levels, both
 testbenches, constraints for both modes, and both levels placed at full size on the floorplan. The
-design is **not signed off**. Figures below come from runs on the working tree of commit `b23cd4f`
-plus the changes landed with this README (`runs/` names each run).
+design is **not signed off**. The figures below come from the CI sequence on commit `080847a`
+(`runs/ci.rst`), with `LANES` = 2.
 
 | Target (requirements) | Measured | State |
 |---|---|---|
-| Core clock 150 MHz at slow corner, setup | partition placed WNS -0.277 ns; top placed WNS -2.545 ns, after global route -11.2 ns | partition within 5% of the period; top open |
-| Hold at the fast corner | partition +0.049 ns placed; top -0.293 ns placed | top open |
+| Core clock 150 MHz at the slow corner, setup | partition placed WNS -0.132 ns; top placed WNS -1.653 ns, -4.30 ns after global route | partition within 5% of the period; top open |
+| Hold at the fast corner | partition +0.049 ns placed; top -0.296 ns placed, before hold repair | top open |
 | Bank read latency at most 7 cycles, every partition and bank | 7 for all 4 x 10 pairs (latency bench, RTL) | met |
-| One beat per cycle per channel at two lanes | `channel_beat_rate_pct` 100 (top bench workload) | met at the top; see pending for the partition bench |
-| Outline about 2.2:1 and under 7 mm2 | 3950 x 2467 um, 9.74 mm2, 1.60:1 at LANES = 2 | open (DR9 recurs, see `runs/synthesis.rst`) |
+| One device beat per cycle per channel | `channel_beat_rate_pct` 100 in both benches | met |
+| Outline about 2.2:1 and under 7 mm2 | 3950 x 2506 um, 9.90 mm2, 1.58:1 | open: the RTL is 1.8 times the area that the plan's partition holds |
 | Partitions at 68% utilization after routing | 57.9% placed, sized for 68% after growth | not routed yet |
-| Top routes Metal1 to Metal5 | global route overflow 299,443 | open |
-| Cells, partition / top own | 46,887 / 64,803 (synthesis) | above the estimates of 28,000 / 24,000 |
+| Top routes Metal1 to Metal5 | global-route overflow 311,638 | open |
+| Cells, partition / top own logic | 46,887 / 64,803 (synthesis) | above the estimates of 28,000 / 24,000 |
 | Static IR drop within 3% | not run | open |
+| Flat timing with extracted parasitics | not run | open |
 
-Every miss stands in `signoff/pending` with its figure and cause.
+![edac_top global-route congestion](doc/images/edac_top_congestion.png)
+
+The top's global-route congestion from the same run, over the placed cells: the overflow sits where the
+corridor meets the first SRAM rows and in the middle gap.
+
+Every miss stands in `signoff/pending` with its figure and cause. The sign-off command has run only its
+lock, design, bench and mutants checks, and its early checks on the placed layouts.
 
 ## Using the repository
 
