@@ -69,8 +69,8 @@ spine (0.20), the three vertical gaps (0.61, which also carry the bank links) an
 Equivalence
 ===========
 
-Both netlists were proved equal to their RTL by the equivalence check (``make eqcheck-rs_codec``,
-``make eqcheck-edac_top``), with ``scan_en`` and ``test_mode`` held at 0, both clocks listed and the
+Both netlists were proved equal to their RTL by the equivalence check (``make equivalence-rs_codec``,
+``make equivalence-edac_top``), with ``scan_en`` and ``test_mode`` held at 0, both clocks listed and the
 glitch rule off. The partition took 7 s and the top 8 s, with the 20 SRAMs and 4 partitions compared at
 their pins.
 
@@ -85,7 +85,22 @@ yet. The partition's configuration listed the port budgets of ``doc/plan/budgets
   Liberty view yet.
 - ``rs_codec``: lock, sdc and constrained passed. exceptions failed, because the ``func`` false path to
   ``scan_out`` matches no path while the RTL ties ``scan_out`` low. It matches once the chains are
-  stitched, so the early check has to run on the placed database.
+  stitched, so the early check has to run on the placed database. On the placed partition it still
+  matched nothing, and ``scan_out`` is now held to its clock's cycle in ``func`` instead (early check:
+  SIGNOFF PARTIAL at both levels, ``runs/ci.rst``).
+
+Choice of LANES
+===============
+
+The plan sets ``LANES`` to the value that comes nearest 28,000 cells, which is one lane (36,161 cells
+against 45,643). We keep two lanes, the RTL's default, for now:
+
+- one lane saves only 16% of the partition, because the bank port does not shrink with it, and the die
+  stays near 9 mm2, still above the 7 mm2 target;
+- one lane halves every channel's beat rate, against the goal of 100 in the locked limits of both levels.
+
+The outline is therefore a question of area at RTL freeze, where the bank port's buffers and the top's
+ingress buffers are the largest items, and not of the lane count. It stays open.
 
 Not checked
 ===========
