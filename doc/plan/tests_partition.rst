@@ -1,35 +1,144 @@
 Partition testbench
 ===================
 
-The partition testbench ``tb/rs_codec_tb.sv`` drives one ``rs_codec`` through its ports. It stands for
-the top's side of the bank port (queues with credits, responses 7 edges after the request, empty
-responses, full queues), for the memory sequencer on the device and command ports (commands in order,
-the exclusion window until ``last``, record beats accepted before a read burst written before it,
-``ch_tx_ready`` from its own buffer space with random drops), and for the ring master. Every payload
-pushed toward the banks and every device-out beat is checked against the reference model's decode and
-encode vectors in ``tests/cases``. A watchdog ends a run that stalls.
+The partition testbench drives one ``rs_codec`` through its ports, with its default parameters and
+``chan_id`` 0 unless a case says otherwise. It stands for the three neighbours of the partition: the top
+on the bank port, the memory sequencer on the device and command ports, and the ring master. The design
+stands once, as ``dut``. Every payload that the partition pushes toward the banks and every beat that it
+sends on device-out is checked against the reference model's vectors in ``tests/cases``. The bench reads
+those files and writes none.
 
-============================= ================================================================================== ==================
-Plusargs                      What it checks                                                                     Covers
-============================= ================================================================================== ==================
-``+test=workload``            Sustained playback of more than 200 beats with rx valid held high                  ``FIGURE``
-                              and the queues not drained. Prints ``FIGURE channel_beat_rate_pct``.
-``+test=decode``              Every decode vector, with random rx gaps and bursts of              DR4, S1
-                              back-pressure: the exhaustive f = 3, e = 1 magnitude sweep, f = 1
-                              with two errors, the collapsed Forney-syndrome cases, f = 5.
-``+test=record``              Host payload pairs through the emulated main queues to device-out,  DR3, S3
-                              tx_ready dropped at random, lane 0 leading lane 1 by long times.
-``+test=scrub``               Two passes over the scrub window beside playback, an error only in  DR1, DR5, DR6,
-                              codeword B, a burst with one uncorrectable and one corrected beat,  DR7
-                              the playback queue full while a corrected burst waits, a reset
-                              between a read burst and its rewrites.
-``+test=review``              Record beats held back by an open burst, half a record pair across  S2, S3, S6
-                              a scrub interval, an empty response in one lane during the pops
-                              followed by the right queue again.
-``+test=ring``                Register defaults for every channel strap, every writable register, ring rules
-                              refused commands, posted reads, counters, STATE, burst spacing.
-``+test=resets``              ``rst_n`` and ``ring_rst_n`` alone in mid-traffic, both together at resets, DR5
-                              the minimum length, an access in the first cycle after each reset,
-                              ``rst_n`` in every core cycle of a ring-to-core handshake and
-                              ``ring_rst_n`` at every quarter ring cycle of one.
-============================= ================================================================================== ==================
+============================================ ================================================================
+File                                         Contents
+============================================ ================================================================
+``tb/rs_codec_tb.sv``                        clocks, resets, the design, the checker and the cases
+``tb/rs_codec_bank_model.sv``                the top's side of the bank port
+``tb/rs_codec_sequencer_model.sv``           memory sequencer: device-in, device-out, commands, memory image
+``tb/rs_codec_ring_model.sv``                ring driver and monitor, register accesses
+``tb/rs_codec_tb_pkg.sv``                    beat records, random source, GF(2^8) and the encoder
+============================================ ================================================================
+
+Each run selects its case with ``+test`` and its random draws with ``+seed``. Sign-off appends
+``+period_ns=6.667``, which sets ``clk``. ``ring_clk`` runs at 40 ns in every run. The models change the
+design's inputs 0.5 ns after a clock edge, because flops on gated clocks would otherwise see a new input
+at the edge that launched it.
+
+Models
+------
+
+Bank port. We keep the queues as the top does: 20 queues with producer, consumer and capacity, each bank
+serving one access per cycle and arbitrating round robin among its requesters (two write lanes, two read
+lanes, host-in and host-out). A request is taken into the lane's ingress buffer at the edge after the
+partition launched it, and the bank serves it at the following edge at the earliest. The credit pulse
+leaves in that same cycle. A pop's response reaches the port 6 cycles after ``bank_rd_valid`` rose, and
+later when a bank is busy. A push to a full queue waits in its ingress buffer and blocks the pushes behind
+it. A pop from an empty queue, or by a lane that is not the queue's consumer, gets an empty response. Some
+cases add random busy cycles at every bank, random credit delays and random response delays. The host
+side pushes record payloads into the main queues and drains queues at a set rate.
+
+Memory sequencer. Device-in beats are offered from a list and stay offered until accepted, also across
+a reset. Read bursts are answered from a memory image, each beat with its erase flags. Commands and
+device-out beats are executed in acceptance order from a buffer of a set depth, and ``ch_tx_ready``
+follows that buffer's free space, with random drops on top. When a case asks for it, a record beat that
+reaches execution while a scrub burst is open is held until the burst closes and keeps its buffer entry,
+which is the case in which record beats could block the rewrite. On ``rst_n`` the sequencer ends the open
+burst and drops the rest of its read data.
+
+Ring. One process sends every packet, four bytes with ``frame`` high and at least one idle cycle between
+packets, and matches the packet that leaves the node. An access is a command packet followed by status
+packets until DONE or ERROR is set.
+
+How the bench checks
+--------------------
+
+- Pushes: when a device-in beat is accepted, the expected push of each lane is queued: the vector's
+  payload for that codeword, the main or scrub queue that the registers name, and for playback the
+  vector's uncorrectable flag. Every push at the bank port must match the head of its lane's list, in order.
+  At the end of a run no expected push may be left.
+- Credits: a lane's ingress buffer must never hold more than 4 requests. A pop of a queue must not be issued
+  while a push of the same lane to that queue still waits in the ingress buffer (DR6).
+- Record: a device-out beat with ``scrub`` low must equal the encode vector of the next payload pair that
+  the host pushed. The bench's encoder is first held to all 458 encode vectors, and then predicts rewrites.
+- Scrub: a read burst must have SCRUB_BEATS beats, follow the window (advance by the burst length, wrap at
+  SCRUB_END to SCRUB_START) and start only after the previous burst closed. A rewrite must name a beat of
+  the open burst that is corrected in some codeword and uncorrectable in none, in rising address order, and
+  its device-out beat must equal the encoding of that beat's expected payload. Every burst closes with
+  exactly one command with ``last``: the final rewrite, or a zero-beat close at the first beat. At the close
+  every beat of the rewrite mask must have been rewritten, except after an empty response. No record beat
+  may be accepted between a read burst and the acceptance of its last rewrite beat.
+- Counters: CORRECTED and UNCORR are compared with the vectors' counts per chunk of about 100 beats, and
+  saturate at 255 in the workload. BURSTS, REWRITES and EMPTY are compared with the sequencer's counts.
+- Resets: while ``rst_n`` is low, ``ch_rx_ready``, ``ch_tx_valid``, ``ch_cmd_valid`` and both bank
+  request valids must be low at every edge, and in the first two edges after it rises. While
+  ``ring_rst_n`` is low, ``ring_out_frame`` must be low.
+- Ring: a packet leaves the node exactly one ring cycle after it entered, with the hop field less one and
+  the op unchanged. A packet for another node keeps bytes 1 to 3. The addressed node returns byte 1
+  unchanged and zero in status bits 7 to 4.
+- Assertions check the command fields and that no control output is unknown after reset.
+
+A run passes when its last line is ``BENCH PASS``. A mismatch prints ``ERROR`` with the time and the run
+ends with ``BENCH FAIL``. A watchdog ends a run at 3 ms of simulated time. ``+trace_from`` and
+``+trace_to`` print the ports for a window of core cycles, for failure reports.
+
+Runs
+----
+
+Times are the sign-off command's Verilator run times, per seed, without the build.
+
+======================== ============================================================================ ============ =======
+Plusargs                 What it does and checks                                                      Covers       Time
+======================== ============================================================================ ============ =======
+``+test=workload``       480 playback beats from the decode vectors with rx valid held high and the   beat rate    0.1 s
+                         queues never drained. Prints ``FIGURE channel_beat_rate_pct``: accepted
+                         beats per 100 cycles from the first to the last accepted beat. It must
+                         read 100 at two lanes. Counters saturate at 255, a write clears.
+``+test=decode``         Every decode vector (2070), with random gaps on rx valid, busy banks,        DR4, DR8, S1 0.5 s
+(seeds 1 and 2)          late credits and main queues of 48 entries drained at a changing rate, so
+                         rx_ready falls. This includes the exhaustive f = 3, e = 1 magnitude
+                         sweeps, f = 1 with two errors, and the collapsed Forney syndromes (f = 0
+                         with S = (S0, 0, 0, 0), f = 1 and f = 2). Then the failed-device mask in
+                         each FAILED register, with the per-beat flag both set and clear.
+``+test=record``         All 458 encode vectors as host payload pairs through the main queues, lane   DR3, S3      0.2 s
+                         0 sometimes leading lane 1 by up to 80 cycles, a sequencer buffer of 4
+                         beats executing 60 % of cycles, tx_ready dropped in 25 % of cycles, busy
+                         banks and late responses. No beat may be lost or mispaired.
+``+test=scrub``          Two passes over a window of 8 bursts of 4 beats beside playback: a clean     DR1, DR5,    0.3 s
+(seeds 1 and 2)          burst, an error in codeword B only, one uncorrectable and one corrected      DR6, DR7
+                         beat, an uncorrectable burst, errors and erasures in both codewords, and
+                         vectors. Then a corrected burst whose pushes wait behind a full playback
+                         queue for 400 cycles (no scrub pop and no rewrite allowed meanwhile), and
+                         three resets after a read burst, at least one inside an open burst.
+``+test=review``         Record and scrub together with a sequencer buffer of 2 beats that holds      S2, S3, S6   0.2 s
+(seeds 1 and 2)          record beats meeting an open burst; half a record pair across three scrub
+                         intervals (no scrub pop until the pair completes); SCRUB_Q1 set to a queue
+                         the lane may not use, so the pops come back empty and the burst ends, then
+                         the right queue and four bursts that must rewrite the right data.
+``+test=ring``           Reset values for every ``chan_id``, two patterns and all ones in every       ring rules   0.7 s
+                         writable register, SCRUB_BEATS limits, STATE and unlisted addresses,
+                         packets for hops 1 to 15, status-only ops, a posted read, 8 pairs of
+                         commands one idle cycle apart (the second is refused and has no effect),
+                         counters from a playback batch, STATE during an open burst, and bursts
+                         128 cycles apart at SCRUB_RATE 1.
+``+test=resets``         Three rounds from random traffic (playback, scrub, ring): ``rst_n`` alone    DR5, resets  1.3 s
+(seeds 1 and 2)          for 200 ns with a packet to the node or past it, a beat held through the
+                         reset and taken in the first ready cycle, ``ring_rst_n`` alone for 200 ns
+                         with a packet cut by it and the first packet two ring cycles after it,
+                         both together for 200 ns. Then a record flow across ``rst_n``, ``rst_n`` in
+                         each of 64 core cycles from the start of a write handshake, and
+                         ``ring_rst_n`` at 28 quarter ring cycles of one. Each access must end with
+                         DONE or ERROR, take effect at most once, and leave the node working.
+======================== ============================================================================ ============ =======
+
+The eleven runs take about 6 s together. DR2 (four channels in playback with scrub running) and the
+flagged-entry part of DR8 beyond the push flag need the top, and its testbench covers them.
+
+Limits
+------
+
+- The flag of a push to a scrub queue is not checked, because the specification names it only for
+  playback pushes.
+- The bench does not check the spacing of read bursts under traffic, only without other traffic at
+  SCRUB_RATE 1.
+- With the bank's credit returned in the cycle that the bank takes a push, the credit loop is as short as
+  the top can make it. The real top can return it later, which the random credit delays cover for
+  correctness but not for the beat rate.
