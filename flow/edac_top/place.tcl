@@ -2,12 +2,16 @@ source $::env(FLOW_DIR)/lib/procs.tcl
 source $::env(FLOW_DIR)/lib/scan.tcl
 source $::env(FLOW_DIR)/edac_top/setup.tcl
 source $::env(FLOW_DIR)/edac_top/scan.tcl
+source $::env(FLOW_DIR)/edac_top/sram_registers.tcl
 
 load_stage 1_floorplan
 set_routing_layers -signal $route_min_layer-$route_max_layer
 foreach layer [array names route_adjust] {
   set_global_routing_layer_adjustment $layer $route_adjust($layer)
 }
+
+# REGISTERS AT THE SRAM PINS
+place_sram_registers
 
 # FIRST PLACEMENT
 # Wire length only, to give the scan chains their order
@@ -25,6 +29,12 @@ estimate_parasitics -placement
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 repair_design
+detailed_placement
+
+# TIMING REPAIR
+# Sizing and buffering of the long wires between the corridor and the bank field
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $place_setup_margin
 detailed_placement
 check_placement -verbose
 

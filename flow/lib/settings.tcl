@@ -46,6 +46,7 @@ set cts_max_skew     0.15
 
 # TIMING REPAIR
 set setup_margin 0.0
+set place_setup_margin 0.05
 set hold_margin  0.05
 
 # ROUTING
