@@ -76,6 +76,12 @@ lanes: synth-rs_codec_lanes1 synth-rs_codec_lanes2
 clean-synth:
 	rm -rf $(SYNTH_DIR)
 
+# The equivalence check takes the last netlist of the layout flow
+FINAL_STAGE_rs_codec = $(BUILD)/rs_codec/final.odb
+FINAL_STAGE_edac_top = $(BUILD)/edac_top/4_groute.odb
+FINAL_NETLIST_rs_codec = $(BUILD)/rs_codec/final.v
+FINAL_NETLIST_edac_top = $(BUILD)/edac_top/4_groute.v
+
 include tools/tools.mk
 -include tools/pnr.mk
 -include flow/flow.mk
@@ -93,8 +99,8 @@ LATENCY_MODELS = $(KIT_REF)/sg13g2_sram/verilog/$(SRAM_NAME).v $(KIT_REF)/sg13g2
 SIGNOFF ?= signoff
 CI_DIR = $(BUILD)/ci
 
-.PHONY: ci ci-model ci-function ci-latency ci-layout ci-early ci-checks
-ci: ci-model ci-function ci-latency ci-layout ci-early ci-checks equivalence
+.PHONY: ci ci-model ci-function ci-latency ci-layout ci-early ci-checks ci-simulation
+ci: ci-model ci-function ci-latency ci-layout ci-early ci-checks ci-simulation equivalence
 
 ci-model:
 	$(MAKE) -C model check
@@ -105,7 +111,7 @@ ci-function:
 
 ci-latency: latency
 
-ci-layout: rs_codec-place rs_codec-abstract edac_top-place edac_top-groute edac_top-congestion
+ci-layout: rs_codec-place rs_codec-final rs_codec-abstract edac_top-place edac_top-groute edac_top-congestion
 
 ci-early: ci-layout
 	$(SIGNOFF) run signoff/rs_codec.toml --early $(BUILD)/rs_codec/2_place.def --out $(CI_DIR)/rs_codec_early
@@ -113,10 +119,13 @@ ci-early: ci-layout
 
 ci-checks: ci-layout
 	python3 scripts/check_stage.py rs_codec $(BUILD)/rs_codec/reports/2_place.rpt signoff/pending
+	python3 scripts/check_stage.py rs_codec $(BUILD)/rs_codec/reports/5_route.rpt signoff/pending
+	python3 scripts/check_stage.py rs_codec $(BUILD)/rs_codec/reports/final.rpt signoff/pending
 	python3 scripts/check_stage.py edac_top $(BUILD)/edac_top/reports/2_place.rpt signoff/pending
 	python3 scripts/check_stage.py edac_top $(BUILD)/edac_top/reports/4_groute.rpt signoff/pending
 	$(MAKE) rs_codec-check edac_top-check
 
-# The equivalence check takes the last netlist of the layout flow
-FINAL_NETLIST_rs_codec = $(BUILD)/rs_codec/2_place.v
-FINAL_NETLIST_edac_top = $(BUILD)/edac_top/4_groute.v
+# The scan flush runs on the last netlist of each level, the reset check on the RTL
+ci-simulation: ci-layout
+	$(MAKE) scan-flush reset-x
+

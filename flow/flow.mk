@@ -13,8 +13,8 @@ SDC_VIEWS        ?= $(or $(SDC_VIEWS_rs_codec),constraints/rs_codec_views.sdc)
 GROUTE_FROM_rs_codec ?= 3_cts
 GROUTE_FROM_edac_top ?= 2_place
 
-# Placed DEF that the floorplan and scan check reads
-CHECK_DEF_rs_codec ?= $(LAYOUT_BUILD)/rs_codec/2_place.def
+# DEF that the floorplan and scan check reads: the routed partition, the placed top
+CHECK_DEF_rs_codec ?= $(LAYOUT_BUILD)/rs_codec/final.def
 CHECK_DEF_edac_top ?= $(LAYOUT_BUILD)/edac_top/2_place.def
 
 # Routed stage that an ECO edits
@@ -22,8 +22,15 @@ ECO_FROM   ?= 5_route
 ECO_SCRIPT ?=
 
 # Stage of the partition that its abstract and timing views come from
-ABSTRACT_FROM ?= 2_place
+ABSTRACT_FROM ?= final
 ABSTRACT_DIR   = $(LAYOUT_BUILD)/rs_codec/abstract
+
+# GDS: the layouts of the cells and macros replace their LEF views
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python)
+GDS_LEFS_rs_codec = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+GDS_LIBS_rs_codec = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+GDS_LEFS_edac_top = $(GDS_LEFS_rs_codec) $(PLATFORM_DIR)/lef/$(SRAM_NAME).lef $(ABSTRACT_DIR)/rs_codec.lef
+GDS_LIBS_edac_top = $(GDS_LIBS_rs_codec) $(KIT_REF)/sg13g2_sram/gds/$(SRAM_NAME).gds $(LAYOUT_BUILD)/rs_codec/final.gds
 
 # Pictures go to 8 colours, small enough to keep
 shrink_png = convert $(1) -colors 8 PNG8:$(1)
@@ -61,11 +68,19 @@ $(LAYOUT_BUILD)/$(1)/%.png: $(LAYOUT_BUILD)/$(1)/%.odb scripts/picture.tcl
 	LEVEL=$(1) DEF=$(LAYOUT_BUILD)/$(1)/$$*.def IMAGE=$$@ $(VIEW) scripts/picture.tcl
 	$$(call shrink_png,$$@)
 
+$(LAYOUT_BUILD)/$(1)/final.odb: $(LAYOUT_BUILD)/$(1)/5_route.odb flow/$(1)/final.tcl
+	$$(call run_stage,$(1),final)
+
+$(LAYOUT_BUILD)/$(1)/final.gds: $(LAYOUT_BUILD)/$(1)/final.odb scripts/stream_gds.py $$(GDS_LIBS_$(1))
+	$(KLAYOUT_PYTHON) scripts/stream_gds.py --def $(LAYOUT_BUILD)/$(1)/final.def --map $(PLATFORM_DIR)/sg13g2.map \
+	  $$(addprefix --lef ,$$(GDS_LEFS_$(1))) $$(addprefix --gds ,$$(GDS_LIBS_$(1))) --top $(1) --out $$@
+
 $(1)-floorplan: $(LAYOUT_BUILD)/$(1)/1_floorplan.odb
 $(1)-place: $(LAYOUT_BUILD)/$(1)/2_place.odb $(LAYOUT_BUILD)/$(1)/2_place.png
 $(1)-cts: $(LAYOUT_BUILD)/$(1)/3_cts.odb
 $(1)-groute: $(LAYOUT_BUILD)/$(1)/4_groute.odb
 $(1)-route: $(LAYOUT_BUILD)/$(1)/5_route.odb
+$(1)-final: $(LAYOUT_BUILD)/$(1)/final.odb $(LAYOUT_BUILD)/$(1)/final.gds
 
 $(1)-check: $$(CHECK_DEF_$(1)) scripts/check_layout.tcl
 	FLOW_DIR=flow BUILD_DIR=$(LAYOUT_BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) ABSTRACT_DIR=$(ABSTRACT_DIR) \
@@ -81,7 +96,7 @@ $(1)-eco: $(LAYOUT_BUILD)/$(1)/6_eco.odb
 $(1)-clean-layout:
 	rm -rf $(LAYOUT_BUILD)/$(1)/*.odb $(LAYOUT_BUILD)/$(1)/*.def $(LAYOUT_BUILD)/$(1)/*.sdc
 
-.PHONY: $(1)-floorplan $(1)-place $(1)-cts $(1)-groute $(1)-route $(1)-check $(1)-eco $(1)-clean-layout
+.PHONY: $(1)-floorplan $(1)-place $(1)-cts $(1)-groute $(1)-route $(1)-final $(1)-check $(1)-eco $(1)-clean-layout
 endef
 
 ABSTRACT_FILES = $(ABSTRACT_DIR)/rs_codec.lef $(ABSTRACT_DIR)/rs_codec_slow.lib $(ABSTRACT_DIR)/rs_codec_typ.lib \
@@ -113,3 +128,25 @@ edac_top-congestion: $(LAYOUT_BUILD)/edac_top/4_groute.odb scripts/picture.tcl
 layout: edac_top-groute edac_top-congestion rs_codec-place
 
 .PHONY: rs_codec-abstract edac_top-congestion layout
+
+# FLAT TIMING
+# The top's netlist and parasitics of its last stage (estimated ones come a file for each corner), with the routed partition's netlist and extracted
+# parasitics under each copy, in each mode at each corner, one session each
+FLAT_FROM ?= 4_groute
+FLAT_DIR = $(LAYOUT_BUILD)/flat
+FLAT_RUNS = func_slow func_fast shift_slow shift_fast
+FLAT_LIBS_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+FLAT_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PLATFORM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+
+$(FLAT_DIR)/flat_%.rpt: $(LAYOUT_BUILD)/edac_top/$(FLAT_FROM).odb $(LAYOUT_BUILD)/rs_codec/final.odb scripts/flat_timing.tcl
+	@mkdir -p $(FLAT_DIR)
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) OUT=$(FLAT_DIR) \
+	LIBS="$(FLAT_LIBS_$(word 2,$(subst _, ,$*)))" SDC=constraints/edac_top_$(word 1,$(subst _, ,$*)).sdc \
+	TOP_NETLIST=$(LAYOUT_BUILD)/edac_top/$(FLAT_FROM).v TOP_SPEF=$$(ls $(LAYOUT_BUILD)/edac_top/$(FLAT_FROM)_$(word 2,$(subst _, ,$*)).spef 2>/dev/null || echo $(LAYOUT_BUILD)/edac_top/$(FLAT_FROM).spef) \
+	PARTITION_NETLIST=$(LAYOUT_BUILD)/rs_codec/final.v PARTITION_SPEF=$(LAYOUT_BUILD)/rs_codec/final.spef \
+	$(PNR) -log $(FLAT_DIR)/flat_$*.log scripts/flat_timing.tcl
+
+flat-timing: $(addprefix $(FLAT_DIR)/flat_,$(addsuffix .rpt,$(FLAT_RUNS)))
+	@cat $^
+
+.PHONY: flat-timing

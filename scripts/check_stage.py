@@ -40,11 +40,13 @@ def main():
         value = float(figures[name])
         if value < 0 and not listed(keys, key):
             misses.append(f"{name} {value} is negative and {key} is not pending")
-    if "overflow" in figures:
-        key = f"{level}_{stage}_overflow"
-        overflow = int(figures["overflow"])
-        if overflow > 0 and not listed(keys, key):
-            misses.append(f"overflow {overflow} and {key} is not pending")
+    for name in ("overflow", "drc", "unrouted"):
+        if name not in figures:
+            continue
+        key = f"{level}_{stage}_{name}"
+        count = int(figures[name])
+        if count > 0 and not listed(keys, key):
+            misses.append(f"{name} {count} and {key} is not pending")
     for line in misses:
         print(f"FAIL {level} {stage}: {line}")
     if misses:

@@ -99,6 +99,16 @@ against its 1.50 mm2. One lane per partition brings the die to about 2280 um hig
 outline can therefore not be closed under 7 mm2 with the present RTL: the partition must lose about
 44% of its cell area and the top about 16% of its own, or the die limit must change.
 
+Registers at the SRAM pins
+==========================
+
+The SRAM's clock-to-output is 5.41 ns at the slow corner, which leaves the read-data register about
+0.5 ns of wire. The read-data and write-data registers of every bank are therefore placed ahead of global
+placement in the four rows outside the SRAM's halo on its pin edge, each flop under the pin that it
+serves, and they stay there. Read-data flops take the two rows nearest the pins and write-data flops the
+two behind them. Rows 0, 2 and 4 place them in the corridor and in the upper halves of channels A and B,
+and rows 1 and 3 in the lower halves of the channels.
+
 Placement guides
 ================
 

@@ -25,6 +25,10 @@ build_enable_tree $scan_enable_port $scan_enable_buffer $scan_enable_fanout
 
 # TIMING-DRIVEN PLACEMENT
 global_placement -skip_initial_place -timing_driven -density $place_density
+
+# PORT BUFFERS
+buffer_io $port_buffer {clk ring_clk}
+
 estimate_parasitics -placement
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI

@@ -14,7 +14,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
 
   # GLOBAL ROUTE
   global_route -congestion_report_file $build_dir/reports/congestion.rpt -allow_congestion -verbose
-  estimate_parasitics -global_routing
+  estimate_parasitics -global_routing -spef_file $build_dir/4_groute.spef
   report_stage 4_groute
   save_stage 4_groute
 } else {
@@ -25,4 +25,13 @@ if {$::env(ROUTE_STEP) eq "global"} {
   estimate_parasitics -placement
   report_stage 5_route
   save_stage 5_route
+
+  # ROUTING FIGURES
+  set stream [open $build_dir/reports/route_drc.rpt r]
+  set markers [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+  set stream [open $build_dir/reports/5_route.rpt a]
+  puts $stream "drc $markers"
+  puts $stream "unrouted [unrouted_nets]"
+  close $stream
 }

@@ -29,11 +29,20 @@ proc make_signal_tracks {layers} {
   }
 }
 
+# Port budgets count from the clock's mean arrival at the registers once a tree exists
 proc load_stage {stage} {
   read_corner_libraries
   read_db $::build_dir/$stage.odb
+  set ::clock_tree_built [expr {$stage ni {1_floorplan 2_place}}]
   read_sdc $::env(SDC)
   set_timing_context
+}
+
+proc read_constraints_on_tree {} {
+  set_propagated_clock [all_clocks]
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
 }
 
 proc save_stage {stage} {
@@ -152,4 +161,41 @@ proc union_area {boxes} {
     set area [expr {$area + $covered * ($right - $left)}]
   }
   return $area
+}
+
+# Signal nets with two or more terminals and no wire
+proc unrouted_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK RESET}} {
+      continue
+    }
+    if {[$net getITermCount] + [$net getBTermCount] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Every port that switches meets a buffer. buffer_ports leaves out inputs held by case analysis
+# (scan and test inputs in func), so those get one each here.
+proc buffer_io {buffer_name clock_ports} {
+  buffer_ports -inputs -outputs -buffer_cell $buffer_name
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getITermCount] == 0} {
+      continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    insert_buffer -buffer_cell $buffer_name -net [$net getName] -buffer_name input_buffer -net_name input_buffer
+  }
 }

@@ -280,7 +280,7 @@ proc build_enable_tree {enable_port buffer_name fanout} {
     foreach cluster [split_by_location $items $fanout] {
       set name ${enable_port}_tree_${level}_$index
       set buffer [odb::dbInst_create $block $master $name]
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_out]
       [$buffer findITerm X] connect $net
       set x_sum 0
       set y_sum 0

@@ -35,6 +35,7 @@ set top_track(TopMetal2) {2.0 4.0}
 # PLACEMENT
 set tie_cells {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO}
 set scan_enable_buffer sg13g2_buf_4
+set port_buffer sg13g2_buf_2
 set scan_enable_fanout 24
 
 # CLOCK TREE

@@ -8,7 +8,7 @@ set_routing_layers -signal $route_min_layer-$route_max_layer
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
   -max_skew $cts_max_skew
-set_propagated_clock [all_clocks]
+read_constraints_on_tree
 estimate_parasitics -placement
 detailed_placement
 

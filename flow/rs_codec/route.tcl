@@ -25,4 +25,13 @@ if {$::env(ROUTE_STEP) eq "global"} {
   estimate_parasitics -placement
   report_stage 5_route
   save_stage 5_route
+
+  # ROUTING FIGURES
+  set stream [open $build_dir/reports/route_drc.rpt r]
+  set markers [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+  set stream [open $build_dir/reports/5_route.rpt a]
+  puts $stream "drc $markers"
+  puts $stream "unrouted [unrouted_nets]"
+  close $stream
 }

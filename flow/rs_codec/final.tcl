@@ -1,0 +1,20 @@
+source $::env(FLOW_DIR)/lib/procs.tcl
+source $::env(FLOW_DIR)/rs_codec/setup.tcl
+
+load_stage 5_route
+set_propagated_clock [all_clocks]
+
+# FILL
+# Fill cells alone, since decap cells break the Metal1 spacing rules next to routed pins
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# Written before extraction, which drops the router's patches
+save_stage final
+
+# EXTRACTED TIMING
+define_process_corner -ext_model_index 0 typical
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
+report_stage final

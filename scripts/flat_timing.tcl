@@ -1,0 +1,58 @@
+# Flat timing of the top with every partition copy in place, one mode and one corner a session.
+# The top's own nets take the SPEF of its last stage, each partition copy the partition's extracted SPEF.
+
+set corner $::env(CORNER)
+set mode $::env(MODE)
+set out $::env(OUT)
+
+# LIBRARIES
+foreach lib $::env(LIBS) {
+  read_liberty $lib
+}
+
+# NETLISTS
+read_verilog $::env(PARTITION_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design edac_top
+
+set partitions [get_cells -filter "ref_name == rs_codec" *]
+if {[llength $partitions] != 4} {
+  error "flat timing: [llength $partitions] partition copies in the top"
+}
+
+foreach cell $partitions {
+  if {[llength [get_cells -quiet [get_full_name $cell]/*]] == 0} {
+    error "flat timing: [get_full_name $cell] has no cells, the partition's netlist is not linked"
+  }
+}
+
+# PARASITICS
+read_spef $::env(TOP_SPEF)
+foreach cell $partitions {
+  read_spef -path [get_full_name $cell] $::env(PARTITION_SPEF)
+}
+
+# CONSTRAINTS
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# REPORTS
+set stream [open $out/flat_${mode}_$corner.rpt w]
+puts $stream "mode $mode"
+puts $stream "corner $corner"
+puts $stream [format "setup_wns_ns %.3f" [sta::worst_slack -max]]
+puts $stream [format "setup_tns_ns %.3f" [sta::total_negative_slack -max]]
+puts $stream [format "hold_wns_ns %.3f" [sta::worst_slack -min]]
+puts $stream [format "hold_tns_ns %.3f" [sta::total_negative_slack -min]]
+set inside 0
+foreach cell $partitions {
+  incr inside [llength [get_cells -quiet [get_full_name $cell]/*]]
+}
+puts $stream "partition_cells $inside"
+close $stream
+
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 3 \
+  > $out/flat_${mode}_${corner}.setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 3 \
+  > $out/flat_${mode}_${corner}.hold.rpt
+puts [exec cat $out/flat_${mode}_$corner.rpt]
