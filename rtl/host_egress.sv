@@ -249,8 +249,17 @@ module host_egress (
     .gated_clk (out_clk)
   );
 
+  // TDEST and TUSER are reset so that no control output is unknown before the first payload
+  always_ff @(posedge out_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      {tuser, tdest} <= '0;
+    end else begin
+      {tuser, tdest} <= side_head[expect_side][ENTRY-1 -: 6];
+    end
+  end
+
   always_ff @(posedge out_clk) begin
-    {tuser, tdest, tdata} <= side_head[expect_side];
+    tdata <= side_head[expect_side][127:0];
   end
 
 endmodule
