@@ -70,5 +70,87 @@ latency:
 equivalence: $(addprefix equivalence-,$(LEVELS))
 equivalence-%: eqcheck-%
 	@true
-eqcheck-rs_codec: $(BUILD)/rs_codec/2_place.odb
-eqcheck-edac_top: $(BUILD)/edac_top/4_groute.odb
+eqcheck-rs_codec: $(FINAL_STAGE_rs_codec)
+eqcheck-edac_top: $(FINAL_STAGE_edac_top)
+
+# GATE-LEVEL AND FOUR-STATE CHECKS
+POPPY ?= poppy
+CHECKS_DIR = $(BUILD)/checks
+POPPY_CHECK = $(POPPY) sim --timescale 1ns/1ps -DFUNCTIONAL --threads 4 --build-threads 4
+POPPY_CELLS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v -v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+CHECK_SRAM_MODELS = $(KIT_REF)/sg13g2_sram/verilog/$(SRAM_NAME).v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# SCAN FLUSH
+# Shift simulation of every chain on the layout's netlist, in plain functional timing. The netlists and
+# chain reports are copied first, because the flow may rewrite them during the run. The chain lengths
+# are traced from the netlist and held to the placement's chain report. The top runs with the
+# partition's netlist in its four instances. SCAN_EXPECTED may name the bench include of an earlier run,
+# whose lengths the netlist must then keep, in place of the trace.
+NETLIST_SCAN_rs_codec ?= $(FINAL_NETLIST_rs_codec)
+NETLIST_SCAN_edac_top ?= $(FINAL_NETLIST_edac_top)
+SCAN_REPORT_rs_codec ?= $(BUILD)/rs_codec/reports/scan_chains.rpt
+SCAN_REPORT_edac_top ?= $(BUILD)/edac_top/reports/scan_chains.rpt
+SCAN_BLOCKS_edac_top = rs_codec
+SCAN_THROUGH_edac_top = u_codec0 u_codec1 u_codec2 u_codec3
+SCAN_EXPECTED ?=
+SCAN_CELLS_edac_top = $(KIT_REF)/sg13g2_sram/verilog/$(SRAM_NAME).v
+SCAN_MODELS_edac_top = $(CHECK_SRAM_MODELS)
+SCAN_FLUSH_TARGETS = $(addprefix scan-flush-,$(LEVELS))
+
+.PHONY: scan-flush $(SCAN_FLUSH_TARGETS)
+scan-flush: $(SCAN_FLUSH_TARGETS)
+
+$(SCAN_FLUSH_TARGETS): scan-flush-%:
+	@set -e; \
+	dir=$(CHECKS_DIR)/scan_flush_$*; \
+	rm -rf $$dir/in; mkdir -p $$dir/in; \
+	echo "scan flush of $(NETLIST_SCAN_$*)$(foreach block,$(SCAN_BLOCKS_$*), with $(NETLIST_SCAN_$(block)))"; \
+	cp $(NETLIST_SCAN_$*) $$dir/in/$*.v; \
+	cp $(SCAN_REPORT_$*) $$dir/in/$*_chains.rpt; \
+	$(foreach block,$(SCAN_BLOCKS_$*),cp $(NETLIST_SCAN_$(block)) $$dir/in/$(block).v; \
+	  cp $(SCAN_REPORT_$(block)) $$dir/in/$(block)_chains.rpt;) \
+	if [ -n "$(SCAN_EXPECTED)" ]; then \
+	  cp $(SCAN_EXPECTED) $$dir/scan_flush_dut.svh; \
+	  echo "chain lengths and ports from $(SCAN_EXPECTED), the netlist is not traced"; \
+	else \
+	  python3 scripts/scan_chains.py --netlist $$dir/in/$*.v --top $* --report $$dir/in/$*_chains.rpt \
+	    $(foreach block,$(SCAN_BLOCKS_$*),--block $(block)=$$dir/in/$(block).v --block-report $(block)=$$dir/in/$(block)_chains.rpt) \
+	    --through "$(SCAN_THROUGH_$*)" --cells $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(addprefix --cells ,$(SCAN_CELLS_$*)) \
+	    --include $$dir/scan_flush_dut.svh > $$dir/chains.log || (cat $$dir/chains.log; false); \
+	  cat $$dir/chains.log; \
+	fi; \
+	status=0; \
+	/usr/bin/time -f "%e %M" -o $$dir/time.txt \
+	  $(POPPY_CHECK) -nospecify -I$$dir --top scan_flush_tb --cache $$dir/cache $(POPPY_CELLS) $(SCAN_MODELS_$*) \
+	  $(foreach block,$(SCAN_BLOCKS_$*),$$dir/in/$(block).v) $$dir/in/$*.v tb/scan_flush_tb.sv > $$dir/sim.log 2>&1 || status=$$?; \
+	grep -E '^(ERROR|FATAL|chain|SCAN FLUSH)' $$dir/sim.log | head -60 || tail -20 $$dir/sim.log; \
+	echo "simulator exit $$status, $$(tail -1 $$dir/time.txt | cut -d' ' -f1) s"; \
+	test $$status -eq 0 && grep -q '^SCAN FLUSH PASS' $$dir/sim.log
+
+# RESET X
+# Four-state RTL simulation of each level through both resets at their minimum length, from an unknown
+# start and with the wide data inputs unknown. Every output but the few data buses named in the port
+# script must be known afterwards.
+RESET_X_RTL_rs_codec ?= $(shell python3 -c "import json; print(' '.join(json.load(open('designs/rs_codec.json'))['files']))")
+RESET_X_RTL_edac_top ?= $(shell python3 -c "import json; print(' '.join(json.load(open('designs/edac_top.json'))['files']))")
+RESET_X_MODELS_edac_top = $(CHECK_SRAM_MODELS)
+RESET_X_TARGETS = $(addprefix reset-x-,$(LEVELS))
+
+.PHONY: reset-x $(RESET_X_TARGETS)
+reset-x: $(RESET_X_TARGETS)
+
+$(RESET_X_TARGETS): reset-x-%:
+	@set -e; \
+	dir=$(CHECKS_DIR)/reset_x_$*; \
+	mkdir -p $$dir; \
+	python3 scripts/reset_x_ports.py --rtl "$(filter %/$*.sv,$(RESET_X_RTL_$*))" --top $* \
+	  $(addprefix --parameter ,$(PARAMETERS_$*)) --include $$dir/reset_x_dut.svh > $$dir/ports.log || (cat $$dir/ports.log; false); \
+	cat $$dir/ports.log; \
+	status=0; \
+	/usr/bin/time -f "%e %M" -o $$dir/time.txt \
+	  $(POPPY_CHECK) -I$$dir --top reset_x_tb --cache $$dir/cache $(POPPY_CELLS) $(RESET_X_MODELS_$*) \
+	  $(RESET_X_RTL_$*) tb/reset_x_tb.sv > $$dir/sim.log 2>&1 || status=$$?; \
+	grep -E '^(ERROR|FATAL|RESET X|[0-9]+ control)' $$dir/sim.log | head -60 || tail -20 $$dir/sim.log; \
+	echo "simulator exit $$status, $$(tail -1 $$dir/time.txt | cut -d' ' -f1) s"; \
+	test $$status -eq 0 && grep -q '^RESET X PASS' $$dir/sim.log
