@@ -65,7 +65,7 @@ $(LAYOUT_BUILD)/$(1)/5_route.odb: $(LAYOUT_BUILD)/$(1)/4_groute.odb flow/$(1)/ro
 
 $(LAYOUT_BUILD)/$(1)/%.png: $(LAYOUT_BUILD)/$(1)/%.odb scripts/picture.tcl
 	FLOW_DIR=flow BUILD_DIR=$(LAYOUT_BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) ABSTRACT_DIR=$(ABSTRACT_DIR) \
-	LEVEL=$(1) DEF=$(LAYOUT_BUILD)/$(1)/$$*.def IMAGE=$$@ $(VIEW) scripts/picture.tcl
+	LEVEL=$(1) DEF=$(LAYOUT_BUILD)/$(1)/$$*.def IMAGE=$$@ $$(if $$(filter final,$$*),WIRES=1) $(VIEW) scripts/picture.tcl
 	$$(call shrink_png,$$@)
 
 $(LAYOUT_BUILD)/$(1)/final.odb: $(LAYOUT_BUILD)/$(1)/5_route.odb flow/$(1)/final.tcl

@@ -33,6 +33,8 @@ foreach cell $partitions {
 }
 
 # CONSTRAINTS
+# Both levels have their trees, so port budgets count from the mean clock arrival
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 

@@ -18,13 +18,17 @@ set width 800
 set height [expr {int(round($width * $die_height / $die_width))}]
 
 # Wires and the top mesh would hide the floorplan. Cells are shown as their density, because their
-# outlines vanish at this scale.
+# outlines vanish at this scale. A routed layout shows its signal wires instead.
 set options {}
-foreach control {"Nets/Signal" "Nets/Clock" "Layers/Metal1" "Layers/Via1" "Layers/Via2" "Layers/Via3"
-                 "Layers/TopMetal1" "Layers/TopMetal2" "Layers/TopVia1" "Layers/TopVia2" "Misc/Instances/Pins"} {
+set hidden {"Nets/Clock" "Layers/Metal1" "Layers/Via1" "Layers/Via2" "Layers/Via3"
+            "Layers/TopMetal1" "Layers/TopMetal2" "Layers/TopVia1" "Layers/TopVia2" "Misc/Instances/Pins"}
+if {![info exists ::env(WIRES)]} {
+  lappend hidden "Nets/Signal"
+}
+foreach control $hidden {
   lappend options -display_option [list $control false]
 }
-if {![info exists ::env(MARKERS)]} {
+if {![info exists ::env(MARKERS)] && ![info exists ::env(WIRES)]} {
   lappend options -display_option [list "Heat Maps/Placement Density" true]
 }
 save_image -area [list 0 0 $die_width $die_height] -width $width {*}$options $::env(IMAGE)

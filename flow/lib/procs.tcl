@@ -184,6 +184,7 @@ proc unrouted_nets {} {
 # (scan and test inputs in func), so those get one each here.
 proc buffer_io {buffer_name clock_ports} {
   buffer_ports -inputs -outputs -buffer_cell $buffer_name
+  remove_block_port_buffers
   foreach bterm [[ord::get_db_block] getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} {
       continue
@@ -196,6 +197,42 @@ proc buffer_io {buffer_name clock_ports} {
     if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
       continue
     }
+    if {[lsearch -exact [lmap load $loads {[[$load getInst] getMaster] isBlock}] 1] >= 0} {
+      continue
+    }
     insert_buffer -buffer_cell $buffer_name -net [$net getName] -buffer_name input_buffer -net_name input_buffer
+  }
+}
+
+# A port wired straight to a hardened block's pin keeps that block's own port buffer. Its wire runs
+# under the block, where no row could hold another buffer.
+proc remove_block_port_buffers {} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getITermCount] != 1} {
+      continue
+    }
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$buffer getITerms] {
+      set other [$iterm getNet]
+      if {$other eq "NULL" || $other eq $net || [$other getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach pin [$other getITerms] {
+        if {[[[$pin getInst] getMaster] isBlock]} {
+          lappend names [$buffer getName]
+          break
+        }
+      }
+    }
+  }
+  set names [lsort -unique $names]
+  puts "port buffers: [llength $names] removed beside hardened blocks"
+  if {[llength $names] > 0} {
+    remove_buffers {*}$names
   }
 }
