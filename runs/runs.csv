@@ -5,3 +5,11 @@ synth-1,e59099f,edac_top,synthesis,62126,1227356,-1.51,-766.82,,,,own logic; 146
 place-1,080847a,rs_codec,place,46421,778604,-0.132,-1.457,0.049,,,scan flops swapped and stitched; 57.9% of rows placed
 place-1,080847a,edac_top,place,93892,1730252,-1.653,-272.534,-0.296,,,partition as abstract; host streams and cross links in guides
 groute-1,080847a,edac_top,global route,93892,1730252,-4.300,-1234.928,-0.296,311638,,no clock tree in this chain; overflow over 36% of the die
+place-2,ad49f94,edac_top,place,91670,1710116,0.240,0.000,-0.289,,,bank registers at the SRAM pins and setup repair after legalization; abstract of the placed partition
+groute-2,ad49f94,edac_top,global route,91670,1710116,-5.579,-1471.824,-0.286,377931,,no clock tree in this chain
+route-1,ac7f1b6,rs_codec,final,49491,809222,0.107,0.000,0.014,0,0,SIGNOFF PASS; figures from the sign-off run (slow setup and fast hold at sign-off)
+place-3,b606f40,edac_top,place,92073,1713160,0.214,0.000,-0.292,,,abstract and views of the routed partition; port buffers beside the partitions removed
+groute-3,b606f40,edac_top,global route,92073,1713160,-1.868,-563.296,-0.286,675177,,no clock tree in this chain
+cts-1,b606f40,edac_top,clock tree,102894,1872058,-0.794,-10.728,0.003,,,first plain tree; clk latency 3.03 to 3.26 ns
+groute-4,b606f40,edac_top,global route,102894,1872058,-2.119,-1373.072,-0.261,785602,,from the tree
+flat-1,b606f40,both,flat timing,,,-2.921,-1806.229,-1.133,,,func slow; top at global route from the tree; partition extracted

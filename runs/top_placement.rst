@@ -76,4 +76,10 @@ We kept the corridor that the floorplan derives (283.5 um). The top's routing st
 ``signoff/pending``: the number of wires that reach each bank has to come down to the plan's link
 before a taller corridor can close it.
 
-Not run here: the clock tree, detailed routing and extraction at the top.
+The partition's abstract in these runs came from its placed database, which left Metal2 to Metal4 over
+the partitions open to the top's wires. With the abstract of the routed partition (commit b606f40), the
+same top places at +0.214 ns and its global route overflows by 675,177, now also over partitions 1 and 2
+beside the spine, where the host streams climb.
+
+Not run here: detailed routing and extraction at the top. The top's first clock tree is in
+``runs/top_clock.rst``.

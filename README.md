@@ -7,38 +7,47 @@ and every device beat carries two interleaved RS(20,16) codewords. Four hardened
 (`edac_top`) holds ten banks of two 256 x 64 SRAMs, a crossbar split into two halves with a cross link,
 two AXI4-Stream host streams and the first node of the register ring.
 
-![edac_top placed](doc/images/edac_top_place.png)
+![rs_codec routed](doc/images/rs_codec_final.png)
 
-The placed top from the same run: the four partitions along the south edge, the corridor with
-the half crossbars above them, and the field of 20 SRAMs (banks of two) at the top.
+The routed partition `rs_codec`, 905.28 x 1443.96 um, signed off (commit `ac7f1b6`, `runs/partition_signoff.rst`).
 
 ## Status
 
-This is the trial netlist: specification, reference model, the full RTL of both levels, both
-testbenches, constraints for both modes, and both levels placed at full size on the floorplan. The
-design is **not signed off**. The figures below come from the CI sequence on commit `080847a`
-(`runs/ci.rst`), with `LANES` = 2.
+The partition is routed to GDS and **signed off**: `signoff run signoff/rs_codec.toml` gave
+SIGNOFF PASS on the layout of commit `ac7f1b6`. The top is placed at the mission's clock but does not route:
+its global route overflows, so it has no GDS and no full sign-off run, and the design as a whole is
+**not signed off**. The RTL is not frozen. Figures below name the run that made them; `runs/runs.csv` has
+every run.
 
 | Target (requirements) | Measured | State |
 |---|---|---|
-| Core clock 150 MHz at the slow corner, setup | partition placed WNS -0.132 ns; top placed WNS -1.653 ns, -4.30 ns after global route | partition within 5% of the period; top open |
-| Hold at the fast corner | partition +0.049 ns placed; top -0.296 ns placed, before hold repair | top open |
+| Core clock 150 MHz at the slow corner, setup | partition +0.107 ns at sign-off; top placed +0.214 ns, -0.794 ns after a first tree, -2.119 ns at global route (`b606f40`) | partition met; top open |
+| Hold at the fast corner | partition +0.014 ns at sign-off; top +0.003 ns after the first tree | partition met; top open |
+| Flat timing with extracted parasitics | setup -2.921 ns, hold -1.133 ns (func, slow), top at global route (`runs/top_clock.rst`) | open |
 | Bank read latency at most 7 cycles, every partition and bank | 7 for all 4 x 10 pairs (latency bench, RTL) | met |
 | One device beat per cycle per channel | `channel_beat_rate_pct` 100 in both benches | met |
-| Outline about 2.2:1 and under 7 mm2 | 3950 x 2506 um, 9.90 mm2, 1.58:1 | open: the RTL is 1.8 times the area that the plan's partition holds |
-| Partitions at 68% utilization after routing | 57.9% placed, sized for 68% after growth | not routed yet |
-| Top routes Metal1 to Metal5 | global-route overflow 311,638 | open |
-| Cells, partition / top own logic | 46,887 / 64,803 (synthesis) | above the estimates of 28,000 / 24,000 |
-| Static IR drop within 3% | not run | open |
-| Flat timing with extracted parasitics | not run | open |
+| Outline about 2.2:1 and under 7 mm2 | 3950 x 2509.92 um, 9.91 mm2, 1.57:1 | open: the RTL is about 1.8 times the area the plan's partition holds |
+| Partitions at 68% utilization after routing | 62.9% at sign-off | met (at most 68%) |
+| Plain channels at most 30 um | 29.76 um | met |
+| Top routes Metal1 to Metal5 | global-route overflow 675,177 (`b606f40`) | open |
+| Static IR drop within 3% | partition 0.07% at its own pins; top not run | partition met; top open |
+| Scan: chains 0 to 8, flushed on the last netlist | both levels pass (`runs/checks.rst`) | met |
+| No control output unknown after reset | both levels pass | met |
+| Cells, partition / top own logic | 41,255 / 65,061 (synthesis) | above the estimates of 28,000 / 24,000 |
 
 ![edac_top global-route congestion](doc/images/edac_top_congestion.png)
 
-The top's global-route congestion from the same run, over the placed cells: the overflow sits where the
-corridor meets the first SRAM rows and in the middle gap.
+The top's global-route congestion over its placement (`b606f40`): the overflow sits at the centre of the
+corridor, over SRAM row 0 and in the spine, where the cross links, the middle gap and the host streams meet.
+About 7,000 nets cross from the corridor into the bank field, where the gaps hold about 2,600 vertical
+tracks (`runs/top_placement.rst`).
 
-Every miss stands in `signoff/pending` with its figure and cause. The sign-off command has run only its
-lock, design, bench and mutants checks, and its early checks on the placed layouts.
+![edac_top placed](doc/images/edac_top_place.png)
+
+The placed top: the four partitions along the south edge, the corridor with the half crossbars above them,
+and the field of 20 SRAMs (banks of two) at the top.
+
+Every miss stands in `signoff/pending` with its figure and cause.
 
 ## Using the repository
 
@@ -46,20 +55,24 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the reference model's check, the sign-off command's lock, design and bench checks at both
-levels, the latency bench, synthesis, the partition's placement and abstract, the top's placement and
-global route, the early sign-off checks on each placed DEF, the layout and stage checks, and the
-equivalence check of the last netlist of the flow.
+It runs the reference model's check, the sign-off command's lock, design, bench and mutants checks at
+both levels, the latency bench, synthesis, the partition through detailed routing, fill and GDS with its
+abstract, the top's placement and global route, the early sign-off checks on each placed DEF, the stage
+checks (slack, overflow, router DRC and unrouted nets against `signoff/pending`), the layout checks, the
+scan flush and reset-state simulations, and the equivalence check of the last netlist of each level.
 
-Other targets: `make synth`, `make lanes`, `make rs_codec-place`, `make edac_top-groute`,
-`make latency`, `make equivalence`.
+Other targets: `make synth`, `make lanes`, `make rs_codec-final` (routed partition and GDS),
+`make edac_top-groute`, `make edac_top-cts`, `make flat-timing GROUTE_FROM_edac_top=3_cts`, `make latency`,
+`make scan-flush`, `make reset-x`, `make equivalence`. The full sign-off of a level is
+`signoff run signoff/<level>.toml`, partition first.
 
 Tools the project needs:
 
 - the sign-off command `signoff`, configured in `signoff/` (only its SIGNOFF PASS counts as signed off);
 - the synthesis tool, the router, the simulator and the equivalence checker named in `tools/README.rst`,
   which also gives their versions and which one runs each step;
-- OpenROAD for pictures and checks, Verilator, Python 3 and the IHP SG13G2 PDK under `$PDK_ROOT`.
+- OpenROAD for pictures and checks, KLayout's Python module for the GDS merge, Verilator, Python 3 and the
+  IHP SG13G2 PDK under `$PDK_ROOT`.
 
 ## Documents
 
