@@ -61,6 +61,13 @@ Clock gates are ``sg13g2_slgcp_1`` behind the wrapper ``clock_gate``, with the s
 ``test_mode`` so that every gated register shifts in scan mode. The decode pipeline, the payload line and the
 return buffers are clock gated.
 
+Each level builds its own tree. The partition's tree runs from its ``clk`` pin on the north edge and
+carries about 1.5 ns of latency at the slow corner. At the top, the tree for the registers starts at the
+``clk`` port in the spine, and the macros hang on branches of their own from the same port. The partitions'
+branch starts with a few buffers in series, so that their registers see the clock when the top's registers
+do, and the SRAMs' branch is short, so that the SRAMs sample early and the read-data registers gain the
+difference on the read path.
+
 Resets
 ======
 

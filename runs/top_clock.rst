@@ -63,3 +63,43 @@ The next tree must bring the partition clock pins in 1.5 ns ahead of the top's r
 insertion from the views asks, and put the SRAMs on the early branch. A first attempt before the
 constraints counted the tree (the flat script read the port budgets as ideal) reported a hold miss of
 5.45 ns on the same device inputs, and is not counted here.
+
+Macro branches
+==============
+
+The clock stage now takes the partitions' and the SRAMs' clock pins off ``clk`` before the tree is built,
+builds the tree for the registers, and hangs each group on a branch of its own from the port:
+five ``sg13g2_buf_16`` in series ahead of the partitions, none ahead of the SRAMs, then buffering of the
+long branch wires. We tried it first without the five buffers. Two more changes came from what these runs
+showed:
+
+- The top's hold repair had put delay cells on the wires from the partitions' device pins to the ports.
+  Those wires run under the partitions, so the cells landed up to 1.4 mm away and added up to 3.8 ns.
+  Nets from a port to partition pins alone are now held out of repair.
+- The layout check found 1,347 scan flops more than 64 buffers from ``scan_en``, because repair strung
+  ``sg13g2_buf_1`` along the enable tree's long upper wires. The tree's upper levels are now
+  ``sg13g2_buf_16``, and the tree is held out of repair; the deepest flop is 4 stages from the port.
+
+================================ ============ ============ ============
+Figure                           first tree   branches     branches,
+                                                           5 buffers
+================================ ============ ============ ============
+``clk`` latency at registers     3.03-3.26    3.12-3.34    3.41-3.66
+tree stage setup / hold (ns)     -0.794 /     -0.246 /     -0.244 /
+                                 +0.003       -0.761       -0.692
+flat func slow setup (ns)        -2.921       -1.924       -2.437
+flat func slow hold (ns)         -1.133       -0.440       -0.202
+flat func fast hold (ns)         -0.469       -0.482       -0.268
+global-route overflow            785,602      712,017      730,789
+================================ ============ ============ ============
+
+The last column (placed WNS +0.246 ns) is the flow as committed. The SRAM clock pins see the clock at about
+0.65 ns at the earliest, about 2.8 ns ahead of the registers. Its worst flat paths:
+
+- setup, func slow: ``u_ring_node.reg_addr[2]`` to ``u_regs.hout_queue_b[9]`` (-2.437 ns), a register write
+  inside the top that the global route detours;
+- hold, func slow: ``u_codec2/u_scrub.ch_cmd_beats[2]`` to the port ``ch2_cmd_beats[2]`` (-0.202 ns);
+- hold, func fast: ``u_bank0.read_requester[2]`` to ``u_xbar_west.g_push[0].u_ingress.head_data[83]``
+  (-0.268 ns), left by the tree stage's hold repair, which could not place all its cells in the full rows;
+- setup, shift slow: ``rst_n`` to the reset pins (-4.547 ns). In shift mode ``test_mode`` passes the reset
+  port to every flop at both levels, and the 6 ns bound on ``rst_n`` then covers the whole flat design.

@@ -21,13 +21,17 @@ global_placement -density $place_density
 stitch_scan_chains
 
 # SCAN ENABLE TREE
-build_enable_tree $scan_enable_port $scan_enable_buffer $scan_enable_fanout
+# Its upper levels span up to a quarter of the die, so they take the strongest buffer, and the
+# tree is kept out of repair, which would string small buffers along those wires
+build_enable_tree $scan_enable_port $scan_enable_buffer $scan_enable_fanout $scan_enable_upper_buffer
+hold_enable_tree $scan_enable_port 1
 
 # TIMING-DRIVEN PLACEMENT
 global_placement -skip_initial_place -timing_driven -density $place_density
 
 # PORT BUFFERS
 buffer_io $port_buffer {clk ring_clk}
+hold_block_port_nets
 
 estimate_parasitics -placement
 repair_tie_fanout sg13g2_tielo/L_LO
@@ -39,6 +43,7 @@ detailed_placement
 # Sizing and buffering of the long wires between the corridor and the bank field
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $place_setup_margin
+hold_enable_tree $scan_enable_port 0
 detailed_placement
 check_placement -verbose
 

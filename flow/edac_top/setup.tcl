@@ -56,6 +56,12 @@ foreach stream {0 1} {
 lappend host_pins clk rst_n
 set test_pins [concat scan_en test_mode [bus_bits scan_in 0 8] [bus_bits scan_out 0 8]]
 
+# SCAN ENABLE TREE
+set scan_enable_upper_buffer sg13g2_buf_16
+
+# CLOCK TREE
+set partition_branch_stages 5   ;# buffers ahead of the partitions' clock pins
+
 # POWER GRID
 set rail_width        0.44
 set top_strap_width   6.0

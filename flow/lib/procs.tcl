@@ -236,3 +236,21 @@ proc remove_block_port_buffers {} {
     remove_buffers {*}$names
   }
 }
+
+# Wires from a port to hardened blocks' pins alone run under the block, where no row can hold a
+# repair or hold cell, so repair leaves them alone
+proc hold_block_port_nets {} {
+  set count 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] > 0 && [lsearch -exact [lmap iterm $iterms {[[$iterm getInst] getMaster] isBlock}] 0] < 0} {
+      $net setDoNotTouch 1
+      incr count
+    }
+  }
+  puts "port nets at hardened blocks held: $count"
+}

@@ -264,9 +264,10 @@ proc split_by_location {items size} {
 
 # Repair buffers a net of this fanout as long strings of small cells, some over 32 deep, so the
 # scan enable gets its own tree first, built level by level from clusters of nearby loads
-proc build_enable_tree {enable_port buffer_name fanout} {
+proc build_enable_tree {enable_port buffer_name fanout {upper_name ""}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_name]
+  set upper [[ord::get_db] findMaster [expr {$upper_name eq "" ? $buffer_name : $upper_name}]]
   set port_net [[$block findBTerm $enable_port] getNet]
   set items {}
   foreach iterm [$port_net getITerms] {
@@ -279,7 +280,7 @@ proc build_enable_tree {enable_port buffer_name fanout} {
     set index 0
     foreach cluster [split_by_location $items $fanout] {
       set name ${enable_port}_tree_${level}_$index
-      set buffer [odb::dbInst_create $block $master $name]
+      set buffer [odb::dbInst_create $block [expr {$level == 0 ? $master : $upper}] $name]
       set net [odb::dbNet_create $block ${name}_out]
       [$buffer findITerm X] connect $net
       set x_sum 0
@@ -303,4 +304,32 @@ proc build_enable_tree {enable_port buffer_name fanout} {
     incr level
   }
   [lindex $items 0 0] connect $port_net
+}
+
+# The enable is held by case analysis in func, so repair sees no timing on it and strings small
+# buffers along its wires. Once its tree meets the electrical limits it is kept out of repair.
+proc hold_enable_tree {enable_port value} {
+  set block [ord::get_db_block]
+  set nets [list [[$block findBTerm $enable_port] getNet]]
+  set count 0
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      $net setDoNotTouch $value
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+          continue
+        }
+        $inst setDoNotTouch $value
+        incr count
+        set output [[$inst findITerm [expr {[string match *inv_* [[$inst getMaster] getName]] ? "Y" : "X"}]] getNet]
+        if {$output ne "NULL"} {
+          lappend next $output
+        }
+      }
+    }
+    set nets $next
+  }
+  puts "scan: enable tree of $count cells [expr {$value ? {held} : {released}}]"
 }
