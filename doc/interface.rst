@@ -238,7 +238,8 @@ Host streams
 its enable bit is set. An empty response is discarded and the same queue is popped again, so payloads
 leave in pairs. ``tdest`` gives the queue of each payload, and ``tuser`` is high on a flagged entry.
 Host-out has a return buffer of 8 entries and pops only against a free entry, so lowering ``tready``
-loses nothing.
+loses nothing. QA and QB must name different queues: both sides pop without waiting for each other, so
+one queue named twice can leave its entries out of order.
 
 Channel flows
 =============

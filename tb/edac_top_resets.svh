@@ -81,6 +81,9 @@
       reg_expect(0, 'h80 + 16, drops, "reset_core DROPS[16]");
       wait_playback(2000, "reset_core");
       wait_drained(main_queues(4'b0101), 2000, "reset_core");
+      // no request held across the reset reaches a queue after it
+      for (int q = 0; q < 16; q++)
+        reg_expect(0, 'ha0 + q, queue_level(q), $sformatf("reset_core round %0d LEVEL[%0d]", round, q));
       if (round < 2)
         wait_cycles(50);
     end
@@ -171,7 +174,7 @@
 
   // Each sweep step moves the reset by one cycle of the clock it belongs to, so that it starts and
   // ends in every cycle of the packet, the handshake and the status that follows.
-  task automatic cross_step_core(int node, int step, int value);
+  task automatic cross_step_core(int node, int step, int value, inout int echo);
     logic [3:0][7:0] reply;
     bit              received;
     logic [7:0]      data;
@@ -212,6 +215,12 @@
     cut_status = reply[3];
     if (!received || cut_status[ST_REFUSED] || !cut_status[ST_WRITE] || !(cut_status[ST_DONE] || cut_status[ST_ERROR]))
       fail($sformatf("reset_cross: write cut at core step %0d of node %0d never ended (status %02h)", step, node, cut_status));
+    // byte 2 holds the data of the last completed access: the write, or the read before an ERROR
+    if (received && cut_status[ST_DONE] && reply[2] !== 8'(value))
+      fail($sformatf("reset_cross: write completed at core step %0d of node %0d returned %02h", step, node, reply[2]));
+    if (received && cut_status[ST_ERROR] && reply[2] !== 8'(echo))
+      fail($sformatf("reset_cross: write ended with ERROR at core step %0d of node %0d changed byte 2 to %02h",
+                     step, node, reply[2]));
 
     // the next command is taken, and a read of the register completes
     first_read(node, address, data, status);
@@ -220,6 +229,7 @@
     if (int'(data) != initial_value && (int'(data) != value || cut_status[ST_ERROR]))
       fail($sformatf("reset_cross: node %0d register reads %02h after core reset step %0d (write status %02h)",
                      node, data, step, cut_status));
+    echo = int'(data);
   endtask
 
   task automatic cross_step_ring(int node, int step, int value, inout int old);
@@ -250,10 +260,19 @@
 
   task automatic test_reset_cross();
     int old [2];
+    int echo;
+    echo = 'h80;
+    reg_expect(0, 'h09, 'h80, "reset_cross SPLIT[9] before the sweep");
     for (int step = -22; step <= 66; step++)
-      cross_step_core(0, step, 'h30 + (step & 15));
+      cross_step_core(0, step, 'h30 + (step & 15), echo);
+    echo = 'h0f;
+    reg_expect(1, 'h04, 'h0f, "reset_cross SCRUB_RATE of node 1 before the sweep");
     for (int step = -22; step <= 66; step += 4)
-      cross_step_core(4, step, 'h40 + (step & 15));
+      cross_step_core(1, step, 'h50 + (step & 15), echo);
+    echo = 'h0f;
+    reg_expect(4, 'h04, 'h0f, "reset_cross SCRUB_RATE of node 4 before the sweep");
+    for (int step = -22; step <= 66; step += 4)
+      cross_step_core(4, step, 'h40 + (step & 15), echo);
     old[0] = 'h80;
     old[1] = 'h0f;
     for (int step = 0; step < 14; step++) begin

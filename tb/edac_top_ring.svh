@@ -148,8 +148,13 @@
     ring_access(node, OP_WRITE, address, data, read_data, status);
     if (status[ST_ERROR])
       fail($sformatf("ring: write node %0d address %02h ended with ERROR", node, address));
-    else if (status[ST_DONE])
+    else if (status[ST_DONE]) begin
+      // byte 2 of a completed write holds the value that the write carried
+      if (read_data !== 8'(data))
+        fail($sformatf("ring: write of %02h to node %0d address %02h returned %02h", 8'(data), node, address,
+                       read_data));
       config_written(node, address, data);
+    end
   endtask
 
   task automatic reg_read(input int node, input int address, output int data);

@@ -55,6 +55,7 @@ module edac_top_tb;
         "workload":    test_workload();
         "playback":    test_playback();
         "record":      test_record();
+        "record_cross": test_record(1'b1);
         "overflow":    test_overflow();
         "queues":      test_queues();
         "ring":        test_ring();

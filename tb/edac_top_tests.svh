@@ -376,18 +376,9 @@
   endtask
 
   // RECORD
-  task automatic test_record();
-    int pairs;
-    int v;
+  task automatic record_host_in(int pairs);
     int c;
-    pairs = 64;
-
-    // host-in h feeds channels 2h and 2h+1, whose read lanes consume the main queues
-    for (c = 0; c < 4; c++)
-      for (int l = 0; l < 2; l++) begin
-        top_write('h10 + main_q[c][l], 16 + c / 2);
-        top_write('h30 + main_q[c][l], 8 + 2 * c + l);
-      end
+    int v;
     for (int k = 0; k < pairs; k++)
       for (int h = 0; h < 2; h++)
         for (int side = 0; side < 2; side++) begin
@@ -396,6 +387,27 @@
           add_host_in(h, main_q[c][0], enc_payload[v][127:0]);
           add_host_in(h, main_q[c][1], enc_payload[v][255:128]);
         end
+  endtask
+
+  task automatic test_record(bit far = 1'b0);
+    int pairs;
+    int c;
+    pairs = 64;
+
+    // across the link: each channel records from the main queues of the channel in the other half
+    if (far)
+      for (c = 0; c < 4; c++)
+        for (int l = 0; l < 2; l++)
+          codec_write(c, 'h0c + l, main_default(c ^ 2, l));
+
+    // host-in h feeds channels 2h and 2h+1, whose read lanes consume the main queues
+    for (c = 0; c < 4; c++)
+      for (int l = 0; l < 2; l++) begin
+        top_write('h10 + main_q[c][l], 16 + c / 2);
+        top_write('h30 + main_q[c][l], 8 + 2 * c + l);
+      end
+    if (!far)
+      record_host_in(pairs);
 
     for (c = 0; c < 4; c++) begin
       memory_fill(c, 25, 5);
@@ -408,6 +420,11 @@
     rate_host_out[1] = 50;
     for (c = 0; c < 4; c++)
       codec_write(c, 'h00, 3);
+
+    // across the link the pushes start after the record pops, so far pushes and far pops meet at the
+    // send arbiters
+    if (far)
+      record_host_in(pairs);
 
     wait_host_in(6000, "record");
     for (int t = 0; t < 6000; t++) begin
@@ -476,12 +493,36 @@
     wait_drained(main_queues(4'b0001), 1000, "overflow");
     if (host_out_user[0] - user_before != 6)
       fail($sformatf("overflow: tuser on %0d payloads, expected 6", host_out_user[0] - user_before));
+
+    // exactly four flagged entries fill the index slots of the odd queues 1 and 5 without overflow
+    top_write('h54, 0);
+    codec_write(0, 'h0c, 1);
+    codec_write(0, 'h0d, 5);
+    top_write('h30 + 1, 18);
+    top_write('h30 + 5, 18);
+    top_write('h50, 1);
+    top_write('h51, 5);
+    for (int k = 0; k < 10; k++)
+      add_playback_vector(0, (k == 1 || k == 4 || k == 5 || k == 8) ? pick_five() : pick_good());
+    wait_playback(400, "overflow odd queues");
+    wait_cycles(100);
+    reg_expect(0, 'h61, 'h04, "overflow FLAGS[1] four");
+    reg_expect(0, 'h65, 'h04, "overflow FLAGS[5] four");
+    user_before = host_out_user[0];
+    top_write('h54, 1);
+    wait_drained(20'h00022, 1000, "overflow odd queues");
+    if (host_out_user[0] - user_before != 8)
+      fail($sformatf("overflow: tuser on %0d payloads of the odd queues, expected 8", host_out_user[0] - user_before));
+    reg_expect(0, 'h61, 'h00, "overflow FLAGS[1] drained");
+    reg_expect(0, 'h65, 'h00, "overflow FLAGS[5] drained");
   endtask
 
   // QUEUE CONFIGURATION
   task automatic test_queues();
     int level;
     int low_cycles;
+    int out_before;
+    int flood_cycles;
 
     // default producers and consumers
     for (int q = 0; q < QUEUES; q++) begin
@@ -495,6 +536,17 @@
     reg_expect(0, 'h52, 2, "queues default HOUT1_QA");
     reg_expect(0, 'h53, 6, "queues default HOUT1_QB");
     reg_expect(0, 'h54, 3, "queues default HOUT_EN");
+
+    // host-in 0 produces no queue by default, so one push to each queue is dropped and counted there
+    top_write('h54, 0);
+    for (int q = 0; q < QUEUES; q++)
+      add_host_in(0, q, random_payload());
+    wait_host_in(400, "queues foreign pushes");
+    wait_cycles(20);
+    for (int q = 0; q < QUEUES; q++) begin
+      reg_expect(0, 'h80 + q, 1, $sformatf("queues DROPS[%0d] of a foreign push", q));
+      top_write('h80 + q, 0);
+    end
 
     // queue 16 of four entries, queues 16 and 18 for host stream 0, 17 and 19 for stream 1
     top_write('h54, 0);
@@ -576,11 +628,151 @@
     wait_cycles(20);
     reg_expect(0, 'ha0 + 17, 130, "queues LEVEL[17]");
     reg_expect(0, 'ha0 + 19, 130, "queues LEVEL[19]");
+    // host-in 0 floods bank 8 with dropped pushes while host-out 1 drains queue 17 over the cross
+    // link, and round robin still serves the link
     rate_host_out[1] = 80;
     top_write('h54, 2);
+    for (int k = 0; k < 300; k++)
+      add_host_in(0, 17, random_payload());
+    out_before = host_out_count[1];
+    flood_cycles = 0;
+    while (host_in_sent[0] < host_in_total[0] && flood_cycles < 2000) begin
+      @(posedge clk);
+      flood_cycles++;
+    end
+    $display("queues: host-out 1 gave %0d payloads in the %0d cycles of the flood", host_out_count[1] - out_before,
+             flood_cycles);
+    if (host_out_count[1] - out_before < flood_cycles / 8)
+      fail($sformatf("queues: host-out 1 gave %0d payloads while bank 8 took %0d cycles of pushes",
+                     host_out_count[1] - out_before, flood_cycles));
     wait_drained(20'ha0000, 2000, "queues split");
+    reg_expect(0, 'h80 + 17, 255, "queues DROPS[17] after the flood");
+    top_write('h80 + 17, 0);
     if (host_out_count[1] != 260)
       fail($sformatf("queues: host-out 1 gave %0d payloads, expected 260", host_out_count[1]));
+
+    // foreign pushes over the cross link meet the producer and the consumer of queue 16 at bank 8,
+    // and DROPS saturates
+    top_write('h54, 0);
+    for (int k = 0; k < 270; k++)
+      add_host_in(1, 16, random_payload());
+    for (int k = 0; k < 100; k++) begin
+      add_host_in(0, 16, random_payload());
+      add_host_in(0, 18, random_payload());
+    end
+    rate_host_in = 100;
+    rate_host_out[0] = 100;
+    top_write('h54, 1);
+    wait_host_in(4000, "queues cross link");
+    wait_drained(20'h50000, 2000, "queues cross link");
+    if (host_out_count[0] != 216)
+      fail($sformatf("queues: host-out 0 gave %0d payloads, expected 216", host_out_count[0]));
+    reg_expect(0, 'h80 + 16, 255, "queues DROPS[16] saturated");
+    reg_expect(0, 'h80 + 18, 0, "queues DROPS[18]");
+    top_write('h80 + 16, 0);
+    reg_expect(0, 'h80 + 16, 0, "queues DROPS[16] cleared after saturation");
+
+    // both streams drop in the same cycles, and HIN_DROPS saturates
+    for (int k = 0; k < 140; k++) begin
+      add_host_in(0, 20 + k % 12, random_payload());
+      add_host_in(1, 31 - k % 12, random_payload());
+    end
+    wait_host_in(1000, "queues host-in drops");
+    wait_cycles(10);
+    reg_expect(0, 'hc0, 255, "queues HIN_DROPS saturated");
+    top_write('hc0, 0);
+    reg_expect(0, 'hc0, 0, "queues HIN_DROPS cleared after saturation");
+
+    // split 0 gives queue 17 all 256 entries, and LEVEL stops at 255
+    top_write('h54, 0);
+    top_write('h08, 0);
+    reg_expect(0, 'h08, 0, "queues SPLIT[8] of 0");
+    for (int k = 0; k < 256; k++)
+      add_host_in(1, 17, random_payload());
+    wait_host_in(1200, "queues split 0");
+    wait_cycles(50);
+    reg_expect(0, 'ha0 + 17, 255, "queues LEVEL[17] of 256 entries");
+    reg_expect(0, 'ha0 + 16, 0, "queues LEVEL[16] without entries");
+
+    // a core reset empties the full queue and restores the split
+    core_reset(200.0);
+    wait_cycles(4);
+    reg_expect(0, 'h08, 'h80, "queues SPLIT[8] after rst_n");
+    reg_expect(0, 'ha0 + 17, 0, "queues LEVEL[17] after rst_n");
+  endtask
+
+  // PARTITION REGISTERS OVER THE TOP RING
+  task automatic codec_sweep(int c);
+    int widths [16] = '{2, 8, 8, 4, 8, 5, 8, 8, 8, 8, 8, 8, 5, 5, 5, 5};
+    int restore [16];
+    int pattern;
+    int expected;
+    restore = '{0, 0, 0, 0, 'h20 + c, 16, 0, 0, 0, 0, 1, 0, main_q[c][0], main_q[c][1], scrub_q[c][0], scrub_q[c][1]};
+    for (int pass = 0; pass < 2; pass++)
+      for (int a = 1; a < 16; a++) begin
+        pattern = (pass == 0) ? ('h5a ^ (a * 37)) : ~('h5a ^ (a * 37));
+        pattern = pattern & ((1 << widths[a]) - 1);
+        codec_write(c, a, pattern);
+        expected = pattern;
+        if (a == 'h05)
+          expected = (pattern == 0) ? 1 : (pattern > 16) ? 16 : pattern;
+        reg_expect(c + 1, a, expected, $sformatf("codec %0d register %02h written", c, a));
+      end
+    for (int a = 1; a < 16; a++) begin
+      codec_write(c, a, restore[a]);
+      reg_expect(c + 1, a, restore[a], $sformatf("codec %0d register %02h restored", c, a));
+    end
+    for (int a = 'h10; a < 'h15; a++) begin
+      codec_write(c, a, 'hff);
+      reg_expect(c + 1, a, 0, $sformatf("codec %0d counter %02h cleared", c, a));
+    end
+    codec_write(c, 'h15, 'h07);
+    reg_expect(c + 1, 'h15, 0, $sformatf("codec %0d STATE idle and read only", c));
+    codec_write(c, 'h3f, 'h5a);
+    reg_expect(c + 1, 'h3f, 0, $sformatf("codec %0d unlisted after a write", c));
+  endtask
+
+  // A frame longer than four bytes: every node forwards the bytes after the fourth unchanged
+  task automatic long_frame();
+    logic [7:0] sent [7];
+    logic [7:0] got [$];
+    int partial;
+    sent = '{8'h0c, 8'h04, 8'h11, 8'h22, 8'ha5, 8'h3c, 8'hc3};
+    partial = ring_partial;
+    fork
+      begin
+        @(negedge ring_clk);
+        ring_in_frame = 1'b1;
+        foreach (sent[i]) begin
+          ring_in_data = sent[i];
+          @(negedge ring_clk);
+        end
+        ring_in_frame = 1'b0;
+        ring_in_data = 8'h00;
+      end
+      begin
+        for (int t = 0; t < 40 && got.size() < 7; t++) begin
+          @(posedge ring_clk);
+          if (ring_out_frame === 1'b1)
+            got.push_back(ring_out_data);
+          else if (got.size() != 0)
+            break;
+        end
+      end
+    join
+    repeat (4) @(posedge ring_clk);
+    if (got.size() != 7)
+      fail($sformatf("ring: frame of seven bytes came back with %0d", got.size()));
+    else begin
+      if (got[0] !== 8'h07)
+        fail($sformatf("ring: long frame byte 0 returned %02h", got[0]));
+      for (int i = 1; i < 7; i++)
+        if (got[i] !== sent[i])
+          fail($sformatf("ring: long frame byte %0d returned %02h for %02h", i, got[i], sent[i]));
+    end
+    // the reply collector sees one packet and three bytes left over
+    if (ring_partial != partial + 1)
+      fail($sformatf("ring: %0d partial packets after the long frame", ring_partial - partial));
   endtask
 
   // RING ACCESS
@@ -642,6 +834,10 @@
     reg_expect(0, 'hf0, 0, "ring top unlisted after write");
     reg_expect(2, 'h20, 0, "ring codec unlisted");
 
+    // every partition register of one node, then its reset values again
+    codec_sweep(2);
+    long_frame();
+
     // a command behind a pending access is refused
     for (int node = 0; node < NODES; node++) begin
       ring_pair(node, OP_READ, 'h04, 0, 1, reply, second);
@@ -670,4 +866,6 @@
     for (int c = 0; c < 4; c++)
       reg_expect(c + 1, 'h04, 'h0f, "ring SCRUB_RATE after core reset");
     reg_expect(0, 'h04, 'h80, "ring top SPLIT[4] after core reset");
+    if (ring_partial != 1)
+      fail($sformatf("ring: %0d partial packets, expected only the long frame", ring_partial));
   endtask

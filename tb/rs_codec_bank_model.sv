@@ -35,6 +35,7 @@ module rs_codec_bank_model
   int drain_pct;                   // host-out pop requests per 100 cycles
   int stall_pct;                   // cycles in which a bank serves another partition
   int credit_delay_max;            // extra cycles before a credit pulse
+  int read_credit_delay;           // fixed extra cycles before a pop credit pulse
   int response_delay_max;          // extra cycles on the response path
   logic [31:0] random_state;
 
@@ -126,6 +127,7 @@ module rs_codec_bank_model
     drain_pct = 0;
     stall_pct = 0;
     credit_delay_max = 0;
+    read_credit_delay = 0;
     response_delay_max = 0;
     random_state = seed_state(1, 11);
     cycle = 0;
@@ -183,6 +185,8 @@ module rs_codec_bank_model
   function automatic void return_credit(int port);
     longint due;
     due = cycle + longint'(credit_delay_max > 0 ? draw(credit_delay_max + 1) : 0);
+    if (port == READ0 || port == READ1)
+      due += longint'(read_credit_delay);
     credit_due[port].push_back(due);
   endfunction
 

@@ -31,6 +31,7 @@ module rs_codec_ring_model
   int refused;
   int error_status;
   event byte2_sent;
+  event spaced_taken;              // a byte 2 of transfer_spaced has been sampled by the node
 
   function automatic void error(string text);
     errors++;
@@ -71,10 +72,55 @@ module rs_codec_ring_model
         count = 0;
       end
     end else if (count != 0) begin
-      error($sformatf("ring packet of %0d bytes", count));
+      if (!long_frame_active || count != 3)
+        error($sformatf("ring packet of %0d bytes", count));
       count = 0;
     end
   end
+
+  // A frame of seven bytes, sent while no request is queued. The node changes byte 0 and forwards the
+  // bytes after the fourth unchanged.
+  bit long_frame_active;
+
+  initial
+    long_frame_active = 0;
+
+  task automatic long_frame(input int hop);
+    logic [7:0] sent [7];
+    logic [7:0] got [$];
+    sent = '{{2'd0, 2'b00, 4'(hop)}, 8'h04, 8'h11, 8'h22, 8'ha5, 8'h3c, 8'hc3};
+    long_frame_active = 1;
+    returned.delete();
+    @(posedge ring_clk);
+    fork
+      begin
+        foreach (sent[i]) begin
+          ring_in_frame <= #(DRIVE_NS) 1'b1;
+          ring_in_data <= #(DRIVE_NS) sent[i];
+          @(posedge ring_clk);
+        end
+        ring_in_frame <= #(DRIVE_NS) 1'b0;
+        ring_in_data <= #(DRIVE_NS) 8'h00;
+      end
+      for (int t = 0; t < 12 && got.size() < 7; t++) begin
+        @(negedge ring_clk);
+        if (ring_out_frame)
+          got.push_back(ring_out_data);
+      end
+    join
+    repeat (3) @(posedge ring_clk);
+    long_frame_active = 0;
+    packets++;
+    if (got.size() != 7) begin
+      error($sformatf("frame of seven bytes left the node with %0d", got.size()));
+      return;
+    end
+    if (got[0] != {2'd0, 2'b00, 4'(hop - 1)})
+      error($sformatf("long frame byte 0 returned as %02x", got[0]));
+    for (int i = 1; i < 7; i++)
+      if (got[i] != sent[i])
+        error($sformatf("long frame byte %0d returned as %02x, sent %02x", i, got[i], sent[i]));
+  endtask
 
   // ONE PACKET
   // The node adds one ring cycle, so a byte driven after edge k leaves the node after edge k + 1.
@@ -171,6 +217,43 @@ module rs_codec_ring_model
       refused++;
   endtask
 
+  // Two commands to the node whose bytes 2 are sampled exactly gap ring cycles apart (gap 5 or more)
+  task automatic transfer_spaced(input int op, input logic [7:0] addr, input logic [7:0] data,
+                                 input logic [7:0] second_data, input int gap,
+                                 output logic [7:0] answer [4], output bit lost);
+    logic [7:0] request [4];
+    packet_t packet;
+    int waited;
+    lost = 1;
+    answer = '{8'h00, 8'h00, 8'h00, 8'h00};
+    returned.delete();
+    @(posedge ring_clk);
+    for (int i = 0; i < gap + 4; i++) begin
+      request = '{{2'(op), 6'd0}, addr, i < 4 ? data : second_data, 8'h00};
+      ring_in_frame <= #(DRIVE_NS) (i < 4) || (i >= gap);
+      ring_in_data <= #(DRIVE_NS) i < 4 ? request[i] : i >= gap ? request[i - gap] : 8'h00;
+      @(posedge ring_clk);
+      if (i == 2 || i == gap + 2)
+        -> spaced_taken;
+    end
+    ring_in_frame <= #(DRIVE_NS) 1'b0;
+    ring_in_data <= #(DRIVE_NS) 8'h00;
+    packets += 2;
+    waited = 0;
+    while (returned.size() < 2 && waited < 4) begin
+      @(negedge ring_clk);
+      waited++;
+    end
+    if (returned.size() < 2)
+      return;
+    void'(returned.pop_front());
+    packet = returned.pop_front();
+    lost = 0;
+    answer = '{packet.byte0, packet.byte1, packet.byte2, packet.byte3};
+    if (packet.byte3[2])
+      refused++;
+  endtask
+
   // REGISTER ACCESS
   // Poll with status-only packets until the access has completed or ended with ERROR
   task automatic poll(output logic [7:0] status, output logic [7:0] data);
@@ -199,6 +282,7 @@ module rs_codec_ring_model
   localparam int CALL_READ   = 2;
   localparam int CALL_POLL   = 3;
   localparam int CALL_PAIR   = 4;
+  localparam int CALL_SPACED = 5;
 
   typedef struct packed {
     logic [2:0] call;
@@ -209,6 +293,7 @@ module rs_codec_ring_model
     logic [7:0] second_addr;
     logic [7:0] second_data;
     logic       allow_error;
+    logic [7:0] gap;
   } request_t;
 
   typedef struct packed {
@@ -224,9 +309,10 @@ module rs_codec_ring_model
   int completed;
 
   function automatic int submit(int call, int op, int hop, logic [7:0] addr, logic [7:0] data, bit allow_error,
-                                logic [7:0] second_addr = 8'h00, logic [7:0] second_data = 8'h00);
+                                logic [7:0] second_addr = 8'h00, logic [7:0] second_data = 8'h00, int gap = 5);
     requests.push_back('{call: 3'(call), op: 2'(op), hop: 4'(hop), addr: addr, data: data,
-                         second_addr: second_addr, second_data: second_data, allow_error: allow_error});
+                         second_addr: second_addr, second_data: second_data, allow_error: allow_error,
+                         gap: 8'(gap)});
     submitted++;
     return submitted;
   endfunction
@@ -251,6 +337,9 @@ module rs_codec_ring_model
       if (request.call == 3'(CALL_PAIR))
         transfer_pair(int'(request.op), request.addr, request.data, request.second_addr, request.second_data,
                       answer, lost);
+      else if (request.call == 3'(CALL_SPACED))
+        transfer_spaced(int'(request.op), request.addr, request.data, request.second_data, int'(request.gap),
+                        answer, lost);
       else if (request.call != 3'(CALL_POLL))
         transfer(int'(request.op), int'(request.hop), request.addr, request.data, answer, lost);
       if (request.call == 3'(CALL_WRITE) || request.call == 3'(CALL_READ)) begin
@@ -259,8 +348,12 @@ module rs_codec_ring_model
         if (answer[3][2])
           error($sformatf("access to register 0x%02x refused with no access pending", request.addr));
       end
-      if (request.call != 3'(CALL_PACKET) && request.call != 3'(CALL_PAIR))
+      if (request.call != 3'(CALL_PACKET) && request.call != 3'(CALL_PAIR) && request.call != 3'(CALL_SPACED))
         poll(status, data);
+      // Byte 2 after a completed write holds the value that the write carried
+      if (request.call == 3'(CALL_WRITE) && status == 8'h09 && data != request.data)
+        error($sformatf("write of %02x to 0x%02x returned %02x as the data of its access", request.data,
+                        request.addr, data));
       if (!request.allow_error && request.call == 3'(CALL_WRITE) && status != 8'h09)
         error($sformatf("write to 0x%02x ended with status %02x", request.addr, status));
       if (!request.allow_error && request.call == 3'(CALL_READ) && status != 8'h01)

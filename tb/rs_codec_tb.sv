@@ -838,7 +838,70 @@ module rs_codec_tb;
       error("record run produced no empty response");
     expect_register(EMPTY, 0, "record pops do not count as scrub empties");
     write_register(CTRL, 0);
+
+    // Pop credits returned late, so the credits bound the pops
+    wait_cycles(100);
+    bank.stall_pct = 0;
+    bank.credit_delay_max = 0;
+    bank.response_delay_max = 0;
+    bank.read_credit_delay = 12;
+    seq.execute_pct = 100;
+    seq.tx_drop_pct = 0;
+    for (int i = 0; i < 64; i++)
+      host_pair(encode_payload[i], encode_result[i], total + i);
+    wait_cycles(200);
+    late_pops = 0;
+    timed_pulses = 0;
+    credit_timing = 1;
+    write_register(CTRL, 2);
+    wait_records(4000, "record bound by pop credits");
+    credit_timing = 0;
+    write_register(CTRL, 0);
+    bank.read_credit_delay = 0;
+    $display("record: %0d credit pulses to lanes without a stored credit, %0d pops later than the next cycle",
+             timed_pulses, late_pops);
+    if (timed_pulses < 20)
+      error($sformatf("only %0d credit pulses reached a lane without a stored credit", timed_pulses));
+    if (late_pops != 0)
+      error($sformatf("%0d pops waited longer than one cycle after their captured credit", late_pops));
   endtask
+
+  // POP CREDIT TIMING
+  // A read lane that has spent its credits counts a captured credit at once, so with pops waiting its
+  // next pop is launched in the cycle after the pulse.
+  bit credit_timing;
+  int pops_owed [2];
+  longint pop_due [2];
+  int late_pops;
+  int timed_pulses;
+
+  initial begin
+    credit_timing = 0;
+    pops_owed = '{0, 0};
+    pop_due = '{-1, -1};
+  end
+
+  always @(posedge clk)
+    if (!rst_n) begin
+      pops_owed = '{0, 0};
+      pop_due = '{-1, -1};
+    end else
+      for (int l = 0; l < 2; l++) begin
+        if (pop_due[l] == cycle && !bank_rd_valid[l])
+          late_pops++;
+        if (pop_due[l] <= cycle)
+          pop_due[l] = -1;
+        if (bank_rd_credit[l]) begin
+          if (credit_timing && pops_owed[l] == 4 && bank.store[seq.main_queue[0]].size() > 2
+              && bank.store[seq.main_queue[1]].size() > 2) begin
+            pop_due[l] = cycle + 2;
+            timed_pulses++;
+          end
+          pops_owed[l]--;
+        end
+        if (bank_rd_valid[l])
+          pops_owed[l]++;
+      end
 
   // ====================================================================================
   // SCRUB
@@ -947,6 +1010,19 @@ module rs_codec_tb;
     $display("scrub: %0d of 3 resets landed inside an open burst", interrupted);
     if (interrupted == 0)
       error("no reset landed inside an open scrub burst");
+
+    // Bursts of the default length
+    fill_window(3);
+    corrupt(WINDOW, WINDOW_BEATS, 3);
+    rewrites = seq.rewrites;
+    previous = seq.closes;
+    set_scrub(0, 16, WINDOW, WINDOW + WINDOW_BEATS);
+    write_register(CTRL, 1);
+    wait_closes(2, 12000, "16-beat bursts");
+    stop_scrub("16-beat bursts");
+    $display("scrub: %0d bursts of 16 beats, %0d rewrites", seq.closes - previous, seq.rewrites - rewrites);
+    if (seq.rewrites == rewrites)
+      error("16-beat bursts rewrote nothing");
   endtask
 
   // ====================================================================================
@@ -1144,6 +1220,7 @@ module rs_codec_tb;
     expect_register(CTRL, 0, "op 3 is status only");
     ring_packet(0, 0, CTRL, 8'h03);
     expect_register(CTRL, 0, "op 0 is status only");
+    ring.long_frame(3);
 
     // A read returns its data in the next packet
     write_register(SCRUB_RATE, 'h21);
@@ -1176,6 +1253,8 @@ module rs_codec_tb;
       else
         applied++;
       ring_poll();
+      if (second[2] && ring_data != 8'(k))
+        error($sformatf("refused write of a pair changed the data of the pending write to %02x", ring_data));
       read_register(FAILED1, value);
       if (second[2] ? value == 8'(k + 16) : value != 8'(k + 16))
         error($sformatf("second write of a pair: status %02x, FAILED1 reads %02x", second, value));
@@ -1215,6 +1294,54 @@ module rs_codec_tb;
     $display("ring: read bursts %0d cycles apart at SCRUB_RATE 1", interval);
     if (interval < 128 - 2 || interval > 128 + 2)
       error($sformatf("read bursts %0d cycles apart at SCRUB_RATE 1, expected 128", interval));
+
+    // CTRL.scrub set and cleared by two writes a fixed number of ring cycles apart
+    write_register(SCRUB_RATE, 0);
+    write_register(SCRUB_BEATS, 1);
+    scrub_window_trial(21);
+    scrub_window_trial(32);
+    scrub_window_trial(64);
+    if (boundary_trials == 0)
+      error("no scrub window trial ended on a request");
+  endtask
+
+  // Both writes take the same path into the core, so they take effect exactly as many core cycles apart
+  // as the node sampled their bytes 2. Requests fall 64k cycles after the set at SCRUB_RATE 0, and one
+  // that falls in the cycle of the clear must start no burst.
+  longint spaced_cycle [$];
+  int boundary_trials;
+
+  initial
+    boundary_trials = 0;
+
+  always @(ring.spaced_taken)
+    spaced_cycle.push_back(cycle);
+
+  task automatic scrub_window_trial(int gap);
+    int reads;
+    int expected;
+    longint span;
+    reads = seq.reads;
+    spaced_cycle.delete();
+    ring_wait(ring.submit(5, 2, 0, CTRL, 8'h01, 0, 8'h00, 8'h00, gap));
+    if (ring_lost || ring_answer[3][2])
+      error($sformatf("clear of CTRL.scrub %0d ring cycles after its set lost or refused", gap));
+    ring_poll();
+    wait_burst_idle(4000, "scrub window");
+    wait_cycles(100);
+    wait_burst_idle(4000, "scrub window");
+    if (spaced_cycle.size() != 2) begin
+      error("scrub window trial did not see both writes taken");
+      return;
+    end
+    span = spaced_cycle[1] - spaced_cycle[0];
+    expected = int'((span - 1) / 64);
+    if (span % 64 == 0)
+      boundary_trials++;
+    $display("ring: CTRL.scrub set for %0d core cycles, %0d read bursts", span, seq.reads - reads);
+    if (seq.reads - reads != expected)
+      error($sformatf("CTRL.scrub set for %0d cycles at SCRUB_RATE 0 gave %0d read bursts, expected %0d", span,
+                      seq.reads - reads, expected));
   endtask
 
   // ====================================================================================

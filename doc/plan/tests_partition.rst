@@ -56,7 +56,9 @@ How the bench checks
   vector's uncorrectable flag. Every push at the bank port must match the head of its lane's list, in order.
   At the end of a run no expected push may be left.
 - Credits: a lane's ingress buffer must never hold more than 4 requests. A pop of a queue must not be issued
-  while a push of the same lane to that queue still waits in the ingress buffer (DR6).
+  while a push of the same lane to that queue still waits in the ingress buffer (DR6). Where a case asks
+  for it, a read lane that has spent its 4 credits must launch its next pop in the cycle after the one in
+  which its credit pulse arrived, because the captured pulse is counted at once.
 - Record: a device-out beat with ``scrub`` low must equal the encode vector of the next payload pair that
   the host pushed. The bench's encoder is first held to all 458 encode vectors, and then predicts rewrites.
 - Scrub: a read burst must have SCRUB_BEATS beats, follow the window (advance by the burst length, wrap at
@@ -73,7 +75,8 @@ How the bench checks
   ``ring_rst_n`` is low, ``ring_out_frame`` must be low.
 - Ring: a packet leaves the node exactly one ring cycle after it entered, with the hop field less one and
   the op unchanged. A packet for another node keeps bytes 1 to 3. The addressed node returns byte 1
-  unchanged and zero in status bits 7 to 4.
+  unchanged and zero in status bits 7 to 4. After a completed write, byte 2 of the next packet holds the
+  value that the write carried.
 - Assertions check the command fields and that no control output is unknown after reset.
 
 A run passes when its last line is ``BENCH PASS``. A mismatch prints ``ERROR`` with the time and the run
@@ -101,25 +104,34 @@ Plusargs                 What it does and checks                                
 ``+test=record``         All 458 encode vectors as host payload pairs through the main queues, lane   DR3, S3      0.2 s
                          0 sometimes leading lane 1 by up to 80 cycles, a sequencer buffer of 4
                          beats executing 60 % of cycles, tx_ready dropped in 25 % of cycles, busy
-                         banks and late responses. No beat may be lost or mispaired.
-``+test=scrub``          Two passes over a window of 8 bursts of 4 beats beside playback: a clean     DR1, DR5,    0.3 s
+                         banks and late responses. No beat may be lost or mispaired. Then 64
+                         pairs with pop credits returned 12 cycles late, so the credits bound the
+                         pops: every pop after an exhausting credit pulse follows it by one cycle.
+``+test=scrub``          Two passes over a window of 8 bursts of 4 beats beside playback: a clean     DR1, DR5,    0.4 s
 (seeds 1 and 2)          burst, an error in codeword B only, one uncorrectable and one corrected      DR6, DR7
                          beat, an uncorrectable burst, errors and erasures in both codewords, and
                          vectors. Then a corrected burst whose pushes wait behind a full playback
-                         queue for 400 cycles (no scrub pop and no rewrite allowed meanwhile), and
-                         three resets after a read burst, at least one inside an open burst.
+                         queue for 400 cycles (no scrub pop and no rewrite allowed meanwhile),
+                         three resets after a read burst, at least one inside an open burst, and
+                         bursts of the default 16 beats over a corrupted window.
 ``+test=review``         Record and scrub together with a sequencer buffer of 2 beats that holds      S2, S3, S6   0.2 s
 (seeds 1 and 2)          record beats meeting an open burst; half a record pair across three scrub
                          intervals (no scrub pop until the pair completes); SCRUB_Q1 set to a queue
                          the lane may not use, so the pops come back empty and the burst ends, then
                          the right queue and four bursts that must rewrite the right data.
-``+test=ring``           Reset values for every ``chan_id``, two patterns and all ones in every       ring rules   0.7 s
+``+test=ring``           Reset values for every ``chan_id``, two patterns and all ones in every       ring rules   0.9 s
                          writable register, SCRUB_BEATS limits, STATE and unlisted addresses,
-                         packets for hops 1 to 15, status-only ops, a posted read, 8 pairs of
-                         commands one idle cycle apart (the second is refused and has no effect),
-                         counters from a playback batch, STATE during an open burst, and bursts
-                         128 cycles apart at SCRUB_RATE 1.
-``+test=resets``         Three rounds from random traffic (playback, scrub, ring): ``rst_n`` alone    DR5, resets  1.3 s
+                         packets for hops 1 to 15, status-only ops, a frame of seven bytes (bytes
+                         after the fourth pass unchanged), a posted read, 8 pairs of commands one
+                         idle cycle apart (the second is refused and changes neither a register
+                         nor the data of the first), counters from a playback batch, STATE during
+                         an open burst, and bursts 128 cycles apart at SCRUB_RATE 1. Then
+                         CTRL.scrub set and cleared by two writes 21, 32 and 64 ring cycles apart
+                         at SCRUB_RATE 0. The bench counts the core cycles between the edges that
+                         take the two bytes 2, and expects a burst for each request that falls
+                         64k cycles after the set and before the clear. At 32 ring cycles the
+                         clear lands in the cycle of the third request, which must start nothing.
+``+test=resets``         Three rounds from random traffic (playback, scrub, ring): ``rst_n`` alone    DR5, resets  1.8 s
 (seeds 1 and 2)          for 200 ns with a packet to the node or past it, a beat held through the
                          reset and taken in the first ready cycle, ``ring_rst_n`` alone for 200 ns
                          with a packet cut by it and the first packet two ring cycles after it,
@@ -129,7 +141,7 @@ Plusargs                 What it does and checks                                
                          DONE or ERROR, take effect at most once, and leave the node working.
 ======================== ============================================================================ ============ =======
 
-The eleven runs take about 6 s together. DR2 (four channels in playback with scrub running) and the
+The eleven runs take about 7 s together. DR2 (four channels in playback with scrub running) and the
 flagged-entry part of DR8 beyond the push flag need the top, and its testbench covers them.
 
 Limits

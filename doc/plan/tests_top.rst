@@ -43,8 +43,9 @@ flagged entries, and names an entry by its push order, so it needs no view of th
   register copy to the reset values and ends every open scrub burst, as the sequencer contract asks.
 - Ring: every reply must carry the op and the hop count less five, the address unchanged, and zero in the
   upper status bits. A packet to a hop beyond the last node must come back with bytes 2 and 3 unchanged. An
-  access has ended when DONE or ERROR is set. A write that ends with ERROR is not taken into the register
-  copy.
+  access has ended when DONE or ERROR is set. A completed write must return the value it carried in byte 2,
+  and a write that ends with ERROR is not taken into the register copy and leaves byte 2 at the data of the
+  access before it.
 
 A run passes when it ends with ``BENCH PASS``. Any mismatch prints ``ERROR`` with the time and the run
 ends with ``BENCH FAIL``. A watchdog ends a run that stalls.
@@ -70,37 +71,55 @@ Plusargs                      What it checks                                    
                               lanes, and 64 pairs per channel leave on device-out with tx_ready
                               at 60 % and host-in tvalid at 70 %. Scrub runs at the same time.
                               Host-out, no longer a consumer, must stay silent.
+``+test=record_cross``        The record case with every channel's main queues moved to the                           cross link
+                              main queues of the channel in the other half, so every push of
+                              host-in and every record pop crosses the link while scrub runs
+                              in the own half. Host-in starts after record is enabled, so far
+                              pushes and far pops meet at the send arbiters.
 ``+test=overflow``            Six f = 5 beats among 16 in channel 0's queues with host-out off.                       DR8, S5
                               FLAGS reads four indices and the sticky bit. Clearing the bit over
                               the ring changes no flag: the first ten payloads of each queue (up
                               to the newest unindexed flagged entry) leave with TUSER, the rest
                               without. Then three flagged among eight leave with TUSER on exactly
-                              those.
+                              those. Then exactly four flagged entries in each of the odd queues
+                              1 and 5 fill the index slots without overflow.
 ``+test=queues``              Reset values of every PRODUCER, CONSUMER, SPLIT and HOUT register.                      queue rules
                               Queue 16 split to four entries makes host-in wait (tready low, LEVEL
                               4). Host-out 1, not the consumer, pops and gets nothing, and LEVEL
                               is unchanged. The consumer drains and host-in goes on. A push by a
                               foreign producer and a TDEST of 25 are dropped and counted (DROPS,
-                              HIN_DROPS, cleared by a write). 130 pairs in queues 17 and 19 show
-                              the moved split points.
+                              HIN_DROPS, cleared by a write), and one foreign push to each of the
+                              20 queues counts once in its DROPS. 130 pairs in queues 17 and 19
+                              show the moved split points, while host-in 0 floods bank 8 with
+                              300 dropped pushes and host-out 1 must still drain queue 17 over
+                              the link (round robin). Foreign pushes over the link meet the
+                              producer and consumer of queue 16 at bank 8, DROPS[16] and
+                              HIN_DROPS (both streams dropping together) saturate at 255, and
+                              SPLIT 0 gives queue 17 all 256 entries with LEVEL at 255 until a
+                              core reset empties it.
 ``+test=ring``                Reset values read from every node, writes that reach their own node                     ring rules
-                              only, hops 5 to 15 that address nothing, unlisted addresses, a
-                              command one cycle behind a pending one refused at every node, and
-                              every access to every node ending with ERROR while ``rst_n`` is low.
+                              only, hops 5 to 15 that address nothing, unlisted addresses, two
+                              patterns in every partition register of ``u_codec2`` and its
+                              counters cleared by a write, a frame of seven bytes whose bytes after
+                              the fourth pass every node unchanged, a command one cycle behind a
+                              pending one refused at every node, and every access to every node
+                              ending with ERROR while ``rst_n`` is low.
 ``+test=reset_core``          Three rounds of full traffic with scrub running and host-in active,                     resets, DR5
                               each cut by ``rst_n`` alone: 200 ns in the first round, longer in
                               the others, with ring accesses ending in ERROR during the second.
                               Held beats are taken in the first ready cycle after the reset, the
-                              held host-in beat is dropped for want of a producer, and registers
-                              read their reset values.
+                              held host-in beat is dropped for want of a producer, registers
+                              read their reset values, and LEVEL of queues 0 to 15 equals the
+                              queue model after each round, so no request held across the reset
+                              reaches a queue.
 ``+test=reset_ring``          ``ring_rst_n`` alone for 200 ns in the middle of a packet while                         resets
                               playback goes on: the core keeps its registers and its traffic, and
                               the first packet at the earliest ring cycle after the reset is
                               answered. Then both resets together for 200 ns from a random state,
                               and ``ring_rst_n`` alone once more at its minimum length.
 ``+test=reset_cross``         ``rst_n`` for 200 ns asserted in each core cycle from 40 cycles                         resets
-                              before to 50 cycles after a ring write reaches its node (top node
-                              and ``u_codec3``), so the reset starts and ends in every cycle of
+                              before to 50 cycles after a ring write reaches its node (top node,
+                              ``u_codec0`` and ``u_codec3``), so the reset starts and ends in every cycle of
                               the handshake. Then ``ring_rst_n`` for 200 ns in each of 14 ring
                               cycles of a write. The cut access must end, an access that ended
                               in ERROR must leave no effect, and the next command at the earliest

@@ -1,0 +1,112 @@
+==============================
+Coverage and surviving mutants
+==============================
+
+We ran the sign-off command's coverage and mutant checks at both levels, first with the benches of commit
+c41024f and then after the bench changes below. Every run used 4 threads and its own output folder. The
+bench changes touched no RTL; the later runs include the reset of host-out TDEST and TUSER (fdb19f9).
+
+Results
+=======
+
+========================== ================ ================ ================ ================
+Figure                     rs_codec before  rs_codec after   edac_top before  edac_top after
+========================== ================ ================ ================ ================
+lines                      94.61 %          94.61 %          92.20 %          95.14 %
+branches                   96.33 %          96.67 %          89.88 % (fail)   96.32 %
+mutants, all (bar 26/30)   29 of 30         30 of 30         27 of 30         29 of 30
+mutants, control (14/20)   15 of 20         18 of 20         15 of 20         19 of 20
+bench runs                 11               11               9                10
+bench run time, all runs   about 6.1 s      7.1 s            about 6.1 s      10.8 to 12.0 s
+========================== ================ ================ ================ ================
+
+The before times are the unmutated reference runs of the mutant check, the after times the bench check's
+``rtl_simulation_s`` (two runs of the top on a loaded machine). All are Verilator run times without the
+build, well under the 40 s limit.
+
+The top failed its branch bar by one branch::
+
+    FAIL  coverage     2 of 3 items passed, 124 s
+            fail branches: 89.883 % (at least 90), 462 of 514 covered
+
+and now passes with 497 of 516. Most of the gain is partition logic that the top bench never reached,
+because module instances count once at the top as well: the partition registers except CTRL, SCRUB_RATE and
+the queue defaults, the counter clears, STATE, and the ring node's forwarding of a frame longer than four
+bytes. The rest is the top's own: LEVEL at 255, the HIN_DROPS saturation with both streams dropping in
+one cycle, and the cross link's skid entry.
+
+No coverage exclusion was added.
+
+Bench changes
+=============
+
+Partition, against the six survivors of the first CI sequence:
+
+- ``read_lane.sv`` line 51 (captured credit not counted): the record run adds 64 pairs with pop credits
+  returned 12 cycles late. A lane that has spent its 4 credits must pop in the cycle after its pulse.
+- ``processed[4]`` stuck at 0: no run used the default 16-beat burst. The scrub run now ends with two
+  16-beat bursts over a corrupted window.
+- ``scrub_enable`` stuck at 1 in the start condition: the ring run sets and clears CTRL.scrub with two
+  writes 21, 32 and 64 ring cycles apart and counts the core cycles between the two bytes 2. At 32 ring
+  cycles (192 core cycles) the clear lands in the cycle of the third request, which must start no burst.
+- ``ring_state == RING_IDLE`` stuck at 1 in ``accepted``: after a refused second command, byte 2 of the
+  next packet must still hold the first write's data. The ring model also checks this echo after every
+  completed write.
+
+Top, against the eight survivors of our first mutant run:
+
+- free-slot search of the flag store (bank 2, odd queue): exactly four flagged entries in queues 1 and 5
+  must fill the index slots without overflow (overflow run).
+- cross link skid enable: the new run ``+test=record_cross`` moves every channel's main queues to the
+  other half, so every host-in push and record pop crosses the link.
+- ``!aborted`` in the ring node's read data: in ``reset_cross`` a write ended by ERROR must leave byte 2
+  at the data of the access before it, now also swept at ``u_codec0``.
+- reset of a push ingress head's valid bit: ``reset_core`` reads LEVEL of queues 0 to 15 after each round
+  and compares it with the queue model.
+- the bank arbiter's request test: host-in 0 floods bank 8 with 300 dropped pushes while host-out 1 drains
+  queue 17 over the link, which must still deliver (119 payloads in the 360 cycles of the flood).
+- the drop counter's enable at bank 0: one foreign push to each of the 20 queues must count once in its
+  DROPS.
+
+Remaining survivors
+===================
+
+=========================================================== ==============================================
+Survivor                                                    Reason
+=========================================================== ==============================================
+rs_codec: ``scrub_sequencer.sv`` line 110, ``timer[4]``     No effect at the ports. We stepped the timer
+inverted                                                    for every SCRUB_RATE from 0 to 255 with and
+                                                            without the inversion: the expiries fall in
+                                                            the same cycles. The timer reloads while
+                                                            CTRL.scrub is clear, and CTRL resets to 0.
+rs_codec: ``scrub_sequencer.sv`` line 221, ``counting``     No effect at the ports. ``decoded`` equals
+stuck at 1 in ``collect``                                   the burst length from COLLECT to FINISH, and
+                                                            STOP clears the mask and the count before the
+                                                            next use. Only a stray scrub beat in IDLE,
+                                                            which the sequencer contract forbids, moves
+                                                            them.
+edac_top: ``xbar_arbiter.sv`` line 25, ``after_last[5]``    Not reached. It breaks the order between a far
+inverted in the east send arbiter                           push and a far pop of channel 2's read lane 0
+                                                            only in one pointer state. Neither the record
+                                                            runs, nor ``record_cross`` with host-in
+                                                            started after the record pops, nor the queue
+                                                            floods produced that coincidence.
+edac_top: ``ring_node.sv`` line 237, ``core_stage``         No effect at the ports. The ring side holds
+inverted as the load condition of ``reg_addr``,             address, data and direction stable from the
+``reg_wdata`` and ``reg_write``                             request until the acknowledge, so the fields
+                                                            loaded in any cycle before ``reg_access`` are
+                                                            the same.
+=========================================================== ==============================================
+
+Findings
+========
+
+- With HOUT1_QA and HOUT1_QB both set to queue 17, host-out 1 delivered 4 of 128 entry pairs of a
+  256-entry queue swapped. The egress pops into the side that has room and leaves the sides alternately,
+  which keeps the order of each of two different queues but not the order of one queue that is named
+  twice. The plan already required different queues, and the interface note now states the rule at the
+  host-out stream. The queues run empties that queue with a core reset instead.
+- ``ring_partial`` in the top bench counted cut packets but was never checked. The ring run now expects
+  exactly one, from its frame of seven bytes.
+
+Not run here: gate-level simulation, and mutant draws with other seeds.
