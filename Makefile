@@ -106,8 +106,8 @@ ci-model:
 	$(MAKE) -C model check
 
 ci-function:
-	$(SIGNOFF) run signoff/rs_codec.toml --only lock,design,bench,mutants --out $(CI_DIR)/rs_codec_function
-	$(SIGNOFF) run signoff/edac_top.toml --only lock,design,bench,mutants --out $(CI_DIR)/edac_top_function
+	$(SIGNOFF) run signoff/rs_codec.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/rs_codec_function
+	$(SIGNOFF) run signoff/edac_top.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/edac_top_function
 
 ci-latency: latency
 

@@ -55,7 +55,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the reference model's check, the sign-off command's lock, design, bench and mutants checks at
+It runs the reference model's check, the sign-off command's lock, design, bench, coverage and mutants checks at
 both levels, the latency bench, synthesis, the partition through detailed routing, fill and GDS with its
 abstract, the top's placement and global route, the early sign-off checks on each placed DEF, the stage
 checks (slack, overflow, router DRC and unrouted nets against `signoff/pending`), the layout checks, the
