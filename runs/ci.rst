@@ -1,43 +1,42 @@
-=======================
-First full CI sequence
-=======================
+===========
+CI sequence
+===========
 
-We ran ``.ci/run`` on a clean clone of commit 080847a with an empty HOME. The whole sequence took 422 s
-on 4 threads a run, and ended with exit 0. Mutant runs were measured apart, on the same RTL and benches.
+We ran ``.ci/run`` on a clean clone of commit 1f351e5 with an empty HOME. The whole sequence took 16 min
+15 s on 4 threads a run and ended with exit 0. It builds the partition through detailed routing, fill and
+GDS, and the top through placement and global route.
 
 =================================== ============================================================
 Step                                Result
 =================================== ============================================================
 model check                         0 mismatches against brute-force decoding
 partition bench (11 runs)           15 of 15 items passed, beat rate 100
-top bench (9 runs)                  13 of 13 items passed, beat rate 100
-partition mutants                   2 of 2 items passed, 111 s, 6 survivors
-top mutants                         2 of 2 items passed, 428 s, 8 survivors
+partition coverage                  lines 94.61 %, branches 96.67 % (290 of 300)
+partition mutants                   30 of 30, control 18 of 20 (146 s)
+top bench (10 runs)                 14 of 14 items passed, beat rate 100
+top coverage                        lines 95.14 %, branches 96.32 % (497 of 516)
+top mutants                         29 of 30, control 19 of 20 (491 s)
 latency bench                       LATENCY PASS, 7 edges for all 40 pairs
-partition placed                    WNS -0.132 ns, TNS -1.457 ns, hold +0.049 ns
-top placed                          WNS -1.653 ns, TNS -272.5 ns, hold -0.296 ns
-top global route                    WNS -4.300 ns, overflow 311,638
-early sign-off, both levels         SIGNOFF PARTIAL (lock N/A without the locked copy, sdc,
+partition placed                    WNS -0.133 ns, TNS -1.309 ns, hold +0.090 ns
+partition routed                    WNS +0.232 ns, hold +0.051 ns, router DRC 0, unrouted 0
+partition final, extracted          WNS +1.002 ns, hold -0.000 ns (the flow's own extraction)
+top placed                          WNS +0.246 ns, TNS 0, hold -0.292 ns
+top global route                    WNS -1.741 ns, hold -0.289 ns, overflow 699,175
+early sign-off, both levels         SIGNOFF PARTIAL (lock N/A without the locked copy; sdc,
                                     constrained and exceptions passed)
+stage checks                        every figure at or above zero, or pending
 layout checks, both levels          every item passed
+scan flush, both levels             SCAN FLUSH PASS on ``final.v`` and ``4_groute.v``
+reset state, both levels            RESET X PASS
 equivalence, both levels            EQUIVALENT, exit 0 (scan_en and test_mode held at 0)
 =================================== ============================================================
 
-The stage check (``scripts/check_stage.py``) was seen to fail on a report with a negative slack and
-no pending row, and the layout check on a DEF with one SRAM flipped and on one with two south pins
-swapped.
+The partition's ``final.def`` from this clone has the same SHA-256 as the one that passed the full sign-off.
+The remaining mutant survivors and their reasons are in ``runs/coverage.rst``.
 
-Surviving mutants
-=================
+The stage check was seen to fail on a report with a negative slack and no pending row, and on reports
+with three router DRC markers and with two unrouted nets. The layout check was seen to fail on a DEF with
+one SRAM flipped and on one with two south pins swapped.
 
-The bars were met, but these survivors still need better tests:
-
-- partition: the read lane's registered credit (``read_lane.sv`` line 51), two scrub timer and
-  counter bits, the scrub enable term of the start condition, the collect counter's enable, and the ring
-  node's idle term of ``accepted``;
-- top: a free-slot search bit of the flag store, one send-arbiter priority term, the cross link's skid
-  enable, the ring node's abort and core-stage terms, the reset of a push ingress head's valid bit, the
-  arbiter's request test, and the saturating drop counter's enable.
-
-Not run here: coverage, gate-level simulation, clock tree at the top, detailed routing and every layout
-and timing check of the full sign-off.
+Not run in CI: the top's clock tree, detailed routing and GDS, flat timing and the full sign-off runs, which
+take longer than the CI budget (``runs/partition_signoff.rst``, ``runs/top_clock.rst``).

@@ -35,7 +35,7 @@ the queue defaults, the counter clears, STATE, and the ring node's forwarding of
 bytes. The rest is the top's own: LEVEL at 255, the HIN_DROPS saturation with both streams dropping in
 one cycle, and the cross link's skid entry.
 
-No coverage exclusion was added.
+No coverage exclusion was added. CI on commit 1f351e5 gave the same after figures at both levels.
 
 Bench changes
 =============

@@ -13,3 +13,9 @@ groute-3,b606f40,edac_top,global route,92073,1713160,-1.868,-563.296,-0.286,6751
 cts-1,b606f40,edac_top,clock tree,102894,1872058,-0.794,-10.728,0.003,,,first plain tree; clk latency 3.03 to 3.26 ns
 groute-4,b606f40,edac_top,global route,102894,1872058,-2.119,-1373.072,-0.261,785602,,from the tree
 flat-1,b606f40,both,flat timing,,,-2.921,-1806.229,-1.133,,,func slow; top at global route from the tree; partition extracted
+cts-2,0bce4a7,edac_top,clock tree,98904,1843093,-0.244,-2.520,-0.692,,,macros on their own branches; partitions behind five buffers
+groute-5,0bce4a7,edac_top,global route,98904,1843093,-2.437,-1587.299,-1.200,730789,,from the tree
+flat-2,0bce4a7,both,flat timing,,,-2.437,-1141.946,-0.202,,,func slow; func fast hold -0.268
+place-4,1f351e5,edac_top,place,89928,1709130,0.246,0.000,-0.292,,,CI on a clean clone; scan enable tree of buf_16 upper levels held out of repair
+groute-6,1f351e5,edac_top,global route,89928,1709130,-1.741,-453.391,-0.289,699175,,CI on a clean clone; no clock tree in this chain
+route-2,1f351e5,rs_codec,final,49491,809222,0.107,0.000,0.014,0,0,SIGNOFF PASS again with the benches that reach the coverage bar

@@ -93,7 +93,7 @@ flat func fast hold (ns)         -0.469       -0.482       -0.268
 global-route overflow            785,602      712,017      730,789
 ================================ ============ ============ ============
 
-The last column (placed WNS +0.246 ns) is the flow as committed. The SRAM clock pins see the clock at about
+The last column (placed WNS +0.246 ns) is the flow of commit 0bce4a7. The SRAM clock pins see the clock at about
 0.65 ns at the earliest, about 2.8 ns ahead of the registers. Its worst flat paths:
 
 - setup, func slow: ``u_ring_node.reg_addr[2]`` to ``u_regs.hout_queue_b[9]`` (-2.437 ns), a register write

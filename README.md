@@ -14,22 +14,22 @@ The routed partition `rs_codec`, 905.28 x 1443.96 um, signed off (commit `ac7f1b
 ## Status
 
 The partition is routed to GDS and **signed off**: `signoff run signoff/rs_codec.toml` gave
-SIGNOFF PASS on the layout of commit `ac7f1b6`. The top is placed at the mission's clock but does not route:
+SIGNOFF PASS on the layout of commit `ac7f1b6`, and again with the benches and layout of `1f351e5`. The top is placed at the mission's clock but does not route:
 its global route overflows, so it has no GDS and no full sign-off run, and the design as a whole is
 **not signed off**. The RTL is not frozen. Figures below name the run that made them; `runs/runs.csv` has
 every run.
 
 | Target (requirements) | Measured | State |
 |---|---|---|
-| Core clock 150 MHz at the slow corner, setup | partition +0.107 ns at sign-off; top placed +0.214 ns, -0.794 ns after a first tree, -2.119 ns at global route (`b606f40`) | partition met; top open |
-| Hold at the fast corner | partition +0.014 ns at sign-off; top +0.003 ns after the first tree | partition met; top open |
-| Flat timing with extracted parasitics | setup -2.921 ns, hold -1.133 ns (func, slow), top at global route (`runs/top_clock.rst`) | open |
+| Core clock 150 MHz at the slow corner, setup | partition +0.107 ns at sign-off; top placed +0.246 ns and -1.741 ns at global route (CI on `1f351e5`), -0.244 ns after its clock-tree trial (`0bce4a7`) | partition met; top open |
+| Hold at the fast corner | partition +0.014 ns at sign-off; top -0.692 ns after its clock-tree trial | partition met; top open |
+| Flat timing with extracted parasitics | setup -2.437 ns (func, slow), hold -0.268 ns (func, fast), top at global route (`0bce4a7`, `runs/top_clock.rst`) | open |
 | Bank read latency at most 7 cycles, every partition and bank | 7 for all 4 x 10 pairs (latency bench, RTL) | met |
 | One device beat per cycle per channel | `channel_beat_rate_pct` 100 in both benches | met |
 | Outline about 2.2:1 and under 7 mm2 | 3950 x 2509.92 um, 9.91 mm2, 1.57:1 | open: the RTL is about 1.8 times the area the plan's partition holds |
 | Partitions at 68% utilization after routing | 62.9% at sign-off | met (at most 68%) |
 | Plain channels at most 30 um | 29.76 um | met |
-| Top routes Metal1 to Metal5 | global-route overflow 675,177 (`b606f40`) | open |
+| Top routes Metal1 to Metal5 | global-route overflow 699,175 (CI on `1f351e5`) | open |
 | Static IR drop within 3% | partition 0.07% at its own pins; top not run | partition met; top open |
 | Scan: chains 0 to 8, flushed on the last netlist | both levels pass (`runs/checks.rst`) | met |
 | No control output unknown after reset | both levels pass | met |
@@ -37,8 +37,9 @@ every run.
 
 ![edac_top global-route congestion](doc/images/edac_top_congestion.png)
 
-The top's global-route congestion over its placement (`b606f40`): the overflow sits at the centre of the
-corridor, over SRAM row 0 and in the spine, where the cross links, the middle gap and the host streams meet.
+The top's global-route congestion over its placement (CI on `1f351e5`): the overflow sits at the centre of the
+corridor, over SRAM row 0, in the spine and over partitions 1 and 2 beside it, where the cross links, the
+middle gap and the host streams meet.
 About 7,000 nets cross from the corridor into the bank field, where the gaps hold about 2,600 vertical
 tracks (`runs/top_placement.rst`).
 
