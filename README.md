@@ -27,7 +27,7 @@ every run.
 | Bank read latency at most 7 cycles, every partition and bank | 7 for all 4 x 10 pairs (latency bench, RTL) | met |
 | One device beat per cycle per channel | `channel_beat_rate_pct` 100 in both benches | met |
 | Outline about 2.2:1 and under 7 mm2 | 3950 x 2509.92 um, 9.91 mm2, 1.57:1 | open: the RTL is about 1.8 times the area the plan's partition holds |
-| Partitions at 68% utilization after routing | 62.9% at sign-off | met (at most 68%) |
+| Partitions at 68% utilization after routing | 62.9% at sign-off | open: sized for 68% with 17.5% growth, and the tree and repair added less; the height can shrink at the freeze |
 | Plain channels at most 30 um | 29.76 um | met |
 | Top routes Metal1 to Metal5 | global-route overflow 699,175 (CI on `1f351e5`) | open |
 | Static IR drop within 3% | partition 0.07% at its own pins; top not run | partition met; top open |
