@@ -44,7 +44,10 @@ set device_out [get_ports -filter "direction == output" ch_*]
 set_input_delay {*}$core -max 3.0 $device_in
 set_input_delay {*}$core -min 0.0 $device_in
 set_output_delay {*}$core -max 3.0 $device_out
-set_output_delay {*}$core -min 0.0 $device_out
+# At the top these outputs run straight to the ports, whose budget counts from the top's registers.
+# The partition's registers see the clock up to 0.3 ns earlier than those at the fast corner, so the
+# outputs are held 0.4 ns past the partition's own edge.
+set_output_delay {*}$core -min -0.4 $device_out
 
 # bank port
 set bank_in [get_ports -filter "direction == input" bank_*]

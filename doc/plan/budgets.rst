@@ -21,7 +21,7 @@ Budgets
 =======
 
 All budgets are for ``func`` at 6.667 ns on ``clk`` and 40 ns on ``ring_clk``, with 0.2 ns of setup
-uncertainty. Minimum delays are 0 ns everywhere.
+uncertainty. Minimum delays are 0 ns, except on the device outputs (see Device ports).
 
 =================================== ============== ============== ===============================================
 Ports                               Clock          Budget (ns)    Flat path outside the partition
@@ -50,6 +50,11 @@ in the sequencer's order. A device signal therefore passes the sequencer's 2.7 n
 the partition pin. We give the partition a budget of 3.0 ns, which leaves 3.47 ns inside for the input
 buffer and the wire to the capture flop, and the same on outputs.
 
+The device outputs run from the partition's pins straight to the top's ports, and the top's port
+budget counts from the top's registers. At the fast corner the partition's registers see the clock up
+to 0.3 ns before those, so the partition holds its device outputs for 0.4 ns after its own edge (a
+minimum output delay of -0.4 ns). Without it the routed top missed hold on ``ch2_cmd_*`` by 0.18 ns.
+
 Bank port
 ---------
 
@@ -61,10 +66,10 @@ partition's input register. One cycle holds 6.47 ns after the uncertainty. We sp
 - The partition keeps 2.47 ns: the clock-to-output of its port flop (about 0.45 ns), the output buffer
   and up to 100 um of wire to the north pin.
 - The top gets 4.0 ns: the wire from the partition's north pin into the corridor and along it to the
-  lane's register, at most about 1.1 mm (the partition's 905 um width plus the 170 um corridor), with
+  lane's register, at most about 1.5 mm (the partition's 905 um width plus the 575 um corridor), with
   repeaters, and the setup of the capture flop.
 
-The far hops of the bank round trip are 2.5 to 3.5 mm in one cycle, so 1.1 mm in 3.85 ns leaves margin
+The far hops of the bank round trip are 2.5 to 3.5 mm in one cycle, so 1.5 mm in 3.85 ns leaves margin
 for the repeaters and for the tree's skew between the levels.
 
 Register ring

@@ -7,7 +7,7 @@ set die_width       905.28
 set core_inset_x    4.80
 set core_inset_y    3.78
 set target_util     0.68
-set growth          0.175
+set growth          0.10    ;# the routed partition grew by 8.7% over its scan netlist
 set die_height      {}   ;# frozen height, empty while it follows the netlist
 
 # LAYERS
