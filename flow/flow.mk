@@ -8,18 +8,20 @@ SDC_rs_codec     ?= $(or $(SDC_FUNC_rs_codec),constraints/rs_codec_func.sdc)
 SDC_edac_top     ?= $(or $(SDC_FUNC_edac_top),constraints/edac_top_func.sdc)
 SDC_VIEWS        ?= $(or $(SDC_VIEWS_rs_codec),constraints/rs_codec_views.sdc)
 
-# Stage that global routing starts from. The top routes its placement until the partition's
-# views carry a clock tree, which the top's own tree must allow for.
+# Stage that global routing starts from
 GROUTE_FROM_rs_codec ?= 3_cts
-GROUTE_FROM_edac_top ?= 2_place
+GROUTE_FROM_edac_top ?= 3_cts
 
-# DEF that the floorplan and scan check reads: the routed partition, the placed top
+# DEF that the floorplan and scan check reads
 CHECK_DEF_rs_codec ?= $(LAYOUT_BUILD)/rs_codec/final.def
-CHECK_DEF_edac_top ?= $(LAYOUT_BUILD)/edac_top/2_place.def
+CHECK_DEF_edac_top ?= $(LAYOUT_BUILD)/edac_top/final.def
 
-# Routed stage that an ECO edits
+# Routed stage that an ECO edits, and the stage that fill and extraction start from
 ECO_FROM   ?= 5_route
 ECO_SCRIPT ?=
+ECO_SCRIPT_edac_top ?= flow/edac_top/eco_timing.tcl
+FINAL_FROM_rs_codec ?= 5_route
+FINAL_FROM_edac_top ?= 6_eco
 
 # Stage of the partition that its abstract and timing views come from
 ABSTRACT_FROM ?= final
@@ -68,8 +70,8 @@ $(LAYOUT_BUILD)/$(1)/%.png: $(LAYOUT_BUILD)/$(1)/%.odb scripts/picture.tcl
 	LEVEL=$(1) DEF=$(LAYOUT_BUILD)/$(1)/$$*.def IMAGE=$$@ $$(if $$(filter final,$$*),WIRES=1) $(VIEW) scripts/picture.tcl
 	$$(call shrink_png,$$@)
 
-$(LAYOUT_BUILD)/$(1)/final.odb: $(LAYOUT_BUILD)/$(1)/5_route.odb flow/$(1)/final.tcl
-	$$(call run_stage,$(1),final)
+$(LAYOUT_BUILD)/$(1)/final.odb: $(LAYOUT_BUILD)/$(1)/$$(FINAL_FROM_$(1)).odb flow/$(1)/final.tcl
+	$$(call run_stage,$(1),final,FINAL_FROM=$$(FINAL_FROM_$(1)))
 
 $(LAYOUT_BUILD)/$(1)/final.gds: $(LAYOUT_BUILD)/$(1)/final.odb scripts/stream_gds.py $$(GDS_LIBS_$(1))
 	$(KLAYOUT_PYTHON) scripts/stream_gds.py --def $(LAYOUT_BUILD)/$(1)/final.def --map $(PLATFORM_DIR)/sg13g2.map \
@@ -86,10 +88,10 @@ $(1)-check: $$(CHECK_DEF_$(1)) scripts/check_layout.tcl
 	FLOW_DIR=flow BUILD_DIR=$(LAYOUT_BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) ABSTRACT_DIR=$(ABSTRACT_DIR) \
 	LEVEL=$(1) DEF=$$(CHECK_DEF_$(1)) $(CHECK) scripts/check_layout.tcl
 
-# The ECO runs the edits in ECO_SCRIPT on the routed stage
-$(LAYOUT_BUILD)/$(1)/6_eco.odb: $(LAYOUT_BUILD)/$(1)/$$(ECO_FROM).odb flow/$(1)/eco.tcl $$(ECO_SCRIPT)
-	$$(if $$(ECO_SCRIPT),,$$(error ECO_SCRIPT names no edit script))
-	$$(call run_stage,$(1),eco,ECO_FROM=$$(ECO_FROM) ECO_SCRIPT=$$(ECO_SCRIPT))
+# The ECO runs the edits in ECO_SCRIPT, or the level's own, on the routed stage
+$(LAYOUT_BUILD)/$(1)/6_eco.odb: $(LAYOUT_BUILD)/$(1)/$$(ECO_FROM).odb flow/$(1)/eco.tcl $$(or $$(ECO_SCRIPT),$$(ECO_SCRIPT_$(1)))
+	$$(if $$(or $$(ECO_SCRIPT),$$(ECO_SCRIPT_$(1))),,$$(error ECO_SCRIPT names no edit script))
+	$$(call run_stage,$(1),eco,ECO_FROM=$$(ECO_FROM) ECO_SCRIPT=$$(or $$(ECO_SCRIPT),$$(ECO_SCRIPT_$(1))))
 
 $(1)-eco: $(LAYOUT_BUILD)/$(1)/6_eco.odb
 

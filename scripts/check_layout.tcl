@@ -227,16 +227,16 @@ if {$level eq "edac_top"} {
       }
       lappend codec_boxes [list $x1 $y1 $x2 $y2]
     } elseif {$master eq $sram_master} {
-      regexp {u_bank(\d+)\.} [$inst getName] -> bank
-      set want [lindex $row_orient [expr {$bank / 2}]]
+      set half [expr {[string match [lindex $sram_halves 0] [$inst getName]] ? 0 : 1}]
+      set want [lindex $sram_orient $half]
       if {[$inst getOrient] ne $want} {
-        lappend wrong "[$inst getName] [$inst getOrient], row wants $want"
+        lappend wrong "[$inst getName] [$inst getOrient], its half wants $want"
       }
       lappend sram_boxes [list $x1 $y1 $x2 $y2]
     }
   }
   verdict macro_orientation [expr {[llength $wrong] == 0}] \
-    [expr {[llength $wrong] == 0 ? "[llength $codec_boxes] partitions R0, [llength $sram_boxes] SRAMs by row" : [lrange $wrong 0 3]}]
+    [expr {[llength $wrong] == 0 ? "[llength $codec_boxes] partitions R0, [llength $sram_boxes] SRAMs facing their channels" : [lrange $wrong 0 3]}]
 
   # Plain channels between partitions, and no cell in them or under a partition
   set codec_boxes [lsort -real -index 0 $codec_boxes]
@@ -293,7 +293,7 @@ proc scan_next {net out_bterm} {
     }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate|inv)_} [[$inst getMaster] getName] -> kind]} {
+      if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate|inv)[_0-9]} [[$inst getMaster] getName] -> kind]} {
         set output [$inst findITerm [expr {$kind eq "inv" ? "Y" : "X"}]]
         if {$output ne "NULL" && [$output getNet] ne "NULL"} {
           lappend nets [$output getNet]
@@ -373,7 +373,7 @@ for {set chain 0} {$chain <= $core_chains} {incr chain} {
     set net [[$inst findITerm Q] getNet]
   }
   if {$problem eq "" && $next ne "port"} {
-    set problem "does not reach $scan_out_port\[$chain\]"
+    set problem "does not reach $scan_out_port\[$chain\] after [expr {$last eq "" ? "its port" : [$last getName]}]"
   }
   if {$problem eq "" && $last ne "" && [is_sync_first_stage $last $want]} {
     set problem "ends on synchronizer stage [$last getName]"

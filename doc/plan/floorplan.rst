@@ -2,10 +2,11 @@
 Floorplan
 =========
 
-The partition row sits on the south edge, the corridor above it, and the bank field of twenty
-SRAMs above the corridor. Every size below follows from the synthesized area, the pin counts and
-the wire counts of the links. The flow computes the partition height and the corridor height from
-these rules, and ``flow/rs_codec/setup.tcl`` and ``flow/edac_top/setup.tcl`` hold the margins.
+The partition row sits on the south edge, the corridor above it, and the twenty SRAMs stand upright
+above the corridor in ten bank columns, each bank's two SRAMs facing a channel between them. Every
+size below follows from the synthesized area, the pin counts and the wire counts of the links. The
+flow computes the partition height, the channel width and the corridor height from these rules, and
+``flow/rs_codec/setup.tcl`` and ``flow/edac_top/setup.tcl`` hold the margins.
 
 Partition
 =========
@@ -15,22 +16,21 @@ set by the routed utilization of 68%:
 
 * cell area with scan flops, from the synthesized netlist with each flop counted as its scan twin
   (``sg13g2_sdfrbpq_1``, 63.5 um2);
-* 17.5% of growth for the clock tree and repair, the middle of the 15 to 20% that we expect;
+* 10% of growth for the clock tree and repair. The first routed partition grew by 8.7% over its scan
+  netlist (744,341 to 809,222 um2), against the 17.5% that the first floorplan assumed, and reached
+  only 62.9%;
 * core width 895.68 um, inside a margin of 4.8 um on each side and one row at the top and bottom.
 
-=========================================== ================= =================
-Figure                                      LANES = 2         LANES = 1
-=========================================== ================= =================
-cells (synthesis)                           41,255            36,161
-cell area with scan flops, um2              744,341           about 627,000
-rows of 3.78 um                             380               about 320
-partition, um                               905.28 x 1443.96  905.28 x about 1217
-=========================================== ================= =================
-
-The LANES = 1 column scales the flow's area by the ratio of the two synthesis runs at one and two
-lanes (662,052 against 786,137 um2, from an earlier RTL), so it is an estimate. The first plan's
-905 x 815 um holds about 417,000 um2 of cells with scan flops at this utilization, 56% of what the
-two-lane RTL needs.
+=========================================== =================
+Figure                                      LANES = 2
+=========================================== =================
+cells (synthesis)                           41,255
+cell area with scan flops, um2              744,341
+rows of 3.78 um                             356
+partition, um                               905.28 x 1353.24
+routed cell area, um2                       810,290
+routed utilization                          67.0%
+=========================================== =================
 
 The south edge carries the 699 device-port pins on Metal2, spread evenly, device 0 westmost, each
 device's rx symbols, erasure flag and tx symbols together, and the channel's controls at the east
@@ -41,32 +41,49 @@ ring out level with ring in, so the ring crosses each channel between partitions
 The grid is Metal1 rails with Metal4 and Metal5 straps of 1.84 um at a pitch of 50.4 um. The
 Metal5 straps are the partition's supply pins.
 
-Bank channels
-=============
+Bank columns
+============
 
-The links of the banks above row 0 enter the field through the gaps. A bank link is about 270
-wires, half of them at each SRAM of the bank, and each SRAM's half comes in through the gap nearest
-to it. Each mouth of channels A and B then takes about 270 wires, the two halves of the two banks
-on that side. Buses run along the channels on Metal3 and Metal5, both at a pitch of 0.42 um, and we
-let the links take at most 65% of those tracks, as in the gaps:
+A row of SRAMs blocks Metal1 to Metal4, so in a field of SRAM rows every bank link must climb through
+the gaps between the rows' ends. Routed that way, about 7,000 nets crossed from the corridor into the
+field where the gaps held about 2,600 vertical tracks, and the top's global route overflowed by about
+700,000. The write data select of a bank has six 128-bit sources, and wherever the placer put it,
+either its inputs or its output had to reach the far rows.
+
+The SRAMs therefore stand upright (784.48 um tall, 118.78 um wide), in ten columns of two. In each bank
+the west SRAM is placed R90, with its pins on its east edge, and the east SRAM R270, with its pins on
+its west edge, so both face the bank channel between them. Every channel opens straight onto the
+corridor, and no link passes another bank. Over an upright SRAM the free layers are Metal5, which runs
+east to west, and the top metals.
+
+A channel holds only the read-data and write-data registers at the SRAM pins and the buffers of the
+link, and is kept free of other logic (a soft blockage that the placer obeys and repair does not).
+Its mouth is sized for the nets that cross it, on Metal2 and Metal4 at a pitch of 0.48 um, with the
+links taking at most 65% of those tracks:
 
 .. math::
 
-   h = \frac{270}{0.65 \cdot 2 / 0.42\ \mathrm{um}} = 87.2\ \mathrm{um}
+   w = \frac{370}{0.65 \cdot 2 / 0.48\ \mathrm{um}} = 136.6\ \mathrm{um}
 
-The channels are 87.36 um high (208 Metal3 tracks). The gaps stay as planned, 200, 400 and 200 um,
-because the 65% rule gives those widths for the vertical links on Metal2 and Metal4.
+370 is the most nets that crossed the mouth of any channel in the first column placement (bank 6, with
+128 read data, 128 write data, address and controls, scan chains, the scan enable and repair
+buffers). The channels are 136.80 um wide. Banks stand 8 um apart, back to back, so their halos meet.
+
+The even banks stand in the west half from the west edge of the core (bank 0 westmost), the odd banks in
+the east half from its east edge (bank 1 eastmost), so banks 8 and 9 face each other across the centre
+bay. The bay is what the two halves leave of the core width (132.80 um). It opens onto the corridor and
+carries the test pins from the north edge.
 
 Corridor
 ========
 
-The cross link needs 540 wires across the corridor at the centre, which takes 174 um at 65% of
-the Metal3 and Metal5 tracks. That is the corridor's least height. The top's own logic needs more:
-its area with scan flops is 1,503,936 um2, so with the same growth and utilization as the partition
-it needs 2.60 mm2 of rows. With a corridor of 174 um, the spine, the channels, the gaps and the
-corridor leave about 2.18 mm2 beside the macros and their 4 um halos, so the corridor grows by the
-difference over the core width. The flow works this out from the netlist and rounds it up to whole
-rows, which gives 279.72 um. The placed top then fills 67.8% of its rows after repair.
+The corridor holds the half crossbars, the bank controllers without their pin registers, the cross
+links, the host streams' logic, the top registers and the ring node. The spine is kept for the host
+streams' port wires, which take most of its vertical tracks, so it holds only their port buffers. The
+corridor is at least the 174 um that the cross link of 540 wires needs on 65% of the Metal3 and Metal5
+tracks at the centre, and tall enough that the rows outside the channels and the spine hold the top's
+cells with scan flops, less the pin registers (162,570 um2), with 17.5% of growth at 68%. The flow
+rounds this up to whole rows, which gives 574.56 um.
 
 Die
 ===
@@ -77,44 +94,36 @@ From the south edge up:
 Item                                Height, um
 =================================== ===============
 partition foot                      6.00
-partition                           1443.96
-corridor                            279.72
-SRAM rows 0 and 1, back to back     237.56
-channel A                           87.36
-SRAM rows 2 and 3, back to back     237.56
-channel B                           87.36
-SRAM row 4                          118.78
+partition                           1353.24
+corridor                            574.56
+SRAM columns                        784.48
 north margin                        8.00
-die (rounded to 0.42 um)            2506.14
+die (rounded to 0.42 um)            2726.22
 =================================== ===============
 
-The die width stays 3950 um: the bank field is 3937.92 um (200 + 2 x 1568.96 + 400 + 200), and the
-partition row is 3930.72 um (4 x 905.28 + 2 x 29.76 + 250.08), both centred. The outline is
-3950 x 2506.14 um, 9.90 mm2 at 1.58:1.
+The die width stays 3950 um: the partition row is 3930.72 um (4 x 905.28 + 2 x 29.76 + 250.08), and
+the field is 10 banks of 374.36 um, 8 gaps of 8 um and the 132.80 um bay within the core's 3940.40 um.
+The outline is 3950 x 2726.22 um, 10.77 mm2 at 1.45:1.
 
-This misses the requirements' outline of under 7 mm2 at about 2.2:1. At 3950 x 1772 um the fixed
-heights and the least corridor leave 815 um for the partition, which holds about 417,000 um2 of
-cells, and the rows beside the macros would hold about 1.26 mm2 of the top's cells with scan flops
-against its 1.50 mm2. One lane per partition brings the die to about 2280 um high, 9.0 mm2. The
-outline can therefore not be closed under 7 mm2 with the present RTL: the partition must lose about
-44% of its cell area and the top about 16% of its own, or the die limit must change.
+This misses the requirements' outline of under 7 mm2 at about 2.2:1. The two-lane partition alone is
+1.22 mm2, so the row of four takes 5.3 mm2 with the spine before any of the top is placed, and the
+top's own cells with scan flops and growth need about 2.6 mm2 of rows at 68%. The channels and the
+spine then hold only wires and registers at pins, about 1.4 mm2 of rows that the logic cannot use. One
+lane per partition would save about 0.4 mm2. The outline can therefore not be closed under 7 mm2 with
+the present RTL.
 
 Registers at the SRAM pins
 ==========================
 
 The SRAM's clock-to-output is 5.41 ns at the slow corner, which leaves the read-data register about
 0.5 ns of wire. The read-data and write-data registers of every bank are therefore placed ahead of global
-placement in the four rows outside the SRAM's halo on its pin edge, each flop under the pin that it
-serves, and they stay there. Read-data flops take the two rows nearest the pins and write-data flops the
-two behind them. Rows 0, 2 and 4 place them in the corridor and in the upper halves of channels A and B,
-and rows 1 and 3 in the lower halves of the channels.
+placement in the channel, in the row level with the pin that each serves. Read-data flops stand next to
+the SRAM's halo and write-data flops one flop further out, so each SRAM's 128 registers take two flop
+widths of the channel along its whole height.
 
 Placement guides
 ================
 
-The host streams and the cross links have guides, which keep their registers and the logic
-between them in their half of the spine and at the centre of the corridor. Each guide is cut to
-65% fill. The half crossbars are left free, because guides over the rest of the corridor leave no
-room for the repair buffers, which belong to no unit, and detailed placement then fails. The bank
-controllers are left free as well: the half channels that their SRAM pins face would hold them at
-about 290%, so the channels, sized for wires, are far too small for their logic.
+The cross links have a guide, which keeps their registers and the logic between them at the centre of
+the corridor, cut to 65% fill. The half crossbars and the bank controllers are left free, because
+guides over the rest of the corridor leave no room for the repair buffers, which belong to no unit.

@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/lib/procs.tcl
 source $::env(FLOW_DIR)/edac_top/setup.tcl
 
-load_stage 5_route
+load_stage $::env(FINAL_FROM)
 set_propagated_clock [all_clocks]
 
 # FILL
@@ -17,4 +17,5 @@ save_stage final
 define_process_corner -ext_model_index 0 typical
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
+read_spef $build_dir/final.spef
 report_stage final

@@ -26,39 +26,45 @@ set sram_height [ord::dbu_to_microns [$sram_cell getHeight]]
 
 set row_width [expr {4 * $codec_width + 2 * $plain_channel + $spine_width}]
 set row_x [snap [expr {($die_width - $row_width) / 2}] $site_width]
-set field_width [expr {$gap_west + 4 * $sram_width + $gap_middle + $gap_east}]
-set field_x [expr {($die_width - $field_width) / 2}]
-set west_bank_x [expr {$field_x + $gap_west}]
-set east_bank_x [expr {$west_bank_x + 2 * $sram_width + $gap_middle}]
 
-# Rows 0/1 and 2/3 back to back, channel A above row 1 and channel B above row 3
-proc stack_rows {corridor} {
-  global codec_y codec_height sram_height bank_channel north_margin track_pitch_y
-  set y [expr {$codec_y + $codec_height + $corridor}]
-  set rows {}
-  foreach row {0 1 2 3 4} {
-    lappend rows $y
-    set y [expr {$y + $sram_height + ($row in {1 3} ? $bank_channel : 0)}]
+# BANK COLUMNS
+# An upright SRAM is sram_height wide and sram_width tall. The channel between the two SRAMs of a
+# bank is as wide as its link needs at the mouth. The even banks stand in the west half from the
+# west edge of the core, the odd banks in the east half from its east edge, and the centre bay
+# between the halves stays open to the corridor.
+set column_width  $sram_height
+set column_height $sram_width
+set bank_channel [expr {ceil($bank_link_wires / ($link_track_fill * 2 / $track_pitch_x) / $site_width) * $site_width}]
+set bank_width [expr {2 * $column_width + $bank_channel}]
+set core_x1 $core_inset_x
+set core_x2 [expr {$die_width - $core_inset_x}]
+set half_width [expr {5 * $bank_width + 4 * $back_gap}]
+set bay_width [expr {$core_x2 - $core_x1 - 2 * $half_width}]
+if {$bay_width < 60} {
+  error "floorplan: centre bay of $bay_width um"
+}
+foreach bank {0 1 2 3 4 5 6 7 8 9} {
+  set step [expr {($bank / 2) * ($bank_width + $back_gap)}]
+  if {$bank % 2 == 0} {
+    set bank_x($bank) [snap [expr {$core_x1 + $step}] $site_width]
+  } else {
+    set bank_x($bank) [snap [expr {$core_x2 - $bank_width - $step}] $site_width]
   }
-  return [list $rows [snap [expr {$y + $north_margin}] $track_pitch_y]]
 }
 
-# Rows left beside the macros and their halos for a given corridor
+# Rows left beside the macros and their halos for a given corridor, without the bank channels and
+# the spine, which hold only the registers at the SRAM pins and the host streams' port wires
 proc free_rows {corridor} {
   global die_width core_inset_x core_inset_y codec_y codec_width codec_height row_x plain_channel
-  global spine_width west_bank_x east_bank_x sram_width sram_height row_orient macro_halo
-  lassign [stack_rows $corridor] rows die_height
+  global spine_width row_width bank_x bank_width column_height north_margin macro_halo track_pitch_y
+  set field_y [expr {$codec_y + $codec_height + $corridor}]
+  set die_height [snap [expr {$field_y + $column_height + $north_margin}] $track_pitch_y]
   set core [list $core_inset_x $core_inset_y [expr {$die_width - $core_inset_x}] [expr {$die_height - $core_inset_y}]]
   set boxes {}
   set x $row_x
-  foreach channel {0 1 2 3} {
-    lappend boxes [list $x $codec_y [expr {$x + $codec_width}] [expr {$codec_y + $codec_height}]]
-    set x [expr {$x + $codec_width + ($channel == 1 ? $spine_width : $plain_channel)}]
-  }
-  foreach y $rows {
-    foreach x [list $west_bank_x $east_bank_x] {
-      lappend boxes [list $x $y [expr {$x + 2 * $sram_width}] [expr {$y + $sram_height}]]
-    }
+  lappend boxes [list $x $codec_y [expr {$x + $row_width}] [expr {$codec_y + $codec_height}]]
+  foreach bank [array names bank_x] {
+    lappend boxes [list $bank_x($bank) $field_y [expr {$bank_x($bank) + $bank_width}] [expr {$field_y + $column_height}]]
   }
   set clipped {}
   foreach box $boxes {
@@ -67,27 +73,35 @@ proc free_rows {corridor} {
     lappend clipped [list [expr {max($cx1, $x1 - $macro_halo)}] [expr {max($cy1, $y1 - $macro_halo)}] \
                           [expr {min($cx2, $x2 + $macro_halo)}] [expr {min($cy2, $y2 + $macro_halo)}]]
   }
-  return [expr {([lindex $core 2] - [lindex $core 0]) * ([lindex $core 3] - [lindex $core 1]) - [union_area $clipped]}]
+  return [list [expr {([lindex $core 2] - [lindex $core 0]) * ([lindex $core 3] - [lindex $core 1]) - [union_area $clipped]}] \
+    $field_y $die_height]
 }
 
-# The corridor is at least as tall as the cross link needs, and tall enough that the rows hold the
-# top's cells with scan flops and growth at the routed utilization
+# The corridor is at least as tall as the cross link needs, and tall enough that the rows outside
+# the bank channels hold the top's other cells with scan flops and growth at the routed utilization
+source $::env(FLOW_DIR)/edac_top/sram_registers.tcl
+proc scan_area {inst} {
+  set master [$inst getMaster]
+  if {[regexp $::plain_flop_pattern [$master getName]]} {
+    set master [[ord::get_db] findMaster [scan_twin [$master getName]]]
+  }
+  return [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
 set logic_area 0.0
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] ne "CORE"} {
-    continue
+  if {[[$inst getMaster] getType] eq "CORE"} {
+    set logic_area [expr {$logic_area + [scan_area $inst]}]
   }
-  if {[regexp $plain_flop_pattern [$master getName]]} {
-    set master [$db findMaster [scan_twin [$master getName]]]
-  }
-  set logic_area [expr {$logic_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
-set needed_rows [expr {$logic_area * (1 + $growth) / $target_util}]
+set pin_register_area 0.0
+foreach flop [sram_pin_registers] {
+  set pin_register_area [expr {$pin_register_area + [scan_area $flop]}]
+}
+set needed_rows [expr {($logic_area - $pin_register_area) * (1 + $growth) / $target_util}]
 set core_row_width [expr {$die_width - 2 * $core_inset_x}]
-set corridor_height [expr {max($corridor_min, $corridor_min + ($needed_rows - [free_rows $corridor_min]) / $core_row_width)}]
+set corridor_height [expr {max($corridor_min, $corridor_min + ($needed_rows - [lindex [free_rows $corridor_min] 0]) / $core_row_width)}]
 set corridor_height [expr {ceil($corridor_height / $row_height) * $row_height}]
-lassign [stack_rows $corridor_height] row_y die_height
+lassign [free_rows $corridor_height] free_area field_y die_height
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
@@ -102,9 +116,11 @@ puts $stream [format "aspect %.2f" [expr {$die_width / $die_height}]]
 puts $stream [format "partition_um %.2f %.2f" $codec_width $codec_height]
 puts $stream [format "partition_row_x %.2f" $row_x]
 puts $stream [format "corridor_um %.2f" $corridor_height]
-puts $stream [format "corridor_y %.2f %.2f" [expr {$codec_y + $codec_height}] [lindex $row_y 0]]
-puts $stream [format "sram_rows_y %s" $row_y]
-puts $stream [format "bank_field_x %.2f %.2f" $field_x [expr {$field_x + $field_width}]]
+puts $stream [format "corridor_y %.2f %.2f" [expr {$codec_y + $codec_height}] $field_y]
+puts $stream [format "bank_channel_um %.2f" $bank_channel]
+puts $stream [format "centre_bay_um %.2f" $bay_width]
+puts $stream [format "bank_x %s" [lmap bank {0 1 2 3 4 5 6 7 8 9} {format %.2f $bank_x($bank)}]]
+puts $stream [format "pin_register_area_um2 %.0f" $pin_register_area]
 close $stream
 puts [exec cat $build_dir/reports/floorplan.rpt]
 

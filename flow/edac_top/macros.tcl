@@ -22,7 +22,8 @@ foreach item $codecs {
 }
 
 # SRAMS
-# Bank b sits in row b/2, even banks west of the middle gap and odd banks east of it
+# Bank b stands in the west half for even b and the east half for odd b, bank 0 and 1 at the die's
+# edges, each as two upright SRAMs with their pins facing the bank channel
 set placed_srams 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} {
@@ -32,11 +33,8 @@ foreach inst [$block getInsts] {
     error "macros: no bank number in [$inst getName]"
   }
   set half [expr {[string match [lindex $sram_halves 0] [$inst getName]] ? 0 : 1}]
-  set row [expr {$bank / 2}]
-  set x [expr {$bank % 2 == 0 ? $west_bank_x : $east_bank_x}]
-  set x [expr {$x + $half * $sram_width}]
-  place_macro -macro_name [$inst getName] -location [list $x [lindex $row_y $row]] \
-    -orientation [lindex $row_orient $row] -exact
+  set x [expr {$bank_x($bank) + $half * ($column_width + $bank_channel)}]
+  place_macro -macro_name [$inst getName] -location [list $x $field_y] -orientation [lindex $sram_orient $half] -exact
   $inst setPlacementStatus FIRM
   incr placed_srams
 }
@@ -53,6 +51,22 @@ foreach channel {0 2} {
   odb::dbBlockage_create $block [um $left] 0 [um $right] [um [expr {$codec_y + $codec_height}]]
 }
 odb::dbBlockage_create $block 0 0 [um $die_width] [um $codec_y]
+
+# The bank channels are kept for the registers at the SRAM pins, which are placed ahead of the
+# placer, and for buffers. Logic placed there would bring its nets through the channel mouth.
+foreach bank [array names bank_x] {
+  set x1 [expr {$bank_x($bank) + $column_width + $macro_halo}]
+  set x2 [expr {$bank_x($bank) + $column_width + $bank_channel - $macro_halo}]
+  set blockage [odb::dbBlockage_create $block [um $x1] [um $field_y] [um $x2] [um [expr {$field_y + $column_height}]]]
+  $blockage setSoft
+}
+
+# The host streams' port wires fill most of the spine's vertical tracks, so the spine is kept for
+# them and their buffers as well
+set spine_west [expr {[lindex $codec_x 1] + $codec_width}]
+set spine_east [lindex $codec_x 2]
+set blockage [odb::dbBlockage_create $block [um $spine_west] [um $codec_y] [um $spine_east] [um [expr {$codec_y + $codec_height}]]]
+$blockage setSoft
 
 # GUIDES
 # Each unit is held to the part of the floorplan that its data flow gives it. A unit is found by
@@ -150,43 +164,21 @@ proc make_guide {unit box far_side} {
 
 set center [expr {$die_width / 2}]
 set corridor_bottom [expr {$codec_y + $codec_height}]
-set corridor_top [lindex $row_y 0]
-set bank_strip [expr {$bank_channel / 2}]
-set spine_west [expr {[lindex $codec_x 1] + $codec_width}]
-set spine_east [lindex $codec_x 2]
+set corridor_top $field_y
 set link_west [expr {$center - $link_width / 2}]
 set link_east [expr {$center + $link_width / 2}]
 
-# Host streams in their halves of the spine, cross links at the centre of the corridor
-set guide(host0) [list [list $spine_west $codec_y $center $corridor_bottom] north]
-set guide(host1) [list [list $center $codec_y $spine_east $corridor_bottom] north]
+# Cross links at the centre of the corridor
 set guide(link) [list [list $link_west $corridor_bottom $link_east $corridor_top] both]
 set unit_pattern(host0) {u_host_*0.*}
 set unit_pattern(host1) {u_host_*1.*}
 set unit_pattern(xbar_west) {u_xbar_west.*}
 set unit_pattern(xbar_east) {u_xbar_east.*}
-
-# The half crossbars take most of the corridor. A guide there would leave no room for the repair
-# buffers, which belong to no unit, so they only take part in sorting the gates.
 set unit_pattern(link) {u_link_*}
 
-# Bank controllers of rows 1 to 4 in the half channel that their SRAMs' pins face; those of
-# row 0 face the corridor and share it with the crossbar
-set west_span [list [expr {$field_x + $gap_west / 2}] [expr {$west_bank_x + 2 * $sram_width + $gap_middle / 2}]]
-set east_span [list [expr {$east_bank_x - $gap_middle / 2}] [expr {$east_bank_x + 2 * $sram_width + $gap_east / 2}]]
-for {set bank 2} {$bank < 10} {incr bank} {
-  set row [expr {$bank / 2}]
-  set y [lindex $row_y $row]
-  if {[lindex $row_orient $row] eq "R0"} {
-    set y1 [expr {$y - $bank_strip}]
-  } else {
-    set y1 [expr {$y + $sram_height}]
-  }
-  lassign [expr {$bank % 2 == 0 ? $west_span : $east_span}] x1 x2
-  set guide(bank$bank) [list [list $x1 $y1 $x2 [expr {$y1 + $bank_strip}]] none]
-  set unit_pattern(bank$bank) "u_bank$bank.*"
-}
-
+# The half crossbars and the bank controllers take most of the corridor. A guide there would
+# leave no room for the repair buffers, which belong to no unit, so they only take part in sorting
+# the gates.
 foreach unit [array names unit_pattern] {
   foreach inst [unit_registers $unit_pattern($unit)] {
     set unit_of($inst) $unit

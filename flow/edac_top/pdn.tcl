@@ -16,11 +16,10 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # SRAMS
-# Metal5 stripes cross the macros' upright Metal4 supply pins, and TopMetal1 lands on them
+# In an upright SRAM the Metal4 supply pins run east to west, under the TopMetal1 straps, which land
+# on them through Metal5
 define_pdn_grid -name sram -macro -cells $sram_master -grid_over_pg_pins
-add_pdn_stripe -grid sram -layer Metal5 -width $sram_strap_width -pitch $sram_strap_pitch -offset $sram_strap_offset
-add_pdn_connect -grid sram -layers {Metal4 Metal5}
-add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+add_pdn_connect -grid sram -layers {Metal4 TopMetal1}
 
 # PARTITIONS
 define_pdn_grid -name codec -macro -cells $codec_master

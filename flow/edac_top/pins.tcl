@@ -50,5 +50,6 @@ foreach mterm [$codec_cell getMTerms] {
   }
 }
 
-# NORTH: test pins over the west gap, the way down to u_codec0 that no SRAM blocks
-place_pin_row $test_pins $north_layer north [expr {$field_x + 20}] [expr {$field_x + $gap_west - 20}]
+# NORTH: test pins over the centre bay, the way down to the partitions that no SRAM blocks
+set bay_west [expr {$bank_x(8) + $bank_width + $macro_halo}]
+place_pin_row $test_pins $north_layer north [expr {$bay_west + 20}] [expr {$bank_x(9) - $macro_halo - 20}]

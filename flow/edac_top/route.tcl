@@ -1,5 +1,7 @@
 source $::env(FLOW_DIR)/lib/procs.tcl
+source $::env(FLOW_DIR)/lib/scan.tcl
 source $::env(FLOW_DIR)/edac_top/setup.tcl
+source $::env(FLOW_DIR)/edac_top/scan.tcl
 
 load_stage $::env(ROUTE_FROM)
 if {$::env(ROUTE_FROM) ne "2_place"} {
@@ -14,6 +16,25 @@ if {$::env(ROUTE_STEP) eq "global"} {
 
   # GLOBAL ROUTE
   global_route -congestion_report_file $build_dir/reports/congestion.rpt -allow_congestion -verbose
+
+  # REPAIR ON THE ROUTES
+  # The long wires from the corridor into the bank channels are slower on their routes than the
+  # placement's estimate shows, so timing is repaired once more on the global routes
+  if {$::env(ROUTE_FROM) ne "2_place"} {
+    estimate_parasitics -global_routing
+    hold_enable_tree $scan_enable_port 1
+    repair_design
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build_dir/reports/congestion.rpt
+    estimate_parasitics -global_routing
+    repair_timing -setup -setup_margin $route_setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build_dir/reports/congestion.rpt
+    hold_enable_tree $scan_enable_port 0
+  }
   estimate_parasitics -global_routing -spef_file $build_dir/4_groute.spef
   report_stage 4_groute
   save_stage 4_groute

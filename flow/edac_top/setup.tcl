@@ -6,38 +6,39 @@ foreach corner $corners {
 }
 
 # OUTLINE
-# The die is as wide as the bank field, and as tall as the partition row, the corridor and the
-# bank field stacked from the south edge
+# The die is as wide as the partition row, and as tall as the partition row, the corridor and the
+# SRAM columns stacked from the south edge
 set die_width       3950.0
 set codec_y         6.0
 set plain_channel   29.76   ;# codec0 to codec1 and codec2 to codec3, no wider than 30 um
 set spine_width     250.08  ;# codec1 to codec2
 set corridor_min    174.0   ;# cross link of 540 wires on 65% of the Metal3 and Metal5 tracks
 set link_width      500.0   ;# cross links at the corridor centre
-set bank_channel    87.36   ;# channels A and B
-set gap_west        200.0
-set gap_middle      400.0
-set gap_east        200.0
 set north_margin    8.0
 set target_util     0.68   ;# of the rows left beside the macros, after routing
 set growth          0.175
 set core_inset_x    4.80
 set core_inset_y    3.78
 
+# BANK CHANNELS
+# Each bank stands as two upright SRAMs whose pin edges face a channel between them. The channel
+# carries the bank's link on Metal2 and Metal4 and holds the registers at the pins.
+set bank_link_wires 370     ;# nets across the mouth of the busiest channel, from its placement
+set link_track_fill 0.65    ;# of the raw Metal2 and Metal4 tracks at the channel mouth
+set back_gap        8.0     ;# between the backs of neighbouring banks
 # LAYERS
 set signal_layers   {Metal1 Metal2 Metal3 Metal4 Metal5}
 set route_min_layer Metal2
 set route_max_layer Metal5
 
-# The gaps and the channel mouths need every vertical track, so the top keeps less in reserve
-# than the partition
+# The channel mouths need every vertical track, so the top keeps less in reserve than the partition
 set route_adjust(Metal2) 0.3
 set route_adjust(Metal3) 0.3
 
 # MACROS
-# Rows 0 and 1, and rows 2 and 3, stand back to back, so each pair faces away from the other
-set row_orient {R0 MX R0 MX R0}
-set sram_halves {*u_low *u_high}   ;# west and east SRAM of a bank
+# The west SRAM of a bank faces east and the east SRAM faces west
+set sram_halves {*u_low *u_high}
+set sram_orient {R90 R270}
 set macro_halo  4.0
 
 # PINS
@@ -67,9 +68,6 @@ set rail_width        0.44
 set top_strap_width   6.0
 set top_strap_pitch   60.0
 set top_strap_offset  20.0
-set sram_strap_width  2.0
-set sram_strap_pitch  9.0
-set sram_strap_offset 2.0
 
 # PLACEMENT
 set place_density    0.70
@@ -81,3 +79,5 @@ set guide_limit      0.70   ;# a unit fuller than this in its guide is left free
 # TIMING REPAIR
 # Hold into the SRAMs needs more than the kit's models show at the fast corner
 set hold_margin 0.1
+set route_setup_margin 0.1
+set eco_setup_margin   0.05
