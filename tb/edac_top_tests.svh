@@ -70,7 +70,11 @@
   endtask
 
   // Both resets from the start, released apart
+  // Both resets start high, so that every asynchronous reset sees a falling edge whatever the
+  // simulator's initial values
   task automatic power_on_reset();
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
     #1;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
