@@ -85,9 +85,14 @@ if {$sdc_mode eq "shift"} {
 
 # ASYNCHRONOUS RESETS
 # rst_n and ring_rst_n assert asynchronously and are released through reset_sync in their own domain,
-# so the wire to the synchronizers (every reset pin in scan test) only needs a bound, and no hold check.
+# so the wire to the synchronizers only needs a bound, and no hold check.
 set_max_delay 6.0 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+if {$sdc_mode eq "shift"} {
+  # The tester holds both resets inactive while the chains shift. With test_mode high they would
+  # reach every reset pin of the flat design, which no 6 ns bound covers at the top's size.
+  set_case_analysis 1 [get_ports {rst_n ring_rst_n}]
+}
 
 # CLOCK DOMAIN CROSSINGS
 # Every crossing between the two clocks is the ring_node handshake. Request and acknowledge pass sync_2ff,

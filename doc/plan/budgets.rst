@@ -21,7 +21,7 @@ Budgets
 =======
 
 All budgets are for ``func`` at 6.667 ns on ``clk`` and 40 ns on ``ring_clk``, with 0.2 ns of setup
-uncertainty. Minimum delays are 0 ns, except on the device outputs (see Device ports).
+uncertainty. Minimum delays are 0 ns, except on the device ports (see Device ports).
 
 =================================== ============== ============== ===============================================
 Ports                               Clock          Budget (ns)    Flat path outside the partition
@@ -50,10 +50,12 @@ in the sequencer's order. A device signal therefore passes the sequencer's 2.7 n
 the partition pin. We give the partition a budget of 3.0 ns, which leaves 3.47 ns inside for the input
 buffer and the wire to the capture flop, and the same on outputs.
 
-The device outputs run from the partition's pins straight to the top's ports, and the top's port
-budget counts from the top's registers. At the fast corner the partition's registers see the clock up
-to 0.3 ns before those, so the partition holds its device outputs for 0.4 ns after its own edge (a
-minimum output delay of -0.4 ns). Without it the routed top missed hold on ``ch2_cmd_*`` by 0.18 ns.
+The device ports run between the partition's pins and the top's ports with no cell between, and the
+top's port budgets count from the top's registers. The two trees do not track each other across
+corners, so the partition keeps hold margin on both sides: its device outputs are held 0.4 ns after its
+own edge (a minimum output delay of -0.4 ns) and its device inputs 0.2 ns (a minimum input delay of
+-0.2 ns). Without them a routed top missed hold on ``ch2_cmd_*`` by 0.18 ns, and flat timing on
+``ch0_rx_data`` by 0.09 ns.
 
 Bank port
 ---------
