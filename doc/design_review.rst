@@ -4,7 +4,8 @@ Design review
 
 The plan was reviewed before any design work against the requirements alone, by working concrete cases
 through it. A second review of the plan added cases S1 to S6, and the change of the bank round trip to a
-register on every long hop (C1) was reviewed the same way. Each row names the failing case, its severity,
+register on every long hop (C1) and the change of the top's floorplan to bank columns (B1 to B5) were
+reviewed the same way. Each row names the failing case, its severity,
 the fix, and the test or run of this project that covers it.
 
 First review
@@ -165,3 +166,56 @@ Changes after review
        request reaches its bank arbiter at edge 3 and every response reaches the partition at edge 7. That
        is within the requirement of 7.
      - latency bench (4 x 10 table)
+
+Bank columns
+============
+
+The top's field of SRAM rows was replaced by upright bank columns (the specification, section Floorplan),
+because its global route overflowed by about 700,000. The changed plan was reviewed against the
+requirements and the rest of the plan, with the figures of a built layout at hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 10 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - B1
+     - The channel width counts 570 raw Metal2 and Metal4 tracks at the mouth, but after the router's
+       reserve and the supply via stacks under the TopMetal1 straps about 372 remain. The 370 nets fill 99%,
+       and global routing overflows across the mouths of banks 2 to 7 (up to 486 against 371).
+     - serious
+     - None yet. The detailed router closes every channel, so the overflow rests on the global router's
+       reserve. A wider channel needs a wider die, since the bay leaves 7 um a channel. Open in
+       ``signoff/pending``.
+     - ``edac_top-route`` (router markers), top sign-off ``routing``
+   * - B2
+     - The corridor is sized by area and by the cross link, not by its east-west wiring. At x = 1410 the
+       payloads alone need at least 1,280 wires against about 1,790 router tracks (72%), and the corridor
+       overflows on Metal3 and Metal5 at x 500 to 1500 and 2250 to 3250.
+     - moderate
+     - None yet, for the same reason as B1. Guides that hold each bank's write and response selects at its
+       channel mouth would cut the crossings. Open in ``signoff/pending``.
+     - ``edac_top-groute`` overflow, ``edac_top-route``
+   * - B3
+     - The plan gave no top power grid and no split of the drop, and whether a strap reaches every SRAM
+       supply pin was not shown. Only 4 of the 69 ``VDD!`` shapes run the SRAM's full height.
+     - moderate
+     - The specification now gives the top's grid, the SRAM and partition landings and the drop limits of
+       each level (section Power grid).
+     - top sign-off ``grid`` and ``ir``
+   * - B4
+     - The spine's 544 port wires fill about 84% of its vertical tracks, and global routing overflows in
+       its top 150 um.
+     - minor
+     - None yet. The detailed router closes it. Open in ``signoff/pending``.
+     - ``edac_top-route``
+   * - B5
+     - The die height was rounded to the nearest 0.42 um, here downwards, so the north margin was 7.94 um
+       and the SRAM halo cleared the core edge by 0.16 um.
+     - minor
+     - The die height is rounded up.
+     - ``edac_top-floorplan`` report

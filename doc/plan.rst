@@ -64,8 +64,9 @@ return buffers are clock gated.
 Each level builds its own tree. The partition's tree runs from its ``clk`` pin on the north edge and
 carries about 1.5 ns of latency at the slow corner. At the top, the tree for the registers starts at the
 ``clk`` port in the spine, and the macros hang on branches of their own from the same port. The partitions'
-branch starts with a few buffers in series, so that their registers see the clock when the top's registers
-do, and the SRAMs' branch is short, so that the SRAMs sample early and the read-data registers gain the
+registers sit about 1.6 ns behind their clock pins at the slow corner, and the shortest branch to the pins
+takes about 0.8 ns, so the top's own tree starts behind three buffers in series to meet them. The SRAMs'
+branch has no such buffers, so that the SRAMs sample early and the read-data registers gain the
 difference on the read path.
 
 Resets

@@ -127,14 +127,15 @@ edac_top-congestion: $(LAYOUT_BUILD)/edac_top/4_groute.odb scripts/picture.tcl
 	  $(LAYOUT_BUILD)/edac_top/congestion.png
 	$(call shrink_png,$(LAYOUT_BUILD)/edac_top/congestion.png)
 
-layout: edac_top-groute edac_top-congestion rs_codec-place
+layout: edac_top-final edac_top-congestion rs_codec-final
 
 .PHONY: rs_codec-abstract edac_top-congestion layout
 
 # FLAT TIMING
-# The top's netlist and parasitics of its last stage (estimated ones come a file for each corner), with the routed partition's netlist and extracted
-# parasitics under each copy, in each mode at each corner, one session each
-FLAT_FROM ?= 4_groute
+# The top's netlist and extracted parasitics, with the routed partition's netlist and extracted
+# parasitics under each copy, in each mode at each corner, one session each. An earlier stage of the
+# top may stand in (FLAT_FROM), with the parasitics estimated for each corner.
+FLAT_FROM ?= final
 FLAT_DIR = $(LAYOUT_BUILD)/flat
 FLAT_RUNS = func_slow func_fast shift_slow shift_fast
 FLAT_LIBS_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib

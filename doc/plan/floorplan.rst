@@ -112,6 +112,28 @@ spine then hold only wires and registers at pins, about 1.4 mm2 of rows that the
 lane per partition would save about 0.4 mm2. The outline can therefore not be closed under 7 mm2 with
 the present RTL.
 
+Power grid
+==========
+
+The requirements allow 3% of static drop on each rail across both levels, since the drops add. We give
+the partition 1% and the top 2%.
+
+================ ======================================================================================
+Level            Grid
+================ ======================================================================================
+partition        Metal1 rails, Metal4 and Metal5 straps of 1.84 um at a pitch of 50.4 um; the Metal5
+                 straps are its supply pins
+top              Metal1 rails, TopMetal1 and TopMetal2 straps of 6 um at a pitch of 60 um over the whole
+                 die, which are its supply pins at the pad ring's feed points on the north and west
+                 edges; each rail reaches TopMetal1 through a via stack under every strap
+partitions       TopMetal1 straps land on the partitions' Metal5 straps where they cross
+SRAMs            TopMetal1 straps land on the upright SRAMs' Metal4 supply pins, which run east to west,
+                 through Metal5 where they cross
+================ ======================================================================================
+
+An SRAM column is 118.78 um wide, so two straps of each supply cross it. The via stacks under the
+straps take routing tracks from the channels and the spine, which the track counts above leave out.
+
 Registers at the SRAM pins
 ==========================
 

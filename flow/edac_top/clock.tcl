@@ -7,9 +7,9 @@ load_stage 2_place
 set_routing_layers -signal $route_min_layer-$route_max_layer
 
 # MACRO CLOCK PINS
-# Each partition carries about 1.5 ns of its own tree behind its clock pin, and the SRAMs give the
-# read-data registers more time on an early clock. Both come off the register tree and hang on
-# branches of their own from the clock port after it is built.
+# Each partition carries its own tree behind its clock pin, and the SRAMs give the read-data
+# registers more time on an early clock. Both come off the register tree and hang on branches of
+# their own from the clock port after it is built.
 set block [ord::get_db_block]
 set clock_port [$block findBTerm clk]
 set clock_net [$clock_port getNet]
@@ -35,13 +35,22 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
   -max_skew $cts_max_skew
 
-# MACRO BRANCHES
+# BRANCHES FROM THE PORT
+# The partitions' registers sit about 1.6 ns behind their clock pins at the slow corner, and the
+# shortest branch to those pins takes about 0.8 ns, so the top's own tree starts behind a few
+# buffers in series to meet them
+set tree_roots {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend tree_roots $iterm
+    $iterm disconnect
+  }
+}
 set port_box [lindex [[lindex [$clock_port getBPins] 0] getBoxes] 0]
 set port_x [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
 set port_y [ord::dbu_to_microns [$port_box yMax]]
-# A first tree left the partitions' registers 0.5 to 1.0 ns ahead of the top's, so their branch starts
-# with a few buffers in series
-foreach {name pins stages} [list clk_partitions $partition_pins $partition_branch_stages clk_srams $sram_pins 0] {
+foreach {name pins stages} [list clk_registers $tree_roots $register_tree_stages \
+                                 clk_partitions $partition_pins $partition_branch_stages clk_srams $sram_pins 0] {
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
   foreach iterm $pins {

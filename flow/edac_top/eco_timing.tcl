@@ -3,12 +3,17 @@ source $::env(FLOW_DIR)/edac_top/scan.tcl
 
 # REPAIR ON EXTRACTED ROUTES
 # The wires from the corridor into the bank channels are slower once extracted than either estimate
-# shows, and the channel registers' clock arrives earlier there too. Timing is therefore repaired
-# once more on the extracted routes.
+# shows, so design rules and timing are repaired once more on the extracted routes. Sign-off times
+# the slow corner with 1.12 times the extracted capacitance and the fast corner with 0.88 times it,
+# and so does this repair.
 define_process_corner -ext_model_index 0 typical
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/5_route.spef
-read_spef $build_dir/5_route.spef
+foreach {corner factor} {slow 1.12 fast 0.88} {
+  exec python3 scripts/scale_spef.py $build_dir/5_route.spef $build_dir/5_route_$corner.spef --factor $factor
+  read_spef -corner $corner $build_dir/5_route_$corner.spef
+}
+repair_design
 hold_enable_tree $scan_enable_port 1
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -58,7 +58,7 @@ proc free_rows {corridor} {
   global die_width core_inset_x core_inset_y codec_y codec_width codec_height row_x plain_channel
   global spine_width row_width bank_x bank_width column_height north_margin macro_halo track_pitch_y
   set field_y [expr {$codec_y + $codec_height + $corridor}]
-  set die_height [snap [expr {$field_y + $column_height + $north_margin}] $track_pitch_y]
+  set die_height [expr {ceil(($field_y + $column_height + $north_margin) / $track_pitch_y) * $track_pitch_y}]
   set core [list $core_inset_x $core_inset_y [expr {$die_width - $core_inset_x}] [expr {$die_height - $core_inset_y}]]
   set boxes {}
   set x $row_x

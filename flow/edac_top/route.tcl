@@ -22,12 +22,12 @@ if {$::env(ROUTE_STEP) eq "global"} {
   # placement's estimate shows, so timing is repaired once more on the global routes
   if {$::env(ROUTE_FROM) ne "2_place"} {
     estimate_parasitics -global_routing
-    hold_enable_tree $scan_enable_port 1
     repair_design
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $build_dir/reports/congestion.rpt
     estimate_parasitics -global_routing
+    hold_enable_tree $scan_enable_port 1
     repair_timing -setup -setup_margin $route_setup_margin
     repair_timing -hold -hold_margin $hold_margin
     global_route -start_incremental
@@ -35,6 +35,14 @@ if {$::env(ROUTE_STEP) eq "global"} {
     global_route -end_incremental -congestion_report_file $build_dir/reports/congestion.rpt
     hold_enable_tree $scan_enable_port 0
   }
+
+  # ANTENNAS
+  # The partitions' abstract carries no antenna figures, and the spine's port wires are long, so
+  # diodes go in ahead of detailed routing
+  repair_antennas sg13g2_antennanp -ratio_margin 30
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build_dir/reports/congestion.rpt
   estimate_parasitics -global_routing -spef_file $build_dir/4_groute.spef
   report_stage 4_groute
   save_stage 4_groute

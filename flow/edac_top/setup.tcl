@@ -61,7 +61,8 @@ set test_pins [concat scan_en test_mode [bus_bits scan_in 0 8] [bus_bits scan_ou
 set scan_enable_upper_buffer sg13g2_buf_16
 
 # CLOCK TREE
-set partition_branch_stages 5   ;# buffers ahead of the partitions' clock pins
+set register_tree_stages   3   ;# buffers ahead of the top's own tree
+set partition_branch_stages 0   ;# buffers ahead of the partitions' clock pins
 
 # POWER GRID
 set rail_width        0.44
@@ -80,4 +81,4 @@ set guide_limit      0.70   ;# a unit fuller than this in its guide is left free
 # Hold into the SRAMs needs more than the kit's models show at the fast corner
 set hold_margin 0.1
 set route_setup_margin 0.1
-set eco_setup_margin   0.05
+set eco_setup_margin   0.2
