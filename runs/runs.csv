@@ -19,3 +19,10 @@ flat-2,0bce4a7,both,flat timing,,,-2.437,-1141.946,-0.202,,,func slow; func fast
 place-4,1f351e5,edac_top,place,89928,1709130,0.246,0.000,-0.292,,,CI on a clean clone; scan enable tree of buf_16 upper levels held out of repair
 groute-6,1f351e5,edac_top,global route,89928,1709130,-1.741,-453.391,-0.289,699175,,CI on a clean clone; no clock tree in this chain
 route-2,1f351e5,rs_codec,final,49491,809222,0.107,0.000,0.014,0,0,SIGNOFF PASS again with the benches that reach the coverage bar
+route-3,4b9f96b,rs_codec,final,49383,813069,0.171,0.000,0.016,1057,0,905.28 x 1353.24 um; SIGNOFF PASS; figures from sign-off; overflow at global route
+columns-1,fa182d6,edac_top,global route,,,,,,287757,,working tree; first bank columns from the placement; spine open to logic
+columns-2,fa182d6,edac_top,global route,,,,,,13517,,working tree; spine kept for the host port wires
+columns-3,fa182d6,edac_top,global route,,,,,,17929,,working tree; channels 136.8 um as committed in b5186a3
+route-4,b5186a3,edac_top,detailed route,93277,1796866,0.047,0.000,0.057,40170,1,first routed top; extracted figures after fill; global route from the tree
+route-5,8206589,edac_top,final,274717,1906530,0.287,0.000,0.036,19950,0,extracted figures after the ECO; overflow at global route
+flat-3,8206589,both,flat timing,,,0.261,0.000,0.030,,,func slow setup and func fast hold; shift slow +4.274 ns

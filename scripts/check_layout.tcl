@@ -277,7 +277,7 @@ if {$level eq "edac_top"} {
 # Buffers and inverter pairs that repair put into the chain are passed through.
 proc scan_next {net out_bterm} {
   set nets [list $net]
-  for {set i 0} {$i < [llength $nets] && $i < 64} {incr i} {
+  for {set i 0} {$i < [llength $nets] && $i < 1024} {incr i} {
     set net [lindex $nets $i]
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
