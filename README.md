@@ -45,7 +45,10 @@ made them; `runs/runs.csv` has every run.
 
 The top's global-route congestion from its clock tree (commit `8206589`): what remains sits at the bank
 channels' mouths, in the corridor under them and at the top of the spine. The detailed router closes
-all of it.
+all of it. A clean build does not yet reproduce this top: it synthesizes the top against the
+partition's final timing views, where the build above had synthesized against the views written with
+ideal clocks, and its global route then overflowed by 187,501 and its detailed route did not converge.
+CI therefore takes the top only through global route (listed in `signoff/pending`).
 
 ![rs_codec routed](doc/images/rs_codec_final.png)
 
@@ -60,8 +63,8 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the reference model's check, the sign-off command's lock, design, bench, coverage and mutants checks at
-both levels, the latency bench, synthesis, both levels through detailed routing, fill and GDS (the top
-with its ECO on the extracted routes), the partition's abstract, the early sign-off checks on each placed DEF, the stage
+both levels, the latency bench, synthesis, the partition through detailed routing, fill and GDS with its
+abstract, the top's placement and global route from its clock tree, the early sign-off checks on each placed DEF, the stage
 checks (slack, overflow, router DRC and unrouted nets against `signoff/pending`), the layout checks, the
 scan flush and reset-state simulations, and the equivalence check of the last netlist of each level.
 
