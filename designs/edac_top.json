@@ -74,6 +74,7 @@
       "+test=playback +seed=1",
       "+test=record +seed=2",
       "+test=record_cross +seed=9",
+      "+test=link_share +seed=10",
       "+test=overflow +seed=3",
       "+test=queues +seed=4",
       "+test=ring +seed=5",

@@ -14,7 +14,7 @@ Figure                     rs_codec before  rs_codec after   edac_top before  ed
 ========================== ================ ================ ================ ================
 lines                      94.61 %          94.61 %          92.20 %          95.14 %
 branches                   96.33 %          96.67 %          89.88 % (fail)   96.32 %
-mutants, all (bar 26/30)   29 of 30         30 of 30         27 of 30         29 of 30
+mutants, all (bar 26/30)   29 of 30         30 of 30         27 of 30         30 of 30
 mutants, control (14/20)   15 of 20         18 of 20         15 of 20         19 of 20
 bench runs                 11               11               9                10
 bench run time, all runs   about 6.1 s      7.1 s            about 6.1 s      10.8 to 12.0 s
@@ -85,18 +85,30 @@ stuck at 1 in ``collect``                                   the burst length fro
                                                             next use. Only a stray scrub beat in IDLE,
                                                             which the sequencer contract forbids, moves
                                                             them.
-edac_top: ``xbar_arbiter.sv`` line 25, ``after_last[5]``    Not reached. It breaks the order between a far
-inverted in the east send arbiter                           push and a far pop of channel 2's read lane 0
-                                                            only in one pointer state. Neither the record
-                                                            runs, nor ``record_cross`` with host-in
-                                                            started after the record pops, nor the queue
-                                                            floods produced that coincidence.
 edac_top: ``ring_node.sv`` line 237, ``core_stage``         No effect at the ports. The ring side holds
 inverted as the load condition of ``reg_addr``,             address, data and direction stable from the
 ``reg_wdata`` and ``reg_write``                             request until the acknowledge, so the fields
                                                             loaded in any cycle before ``reg_access`` are
                                                             the same.
 =========================================================== ==============================================
+
+Cross-link sharing
+==================
+
+The east send arbiter's survivor (``xbar_arbiter.sv`` line 25, ``after_last[5]`` inverted) was not
+equivalent. The mutation changes only the rivalry of request 2 (channel 3's write lane 0) against
+request 5 (channel 2's read lane 0). After a pop's grant the two block each other, the sender offers a
+request that names no bank, and the cross link stalls for good. After a grant of push 2, 3 or 4 both
+can be granted in one cycle. No earlier run let channel 3's write lanes push far while channel 2's read
+lanes popped far.
+
+The run ``+test=link_share`` does exactly that. Channel 3 plays back 128 beats into channel 1's main
+queues, and channel 2 records 64 pairs from channel 0's, starting on empty queues. It checks that every
+beat and pair passes once, that at least half the pairs leave while the pushes run, and that the queues
+end empty. With the mutation applied by hand it fails (``61 payloads of queue 0 never left``), and the
+mutant check then caught 30 of 30 mutants, 19 of 20 of the control draw, in 477 s. The bound of half the
+pairs is our choice, looser than a strict round robin, and the same mutation in the west sender is
+outside the draw and is not exercised by this run.
 
 Findings
 ========

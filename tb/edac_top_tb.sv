@@ -56,6 +56,7 @@ module edac_top_tb;
         "playback":    test_playback();
         "record":      test_record();
         "record_cross": test_record(1'b1);
+        "link_share":  test_link_share();
         "overflow":    test_overflow();
         "queues":      test_queues();
         "ring":        test_ring();

@@ -452,6 +452,80 @@
     report_channels("record");
   endtask
 
+  // CROSS-LINK SHARING
+  // Channel 3 plays back into channel 1's main queues and channel 2 records from channel 0's, so the
+  // write lanes of channel 3 and the read lanes of channel 2 share the east sender. Record starts on
+  // empty queues, so its far pops meet the far pushes after every kind of grant.
+  task automatic test_link_share();
+    int beats;
+    int pairs;
+    int v;
+    int span;
+    int record_while_pushing;
+    beats = 128;
+    pairs = 64;
+
+    // both flows in the west half, host-out 0 off until they start
+    top_write('h54, 2);
+    for (int l = 0; l < 2; l++) begin
+      codec_write(3, 'h0c + l, main_default(1, l));
+      top_write('h10 + main_default(1, l), 6 + l);
+      codec_write(2, 'h0c + l, main_default(0, l));
+      top_write('h10 + main_default(0, l), 16);
+      top_write('h30 + main_default(0, l), 12 + l);
+    end
+    top_write('h50, main_default(1, 0));
+    top_write('h51, main_default(1, 1));
+    add_playback(3, beats, 30);
+    rate_tx = 100;
+    rate_host_in = 100;
+    rate_host_out[0] = 100;
+    playback_rate = 100;
+    codec_write(2, 'h00, 2);
+    wait_cycles(40);
+
+    // far pushes and far pops from here on
+    if (record_beats[2] != 0)
+      fail($sformatf("link_share: channel 2 sent %0d record beats from empty queues", record_beats[2]));
+    top_write('h54, 3);
+    for (int k = 0; k < pairs; k++) begin
+      v = k % enc_count;
+      add_host_in(0, main_default(0, 0), enc_payload[v][127:0]);
+      add_host_in(0, main_default(0, 1), enc_payload[v][255:128]);
+    end
+    @(posedge clk);
+    playback_start = 1'b1;
+    span = 0;
+    while (playback_sent[3] < playback_total[3] && span < 2000) begin
+      @(posedge clk);
+      span++;
+    end
+    record_while_pushing = record_beats[2];
+    wait_host_in(1000, "link_share");
+    for (int t = 0; t < 2000 && record_beats[2] < pairs; t++)
+      @(posedge clk);
+    wait_drained(main_queues(4'b1100), 2000, "link_share");
+    codec_write(2, 'h00, 0);
+
+    // every payload crossed once, and the pops had their turns during the pushes
+    $display("link_share: channel 3 played back %0d beats in %0d cycles, channel 2 recorded %0d pairs meanwhile",
+             playback_sent[3], span, record_while_pushing);
+    if (playback_sent[3] != beats)
+      fail($sformatf("link_share: channel 3 took %0d of %0d beats", playback_sent[3], beats));
+    if (record_beats[2] != pairs)
+      fail($sformatf("link_share: channel 2 sent %0d record beats, expected %0d", record_beats[2], pairs));
+    if (host_out_count[0] != 2 * beats)
+      fail($sformatf("link_share: host-out 0 gave %0d payloads, expected %0d", host_out_count[0], 2 * beats));
+    if (record_while_pushing < pairs / 2)
+      fail($sformatf("link_share: channel 2 recorded %0d pairs during %0d cycles of far pushes", record_while_pushing,
+                     span));
+    for (int l = 0; l < 2; l++) begin
+      reg_expect(0, 'ha0 + main_default(0, l), 0, "link_share LEVEL");
+      reg_expect(0, 'ha0 + main_default(1, l), 0, "link_share LEVEL");
+    end
+    report_channels("link_share");
+  endtask
+
   // STICKY OVERFLOW
   task automatic test_overflow();
     int slots;

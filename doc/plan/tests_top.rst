@@ -76,6 +76,12 @@ Plusargs                      What it checks                                    
                               host-in and every record pop crosses the link while scrub runs
                               in the own half. Host-in starts after record is enabled, so far
                               pushes and far pops meet at the send arbiters.
+``+test=link_share``          Channel 3 plays back 128 beats into channel 1's main queues while                       cross link
+                              channel 2 records 64 pairs from channel 0's, so channel 3's write
+                              lanes and channel 2's read lanes share the east sender, and record
+                              starts on empty queues. Every beat and pair must pass exactly once,
+                              at least half the pairs while the pushes run, and the four queues
+                              must end empty.
 ``+test=overflow``            Six f = 5 beats among 16 in channel 0's queues with host-out off.                       DR8, S5
                               FLAGS reads four indices and the sticky bit. Clearing the bit over
                               the ring changes no flag: the first ten payloads of each queue (up
