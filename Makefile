@@ -57,11 +57,15 @@ LIBS_rs_codec = $(STDCELL_SLOW_LIB)
 LEFS_rs_codec = $(STDCELL_LEF)
 BLACKBOXES_rs_codec =
 
-# The partition's slow view joins the top once the layout has written it.
-RS_CODEC_SLOW_LIB ?= $(wildcard $(ABSTRACT_DIR)/rs_codec_slow.lib)
-LIBS_edac_top = $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIB) $(RS_CODEC_SLOW_LIB)
+# The top is synthesized against the routed partition's slow view with the clock ideal. The view
+# on the built tree adds the partition's insertion delay to every output, which the top's tree
+# matches once it is built; read with ideal clocks, it made synthesis restructure the logic behind
+# the partition outputs, and that netlist placed 0.7 ns worse and overflowed seven times as much.
+RS_CODEC_SYNTH_LIB ?= $(BUILD)/rs_codec/abstract/rs_codec_slow_ideal.lib
+LIBS_edac_top = $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIB) $(RS_CODEC_SYNTH_LIB)
 LEFS_edac_top = $(STDCELL_LEF) $(SRAM_LEF)
 BLACKBOXES_edac_top = rs_codec
+SYNTH_INPUTS_edac_top = $(RS_CODEC_SYNTH_LIB)
 
 SYNTH_NETLIST_rs_codec := $(SYNTH_DIR)/rs_codec/synth.v
 SYNTH_NETLIST_edac_top := $(SYNTH_DIR)/edac_top/synth.v

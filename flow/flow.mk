@@ -108,14 +108,15 @@ $(eval $(call layout_level,rs_codec,))
 $(eval $(call layout_level,edac_top,$(ABSTRACT_FILES)))
 
 # Each timing view is written in a session with its corner alone, so that the fast view
-# does not take the slow corner's clock-to-output. The typical view is for sign-off alone.
+# does not take the slow corner's clock-to-output. The typical view is for sign-off alone, and
+# the slow view with the clock ideal for the top's synthesis.
 $(ABSTRACT_DIR)/rs_codec.lef: $(LAYOUT_BUILD)/rs_codec/$(ABSTRACT_FROM).odb flow/rs_codec/abstract.tcl
 	$(call run_stage,rs_codec,abstract,ABSTRACT_FROM=$(ABSTRACT_FROM) VIEW=lef,abstract_lef)
 
 $(ABSTRACT_DIR)/rs_codec_%.lib: $(LAYOUT_BUILD)/rs_codec/$(ABSTRACT_FROM).odb $(SDC_VIEWS) flow/rs_codec/abstract.tcl
 	$(call run_stage,rs_codec,abstract,ABSTRACT_FROM=$(ABSTRACT_FROM) VIEW=$* SDC_VIEWS=$(SDC_VIEWS),abstract_$*)
 
-rs_codec-abstract: $(ABSTRACT_FILES)
+rs_codec-abstract: $(ABSTRACT_FILES) $(ABSTRACT_DIR)/rs_codec_slow_ideal.lib
 
 # The top's congestion map: the placed top with the router's crowded gcells laid over it
 edac_top-congestion: $(LAYOUT_BUILD)/edac_top/4_groute.odb scripts/picture.tcl

@@ -10,16 +10,22 @@ if {$view eq "lef"} {
   read_db $build_dir/$::env(ABSTRACT_FROM).odb
   write_abstract_lef $abstract_dir/$design.lef
 } else {
-  foreach lib $corner_libs($view) {
+  set corner [lindex [split $view _] 0]
+  foreach lib $corner_libs($corner) {
     read_liberty $lib
   }
   read_db $build_dir/$::env(ABSTRACT_FROM).odb
 
-  # The arcs count the partition's own tree, so the views are written on the built tree and the
-  # extracted routes
-  set ::clock_tree_built 1
+  # The layout's views count the partition's own tree, so they are written on the built tree.
+  # The top's synthesis times with ideal clocks, and its tree is later balanced to the
+  # partitions' registers, so it reads a view with the clock ideal (slow_ideal).
+  if {$view ne "${corner}_ideal"} {
+    set ::clock_tree_built 1
+  }
   read_sdc $::env(SDC_VIEWS)
-  set_propagated_clock [all_clocks]
+  if {$view ne "${corner}_ideal"} {
+    set_propagated_clock [all_clocks]
+  }
   set_timing_context
   if {[file exists $build_dir/$::env(ABSTRACT_FROM).spef]} {
     read_spef $build_dir/$::env(ABSTRACT_FROM).spef
