@@ -4,7 +4,7 @@ SYNTH_THREADS ?= 4
 
 # $(1) build folder, $(2) level, $(3) parameter overrides
 define synthesis_rule
-$$(SYNTH_DIR)/$(1)/synth.v: $$(RTL_$(2)) $$(SDC_FUNC_$(2)) $$(SDC_BODY_$(2)) tools/synth_level.tcl tools/synth_summary.py
+$$(SYNTH_DIR)/$(1)/synth.v: $$(RTL_$(2)) $$(SDC_FUNC_$(2)) $$(SDC_BODY_$(2)) $$(SYNTH_INPUTS_$(2)) tools/synth_level.tcl tools/synth_summary.py
 	@mkdir -p $$(@D)
 	@echo "synthesis of $(1): log in $$(@D)/synth.log"
 	@SYNTH_TOP=$(2) SYNTH_OUT=$$(@D) SYNTH_THREADS=$$(SYNTH_THREADS) \
@@ -30,7 +30,7 @@ EQCHECK_THREADS ?= 4
 EQCHECK_WALL_S ?= 3600
 EQCHECK_DIR = $(BUILD)/eqcheck
 equivalence_netlist = $(or $(FINAL_NETLIST_$(1)),$(SYNTH_NETLIST_$(1)))
-equivalence_libs = $(filter-out $(RS_CODEC_SLOW_LIB),$(LIBS_$(1)))
+equivalence_libs = $(filter-out $(RS_CODEC_SYNTH_LIB),$(LIBS_$(1)))
 
 .PHONY: eqcheck
 eqcheck: $(addprefix eqcheck-,$(LEVELS))
