@@ -238,7 +238,8 @@ if {$level eq "edac_top"} {
   verdict macro_orientation [expr {[llength $wrong] == 0}] \
     [expr {[llength $wrong] == 0 ? "[llength $codec_boxes] partitions R0, [llength $sram_boxes] SRAMs facing their channels" : [lrange $wrong 0 3]}]
 
-  # Plain channels between partitions, and no cell in them or under a partition
+  # Plain channels between partitions, and no cell in them. The rows under the partitions hold
+  # the port buffers.
   set codec_boxes [lsort -real -index 0 $codec_boxes]
   set keepouts {}
   set widths {}
@@ -246,11 +247,9 @@ if {$level eq "edac_top"} {
     set left [lindex $codec_boxes $channel 2]
     set right [lindex $codec_boxes [expr {$channel + 1}] 0]
     lappend widths [expr {$right - $left}]
-    lappend keepouts [list $left 0 $right [lindex $codec_boxes $channel 3]]
+    lappend keepouts [list $left [lindex $codec_boxes $channel 1] $right [lindex $codec_boxes $channel 3]]
   }
   verdict plain_channel_width [expr {[tcl::mathfunc::max 0 {*}$widths] <= 30.0}] "[join $widths { and }] um, at most 30"
-  lassign [box_um [$block getDieArea]] dx1 dy1 dx2 dy2
-  lappend keepouts [list $dx1 $dy1 $dx2 $codec_y]
   set intruders {}
   foreach inst [core_insts] {
     lassign [box_um [$inst getBBox]] x1 y1 x2 y2
@@ -268,7 +267,7 @@ if {$level eq "edac_top"} {
     }
   }
   verdict keepouts [expr {[llength $intruders] == 0}] \
-    [expr {[llength $intruders] == 0 ? "plain channels, partition feet and SRAM halos free" : "[llength $intruders] cells, such as [lindex $intruders 0]"}]
+    [expr {[llength $intruders] == 0 ? "plain channels and SRAM halos free" : "[llength $intruders] cells, such as [lindex $intruders 0]"}]
 }
 
 # SCAN CHAINS

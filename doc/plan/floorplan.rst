@@ -71,7 +71,7 @@ buffers). The channels are 136.80 um wide. Banks stand 8 um apart, back to back,
 
 The even banks stand in the west half from the west edge of the core (bank 0 westmost), the odd banks in
 the east half from its east edge (bank 1 eastmost), so banks 8 and 9 face each other across the centre
-bay. The bay is what the two halves leave of the core width (132.80 um). It opens onto the corridor and
+bay. The bay is what the two halves leave of the core width (171.12 um). It opens onto the corridor and
 carries the test pins from the north edge.
 
 Corridor
@@ -83,7 +83,19 @@ streams' port wires, which take most of its vertical tracks, so it holds only th
 corridor is at least the 174 um that the cross link of 540 wires needs on 65% of the Metal3 and Metal5
 tracks at the centre, and tall enough that the rows outside the channels and the spine hold the top's
 cells with scan flops, less the pin registers (162,570 um2), with 17.5% of growth at 68%. The flow
-rounds this up to whole rows, which gives 574.56 um.
+rounds this up to whole rows, which gives 529.20 um.
+
+Port buffers
+============
+
+Every device and ring port gets its own buffer, so the partitions' pins never meet the package
+directly. The channel pins stand straight below their partition pins, 699 of them along each
+partition's 905.28 um edge, which is about two rows of ``sg13g2_buf_2``. The partition row therefore
+stands on a foot of five rows, which leaves room for hold buffers and for the router's detours between
+the pins and the buffers. The ring ports sit level with the ring pins of ``u_codec0`` and
+``u_codec3``, and a strip of 20 um beside each outer partition holds their buffers. The scan and test
+ports on the north edge are buffered where they enter, and repair may then buffer their long wires to
+the partitions.
 
 Die
 ===
@@ -93,17 +105,19 @@ From the south edge up:
 =================================== ===============
 Item                                Height, um
 =================================== ===============
-partition foot                      6.00
+partition foot (5 rows and halo)    26.88
 partition                           1353.24
-corridor                            574.56
+corridor                            529.20
 SRAM columns                        784.48
 north margin                        8.00
-die (rounded to 0.42 um)            2726.22
+die (rounded to 0.42 um)            2701.86
 =================================== ===============
 
-The die width stays 3950 um: the partition row is 3930.72 um (4 x 905.28 + 2 x 29.76 + 250.08), and
-the field is 10 banks of 374.36 um, 8 gaps of 8 um and the 132.80 um bay within the core's 3940.40 um.
-The outline is 3950 x 2726.22 um, 10.77 mm2 at 1.45:1.
+The corridor is 45 um lower than it was without the foot and the strips, because their rows now count
+towards the top's cells. The die width is the partition row of 3930.72 um (4 x 905.28 + 2 x 29.76 +
+250.08) with a strip and a halo at each end and the core margin, 3988.32 um. The field is 10 banks of
+374.36 um, 8 gaps of 8 um and the 171.12 um bay within the core's 3978.72 um. The outline is
+3988.32 x 2701.86 um, 10.78 mm2 at 1.48:1.
 
 This misses the requirements' outline of under 7 mm2 at about 2.2:1. The two-lane partition alone is
 1.22 mm2, so the row of four takes 5.3 mm2 with the spine before any of the top is placed, and the

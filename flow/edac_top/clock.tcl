@@ -82,7 +82,7 @@ detailed_placement
 # TIMING REPAIR
 hold_enable_tree $scan_enable_port 1
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin $port_hold_margin
 hold_enable_tree $scan_enable_port 0
 detailed_placement
 check_placement -verbose

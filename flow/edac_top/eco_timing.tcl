@@ -16,5 +16,5 @@ foreach {corner factor} {slow 1.12 fast 0.88} {
 repair_design
 hold_enable_tree $scan_enable_port 1
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin $port_hold_margin
 hold_enable_tree $scan_enable_port 0

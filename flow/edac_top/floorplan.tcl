@@ -25,6 +25,7 @@ set sram_width [ord::dbu_to_microns [$sram_cell getWidth]]
 set sram_height [ord::dbu_to_microns [$sram_cell getHeight]]
 
 set row_width [expr {4 * $codec_width + 2 * $plain_channel + $spine_width}]
+set die_width [expr {ceil(($row_width + 2 * ($core_inset_x + $side_strip + $macro_halo)) / $site_width) * $site_width}]
 set row_x [snap [expr {($die_width - $row_width) / 2}] $site_width]
 
 # BANK COLUMNS

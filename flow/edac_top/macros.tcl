@@ -43,14 +43,14 @@ if {$placed_srams != 20} {
 }
 
 # KEEP-OUTS
-# No rows under or beside a macro, and no cells in the plain channels or under the partitions
+# No rows under or beside a macro, and no cells in the plain channels. The rows under the
+# partitions stay for the port buffers.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 foreach channel {0 2} {
   set left [expr {[lindex $codec_x $channel] + $codec_width}]
   set right [lindex $codec_x [expr {$channel + 1}]]
-  odb::dbBlockage_create $block [um $left] 0 [um $right] [um [expr {$codec_y + $codec_height}]]
+  odb::dbBlockage_create $block [um $left] [um $codec_y] [um $right] [um [expr {$codec_y + $codec_height}]]
 }
-odb::dbBlockage_create $block 0 0 [um $die_width] [um $codec_y]
 
 # The bank channels are kept for the registers at the SRAM pins, which are placed ahead of the
 # placer, and for buffers. Logic placed there would bring its nets through the channel mouth.

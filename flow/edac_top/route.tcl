@@ -29,7 +29,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
     estimate_parasitics -global_routing
     hold_enable_tree $scan_enable_port 1
     repair_timing -setup -setup_margin $route_setup_margin
-    repair_timing -hold -hold_margin $hold_margin
+    repair_hold $hold_margin $port_hold_margin
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $build_dir/reports/congestion.rpt

@@ -6,10 +6,8 @@ foreach corner $corners {
 }
 
 # OUTLINE
-# The die is as wide as the partition row, and as tall as the partition row, the corridor and the
-# SRAM columns stacked from the south edge
-set die_width       3950.0
-set codec_y         6.0
+# The die is as wide as the partition row with a strip of rows at each end, and as tall as the
+# partition row, the corridor and the SRAM columns stacked from the south edge
 set plain_channel   29.76   ;# codec0 to codec1 and codec2 to codec3, no wider than 30 um
 set spine_width     250.08  ;# codec1 to codec2
 set corridor_min    174.0   ;# cross link of 540 wires on 65% of the Metal3 and Metal5 tracks
@@ -19,6 +17,15 @@ set target_util     0.68   ;# of the rows left beside the macros, after routing
 set growth          0.175
 set core_inset_x    4.80
 set core_inset_y    3.78
+
+# PORT BUFFERS
+# Rows under the partitions and beside the outer two hold the buffers of the channel and ring ports.
+# A partition has 699 channel pins along its 905 um edge, about two rows of sg13g2_buf_2, so five
+# rows leave room for hold buffers and the router's detours.
+set foot_rows       5
+set side_strip      20.0
+set macro_halo      4.0
+set codec_y [expr {ceil(($core_inset_y + $foot_rows * $row_height + $macro_halo) / $track_pitch_y) * $track_pitch_y}]
 
 # BANK CHANNELS
 # Each bank stands as two upright SRAMs whose pin edges face a channel between them. The channel
@@ -39,7 +46,6 @@ set route_adjust(Metal3) 0.3
 # The west SRAM of a bank faces east and the east SRAM faces west
 set sram_halves {*u_low *u_high}
 set sram_orient {R90 R270}
-set macro_halo  4.0
 
 # PINS
 set south_layers {Metal2 Metal4}
@@ -80,5 +86,6 @@ set guide_limit      0.70   ;# a unit fuller than this in its guide is left free
 # TIMING REPAIR
 # Hold into the SRAMs needs more than the kit's models show at the fast corner
 set hold_margin 0.1
+set port_hold_margin 0.03   ;# device and ring ports, whose paths to the partitions carry no SRAM
 set route_setup_margin 0.1
 set eco_setup_margin   0.2

@@ -184,7 +184,6 @@ proc unrouted_nets {} {
 # (scan and test inputs in func), so those get one each here.
 proc buffer_io {buffer_name clock_ports} {
   buffer_ports -inputs -outputs -buffer_cell $buffer_name
-  remove_block_port_buffers
   foreach bterm [[ord::get_db_block] getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} {
       continue
@@ -197,60 +196,65 @@ proc buffer_io {buffer_name clock_ports} {
     if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
       continue
     }
-    if {[lsearch -exact [lmap load $loads {[[$load getInst] getMaster] isBlock}] 1] >= 0} {
-      continue
-    }
     insert_buffer -buffer_cell $buffer_name -net [$net getName] -buffer_name input_buffer -net_name input_buffer
   }
 }
 
-# A port wired straight to a hardened block's pin keeps that block's own port buffer. Its wire runs
-# under the block, where no row could hold another buffer.
-proc remove_block_port_buffers {} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getITermCount] != 1} {
-      continue
-    }
-    set buffer [[lindex [$net getITerms] 0] getInst]
-    if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
-      continue
-    }
-    foreach iterm [$buffer getITerms] {
-      set other [$iterm getNet]
-      if {$other eq "NULL" || $other eq $net || [$other getSigType] ne "SIGNAL"} {
-        continue
-      }
-      foreach pin [$other getITerms] {
-        if {[[[$pin getInst] getMaster] isBlock]} {
-          lappend names [$buffer getName]
-          break
-        }
-      }
-    }
-  }
-  set names [lsort -unique $names]
-  puts "port buffers: [llength $names] removed beside hardened blocks"
-  if {[llength $names] > 0} {
-    remove_buffers {*}$names
-  }
-}
-
-# Wires from a port to hardened blocks' pins alone run under the block, where no row can hold a
-# repair or hold cell, so repair leaves them alone
-proc hold_block_port_nets {} {
-  set count 0
-  foreach bterm [[ord::get_db_block] getBTerms] {
+# Port paths that run through buffers and delay cells straight to a hardened block's pin, held
+# from repair or released again
+proc hold_port_buffers {value} {
+  set block [ord::get_db_block]
+  set held 0
+  foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
       continue
     }
-    set iterms [$net getITerms]
-    if {[llength $iterms] > 0 && [lsearch -exact [lmap iterm $iterms {[[$iterm getInst] getMaster] isBlock}] 0] < 0} {
-      $net setDoNotTouch 1
-      incr count
+    set nets [list $net]
+    set insts {}
+    set reaches_block 0
+    set other_load 0
+    for {set i 0} {$i < [llength $nets] && $i < 16} {incr i} {
+      set current [lindex $nets $i]
+      foreach iterm [$current getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+          set reaches_block 1
+          continue
+        }
+        if {[lsearch -exact $insts $inst] >= 0} {
+          continue
+        }
+        if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+          set other_load 1
+          continue
+        }
+        lappend insts $inst
+        foreach pin [$inst getITerms] {
+          set pin_net [$pin getNet]
+          if {[[$pin getMTerm] getSigType] eq "SIGNAL" && $pin_net ne "NULL" && [lsearch -exact $nets $pin_net] < 0} {
+            lappend nets $pin_net
+          }
+        }
+      }
     }
+    if {!$reaches_block || $other_load} {
+      continue
+    }
+    foreach item [concat $nets $insts] {
+      $item setDoNotTouch $value
+    }
+    incr held
   }
-  puts "port nets at hardened blocks held: $count"
+  puts "port paths to hardened blocks [expr {$value ? {held} : {released}}]: $held"
+}
+
+# Hold repair with the level's margin everywhere but on the port paths to hardened blocks, which
+# take a margin of their own. Those paths meet hold by little, and the full margin would put a
+# delay cell on every one of them.
+proc repair_hold {margin port_margin} {
+  hold_port_buffers 1
+  repair_timing -hold -hold_margin $margin
+  hold_port_buffers 0
+  repair_timing -hold -hold_margin $port_margin
 }
