@@ -82,9 +82,9 @@ clean-synth:
 
 # The equivalence check takes the last netlist of the layout flow
 FINAL_STAGE_rs_codec = $(BUILD)/rs_codec/final.odb
-FINAL_STAGE_edac_top = $(BUILD)/edac_top/4_groute.odb
+FINAL_STAGE_edac_top = $(BUILD)/edac_top/final.odb
 FINAL_NETLIST_rs_codec = $(BUILD)/rs_codec/final.v
-FINAL_NETLIST_edac_top = $(BUILD)/edac_top/4_groute.v
+FINAL_NETLIST_edac_top = $(BUILD)/edac_top/final.v
 
 include tools/tools.mk
 -include tools/pnr.mk
@@ -115,7 +115,7 @@ ci-function:
 
 ci-latency: latency
 
-ci-layout: rs_codec-place rs_codec-final rs_codec-abstract edac_top-place edac_top-groute edac_top-congestion
+ci-layout: rs_codec-place rs_codec-final rs_codec-abstract edac_top-place edac_top-groute edac_top-congestion edac_top-final
 
 ci-early: ci-layout
 	$(SIGNOFF) run signoff/rs_codec.toml --early $(BUILD)/rs_codec/2_place.def --out $(CI_DIR)/rs_codec_early
@@ -127,7 +127,9 @@ ci-checks: ci-layout
 	python3 scripts/check_stage.py rs_codec $(BUILD)/rs_codec/reports/final.rpt signoff/pending
 	python3 scripts/check_stage.py edac_top $(BUILD)/edac_top/reports/2_place.rpt signoff/pending
 	python3 scripts/check_stage.py edac_top $(BUILD)/edac_top/reports/4_groute.rpt signoff/pending
-	$(MAKE) rs_codec-check edac_top-check CHECK_DEF_edac_top=$(BUILD)/edac_top/2_place.def
+	python3 scripts/check_stage.py edac_top $(BUILD)/edac_top/reports/5_route.rpt signoff/pending
+	python3 scripts/check_stage.py edac_top $(BUILD)/edac_top/reports/final.rpt signoff/pending
+	$(MAKE) rs_codec-check edac_top-check
 
 # The scan flush runs on the last netlist of each level, the reset check on the RTL
 ci-simulation: ci-layout
