@@ -71,7 +71,9 @@
 
   // Both resets from the start, released apart
   // Both resets start high, so that every asynchronous reset sees a falling edge whatever the
-  // simulator's initial values
+  // simulator's initial values. A reset synchronizer whose output starts low sees no edge, so the
+  // logic behind it is cleared only at its first clock edge, and the ports are judged from the
+  // falling edge after it.
   task automatic power_on_reset();
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
@@ -79,7 +81,21 @@
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     #1;
-    ports_checked = 1'b1;
+    fork
+      begin
+        fork
+          begin
+            @(posedge clk);
+            @(negedge clk);
+          end
+          begin
+            @(posedge ring_clk);
+            @(negedge ring_clk);
+          end
+        join
+        ports_checked = 1'b1;
+      end
+    join_none
     #(300.0 + real'($urandom_range(40)));
     ring_rst_n = 1'b1;
     #(real'($urandom_range(50)));
