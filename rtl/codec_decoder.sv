@@ -29,9 +29,11 @@ module codec_decoder #(
   // CLOCK GATE
   logic gated_clk;
 
+  // The gate is open in reset, so that every gated register is cleared by the first clock edge even
+  // where simulation gives the reset no falling edge
   clock_gate u_clock_gate (
     .clk       (clk),
-    .enable    (advance),
+    .enable    (advance || !rst_n),
     .test_mode (test_mode),
     .gated_clk (gated_clk)
   );
