@@ -17,7 +17,7 @@
 
   // Collect packets from ring_out
   always @(posedge ring_clk) begin
-    if (ring_out_frame === 1'b1) begin
+    if (ring_out_frame === 1'b1 && ports_checked) begin
       ring_collect[ring_collected] <= ring_out_data;
       if (ring_collected == 3) begin
         ring_reply[ring_reply_count % 16] <= {ring_out_data, ring_collect[2], ring_collect[1], ring_collect[0]};
