@@ -20,7 +20,8 @@ CHECK_DEF_edac_top ?= $(LAYOUT_BUILD)/edac_top/final.def
 ECO_FROM   ?= 5_route
 ECO_SCRIPT ?=
 ECO_SCRIPT_edac_top ?= flow/edac_top/eco_timing.tcl
-FINAL_FROM_rs_codec ?= 5_route
+ECO_SCRIPT_rs_codec ?= flow/rs_codec/eco_timing.tcl
+FINAL_FROM_rs_codec ?= 6_eco
 FINAL_FROM_edac_top ?= 6_eco
 
 # Stage of the partition that its abstract and timing views come from

@@ -15,6 +15,7 @@ save_stage final
 
 # EXTRACTED TIMING
 define_process_corner -ext_model_index 0 typical
+set_cut_resistance
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
 read_spef $build_dir/final.spef

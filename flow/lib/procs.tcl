@@ -258,3 +258,22 @@ proc repair_hold {margin port_margin} {
   hold_port_buffers 0
   repair_timing -hold -hold_margin $port_margin
 }
+
+# The database leaves the cut layers without resistance, so extraction leaves out the vias. The
+# technology LEF gives each cut layer's resistance, which sign-off's extraction counts.
+proc set_cut_resistance {} {
+  set stream [open $::tech_lef r]
+  set text [read $stream]
+  close $stream
+  set count 0
+  foreach {all name body} [regexp -all -inline {\nLAYER (\S+)\s+TYPE\s+CUT ;(.*?)\nEND \1} $text] {
+    if {[regexp {RESISTANCE ([0-9.]+) ;} $body -> ohms]} {
+      [[ord::get_db_tech] findLayer $name] setResistance $ohms
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "set_cut_resistance: no cut layer resistance in $::tech_lef"
+  }
+  puts "extraction: resistance of $count cut layers from the technology LEF"
+}
