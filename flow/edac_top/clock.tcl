@@ -81,7 +81,7 @@ detailed_placement
 
 # TIMING REPAIR
 hold_enable_tree $scan_enable_port 1
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 repair_hold $hold_margin $port_hold_margin
 hold_enable_tree $scan_enable_port 0
 detailed_placement

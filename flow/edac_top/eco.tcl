@@ -12,42 +12,50 @@ foreach layer [array names route_adjust] {
 set block [ord::get_db_block]
 remove_fillers
 
-# EDITS
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
-global_route -start_incremental
-source $::env(ECO_SCRIPT)
-
-# LEGALIZE
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
+# ROUNDS
+# Each round edits, legalizes and routes the changed nets again. The nets that a round routes again
+# come out longer than the extraction that its edits were judged on, so a second round repairs
+# what the first one left.
+set eco_rounds 2
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  puts "eco: round $round of $eco_rounds"
+  # EDITS
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
   }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && [[$inst getMaster] getType] eq "CORE"} {
-    $inst setPlacementStatus PLACED
-  }
-}
+  global_route -start_incremental
+  source $::env(ECO_SCRIPT)
 
-# Wires of every net at a changed cell are routed again
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+  # LEGALIZE
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
     }
   }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && [[$inst getMaster] getType] eq "CORE"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+
+  # Wires of every net at a changed cell are routed again
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/reports/eco_drc.rpt
 }
-global_route -end_incremental
-detailed_route -output_drc $build_dir/reports/eco_drc.rpt
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

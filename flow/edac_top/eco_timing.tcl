@@ -5,16 +5,21 @@ source $::env(FLOW_DIR)/edac_top/scan.tcl
 # The wires from the corridor into the bank channels are slower once extracted than either estimate
 # shows, so design rules and timing are repaired once more on the extracted routes. Sign-off times
 # the slow corner with 1.12 times the extracted capacitance and the fast corner with 0.88 times it,
-# and so does this repair.
-define_process_corner -ext_model_index 0 typical
+# and so does this repair. The wires that the ECO routes again come out longer than before, so
+# repair keeps margins on slew, capacitance and setup. Buffer removal is off, since it took out
+# port buffers and the buffers at partition outputs.
+if {$round == 1} {
+  define_process_corner -ext_model_index 0 typical
+}
+set_cut_resistance
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/5_route.spef
 foreach {corner factor} {slow 1.12 fast 0.88} {
   exec python3 scripts/scale_spef.py $build_dir/5_route.spef $build_dir/5_route_$corner.spef --factor $factor
   read_spef -corner $corner $build_dir/5_route_$corner.spef
 }
-repair_design
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 hold_enable_tree $scan_enable_port 1
-repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
 repair_hold $hold_margin $port_hold_margin
 hold_enable_tree $scan_enable_port 0

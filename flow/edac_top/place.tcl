@@ -117,7 +117,8 @@ detailed_placement
 # TIMING REPAIR
 # Sizing and buffering of the long wires between the corridor and the bank field
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $place_setup_margin
+# Repair removes no buffers at the top, since removal took out port buffers
+repair_timing -setup -setup_margin $place_setup_margin -skip_buffer_removal
 hold_enable_tree $scan_enable_port 0
 detailed_placement
 check_placement -verbose

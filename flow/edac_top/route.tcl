@@ -14,6 +14,61 @@ foreach layer [array names route_adjust] {
 
 if {$::env(ROUTE_STEP) eq "global"} {
 
+  # DIODES AT THE PARTITION INPUTS
+  # The partitions' pins carry the antenna figures of their inner wires, which sign-off adds to the
+  # top's wires and the router's own check leaves out. Every input outside the device ports, whose
+  # wires from the port buffers are short, gets a diode beside its pin.
+  set block [ord::get_db_block]
+  set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+  set diode_width [$diode_master getWidth]
+  set diodes 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $codec_master} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set name [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [string match ch_* $name] || $name in {clk ring_clk}} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      if {[$pin yMax] >= [$box yMax] - [um 1]} {
+        set y [expr {[$box yMax] + [um $macro_halo]}]
+      } elseif {[$pin yMin] <= [$box yMin] + [um 1]} {
+        set y [expr {[$box yMin] - [um [expr {$macro_halo + $row_height}]]}]
+      } elseif {[$pin xMin] <= [$box xMin] + [um 1]} {
+        set x [expr {[$box xMin] - [um $macro_halo] - $diode_width}]
+      } else {
+        set x [expr {[$box xMax] + [um $macro_halo]}]
+      }
+      set diode [odb::dbInst_create $block $diode_master partition_diode_$diodes]
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect $net
+      incr diodes
+    }
+  }
+  puts "antennas: $diodes diodes at partition inputs"
+  global_connect
+
+  # Only the diodes move into free sites, since legalizing around them had moved the corridor's
+  # cells by up to tens of microns (setup -2.0 ns at global route)
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match partition_diode_* [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
   # GLOBAL ROUTE
   global_route -congestion_report_file $build_dir/reports/congestion.rpt -allow_congestion -verbose
 
@@ -28,7 +83,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
     global_route -end_incremental -congestion_report_file $build_dir/reports/congestion.rpt
     estimate_parasitics -global_routing
     hold_enable_tree $scan_enable_port 1
-    repair_timing -setup -setup_margin $route_setup_margin
+    repair_timing -setup -setup_margin $route_setup_margin -skip_buffer_removal
     repair_hold $hold_margin $port_hold_margin
     global_route -start_incremental
     detailed_placement
@@ -37,8 +92,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
   }
 
   # ANTENNAS
-  # The partitions' abstract carries no antenna figures, and the spine's port wires are long, so
-  # diodes go in ahead of detailed routing
+  # The spine's port wires are long, so diodes go in ahead of detailed routing
   repair_antennas sg13g2_antennanp -ratio_margin 30
   global_route -start_incremental
   detailed_placement

@@ -88,4 +88,6 @@ set guide_limit      0.70   ;# a unit fuller than this in its guide is left free
 set hold_margin 0.1
 set port_hold_margin 0.03   ;# device and ring ports, whose paths to the partitions carry no SRAM
 set route_setup_margin 0.1
-set eco_setup_margin   0.2
+set eco_setup_margin   0.3
+set eco_slew_margin    10    ;# percent
+set eco_cap_margin     15    ;# percent
