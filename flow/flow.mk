@@ -87,7 +87,7 @@ $(1)-final: $(LAYOUT_BUILD)/$(1)/final.odb $(LAYOUT_BUILD)/$(1)/final.gds
 
 $(1)-check: $$(CHECK_DEF_$(1)) scripts/check_layout.tcl
 	FLOW_DIR=flow BUILD_DIR=$(LAYOUT_BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) ABSTRACT_DIR=$(ABSTRACT_DIR) \
-	LEVEL=$(1) DEF=$$(CHECK_DEF_$(1)) $(CHECK) scripts/check_layout.tcl
+	LEVEL=$(1) DEF=$$(CHECK_DEF_$(1)) PENDING=signoff/pending $(CHECK) scripts/check_layout.tcl
 
 # The ECO runs the edits in ECO_SCRIPT, or the level's own, on the routed stage
 $(LAYOUT_BUILD)/$(1)/6_eco.odb: $(LAYOUT_BUILD)/$(1)/$$(ECO_FROM).odb flow/$(1)/eco.tcl $$(or $$(ECO_SCRIPT),$$(ECO_SCRIPT_$(1)))

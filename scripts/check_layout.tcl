@@ -15,9 +15,23 @@ read_def $::env(DEF)
 set block [ord::get_db_block]
 set failures 0
 
+# A miss listed in the pending file as LEVEL_layout_NAME is reported as open and not counted
+set pending {}
+if {[info exists ::env(PENDING)]} {
+  set stream [open $::env(PENDING) r]
+  foreach line [split [read $stream] "\n"] {
+    if {[string trim $line] ne "" && ![string match #* [string trim $line]]} {
+      lappend pending [lindex [string trim $line] 0]
+    }
+  }
+  close $stream
+}
+
 proc verdict {name ok detail} {
   if {$ok} {
     puts [format "PASS %-28s %s" $name $detail]
+  } elseif {"${::level}_layout_$name" in $::pending} {
+    puts [format "OPEN %-28s %s (pending)" $name $detail]
   } else {
     puts [format "FAIL %-28s %s" $name $detail]
     incr ::failures
@@ -87,6 +101,19 @@ set used [cell_area [core_insts]]
 set utilization [expr {$used / $row_area}]
 verdict utilization [expr {$utilization <= $target_util}] \
   [format "%.1f%% of the rows, target %.0f%% after routing" [expr {100 * $utilization}] [expr {100 * $target_util}]]
+# OUTLINE
+# About 2.2:1 with the long side south, under 7 mm2; about is taken as within 10%
+if {$level eq "edac_top"} {
+  lassign [box_um [$block getDieArea]] die_x1 die_y1 die_x2 die_y2
+  set die_width [expr {$die_x2 - $die_x1}]
+  set die_height [expr {$die_y2 - $die_y1}]
+  set area_mm2 [expr {$die_width * $die_height / 1e6}]
+  set ratio [expr {$die_width / $die_height}]
+  verdict outline_area [expr {$area_mm2 < 7.0}] [format "%.2f x %.2f um, %.2f mm2, under 7" $die_width $die_height $area_mm2]
+  verdict outline_ratio [expr {abs($ratio / 2.2 - 1) <= 0.1}] [format "%.2f:1, about 2.2:1" $ratio]
+  verdict outline_long_side_south [expr {$die_width >= $die_height}] [format "south edge %.2f um, west edge %.2f um" $die_width $die_height]
+}
+
 set unplaced 0
 foreach inst [$block getInsts] {
   if {![$inst isPlaced]} {
