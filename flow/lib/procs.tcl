@@ -266,10 +266,18 @@ proc set_cut_resistance {} {
   set text [read $stream]
   close $stream
   set count 0
-  foreach {all name body} [regexp -all -inline {\nLAYER (\S+)\s+TYPE\s+CUT ;(.*?)\nEND \1} $text] {
-    if {[regexp {RESISTANCE ([0-9.]+) ;} $body -> ohms]} {
-      [[ord::get_db_tech] findLayer $name] setResistance $ohms
+  set layer ""
+  set cut 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^LAYER\s+(\S+)} $line -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {[regexp {^\s+TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^\s+RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+      [[ord::get_db_tech] findLayer $layer] setResistance $ohms
       incr count
+      set cut 0
     }
   }
   if {$count == 0} {
