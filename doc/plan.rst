@@ -120,3 +120,25 @@ Verification
 .. include:: plan/tests_partition.rst
 
 .. include:: plan/tests_top.rst
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 6ce3bf0, whose last change keeps the decoder's clock gate open in reset
+(gate-level runs of the top, ``runs/top_port_buffers.rst``). A later RTL change needs a reason from a
+report, a review or a failing test, given in its commit message.
+
+The outline frozen with it:
+
+=============================== =========================================
+Figure                          Value
+=============================== =========================================
+die                             3988.32 x 2701.86 um
+core                            3978.72 x 2694.30 um (inset 4.80 x 3.78 um)
+area                            10.78 mm2
+ratio                           1.48:1, long side south
+partition                       905.28 x 1353.24 um, four in a row, R0
+=============================== =========================================
+
+The outline misses the requirements' 7 mm2 and 2.2:1 (section Die). The layout check holds it to both
+as open items.

@@ -71,3 +71,26 @@ so the top's grid adds to it.
 Rebuilding the chain at the same thread count gave the same ``final.def`` and ``final.v`` (equal SHA-256),
 also in CI on a clean clone of 1f351e5. On that commit, with the benches that reach the coverage bar, a
 second full run gave SIGNOFF PASS again (28 passed, the same figures in ``runs/signoff.csv``, 16 minutes).
+
+Run at the RTL freeze
+=====================
+
+The decoder's clock gate now stays open in reset (commit 6ce3bf0), the flow counts via resistance in
+extraction, and an ECO stage repairs hold on the extracted routes, since the first run after the RTL
+change missed hold by 0.016 ns (``ch_rx_scrub`` to ``u_decoder.u_rx.beat_scrub``). The full run on the
+clean build of commit 28cacb6 (6 jobs, 19 minutes) ended::
+
+    SIGNOFF PASS rs_codec: 27 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults, record
+
+============================== ==============================
+Figure                         Value
+============================== ==============================
+setup slack, slow corner       +0.252 ns (func)
+hold slack, fast corner        +0.005 ns (shift), +0.017 ns (func)
+static IR drop                 0.08% (0.96 mV)
+power                          60.2 mW on the workload run
+cell area, utilization         818,264 um2, 67.9% of the rows
+============================== ==============================
+
+The mutant check left the two control survivors of ``runs/coverage.rst``, and the RTL check again rests
+434 of 17,872 compare points on random simulation.

@@ -26,3 +26,10 @@ columns-3,fa182d6,edac_top,global route,,,,,,17929,,working tree; channels 136.8
 route-4,b5186a3,edac_top,detailed route,93277,1796866,0.047,0.000,0.057,40170,1,first routed top; extracted figures after fill; global route from the tree
 route-5,8206589,edac_top,final,274717,1906530,0.287,0.000,0.036,19950,0,extracted figures after the ECO; overflow at global route
 flat-3,8206589,both,flat timing,,,0.261,0.000,0.030,,,func slow setup and func fast hold; shift slow +4.274 ns
+synth-ideal-1,94dd64a,edac_top,global route,98507,1830196,-0.095,-0.095,-0.229,27464,,working tree; top synthesized against the partition's ideal-clock view; floorplan of 94dd64a
+synth-tree-1,94dd64a,edac_top,global route,100693,1873007,-0.724,-41.819,-0.244,187501,,clean build of 94dd64a; top synthesized against the partition's built-tree view
+foot-1,94dd64a,edac_top,detailed route,,,,,,20644,,working tree; five foot rows with port buffers left to the legalizer; router not converging (400k markers); stopped
+foot-4,94dd64a,edac_top,final,268206,1939358,0.324,0.000,0.111,34029,0,working tree; buffers over their pins; foot kept from global placement; same final DEF as c5fef23
+final-6,41a1693,rs_codec,final,,818666,0.373,0.000,0.036,1050,0,clean build; partition ECO for hold; extraction with via resistance
+final-7,41a1693,edac_top,final,,1944991,0.286,0.000,0.113,43619,0,clean build; 1152 diodes at partition inputs; two ECO rounds; extraction with via resistance
+flat-4,41a1693,both,flat timing,,,0.306,0.000,0.106,,,func slow setup and func fast hold; shift slow +4.369 ns and fast +0.106 ns

@@ -163,10 +163,7 @@ trace followed at most 64 nets of a buffer tree, which the repaired top exceeds 
 Clean build
 ===========
 
-A clean build of commit 4e696ed did not reproduce the routed top. The top's synthesis reads the
-partition's slow timing view, and the build above had synthesized the top (65,026 cells) before the
-views were written on the built tree. The clean build synthesized it against the final views (64,849
-cells) and then placed it worse: setup -0.459 ns after the tree, -0.724 ns and an overflow of 187,501
-at global route, and a detailed route that still had 1.28 million markers after eleven minutes, when we
-stopped it. The cause is not yet understood. CI takes the top through global route only, and the
-figures above come from the build of 8206589 with the earlier synthesis.
+A clean build of commit 4e696ed did not reproduce the routed top: it overflowed by 187,501 at global
+route and its detailed route did not converge. The cause was the top's synthesis against the
+partition's views on the built tree, and the fix is in ``runs/top_port_buffers.rst``, which also covers
+the port buffers and the top's next sign-off run.
