@@ -33,3 +33,6 @@ foot-4,94dd64a,edac_top,final,268206,1939358,0.324,0.000,0.111,34029,0,working t
 final-6,41a1693,rs_codec,final,,818666,0.373,0.000,0.036,1050,0,clean build; partition ECO for hold; extraction with via resistance
 final-7,41a1693,edac_top,final,,1944991,0.286,0.000,0.113,43619,0,clean build; 1152 diodes at partition inputs; two ECO rounds; extraction with via resistance
 flat-4,41a1693,both,flat timing,,,0.306,0.000,0.106,,,func slow setup and func fast hold; shift slow +4.369 ns and fast +0.106 ns
+final-8,28cacb6,rs_codec,final,,818264,0.366,0.000,0.040,1050,0,clean build; partition sign-off SIGNOFF PASS (setup +0.252 ns hold +0.005 ns)
+final-9,28cacb6,edac_top,final,277571,1936859,0.095,0.000,0.100,44624,0,clean build; top sign-off setup -0.117 ns hold +0.101 ns; fails slack antenna drc
+flat-5,28cacb6,both,flat timing,,,-0.197,0.000,0.100,,,func slow setup on the rst_n bound to u_codec0; shift slow +4.367 ns

@@ -175,3 +175,36 @@ func   fast   +1.627      +0.100
 shift  slow   +4.367      +0.281
 shift  fast   +5.329      +0.100
 ====== ====== =========== ==========
+
+Sign-off of the clean build of 28cacb6
+======================================
+
+The top's full run (6 jobs, 81 minutes, most of them in the DRC deck, with the partition's passing run of
+the same build beside it) ended::
+
+    SIGNOFF FAIL edac_top (not signed off): 26 passed; failed: antenna, drc, slack; not applicable:
+    lock, frozen, rebuilt, faults, record
+
+============================== ==================================================================
+Figure or check                Result
+============================== ==================================================================
+setup slack                    -0.117 ns (func, slow), 106 of 37,153 ends, such as
+                               ``u_bank9.rsp_data[97]`` to ``u_xbar_west.rsp_data[225]``
+recovery                       -0.014 ns, ``u_core_reset.stage`` to ``u_bank1.sram_write``
+hold slack                     +0.101 ns
+static IR drop                 0.85% (10.2 mV), fed where the straps meet the north and west edges
+power                          333.7 mW on the workload run
+electrical                     passed, with a buffer at every port
+gatesim                        passed, 22 of 22 runs
+LVS, routing, levels, macros   passed
+antenna                        one net, ``u_codec2/bank_rsp_data[14]`` (230.5 against 200 on Metal2):
+                               its diode joins above Metal2, so the Metal2 piece at the pin counts
+                               alone
+drc                            one M4.e spacing marker at (1055.21, 1371.48), at the north edge of
+                               ``u_codec1``
+============================== ==================================================================
+
+CI on a clean clone of commit 1ff4efb passed in 26 minutes and built the same top ``final.def`` as the
+signed build (equal checksum). The top is not signed off. What stays open is listed in
+``signoff/pending``: the setup that the ECO leaves short, the one reset pin, the antenna net, the DRC
+marker, the flat-timing reset bound, and the outline.

@@ -9,50 +9,45 @@ two AXI4-Stream host streams and the first node of the register ring.
 
 ![edac_top routed](doc/images/edac_top_final.png)
 
-The routed top `edac_top`, 3950 x 2726.64 um: the four partitions along the south edge, the corridor
-above them, and the ten bank columns of upright SRAMs facing their channels (commit `8206589`,
-`runs/top_route.rst`).
+The routed top `edac_top`, 3988.32 x 2701.86 um: the four partitions on a foot of port-buffer rows
+along the south edge, the corridor above them, and the ten bank columns of upright SRAMs facing their
+channels (build of commit `28cacb6`, `runs/top_port_buffers.rst`).
 
 ## Status
 
-Both levels are routed to GDS. The partition is **signed off**: `signoff run signoff/rs_codec.toml` gave
-SIGNOFF PASS on the layout of commit `4b9f96b`. The top's full sign-off run on the layout of `8206589`
-passed timing, routing, LVS, the grid and IR drop, and failed six checks (listed below and in
-`signoff/pending`), so the design as a whole is **not signed off**. Flat timing across both levels meets
-setup and hold in both modes at both corners. The RTL is not frozen. Figures below name the run that
-made them; `runs/runs.csv` has every run.
+Both levels are routed to GDS from a clean build, and CI runs that build in full. The RTL is frozen at
+commit `6ce3bf0` (`doc/plan.rst`, section RTL freeze). The partition is **signed off**: `signoff run signoff/rs_codec.toml` gave SIGNOFF PASS on the clean build of commit `28cacb6`. The top's full run on the same build passed 26 checks (LVS, routing, gate-level simulation, IR drop, electrical, crossings, levels and the rest) and failed three: slack, antenna and DRC, so the design as a whole is **not signed off**. Figures below name the run
+that made them; `runs/runs.csv` has every run.
 
 | Target (requirements) | Measured | State |
 |---|---|---|
-| Core clock 150 MHz at the slow corner, setup | partition +0.171 ns, top +0.011 ns at sign-off | met |
-| Hold at the fast corner | partition +0.016 ns, top +0.069 ns at sign-off | met |
-| Flat timing with extracted parasitics | func: setup +0.261 ns (slow), hold +0.030 ns (fast); shift: setup +4.274 ns, hold +0.030 ns (`8206589`, `runs/top_route.rst`) | met |
+| Core clock 150 MHz at the slow corner, setup | partition +0.252 ns at sign-off; top -0.117 ns at sign-off (106 of 37,153 ends, cross-link and response wires), recovery -0.014 ns on one reset pin | partition met; top open |
+| Hold at the fast corner | partition +0.005 ns, top +0.101 ns at sign-off | met |
+| Flat timing with extracted parasitics | func: setup -0.197 ns (slow, `rst_n` bound to `u_codec0`'s reset synchronizer), hold +0.100 ns (fast); shift: setup +4.367 ns, hold +0.100 ns | open |
 | Bank read latency at most 7 cycles, every partition and bank | 7 for all 4 x 10 pairs (latency bench, RTL) | met |
 | One device beat per cycle per channel | `channel_beat_rate_pct` 100 in both benches | met |
-| Outline about 2.2:1 and under 7 mm2 | 3950 x 2726.64 um, 10.77 mm2, 1.45:1 | open: the two-lane partitions alone take 5.3 mm2 with the spine |
-| Partitions at 68% utilization after routing | 67.0% (905.28 x 1353.24 um) | met |
+| Outline about 2.2:1 and under 7 mm2 | 3988.32 x 2701.86 um, 10.78 mm2, 1.48:1 | open: the two-lane partitions alone take 5.3 mm2 with the spine |
+| Partitions at 68% utilization after routing | 67.9% (905.28 x 1353.24 um) | met |
 | Plain channels at most 30 um | 29.76 um | met |
-| Top routes Metal1 to Metal5 | 0 router markers; global-route overflow 19,950 on the derated tracks | routed; 4 DRC markers (M4.e) at sign-off |
-| Static IR drop within 3% (1% partition, 2% top) | partition 0.07% at its pins; top 0.92% fed at the north and west edges | met |
-| Every port buffered | top: 2,814 device and ring ports wired straight to partition pins | open |
-| Antenna rules | partition clean; top: 9 scan_in nets | open |
-| Gate-level simulation | partition passes; top fails at 3.3 ns (`cmd_valid` high in reset) | open |
-| Scan: chains 0 to 8, flushed on the last netlist | both levels pass the chain trace (`make edac_top-check`) | met |
+| Top routes Metal1 to Metal5 | 0 router markers; global-route overflow 44,624 on the derated tracks | routed |
+| Static IR drop within 3% (1% partition, 2% top) | partition 0.08% at its pins; top 0.85% (10.2 mV) fed at the north and west edges | met |
+| Every port buffered | 3,357 port buffers; sign-off's port check passes | met |
+| Antenna rules | partition clean; top: one net, `u_codec2/bank_rsp_data[14]` (230 against 200 on Metal2) | open |
+| Gate-level simulation | both levels pass every run from three random starts and all ones, on the synthesized and the final netlists (22 of 22 each) | met |
+| DRC and LVS | partition clean; top: LVS passes, DRC has one M4.e spacing marker at the north edge of `u_codec1` | open |
+| Scan: chains 0 to 8, flushed on the last netlist | both levels pass the chain trace and the flush | met |
 | No control output unknown after reset | both levels pass | met |
-| Cells, partition / top own logic | 41,255 / 65,026 (synthesis) | above the estimates of 28,000 / 24,000 |
+| Cells, partition / top own logic | 41,236 / 64,958 (synthesis) | above the estimates of 28,000 / 24,000 |
 
 ![edac_top global-route congestion](doc/images/edac_top_congestion.png)
 
-The top's global-route congestion from its clock tree (commit `8206589`): what remains sits at the bank
-channels' mouths, in the corridor under them and at the top of the spine. The detailed router closes
-all of it. A clean build does not yet reproduce this top: it synthesizes the top against the
-partition's final timing views, where the build above had synthesized against the views written with
-ideal clocks, and its global route then overflowed by 187,501 and its detailed route did not converge.
-CI therefore takes the top only through global route (listed in `signoff/pending`).
+The top's global-route congestion from its clock tree (build of commit `28cacb6`): what remains sits
+at the bank channels' mouths, in the corridor under them, at the top of the spine and in the foot. The
+detailed router closes all of it.
 
 ![rs_codec routed](doc/images/rs_codec_final.png)
 
-The routed partition `rs_codec`, 905.28 x 1353.24 um, signed off (commit `4b9f96b`).
+The routed partition `rs_codec`, 905.28 x 1353.24 um, signed off (build of commit `28cacb6`).
 
 Every miss stands in `signoff/pending` with its figure and cause.
 
@@ -64,9 +59,11 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the reference model's check, the sign-off command's lock, design, bench, coverage and mutants checks at
 both levels, the latency bench, synthesis, the partition through detailed routing, fill and GDS with its
-abstract, the top's placement and global route from its clock tree, the early sign-off checks on each placed DEF, the stage
-checks (slack, overflow, router DRC and unrouted nets against `signoff/pending`), the layout checks, the
-scan flush and reset-state simulations, and the equivalence check of the last netlist of each level.
+abstract, the top through detailed routing, its ECO, fill and GDS, the early sign-off checks on each
+placed DEF, the stage checks (slack, overflow, router DRC and unrouted nets against `signoff/pending`),
+the layout checks (outline, channels, pins, keep-outs and scan chains), the scan flush and reset-state
+simulations, and the equivalence check of the last netlist of each level. It does not run the full
+sign-off or flat timing, which take longer (`make flat-timing`, `signoff run`).
 
 Other targets: `make synth`, `make lanes`, `make rs_codec-final` (routed partition and GDS),
 `make edac_top-final` (routed top and GDS), `make flat-timing`, `make latency`,
