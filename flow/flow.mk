@@ -53,17 +53,17 @@ $(LAYOUT_BUILD)/$(1)/1_floorplan.odb: $$(NETLIST_$(1)) $$(SDC_$(1)) $(FLOW_LIB) 
     $$(wildcard flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl flow/$(1)/macros.tcl flow/$(1)/pdn.tcl flow/$(1)/scan.tcl)
 	$$(call run_stage,$(1),floorplan)
 
-$(LAYOUT_BUILD)/$(1)/2_place.odb: $(LAYOUT_BUILD)/$(1)/1_floorplan.odb flow/$(1)/place.tcl flow/$(1)/scan.tcl
+$(LAYOUT_BUILD)/$(1)/2_place.odb: $(LAYOUT_BUILD)/$(1)/1_floorplan.odb flow/$(1)/place.tcl flow/$(1)/scan.tcl $$(wildcard flow/$(1)/reset_tree.tcl)
 	$$(call run_stage,$(1),place)
 
 $(LAYOUT_BUILD)/$(1)/3_cts.odb: $(LAYOUT_BUILD)/$(1)/2_place.odb flow/$(1)/clock.tcl
 	$$(call run_stage,$(1),clock)
 
-$(LAYOUT_BUILD)/$(1)/4_groute.odb: $(LAYOUT_BUILD)/$(1)/$$(GROUTE_FROM_$(1)).odb flow/$(1)/route.tcl
+$(LAYOUT_BUILD)/$(1)/4_groute.odb: $(LAYOUT_BUILD)/$(1)/$$(GROUTE_FROM_$(1)).odb flow/$(1)/route.tcl $$(wildcard flow/$(1)/reset_tree.tcl)
 	$$(call run_stage,$(1),route,ROUTE_STEP=global ROUTE_FROM=$$(GROUTE_FROM_$(1)),groute)
 	$$(call pnr_overflow,$(LAYOUT_BUILD)/$(1)/logs/groute.log) >> $(LAYOUT_BUILD)/$(1)/reports/4_groute.rpt
 
-$(LAYOUT_BUILD)/$(1)/5_route.odb: $(LAYOUT_BUILD)/$(1)/4_groute.odb flow/$(1)/route.tcl
+$(LAYOUT_BUILD)/$(1)/5_route.odb: $(LAYOUT_BUILD)/$(1)/4_groute.odb flow/$(1)/route.tcl $$(wildcard flow/$(1)/reset_tree.tcl)
 	$$(call run_stage,$(1),route,ROUTE_STEP=detail ROUTE_FROM=4_groute,droute)
 
 $(LAYOUT_BUILD)/$(1)/%.png: $(LAYOUT_BUILD)/$(1)/%.odb scripts/picture.tcl
@@ -90,7 +90,7 @@ $(1)-check: $$(CHECK_DEF_$(1)) scripts/check_layout.tcl
 	LEVEL=$(1) DEF=$$(CHECK_DEF_$(1)) PENDING=signoff/pending $(CHECK) scripts/check_layout.tcl
 
 # The ECO runs the edits in ECO_SCRIPT, or the level's own, on the routed stage
-$(LAYOUT_BUILD)/$(1)/6_eco.odb: $(LAYOUT_BUILD)/$(1)/$$(ECO_FROM).odb flow/$(1)/eco.tcl $$(or $$(ECO_SCRIPT),$$(ECO_SCRIPT_$(1)))
+$(LAYOUT_BUILD)/$(1)/6_eco.odb: $(LAYOUT_BUILD)/$(1)/$$(ECO_FROM).odb flow/$(1)/eco.tcl $$(or $$(ECO_SCRIPT),$$(ECO_SCRIPT_$(1))) $$(wildcard flow/$(1)/reset_tree.tcl)
 	$$(if $$(or $$(ECO_SCRIPT),$$(ECO_SCRIPT_$(1))),,$$(error ECO_SCRIPT names no edit script))
 	$$(call run_stage,$(1),eco,ECO_FROM=$$(ECO_FROM) ECO_SCRIPT=$$(or $$(ECO_SCRIPT),$$(ECO_SCRIPT_$(1))))
 

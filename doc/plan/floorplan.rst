@@ -163,3 +163,29 @@ Placement guides
 The cross links have a guide, which keeps their registers and the logic between them at the centre of
 the corridor, cut to 65% fill. The half crossbars and the bank controllers are left free, because
 guides over the rest of the corridor leave no room for the repair buffers, which belong to no unit.
+
+Reset trees
+===========
+
+The core reset behind the synchronizer reaches about 2,450 reset pins across the die, and ``rst_n``
+reaches the four partitions, up to 3 mm apart. Left to repair, both became strings of small buffers
+over 30 deep: the core reset missed recovery at one pin and ``rst_n`` arrived at ``u_codec0`` 5.4 ns
+after the port. Each net therefore gets a tree on the timing-driven placement, built like the scan
+enable's from clusters of nearby pins: leaves of ``sg13g2_buf_8`` for 16 reset pins each, upper levels of
+``sg13g2_buf_16`` for four buffers each, and the top buffer at the net's driver. ``rst_n`` splits in two
+at each level. The buffers that placement had put on these nets are taken out first, and the trees are
+held from every later repair, which had sized their upper levels down and strung buffers along them;
+only antenna repair may add diodes to them (``flow/edac_top/reset_tree.tcl``).
+
+Partition abstract
+==================
+
+The top's router reads the partition as its abstract, with two changes toward what sign-off judges
+(``flow/rs_codec/abstract.tcl``):
+
+* Obstructions on Metal3 to Metal5 grow by 0.04 um. The DRC deck spaces two lines 0.24 um apart once
+  either is wider than 0.195 um along a run of over 1 um (M4.e and its kin), where the technology LEF
+  asks that only from 0.39 um; beside a partition strap's off-track edge the router had left 0.225 um.
+* An input's gate area counts on every layer. The abstract names the layer at which the partition's
+  own wire joins the gate, so the top's antenna repair did not count that gate behind the top's Metal2
+  wires, and sign-off does.

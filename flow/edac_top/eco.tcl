@@ -1,5 +1,7 @@
 source $::env(FLOW_DIR)/lib/procs.tcl
 source $::env(FLOW_DIR)/edac_top/setup.tcl
+source $::env(FLOW_DIR)/lib/scan.tcl
+source $::env(FLOW_DIR)/edac_top/reset_tree.tcl
 
 # An ECO is a script of edits on the routed database (ECO_SCRIPT), so the frozen stages stay as
 # make builds them. Only the cells that it adds or resizes may move.
@@ -54,6 +56,21 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
   }
   global_route -end_incremental
+  detailed_route -output_drc $build_dir/reports/eco_drc.rpt
+}
+# ANTENNAS
+# The rounds route nets again, which can break antenna rules anew. The router's check counts the
+# partitions' input gates on every layer, as sign-off does (see the partition's abstract), and each
+# repair takes another detailed route.
+for {set pass 1} {$pass <= $eco_antenna_passes} {incr pass} {
+  set violations [check_antennas -report_file $build_dir/reports/eco_antenna_$pass.rpt]
+  puts "eco: antenna check $pass, $violations nets break a rule"
+  if {$violations == 0} {
+    break
+  }
+  hold_reset_trees 0
+  repair_antennas $antenna_diode -ratio_margin $eco_antenna_margin
+  hold_reset_trees 1
   detailed_route -output_drc $build_dir/reports/eco_drc.rpt
 }
 filler_placement $fill_cells

@@ -20,3 +20,13 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
 read_spef $build_dir/final.spef
 report_stage final
+
+# The router's extraction times setup more kindly than sign-off's; with the slow corner's
+# capacitance scaled as in the ECO it reads close to sign-off (eco_timing.tcl)
+exec python3 scripts/scale_spef.py $build_dir/final.spef $build_dir/final_slow.spef --factor $slow_cap_factor
+read_spef -corner slow $build_dir/final_slow.spef
+set stream [open $build_dir/reports/final.rpt a]
+puts $stream [format "setup_wns_scaled_ns %.3f" [sta::worst_slack -max -corner slow]]
+puts $stream [format "setup_tns_scaled_ns %.3f" [sta::total_negative_slack -max -corner slow]]
+close $stream
+puts [exec cat $build_dir/reports/final.rpt]

@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/lib/procs.tcl
 source $::env(FLOW_DIR)/lib/scan.tcl
 source $::env(FLOW_DIR)/edac_top/setup.tcl
 source $::env(FLOW_DIR)/edac_top/scan.tcl
+source $::env(FLOW_DIR)/edac_top/reset_tree.tcl
 source $::env(FLOW_DIR)/edac_top/sram_registers.tcl
 
 load_stage 1_floorplan
@@ -57,6 +58,10 @@ foreach blockage $foot_keepouts {
   odb::dbBlockage_destroy $blockage
 }
 buffer_io $port_buffer {clk ring_clk}
+
+# RESET TREES
+# Built on the timing-driven placement, so that each leaf serves registers that stand together
+build_reset_trees
 
 # A channel port's buffer stands over its pin, in the foot rows in turn, so that the wires from the
 # die pin to the buffer and on to the partition pin run upright. Left to the legalizer, the buffers

@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/lib/procs.tcl
 source $::env(FLOW_DIR)/lib/scan.tcl
 source $::env(FLOW_DIR)/edac_top/setup.tcl
 source $::env(FLOW_DIR)/edac_top/scan.tcl
+source $::env(FLOW_DIR)/edac_top/reset_tree.tcl
 
 load_stage $::env(ROUTE_FROM)
 if {$::env(ROUTE_FROM) ne "2_place"} {
@@ -19,7 +20,8 @@ if {$::env(ROUTE_STEP) eq "global"} {
   # top's wires and the router's own check leaves out. Every input outside the device ports, whose
   # wires from the port buffers are short, gets a diode beside its pin.
   set block [ord::get_db_block]
-  set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+  hold_reset_trees 0
+  set diode_master [[ord::get_db] findMaster $antenna_diode]
   set diode_width [$diode_master getWidth]
   set diodes 0
   foreach inst [$block getInsts] {
@@ -53,6 +55,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
     }
   }
   puts "antennas: $diodes diodes at partition inputs"
+  hold_reset_trees 1
   global_connect
 
   # Only the diodes move into free sites, since legalizing around them had moved the corridor's
@@ -93,7 +96,9 @@ if {$::env(ROUTE_STEP) eq "global"} {
 
   # ANTENNAS
   # The spine's port wires are long, so diodes go in ahead of detailed routing
-  repair_antennas sg13g2_antennanp -ratio_margin 30
+  hold_reset_trees 0
+  repair_antennas $antenna_diode -ratio_margin 30
+  hold_reset_trees 1
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $build_dir/reports/congestion.rpt
