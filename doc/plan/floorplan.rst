@@ -168,14 +168,15 @@ Reset trees
 ===========
 
 The core reset behind the synchronizer reaches about 2,450 reset pins across the die, and ``rst_n``
-reaches the four partitions, up to 3 mm apart. Left to repair, both became strings of small buffers
-over 30 deep: the core reset missed recovery at one pin and ``rst_n`` arrived at ``u_codec0`` 5.4 ns
-after the port. Each net therefore gets a tree on the timing-driven placement, built like the scan
-enable's from clusters of nearby pins: leaves of ``sg13g2_buf_8`` for 16 reset pins each, upper levels of
-``sg13g2_buf_16`` for four buffers each, and the top buffer at the net's driver. ``rst_n`` splits in two
-at each level. The buffers that placement had put on these nets are taken out first, and the trees are
-held from every later repair, which had sized their upper levels down and strung buffers along them;
-only antenna repair may add diodes to them (``flow/edac_top/reset_tree.tcl``).
+reaches the four partitions, up to 3 mm apart. Left to repair, both became strings of small buffers over
+30 deep: the core reset missed recovery at one pin and ``rst_n`` arrived at ``u_codec0`` 5.4 ns after
+the port. Each net therefore gets a tree on the timing-driven placement, built like the scan enable's
+from clusters of nearby pins: leaves of ``sg13g2_buf_8`` for at most 8 reset pins each (the fanout limit
+of the cells' Liberty), upper levels of ``sg13g2_buf_16`` for four buffers each, and the top buffer at
+the net's driver. ``rst_n`` splits in two at each level. The buffers that placement had put on these
+nets are taken out first, and the trees are held from every later repair, which had sized their upper
+levels down and strung buffers along them; only antenna repair may add diodes to them
+(``flow/edac_top/reset_tree.tcl``).
 
 Partition abstract
 ==================

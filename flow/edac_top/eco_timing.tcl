@@ -3,11 +3,10 @@ source $::env(FLOW_DIR)/edac_top/scan.tcl
 
 # REPAIR ON EXTRACTED ROUTES
 # The wires from the corridor into the bank channels are slower once extracted than either estimate
-# shows, so design rules and timing are repaired once more on the extracted routes. Sign-off's own
-# extraction times these wires slower than the router's: on the top of 28cacb6 it gave -0.117 ns of
-# setup where the router's extraction gave +0.095, and the router's with 1.12 times the capacitance
-# -0.155. So this repair times the slow corner with 1.12 times the capacitance, and the fast corner
-# with 0.88 times it. The wires that the ECO routes again come out longer than before, so
+# shows, so design rules and timing are repaired once more on the extracted routes. Sign-off times
+# the slow corner with 1.12 times the extracted capacitance and the fast corner with 0.88 times it,
+# and so does this repair (on the top of 28cacb6 this read -0.155 ns of setup where sign-off read
+# -0.117, and the nominal extraction +0.095). The wires that the ECO routes again come out longer than before, so
 # repair keeps margins on slew, capacitance and setup. Buffer removal is off, since it took out
 # port buffers and the buffers at partition outputs.
 if {$round == 1} {

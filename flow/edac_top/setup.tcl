@@ -69,7 +69,7 @@ set scan_enable_upper_buffer sg13g2_buf_16
 # RESET TREES
 set reset_leaf_buffer  sg13g2_buf_8
 set reset_upper_buffer sg13g2_buf_16
-set reset_fanout       16   ;# core reset pins a leaf buffer
+set reset_fanout       8    ;# core reset pins a leaf buffer: the cells' Liberty allows a fanout of 8
 set reset_upper_fanout 4    ;# buffers an upper buffer, whose loads lie far apart
 set reset_port_fanout  2    ;# rst_n: the partitions lie up to 3 mm apart, so its tree splits in two
 
@@ -96,7 +96,7 @@ set hold_margin 0.1
 set port_hold_margin 0.03   ;# device and ring ports, whose paths to the partitions carry no SRAM
 set route_setup_margin 0.1
 set eco_setup_margin   0.3
-set slow_cap_factor    1.12  ;# extracted capacitance at the slow corner, in place of sign-off's extraction
+set slow_cap_factor    1.12  ;# extracted capacitance at the slow corner, as sign-off takes it
 set fast_cap_factor    0.88
 set eco_slew_margin    10    ;# percent
 set eco_cap_margin     15    ;# percent
