@@ -16,9 +16,10 @@ remove_fillers
 
 # ROUNDS
 # Each round edits, legalizes and routes the changed nets again. The nets that a round routes again
-# come out longer than the extraction that its edits were judged on, so a second round repairs
-# what the first one left.
-set eco_rounds 2
+# come out longer than the extraction that its edits were judged on, so each later round repairs
+# what the one before left. With two rounds, the second left -0.027 ns on two ends and its own
+# routes took that to -0.057 ns at the final extraction (slow corner, capacitance scaled).
+set eco_rounds 3
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   puts "eco: round $round of $eco_rounds"
   # EDITS
