@@ -36,3 +36,7 @@ flat-4,41a1693,both,flat timing,,,0.306,0.000,0.106,,,func slow setup and func f
 final-8,28cacb6,rs_codec,final,,818264,0.366,0.000,0.040,1050,0,clean build; partition sign-off SIGNOFF PASS (setup +0.252 ns hold +0.005 ns)
 final-9,28cacb6,edac_top,final,277571,1936859,0.095,0.000,0.100,44624,0,clean build; top sign-off setup -0.117 ns hold +0.101 ns; fails slack antenna drc
 flat-5,28cacb6,both,flat timing,,,-0.197,0.000,0.100,,,func slow setup on the rst_n bound to u_codec0; shift slow +4.367 ns
+final-10,9bb7d28,edac_top,final,278047,1983148,0.262,0.000,0.102,41915,0,reset trees (leaves of 16) and abstract fixes; +0.165 ns with slow capacitance x1.12; sign-off timing and antenna: slack pass electrical fails on reset-tree fanout
+flat-6,9bb7d28,both,flat timing,,,0.057,0.000,0.102,,,func slow setup; shift slow +4.277 ns; the rst_n bound now meets
+final-11,50d5481,edac_top,final,275612,1986812,0.187,0.000,0.112,23241,0,reset tree leaves of 8 and three ECO rounds; +0.051 ns with slow capacitance x1.12; sign-off slack electrical corners parasitics antenna pass (setup +0.063 ns hold +0.113 ns)
+flat-7,50d5481,both,flat timing,,,-0.342,-1.789,0.091,,,func slow setup on nine host-out ports budgeted from a u_codec0 register; shift slow +4.324 ns
