@@ -109,9 +109,22 @@ removal)
 ring_clk                  +14.801 ns   +19.379 ns  +0.147 ns
 ========================= ============ =========== ===========
 
-The clocks, sdc, constrained and exceptions checks of that run had not ended when this record was
-written, and no other group (DRC, LVS, gate-level simulation, power, IR drop, levels and the rest) has
-run on this build. Flat timing:
+A second run on the same build (``--only clocks,sdc,constrained,exceptions,structure,crossings,equiv,placement,grid``,
+6 jobs) ended::
+
+    PASS  placement    3 of 3 items passed
+    PASS  structure    6 of 6 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  crossings    10 of 10 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  sdc          23 of 23 items passed
+    SIGNOFF PARTIAL edac_top (not signed off): 9 passed
+
+Not run on this build: DRC, LVS, routing, macros, gate-level simulation, power, IR drop, rtl, size,
+the function group and the project group. Flat timing:
 
 ====== ====== =========== ==========
 Mode   Corner Setup WNS   Hold WNS

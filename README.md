@@ -21,10 +21,10 @@ signoff/rs_codec.toml` gave SIGNOFF PASS on the clean build of commit `28cacb6`,
 changed since (same final DEF). The top's full run on that build failed slack, antenna and DRC
 (`runs/top_port_buffers.rst`). Commits `d51543c` to `50d5481` fix those causes (reset trees, the
 partition's abstract, antenna repair after the ECO, a third ECO round; `runs/top_reset_trees.rst`). On
-the build of `50d5481`, sign-off's timing and antenna checks pass (slack, electrical, corners,
-parasitics, antenna); its clocks, sdc, constrained and exceptions checks, and every other group (DRC,
-LVS, gate-level simulation, power, IR drop and the rest), have **not yet been run** on that build, so
-the design as a whole is **not signed off**. Figures below name the run that made them;
+the build of `50d5481`, two partial sign-off runs passed every check they ran (slack, electrical,
+clocks, sdc, constrained, exceptions, corners, parasitics, antenna, structure, crossings, equiv,
+placement, grid); DRC, LVS, routing, macros, gate-level simulation, power, IR drop and the function and
+project groups have **not yet been run** on that build, so the design as a whole is **not signed off**. Figures below name the run that made them;
 `runs/runs.csv` has every run.
 
 | Target (requirements) | Measured | State |
