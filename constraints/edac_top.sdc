@@ -50,9 +50,10 @@ set_output_delay {*}$core -min 0.0 $device_out
 # host streams
 set host_in [get_ports -filter "direction == input" host*]
 set host_out [get_ports -filter "direction == output" host*]
-set_input_delay {*}$core -max 3.3 $host_in
+set host_budget 3.3
+set_input_delay {*}$core -max $host_budget $host_in
 set_input_delay {*}$core -min 0.0 $host_in
-set_output_delay {*}$core -max 3.3 $host_out
+set_output_delay {*}$core -max $host_budget $host_out
 set_output_delay {*}$core -min 0.0 $host_out
 
 # register ring

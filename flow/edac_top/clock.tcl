@@ -81,7 +81,9 @@ detailed_placement
 
 # TIMING REPAIR
 hold_enable_tree $scan_enable_port 1
+host_out_margin 1
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+host_out_margin 0
 repair_hold $hold_margin $port_hold_margin
 hold_enable_tree $scan_enable_port 0
 detailed_placement

@@ -21,6 +21,8 @@ foreach {corner factor} [list slow $slow_cap_factor fast $fast_cap_factor] {
 }
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 hold_enable_tree $scan_enable_port 1
+host_out_margin 1
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
+host_out_margin 0
 repair_hold $hold_margin $port_hold_margin
 hold_enable_tree $scan_enable_port 0

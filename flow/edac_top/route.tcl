@@ -86,7 +86,9 @@ if {$::env(ROUTE_STEP) eq "global"} {
     global_route -end_incremental -congestion_report_file $build_dir/reports/congestion.rpt
     estimate_parasitics -global_routing
     hold_enable_tree $scan_enable_port 1
+    host_out_margin 1
     repair_timing -setup -setup_margin $route_setup_margin -skip_buffer_removal
+    host_out_margin 0
     repair_hold $hold_margin $port_hold_margin
     global_route -start_incremental
     detailed_placement

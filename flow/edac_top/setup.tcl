@@ -103,3 +103,18 @@ set eco_cap_margin     15    ;# percent
 set antenna_diode      sg13g2_antennanp
 set eco_antenna_passes 3
 set eco_antenna_margin 10    ;# percent
+
+# HOST OUTPUT MARGIN
+# The port budgets count from the clock's mean arrival at the registers. Flat timing counts the
+# partitions' registers in, and there the mean lies about 0.5 ns ahead of the top's own (2.53 ns
+# against 3.02 ns at the slow corner on the build of 50d5481), so the host-out paths, whose
+# registers stand in the corridor up to 1.9 mm of wire from their pins, met the top's budget with
+# +0.15 ns and missed flat by 0.34 ns. Repair from the clock tree on takes those paths against a
+# budget tightened by this margin; every report and sign-off keep the constraints' own. Placement
+# keeps the plain budget: applied to the timing-driven placement as well, the margin moved the
+# corridor's cells, and global-route overflow rose from 23,241 to 41,996.
+set host_out_setup_margin 0.7
+proc host_out_margin {on} {
+  set budget [expr {$::host_budget + ($on ? $::host_out_setup_margin : 0.0)}]
+  set_output_delay {*}$::core -max $budget $::host_out
+}
