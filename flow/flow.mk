@@ -111,11 +111,18 @@ $(eval $(call layout_level,edac_top,$(ABSTRACT_FILES)))
 # Each timing view is written in a session with its corner alone, so that the fast view
 # does not take the slow corner's clock-to-output. The typical view is for sign-off alone, and
 # the slow view with the clock ideal for the top's synthesis.
+# The extraction rules are nominal; sign-off times the slow corner with 1.12 times their capacitance
+# and the fast corner with 0.88 times it (its corners check). The partition's views and flat timing
+# take the same factors, and so does the top's ECO (slow_cap_factor and fast_cap_factor in
+# flow/edac_top/setup.tcl).
+CAP_FACTOR_slow = 1.12
+CAP_FACTOR_typ  = 1.0
+CAP_FACTOR_fast = 0.88
 $(ABSTRACT_DIR)/rs_codec.lef: $(LAYOUT_BUILD)/rs_codec/$(ABSTRACT_FROM).odb flow/rs_codec/abstract.tcl
 	$(call run_stage,rs_codec,abstract,ABSTRACT_FROM=$(ABSTRACT_FROM) VIEW=lef,abstract_lef)
 
-$(ABSTRACT_DIR)/rs_codec_%.lib: $(LAYOUT_BUILD)/rs_codec/$(ABSTRACT_FROM).odb $(SDC_VIEWS) flow/rs_codec/abstract.tcl
-	$(call run_stage,rs_codec,abstract,ABSTRACT_FROM=$(ABSTRACT_FROM) VIEW=$* SDC_VIEWS=$(SDC_VIEWS),abstract_$*)
+$(ABSTRACT_DIR)/rs_codec_%.lib: $(LAYOUT_BUILD)/rs_codec/$(ABSTRACT_FROM).odb $(SDC_VIEWS) flow/rs_codec/abstract.tcl scripts/scale_spef.py
+	$(call run_stage,rs_codec,abstract,ABSTRACT_FROM=$(ABSTRACT_FROM) VIEW=$* SDC_VIEWS=$(SDC_VIEWS) CAP_FACTOR=$(CAP_FACTOR_$(firstword $(subst _, ,$*))),abstract_$*)
 
 rs_codec-abstract: $(ABSTRACT_FILES) $(ABSTRACT_DIR)/rs_codec_slow_ideal.lib
 
@@ -143,11 +150,12 @@ FLAT_RUNS = func_slow func_fast shift_slow shift_fast
 FLAT_LIBS_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
 FLAT_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PLATFORM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
 
-$(FLAT_DIR)/flat_%.rpt: $(LAYOUT_BUILD)/edac_top/$(FLAT_FROM).odb $(LAYOUT_BUILD)/rs_codec/final.odb scripts/flat_timing.tcl
+$(FLAT_DIR)/flat_%.rpt: $(LAYOUT_BUILD)/edac_top/$(FLAT_FROM).odb $(LAYOUT_BUILD)/rs_codec/final.odb scripts/flat_timing.tcl scripts/scale_spef.py
 	@mkdir -p $(FLAT_DIR)
 	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) OUT=$(FLAT_DIR) \
 	LIBS="$(FLAT_LIBS_$(word 2,$(subst _, ,$*)))" SDC=constraints/edac_top_$(word 1,$(subst _, ,$*)).sdc \
-	TOP_NETLIST=$(LAYOUT_BUILD)/edac_top/$(FLAT_FROM).v TOP_SPEF=$$(ls $(LAYOUT_BUILD)/edac_top/$(FLAT_FROM)_$(word 2,$(subst _, ,$*)).spef 2>/dev/null || echo $(LAYOUT_BUILD)/edac_top/$(FLAT_FROM).spef) \
+	CAP_FACTOR=$(CAP_FACTOR_$(word 2,$(subst _, ,$*))) \
+	TOP_NETLIST=$(LAYOUT_BUILD)/edac_top/$(FLAT_FROM).v TOP_SPEF=$(LAYOUT_BUILD)/edac_top/$(FLAT_FROM).spef \
 	PARTITION_NETLIST=$(LAYOUT_BUILD)/rs_codec/final.v PARTITION_SPEF=$(LAYOUT_BUILD)/rs_codec/final.spef \
 	$(PNR) -log $(FLAT_DIR)/flat_$*.log scripts/flat_timing.tcl
 

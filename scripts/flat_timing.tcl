@@ -1,5 +1,6 @@
 # Flat timing of the top with every partition copy in place, one mode and one corner a session.
-# The top's own nets take the SPEF of its last stage, each partition copy the partition's extracted SPEF.
+# The top's own nets take the SPEF of its last stage, each partition copy the partition's extracted SPEF,
+# both with the corner's capacitance factor.
 
 set corner $::env(CORNER)
 set mode $::env(MODE)
@@ -27,9 +28,15 @@ foreach cell $partitions {
 }
 
 # PARASITICS
-read_spef $::env(TOP_SPEF)
+# The extraction rules are nominal. Sign-off times the slow corner with 1.12 times their capacitance
+# and the fast corner with 0.88 times it, so both levels' SPEF are scaled by CAP_FACTOR first.
+foreach {level spef} [list edac_top $::env(TOP_SPEF) rs_codec $::env(PARTITION_SPEF)] {
+  set scaled($level) $out/${level}_$corner.spef
+  exec python3 scripts/scale_spef.py $spef $scaled($level) --factor $::env(CAP_FACTOR)
+}
+read_spef $scaled(edac_top)
 foreach cell $partitions {
-  read_spef -path [get_full_name $cell] $::env(PARTITION_SPEF)
+  read_spef -path [get_full_name $cell] $scaled(rs_codec)
 }
 
 # CONSTRAINTS

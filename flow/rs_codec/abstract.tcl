@@ -84,8 +84,12 @@ if {$view eq "lef"} {
     set_propagated_clock [all_clocks]
   }
   set_timing_context
+  # The corner's capacitance factor, as sign-off scales the nominal extraction: a view from the
+  # nominal SPEF gave the top partition outputs 0.14 ns earlier than flat timing at the slow corner
   if {[file exists $build_dir/$::env(ABSTRACT_FROM).spef]} {
-    read_spef $build_dir/$::env(ABSTRACT_FROM).spef
+    set scaled $build_dir/$::env(ABSTRACT_FROM)_$view.spef
+    exec python3 scripts/scale_spef.py $build_dir/$::env(ABSTRACT_FROM).spef $scaled --factor $::env(CAP_FACTOR)
+    read_spef $scaled
   } else {
     estimate_parasitics -placement
   }
