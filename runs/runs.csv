@@ -40,3 +40,9 @@ final-10,9bb7d28,edac_top,final,278047,1983148,0.262,0.000,0.102,41915,0,reset t
 flat-6,9bb7d28,both,flat timing,,,0.057,0.000,0.102,,,func slow setup; shift slow +4.277 ns; the rst_n bound now meets
 final-11,50d5481,edac_top,final,275612,1986812,0.187,0.000,0.112,23241,0,reset tree leaves of 8 and three ECO rounds; +0.051 ns with slow capacitance x1.12; sign-off slack electrical corners parasitics antenna pass (setup +0.063 ns hold +0.113 ns)
 flat-7,50d5481,both,flat timing,,,-0.342,-1.789,0.091,,,func slow setup on nine host-out ports budgeted from a u_codec0 register; shift slow +4.324 ns
+final-12,40266e7,edac_top,final,275948,1960182,0.169,0.000,0.106,42918,0,working tree of 40266e7 with the host-out margin also in the timing-driven placement; -0.036 ns with slow capacitance x1.12; dropped
+final-13,40266e7,edac_top,final,278212,1967229,0.122,0.000,0.115,41892,0,host-out margin 0.7 ns from the clock tree on; +0.004 ns with slow capacitance x1.12
+flat-8,40266e7,both,flat timing,,,0.004,0.000,0.112,,,func slow setup with the top's SPEF scaled only; host-out ports +0.350 ns; shift slow +4.367 ns
+flat-9,40266e7,both,flat timing,,,-0.140,-0.706,0.107,,,flat script of 07254bb (both levels scaled) on the build of 40266e7; partition to half-crossbar ends; shift slow +4.338 ns
+final-14,07254bb,edac_top,final,275768,1995495,0.032,0.000,0.097,35875,0,partition views from its SPEF scaled by the corner factors; -0.011 ns with slow capacitance x1.12; sign-off slack 42 of 42
+flat-10,07254bb,both,flat timing,,,0.002,0.000,0.101,,,func slow setup with both levels scaled (u_codec0 ch_tx_data ports); host-out +0.671 ns; shift slow +3.981 ns

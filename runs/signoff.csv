@@ -1,18 +1,18 @@
 name,figure,value
 edac_top,bench_channel_beat_rate_pct,100
-edac_top,cell_area_um2,1.94374e+06
+edac_top,cell_area_um2,2.00254e+06
 edac_top,core_area_um2,1.07082e+07
 edac_top,die_area_um2,1.07759e+07
 edac_top,excepted_endpoints,156
 edac_top,exceptions,10
-edac_top,hold_slack_ns,0.101333
+edac_top,hold_slack_ns,0.098388
 edac_top,max_delays_ns,6
 edac_top,period_ns,6.667
-edac_top,power_mw,333.65
-edac_top,setup_slack_ns,-0.117088
-edac_top,synth_cells,64958
+edac_top,power_mw,333.041
+edac_top,setup_slack_ns,0.044609
+edac_top,synth_cells,65094
 edac_top,timed_endpoints,80155
-edac_top,wire_length_um,1.45801e+07
+edac_top,wire_length_um,1.45937e+07
 rs_codec,bench_channel_beat_rate_pct,100
 rs_codec,bench_cycles,480
 rs_codec,cell_area_um2,818264

@@ -90,3 +90,25 @@ domain, so they carry a bound of 6.0 ns (``set_max_delay -ignore_clock_latency``
 same bound applies to every path between ``clk`` and ``ring_clk``, which all pass the ``ring_node``
 handshake with the address and data held stable, so each qualified bit settles within one core period of
 its request.
+
+The top against flat timing
+---------------------------
+
+The top's sign-off times each partition copy by the partition's timing views, and flat timing
+(``make flat-timing``) times every copy by its netlist and extracted SPEF. Two things keep the two
+close:
+
+- The extraction rules are nominal, and sign-off times the slow corner with 1.12 times their
+  capacitance and the fast corner with 0.88 times it (its corners check). The partition's views, flat
+  timing and the top's ECO take the same factors (``CAP_FACTOR_slow``, ``_typ`` and ``_fast`` in
+  ``flow/flow.mk``). With views from the nominal SPEF the top saw the partition's outputs early, and
+  flat timing missed by 0.140 ns on a bank read queue into the east crossbar, which the top passed.
+- Flat timing counts the partitions' registers into the mean clock arrival, and there the mean lies
+  about 0.5 ns ahead of the top's own, so an output budget ends 0.5 ns sooner flat. The device outputs
+  leave from the partitions' own port flops and follow their tree; the host-out registers stand in the
+  corridor, up to 1.9 mm of wire from their pins, and missed flat by 0.342 ns while the top passed them
+  with +0.15 ns. The top's repair, from the clock tree on, takes the host outputs against a budget
+  0.7 ns tighter (``host_out_setup_margin`` in ``flow/edac_top/setup.tcl``); reports and sign-off keep
+  the constraints' 3.3 ns.
+
+The figures are from ``runs/top_flat_margins.rst``.

@@ -9,53 +9,51 @@ two AXI4-Stream host streams and the first node of the register ring.
 
 ![edac_top routed](doc/images/edac_top_final.png)
 
-The routed top `edac_top`, 3988.32 x 2701.86 um, with its signal wires: the four partitions (dark) on a
-foot of port-buffer rows along the south edge, the corridor above them, and the ten bank columns of
-upright SRAMs facing their channels (build of commit `50d5481`, `runs/top_reset_trees.rst`).
+The routed top `edac_top`, 3988.32 x 2701.86 um, with its signal wires: the four partitions (labelled) on
+a foot of port-buffer rows along the south edge, the corridor above them, and the ten bank columns of
+upright SRAMs facing their channels (build of commit `07254bb`, `runs/top_flat_margins.rst`).
 
 ## Status
 
 Both levels are routed to GDS from a clean build, and CI runs that build in full. The RTL is frozen at
-commit `6ce3bf0` (`doc/plan.rst`, section RTL freeze). The partition is **signed off**: `signoff run
-signoff/rs_codec.toml` gave SIGNOFF PASS on the clean build of commit `28cacb6`, and its layout has not
-changed since (same final DEF). The top's full run on that build failed slack, antenna and DRC
-(`runs/top_port_buffers.rst`). Commits `d51543c` to `50d5481` fix those causes (reset trees, the
-partition's abstract, antenna repair after the ECO, a third ECO round; `runs/top_reset_trees.rst`). On
-the build of `50d5481`, two partial sign-off runs passed every check they ran (slack, electrical,
-clocks, sdc, constrained, exceptions, corners, parasitics, antenna, structure, crossings, equiv,
-placement, grid); DRC, LVS, routing, macros, gate-level simulation, power, IR drop and the function and
-project groups have **not yet been run** on that build, so the design as a whole is **not signed off**. Figures below name the run that made them;
-`runs/runs.csv` has every run.
+commit `6ce3bf0` (`doc/plan.rst`, section RTL freeze). **Both levels are signed off** on the build of
+commit `07254bb`: `signoff run signoff/rs_codec.toml` gave SIGNOFF PASS (its layout is that of
+`28cacb6` and `50d5481`, same final DEF), and then `signoff run signoff/edac_top.toml` gave SIGNOFF PASS
+(29 passed, DRC and LVS included; `runs/top_flat_margins.rst`). Flat timing across both levels meets
+setup and hold in both modes, by +0.002 ns at the slow corner. Open: the outline (area and ratio) and
+the global-route overflow that the detailed router closes (`signoff/pending`). Figures below name the
+run that made them; `runs/runs.csv` has every run.
 
 | Target (requirements) | Measured | State |
 |---|---|---|
-| Core clock 150 MHz at the slow corner, setup | partition +0.252 ns at sign-off (`28cacb6`); top +0.063 ns, recovery +3.597 ns at sign-off's slack check (`50d5481`) | met in the slack check; top's full run open |
-| Hold at the fast corner | partition +0.005 ns (`28cacb6`), top +0.113 ns (`50d5481`) at sign-off | met |
-| Flat timing with extracted parasitics | build of `50d5481`: func setup -0.342 ns (slow, nine host-out ports, budgeted from a `u_codec0` register), hold +0.091 ns (fast); shift setup +4.324 ns, hold +0.091 ns. The `rst_n` bound that missed by 0.197 ns on `28cacb6` meets | open |
+| Core clock 150 MHz at the slow corner, setup | partition +0.252 ns, top +0.045 ns, top recovery +1.552 ns at sign-off (`07254bb`) | met |
+| Hold at the fast corner | partition +0.005 ns, top +0.098 ns at sign-off (`07254bb`) | met |
+| Flat timing with extracted parasitics | build of `07254bb`, both levels' capacitance scaled as sign-off scales it: func setup +0.002 ns (slow, `u_codec0` device outputs), hold +0.101 ns (fast); shift setup +3.981 ns, hold +0.101 ns; host-out ports +0.671 ns (-0.342 ns on `50d5481`) | met |
 | Bank read latency at most 7 cycles, every partition and bank | 7 for all 4 x 10 pairs (latency bench, RTL) | met |
 | One device beat per cycle per channel | `channel_beat_rate_pct` 100 in both benches | met |
 | Outline about 2.2:1 and under 7 mm2 | 3988.32 x 2701.86 um, 10.78 mm2, 1.48:1 | open: the two-lane partitions alone take 5.3 mm2 with the spine |
 | Partitions at 68% utilization after routing | 67.9% (905.28 x 1353.24 um) | met |
 | Plain channels at most 30 um | 29.76 um | met |
-| Top routes Metal1 to Metal5 | 0 router markers; global-route overflow 23,241 on the derated tracks (`50d5481`) | routed |
-| Static IR drop within 3% (1% partition, 2% top) | partition 0.08% at its pins; top 0.85% (10.2 mV) fed at the north and west edges (`28cacb6`; not yet run on `50d5481`) | met on `28cacb6` |
-| Every port buffered | sign-off's electrical check, port buffers included, passes (`50d5481`) | met |
-| Antenna rules | partition clean; top clean at sign-off's antenna check (`50d5481`; one net on `28cacb6`) | met |
-| Gate-level simulation | both levels pass every run from three random starts and all ones, on the synthesized and the final netlists (22 of 22 each, `28cacb6`; the top's not yet run on `50d5481`) | met on `28cacb6` |
-| DRC and LVS | partition clean; top on `28cacb6`: LVS passed, DRC one M4.e marker at the north edge of `u_codec1` (cause fixed in `d51543c`); not yet run on `50d5481` | open |
+| Top routes Metal1 to Metal5 | 0 router markers, sign-off's routing check passes; global-route overflow 35,875 on the derated tracks (`07254bb`) | routed |
+| Static IR drop within 3% (1% partition, 2% top) | partition 0.08% at its pins; top 0.85% (10.1 mV at `u_codec3`) fed at the north and west edges (`07254bb`) | met |
+| Every port buffered | sign-off's electrical check, port buffers included, passes (`07254bb`) | met |
+| Antenna rules | clean at sign-off's antenna check at both levels (`07254bb`) | met |
+| Gate-level simulation | both levels pass every run from three random starts and all ones, on the synthesized and the final netlists (22 of 22 each, `07254bb`) | met |
+| DRC and LVS | clean at both levels: the top 0 markers from 862 rules, LVS 11 of 11, with the partition as a black box judged by its own run (`07254bb`) | met |
 | Scan: chains 0 to 8, flushed on the last netlist | both levels pass the chain trace and the flush | met |
 | No control output unknown after reset | both levels pass | met |
-| Cells, partition / top own logic | 41,236 / 64,958 (synthesis) | above the estimates of 28,000 / 24,000 |
+| Cells, partition / top own logic | 41,236 / 65,094 (synthesis, `07254bb`) | above the estimates of 28,000 / 24,000 |
 
 ![edac_top global-route congestion](doc/images/edac_top_congestion.png)
 
-The top's global-route congestion from its clock tree (build of commit `50d5481`): what remains sits
+The top's congestion at global route, laid over its placement (build of commit `07254bb`): what remains sits
 at the bank channels' mouths, in the corridor under them, at the top of the spine and in the foot. The
 detailed router closes all of it.
 
 ![rs_codec routed](doc/images/rs_codec_final.png)
 
-The routed partition `rs_codec`, 905.28 x 1353.24 um, signed off (build of commit `28cacb6`).
+The routed partition `rs_codec`, 905.28 x 1353.24 um, signed off (picture from the build of commit `28cacb6`; the layout
+is the same on `07254bb`).
 
 Every miss stands in `signoff/pending` with its figure and cause.
 
@@ -76,7 +74,9 @@ sign-off or flat timing, which take longer (`make flat-timing`, `signoff run`).
 Other targets: `make synth`, `make lanes`, `make rs_codec-final` (routed partition and GDS),
 `make edac_top-final` (routed top and GDS), `make flat-timing`, `make latency`,
 `make scan-flush`, `make reset-x`, `make equivalence`. The full sign-off of a level is
-`signoff run signoff/<level>.toml`, partition first.
+`signoff run signoff/<level>.toml`, partition first: the top's DRC and LVS look for the partition's
+passing run under `build/signoff`. The top's run took 87 minutes with 6 jobs. Run it alone: beside a
+partition run and two layout builds on a 47 GB machine, its DRC was killed for want of memory.
 
 Tools the project needs:
 
