@@ -12,6 +12,8 @@ help:
 	@echo "make synth-<level>         one level"
 	@echo "make lanes                 rs_codec at LANES=1 and LANES=2, for the area comparison"
 	@echo "make sdc-<level>           list the constraint files of a level"
+	@echo "make signoff               every level to GDS, the sign-off command on each, and the project's checks"
+	@echo "make handoff               the views that chip integration takes, into $(BUILD)/handoff"
 
 # KIT
 PDK_ROOT ?= /opt/pdk
@@ -134,4 +136,17 @@ ci-checks: ci-layout
 # The scan flush runs on the last netlist of each level, the reset check on the RTL
 ci-simulation: ci-layout
 	$(MAKE) scan-flush reset-x
+
+# SIGN-OFF
+# Every level to GDS from this checkout, then the sign-off command on the partition and on the top, and
+# then the project's own checks. The partition goes first, because the top's DRC and LVS read its
+# passing run. The top's run takes most of the machine's memory, so nothing else should run beside it.
+SIGNOFF_JOBS ?= 6
+SIGNOFF_FLAGS ?=
+
+.PHONY: signoff
+signoff: layout rs_codec-abstract
+	$(SIGNOFF) run signoff/rs_codec.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/edac_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) flat-check scan-flush reset-x latency rs_codec-check edac_top-check
 

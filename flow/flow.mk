@@ -163,3 +163,62 @@ flat-timing: $(addprefix $(FLAT_DIR)/flat_,$(addsuffix .rpt,$(FLAT_RUNS)))
 	@cat $^
 
 .PHONY: flat-timing
+
+# Flat timing is judged as a stage is: a negative slack fails unless signoff/pending lists it
+flat-check: flat-timing
+	@for run in $(FLAT_RUNS); do python3 scripts/check_stage.py edac_top $(FLAT_DIR)/flat_$$run.rpt signoff/pending || exit 1; done
+
+.PHONY: flat-check
+
+# HAND-OFF
+# What chip integration takes from each level: GDS, netlist, nominal extracted parasitics, and the
+# constraints of both modes written with the port budgets resolved on the built tree. The top also
+# gets its abstract, a timing view for each corner and its pin order, the partition its abstract and
+# views, and the flat timing reports go with them.
+HANDOFF_DIR = $(LAYOUT_BUILD)/handoff
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_VIEWS = $(HANDOFF_DIR)/edac_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/edac_top_$(corner).lib) \
+  $(foreach level,$(LEVELS),$(HANDOFF_DIR)/$(level)_func.sdc $(HANDOFF_DIR)/$(level)_shift.sdc) \
+  $(HANDOFF_DIR)/edac_top_pins.csv
+
+# handoff_view LEVEL VIEW SDC [VARIABLES]
+define handoff_view
+	@mkdir -p $(HANDOFF_DIR)/logs
+	FLOW_DIR=flow BUILD_DIR=$(LAYOUT_BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(PNR_THREADS) \
+	ABSTRACT_DIR=$(ABSTRACT_DIR) HANDOFF_DIR=$(HANDOFF_DIR) LEVEL=$(1) VIEW=$(2) SDC=$(3) $(4) \
+	$(PNR) -log $(HANDOFF_DIR)/logs/$(1)_$(2).log scripts/handoff_views.tcl
+endef
+
+$(HANDOFF_DIR)/edac_top.lef: $(LAYOUT_BUILD)/edac_top/final.odb scripts/handoff_views.tcl
+	$(call handoff_view,edac_top,lef,$(SDC_edac_top))
+
+$(HANDOFF_DIR)/edac_top_%.lib: $(LAYOUT_BUILD)/edac_top/final.odb $(ABSTRACT_FILES) constraints/edac_top_views.sdc \
+    constraints/edac_top.sdc scripts/handoff_views.tcl scripts/scale_spef.py
+	$(call handoff_view,edac_top,$*,$(SDC_edac_top),SDC_VIEWS=constraints/edac_top_views.sdc CAP_FACTOR=$(CAP_FACTOR_$*))
+
+$(HANDOFF_DIR)/%_func.sdc: $(LAYOUT_BUILD)/%/final.odb $(wildcard constraints/*.sdc) scripts/handoff_views.tcl
+	$(call handoff_view,$*,sdc_func,constraints/$*_func.sdc)
+
+$(HANDOFF_DIR)/%_shift.sdc: $(LAYOUT_BUILD)/%/final.odb $(wildcard constraints/*.sdc) scripts/handoff_views.tcl
+	$(call handoff_view,$*,sdc_shift,constraints/$*_shift.sdc)
+
+$(HANDOFF_DIR)/edac_top_pins.csv: $(LAYOUT_BUILD)/edac_top/final.odb scripts/pin_order.py
+	@mkdir -p $(HANDOFF_DIR)
+	python3 scripts/pin_order.py $(LAYOUT_BUILD)/edac_top/final.def $@
+
+handoff: $(HANDOFF_VIEWS) $(ABSTRACT_FILES) $(foreach level,$(LEVELS),$(LAYOUT_BUILD)/$(level)/final.gds) flat-timing
+	@set -e; \
+	for level in $(LEVELS); do \
+	  cp $(LAYOUT_BUILD)/$$level/final.gds $(HANDOFF_DIR)/$$level.gds; \
+	  cp $(LAYOUT_BUILD)/$$level/final.v $(HANDOFF_DIR)/$$level.v; \
+	  cp $(LAYOUT_BUILD)/$$level/final.spef $(HANDOFF_DIR)/$$level.spef; \
+	done; \
+	cp $(ABSTRACT_FILES) $(HANDOFF_DIR)/; \
+	mkdir -p $(HANDOFF_DIR)/flat; \
+	cp $(FLAT_DIR)/flat_*.rpt $(HANDOFF_DIR)/flat/; \
+	commit=$$(git rev-parse HEAD)$$(git status --porcelain --untracked-files=no | grep -q . && echo ' with local changes' || true); \
+	cd $(HANDOFF_DIR); \
+	{ echo "built from commit $$commit"; find . -type f ! -path './logs/*' ! -name MANIFEST | sort | xargs md5sum; } > MANIFEST
+	@cat $(HANDOFF_DIR)/MANIFEST
+
+.PHONY: handoff

@@ -47,6 +47,7 @@ set_propagated_clock [all_clocks]
 
 # REPORTS
 set stream [open $out/flat_${mode}_$corner.rpt w]
+puts $stream "stage flat_$mode"
 puts $stream "mode $mode"
 puts $stream "corner $corner"
 puts $stream [format "setup_wns_ns %.3f" [sta::worst_slack -max]]
