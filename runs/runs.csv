@@ -46,3 +46,6 @@ flat-8,40266e7,both,flat timing,,,0.004,0.000,0.112,,,func slow setup with the t
 flat-9,40266e7,both,flat timing,,,-0.140,-0.706,0.107,,,flat script of 07254bb (both levels scaled) on the build of 40266e7; partition to half-crossbar ends; shift slow +4.338 ns
 final-14,07254bb,edac_top,final,275768,1995495,0.032,0.000,0.097,35875,0,partition views from its SPEF scaled by the corner factors; -0.011 ns with slow capacitance x1.12; sign-off slack 42 of 42
 flat-10,07254bb,both,flat timing,,,0.002,0.000,0.101,,,func slow setup with both levels scaled (u_codec0 ch_tx_data ports); host-out +0.671 ns; shift slow +3.981 ns
+final-15,2f4c8a3,rs_codec,final,99894,818264,0.366,0.000,0.040,1050,0,make signoff from a clean checkout; same final DEF as 07254bb; SIGNOFF PASS (setup +0.252 ns hold +0.005 ns)
+final-16,2f4c8a3,edac_top,final,275768,1995495,0.032,0.000,0.097,35875,0,make signoff from a clean checkout; same final DEF as 07254bb; SIGNOFF PASS 30 passed (setup +0.045 ns hold +0.098 ns)
+flat-11,2f4c8a3,both,flat timing,,,0.002,0.000,0.101,,,make signoff; func slow setup and fast hold; shift slow +3.981 ns; all four pass make flat-check

@@ -24,13 +24,15 @@ set by the routed utilization of 68%:
 =========================================== =================
 Figure                                      LANES = 2
 =========================================== =================
-cells (synthesis)                           41,255
-cell area with scan flops, um2              744,341
+cells (synthesis)                           41,236
+cell area with scan flops, um2              744,058
 rows of 3.78 um                             356
 partition, um                               905.28 x 1353.24
-routed cell area, um2                       810,290
-routed utilization                          67.0%
+routed cell area, um2                       818,264
+routed utilization                          67.9%
 =========================================== =================
+
+The figures are from the build that ``make signoff`` made from a clean checkout of commit 2f4c8a3.
 
 The south edge carries the 699 device-port pins on Metal2, spread evenly, device 0 westmost, each
 device's rx symbols, erasure flag and tx symbols together, and the channel's controls at the east

@@ -16,13 +16,17 @@ upright SRAMs facing their channels (build of commit `07254bb`, `runs/top_flat_m
 ## Status
 
 Both levels are routed to GDS from a clean build, and CI runs that build in full. The RTL is frozen at
-commit `6ce3bf0` (`doc/plan.rst`, section RTL freeze). **Both levels are signed off** on the build of
-commit `07254bb`: `signoff run signoff/rs_codec.toml` gave SIGNOFF PASS (its layout is that of
-`28cacb6` and `50d5481`, same final DEF), and then `signoff run signoff/edac_top.toml` gave SIGNOFF PASS
-(29 passed, DRC and LVS included; `runs/top_flat_margins.rst`). Flat timing across both levels meets
-setup and hold in both modes, by +0.002 ns at the slow corner. Open: the outline (area and ratio) and
-the global-route overflow that the detailed router closes (`signoff/pending`). Figures below name the
-run that made them; `runs/runs.csv` has every run.
+commit `6ce3bf0` (`doc/plan.rst`, section RTL freeze). **Both levels are signed off.** `make signoff` on a
+fresh clone of commit `2f4c8a3` built both levels to GDS, gave SIGNOFF PASS for `rs_codec` (28 passed) and
+then for `edac_top` (30 passed, DRC and LVS included), and passed flat timing, the scan flush, the reset-state
+check, the latency bench and the layout checks (`runs/signoff_clean.rst`). Its layout is that of `07254bb`
+(same final DEFs), on which the figures below were first measured. Flat timing across both levels meets
+setup and hold in both modes, by +0.002 ns at the slow corner.
+
+Open (`signoff/pending`): the outline (area and ratio), the global-route overflow that the detailed router
+closes, and a weakness that sign-off does not judge: the router's repair estimates that crosstalk could
+move four nets of the top's `rst_n` tree, up to 0.75 of the supply, and one net of the partition ahead of
+a reset pin. Figures below name the run that made them; `runs/runs.csv` has every run.
 
 | Target (requirements) | Measured | State |
 |---|---|---|
@@ -37,7 +41,7 @@ run that made them; `runs/runs.csv` has every run.
 | Top routes Metal1 to Metal5 | 0 router markers, sign-off's routing check passes; global-route overflow 35,875 on the derated tracks (`07254bb`) | routed |
 | Static IR drop within 3% (1% partition, 2% top) | partition 0.08% at its pins; top 0.85% (10.1 mV at `u_codec3`) fed at the north and west edges (`07254bb`) | met |
 | Every port buffered | sign-off's electrical check, port buffers included, passes (`07254bb`) | met |
-| Antenna rules | clean at sign-off's antenna check at both levels (`07254bb`) | met |
+| Antenna rules | clean at sign-off's antenna check at both levels (`07254bb`); a stricter copy of the kit's deck, without credit for drivers joined only above, found 0 markers in the top's GDS (probe, `runs/signoff_clean.rst`) | met |
 | Gate-level simulation | both levels pass every run from three random starts and all ones, on the synthesized and the final netlists (22 of 22 each, `07254bb`) | met |
 | DRC and LVS | clean at both levels: the top 0 markers from 862 rules, LVS 11 of 11, with the partition as a black box judged by its own run (`07254bb`) | met |
 | Scan: chains 0 to 8, flushed on the last netlist | both levels pass the chain trace and the flush | met |
@@ -71,12 +75,23 @@ the layout checks (outline, channels, pins, keep-outs and scan chains), the scan
 simulations, and the equivalence check of the last netlist of each level. It does not run the full
 sign-off or flat timing, which take longer (`make flat-timing`, `signoff run`).
 
+The sign-off of the whole design:
+
+    make signoff
+
+It builds both levels to GDS, runs `signoff run` on the partition and then on the top (the top's DRC and
+LVS look for the partition's passing run under `build/signoff`), and then the project's own checks: flat
+timing held to `signoff/pending` (`make flat-check`), the scan flush, the reset-state simulation, the
+latency bench and the layout checks. The top's run takes about 90 minutes with 6 jobs. Run it alone:
+beside a partition run and two layout builds on a 47 GB machine, its DRC was killed for want of memory.
+
+The views for chip integration, described in `doc/integration.rst`:
+
+    make handoff
+
 Other targets: `make synth`, `make lanes`, `make rs_codec-final` (routed partition and GDS),
 `make edac_top-final` (routed top and GDS), `make flat-timing`, `make latency`,
-`make scan-flush`, `make reset-x`, `make equivalence`. The full sign-off of a level is
-`signoff run signoff/<level>.toml`, partition first: the top's DRC and LVS look for the partition's
-passing run under `build/signoff`. The top's run took 87 minutes with 6 jobs. Run it alone: beside a
-partition run and two layout builds on a 47 GB machine, its DRC was killed for want of memory.
+`make scan-flush`, `make reset-x`, `make equivalence`.
 
 Tools the project needs:
 
@@ -92,4 +107,6 @@ Tools the project needs:
   modes, scan, floorplan and budgets.
 - `doc/interface.rst`: every port, protocol and register, fully enough to verify from.
 - `doc/design_review.rst`: the review findings and the test or run that covers each.
+- `doc/integration.rst`: the hand-off views, outline, pins, power, clocks, budgets and what the chip
+  must still check.
 - `runs/`: the run table (`runs.csv`) and a record of each run that decided something.
