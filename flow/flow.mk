@@ -19,6 +19,7 @@ CHECK_DEF_edac_top ?= $(LAYOUT_BUILD)/edac_top/final.def
 # Routed stage that an ECO edits, and the stage that fill and extraction start from
 ECO_FROM   ?= 5_route
 ECO_SCRIPT ?=
+ECO_ROUNDS ?= 3
 ECO_SCRIPT_edac_top ?= flow/edac_top/eco_timing.tcl
 ECO_SCRIPT_rs_codec ?= flow/rs_codec/eco_timing.tcl
 FINAL_FROM_rs_codec ?= 6_eco
@@ -92,7 +93,7 @@ $(1)-check: $$(CHECK_DEF_$(1)) scripts/check_layout.tcl
 # The ECO runs the edits in ECO_SCRIPT, or the level's own, on the routed stage
 $(LAYOUT_BUILD)/$(1)/6_eco.odb: $(LAYOUT_BUILD)/$(1)/$$(ECO_FROM).odb flow/$(1)/eco.tcl $$(or $$(ECO_SCRIPT),$$(ECO_SCRIPT_$(1))) $$(wildcard flow/$(1)/reset_tree.tcl)
 	$$(if $$(or $$(ECO_SCRIPT),$$(ECO_SCRIPT_$(1))),,$$(error ECO_SCRIPT names no edit script))
-	$$(call run_stage,$(1),eco,ECO_FROM=$$(ECO_FROM) ECO_SCRIPT=$$(or $$(ECO_SCRIPT),$$(ECO_SCRIPT_$(1))))
+	$$(call run_stage,$(1),eco,ECO_FROM=$$(ECO_FROM) ECO_ROUNDS=$$(ECO_ROUNDS) ECO_SCRIPT=$$(or $$(ECO_SCRIPT),$$(ECO_SCRIPT_$(1))))
 
 $(1)-eco: $(LAYOUT_BUILD)/$(1)/6_eco.odb
 

@@ -19,7 +19,7 @@ remove_fillers
 # come out longer than the extraction that its edits were judged on, so each later round repairs
 # what the one before left. With two rounds, the second left -0.027 ns on two ends and its own
 # routes took that to -0.057 ns at the final extraction (slow corner, capacitance scaled).
-set eco_rounds 3
+set eco_rounds $::env(ECO_ROUNDS)
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   puts "eco: round $round of $eco_rounds"
   # EDITS
