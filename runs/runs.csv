@@ -49,3 +49,4 @@ flat-10,07254bb,both,flat timing,,,0.002,0.000,0.101,,,func slow setup with both
 final-15,2f4c8a3,rs_codec,final,99894,818264,0.366,0.000,0.040,1050,0,make signoff from a clean checkout; same final DEF as 07254bb; SIGNOFF PASS (setup +0.252 ns hold +0.005 ns)
 final-16,2f4c8a3,edac_top,final,275768,1995495,0.032,0.000,0.097,35875,0,make signoff from a clean checkout; same final DEF as 07254bb; SIGNOFF PASS 30 passed (setup +0.045 ns hold +0.098 ns)
 flat-11,2f4c8a3,both,flat timing,,,0.002,0.000,0.101,,,make signoff; func slow setup and fast hold; shift slow +3.981 ns; all four pass make flat-check
+eco-trial-1,8d69a02,edac_top,final,275774,1995936,0.034,0.000,0.098,35875,,trial ECO eco_reset_crosstalk.tcl with ECO_ROUNDS=4; no reset net flagged for crosstalk; -0.087 ns with slow capacitance x1.12; flat func slow -0.101 ns; not in the flow

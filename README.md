@@ -26,7 +26,8 @@ setup and hold in both modes, by +0.002 ns at the slow corner.
 Open (`signoff/pending`): the outline (area and ratio), the global-route overflow that the detailed router
 closes, and a weakness that sign-off does not judge: the router's repair estimates that crosstalk could
 move four nets of the top's `rst_n` tree, up to 0.75 of the supply, and one net of the partition ahead of
-a reset pin. Figures below name the run that made them; `runs/runs.csv` has every run.
+a reset pin. A trial repair of those nets in the ECO cleared the estimate but lost 0.1 ns of flat setup,
+so it is not in the flow (`runs/signoff_clean.rst`). Figures below name the run that made them; `runs/runs.csv` has every run.
 
 | Target (requirements) | Measured | State |
 |---|---|---|
