@@ -161,11 +161,12 @@ Scan
 ====
 
 The block has full scan with mux-D flops and nine chains. Chains 0 to 7 are on ``clk`` and chain 8 is on
-``ring_clk``, so no chain mixes clocks. At the top, chain k runs through ``u_codec0`` to ``u_codec3`` and
-then the top's own segment before ``scan_out[k]``. The ``shift`` mode has ``scan_en`` and ``test_mode``
-high and both clocks at 25 MHz, and ``func`` has both low. In ``test_mode`` the reset synchronizers pass the reset pins straight to the flops, so the tester must
-hold ``rst_n`` and ``ring_rst_n`` high while the chains shift. Every chain was flushed in simulation on the
-last netlist of each level.
+``ring_clk``, so no chain mixes clocks. At the top, chain k runs through ``u_codec0`` to ``u_codec3``
+and then the top's own segment before ``scan_out[k]``. The ``shift`` mode has ``scan_en`` and
+``test_mode`` high and both clocks at 25 MHz, and ``func`` has both low. In ``test_mode`` the reset
+synchronizers pass the reset pins straight to the flops, so the tester must hold ``rst_n`` and
+``ring_rst_n`` high while the chains shift. Every chain was flushed in simulation on the last netlist of
+each level.
 
 Sign-off
 ========

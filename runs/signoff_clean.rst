@@ -40,6 +40,9 @@ The command's last lines::
 ``setup_wns_ns -0.014 is negative and edac_top_flat_func_setup is not pending``, and on a report without a
 hold line it failed with ``no hold_wns_ns``.
 
+``make handoff`` then ran on the same build in 102 s and wrote 31 files (771 MB) with a manifest that
+names commit 2f4c8a3 and no local changes.
+
 Probes beyond the sign-off command
 ==================================
 
@@ -68,17 +71,19 @@ Level                    Report
 The top's ``rst_n`` tree has few buffers because it has few loads, so its nets are long single wires
 from one ``sg13g2_buf_16``: ``rst_n_tree_1_1_out`` is 2,488 um and ``rst_n_tree_0_3_out``, which reaches
 the ``rst_n`` pins of ``u_codec2`` and ``u_codec3``, is 3,401 um. A glitch there large enough to cross
-the threshold would assert the partitions' reset asynchronously. Sign-off does not check crosstalk, and the estimate has not been compared with any
-other analysis, but we list it as a weakness. The fix is repeaters on the long ``rst_n`` tree nets every
-few hundred microns and wider spacing for them, built with the tree, and a resize on the partition's net. Both change the layout and need a new sign-off at both levels, so they were not made here.
+the threshold would assert the partitions' reset asynchronously. Sign-off does not check crosstalk, and
+the estimate has not been compared with any other analysis, but we list it as a weakness. The fix is
+repeaters on the long ``rst_n`` tree nets every few hundred microns and wider spacing for them, built
+with the tree, and a resize on the partition's net. Both change the layout and need a new sign-off at
+both levels, so they were not made here.
 
 A trial repair of the reset nets
 ================================
 
-The trees are held out of repair because free repair had strung small buffers along them and sized
-their upper levels down. As a trial, ``flow/edac_top/eco_reset_crosstalk.tcl`` (commit 8d69a02) frees only the trees'
-nets, keeps their buffers held, and runs the default ECO's repairs on the routed top. It is not the
-default ECO:
+The trees are held out of repair because free repair had strung small buffers along them and sized their
+upper levels down. As a trial, ``flow/edac_top/eco_reset_crosstalk.tcl`` (commit 8d69a02) frees only the
+trees' nets, keeps their buffers held, and runs the default ECO's repairs on the routed top. It is not
+the default ECO:
 
 .. code-block:: text
 
@@ -93,15 +98,14 @@ final hold                               +0.097 ns          +0.098 ns
 flat timing, func slow setup             +0.002 ns          -0.101 ns
 ======================================== ================== ==================
 
-The first round buffered the flagged nets (114 buffers in 95 nets, against 82 in 82), and the repair
-on the final layout then found no net that switching neighbours could flip. Setup got worse on ends
-where the margin was already nothing: host-in paths into the west half crossbar's ingress buffers
+The first round buffered the flagged nets (114 buffers in 95 nets, against 82 in 82), and the repair on
+the final layout then found no net that switching neighbours could flip. Setup got worse on ends where
+the margin was already nothing: host-in paths into the west half crossbar's ingress buffers
 (``u_xbar_west.g_push[4].u_ingress.head_data[14]``, -0.09 ns) and the device outputs of ``u_codec0``.
-The added buffers take sites and tracks in the corridor and the foot, and the wires that the ECO
-routes again come out longer. A fourth round was added because each round repairs what the reroute
-of the one before left. The trial does not meet timing, so it is not in the
-flow. A fix needs the trees' long nets split where the tree is built, before the timing-driven stages,
-and then a new sign-off.
+The added buffers take sites and tracks in the corridor and the foot, and the wires that the ECO routes
+again come out longer. A fourth round was added because each round repairs what the reroute of the one
+before left. The trial does not meet timing, so it is not in the flow. A fix needs the trees' long nets
+split where the tree is built, before the timing-driven stages, and then a new sign-off.
 
 Not run
 =======

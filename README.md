@@ -27,7 +27,8 @@ Open (`signoff/pending`): the outline (area and ratio), the global-route overflo
 closes, and a weakness that sign-off does not judge: the router's repair estimates that crosstalk could
 move four nets of the top's `rst_n` tree, up to 0.75 of the supply, and one net of the partition ahead of
 a reset pin. A trial repair of those nets in the ECO cleared the estimate but lost 0.1 ns of flat setup,
-so it is not in the flow (`runs/signoff_clean.rst`). Figures below name the run that made them; `runs/runs.csv` has every run.
+so it is not in the flow (`runs/signoff_clean.rst`). Figures below name the run that made them;
+`runs/runs.csv` has every run.
 
 | Target (requirements) | Measured | State |
 |---|---|---|
@@ -83,7 +84,7 @@ The sign-off of the whole design:
 It builds both levels to GDS, runs `signoff run` on the partition and then on the top (the top's DRC and
 LVS look for the partition's passing run under `build/signoff`), and then the project's own checks: flat
 timing held to `signoff/pending` (`make flat-check`), the scan flush, the reset-state simulation, the
-latency bench and the layout checks. The top's run takes about 90 minutes with 6 jobs. Run it alone:
+latency bench and the layout checks. The top's run takes about 95 minutes with 6 jobs. Run it alone:
 beside a partition run and two layout builds on a 47 GB machine, its DRC was killed for want of memory.
 
 The views for chip integration, described in `doc/integration.rst`:
