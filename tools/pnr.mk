@@ -12,3 +12,8 @@ CHECK        = $(VIEW_EXE) -exit -no_splash -no_init
 # OVERFLOW
 # The router's congestion table in its log ends with the total overflow of the last global route
 pnr_overflow = awk '/^Total .*\/.*\//{value = $$NF} END{print "overflow", value + 0}' $(1)
+
+# CROSSTALK AHEAD OF RESET PINS
+# The router's design repair, run on a copy of a final layout, names nets ahead of set or reset pins
+# that switching neighbours could flip; tools/reset_noise.py reads its log
+pnr_reset_noise = python3 tools/reset_noise.py $(1) $(2) signoff/pending
