@@ -14,6 +14,7 @@ help:
 	@echo "make sdc-<level>           list the constraint files of a level"
 	@echo "make signoff               every level to GDS, the sign-off command on each, and the project's checks"
 	@echo "make handoff               the views that chip integration takes, into $(BUILD)/handoff"
+	@echo "make reset-noise           the router's crosstalk estimate at reset pins on each final layout"
 
 # KIT
 PDK_ROOT ?= /opt/pdk
@@ -131,7 +132,7 @@ ci-checks: ci-layout
 	python3 scripts/check_stage.py edac_top $(BUILD)/edac_top/reports/4_groute.rpt signoff/pending
 	python3 scripts/check_stage.py edac_top $(BUILD)/edac_top/reports/5_route.rpt signoff/pending
 	python3 scripts/check_stage.py edac_top $(BUILD)/edac_top/reports/final.rpt signoff/pending
-	$(MAKE) rs_codec-check edac_top-check
+	$(MAKE) rs_codec-check edac_top-check reset-noise
 
 # The scan flush runs on the last netlist of each level, the reset check on the RTL
 ci-simulation: ci-layout
@@ -148,5 +149,5 @@ SIGNOFF_FLAGS ?=
 signoff: layout rs_codec-abstract
 	$(SIGNOFF) run signoff/rs_codec.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/edac_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	$(MAKE) flat-check scan-flush reset-x latency rs_codec-check edac_top-check
+	$(MAKE) flat-check scan-flush reset-x latency rs_codec-check edac_top-check reset-noise
 

@@ -171,6 +171,22 @@ flat-check: flat-timing
 
 .PHONY: flat-check
 
+# Crosstalk ahead of reset pins, which sign-off does not judge: the router's design repair on a copy
+# of each final layout names the nets that switching neighbours could flip; any such net fails
+# unless signoff/pending lists the level (tools/README.rst)
+RESET_NOISE_LEVELS = rs_codec edac_top
+
+reset-noise-%: $(LAYOUT_BUILD)/%/final.odb scripts/reset_noise.tcl
+	@mkdir -p $(LAYOUT_BUILD)/checks
+	FLOW_DIR=flow BUILD_DIR=$(LAYOUT_BUILD)/$* PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(PNR_THREADS) \
+	LEVEL=$* SDC=$(SDC_$*) ABSTRACT_DIR=$(ABSTRACT_DIR) \
+	$(PNR) -log $(LAYOUT_BUILD)/checks/$*_reset_noise.log scripts/reset_noise.tcl > /dev/null
+	$(call pnr_reset_noise,$*,$(LAYOUT_BUILD)/checks/$*_reset_noise.log)
+
+reset-noise: $(addprefix reset-noise-,$(RESET_NOISE_LEVELS))
+
+.PHONY: reset-noise
+
 # HAND-OFF
 # What chip integration takes from each level: GDS, netlist, nominal extracted parasitics, and the
 # constraints of both modes written with the port budgets resolved on the built tree. The top also

@@ -19,9 +19,16 @@ foreach {corner factor} [list slow $slow_cap_factor fast $fast_cap_factor] {
   exec python3 scripts/scale_spef.py $build_dir/5_route.spef $build_dir/5_route_$corner.spef --factor $factor
   read_spef -corner $corner $build_dir/5_route_$corner.spef
 }
+# The reset trees are freed for this repair alone, which also buffers nets ahead of reset pins that
+# switching neighbours could flip: on the extracted routes it found three of the trees' nets
+hold_reset_trees 0
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+hold_reset_trees 1
 hold_enable_tree $scan_enable_port 1
 host_out_margin 1
+# Room is not short on the routed top (over 80 % of the cell area free), and at the default price
+# of area the first round only resized where the miss was far (-1.56 ns), then stopped at -0.25 ns
+set_opt_config -area_per_period $eco_area_per_period
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
 host_out_margin 0
 repair_hold $hold_margin $port_hold_margin

@@ -1,9 +1,12 @@
 # RESET TREES
 # Repair buffered the core reset (about 2,450 reset pins) and the rst_n wires to the partitions as
 # strings of small cells, over 30 deep: the core reset reached its last pins 6 ns after the
-# synchronizer and missed recovery, and rst_n reached u_codec0 5.4 ns after the port. Both nets get
+# synchronizer and missed recovery, and rst_n reached u_codec0 5.4 ns after the port; ring_rst_n
+# went through 43 buffers to the ring node's synchronizer (4.85 ns of its 6 ns). These nets get
 # a tree of their own on the timing-driven placement, and the trees are kept out of every later
 # repair: repair left free strung small buffers along them again and sized their upper levels down.
+# No load of a tree lies beyond reset_reach from its driver: repeaters take the far ones, so that
+# no long wire from a single buffer carries a reset past switching neighbours.
 
 # Net behind the core reset synchronizer's scan bypass: the mux that the stage flop drives
 proc core_reset_net {} {
@@ -29,12 +32,12 @@ proc core_reset_net {} {
   return [lindex $found 0]
 }
 
-# Net behind the rst_n port's buffer
-proc reset_port_net {} {
-  set loads [[[[ord::get_db_block] findBTerm rst_n] getNet] getITerms]
+# Net behind a reset port's buffer
+proc reset_port_net {port} {
+  set loads [[[[ord::get_db_block] findBTerm $port] getNet] getITerms]
   set buffer [[lindex $loads 0] getInst]
   if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
-    error "reset tree: rst_n has no port buffer of its own"
+    error "reset tree: $port has no port buffer of its own"
   }
   return [[$buffer findITerm X] getNet]
 }
@@ -77,6 +80,112 @@ proc flatten_buffers {root_net} {
   puts "reset tree: $removed buffers taken off [$root_net getName]"
 }
 
+# Where a tree net's load lies: a block's pin where it stands, else the cell's centre. With the
+# block's centre, the leaf buffer for u_codec2 and u_codec3 went down between them to the foot, and
+# its wire ran 3,401 um down and up again to their pins on the north edge.
+proc load_point {iterm} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return [inst_center $inst]
+}
+
+# A point out of every hardened block and memory (with a margin), moved to the nearest side of the
+# one it falls in, and again if that side lies in a neighbour
+proc point_off_blocks {x y margin} {
+  for {set pass 0} {$pass < 8} {incr pass} {
+    set moved 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$inst getBBox]
+      set x1 [expr {[$box xMin] - $margin}]
+      set y1 [expr {[$box yMin] - $margin}]
+      set x2 [expr {[$box xMax] + $margin}]
+      set y2 [expr {[$box yMax] + $margin}]
+      if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+        set sides [list [list [expr {$x - $x1}] $x1 $y] [list [expr {$x2 - $x}] $x2 $y] \
+                        [list [expr {$y - $y1}] $x $y1] [list [expr {$y2 - $y}] $x $y2]]
+        lassign [lindex [lsort -integer -index 0 $sides] 0] -> x y
+        set moved 1
+      }
+    }
+    if {!$moved} {
+      return [list $x $y]
+    }
+  }
+  error "reset tree: no place off the blocks near ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y])"
+}
+
+# Repeaters on a tree net whose loads lie farther from its driver than reach (database units): the
+# far loads on each side of the driver go to a repeater placed toward them at that reach, and so on
+# along the way, so that no wire of the tree runs long from one driver. A long wire that one buffer
+# drives picks up its neighbours' switching: the router's repair estimated that rst_n_tree_1_1_out
+# (2,488 um) could move by 0.75 of the supply, ahead of the partitions' reset pins.
+proc split_long_net {net driver prefix master reach margin depth} {
+  if {$depth > 32} {
+    error "reset tree: [$net getName] still has far loads after 32 repeaters in a row"
+  }
+  lassign [inst_center $driver] dx dy
+  set sides {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [load_point $iterm] x y
+    set ex [expr {$x - $dx}]
+    set ey [expr {$y - $dy}]
+    if {abs($ex) + abs($ey) <= $reach} {
+      continue
+    }
+    set side [expr {abs($ex) >= abs($ey) ? ($ex >= 0 ? "east" : "west") : ($ey >= 0 ? "north" : "south")}]
+    dict lappend sides $side [list $iterm $x $y]
+  }
+  set count 0
+  foreach side [lsort [dict keys $sides]] {
+    set group [dict get $sides $side]
+    set cx 0
+    set cy 0
+    foreach item $group {
+      incr cx [lindex $item 1]
+      incr cy [lindex $item 2]
+    }
+    set cx [expr {$cx / [llength $group]}]
+    set cy [expr {$cy / [llength $group]}]
+    set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
+    set share [expr {$distance > $reach ? double($reach) / $distance : 1.0}]
+    set px [expr {round($dx + ($cx - $dx) * $share)}]
+    set py [expr {round($dy + ($cy - $dy) * $share)}]
+    lassign [point_off_blocks $px $py $margin] px py
+    # A block in the way can push the place back toward the driver: then the group stays on it
+    if {abs($cx - $px) + abs($cy - $py) > $distance - $reach / 4} {
+      puts "reset tree: [llength $group] far loads of [$net getName] stay on it, a block lies in the way"
+      incr ::reset_far_loads [llength $group]
+      continue
+    }
+    set name ${prefix}_$::reset_repeater_index
+    incr ::reset_repeater_index
+    set repeater [odb::dbInst_create [ord::get_db_block] $master $name]
+    set out [odb::dbNet_create [ord::get_db_block] ${name}_out]
+    [$repeater findITerm X] connect $out
+    foreach item $group {
+      set iterm [lindex $item 0]
+      $iterm disconnect
+      $iterm connect $out
+    }
+    [$repeater findITerm A] connect $net
+    $repeater setLocation $px $py
+    $repeater setPlacementStatus PLACED
+    lappend ::reset_repeaters $repeater
+    incr count
+    incr count [split_long_net $out $repeater $prefix $master $reach $margin [expr {$depth + 1}]]
+  }
+  return $count
+}
+
 # Tree from a net's driver to its loads, level by level from clusters of nearby loads; the leaves
 # take leaf_fanout loads each, every upper buffer upper_fanout buffers
 proc build_net_tree {root_net prefix leaf_name leaf_fanout upper_name upper_fanout} {
@@ -87,7 +196,7 @@ proc build_net_tree {root_net prefix leaf_name leaf_fanout upper_name upper_fano
   set items {}
   foreach iterm [$root_net getITerms] {
     if {[$iterm isInputSignal]} {
-      lassign [inst_center [$iterm getInst]] x y
+      lassign [load_point $iterm] x y
       lappend items [list $iterm $x $y]
     }
   }
@@ -139,6 +248,16 @@ proc build_net_tree {root_net prefix leaf_name leaf_fanout upper_name upper_fano
   lassign [inst_center $driver] x y
   $root setLocation $x $y
   [lindex $items 0 0] connect $root_net
+  # Repeaters where a tree net runs beyond the reach from its driver
+  set ::reset_repeaters {}
+  set ::reset_far_loads 0
+  set repeaters 0
+  foreach cell $cells {
+    incr repeaters [split_long_net [[$cell findITerm X] getNet] $cell ${prefix}_rep $upper \
+      [um $::reset_reach] [um $::reset_reach_margin] 0]
+  }
+  lappend cells {*}$::reset_repeaters
+  puts "reset tree $prefix: $repeaters repeaters; $::reset_far_loads loads stay beyond $::reset_reach um of their driver"
   foreach cell $cells {
     $cell setDoNotTouch 1
     [[$cell findITerm X] getNet] setDoNotTouch 1
@@ -148,10 +267,13 @@ proc build_net_tree {root_net prefix leaf_name leaf_fanout upper_name upper_fano
 }
 
 proc build_reset_trees {} {
+  set ::reset_repeater_index 0
   set count [build_net_tree [core_reset_net] core_reset_tree $::reset_leaf_buffer $::reset_fanout \
     $::reset_upper_buffer $::reset_upper_fanout]
-  incr count [build_net_tree [reset_port_net] rst_n_tree $::reset_upper_buffer $::reset_port_fanout \
+  incr count [build_net_tree [reset_port_net rst_n] rst_n_tree $::reset_upper_buffer $::reset_port_fanout \
     $::reset_upper_buffer $::reset_port_fanout]
+  incr count [build_net_tree [reset_port_net ring_rst_n] ring_rst_n_tree $::reset_upper_buffer \
+    $::reset_port_fanout $::reset_upper_buffer $::reset_port_fanout]
   puts "reset trees: $count buffers, held from repair"
 }
 
@@ -159,7 +281,9 @@ proc build_reset_trees {} {
 proc hold_reset_trees {value} {
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match core_reset_tree_* [$inst getName]] || [string match rst_n_tree_* [$inst getName]]} {
+    set name [$inst getName]
+    if {[string match core_reset_tree_* $name] || [string match rst_n_tree_* $name] ||
+        [string match ring_rst_n_tree_* $name]} {
       $inst setDoNotTouch $value
       [[$inst findITerm X] getNet] setDoNotTouch $value
       incr count
@@ -169,6 +293,7 @@ proc hold_reset_trees {value} {
     error "reset tree: no tree buffers found"
   }
   [core_reset_net] setDoNotTouch $value
-  [reset_port_net] setDoNotTouch $value
+  [reset_port_net rst_n] setDoNotTouch $value
+  [reset_port_net ring_rst_n] setDoNotTouch $value
   puts "reset trees: $count buffers [expr {$value ? {held} : {freed}}]"
 }

@@ -72,6 +72,8 @@ set reset_upper_buffer sg13g2_buf_16
 set reset_fanout       8    ;# core reset pins a leaf buffer: the cells' Liberty allows a fanout of 8
 set reset_upper_fanout 4    ;# buffers an upper buffer, whose loads lie far apart
 set reset_port_fanout  2    ;# rst_n: the partitions lie up to 3 mm apart, so its tree splits in two
+set reset_reach        400  ;# um from a tree buffer to its farthest load; beyond it a repeater (buf_16)
+set reset_reach_margin 12   ;# um between a repeater's place and a block's edge
 
 # CLOCK TREE
 set register_tree_stages   3   ;# buffers ahead of the top's own tree
@@ -96,6 +98,7 @@ set hold_margin 0.1
 set port_hold_margin 0.03   ;# device and ring ports, whose paths to the partitions carry no SRAM
 set route_setup_margin 0.1
 set eco_setup_margin   0.3
+set eco_area_per_period 10   ;# percent of area that 1 % of the period is worth in the ECO's setup repair
 set slow_cap_factor    1.12  ;# extracted capacitance at the slow corner, as sign-off takes it
 set fast_cap_factor    0.88
 set eco_slew_margin    10    ;# percent
@@ -118,3 +121,11 @@ proc host_out_margin {on} {
   set budget [expr {$::host_budget + ($on ? $::host_out_setup_margin : 0.0)}]
   set_output_delay {*}$::core -max $budget $::host_out
 }
+
+# ESTIMATES
+# The wire values alone (setRC.tcl) under-state the long wires between the corridor and the banks:
+# one build read -0.41 ns at global route and -1.56 ns on 1,172 ends once extracted, and the ECO
+# ended at -0.12 ns with the slow capacitance scaled. With estimates from the extraction rules, the
+# same netlist read +0.03 ns at global route and -1.04 ns on 425 ends extracted, and the ECO met
+# timing. The partition's estimates stay as they are.
+set estimate_by_extraction_rules 1

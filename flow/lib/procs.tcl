@@ -13,9 +13,13 @@ proc read_corner_libraries {} {
   }
 }
 
-# Wire values for every step that times the design; the constraints carry the derates
+# Wire values for every step that times the design; the constraints carry the derates. A level that
+# sets estimate_by_extraction_rules has its estimates made from the extraction rules as well.
 proc set_timing_context {} {
   source $::platform_dir/setRC.tcl
+  if {[info exists ::estimate_by_extraction_rules] && $::estimate_by_extraction_rules} {
+    set_extraction_rules_file $::platform_dir/rcx_patterns.rules
+  }
   set_dont_use $::dont_use_cells
 }
 

@@ -12,3 +12,9 @@ foreach {corner factor} {slow 1.12 fast 0.88} {
 }
 set eco_hold_margin 0.03
 repair_timing -hold -hold_margin $eco_hold_margin
+
+# CROSSTALK AT RESET PINS
+# The router's repair, run on the final layout, found a net ahead of reset pins (a buf_4 driving
+# repair buffers) that switching neighbours could flip; it cures such nets by sizing or buffering.
+# No limit is broken there, so the hold repair above does not reach it.
+repair_design
