@@ -1,7 +1,8 @@
 # PLACE AND ROUTE
 PNR_EXE     ?= laypnr
 PNR_THREADS ?= 4
-PNR          = $(PNR_EXE) -exit -no_splash -threads $(PNR_THREADS)
+PNR_HOOKS   ?= tools/pnr_hooks.tcl
+PNR          = PNR_HOOKS=$(PNR_HOOKS) $(PNR_EXE) -exit -no_splash -threads $(PNR_THREADS)
 
 # PICTURES AND CHECKS
 # Layouts reach these as DEF, because the open tool cannot read the router's database
