@@ -39,7 +39,7 @@ GDS_LIBS_edac_top = $(GDS_LIBS_rs_codec) $(KIT_REF)/sg13g2_sram/gds/$(SRAM_NAME)
 # Pictures go to 8 colours, small enough to keep
 shrink_png = convert $(1) -colors 8 PNG8:$(1)
 
-FLOW_LIB = $(wildcard flow/lib/*.tcl)
+FLOW_LIB = $(wildcard flow/lib/*.tcl) $(PNR_HOOKS)
 
 # run_stage LEVEL SCRIPT [VARIABLES] [LOG]
 define run_stage

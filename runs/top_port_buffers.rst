@@ -154,9 +154,9 @@ Setup after the ECO
 With the extraction right, the top's final figures in the flow are setup +0.095 ns and hold +0.100 ns
 (nominal), and sign-off's slow corner, which loads the same nets about 10% more, misses setup. The ECO
 sees the miss: its last round ends at -0.155 ns with 192 ends short, after six passes that only
-resize cells (``RSZ-9933``: further steps gained less than they cost). Two settings that let repair
-spend more area (``set_opt_config -area_per_period`` 20, then 30 with ``-effort high`` and
-``-close_reachable 1``) left it at -0.154 and -0.199 ns, so they were not kept. The worst paths are long
+resize cells (the router reported that further steps gained less than they cost). Letting repair
+spend more area (an area price of 20, then 30 with higher effort and closing of reachable ends) left it
+at -0.154 and -0.199 ns, so those settings were not kept. The worst paths are long
 wires driven by ``sg13g2_buf_1`` and ``_inv_1`` (``u_bank9.rsp_data[97]`` to
 ``u_xbar_west.rsp_data[225]``: 217 fF on a ``buf_1``, 334 fF on a ``buf_2``), which setup repair would
 have to buffer on the routed top.

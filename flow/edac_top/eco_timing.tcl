@@ -28,7 +28,7 @@ hold_enable_tree $scan_enable_port 1
 host_out_margin 1
 # Room is not short on the routed top (over 80 % of the cell area free), and at the default price
 # of area the first round only resized where the miss was far (-1.56 ns), then stopped at -0.25 ns
-set_opt_config -area_per_period $eco_area_per_period
+price_area_for_timing $eco_area_per_period
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
 host_out_margin 0
 repair_hold $hold_margin $port_hold_margin

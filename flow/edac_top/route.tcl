@@ -111,7 +111,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
 
   # DETAILED ROUTE
   detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1
-  check_wiring
+  check_routed_wiring
   estimate_parasitics -placement
   report_stage 5_route
   save_stage 5_route

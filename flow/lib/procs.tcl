@@ -1,4 +1,9 @@
 source [file join [file dirname [info script]] settings.tcl]
+# The router's own steps stand behind a few procedures in the hooks file that the make include names
+# (estimate_from_extraction_rules, check_routed_wiring, price_area_for_timing)
+if {[info exists ::env(PNR_HOOKS)]} {
+  source $::env(PNR_HOOKS)
+}
 
 set build_dir $::env(BUILD_DIR)
 file mkdir $build_dir/reports
@@ -18,7 +23,7 @@ proc read_corner_libraries {} {
 proc set_timing_context {} {
   source $::platform_dir/setRC.tcl
   if {[info exists ::estimate_by_extraction_rules] && $::estimate_by_extraction_rules} {
-    set_extraction_rules_file $::platform_dir/rcx_patterns.rules
+    estimate_from_extraction_rules $::platform_dir/rcx_patterns.rules
   }
   set_dont_use $::dont_use_cells
 }
