@@ -19,18 +19,10 @@ remove_fillers
 # come out longer than the extraction that its edits were judged on, so each later round repairs
 # what the one before left. With two rounds, the second left -0.027 ns on two ends and its own
 # routes took that to -0.057 ns at the final extraction (slow corner, capacitance scaled).
-set eco_rounds $::env(ECO_ROUNDS)
-for {set round 1} {$round <= $eco_rounds} {incr round} {
-  puts "eco: round $round of $eco_rounds"
-  # EDITS
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
-  }
-  global_route -start_incremental
-  source $::env(ECO_SCRIPT)
-
-  # LEGALIZE
+# Legalizes the cells that differ from the list taken before the edits (only they move) and routes
+# again every signal net at them, and the nets given
+proc legalize_and_route {before {nets {}}} {
+  set block [ord::get_db_block]
   set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -56,9 +48,140 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       }
     }
   }
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   global_route -end_incremental
-  detailed_route -output_drc $build_dir/reports/eco_drc.rpt
+  detailed_route -output_drc $::build_dir/reports/eco_drc.rpt
+  return [llength $changed]
 }
+
+proc cell_list {} {
+  set before {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+  return $before
+}
+
+set eco_rounds $::env(ECO_ROUNDS)
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  puts "eco: round $round of $eco_rounds"
+  # EDITS
+  set before [cell_list]
+  global_route -start_incremental
+  source $::env(ECO_SCRIPT)
+  legalize_and_route $before
+}
+
+# LAST DESIGN-RULE ROUND
+# No round repairs the routes that it makes itself, and the router's timer reads slews on long wires
+# lower than sign-off's. On the top of beab23f sign-off found a scan-enable net of 2.6 mm behind a
+# sg13g2_buf_4 at 2.559 ns against the limit of 2.507 ns (slow corner), which the router read at
+# 1.93 ns, and the clock pin of u_bank9.u_sram.u_low left on the SRAM branch's trunk, 2.3 mm from its
+# root buffer in the spine, at 0.409 ns against 0.38 ns (fast corner). A design repair of all nets
+# with a slew margin of 30 % mended both but resized 269 cells and added 317 buffers, and setup fell
+# from +0.066 to -0.424 ns (slow corner, capacitance scaled). This round therefore touches only those
+# two kinds of net. In the scan-enable network, which is constant in func and has over 3 ns of slack
+# in shift, a buffer or inverter with a load beyond the enable reach takes the strongest cell of its
+# kind. SRAM clock pins on the trunk move onto the nearest buffer that the trunk feeds, as their
+# neighbours are (one buffer later; that SRAM had 2.3 ns of setup slack on its read path and 1.2 ns of
+# hold).
+puts "eco: last design-rule round"
+set before [cell_list]
+global_route -start_incremental
+set nets [list [[$block findBTerm $scan_enable_port] getNet]]
+set resized 0
+while {[llength $nets] > 0} {
+  set next {}
+  foreach net $nets {
+    set driver {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    foreach iterm $loads {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+        lappend next [[$inst findITerm [expr {[string match *inv_* $master] ? "Y" : "X"}]] getNet]
+      }
+    }
+    if {$driver eq {}} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sg13g2_(buf|inv)_} $master kind]} {
+      continue
+    }
+    set origin [$driver getBBox]
+    set reach 0
+    foreach iterm $loads {
+      set box [$iterm getBBox]
+      set distance [expr {abs([$box xCenter] - [$origin xCenter]) + abs([$box yCenter] - [$origin yCenter])}]
+      set reach [expr {max($reach, $distance)}]
+    }
+    set strongest ${kind}16
+    if {[ord::dbu_to_microns $reach] > $enable_reach && $master ne $strongest} {
+      $inst swapMaster [[ord::get_db] findMaster $strongest]
+      puts "eco: [$inst getName] $master to $strongest, a load [format %.0f [ord::dbu_to_microns $reach]] um away"
+      incr resized
+    }
+  }
+  set nets $next
+}
+puts "eco: $resized scan-enable drivers resized"
+set rerouted {}
+set trunk [$block findNet clk_srams]
+if {$trunk eq "NULL"} {
+  error "eco: no net clk_srams"
+}
+set trunk_buffers {}
+set trunk_srams {}
+foreach iterm [$trunk getITerms] {
+  if {[$iterm isOutputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    lappend trunk_srams $iterm
+  } elseif {[[$inst getMaster] getType] eq "CORE"} {
+    lappend trunk_buffers $inst
+  }
+}
+foreach iterm $trunk_srams {
+  if {[llength $trunk_buffers] == 0} {
+    error "eco: SRAM clock pins on clk_srams and no buffer to move them to"
+  }
+  set pin [$iterm getBBox]
+  set best {}
+  foreach buffer $trunk_buffers {
+    set box [$buffer getBBox]
+    set distance [expr {abs([$box xCenter] - [$pin xCenter]) + abs([$box yCenter] - [$pin yCenter])}]
+    if {$best eq {} || $distance < [lindex $best 0]} {
+      set best [list $distance $buffer]
+    }
+  }
+  set buffer [lindex $best 1]
+  set net [[$buffer findITerm X] getNet]
+  $iterm disconnect
+  $iterm connect $net
+  lappend rerouted $net
+  set microns [format %.1f [ord::dbu_to_microns [lindex $best 0]]]
+  puts "eco: [[$iterm getInst] getName] clock from clk_srams to [$net getName], $microns um from [$buffer getName]"
+}
+if {[llength $trunk_srams] > 0} {
+  lappend rerouted $trunk
+}
+puts "eco: last round changed [legalize_and_route $before $rerouted] cells"
+
 # ANTENNAS
 # The rounds route nets again, which can break antenna rules anew. The router's check counts the
 # partitions' input gates on every layer, as sign-off does (see the partition's abstract), and each

@@ -103,6 +103,8 @@ set slow_cap_factor    1.12  ;# extracted capacitance at the slow corner, as sig
 set fast_cap_factor    0.88
 set eco_slew_margin    10    ;# percent
 set eco_cap_margin     15    ;# percent
+# The ECO's last round gives a scan-enable driver with a load further than this the strongest cell
+set enable_reach       1000  ;# um
 set antenna_diode      sg13g2_antennanp
 set eco_antenna_passes 3
 set eco_antenna_margin 10    ;# percent
