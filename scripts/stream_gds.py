@@ -44,7 +44,11 @@ def main():
     if empty:
         sys.exit(f"stream_gds: cells without a layout: {' '.join(sorted(empty)[:20])}")
 
-    layout.write(args.out)
+    # Without timestamps the stream depends only on its inputs, so a rebuild of the same layout gives
+    # the same file, and a sign-off run of that file stays valid
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     print(f"stream_gds: {args.out}, {top.name}, {len(list(top.each_child_cell()))} cells")
 
 
