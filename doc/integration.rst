@@ -9,9 +9,9 @@ the two host streams, the first node of the register ring and ten banks of two S
 in the north corner of the die, with the pad ring along its north and west edges. The memory sequencer's
 strip abuts the south edge, and every wide interface, the host streams included, enters there.
 
-All figures below are from the build of commit 07254bb unless another build or run is named. ``make
-signoff`` on a clean checkout of commit 2f4c8a3 rebuilt the same layout and gave SIGNOFF PASS at both
-levels (the run record Sign-off from a clean checkout).
+All figures below are from the build of commit 3bd2c1c unless another build or run is named. That build
+gave SIGNOFF PASS at both levels (the run record Crosstalk at the reset pins, section Sign-off of the new
+layouts).
 
 Hand-off
 ========
@@ -94,12 +94,12 @@ grid up to them adds to the figures below.
 ======================= ============ =========================================================
 Level                   Share of 3%  Measured
 ======================= ============ =========================================================
-``rs_codec``            1%           0.08% (0.96 mV), fed at its Metal5 pins (run at the RTL freeze, 28cacb6)
-``edac_top``            2%           0.85% (10.1 mV at ``u_codec3``)
+``rs_codec``            1%           0.08% (0.96 mV), fed at its Metal5 pins
+``edac_top``            2%           0.85% (10.2 mV at ``u_codec3``)
 ======================= ============ =========================================================
 
-Sign-off gives 333 mW for ``edac_top`` and 60.2 mW for one partition alone (28cacb6), both on the
-workload run of the testbench. The partition's run notes that glitch power is left out.
+Sign-off gives 334 mW for ``edac_top`` and 60.2 mW for one partition alone, both on the workload run of
+the testbench. The partition's run notes that glitch power is left out.
 
 Clocks and resets
 =================
@@ -120,8 +120,8 @@ SRAMs on an earlier branch. The port budgets count from the mean of that arrival
 build of 50d5481 the top's reference register saw the clock 3.02 ns after the port at the slow corner
 (``runs/top_flat_margins.rst``). The views' arcs start at the ``clk`` port and include this insertion
 delay, so the chip's tree should clock the sequencer and the host router in step with the block's
-registers rather than with its ``clk`` pin. At sign-off the clock skew was 0.310 ns and the skew at port
-registers 0.158 ns.
+registers rather than with its ``clk`` pin. At sign-off the clock skew was 0.175 ns and the skew at
+port registers 0.081 ns.
 
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are asserted asynchronously and
 released through a reset synchronizer in each domain at each level, so the logic leaves reset two cycles
@@ -178,13 +178,13 @@ copy by its netlist and scaled parasitics.
 ========================== ====================================================================
 Run                        Result
 ========================== ====================================================================
-``rs_codec``               SIGNOFF PASS on the layout of 50d5481, the same GDS as on 07254bb:
-                           setup +0.252 ns, hold +0.005 ns, utilization 67.9%
-``edac_top``               SIGNOFF PASS, 29 checks: setup +0.045 ns, hold +0.098 ns, recovery
-                           +1.552 ns, shift setup +4.005 ns, 0 DRC markers from 862 rules,
+``rs_codec``               SIGNOFF PASS, 29 checks: setup +0.204 ns, hold +0.005 ns, utilization
+                           67.9%
+``edac_top``               SIGNOFF PASS, 31 checks: setup +0.046 ns, hold +0.121 ns, recovery
+                           +2.873 ns, shift setup +3.664 ns, 0 DRC markers from 862 rules,
                            LVS 11 of 11, antenna clean
-flat timing                ``func`` setup +0.002 ns (slow), hold +0.101 ns (fast), ``shift``
-                           setup +3.981 ns, hold +0.101 ns
+flat timing                ``func`` setup +0.081 ns (slow), hold +0.107 ns (fast), ``shift``
+                           setup +3.660 ns, hold +0.107 ns
 ========================== ====================================================================
 
 At chip level we still need:
@@ -207,16 +207,16 @@ intermediate layout stages that the final stage closes.
 - The outline is 10.78 mm2 at 1.48:1 against under 7 mm2 at about 2.2:1. The four two-lane partitions and
   the spine alone take 5.3 mm2, so the outline cannot close with the present RTL (the Moundou-EDAC
   specification, section Die). The chip floorplan must reserve the full 3988.32 x 2701.86 um.
-- Global route overflows by 35,875 on the derated tracks, at the bank channel mouths, in the corridor,
+- Global route overflows by 33,119 on the derated tracks, at the bank channel mouths, in the corridor,
   at the top of the spine and in the foot. The detailed router closes it with no marker, and sign-off's
   routing check passes.
-- Crosstalk is not checked by sign-off. The router's own estimate on the final layout is that switching
-  neighbours could move four nets of the top's ``rst_n`` tree by up to 0.75 of the supply
-  (``rst_n_tree_1_1_out``, 2,488 um from one buffer), and one net of the partition ahead of a reset pin.
-  A glitch on these nets would reset partitions asynchronously. Repeaters and spacing on the tree are the
-  planned fix, which needs a new layout and sign-off.
-- The flat setup margin is thin, +0.002 ns on ``u_codec0`` device outputs (``ch0_tx_data[307]`` and
-  ``[61]``). Sign-off times the partitions by their views, as the block's views do, and read +0.045 ns as
-  its worst setup and +0.237 ns on ``ch0_tx_data[61]``. Timing from the views is therefore kinder than
-  flat timing on ends that leave a partition, and the device outputs must be loaded and budgeted no worse
-  than sign-off assumed.
+- Crosstalk is not checked by sign-off. The reset trees' long nets have repeaters at a reach of 400 um
+  (four ``ring_rst_n`` loads stay beyond it where a partition lies in the way), and the router's own
+  estimate on the final layouts names no net. At the top it still counts one net ahead of reset pins or
+  into a partition that switching neighbours could flip, which it neither mends nor names
+  (``edac_top_reset_noise``). A glitch on such a net would reset logic asynchronously.
+- The setup margins are thin: +0.081 ns in flat timing at the slow corner, from
+  ``u_xbar_east.pop_pending[12]`` to ``u_link_east_west.head_record[128]``, and +0.046 ns at sign-off,
+  which times the partitions by their views as the block's views do, from ``host0_in_tdest[2]``. Timing
+  from the views can be kinder than flat timing on ends that leave a partition, so the device and host
+  ports must be loaded and budgeted no worse than sign-off assumed.

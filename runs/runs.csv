@@ -50,3 +50,12 @@ final-15,2f4c8a3,rs_codec,final,99894,818264,0.366,0.000,0.040,1050,0,make signo
 final-16,2f4c8a3,edac_top,final,275768,1995495,0.032,0.000,0.097,35875,0,make signoff from a clean checkout; same final DEF as 07254bb; SIGNOFF PASS 30 passed (setup +0.045 ns hold +0.098 ns)
 flat-11,2f4c8a3,both,flat timing,,,0.002,0.000,0.101,,,make signoff; func slow setup and fast hold; shift slow +3.981 ns; all four pass make flat-check
 eco-trial-1,8d69a02,edac_top,final,275774,1995936,0.034,0.000,0.098,35875,,trial ECO eco_reset_crosstalk.tcl with ECO_ROUNDS=4; no reset net flagged for crosstalk; -0.087 ns with slow capacitance x1.12; flat func slow -0.101 ns; not in the flow
+xtalk-1,6b02696+,edac_top,final,275416,1959111,0.116,0.000,0.104,42202,0,reset trees by pin with repeaters at 400 um and the partition's noise repair; -0.191 ns with slow capacitance x1.12; not kept (runs/reset_crosstalk.rst run 1)
+xtalk-3,6b02696+,edac_top,final,275348,1959648,0.126,0.000,0.104,42202,0,as xtalk-1 with the ECO's area price 10; -0.123 ns scaled; not kept (run 3)
+xtalk-7,6b02696+,edac_top,final,274080,1865412,0.139,0.000,0.082,32996,0,as xtalk-3 with estimates from the extraction rules; +0.073 ns scaled (run 7)
+xtalk-10,6b02696+,edac_top,final,274158,1847139,0.064,0.000,0.113,34302,0,as the flow with repeaters 5 um from block edges; -0.241 ns scaled; not kept (run 10)
+final-17,beab23f,rs_codec,final,99894,818274,0.336,0.000,0.040,1050,0,built in an empty build folder; SIGNOFF PASS 29 passed (setup +0.204 ns hold +0.005 ns); same final DEF at 3bd2c1c and SIGNOFF PASS again there; reset-noise PASS
+final-18,beab23f,edac_top,final,273173,1866266,0.148,0.000,0.124,33119,0,built in an empty build folder; +0.066 ns with slow capacitance x1.12; same final DEF as run 9 of runs/reset_crosstalk.rst; SIGNOFF FAIL on electrical (4 pins over their slew limits)
+flat-12,beab23f,both,flat timing,,,0.080,0.000,0.107,,,func slow setup and fast hold; shift slow +3.660 ns; all four pass make flat-check
+final-19,3bd2c1c,edac_top,final,273146,1866640,0.148,0.000,0.124,33119,0,ECO last round: 11 scan-enable drivers upsized and one SRAM clock pin off the trunk; +0.066 ns with slow capacitance x1.12; SIGNOFF PASS 31 passed (setup +0.046 ns hold +0.121 ns)
+flat-13,3bd2c1c,both,flat timing,,,0.081,0.000,0.107,,,func slow setup and fast hold; shift slow +3.660 ns; all four pass make flat-check

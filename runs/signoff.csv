@@ -1,30 +1,30 @@
 name,figure,value
 edac_top,bench_channel_beat_rate_pct,100
-edac_top,cell_area_um2,2.00254e+06
+edac_top,cell_area_um2,1.87281e+06
 edac_top,core_area_um2,1.07082e+07
 edac_top,die_area_um2,1.07759e+07
 edac_top,excepted_endpoints,156
 edac_top,exceptions,10
-edac_top,hold_slack_ns,0.098388
+edac_top,hold_slack_ns,0.121221
 edac_top,max_delays_ns,6
 edac_top,period_ns,6.667
-edac_top,power_mw,333.041
-edac_top,setup_slack_ns,0.044609
-edac_top,synth_cells,65094
+edac_top,power_mw,334.101
+edac_top,setup_slack_ns,0.046217
+edac_top,synth_cells,64954
 edac_top,timed_endpoints,80155
-edac_top,wire_length_um,1.45937e+07
+edac_top,wire_length_um,1.43827e+07
 rs_codec,bench_channel_beat_rate_pct,100
 rs_codec,bench_cycles,480
-rs_codec,cell_area_um2,818264
+rs_codec,cell_area_um2,818274
 rs_codec,core_area_um2,1.2053e+06
 rs_codec,die_area_um2,1.22506e+06
 rs_codec,excepted_endpoints,990
 rs_codec,exceptions,9
-rs_codec,hold_slack_ns,0.005151
+rs_codec,hold_slack_ns,0.005107
 rs_codec,max_delays_ns,6
 rs_codec,period_ns,6.667
-rs_codec,power_mw,60.1719
-rs_codec,setup_slack_ns,0.252419
+rs_codec,power_mw,60.171
+rs_codec,setup_slack_ns,0.203514
 rs_codec,synth_cells,41236
 rs_codec,timed_endpoints,25129
-rs_codec,wire_length_um,2.86993e+06
+rs_codec,wire_length_um,2.8699e+06

@@ -105,7 +105,8 @@ the margin was already nothing: host-in paths into the west half crossbar's ingr
 The added buffers take sites and tracks in the corridor and the foot, and the wires that the ECO routes
 again come out longer. A fourth round was added because each round repairs what the reroute of the one
 before left. The trial does not meet timing, so it is not in the flow. A fix needs the trees' long nets
-split where the tree is built, before the timing-driven stages, and then a new sign-off.
+split where the tree is built, before the timing-driven stages, and then a new sign-off. Commit beab23f
+made that change, and its layouts were signed off again (``runs/reset_crosstalk.rst``).
 
 Not run
 =======

@@ -28,11 +28,11 @@ cells (synthesis)                           41,236
 cell area with scan flops, um2              744,058
 rows of 3.78 um                             356
 partition, um                               905.28 x 1353.24
-routed cell area, um2                       818,264
+routed cell area, um2                       818,274
 routed utilization                          67.9%
 =========================================== =================
 
-The figures are from the build that ``make signoff`` made from a clean checkout of commit 2f4c8a3.
+The figures are from the build of commit 3bd2c1c; the partition's layout is the same as on beab23f.
 
 The south edge carries the 699 device-port pins on Metal2, spread evenly, device 0 westmost, each
 device's rx symbols, erasure flag and tx symbols together, and the channel's controls at the east
@@ -169,16 +169,37 @@ guides over the rest of the corridor leave no room for the repair buffers, which
 Reset trees
 ===========
 
-The core reset behind the synchronizer reaches about 2,450 reset pins across the die, and ``rst_n``
-reaches the four partitions, up to 3 mm apart. Left to repair, both became strings of small buffers over
-30 deep: the core reset missed recovery at one pin and ``rst_n`` arrived at ``u_codec0`` 5.4 ns after
-the port. Each net therefore gets a tree on the timing-driven placement, built like the scan enable's
-from clusters of nearby pins: leaves of ``sg13g2_buf_8`` for at most 8 reset pins each (the fanout limit
-of the cells' Liberty), upper levels of ``sg13g2_buf_16`` for four buffers each, and the top buffer at
-the net's driver. ``rst_n`` splits in two at each level. The buffers that placement had put on these
-nets are taken out first, and the trees are held from every later repair, which had sized their upper
-levels down and strung buffers along them; only antenna repair may add diodes to them
-(``flow/edac_top/reset_tree.tcl``).
+The core reset behind the synchronizer reaches about 2,450 reset pins across the die, ``rst_n`` reaches
+the four partitions, up to 3 mm apart, and ``ring_rst_n`` the ring node and the partitions. Left to
+repair, these became strings of small buffers over 30 deep: the core reset missed recovery at one pin,
+``rst_n`` arrived at ``u_codec0`` 5.4 ns after the port, and ``ring_rst_n`` took 43 buffers to the ring
+node. Each net therefore gets a tree on the timing-driven placement, built like the scan enable's from
+clusters of nearby pins: leaves of ``sg13g2_buf_8`` for at most 8 reset pins each (the fanout limit of the
+cells' Liberty), upper levels of ``sg13g2_buf_16`` for four buffers each, and the top buffer at the net's
+driver. ``rst_n`` and ``ring_rst_n`` split in two at each level. A partition pin counts where it stands on
+the partition's edge. The buffers that placement had put on these nets are taken out first.
+
+No load of a tree lies beyond 400 um of its driver unless a block is in the way (below). Repeaters
+(``sg13g2_buf_16``) take the far loads on each side, placed toward them at that reach and 12 um off any
+block, because long wires from one buffer picked up enough of their neighbours' switching, by the
+router's estimate, to reach 0.75 of the supply ahead of the partitions' reset pins. Where a partition lies between a driver and its loads, the loads stay
+on the driver; this leaves four ``ring_rst_n`` loads beyond the reach, since the partitions' ring pins sit
+at mid-height on their west edges.
+
+The trees are held from every later repair, which had sized their upper levels down and strung buffers
+along them. Antenna repair may add diodes, and the ECO's design repair may buffer their nets against
+crosstalk (``flow/edac_top/reset_tree.tcl``, ``runs/reset_crosstalk.rst``).
+
+Last ECO round
+==============
+
+The top's ECO repairs design rules and timing in rounds on the extracted routes, and no round repairs
+the routes that it makes itself. A last round after them touches two kinds of net that sign-off's timer
+reads worse than the router's. A buffer or inverter of the scan-enable network with a load beyond
+1,000 um takes the strongest cell of its kind; the enable is constant in both modes, so this costs no
+timing. An SRAM clock pin left on the SRAM branch's trunk, which runs 2.3 mm from the spine to the bank
+row, moves onto the trunk's nearest buffer, as the other SRAMs are (``flow/edac_top/eco.tcl``,
+``runs/reset_crosstalk.rst``).
 
 Partition abstract
 ==================
