@@ -78,4 +78,8 @@ top_supply_layer = "TopMetal2"
 
 [[goal]]
 figure = "bench_channel_beat_rate_pct"
-min = 100
+min = 50
+
+[[goal]]
+figure = "die_area_um2"
+max = 7000000

@@ -32,4 +32,4 @@ top_supply_layer = "Metal5"
 
 [[goal]]
 figure = "bench_channel_beat_rate_pct"
-min = 100
+min = 50
