@@ -81,9 +81,10 @@ A trial repair of the reset nets
 ================================
 
 The trees are held out of repair because free repair had strung small buffers along them and sized their
-upper levels down. As a trial, ``flow/edac_top/eco_reset_crosstalk.tcl`` (commit 8d69a02) frees only the
-trees' nets, keeps their buffers held, and runs the default ECO's repairs on the routed top. It is not
-the default ECO:
+upper levels down. As a trial, ``flow/edac_top/eco_reset_crosstalk.tcl`` (commit 8d69a02) freed only the
+trees' nets, kept their buffers held, and ran the default ECO's repairs on the routed top. It never
+became the default ECO, and it was removed once the trees got repeaters (runs/reset_crosstalk.rst).
+It ran as:
 
 .. code-block:: text
 
