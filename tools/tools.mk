@@ -21,6 +21,39 @@ $(eval $(call synthesis_rule,edac_top,edac_top,))
 $(eval $(call synthesis_rule,rs_codec_lanes1,rs_codec,LANES=1))
 $(eval $(call synthesis_rule,rs_codec_lanes2,rs_codec,LANES=2))
 
+# AREA BREAKDOWN
+# A second synthesis of each level keeps every module, for the per-unit tables. Its totals are held
+# against the flat netlist of the same RTL, which stays the one that the layout takes.
+AREA_DIR = $(BUILD)/area
+AREA_EXPAND_rs_codec ?= codec_decoder bank_port
+AREA_EXPAND_edac_top ?= xbar_half bank_ctrl
+AREA_BLOCKS_edac_top = rs_codec=$(AREA_DIR)/rs_codec/area.json
+
+.PHONY: area
+area: $(foreach level,$(LEVELS),$(AREA_DIR)/$(level)/area.rst)
+	@for level in $(LEVELS); do echo "$$level"; cat $(AREA_DIR)/$$level/area.rst; done
+
+# $(1) level
+define area_rule
+$$(AREA_DIR)/$(1)/hierarchy.v: $$(RTL_$(1)) $$(SDC_FUNC_$(1)) $$(SYNTH_INPUTS_$(1)) tools/synth_area.tcl
+	@mkdir -p $$(@D)
+	@echo "synthesis of $(1) with the modules kept: log in $$(@D)/synth.log"
+	@SYNTH_TOP=$(1) SYNTH_OUT=$$(@D) SYNTH_THREADS=$$(SYNTH_THREADS) \
+	  SYNTH_LIBS="$$(LIBS_$(1))" SYNTH_TECH_LEF=$$(TECH_LEF) SYNTH_CELL_LEFS="$$(LEFS_$(1))" \
+	  SYNTH_BLACKBOXES="$$(BLACKBOXES_$(1))" SYNTH_PARAMETERS="$$(PARAMETERS_$(1))" \
+	  SYNTH_RTL="$$(RTL_$(1))" SYNTH_SDC=$$(SDC_FUNC_$(1)) \
+	  $$(GATESYN) tools/synth_area.tcl > $$(@D)/synth.log 2>&1 || (tail -40 $$(@D)/synth.log; false)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call area_rule,$(level))))
+
+$(AREA_DIR)/edac_top/area.rst: $(AREA_DIR)/rs_codec/area.rst
+
+$(AREA_DIR)/%/area.rst: $(AREA_DIR)/%/hierarchy.v $(SYNTH_DIR)/%/synth.v tools/area_tables.py
+	@python3 tools/area_tables.py --top $* --hierarchy $< --flat $(SYNTH_DIR)/$*/synth.v \
+	  --cells $(@D)/cells.txt $(addprefix --lef ,$(LEFS_$*)) --expand "$(AREA_EXPAND_$*)" \
+	  $(addprefix --block ,$(AREA_BLOCKS_$*)) --json $(@D)/area.json -o $@
+
 # EQUIVALENCE
 # The netlist is the last one of the layout flow where its make include names it (FINAL_NETLIST_<level>),
 # else the synthesized one. The check runs in the real folder behind build, with its inputs one level
