@@ -11,6 +11,7 @@ help:
 	@echo "make synth                 synthesize every level into $(SYNTH_DIR)/<level>/synth.v"
 	@echo "make synth-<level>         one level"
 	@echo "make lanes                 rs_codec at LANES=1 and LANES=2, for the area comparison"
+	@echo "make area                  per-unit area tables of both levels into $(BUILD)/area"
 	@echo "make sdc-<level>           list the constraint files of a level"
 	@echo "make signoff               every level to GDS, the sign-off command on each, and the project's checks"
 	@echo "make handoff               the views that chip integration takes, into $(BUILD)/handoff"
