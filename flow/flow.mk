@@ -36,8 +36,15 @@ GDS_LIBS_rs_codec = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 GDS_LEFS_edac_top = $(GDS_LEFS_rs_codec) $(PLATFORM_DIR)/lef/$(SRAM_NAME).lef $(ABSTRACT_DIR)/rs_codec.lef
 GDS_LIBS_edac_top = $(GDS_LIBS_rs_codec) $(KIT_REF)/sg13g2_sram/gds/$(SRAM_NAME).gds $(LAYOUT_BUILD)/rs_codec/final.gds
 
-# Pictures go to 8 colours, small enough to keep
-shrink_png = convert $(1) -colors 8 PNG8:$(1)
+# Pictures go to 32 colours, enough for the units and small enough to keep
+shrink_png = convert $(1) -colors 32 PNG8:$(1)
+
+# picture LEVEL DEF IMAGE [VARIABLES]
+define picture
+	FLOW_DIR=flow BUILD_DIR=$(LAYOUT_BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) ABSTRACT_DIR=$(ABSTRACT_DIR) \
+	LEVEL=$(1) DEF=$(2) IMAGE=$(3) $(4) $(VIEW) scripts/picture.tcl
+	$(call shrink_png,$(3))
+endef
 
 FLOW_LIB = $(wildcard flow/lib/*.tcl) $(PNR_HOOKS)
 
@@ -67,10 +74,12 @@ $(LAYOUT_BUILD)/$(1)/4_groute.odb: $(LAYOUT_BUILD)/$(1)/$$(GROUTE_FROM_$(1)).odb
 $(LAYOUT_BUILD)/$(1)/5_route.odb: $(LAYOUT_BUILD)/$(1)/4_groute.odb flow/$(1)/route.tcl $$(wildcard flow/$(1)/reset_tree.tcl)
 	$$(call run_stage,$(1),route,ROUTE_STEP=detail ROUTE_FROM=4_groute,droute)
 
+# A stage's picture shows its cells by unit, and the routed view its signal wires dimmed below them
 $(LAYOUT_BUILD)/$(1)/%.png: $(LAYOUT_BUILD)/$(1)/%.odb scripts/picture.tcl
-	FLOW_DIR=flow BUILD_DIR=$(LAYOUT_BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) ABSTRACT_DIR=$(ABSTRACT_DIR) \
-	LEVEL=$(1) DEF=$(LAYOUT_BUILD)/$(1)/$$*.def IMAGE=$$@ $$(if $$(filter final,$$*),WIRES=1) $(VIEW) scripts/picture.tcl
-	$$(call shrink_png,$$@)
+	$$(call picture,$(1),$(LAYOUT_BUILD)/$(1)/$$*.def,$$@)
+
+$(LAYOUT_BUILD)/$(1)/%_routed.png: $(LAYOUT_BUILD)/$(1)/%.odb scripts/picture.tcl
+	$$(call picture,$(1),$(LAYOUT_BUILD)/$(1)/$$*.def,$$@,WIRES=1)
 
 $(LAYOUT_BUILD)/$(1)/final.odb: $(LAYOUT_BUILD)/$(1)/$$(FINAL_FROM_$(1)).odb flow/$(1)/final.tcl
 	$$(call run_stage,$(1),final,FINAL_FROM=$$(FINAL_FROM_$(1)))
@@ -129,17 +138,15 @@ rs_codec-abstract: $(ABSTRACT_FILES) $(ABSTRACT_DIR)/rs_codec_slow_ideal.lib
 
 # The top's congestion map: the placed top with the router's crowded gcells laid over it
 edac_top-congestion: $(LAYOUT_BUILD)/edac_top/4_groute.odb scripts/picture.tcl
-	FLOW_DIR=flow BUILD_DIR=$(LAYOUT_BUILD)/edac_top PLATFORM_DIR=$(PLATFORM_DIR) ABSTRACT_DIR=$(ABSTRACT_DIR) \
-	LEVEL=edac_top DEF=$(LAYOUT_BUILD)/edac_top/4_groute.def IMAGE=$(LAYOUT_BUILD)/edac_top/congestion.png \
-	MARKERS=$(LAYOUT_BUILD)/edac_top/reports/congestion.rpt OVERLAY=$(LAYOUT_BUILD)/edac_top/congestion.pam \
-	$(VIEW) scripts/picture.tcl
-	convert $(LAYOUT_BUILD)/edac_top/congestion.png $(LAYOUT_BUILD)/edac_top/congestion.pam -composite \
-	  $(LAYOUT_BUILD)/edac_top/congestion.png
-	$(call shrink_png,$(LAYOUT_BUILD)/edac_top/congestion.png)
+	$(call picture,edac_top,$(LAYOUT_BUILD)/edac_top/4_groute.def,$(LAYOUT_BUILD)/edac_top/congestion.png,MARKERS=$(LAYOUT_BUILD)/edac_top/reports/congestion.rpt)
 
 layout: edac_top-final edac_top-congestion rs_codec-final
 
-.PHONY: rs_codec-abstract edac_top-congestion layout
+# The README's pictures, from the final layouts
+pictures: $(foreach level,rs_codec edac_top,$(LAYOUT_BUILD)/$(level)/final.png $(LAYOUT_BUILD)/$(level)/final_routed.png) \
+  edac_top-congestion
+
+.PHONY: rs_codec-abstract edac_top-congestion layout pictures
 
 # FLAT TIMING
 # The top's netlist and extracted parasitics, with the routed partition's netlist and extracted
