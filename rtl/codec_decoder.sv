@@ -1,6 +1,6 @@
 // Pipelined RS(20,16) errors-and-erasures decoder of device-in beats.
 module codec_decoder #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic         clk,
   input  logic         rst_n,

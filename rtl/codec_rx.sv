@@ -2,7 +2,7 @@
 module codec_rx
   import gf_pkg::*;
 #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic                        clk,             // gated core clock
   input  logic                        rst_n,

@@ -1,6 +1,6 @@
 // Registered device-in ready, with a held-beat register at one lane.
 module codec_rx_port #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic         clk,
   input  logic         rst_n,

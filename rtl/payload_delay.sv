@@ -1,6 +1,6 @@
 // Payload line that carries each codeword's payload past the decoder stages.
 module payload_delay #(
-  parameter int LANES = 2,
+  parameter int LANES = 1,
   parameter int DEPTH = 3
 ) (
   input  logic                    clk,             // gated core clock
