@@ -1,5 +1,7 @@
 // Two write lanes, two read lanes and the decoder stall of one channel.
-module bank_port (
+module bank_port #(
+  parameter int LANES = 1
+) (
   input  logic         clk,
   input  logic         rst_n,
 
@@ -41,6 +43,12 @@ module bank_port (
   input  logic [255:0] bank_rsp_data
 );
 
+  // The credits match the two-entry ingress buffers of the top at either LANES, so two decode lanes
+  // push at most every other cycle
+  localparam int PUSH_CREDITS   = 2;
+  localparam int POP_CREDITS    = 2;
+  localparam int RETURN_ENTRIES = 5;
+
   logic       arrive;
   logic [1:0] room_next;
 
@@ -60,7 +68,10 @@ module bank_port (
 
   // LANES
   for (genvar l = 0; l < 2; l++) begin : g_lane
-    write_lane u_write (
+    write_lane #(
+      .SKID    (LANES),
+      .CREDITS (PUSH_CREDITS)
+    ) u_write (
       .clk            (clk),
       .rst_n          (rst_n),
       .arrive         (arrive),
@@ -78,7 +89,10 @@ module bank_port (
       .bank_wr_credit (bank_wr_credit[l])
     );
 
-    read_lane u_read (
+    read_lane #(
+      .ENTRIES (RETURN_ENTRIES),
+      .CREDITS (POP_CREDITS)
+    ) u_read (
       .clk            (clk),
       .rst_n          (rst_n),
       .pop            (pop[l]),

@@ -1,5 +1,8 @@
-// Bank read lane with pop credits, a pop port register and an eight-entry return buffer.
-module read_lane (
+// Bank read lane with pop credits, a pop port register and a return buffer.
+module read_lane #(
+  parameter int ENTRIES = 5,      // return buffer
+  parameter int CREDITS = 2       // entries of the lane's ingress buffer in the top
+) (
   input  logic         clk,
   input  logic         rst_n,
 
@@ -23,42 +26,43 @@ module read_lane (
   input  logic [127:0] bank_rsp_data
 );
 
-  localparam logic [2:0] CREDITS = 3'd4;
-  localparam logic [3:0] ENTRIES = 4'd8;
+  localparam int POINTER_BITS = $clog2(ENTRIES);
+  localparam int COUNT_BITS   = $clog2(ENTRIES + 1);
+  localparam int CREDIT_BITS  = $clog2(CREDITS + 1);
+  localparam logic [POINTER_BITS-1:0] LAST = POINTER_BITS'(ENTRIES - 1);
 
-  logic         credit_in;
-  logic [2:0]   credits;
+  logic                   credit_in;
+  logic [CREDIT_BITS-1:0] credits;
 
-  logic         response_valid;
-  logic         response_empty;
-  logic [127:0] response_data;
+  logic                   response_valid;
+  logic                   response_empty;
+  logic [127:0]           response_data;
 
-  // Slots are reserved at the pop, filled by the response and freed at the head
-  logic [3:0]   reserve_ptr;
-  logic [3:0]   fill_ptr;
-  logic [3:0]   head_ptr;
-  logic [3:0]   reserved;
-  logic [3:0]   filled;
-  logic         fill;
+  // Entries are reserved at the pop, filled by the response and freed at the head
+  logic [POINTER_BITS-1:0] reserve_ptr;
+  logic [POINTER_BITS-1:0] fill_ptr;
+  logic [POINTER_BITS-1:0] head_ptr;
+  logic [COUNT_BITS-1:0]   reserved;
+  logic [COUNT_BITS-1:0]   filled;
+  logic                    fill;
+  logic                    take;
 
-  logic [127:0] slot_data  [8];
-  logic         slot_empty [8];
-  logic         slot_scrub [8];                // tag of each pop, written as it is reserved
+  logic [127:0] slot_data  [ENTRIES];
+  logic         slot_empty [ENTRIES];
+  logic         slot_scrub [ENTRIES];              // tag of each pop, written as it is reserved
 
   // POP DECISION
-  assign reserved = reserve_ptr - head_ptr;
-  assign filled   = fill_ptr - head_ptr;
-  assign can_pop  = ((credits != 3'd0) || credit_in) && (reserved != ENTRIES);
-  assign idle     = (reserved == 4'd0);
+  assign can_pop = ((credits != '0) || credit_in) && (reserved != COUNT_BITS'(ENTRIES));
+  assign idle    = (reserved == '0);
 
   // CREDITS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       credit_in <= 1'b0;
-      credits   <= CREDITS;
+      credits   <= CREDIT_BITS'(CREDITS);
     end else begin
       credit_in <= bank_rd_credit;
-      credits   <= credits - {2'd0, pop} + {2'd0, credit_in};
+      credits   <= credits - CREDIT_BITS'(pop) + CREDIT_BITS'(credit_in);
     end
   end
 
@@ -92,47 +96,52 @@ module read_lane (
 
   // RETURN BUFFER
   // A response without an outstanding pop breaks the bank protocol and is ignored
-  assign fill = response_valid && (fill_ptr != reserve_ptr);
+  assign fill = response_valid && (filled != reserved);
+  assign take = head_take && head_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      reserve_ptr <= 4'd0;
-      fill_ptr    <= 4'd0;
-      head_ptr    <= 4'd0;
+      reserve_ptr <= '0;
+      fill_ptr    <= '0;
+      head_ptr    <= '0;
+      reserved    <= '0;
+      filled      <= '0;
     end else begin
       if (pop) begin
-        reserve_ptr <= reserve_ptr + 4'd1;
+        reserve_ptr <= (reserve_ptr == LAST) ? '0 : reserve_ptr + POINTER_BITS'(1);
       end
       if (fill) begin
-        fill_ptr <= fill_ptr + 4'd1;
+        fill_ptr <= (fill_ptr == LAST) ? '0 : fill_ptr + POINTER_BITS'(1);
       end
-      if (head_take && head_valid) begin
-        head_ptr <= head_ptr + 4'd1;
+      if (take) begin
+        head_ptr <= (head_ptr == LAST) ? '0 : head_ptr + POINTER_BITS'(1);
       end
+      reserved <= reserved + COUNT_BITS'(pop) - COUNT_BITS'(take);
+      filled   <= filled + COUNT_BITS'(fill) - COUNT_BITS'(take);
     end
   end
 
   always_ff @(posedge clk) begin
     if (pop) begin
-      slot_scrub[reserve_ptr[2:0]] <= pop_scrub;
+      slot_scrub[reserve_ptr] <= pop_scrub;
     end
     if (fill) begin
-      slot_data[fill_ptr[2:0]]  <= response_data;
-      slot_empty[fill_ptr[2:0]] <= response_empty;
+      slot_data[fill_ptr]  <= response_data;
+      slot_empty[fill_ptr] <= response_empty;
     end
   end
 
   // HEAD
-  assign head_valid = (filled != 4'd0);
-  assign head_empty = slot_empty[head_ptr[2:0]];
-  assign head_scrub = slot_scrub[head_ptr[2:0]];
-  assign head_data  = slot_data[head_ptr[2:0]];
+  assign head_valid = (filled != '0);
+  assign head_empty = slot_empty[head_ptr];
+  assign head_scrub = slot_scrub[head_ptr];
+  assign head_data  = slot_data[head_ptr];
 
   // PROTOCOL CHECKS
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(pop && !can_pop));
-      assert (!(response_valid && fill_ptr == reserve_ptr));
+      assert (!(response_valid && filled == reserved));
     end
   end
 

@@ -1,6 +1,6 @@
 // One channel's Reed-Solomon codec partition.
 module rs_codec #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -210,7 +210,9 @@ module rs_codec #(
   // Record and scrub pops never overlap, because record is stopped and drained before a burst
   assign pop = record_pop | scrub_pop;
 
-  bank_port u_bank_port (
+  bank_port #(
+    .LANES (LANES)
+  ) u_bank_port (
     .clk                (clk),
     .rst_n              (core_rst_n),
     .beat_valid         (decoded_valid),

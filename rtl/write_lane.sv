@@ -1,5 +1,8 @@
 // Bank write lane with its skid buffer, push credits and push port register.
-module write_lane (
+module write_lane #(
+  parameter int SKID    = 1,      // 1 at one payload every two cycles, 2 at one a cycle
+  parameter int CREDITS = 2       // entries of the lane's ingress buffer in the top
+) (
   input  logic         clk,
   input  logic         rst_n,
 
@@ -19,75 +22,113 @@ module write_lane (
   input  logic         bank_wr_credit
 );
 
-  localparam logic [2:0] CREDITS = 3'd4;
+  localparam int COUNT_BITS  = $clog2(SKID + 1);
+  localparam int CREDIT_BITS = $clog2(CREDITS + 1);
 
-  logic [127:0] entry_payload [2];
-  logic         entry_flag    [2];
-  logic         entry_scrub   [2];
-  logic         read_ptr;
-  logic         write_ptr;
-  logic [1:0]   count;
-  logic [1:0]   count_next;
+  logic [COUNT_BITS-1:0]  count;
+  logic [COUNT_BITS-1:0]  count_next;
+  logic                   buffered;
+  logic [127:0]           buffered_payload;
+  logic                   buffered_flag;
+  logic                   buffered_scrub;
+  logic                   scrub_waiting;     // a scrub payload is anywhere in the skid
 
-  logic         credit_in;
-  logic [2:0]   credits;
-  logic [2:0]   credits_next;
-  logic [2:0]   scrub_outstanding;
+  logic                   credit_in;
+  logic [CREDIT_BITS-1:0] credits;
+  logic [CREDIT_BITS-1:0] credits_next;
+  logic [CREDIT_BITS-1:0] scrub_outstanding;
 
-  logic         can_push;
-  logic         push;
-  logic         enqueue;
-  logic         dequeue;
-  logic [127:0] source_payload;
-  logic         source_flag;
-  logic         source_scrub;
-  logic         buffered_scrub;
+  logic                   can_push;
+  logic                   push;
+  logic                   enqueue;
+  logic                   dequeue;
+  logic [127:0]           source_payload;
+  logic                   source_flag;
+  logic                   source_scrub;
 
   // PUSH DECISION
-  // A credit captured this cycle is spent at once, so four credits carry one push per cycle
-  assign can_push = (credits != 3'd0) || credit_in;
-  assign push     = can_push && ((count != 2'd0) || arrive);
-  assign dequeue  = push && (count != 2'd0);
-  assign enqueue  = arrive && !(push && (count == 2'd0));
+  // A credit captured this cycle is spent at once, which is what makes two credits enough
+  assign buffered = (count != '0);
+  assign can_push = (credits != '0) || credit_in;
+  assign push     = can_push && (buffered || arrive);
+  assign dequeue  = push && buffered;
+  assign enqueue  = arrive && !(push && !buffered);
 
-  assign source_payload = (count != 2'd0) ? entry_payload[read_ptr] : arrive_payload;
-  assign source_flag    = (count != 2'd0) ? entry_flag[read_ptr]    : arrive_flag;
-  assign source_scrub   = (count != 2'd0) ? entry_scrub[read_ptr]   : arrive_scrub;
+  assign source_payload = buffered ? buffered_payload : arrive_payload;
+  assign source_flag    = buffered ? buffered_flag    : arrive_flag;
+  assign source_scrub   = buffered ? buffered_scrub   : arrive_scrub;
 
-  assign count_next   = count + {1'b0, enqueue} - {1'b0, dequeue};
-  assign credits_next = credits - {2'd0, push} + {2'd0, credit_in};
-  assign room_next    = (count_next != 2'd2);
+  assign count_next   = count + COUNT_BITS'(enqueue) - COUNT_BITS'(dequeue);
+  assign credits_next = credits - CREDIT_BITS'(push) + CREDIT_BITS'(credit_in);
+  assign room_next    = (count_next != COUNT_BITS'(SKID));
 
   // SKID BUFFER
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_ptr  <= 1'b0;
-      write_ptr <= 1'b0;
-      count     <= 2'd0;
+      count <= '0;
     end else begin
       count <= count_next;
-      if (enqueue) begin
-        write_ptr <= !write_ptr;
-      end
-      if (dequeue) begin
-        read_ptr <= !read_ptr;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (enqueue) begin
-      entry_payload[write_ptr] <= arrive_payload;
-      entry_flag[write_ptr]    <= arrive_flag;
-      entry_scrub[write_ptr]   <= arrive_scrub;
+  if (SKID == 1) begin : g_single
+    logic [127:0] entry_payload;
+    logic         entry_flag;
+    logic         entry_scrub;
+
+    always_ff @(posedge clk) begin
+      if (enqueue) begin
+        entry_payload <= arrive_payload;
+        entry_flag    <= arrive_flag;
+        entry_scrub   <= arrive_scrub;
+      end
     end
+
+    assign buffered_payload = entry_payload;
+    assign buffered_flag    = entry_flag;
+    assign buffered_scrub   = entry_scrub;
+    assign scrub_waiting    = buffered && entry_scrub;
+  end else begin : g_double
+    logic [127:0] entry_payload [2];
+    logic         entry_flag    [2];
+    logic         entry_scrub   [2];
+    logic         read_ptr;
+    logic         write_ptr;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_ptr  <= 1'b0;
+        write_ptr <= 1'b0;
+      end else begin
+        if (enqueue) begin
+          write_ptr <= !write_ptr;
+        end
+        if (dequeue) begin
+          read_ptr <= !read_ptr;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (enqueue) begin
+        entry_payload[write_ptr] <= arrive_payload;
+        entry_flag[write_ptr]    <= arrive_flag;
+        entry_scrub[write_ptr]   <= arrive_scrub;
+      end
+    end
+
+    assign buffered_payload = entry_payload[read_ptr];
+    assign buffered_flag    = entry_flag[read_ptr];
+    assign buffered_scrub   = entry_scrub[read_ptr];
+    assign scrub_waiting    = (count == COUNT_BITS'(2)) ? (entry_scrub[0] || entry_scrub[1])
+                            : buffered && entry_scrub[read_ptr];
   end
 
   // CREDITS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       credit_in <= 1'b0;
-      credits   <= CREDITS;
+      credits   <= CREDIT_BITS'(CREDITS);
     end else begin
       credit_in <= bank_wr_credit;
       credits   <= credits_next;
@@ -97,24 +138,15 @@ module write_lane (
   // Credits return in push order, so this counts the pushes up to the newest scrub push
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      scrub_outstanding <= 3'd0;
+      scrub_outstanding <= '0;
     end else if (push && source_scrub) begin
-      scrub_outstanding <= CREDITS - credits_next;
-    end else if (credit_in && scrub_outstanding != 3'd0) begin
-      scrub_outstanding <= scrub_outstanding - 3'd1;
+      scrub_outstanding <= CREDIT_BITS'(CREDITS) - credits_next;
+    end else if (credit_in && scrub_outstanding != '0) begin
+      scrub_outstanding <= scrub_outstanding - CREDIT_BITS'(1);
     end
   end
 
-  always_comb begin
-    buffered_scrub = 1'b0;
-    if (count == 2'd2) begin
-      buffered_scrub = entry_scrub[0] || entry_scrub[1];
-    end else if (count == 2'd1) begin
-      buffered_scrub = entry_scrub[read_ptr];
-    end
-  end
-
-  assign scrub_busy = buffered_scrub || (scrub_outstanding != 3'd0);
+  assign scrub_busy = scrub_waiting || (scrub_outstanding != '0);
 
   // PUSH PORT
   always_ff @(posedge clk or negedge rst_n) begin
@@ -134,6 +166,13 @@ module write_lane (
   always_ff @(posedge clk) begin
     if (push) begin
       bank_wr_data <= source_payload;
+    end
+  end
+
+  // PROTOCOL CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(enqueue && !dequeue && count == COUNT_BITS'(SKID)));
     end
   end
 
