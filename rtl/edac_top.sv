@@ -108,6 +108,12 @@ module edac_top (
   output logic [8:0]   scan_out
 );
 
+  // INGRESS SIZES
+  // A partition lane holds as many credits as its ingress buffer has entries, so CHANNEL_ENTRIES
+  // follows the partition's bank port.
+  localparam int CHANNEL_ENTRIES = 2;
+  localparam int HOST_ENTRIES    = 3;
+
   // CORE RESET
   logic core_rst_n;
 
@@ -498,7 +504,9 @@ module edac_top (
 
   // HALF CROSSBAR, WEST
   xbar_half #(
-    .HALF (0)
+    .HALF            (0),
+    .CHANNEL_ENTRIES (CHANNEL_ENTRIES),
+    .HOST_ENTRIES    (HOST_ENTRIES)
   ) u_xbar_west (
     .clk                 (clk),
     .rst_n               (core_rst_n),
@@ -566,7 +574,9 @@ module edac_top (
 
   // HALF CROSSBAR, EAST
   xbar_half #(
-    .HALF (1)
+    .HALF            (1),
+    .CHANNEL_ENTRIES (CHANNEL_ENTRIES),
+    .HOST_ENTRIES    (HOST_ENTRIES)
   ) u_xbar_east (
     .clk                 (clk),
     .rst_n               (core_rst_n),
@@ -991,7 +1001,9 @@ module edac_top (
   );
 
   // HOST STREAM 0
-  host_ingress u_host_in0 (
+  host_ingress #(
+    .CREDITS (HOST_ENTRIES)
+  ) u_host_in0 (
     .clk         (clk),
     .rst_n       (core_rst_n),
     .tvalid      (host0_in_tvalid),
@@ -1004,7 +1016,9 @@ module edac_top (
     .push_credit (half_push_credit[0][4])
   );
 
-  host_egress u_host_out0 (
+  host_egress #(
+    .CREDITS (HOST_ENTRIES)
+  ) u_host_out0 (
     .clk        (clk),
     .rst_n      (core_rst_n),
     .test_mode  (test_mode),
@@ -1026,7 +1040,9 @@ module edac_top (
   );
 
   // HOST STREAM 1
-  host_ingress u_host_in1 (
+  host_ingress #(
+    .CREDITS (HOST_ENTRIES)
+  ) u_host_in1 (
     .clk         (clk),
     .rst_n       (core_rst_n),
     .tvalid      (host1_in_tvalid),
@@ -1039,7 +1055,9 @@ module edac_top (
     .push_credit (half_push_credit[1][4])
   );
 
-  host_egress u_host_out1 (
+  host_egress #(
+    .CREDITS (HOST_ENTRIES)
+  ) u_host_out1 (
     .clk        (clk),
     .rst_n      (core_rst_n),
     .test_mode  (test_mode),

@@ -1,5 +1,7 @@
 // Host-out stream port: drains two queues alternately into an AXI4-Stream.
-module host_egress (
+module host_egress #(
+  parameter int CREDITS = 3       // entries of the stream's pop ingress buffer
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_mode,
@@ -26,9 +28,10 @@ module host_egress (
   output logic         tuser
 );
 
-  localparam int ENTRY = 134;
+  localparam int ENTRY       = 134;
+  localparam int CREDIT_BITS = $clog2(CREDITS + 1);
 
-  logic [2:0]            credit;
+  logic [CREDIT_BITS-1:0] credit;
   logic [1:0][2:0]       reserved;       // entries of a side held by pops in flight or payloads
   logic [1:0][2:0]       stored;
   logic [1:0][1:0]       write_pointer;
@@ -46,15 +49,15 @@ module host_egress (
   logic [1:0]            issue_case;
   logic [1:0]            issue_to_case;
   logic [1:0][1:0][2:0]  reserved_case;
-  logic [1:0][2:0]       credit_case;
+  logic [1:0][CREDIT_BITS-1:0] credit_case;
   logic [1:0][1:0][2:0]  stored_case;
   logic [1:0][2:0]       reserved_up;
   logic [1:0][2:0]       reserved_down;
   logic [1:0][2:0]       reserved_down2;
   logic [1:0][2:0]       stored_up;
   logic [1:0][2:0]       stored_down;
-  logic [2:0]            credit_up;
-  logic [2:0]            credit_down;
+  logic [CREDIT_BITS-1:0] credit_up;
+  logic [CREDIT_BITS-1:0] credit_down;
   logic                  issue;
   logic                  issue_to;
 
@@ -95,7 +98,7 @@ module host_egress (
     always_comb begin
       issue_case[t]    = 1'b0;
       issue_to_case[t] = issue_side;
-      if (enable && (credit != 3'd0 || pop_credit)) begin
+      if (enable && (credit != '0 || pop_credit)) begin
         if (room[issue_side]) begin
           issue_case[t] = 1'b1;
         end else if (room[!issue_side]) begin
@@ -138,8 +141,8 @@ module host_egress (
     assign stored_down[x]    = stored[x] - 3'd1;
   end
 
-  assign credit_up   = credit + 3'd1;
-  assign credit_down = credit - 3'd1;
+  assign credit_up   = credit + CREDIT_BITS'(1);
+  assign credit_down = credit - CREDIT_BITS'(1);
 
   assign issue    = output_load ? issue_case[1] : issue_case[0];
   assign issue_to = output_load ? issue_to_case[1] : issue_to_case[0];
@@ -147,7 +150,7 @@ module host_egress (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pop_valid    <= 1'b0;
-      credit       <= 3'd4;
+      credit       <= CREDIT_BITS'(CREDITS);
       issue_side   <= 1'b0;
       flight_write <= 3'd0;
     end else begin

@@ -1,5 +1,7 @@
 // Host-in stream port: AXI4-Stream beats become pushes of one bank requester.
-module host_ingress (
+module host_ingress #(
+  parameter int CREDITS = 3       // entries of the stream's ingress buffer
+) (
   input  logic         clk,
   input  logic         rst_n,
 
@@ -16,24 +18,26 @@ module host_ingress (
   input  logic         push_credit
 );
 
-  logic [2:0] credit;
-  logic [2:0] credit_next;
+  localparam int CREDIT_BITS = $clog2(CREDITS + 1);
+
+  logic [CREDIT_BITS-1:0] credit;
+  logic [CREDIT_BITS-1:0] credit_next;
 
   // The ingress buffer entry is the first register of every beat
   assign push_valid = tvalid && tready;
   assign push_queue = tdest;
   assign push_data  = tdata;
 
-  // CREDITS FOR THE FOUR INGRESS ENTRIES
-  assign credit_next = credit - 3'(push_valid) + 3'(push_credit);
+  // CREDITS
+  assign credit_next = credit - CREDIT_BITS'(push_valid) + CREDIT_BITS'(push_credit);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      credit <= 3'd4;
+      credit <= CREDIT_BITS'(CREDITS);
       tready <= 1'b0;
     end else begin
       credit <= credit_next;
-      tready <= (credit_next != 3'd0);
+      tready <= (credit_next != '0);
     end
   end
 

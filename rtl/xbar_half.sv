@@ -1,6 +1,10 @@
 // Half crossbar: ingress buffers, near pads, cross-link sender and response registers of one half.
 module xbar_half #(
-  parameter int HALF = 0
+  parameter int HALF            = 0,
+  parameter int CHANNEL_ENTRIES = 2,    // ingress buffer of a partition lane, one request every two cycles
+  parameter int HOST_ENTRIES    = 3,    // ingress buffer of a host stream, one request a cycle
+  parameter int CHANNEL_FLIGHT  = 2,    // far requests in flight, one every two cycles
+  parameter int HOST_FLIGHT     = 4     // far requests in flight, one a cycle
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -136,8 +140,6 @@ module xbar_half #(
   logic [4:0][4:0]   push_bank;       // one-hot local bank
   logic [4:0][1:0]   push_owner;      // the requester is the producer, by queue bit
   logic [4:0]        push_taken;
-  logic [4:0][2:0]   push_pending;    // far pushes not yet seen in far_free
-  logic [4:0][3:0]   head_room;       // far queue of the head has more than v free entries
   logic [4:0][4:0]   push_request;    // the head requests local bank k
 
   // POP SIDE
@@ -149,16 +151,11 @@ module xbar_half #(
   logic [4:0]        pop_owner;       // the requester is the queue's consumer
   logic [4:0]        pop_exit_near;
   logic [4:0]        pop_taken;
-  logic [4:0][2:0]   pop_pending;     // far pops not yet granted
 
-  // NEAR PADS, A HEAD AND A SECOND ENTRY
+  // NEAR PADS
   logic [4:0]        pad_valid;
   logic [4:0][1:0]   pad_owner;
   logic [4:0][4:0]   pad_bank;
-  logic [4:0]        pad_ready;       // registered: the pad can take a pop
-  logic [4:0]        spare_valid;
-  logic [4:0][1:0]   spare_owner;
-  logic [4:0][4:0]   spare_bank;
 
   always_comb begin
     source_grant = '0;
@@ -171,14 +168,20 @@ module xbar_half #(
 
   // PUSH REQUESTERS
   for (genvar i = 0; i < 5; i++) begin : g_push
-    logic       owner;
-    logic [6:0] route;
-    logic       head_load;
-    logic [6:0] next_look;       // queue bit, near bit and one-hot bank of the next head
-    logic [2:0] pending_next;
-    logic [3:0] room_next;
-    logic       room_ok;
-    logic [4:0] request_next;
+    localparam int ENTRIES      = (i < 4) ? CHANNEL_ENTRIES : HOST_ENTRIES;
+    localparam int FLIGHT       = (i < 4) ? CHANNEL_FLIGHT : HOST_FLIGHT;
+    localparam int PENDING_BITS = $clog2(FLIGHT + 1);
+
+    logic                    owner;
+    logic [6:0]              route;
+    logic                    head_load;
+    logic [6:0]              next_look;       // queue bit, near bit and one-hot bank of the next head
+    logic [PENDING_BITS-1:0] pending;         // far pushes not yet seen in far_free
+    logic [PENDING_BITS-1:0] pending_next;
+    logic [FLIGHT-1:0]       head_room;       // far queue of the head has more than v free entries
+    logic [3:0]              room_next;
+    logic                    room_ok;
+    logic [4:0]              request_next;
 
     // The route and the producer match are decoded on entry, so the head feeds the banks from registers.
     // The queue bit, the near bit and the bank are adjacent, so they can be looked at ahead of the
@@ -187,6 +190,7 @@ module xbar_half #(
     assign route = route_of(push_queue[i][4:1]);
 
     xbar_ingress #(
+      .ENTRIES    (ENTRIES),
       .WIDTH      (143),
       .LOOK_LOW   (128),
       .LOOK_WIDTH (7)
@@ -214,32 +218,37 @@ module xbar_half #(
     assign room_next = head_load ? far_room(far_free, next_look[4:0], next_look[6])
                                  : far_room(far_free, push_bank[i], push_head_queue[i][0]);
 
-    assign room_ok = (push_pending[i] == 3'd0 && head_room[i][0]) || (push_pending[i] == 3'd1 && head_room[i][1])
-                  || (push_pending[i] == 3'd2 && head_room[i][2]) || (push_pending[i] == 3'd3 && head_room[i][3]);
+    always_comb begin
+      room_ok = 1'b0;
+      for (int v = 0; v < FLIGHT; v++) begin
+        room_ok = room_ok || (pending == PENDING_BITS'(v) && head_room[v]);
+      end
+    end
 
     // The request of the head to its local bank is registered the same way, so the bank arbiters
     // start from flops
     assign request_next = head_load ? (next_look[4:0] & {5{next_look[5]}})
                                     : (push_bank[i] & {5{push_head_valid[i] && push_near[i] && !push_taken[i]}});
 
-    assign pending_next = push_pending[i] + 3'(send_grant[i]) - 3'(notice_valid && notice_requester == push_id(i));
+    assign pending_next = pending + PENDING_BITS'(send_grant[i])
+                        - PENDING_BITS'(notice_valid && notice_requester == push_id(i));
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        push_pending[i] <= 3'd0;
+        pending         <= '0;
         push_credit[i]  <= 1'b0;
-        head_room[i]    <= 4'd0;
+        head_room       <= '0;
         push_request[i] <= 5'd0;
       end else begin
-        push_pending[i] <= pending_next;
+        pending         <= pending_next;
         push_credit[i]  <= push_taken[i];
-        head_room[i]    <= room_next;
+        head_room       <= room_next[FLIGHT-1:0];
         push_request[i] <= request_next;
       end
     end
 
     assign send_candidate[i] = push_head_valid[i] && !push_invalid[i] && !push_near[i] && send_ready
-                             && (push_pending[i] != 3'd4) && ((push_owner[i] == 2'b00) || room_ok);
+                             && (pending != PENDING_BITS'(FLIGHT)) && ((push_owner[i] == 2'b00) || room_ok);
 
     // A near push leaves when its bank takes it
     assign push_taken[i] = source_grant[i] || send_grant[i] || (push_head_valid[i] && push_invalid[i]);
@@ -255,10 +264,18 @@ module xbar_half #(
 
   // POP REQUESTERS
   for (genvar p = 0; p < 5; p++) begin : g_pop
-    logic [2:0] pending_next;
+    localparam int ENTRIES      = (p < 4) ? CHANNEL_ENTRIES : HOST_ENTRIES;
+    localparam int FLIGHT       = (p < 4) ? CHANNEL_FLIGHT : HOST_FLIGHT;
+    localparam int PENDING_BITS = $clog2(FLIGHT + 1);
+
+    logic [PENDING_BITS-1:0] pending;         // far pops not yet granted
+    logic [PENDING_BITS-1:0] pending_next;
+    logic                    pad_ready;       // registered: the pad can take a pop
+    logic                    pad_held;        // the pad or its second entry holds a pop
 
     xbar_ingress #(
-      .WIDTH (13)
+      .ENTRIES (ENTRIES),
+      .WIDTH   (13)
     ) u_ingress (
       .clk        (clk),
       .rst_n      (rst_n),
@@ -275,21 +292,20 @@ module xbar_half #(
     // Grants of one requester stay in issue order: near and far pops never overlap.
     // A pop of a queue above 19 has no owner and goes to local bank 0, which answers it as empty.
     assign pop_exit_near[p]      = pop_head_valid[p] && (pop_near[p] || pop_invalid[p])
-                                 && (pop_pending[p] == 3'd0) && pad_ready[p];
+                                 && (pending == '0) && pad_ready;
     assign send_candidate[5 + p] = pop_head_valid[p] && !pop_near[p] && !pop_invalid[p]
-                                 && !pad_valid[p] && !spare_valid[p]
-                                 && (pop_pending[p] != 3'd4) && send_ready;
+                                 && !pad_held && (pending != PENDING_BITS'(FLIGHT)) && send_ready;
     assign pop_taken[p] = pop_exit_near[p] || send_grant[5 + p];
 
-    assign pending_next = pop_pending[p] + 3'(send_grant[5 + p])
-                        - 3'(notice_valid && notice_requester == pop_id(p));
+    assign pending_next = pending + PENDING_BITS'(send_grant[5 + p])
+                        - PENDING_BITS'(notice_valid && notice_requester == pop_id(p));
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        pop_pending[p] <= 3'd0;
+        pending        <= '0;
         pop_credit[p]  <= 1'b0;
       end else begin
-        pop_pending[p] <= pending_next;
+        pending        <= pending_next;
         pop_credit[p]  <= pop_taken[p];
       end
     end
@@ -297,41 +313,46 @@ module xbar_half #(
     // NEAR PAD
     // The bank grant comes late, so both of its outcomes are formed first and the grant selects.
     logic       granted;
-    logic [1:0] head_case;
-    logic [1:0] spare_case;
     logic [1:0] owner_to;
 
-    assign granted = source_grant[5 + p];
+    assign granted  = source_grant[5 + p];
+    assign owner_to = {pop_owner[p] && pop_head_queue[p][0], pop_owner[p] && !pop_head_queue[p][0]};
 
-    assign head_case[1]  = spare_valid[p] || pop_exit_near[p];
-    assign spare_case[1] = spare_valid[p] && pop_exit_near[p];
+    // A lane can pop in two cycles in a row, so the pad has a second entry behind its registered ready
+    logic       spare_valid;
+    logic [1:0] spare_owner;
+    logic [4:0] spare_bank;
+    logic [1:0] head_case;
+    logic [1:0] spare_case;
+
+    assign head_case[1]  = spare_valid || pop_exit_near[p];
+    assign spare_case[1] = spare_valid && pop_exit_near[p];
     assign head_case[0]  = pad_valid[p] || head_case[1];
     assign spare_case[0] = pad_valid[p] ? head_case[1] : spare_case[1];
+    assign pad_held      = pad_valid[p] || spare_valid;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        pad_valid[p]   <= 1'b0;
-        spare_valid[p] <= 1'b0;
-        pad_ready[p]   <= 1'b0;
+        pad_valid[p] <= 1'b0;
+        spare_valid  <= 1'b0;
+        pad_ready    <= 1'b0;
       end else begin
-        pad_valid[p]   <= granted ? head_case[1] : head_case[0];
-        spare_valid[p] <= granted ? spare_case[1] : spare_case[0];
-        pad_ready[p]   <= granted ? !(head_case[1] && spare_case[1]) : !(head_case[0] && spare_case[0]);
+        pad_valid[p] <= granted ? head_case[1] : head_case[0];
+        spare_valid  <= granted ? spare_case[1] : spare_case[0];
+        pad_ready    <= granted ? !(head_case[1] && spare_case[1]) : !(head_case[0] && spare_case[0]);
       end
     end
 
-    assign owner_to   = {pop_owner[p] && pop_head_queue[p][0], pop_owner[p] && !pop_head_queue[p][0]};
-
     always_ff @(posedge clk) begin
       if (granted || !pad_valid[p]) begin
-        pad_owner[p] <= spare_valid[p] ? spare_owner[p] : owner_to;
-        pad_bank[p]  <= spare_valid[p] ? spare_bank[p] : pop_bank[p];
+        pad_owner[p] <= spare_valid ? spare_owner : owner_to;
+        pad_bank[p]  <= spare_valid ? spare_bank : pop_bank[p];
       end
       // A pop leaves for the pad only while the spare is empty, and the spare keeps it only when the
       // head is taken, so the spare can load on every exit
       if (pop_exit_near[p]) begin
-        spare_owner[p] <= owner_to;
-        spare_bank[p]  <= pop_bank[p];
+        spare_owner <= owner_to;
+        spare_bank  <= pop_bank[p];
       end
     end
   end
