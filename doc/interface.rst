@@ -96,8 +96,9 @@ Device ports
 
 A device-in beat is transferred in a cycle where ``ch_rx_valid`` and ``ch_rx_ready`` are both high.
 Beats with ``ch_rx_scrub`` low are playback beats. Beats with ``ch_rx_scrub`` high answer the last scrub
-read command, in address order, exactly ``chC_cmd_beats`` of them. At two lanes ``ch_rx_ready`` stays high
-as long as the playback and scrub queues accept pushes, so a channel takes one beat every cycle.
+read command, in address order, exactly ``chC_cmd_beats`` of them. ``ch_rx_ready`` is high at most every
+other cycle, so a channel takes at most one beat every two cycles, and it does so as long as the playback
+and scrub queues accept pushes.
 
 A device-out beat is transferred when ``ch_tx_valid`` and ``ch_tx_ready`` are both high. The partition registers
 ``ch_tx_ready`` before using it, so it sends at most one device-out beat every other cycle.
@@ -137,16 +138,16 @@ Bank port
 Each partition has two write lanes and two read lanes toward the banks of the top. Lane 0 carries
 codeword A, lane 1 codeword B.
 
-Write lanes use credits. After reset a partition holds 4 credits for each write lane. Each push
+Write lanes use credits. After reset a partition holds 2 credits for each write lane. Each push
 (``bank_wr_valid`` high) spends one. The top returns it with a one-cycle pulse on ``bank_wr_credit``
 when the push leaves the lane's ingress buffer: when the bank takes it, or when it is dropped because
 the lane is not the queue's producer. A push to a full queue stays in the ingress buffer, so its credit
 returns only once the queue has room. Without contention the credit reaches the partition's input register 3 edges
 after the partition's output register launched the push (edge 1 ingress buffer, edge 2 the bank takes the
-push), so 4 credits sustain one push per cycle.
+push), so 2 credits sustain one push every two cycles, the most that a lane carries.
 
-Read lanes use credits the same way (4 after reset, returned by ``bank_rd_credit``). A read lane issues a
-pop only against a free entry of its return buffer, which has 8 entries. Every pop gets exactly one
+Read lanes use credits the same way (2 after reset, returned by ``bank_rd_credit``). A read lane issues a
+pop only against a free entry of its return buffer, which has 5 entries. Every pop gets exactly one
 response on ``bank_rsp_valid``, in issue order. The response is empty when the queue is empty or the lane
 is not the queue's consumer.
 
@@ -232,7 +233,8 @@ Host streams
 ============
 
 ``hostH_in`` pushes each beat to the queue named by ``tdest``, as requester 16 + h. A beat with
-``tdest`` above 19 is dropped and counted. ``tready`` falls when the stream's ingress buffer is full.
+``tdest`` above 19 is dropped and counted. ``tready`` falls when the stream's ingress buffer of 3 entries
+is full, and a stream that is not held up takes one beat a cycle.
 
 ``hostH_out`` drains two configured queues alternately (QA, then QB, then QA), as requester 18 + h, when
 its enable bit is set. An empty response is discarded and the same queue is popped again, so payloads

@@ -21,8 +21,12 @@ partition  ``rs_codec``  ``u_codec0`` to ``u_codec3``, R0 one channel's codec, h
 top        ``edac_top``  one                              crossbar, ten banks (20 SRAMs), host streams, ring node
 ========== ============= ================================ =======================================================
 
-``rs_codec`` has the sizing parameter ``LANES`` (1 or 2). At 2 a channel takes one device beat per cycle,
-at 1 a beat every other cycle. The value is set from the first synthesis (see Floorplan).
+``rs_codec`` has the sizing parameter ``LANES`` (1 or 2), which is 1. At the first synthesis one lane came
+nearest the requirements' estimate of 28,000 cells per partition (36,161 cells against 45,643 at two lanes).
+A channel then takes a device beat every other cycle, and the decoder takes codeword A and then codeword B
+of a beat through its one lane. The channel ports stay two codewords wide, so each write lane and each
+read lane carries at most one request every two cycles. Two lanes remain in the RTL for area comparison
+only, because the top's buffers are sized for one (section Buffers and credits).
 
 .. include:: plan/code.rst
 
@@ -41,6 +45,8 @@ Top ``edac_top``
 ================
 
 .. include:: plan/top.rst
+
+.. include:: plan/storage.rst
 
 Clocks
 ======

@@ -11,7 +11,7 @@ Unit                            Instance           Job
 =============================== ================== ===================================================================
 ``codec_rx_port``               ``u_rx_port``      registered ``ch_rx_ready``, and at one lane a held-beat register
 ``bank_port``                   ``u_bank_port``    decoder stall register, two ``write_lane``, two ``read_lane``
-``write_lane``                  ``u_write`` (x2)   two-entry skid buffer, push credits, push port register
+``write_lane``                  ``u_write`` (x2)   one-entry skid buffer, push credits, push port register
 ``read_lane``                   ``u_read`` (x2)    pop credits, pop port register, response register, return buffer
 ``codec_tx``                    ``u_tx``           record pops and pairs, ``codec_encoder``, device-out port register
 ``scrub_sequencer`` ``u_scrub`` burst timer, scrub state machine, rewrite mask, command port
@@ -31,13 +31,14 @@ clock-gate enable of every decoder stage, and nothing else stalls the decoder. `
 next cycle when each write lane will still have a free skid entry after the current edge. The beat that
 leaves the decoder in the cycle that ``advance`` falls therefore always has a place.
 
-At two lanes ``ch_rx_ready`` is a second register loaded with the same value as ``advance``, so a beat is
-transferred exactly in the cycles that the decoder's port register takes one. The two registers must not be
-merged by synthesis, because the ready register sits at the south pins and ``advance`` at the clock gates.
+The decoder takes a beat every other cycle. A held-beat register in ``codec_rx_port`` captures the port
+while ready is high and keeps a beat that the decoder has not yet taken. Ready is raised only after a
+cycle low and only while no beat is held, which gives one beat every two cycles.
 
-At one lane the decoder takes a beat every other cycle. A held-beat register in ``codec_rx_port``
-captures the port while ready is high and keeps a beat that the decoder has not yet taken. Ready is raised
-only after a cycle low and only while no beat is held, which gives one beat every two cycles.
+At two lanes, which is built for area comparison only, ``ch_rx_ready`` is instead a second register
+loaded with the same value as ``advance``, so a beat is transferred exactly in the cycles that the
+decoder's port register takes one. The two registers must not be merged by synthesis, because the ready
+register sits at the south pins and ``advance`` at the clock gates.
 
 Write lanes
 -----------
@@ -45,13 +46,15 @@ Write lanes
 A decoded beat gives one payload to each lane, with ``bank_wr_flag`` set when that codeword was
 uncorrectable. A playback beat (``scrub`` low) is pushed to MAIN_Q[l], a scrub beat to SCRUB_Q[l].
 
-Each lane holds 4 credits after reset. The credit pulse is captured in a register and counted in the same
-cycle, so a lane with no stored credit may still push in the cycle its captured credit is seen. With the
-round trip of the top (push at edge 0, credit captured at edge 3), 4 credits keep one push per cycle.
+Each lane holds 2 credits after reset, one for each entry of its ingress buffer in the top. The credit
+pulse is captured in a register and counted in the same cycle, so a lane with no stored credit may still
+push in the cycle its captured credit is seen. With the round trip of the top (push at edge 0, credit
+captured at edge 3, next push at edge 4), 2 credits keep one push every two cycles.
 
-When the lane has a credit, its oldest skid entry is pushed, or the arriving payload goes straight to the
-push register when the skid is empty. Without a credit, the payload enters the skid. The skid never
-holds more than two entries because of the stall rule above.
+When the lane has a credit, its skid entry is pushed, or the arriving payload goes straight to the push
+register when the skid is empty. Without a credit, the payload enters the skid. The skid holds one entry,
+which the stall rule above keeps from overflowing, and one entry carries one payload every two cycles
+(section Buffers and credits). At two lanes the skid has two entries.
 
 Each lane also counts the pushes that are still owed a credit up to and including its newest scrub push.
 Credits return in push order, because the ingress buffer of the top is in order. A lane is free of
@@ -60,8 +63,8 @@ scrub work when this count is zero and no scrub payload waits in its skid.
 Read lanes
 ----------
 
-Each read lane holds 4 pop credits, counted in the same way as push credits, and a return buffer of 8
-entries. A pop reserves the next entry and writes into it whether the pop is a record or a scrub pop. A
+Each read lane holds 2 pop credits, counted in the same way as push credits, and a return buffer of 5
+entries, which carries one pop every two cycles (section Buffers and credits). A pop reserves the next entry and writes into it whether the pop is a record or a scrub pop. A
 pop is issued only when a credit is available and an entry is free, so every response has a place.
 ``bank_rsp_*`` is captured in a response register, and the next edge writes the payload and the empty bit
 into the oldest reserved entry. The head entry of each lane, with its tag and empty bit, is visible to
@@ -200,19 +203,19 @@ Latencies are in core clock edges, counted from the edge that launches or captur
 ======================================================== ===================================================
 Path                                                     Edges
 ======================================================== ===================================================
-device-in transfer to push launched on ``bank_wr_valid`` LATENCY of the decoder (5 at two lanes); one more
-                                                         at one lane for the held-beat register
+device-in transfer to push launched on ``bank_wr_valid`` LATENCY of the decoder (6 at one lane) and one
+                                                         more for the held-beat register
 credit pulse captured to next push launched              1
 pop launched on ``bank_rd_valid`` to its record beat     9 without contention (response captured at 7,
 launched on ``ch_tx_valid``                              return buffer at 8)
 ======================================================== ===================================================
 
-Playback: with rx valid held high and every push granted, a channel takes one beat per cycle at two lanes
-and one every two cycles at one lane.
+Playback: with rx valid held high and every push granted, a channel takes one beat every two cycles.
 
 Record: pairs are popped as long as both lanes have credits and free entries. Because of the device-out
 handshake a channel sends at most one record beat every two cycles, which matches the 128-bit rate of one
-host-in stream.
+host-in stream. With 5 return entries and 2 pop credits a lane keeps one pop every two cycles, so a record
+burst also runs at one beat every two cycles.
 
 Scrub: a burst of n beats takes the record drain, the read command, the memory sequencer's read time, the
 decoder latency, the push credits, n pairs of pops and one command and one device-out beat per masked
@@ -225,7 +228,7 @@ Resets
 decoder valid bits, ``advance``, skid, credit and return-buffer pointers, the sequencer, both port
 handshakes and the registers. Wide data registers (payloads, return-buffer entries, port data) are not
 reset. While ``core_rst_n`` is low, ``ch_rx_ready``, ``ch_tx_valid``, ``ch_cmd_valid``, ``bank_wr_valid`` and
-``bank_rd_valid`` are low. Credits restart at 4, which matches the top, whose ingress buffers are reset by
+``bank_rd_valid`` are low. Credits restart at 2, which matches the top, whose ingress buffers are reset by
 the same ``rst_n``. A burst cut by the reset is not closed by the partition, because the memory sequencer
 ends open bursts on ``rst_n``.
 

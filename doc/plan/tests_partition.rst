@@ -55,9 +55,9 @@ How the bench checks
   payload for that codeword, the main or scrub queue that the registers name, and for playback the
   vector's uncorrectable flag. Every push at the bank port must match the head of its lane's list, in order.
   At the end of a run no expected push may be left.
-- Credits: a lane's ingress buffer must never hold more than 4 requests. A pop of a queue must not be issued
+- Credits: a lane's ingress buffer must never hold more than 2 requests. A pop of a queue must not be issued
   while a push of the same lane to that queue still waits in the ingress buffer (DR6). Where a case asks
-  for it, a read lane that has spent its 4 credits must launch its next pop in the cycle after the one in
+  for it, a read lane that has spent its 2 credits must launch its next pop in the cycle after the one in
   which its credit pulse arrived, because the captured pulse is counted at once.
 - Record: a device-out beat with ``scrub`` low must equal the encode vector of the next payload pair that
   the host pushed. The bench's encoder is first held to all 458 encode vectors, and then predicts rewrites.

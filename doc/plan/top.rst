@@ -15,7 +15,7 @@ Unit               Instances                   Job
 ================== =========================== ========================================================
 ``xbar_half``      ``u_xbar_west``,            ingress buffers, near pads, cross-link sender and
                    ``u_xbar_east``             response registers of the requesters of one half
-``xbar_ingress``   20, inside the halves       four-entry ingress buffer of one requester
+``xbar_ingress``   20, inside the halves       ingress buffer of one requester
 ``xbar_link``      ``u_link_west_east``,       one direction of the cross link: receive buffer, grant
                    ``u_link_east_west``        notices and free-space view sent back
 ``xbar_arbiter``   one per bank, one per half  round-robin arbiter
@@ -75,7 +75,8 @@ far read) and the free-space register of the link to the room register of a far 
 Ingress and credits
 -------------------
 
-Every requester has a four-entry ingress buffer. Its oldest entry sits in a fixed head register, and the
+Every requester has an ingress buffer, of 2 entries for a partition lane and 3 for a host stream
+(section Buffers and credits). Its oldest entry sits in a fixed head register, and the
 route of the request (local bank, near or far, queue above 19) and its owner bit are decoded on entry. The
 owner bit tells whether the requester is the producer (push) or consumer (pop) of the named queue, from
 the PRODUCER and CONSUMER registers at the time the request enters its buffer. Those registers are compared
@@ -93,7 +94,9 @@ leaves:
 - a near pop leaves into the requester's pad, a far pop into the cross link.
 
 An uncontended push launched at edge 0 returns its credit at edge 2, and the partition captures it at
-edge 3. A lane that uses the captured credit at once keeps one push per cycle with four credits.
+edge 3. A lane that uses the captured credit at once pushes again at edge 4, so two credits keep one push
+every two cycles. A host stream's beat enters the head at the edge of its transfer and its credit is
+counted one edge after the pulse, so three credits keep one beat a cycle.
 
 Pop ordering
 ------------
@@ -189,7 +192,8 @@ centre:
 A producer's far push may leave when the far queue's free space exceeds the requester's far pushes in
 flight. The room register and the count in flight are both registers, so the send check is two gates deep. The free space is counted from the bank's registered count, and a push stays in flight until its
 grant is visible in that space, so the check never admits a push that finds its queue full. At most four far
-requests of one requester are in flight, enough for one a cycle. Far responses need no arbitration,
+requests of a host stream are in flight, enough for one a cycle, and at most two of a partition lane,
+enough for one every two cycles. Far responses need no arbitration,
 because at most one far request a cycle is granted in each direction.
 
 Host streams
@@ -199,7 +203,7 @@ Host streams
 goes straight into that buffer, which is its first register. TDEST is checked at the buffer head: a beat
 with TDEST above 19 is dropped and counted in HIN_DROPS (both streams, saturating at 255).
 
-Host-out is enabled by HOUT_EN[h]. It holds four credits and a return buffer of eight entries, four for QA
+Host-out is enabled by HOUT_EN[h]. It holds three credits and a return buffer of eight entries, four for QA
 and four for QB, and pops only against a free entry of the side it pops. Pops alternate between QA and QB,
 and a side with no free entry is skipped. Payloads leave strictly QA, QB, QA, so a QB payload waits in the
 buffer until the next QA payload is out. An empty response frees its entry. TDEST is the queue named by the
@@ -229,24 +233,24 @@ contents and traffic continues through a ring reset.
 Size
 ----
 
-A trial synthesis of the top with the partitions as black boxes, on the slow library and without scan,
-gives the figures below. Most registers are required by the interface: twenty ingress entries of 143 bits
-per half, eight return entries per host-out stream, the access and read-data registers of each bank and a
-response register per read lane.
+A synthesis of the top against the partition's slow view, on the slow library and without scan, gives the
+figures below. Most registers are required by the interface or by the derivation in section Buffers and
+credits: the ingress buffers (2 entries of 143 bits for each partition lane, 3 for host-in), eight return
+entries per host-out stream, the access and read-data registers of each bank and a response register per
+read lane.
 
 =================================== ===============
 Figure                              Value
 =================================== ===============
-standard cells                      64,803
-registers                           16,537
-clock gates                         102
-ingress buffers                     6,020 registers
-bank access and read-data stages    2,910 registers
-host-out ports                      2,586 registers
-bank queue state                    2,040 registers
+standard cells                      58,758
+registers                           13,785
+clock gates                         66
+ingress buffers                     3,304 registers
+banks (stages and queue state)      4,950 registers
+host-out ports                      2,584 registers
 response registers                  1,302 registers
 cross link                          690 registers
 top registers                       530 registers
 =================================== ===============
 
-These are estimates from a trial synthesis, not sign-off results.
+These are estimates from synthesis, not sign-off results.
