@@ -51,7 +51,9 @@ module codec_rx
       assign item_lane  = 1'b0;
     end else begin : g_half_rate
       // The beat stays in the port register for two cycles: codeword A is issued in the first,
-      // codeword B in the second, when the next beat may already be taken.
+      // codeword B in the second, when the next beat may already be taken. The register loads the
+      // pins whenever it holds no codeword A, so its load enable is this register alone and
+      // in_valid only marks the loaded beat.
       logic ready;
       logic lane_b_pending;
       logic accept;
@@ -59,7 +61,7 @@ module codec_rx
       assign accept = in_valid & ready;
 
       always_ff @(posedge clk) begin
-        if (accept) begin
+        if (ready) begin
           beat_data  <= in_data;
           beat_erase <= in_erase | failed_mask;
         end
@@ -73,7 +75,7 @@ module codec_rx
         end else begin
           ready          <= ~accept;
           lane_b_pending <= ~ready;
-          if (accept) begin
+          if (ready) begin
             beat_scrub <= in_scrub;
           end
         end

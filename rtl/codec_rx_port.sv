@@ -1,4 +1,4 @@
-// Registered device-in ready, with a held-beat register at one lane.
+// Registered device-in ready of the decoder's port register.
 module codec_rx_port #(
   parameter int LANES = 1
 ) (
@@ -42,53 +42,27 @@ module codec_rx_port #(
       end
     end
   end else begin : g_half_rate
-    logic valid_sample;
-    logic ready_sample;
-    logic held;
-    logic take;
-    logic held_next;
-
-    // PORT REGISTERS
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        valid_sample <= 1'b0;
-        ready_sample <= 1'b0;
-      end else begin
-        valid_sample <= ch_rx_valid;
-        ready_sample <= ch_rx_ready;
-      end
-    end
-
-    // The beat registers load only while ready is high, so a held beat is never overwritten
-    always_ff @(posedge clk) begin
-      if (ch_rx_ready) begin
-        beat_data  <= ch_rx_data;
-        beat_erase <= ch_rx_erase;
-        beat_scrub <= ch_rx_scrub;
-      end
-    end
-
-    // HELD BEAT
-    assign beat_valid = (valid_sample && ready_sample) || held;
-    assign take       = beat_valid && decoder_ready && advance;
-    assign held_next  = beat_valid && !take;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        held <= 1'b0;
-      end else begin
-        held <= held_next;
-      end
-    end
+    // The decoder's port register takes the beat straight from the pins. Ready implies advance and
+    // a port register that holds no codeword A, so a transfer always lands in the register.
+    assign beat_valid = ch_rx_valid && ch_rx_ready;
+    assign beat_data  = ch_rx_data;
+    assign beat_erase = ch_rx_erase;
+    assign beat_scrub = ch_rx_scrub;
 
     // READY
-    // Ready is raised only after a cycle low, because the port is sampled before the beat it
-    // carries is known, and the decoder takes a beat every other cycle anyway.
+    // Ready is low for the cycle after it was high, because that cycle may issue codeword A of a
+    // beat just taken, and it stays low while a codeword A waits out a stall.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         ch_rx_ready <= 1'b0;
       end else begin
-        ch_rx_ready <= advance_next && !held_next && !ch_rx_ready;
+        ch_rx_ready <= advance_next && !ch_rx_ready && (decoder_ready || advance);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst_n && ch_rx_ready) begin
+        assert (advance && decoder_ready);
       end
     end
   end
