@@ -34,16 +34,13 @@ module read_lane #(
   logic                   credit_in;
   logic [CREDIT_BITS-1:0] credits;
 
-  logic                   response_valid;
-  logic                   response_empty;
-  logic [127:0]           response_data;
-
   // Entries are reserved at the pop, filled by the response and freed at the head
   logic [POINTER_BITS-1:0] reserve_ptr;
   logic [POINTER_BITS-1:0] fill_ptr;
   logic [POINTER_BITS-1:0] head_ptr;
   logic [COUNT_BITS-1:0]   reserved;
   logic [COUNT_BITS-1:0]   filled;
+  logic                    awaited;           // a reserved entry still waits for its response
   logic                    fill;
   logic                    take;
 
@@ -79,25 +76,13 @@ module read_lane #(
     end
   end
 
-  // RESPONSE PORT
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      response_valid <= 1'b0;
-      response_empty <= 1'b0;
-    end else begin
-      response_valid <= bank_rsp_valid;
-      response_empty <= bank_rsp_empty;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    response_data <= bank_rsp_data;
-  end
-
   // RETURN BUFFER
-  // A response without an outstanding pop breaks the bank protocol and is ignored
-  assign fill = response_valid && (filled != reserved);
-  assign take = head_take && head_valid;
+  // The oldest entry that awaits its response takes bank_rsp_* in every cycle, and fill moves the
+  // pointer on after the response's own cycle. The wide write enable thus comes from registers alone.
+  // A response without an outstanding pop breaks the bank protocol and is ignored.
+  assign awaited = (filled != reserved);
+  assign fill    = bank_rsp_valid && awaited;
+  assign take    = head_take && head_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -125,9 +110,9 @@ module read_lane #(
     if (pop) begin
       slot_scrub[reserve_ptr] <= pop_scrub;
     end
-    if (fill) begin
-      slot_data[fill_ptr]  <= response_data;
-      slot_empty[fill_ptr] <= response_empty;
+    if (awaited) begin
+      slot_data[fill_ptr]  <= bank_rsp_data;
+      slot_empty[fill_ptr] <= bank_rsp_empty;
     end
   end
 
@@ -141,7 +126,7 @@ module read_lane #(
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(pop && !can_pop));
-      assert (!(response_valid && filled == reserved));
+      assert (!(bank_rsp_valid && filled == reserved));
     end
   end
 
