@@ -16,6 +16,7 @@ module codec_tx (
   input  logic [255:0] head_data,
   output logic [1:0]   record_pop,
   output logic [1:0]   record_take,
+  input  logic [1:0]   head_take,        // record or scrub take
 
   // SCRUB REWRITE
   input  logic         rewrite_load,
@@ -36,6 +37,11 @@ module codec_tx (
   logic         pair;
   logic         pair_pop;
   logic         load;
+
+  logic         lane_a_encoded;   // parity_a belongs to the payload at the head of lane 0
+  logic [31:0]  parity_a;
+  logic [127:0] encoder_payload;
+  logic [31:0]  encoder_parity;
   logic [319:0] encoded;
 
   logic         tx_accepted;
@@ -66,17 +72,45 @@ module codec_tx (
   assign record_drained = (&read_idle) && !full;
 
   // ENCODER
+  // One encoder takes lane 0 in the first cycle of its head and keeps that parity, then lane 1 in the
+  // cycle of the load. The port is busy in the cycle after every load, so this costs no rate.
+  assign encoder_payload = lane_a_encoded ? head_data[255:128] : head_data[127:0];
+
   codec_encoder u_encoder (
-    .payload (head_data),
-    .data    (encoded)
+    .payload (encoder_payload),
+    .parity  (encoder_parity)
   );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_a_encoded <= 1'b0;
+    end else begin
+      lane_a_encoded <= head_valid[0] && !head_take[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!lane_a_encoded) begin
+      parity_a <= encoder_parity;
+    end
+  end
+
+  // Device d carries codeword A in its low byte and codeword B in its high byte
+  always_comb begin
+    for (int d = 0; d < 16; d++) begin
+      encoded[16*d +: 16] = {head_data[128 + 8*d +: 8], head_data[8*d +: 8]};
+    end
+    for (int i = 0; i < 4; i++) begin
+      encoded[256 + 16*i +: 16] = {encoder_parity[8*i +: 8], parity_a[8*i +: 8]};
+    end
+  end
 
   // DEVICE OUT PORT
   // Ready is only seen a cycle late through its port register, so a beat is shown for one cycle
   // and shown again only when that cycle was not accepted. This avoids a duplicate transfer.
   assign tx_accepted       = shown && ready_sample;
   assign tx_accepted_scrub = tx_accepted && ch_tx_scrub;
-  assign tx_free           = !full || tx_accepted;
+  assign tx_free           = (!full || tx_accepted) && lane_a_encoded;
   assign tx_busy           = full;
   assign load              = tx_free && (rewrite_load || pair);
 

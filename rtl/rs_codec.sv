@@ -261,6 +261,7 @@ module rs_codec #(
     .head_data         (head_data),
     .record_pop        (record_pop),
     .record_take       (record_take),
+    .head_take         (record_take | scrub_take),
     .rewrite_load      (rewrite_load),
     .tx_free           (tx_free),
     .tx_busy           (tx_busy),
