@@ -88,8 +88,10 @@ Port                            Dir    Width  Meaning
 ``scan_in``, ``scan_out``       in/out 9      as at the top
 =============================== ====== ====== =====================================================================
 
-Every partition output is driven directly by a flop, and every input is captured by a flop before any
-logic, with two exceptions: the ring ports, which are registered in ``ring_clk``, and the scan ports.
+Every partition output is driven directly by a flop. Every input is captured by a flop with at most a
+few gates before it: the erasure OR on ``ch_rx_erase``, the transfer test (valid and the ready register)
+on ``ch_rx_valid``, and the return buffer's pointer and counts on ``bank_rsp_valid``. The ring ports,
+which are registered in ``ring_clk``, and the scan ports are the exceptions.
 
 Device ports
 ============
@@ -155,10 +157,11 @@ Read latency
 ------------
 
 Without contention a response reaches the partition a fixed 7 cycles after its request, for every
-partition, lane and bank. Counted in clock edges, the partition's output register launches the request
-at edge 0, and the partition's input register captures the response at edge 7. Seen at the partition's
-ports, ``bank_rsp_valid`` rises 6 cycles after ``bank_rd_valid`` rises. Contention at a bank or on the
-cross link adds cycles, and responses of one lane still arrive in issue order.
+partition, lane and bank. Counted in clock edges, the partition's output register launches the request at
+edge 0, and the partition's input register, an entry of the lane's return buffer, captures the response
+at edge 7. Seen at the partition's ports, ``bank_rsp_valid`` rises 6 cycles after ``bank_rd_valid``
+rises. Contention at a bank or on the cross link adds cycles, and responses of one lane still arrive in
+issue order.
 
 Requesters
 ----------

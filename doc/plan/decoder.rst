@@ -34,9 +34,11 @@ Rank  Unit                    Logic before the rank's register                  
 ===== ======================= ==================================================== ========= =========
 
 The port register holds the raw beat, so the device-in pins see only the setup of a flop (the erasure
-OR is the one gate before it). At one lane ``in_valid`` also drives the load enable of the port register,
-about 1.5 ns after the pin, so it must come from a register. The boundaries then follow the chains of GF(2^8) multipliers, at about
-1.2 to 1.5 ns for a general multiplier and five XOR levels for a constant one:
+OR is the one gate before it). At one lane the port register loads the pins at every edge of its gated
+clock at which it holds no codeword A still to be issued. Its load enable is therefore the decoder's own ``in_ready``
+register, and ``in_valid`` sets only the valid bit of the loaded beat, which keeps the pin away from the
+enables of 341 flops. The boundaries then follow the chains of GF(2^8) multipliers, at about 1.2 to
+1.5 ns for a general multiplier and five XOR levels for a constant one:
 
 - Rank 2 runs the syndromes and the locator side by side. The locator is the longer chain: selection
   of the erased positions, one multiplier for the two pair products, and one for the product of the two
@@ -92,7 +94,9 @@ The rule is the one of section Code. The hardware reaches the same outputs by a 
   256-entry table.
 
 At one lane a single ``key_solver`` and ``chien_forney`` serve codeword A in one cycle and codeword B in
-the next. The beat stays in the port register for both cycles. The output register takes the low half
+the next. The beat stays in the port register for both cycles. It is the only register that holds the
+beat, because ``codec_rx_port`` raises ``ch_rx_ready`` only in cycles with ``advance`` high in which the
+port register can take a beat (section Partition control). The output register takes the low half
 with codeword A and the high half with codeword B, and the beat is presented with B.
 
 Size
@@ -113,6 +117,8 @@ The payload line and the port register hold 1,344 of the flops at two lanes (320
 Encoder
 ~~~~~~~
 
-``codec_encoder`` is combinational. The parity of each codeword is the remainder of m(x) x^4 by g(x),
-a fixed XOR network over the 16 payload bytes (about 3,500 cells for both codewords, 2.5 ns of logic).
-It is placed between the record path's registers.
+``codec_encoder`` is combinational. The parity of a codeword is the remainder of m(x) x^4 by g(x), a
+fixed XOR network over the 16 payload bytes (about 1,600 cells, 2.5 ns of logic). ``codec_tx`` has one
+encoder, which takes codeword A of a beat in one cycle and codeword B in a later one, and holds the
+parity of A in a 32-bit register between them (section Partition control). The encoder is placed
+between the record path's registers.

@@ -9,10 +9,10 @@ side of ``ring_node``, which runs on ``ring_clk``.
 =============================== ================== ===================================================================
 Unit                            Instance           Job
 =============================== ================== ===================================================================
-``codec_rx_port``               ``u_rx_port``      registered ``ch_rx_ready``, and at one lane a held-beat register
+``codec_rx_port``               ``u_rx_port``      registered ``ch_rx_ready``
 ``bank_port``                   ``u_bank_port``    decoder stall register, two ``write_lane``, two ``read_lane``
 ``write_lane``                  ``u_write`` (x2)   one-entry skid buffer, push credits, push port register
-``read_lane``                   ``u_read`` (x2)    pop credits, pop port register, response register, return buffer
+``read_lane``                   ``u_read`` (x2)    pop credits, pop port register, return buffer
 ``codec_tx``                    ``u_tx``           record pops and pairs, ``codec_encoder``, device-out port register
 ``scrub_sequencer`` ``u_scrub`` burst timer, scrub state machine, rewrite mask, command port
 ``codec_regs``                  ``u_regs``         partition registers and counters
@@ -20,8 +20,8 @@ Unit                            Instance           Job
 =============================== ================== ===================================================================
 
 Every output of the partition comes from a flop. Every input goes to a flop first: ``ch_rx_*`` to the
-decoder's port register at two lanes (to the held-beat register at one lane), ``ch_tx_ready``,
-``ch_cmd_ready``, the credit pulses, ``bank_rsp_*`` and ``chan_id`` to registers of their own.
+decoder's port register, ``bank_rsp_*`` to the entries of the return buffers, and ``ch_tx_ready``,
+``ch_cmd_ready``, the credit pulses and ``chan_id`` to registers of their own.
 
 Device-in and stall
 -------------------
@@ -31,14 +31,17 @@ clock-gate enable of every decoder stage, and nothing else stalls the decoder. `
 next cycle when each write lane will still have a free skid entry after the current edge. The beat that
 leaves the decoder in the cycle that ``advance`` falls therefore always has a place.
 
-The decoder takes a beat every other cycle. A held-beat register in ``codec_rx_port`` captures the port
-while ready is high and keeps a beat that the decoder has not yet taken. Ready is raised only after a
-cycle low and only while no beat is held, which gives one beat every two cycles.
+The decoder takes a beat every other cycle, and its port register is the only register that holds the
+beat. ``ch_rx_ready`` is raised only in a cycle where ``advance`` is high and the port register holds no
+beat whose codeword A is still to be issued, so a transferred beat always lands in the port register at
+the same edge. Ready is also low in the cycle after it was high, because that cycle may issue codeword A
+of a beat just taken. Codeword B is issued in the next cycle with ``advance`` high, in which the next
+beat can be transferred. With rx valid held high this gives one beat every two cycles.
 
-At two lanes, which is built for area comparison only, ``ch_rx_ready`` is instead a second register
-loaded with the same value as ``advance``, so a beat is transferred exactly in the cycles that the
-decoder's port register takes one. The two registers must not be merged by synthesis, because the ready
-register sits at the south pins and ``advance`` at the clock gates.
+At two lanes, which is built for area comparison only, ``ch_rx_ready`` is a second register loaded with
+the same value as ``advance``, so a beat is transferred exactly in the cycles that the decoder's port
+register takes one. The two registers must not be merged by synthesis, because the ready register sits at
+the south pins and ``advance`` at the clock gates.
 
 Write lanes
 -----------
@@ -64,11 +67,14 @@ Read lanes
 ----------
 
 Each read lane holds 2 pop credits, counted in the same way as push credits, and a return buffer of 5
-entries, which carries one pop every two cycles (section Buffers and credits). A pop reserves the next entry and writes into it whether the pop is a record or a scrub pop. A
-pop is issued only when a credit is available and an entry is free, so every response has a place.
-``bank_rsp_*`` is captured in a response register, and the next edge writes the payload and the empty bit
-into the oldest reserved entry. The head entry of each lane, with its tag and empty bit, is visible to
-``codec_tx`` and ``scrub_sequencer``, which take it.
+entries, which carries one pop every two cycles (section Buffers and credits). A pop reserves the next
+entry and writes its record or scrub tag there. A pop is issued only when a credit is available and an
+entry is free, so every response has a place. The payload and the empty bit of ``bank_rsp_*`` are
+captured straight into the oldest reserved entry, at edge 7 of the bank round trip. That entry is written
+from the port in every cycle until its response comes, and the response's cycle is its last write,
+because ``bank_rsp_valid`` moves the fill pointer on. The wide write enable therefore comes from
+registers alone, and ``bank_rsp_valid`` drives only the pointer and the counts. The head entry of each
+lane, with its tag and empty bit, is visible to ``codec_tx`` and ``scrub_sequencer``, which take it.
 
 Record and scrub pops never share a lane at the same time. Record pops stop before a scrub burst pops, and
 they resume only after every pop of the burst has returned.
@@ -92,6 +98,13 @@ one cycle late. Each beat is therefore shown with ``ch_tx_valid`` high for one c
 with ``ch_tx_valid`` low. If ``ch_tx_ready`` was low in the shown cycle, the same beat is shown again in
 the next cycle. Otherwise the register takes the next beat. Device-out thus carries at most one beat every
 two cycles, and ``ch_tx_valid`` can fall without a transfer. The command port works in the same way.
+
+One encoder serves both codewords of a beat. It encodes the payload at the head of lane 0 in the first
+cycle that the entry is at the head, and the 32 parity bits are kept in a register. A record pair or a
+scrub rewrite is loaded only while that parity is held, and in the loading cycle the encoder takes the
+payload at the head of lane 1. The device-out register is never free in the cycle after a load, so the
+next codeword A is encoded in that cycle, and record beats and scrub rewrites keep one beat every two
+cycles. A pair that reaches the heads while the register is free waits one cycle for its parity.
 
 Scrub sequencer
 ---------------
@@ -203,11 +216,10 @@ Latencies are in core clock edges, counted from the edge that launches or captur
 ======================================================== ===================================================
 Path                                                     Edges
 ======================================================== ===================================================
-device-in transfer to push launched on ``bank_wr_valid`` LATENCY of the decoder (6 at one lane) and one
-                                                         more for the held-beat register
+device-in transfer to push launched on ``bank_wr_valid`` LATENCY of the decoder (6 at one lane)
 credit pulse captured to next push launched              1
-pop launched on ``bank_rd_valid`` to its record beat     9 without contention (response captured at 7,
-launched on ``ch_tx_valid``                              return buffer at 8)
+pop launched on ``bank_rd_valid`` to its record beat     9 without contention (response captured into
+launched on ``ch_tx_valid``                              the return buffer at 7, codeword A encoded at 8)
 ======================================================== ===================================================
 
 Playback: with rx valid held high and every push granted, a channel takes one beat every two cycles.

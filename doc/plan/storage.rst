@@ -17,7 +17,8 @@ pad if every read is to return in 7 edges, so the pad sees an interval of 1.
 A credit count equals the entries of the buffer that it guards, never more. The registers of the
 round-trip table (port registers, ingress head, pad, cross-link head, access, read-data and response
 registers) are pipeline registers and count as no buffer. Where one of them is the first place of a
-buffer, as the ingress head and the pad are, it is counted among that buffer's entries.
+buffer, as the ingress head and the pad are, it is counted among that buffer's entries. The partition's
+input register at edge 7 is the return-buffer entry itself.
 
 Derivation
 ----------
@@ -37,8 +38,9 @@ partition pop ingress              as the push ingress, the pop leaving for its 
 (``xbar_ingress``)                 the cycle after the head loads: 4
 near pad of a partition lane       pad loaded at 2, granted in the next cycle and seen free by the        1        2       2
 (``xbar_half``)                    registered ready at 3, so the next pop is loaded at 4: 2
-return buffer (``read_lane``)      reserved at the pop (0), response captured at 7, written at 8, taken   2        5       8
-                                   at 9, free for a pop launched at 10: 10
+return buffer (``read_lane``)      reserved at the pop (0), response captured into the entry at 7, parity 2        5       8
+                                   of codeword A held at 8, taken by the device-out load at 9, free for a
+                                   pop launched at 10: 10
 far requests in flight of a        counted at 2 as the request enters the cross-link head, granted in the 2        2       4
 partition lane (``xbar_half``)     next cycle, the grant notice registered at 3 and 4 lowers the count at
                                    5, where the room register also shows the grant, so the next request
@@ -89,11 +91,14 @@ so every buffer stays, at the size derived above.
 - Far pushes add the cross-link buffer, which covers the registered ready of the link, a loop shared by
   the ten requesters of a half. It stays.
 - Read path of a partition lane: SRAM, read-data register (edge 5), response register of the half
-  (edge 6), the partition's response register (edge 7), return buffer, device-out register. The return
-  buffer is the only buffer on it. The top holds no payload on the way back, because a pop is issued only
-  against a reserved return entry. The pop ingress holds only the 13-bit request, and its credits are
-  still needed, because the return buffer does not bound the requests that wait in the ingress while the
-  cross link is busy.
+  (edge 6), return buffer (edge 7), device-out register. The return buffer is the only buffer on it, and
+  its entries are the partition's input registers for the response. The top holds no payload on the way
+  back, because a pop is issued only against a reserved return entry. The pop ingress holds only the
+  13-bit request, and its credits are still needed, because the return buffer does not bound the
+  requests that wait in the ingress while the cross link is busy.
+- Device-in beat: port pins, decoder port register, which holds the 320-bit beat while codeword A and
+  then codeword B are issued. No other register holds the beat, because ``ch_rx_ready`` is raised only
+  when the port register can take it.
 - Host-in: port, ingress head and two stored entries, bank access register, SRAM. One buffer.
 - Host-out: SRAM, read-data register, response register, return buffer (written at edge 7), output
   register. One buffer.
