@@ -13,9 +13,10 @@ insertion delay that the partition's timing views give, so the two references ag
 skew at port registers. The 0.3 ns that we add on the device ports covers that skew together with the
 top's port buffer.
 
-Every partition output is driven straight by a flop and every input is captured by a flop before any
-logic (the Moundou-EDAC interface, section Partition ports), so the partition's own share of each path is one
-clock-to-output or one setup time, plus its port buffer and the wire to the register.
+Every partition output is driven straight by a flop, and every input is captured by a flop with at most
+a few gates before it (the Moundou-EDAC interface, section Partition ports), so the partition's own share
+of each path is one clock-to-output or one setup time and those gates, plus its port buffer and the wire
+to the register.
 
 Budgets
 =======
