@@ -159,9 +159,152 @@ registers, the ring node and the resets together are under 4%.
 Attempt 1
 =========
 
-The tables of this attempt come with its run.
+The first attempt sets ``LANES`` to 1 and sizes every buffer and credit from its turnaround and the rate
+it carries (specification, section Buffers and credits). The tables are from ``make area`` on commit
+84bce10.
+
+Partition
+---------
+
+======================================   ===================   =====   ======   =====   ==========   ==========   =========
+Unit                                     Module                Count    Cells   Flops   Area (um2)   Each (um2)   Share (%)
+======================================   ===================   =====   ======   =====   ==========   ==========   =========
+``u_decoder``                            ``codec_decoder``         1   13,970   1,264      218,370                     40.1
+``u_decoder.g_lane[*].u_chien_forney``   ``chien_forney``          1    4,140      86       51,602                      9.5
+``u_decoder.u_rx``                       ``codec_rx``              1    2,473     378       48,735                      8.9
+``u_decoder.g_lane[*].u_key_solver``     ``key_solver``            1    2,239      80       27,289                      5.0
+``u_decoder.u_payload_delay``            ``payload_delay``         1      387     384       24,402                      4.5
+``u_decoder.u_erasure_locator``          ``erasure_locator``       1    1,200      48       14,905                      2.7
+``u_decoder.u_clock_gate``               ``clock_gate``            1        2       0           40                      0.0
+``u_decoder`` own logic                                            1    3,529     288       51,398                      9.4
+``u_bank_port``                          ``bank_port``             1    7,021   2,151      178,143                     32.7
+``u_bank_port.g_lane[*].u_read``         ``read_lane``             2    4,858   1,608      129,492       64,746        23.8
+``u_bank_port.g_lane[*].u_write``        ``write_lane``            2    2,156     542       48,532       24,266         8.9
+``u_bank_port`` own logic                                          1        7       1          120                      0.0
+``u_tx``                                 ``codec_tx``              1    5,360     325       80,766                     14.8
+``u_rx_port``                            ``codec_rx_port``         1    1,128     345       28,332                      5.2
+``u_scrub``                              ``scrub_sequencer``       1      928     143       16,246                      3.0
+``u_regs``                               ``codec_regs``            1      551     145       12,630                      2.3
+``u_ring_node``                          ``ring_node``             1      415      87        8,620                      1.6
+``u_core_reset``                         ``reset_sync``            1        2       2          127                      0.0
+``rs_codec`` own logic                                             1      253       0        1,978                      0.4
+--------------------------------------   -------------------   -----   ------   -----   ----------   ----------   ---------
+total, hierarchy kept                    ``rs_codec``              1   29,628   4,462      545,213                    100.0
+total, flat netlist                      ``rs_codec``              1   29,623   4,462      545,176
+difference                                                                 +5      +0          +36                    +0.01
+======================================   ===================   =====   ======   =====   ==========   ==========   =========
+
+The decoder falls from 347,612 to 218,370 um2 with one Chien/Forney and one key solver, and the payload
+line from 768 to 384 flops. The read lanes fall from 2,384 to 1,608 flops with five return entries in
+place of eight, and the write lanes from 812 to 542 with one skid entry. At one lane ``u_rx_port`` holds
+the beat while the decoder takes codeword A and then codeword B, so its 345 flops are new. The partition
+falls from 744,058 to 545,176 um2 (-26.7%).
+
+Top
+---
+
+================================   ================   =====   =======   ======   ==========   ==========   =========
+Unit                               Module             Count     Cells    Flops   Area (um2)   Each (um2)   Share (%)
+================================   ================   =====   =======   ======   ==========   ==========   =========
+``u_bank*``                        ``bank_ctrl``         10    26,360    4,950      517,340       51,734        39.9
+``u_bank*.u_arbiter``              ``xbar_arbiter``      10       370      110        9,290          929         0.7
+``u_bank*.u_sram``                 ``sram_256x64``       10       200        0        1,452          145         0.1
+``u_bank*`` own logic                                    10    25,790    4,840      506,599       50,660        39.1
+``u_xbar_*``                       ``xbar_half``          2    20,899    4,936      459,497      229,748        35.4
+``u_xbar_*.g_push[*].u_ingress``   ``xbar_ingress``      10     6,931    3,082      228,896       22,890        17.7
+``u_xbar_*.g_pop[*].u_ingress``    ``xbar_ingress``      10     1,106      222       22,442        2,244         1.7
+``u_xbar_*.u_send_arbiter``        ``xbar_arbiter``       2        53       20        1,568          784         0.1
+``u_xbar_*`` own logic                                    2    12,809    1,612      206,591      103,296        15.9
+``u_host_out*``                    ``host_egress``        2     5,043    2,584      188,995       94,498        14.6
+``u_link_*``                       ``xbar_link``          2     2,787      690       62,940       31,470         4.9
+``u_regs``                         ``top_regs``           1     1,676      530       43,279                      3.3
+``u_ring_node``                    ``ring_node``          1       893       87       13,454                      1.0
+``u_host_in*``                     ``host_ingress``       2        20        6          535          268         0.0
+``u_core_reset``                   ``reset_sync``         1         2        2          127                      0.0
+``edac_top`` own logic                                    1     1,359        0       10,349                      0.8
+--------------------------------   ----------------   -----   -------   ------   ----------   ----------   ---------
+total, hierarchy kept              ``edac_top``           1    59,039   13,785    1,296,516                    100.0
+total, flat netlist                ``edac_top``           1    58,758   13,785    1,297,552
+difference                                                       +281       +0       -1,036                    -0.08
+--------------------------------   ----------------   -----   -------   ------   ----------   ----------   ---------
+``u_codec*`` (not in the total)    ``rs_codec``           4   118,512   17,848    2,180,851      545,213
+================================   ================   =====   =======   ======   ==========   ==========   =========
+
+The push ingress buffers fall from 5,610 to 3,082 flops, with two entries for each partition lane and
+three for each host-in stream. The top's own logic falls from 1,506,794 to 1,297,552 um2 (-13.9%). The
+bank controllers are now the largest unit, at 40%.
 
 Attempt 2
 =========
 
-The tables of this attempt come with its run.
+The second attempt reads the largest units of each level for anything held twice, or wider or deeper
+than its job needs. The table is from ``make area`` on commit 6536640.
+
+Partition
+---------
+
+======================================   ===================   =====   ======   =====   ==========   ==========   =========
+Unit                                     Module                Count    Cells   Flops   Area (um2)   Each (um2)   Share (%)
+======================================   ===================   =====   ======   =====   ==========   ==========   =========
+``u_decoder``                            ``codec_decoder``         1   14,006   1,264      218,835                     45.2
+``u_decoder.g_lane[*].u_chien_forney``   ``chien_forney``          1    4,130      86       51,623                     10.7
+``u_decoder.u_rx``                       ``codec_rx``              1    2,459     378       48,550                     10.0
+``u_decoder.g_lane[*].u_key_solver``     ``key_solver``            1    2,256      80       27,441                      5.7
+``u_decoder.u_payload_delay``            ``payload_delay``         1      385     384       24,391                      5.0
+``u_decoder.u_erasure_locator``          ``erasure_locator``       1    1,184      48       14,749                      3.0
+``u_decoder.u_clock_gate``               ``clock_gate``            1        2       0           40                      0.0
+``u_decoder`` own logic                                            1    3,590     288       52,041                     10.7
+``u_bank_port``                          ``bank_port``             1    6,771   1,891      161,921                     33.4
+``u_bank_port.g_lane[*].u_read``         ``read_lane``             2    4,603   1,348      112,999       56,500        23.3
+``u_bank_port.g_lane[*].u_write``        ``write_lane``            2    2,164     542       48,831       24,415        10.1
+``u_bank_port`` own logic                                          1        4       1           91                      0.0
+``u_tx``                                 ``codec_tx``              1    4,170     358       64,005                     13.2
+``u_scrub``                              ``scrub_sequencer``       1      938     143       16,286                      3.4
+``u_regs``                               ``codec_regs``            1      562     145       12,694                      2.6
+``u_ring_node``                          ``ring_node``             1      415      87        8,631                      1.8
+``u_core_reset``                         ``reset_sync``            1        2       2          127                      0.0
+``u_rx_port``                            ``codec_rx_port``         1        3       1           80                      0.0
+``rs_codec`` own logic                                             1      236       0        1,956                      0.4
+--------------------------------------   -------------------   -----   ------   -----   ----------   ----------   ---------
+total, hierarchy kept                    ``rs_codec``              1   27,103   3,891      484,534                    100.0
+total, flat netlist                      ``rs_codec``              1   27,098   3,891      484,497
+difference                                                                 +5      +0          +36                    +0.01
+======================================   ===================   =====   ======   =====   ==========   ==========   =========
+
+Three changes, verified together by both benches, the latency bench and the partition's mutants:
+
+==================================================== ======================= ========================= ========
+Change                                               Unit                    Before, after (um2)       Flops
+==================================================== ======================= ========================= ========
+the decoder's port register loads the device-in      ``u_rx_port``,          545,213 to 518,844        -344
+beat from the pins; at one lane the held-beat        ``u_decoder.u_rx``      (partition)
+register in ``codec_rx_port`` held the same beat
+each response is captured straight into its          ``u_bank_port``         129,492 to 112,999        -260
+reserved return entry; the response register         ``g_lane[*].u_read``    (read lanes)
+before the buffer held every response once more
+one encoder takes codeword A and then B, with A's    ``u_tx``                80,766 to 64,005          +33
+parity held; at one beat every two cycles the
+second encoder was idle half the time
+==================================================== ======================= ========================= ========
+
+The partition falls from 545,213 to 484,534 um2 (-11.1%), and from 4,462 to 3,891 flops. The first
+change takes the port-to-push latency from 7 to 6 edges. The second and third together leave the
+return buffer's turnaround at 10 edges, so it keeps its five entries.
+
+Top
+---
+
+The top's RTL is unchanged in this attempt, so its table is the one of attempt 1. Its three largest
+units were read for the same kinds of excess:
+
+- The bank controllers hold the write-data and read-data registers of the round trip, the queue
+  state and the four flagged indices per queue. Dropping the room register, which is kept beside the
+  count to keep an adder off the full flag, saved 10,300 um2 flat but only 145 um2 with the hierarchy
+  kept, for 1,500 more cells in the level tests, so it was not kept.
+- In the half crossbars the ingress buffers are sized by the derivation, and the response registers
+  are edge 5 of the round trip.
+- Host-out stores the queue number with each of its eight entries (144 flops, about 9,000 um2). Taking
+  it from the configured pair instead would change the number of data in flight when the pair is
+  rewritten, which restricts function, so it was not done.
+- The top registers keep SPLIT - 1 and 256 - SPLIT beside SPLIT (170 flops, about 7,800 um2) to keep
+  them off the pointer and full logic. They were left as they are.
