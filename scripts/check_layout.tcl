@@ -112,6 +112,42 @@ if {$level eq "edac_top"} {
   verdict outline_area [expr {$area_mm2 < 7.0}] [format "%.2f x %.2f um, %.2f mm2, under 7" $die_width $die_height $area_mm2]
   verdict outline_ratio [expr {abs($ratio / 2.2 - 1) <= 0.1}] [format "%.2f:1, about 2.2:1" $ratio]
   verdict outline_long_side_south [expr {$die_width >= $die_height}] [format "south edge %.2f um, west edge %.2f um" $die_width $die_height]
+
+  # CORRIDOR
+  # Between the partitions' north edges and the SRAMs' south edges, as tall as the cross link needs
+  # and filled to no more than the routed utilization
+  set corridor_y1 0.0
+  set corridor_y2 $die_height
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    lassign [box_um [$inst getBBox]] x1 y1 x2 y2
+    if {$master eq $codec_master} {
+      set corridor_y1 [expr {max($corridor_y1, $y2)}]
+    } elseif {$master eq $sram_master} {
+      set corridor_y2 [expr {min($corridor_y2, $y1)}]
+    }
+  }
+  set corridor_rows 0.0
+  foreach row [$block getRows] {
+    lassign [box_um [$row getBBox]] x1 y1 x2 y2
+    if {$y1 >= $corridor_y1 && $y2 <= $corridor_y2} {
+      set corridor_rows [expr {$corridor_rows + ($x2 - $x1) * ($y2 - $y1)}]
+    }
+  }
+  set corridor_cells {}
+  foreach inst [core_insts] {
+    lassign [box_um [$inst getBBox]] x1 y1 x2 y2
+    set middle [expr {($y1 + $y2) / 2}]
+    if {$middle > $corridor_y1 && $middle < $corridor_y2} {
+      lappend corridor_cells $inst
+    }
+  }
+  set corridor_height [expr {$corridor_y2 - $corridor_y1}]
+  set corridor_util [expr {$corridor_rows > 0 ? [cell_area $corridor_cells] / $corridor_rows : 1.0}]
+  verdict corridor_height [expr {$corridor_height >= $corridor_min}] \
+    [format "%.2f um from y = %.2f, at least %.0f for its east-west wires" $corridor_height $corridor_y1 $corridor_min]
+  verdict corridor_utilization [expr {$corridor_util <= $target_util}] \
+    [format "%.1f%% of its rows, target %.0f%% after routing" [expr {100 * $corridor_util}] [expr {100 * $target_util}]]
 }
 
 set unplaced 0
@@ -273,7 +309,7 @@ if {$level eq "edac_top"} {
   foreach channel {0 2} {
     set left [lindex $codec_boxes $channel 2]
     set right [lindex $codec_boxes [expr {$channel + 1}] 0]
-    lappend widths [expr {$right - $left}]
+    lappend widths [format %.2f [expr {$right - $left}]]
     lappend keepouts [list $left [lindex $codec_boxes $channel 1] $right [lindex $codec_boxes $channel 3]]
   }
   verdict plain_channel_width [expr {[tcl::mathfunc::max 0 {*}$widths] <= 30.0}] "[join $widths { and }] um, at most 30"

@@ -30,26 +30,34 @@ set row_x [snap [expr {($die_width - $row_width) / 2}] $site_width]
 
 # BANK COLUMNS
 # An upright SRAM is sram_height wide and sram_width tall. The channel between the two SRAMs of a
-# bank is as wide as its link needs at the mouth. The even banks stand in the west half from the
-# west edge of the core, the odd banks in the east half from its east edge, and the centre bay
-# between the halves stays open to the corridor.
+# bank is at least as wide as its link needs at the mouth, and the channels share the width that the
+# die leaves beyond the band: rows left at the ends of the band drew the host streams' logic there,
+# 2 mm from its pins. The even banks stand in the west half and the odd banks in the east half, and
+# the centre bay between the halves lies over the spine.
 set column_width  $sram_height
 set column_height $sram_width
-set bank_channel [expr {ceil($bank_link_wires / ($link_track_fill * 2 / $track_pitch_x) / $site_width) * $site_width}]
-set bank_width [expr {2 * $column_width + $bank_channel}]
 set core_x1 $core_inset_x
 set core_x2 [expr {$die_width - $core_inset_x}]
+set bay_width $spine_width
+set bank_channel [expr {ceil($bank_link_wires / ($link_track_fill * 2 / $track_pitch_x) / $site_width) * $site_width}]
+set spread_channel [expr {floor(($core_x2 - $core_x1 - $bay_width - 20 * $column_width - 8 * $back_gap) / 10 / $site_width) * $site_width}]
+set bank_channel [expr {max($bank_channel, $spread_channel)}]
+set bank_width [expr {2 * $column_width + $bank_channel}]
 set half_width [expr {5 * $bank_width + 4 * $back_gap}]
-set bay_width [expr {$core_x2 - $core_x1 - 2 * $half_width}]
+set end_bay [expr {($core_x2 - $core_x1 - $bay_width) / 2 - $half_width}]
+if {$end_bay < 0} {
+  set bay_width [expr {$core_x2 - $core_x1 - 2 * $half_width}]
+  set end_bay 0.0
+}
 if {$bay_width < 60} {
   error "floorplan: centre bay of $bay_width um"
 }
 foreach bank {0 1 2 3 4 5 6 7 8 9} {
   set step [expr {($bank / 2) * ($bank_width + $back_gap)}]
   if {$bank % 2 == 0} {
-    set bank_x($bank) [snap [expr {$core_x1 + $step}] $site_width]
+    set bank_x($bank) [snap [expr {$core_x1 + $end_bay + $step}] $site_width]
   } else {
-    set bank_x($bank) [snap [expr {$core_x2 - $bank_width - $step}] $site_width]
+    set bank_x($bank) [snap [expr {$core_x2 - $end_bay - $bank_width - $step}] $site_width]
   }
 }
 
@@ -78,7 +86,7 @@ proc free_rows {corridor} {
     $field_y $die_height]
 }
 
-# The corridor is at least as tall as the cross link needs, and tall enough that the rows outside
+# The corridor is at least as tall as its wires need, and tall enough that the rows outside
 # the bank channels hold the top's other cells with scan flops and growth at the routed utilization
 source $::env(FLOW_DIR)/edac_top/sram_registers.tcl
 proc scan_area {inst} {
@@ -120,6 +128,7 @@ puts $stream [format "corridor_um %.2f" $corridor_height]
 puts $stream [format "corridor_y %.2f %.2f" [expr {$codec_y + $codec_height}] $field_y]
 puts $stream [format "bank_channel_um %.2f" $bank_channel]
 puts $stream [format "centre_bay_um %.2f" $bay_width]
+puts $stream [format "end_bay_um %.2f" $end_bay]
 puts $stream [format "bank_x %s" [lmap bank {0 1 2 3 4 5 6 7 8 9} {format %.2f $bank_x($bank)}]]
 puts $stream [format "pin_register_area_um2 %.0f" $pin_register_area]
 close $stream

@@ -92,30 +92,48 @@ proc load_point {iterm} {
   return [inst_center $inst]
 }
 
-# A point out of every hardened block and memory (with a margin), moved to the nearest side of the
-# one it falls in, and again if that side lies in a neighbour
+# A point out of every hardened block and memory (with a margin): the point is moved to each side of
+# the block that it falls in, and each of those points that falls in another block is moved again, and
+# the nearest free one is taken. Between two SRAM columns the back gap is narrower than two margins, so
+# a point there must leave toward the corridor or past a column's end.
 proc point_off_blocks {x y margin} {
-  for {set pass 0} {$pass < 8} {incr pass} {
-    set moved 0
-    foreach inst [[ord::get_db_block] getInsts] {
-      if {![[$inst getMaster] isBlock]} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                          [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+  }
+  set core [[ord::get_db_block] getCoreArea]
+  set frontier [list [list $x $y]]
+  for {set pass 0} {$pass < 6} {incr pass} {
+    set free {}
+    set next {}
+    foreach point $frontier {
+      lassign $point px py
+      if {$px < [$core xMin] || $px > [$core xMax] || $py < [$core yMin] || $py > [$core yMax]} {
         continue
       }
-      set box [$inst getBBox]
-      set x1 [expr {[$box xMin] - $margin}]
-      set y1 [expr {[$box yMin] - $margin}]
-      set x2 [expr {[$box xMax] + $margin}]
-      set y2 [expr {[$box yMax] + $margin}]
-      if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
-        set sides [list [list [expr {$x - $x1}] $x1 $y] [list [expr {$x2 - $x}] $x2 $y] \
-                        [list [expr {$y - $y1}] $x $y1] [list [expr {$y2 - $y}] $x $y2]]
-        lassign [lindex [lsort -integer -index 0 $sides] 0] -> x y
-        set moved 1
+      set inside ""
+      foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        if {$px > $x1 && $px < $x2 && $py > $y1 && $py < $y2} {
+          set inside $box
+          break
+        }
+      }
+      if {$inside eq ""} {
+        lappend free [list [expr {abs($px - $x) + abs($py - $y)}] $px $py]
+      } else {
+        lassign $inside x1 y1 x2 y2
+        lappend next [list $x1 $py] [list $x2 $py] [list $px $y1] [list $px $y2]
       }
     }
-    if {!$moved} {
-      return [list $x $y]
+    if {[llength $free] > 0} {
+      return [lrange [lindex [lsort -integer -index 0 $free] 0] 1 2]
     }
+    set frontier [lsort -unique $next]
   }
   error "reset tree: no place off the blocks near ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y])"
 }

@@ -7,24 +7,22 @@ foreach corner $corners {
 
 # OUTLINE
 # The die is as wide as the partition row with a strip of rows at each end, and as tall as the
-# partition row, the corridor and the SRAM columns stacked from the south edge
-set plain_channel   29.76   ;# codec0 to codec1 and codec2 to codec3, no wider than 30 um
-set spine_width     250.08  ;# codec1 to codec2
-set corridor_min    174.0   ;# cross link of 540 wires on 65% of the Metal3 and Metal5 tracks
-set link_width      500.0   ;# cross links at the corridor centre
+# partition row, the corridor and the SRAM columns stacked from the south edge. The corridor is as
+# tall as the larger of its wire need and its cell need.
+# The wire need counts every net that crosses the corridor east to west at its busiest cut, 2,286 on
+# a placement at a die width of 4,500 um (the cross link alone is 540), each on a track of Metal3 or
+# Metal5 that global routing can use (0.7 and 0.85 of the tracks at 0.42 um). Sized for the cross
+# link alone, at 348 um, the corridor overflowed by 70,749.
+set corridor_nets   2286
 set north_margin    8.0
-set target_util     0.68   ;# of the rows left beside the macros, after routing
-set growth          0.175
-set core_inset_x    4.80
-set core_inset_y    3.78
+set target_util     0.65   ;# of the rows left beside the macros, after routing
+set growth          0.24    ;# routed cell area over the scan netlist, measured on the build of 3bd2c1c
 
 # PORT BUFFERS
 # Rows under the partitions and beside the outer two hold the buffers of the channel and ring ports.
 # A partition has 699 channel pins along its 905 um edge, about two rows of sg13g2_buf_2, so five
 # rows leave room for hold buffers and the router's detours.
 set foot_rows       5
-set side_strip      20.0
-set macro_halo      4.0
 set codec_y [expr {ceil(($core_inset_y + $foot_rows * $row_height + $macro_halo) / $track_pitch_y) * $track_pitch_y}]
 
 # BANK CHANNELS
@@ -41,6 +39,9 @@ set route_max_layer Metal5
 # The channel mouths need every vertical track, so the top keeps less in reserve than the partition
 set route_adjust(Metal2) 0.3
 set route_adjust(Metal3) 0.3
+
+# Corridor height that its east-west wires need, on the tracks left after these adjustments
+set corridor_min [expr {ceil($corridor_nets / ((2 - $route_adjust(Metal3) - $route_adjust(Metal5)) / $track_pitch_y))}]
 
 # MACROS
 # The west SRAM of a bank faces east and the east SRAM faces west
@@ -87,10 +88,6 @@ set top_strap_offset  20.0
 
 # PLACEMENT
 set place_density    0.70
-set guide_passes     6
-set guide_max_fanout 16
-set guide_fill       0.65
-set guide_limit      0.70   ;# a unit fuller than this in its guide is left free
 
 # TIMING REPAIR
 # Hold into the SRAMs needs more than the kit's models show at the fast corner

@@ -26,6 +26,17 @@ set site       CoreSite
 set site_width 0.48
 set row_height 3.78
 
+# OUTLINE
+# The top's die width sets the partition's: four partitions, two plain channels, the spine and a
+# strip of rows with a halo at each end fill it
+set outline_width 4699.20
+set plain_channel 29.76   ;# codec0 to codec1 and codec2 to codec3, no wider than 30 um
+set spine_width   250.08  ;# codec1 to codec2
+set side_strip    20.0
+set macro_halo    4.0
+set core_inset_x  4.80
+set core_inset_y  3.78
+
 # Tracks on the cells' grid rather than the platform's, so pins and vias line up
 set track_pitch_x 0.48
 set track_pitch_y 0.42

@@ -3,9 +3,8 @@ set design rs_codec
 # OUTLINE
 # The width is the partition's slot in the top's row. The height follows from the synthesized
 # area with scan flops, the growth expected from the tree and repair, and the routed utilization.
-set die_width       905.28
-set core_inset_x    4.80
-set core_inset_y    3.78
+set die_width [expr {floor(($outline_width - 2 * ($core_inset_x + $side_strip + $macro_halo) - 2 * $plain_channel \
+  - $spine_width) / 4 / $site_width + 1e-6) * $site_width}]
 set target_util     0.68
 set growth          0.10    ;# the routed partition grew by 8.7% over its scan netlist
 set die_height      {}   ;# frozen height, empty while it follows the netlist
