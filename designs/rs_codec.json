@@ -60,7 +60,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 12,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=decode +seed=1",
@@ -72,7 +72,8 @@
       "+test=review +seed=2",
       "+test=ring",
       "+test=resets +seed=1",
-      "+test=resets +seed=2"
+      "+test=resets +seed=2",
+      "+test=stalls +seed=1"
     ]
   },
   "spec": "doc/plan.rst",

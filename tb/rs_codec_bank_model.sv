@@ -24,7 +24,6 @@ module rs_codec_bank_model
   localparam int HOST_IN  = 4;
   localparam int HOST_OUT = 5;
   localparam int PORTS    = 6;
-  localparam int CREDITS  = 4;
 
   // CONFIGURATION
   int channel;
@@ -32,6 +31,7 @@ module rs_codec_bank_model
   int producer [20];
   int consumer [20];
   bit drain [20];
+  bit loopback [20];               // the partition's own record pops may pass its pushes
   int drain_pct;                   // host-out pop requests per 100 cycles
   int stall_pct;                   // cycles in which a bank serves another partition
   int credit_delay_max;            // extra cycles before a credit pulse
@@ -92,6 +92,7 @@ module rs_codec_bank_model
       consumer[q] = 31;
       capacity[q] = 128;
       drain[q] = 0;
+      loopback[q] = 0;
     end
     for (int c = 0; c < 4; c++) begin
       for (int l = 0; l < 2; l++) begin
@@ -155,6 +156,11 @@ module rs_codec_bank_model
     push_t request;
     request = '{queue: 5'(queue), flag: 1'b0, data: data, scrub: 1'b0, tag: tag, cycle: 64'(cycle)};
     ingress[HOST_IN].push_back(request);
+  endfunction
+
+  // Entries that were queued before the run, as host-in would leave them
+  function automatic void preload(int queue, logic [127:0] data, logic [31:0] tag);
+    store[queue].push_back('{flag: 1'b0, data: data, tag: tag});
   endfunction
 
   function automatic void fill(int queue, int count);
@@ -270,7 +276,7 @@ module rs_codec_bank_model
         write_log[l].push_back(request);
         if (ingress[WRITE0 + l].size() > max_ingress[l])
           max_ingress[l] = ingress[WRITE0 + l].size();
-        if (ingress[WRITE0 + l].size() > CREDITS)
+        if (ingress[WRITE0 + l].size() > LANE_CREDITS)
           error($sformatf("write lane %0d pushes without a credit (%0d in the ingress buffer)", l,
                           ingress[WRITE0 + l].size()));
         if (bank_wr_queue[5*l +: 5] > 5'd19)
@@ -281,7 +287,8 @@ module rs_codec_bank_model
         // A pop that overtakes a push of its own lane to the same queue could read an empty queue
         waiting = ingress[WRITE0 + l];
         foreach (waiting[i])
-          if (waiting[i].queue == request.queue && producer[int'(request.queue)] == requester(WRITE0 + l))
+          if (waiting[i].queue == request.queue && producer[int'(request.queue)] == requester(WRITE0 + l)
+              && !loopback[int'(request.queue)])
             error($sformatf("read lane %0d pops queue %0d while a push to it waits in the ingress buffer",
                             l, request.queue));
         if (bank_rd_queue[5*l +: 5] > 5'd19)
@@ -292,7 +299,7 @@ module rs_codec_bank_model
         request_cycle[l].push_back(cycle);
         if (ingress[READ0 + l].size() > max_ingress[2 + l])
           max_ingress[2 + l] = ingress[READ0 + l].size();
-        if (ingress[READ0 + l].size() > CREDITS)
+        if (ingress[READ0 + l].size() > LANE_CREDITS)
           error($sformatf("read lane %0d pops without a credit (%0d in the ingress buffer)", l,
                           ingress[READ0 + l].size()));
       end

@@ -39,10 +39,12 @@ module rs_codec_sequencer_model
   int buffer_depth;                // write buffer of device-out, in beats
   int execute_pct;                 // operations executed per 100 cycles
   int tx_drop_pct;
+  int tx_run_max;                  // with drops, ready keeps each level for 1 to this many cycles
   int cmd_drop_pct;
   bit hold_reads;                  // keep accepted read bursts from executing
   bit park_records;                // a record write that meets an open burst waits for its close
   bit allow_abort;                 // a burst may close early after an empty response
+  bit loopback;                    // record pops the playback payloads of the main queues
   int main_queue [2];
   int scrub_queue [2];
   int scrub_start;
@@ -73,6 +75,7 @@ module rs_codec_sequencer_model
 
   // DEVICE-OUT STATE
   beat_t record_expect [$];
+  beat_t passed_over [$];          // expected record beats that a later beat overtook
   operation_t operations [$];
   logic [319:0] rewrite_data [$];
   int occupancy;
@@ -80,6 +83,16 @@ module rs_codec_sequencer_model
   int record_beats;
   int record_written;
   int scrub_beats_out;
+  logic [319:0] last_record;
+  int record_faults;
+  bit tx_measure;
+  int tx_count;
+  longint tx_first;
+  longint tx_last;
+  int tx_run_left;
+  bit tx_run_low;
+  int ready_low;                   // cycles that ch_tx_ready has been low
+  int ready_low_longest;
 
   // BURST STATE
   bit burst_open;                  // from the read command to the close, as the partition sends them
@@ -119,10 +132,12 @@ module rs_codec_sequencer_model
     buffer_depth = 8;
     execute_pct = 100;
     tx_drop_pct = 0;
+    tx_run_max = 0;
     cmd_drop_pct = 0;
     hold_reads = 0;
     park_records = 0;
     allow_abort = 0;
+    loopback = 0;
     main_queue = '{0, 4};
     scrub_queue = '{1, 5};
     scrub_start = 0;
@@ -142,6 +157,15 @@ module rs_codec_sequencer_model
     accept_last = 0;
     record_beats = 0;
     record_written = 0;
+    record_faults = 0;
+    tx_measure = 0;
+    tx_count = 0;
+    tx_first = 0;
+    tx_last = 0;
+    tx_run_left = 0;
+    tx_run_low = 0;
+    ready_low = 0;
+    ready_low_longest = 0;
     scrub_beats_out = 0;
     reads = 0;
     closes = 0;
@@ -174,6 +198,7 @@ module rs_codec_sequencer_model
     expect_push[0].delete();
     expect_push[1].delete();
     record_expect.delete();
+    passed_over.delete();
     burst_open = 0;
     burst_quiet = 0;
     burst_closing = 0;
@@ -200,10 +225,16 @@ module rs_codec_sequencer_model
   // DEVICE-IN
   function automatic void expect_beat(beat_t beat);
     push_t entry;
+    beat_t expected;
     for (int l = 0; l < 2; l++) begin
       entry = '{queue: 5'(beat.scrub ? scrub_queue[l] : main_queue[l]), flag: beat.uncorrectable[l],
                 data: beat.payload[128*l +: 128], scrub: beat.scrub, tag: beat.tag, cycle: 64'(cycle)};
       expect_push[l].push_back(entry);
+    end
+    if (loopback && !beat.scrub) begin
+      expected = beat;
+      expected.data = encode_beat(beat.payload);
+      record_expect.push_back(expected);
     end
   endfunction
 
@@ -240,7 +271,7 @@ module rs_codec_sequencer_model
       tx_cycle();
       command_cycle();
       execute();
-      ch_tx_ready <= #(DRIVE_NS) occupancy < buffer_depth && !(tx_drop_pct > 0 && draw(100) < tx_drop_pct);
+      ch_tx_ready <= #(DRIVE_NS) occupancy < buffer_depth && !tx_dropped();
       ch_cmd_ready <= #(DRIVE_NS) !(cmd_drop_pct > 0 && draw(100) < cmd_drop_pct);
     end
   end
@@ -265,9 +296,62 @@ module rs_codec_sequencer_model
   endfunction
 
   // DEVICE-OUT
+  function automatic bit tx_dropped();
+    if (tx_drop_pct == 0)
+      return 0;
+    if (tx_run_max == 0)
+      return draw(100) < tx_drop_pct;
+    if (tx_run_left == 0) begin
+      tx_run_low = draw(100) < tx_drop_pct;
+      tx_run_left = 1 + draw(tx_run_max);
+    end
+    tx_run_left--;
+    return tx_run_low;
+  endfunction
+
+  // Every record payload pair leaves once and in order. A beat that is not the next one expected is named
+  // as a repeat of the last beat, as a beat passed over earlier, as a beat sent ahead of others (which are
+  // then passed over, and lost unless they follow), or as a corrupted beat.
+  function automatic void check_record(logic [319:0] data);
+    beat_t expected;
+    int ahead;
+    int late;
+    if (record_expect.size() != 0 && data === record_expect[0].data) begin
+      void'(record_expect.pop_front());
+      return;
+    end
+    record_faults++;
+    late = -1;
+    foreach (passed_over[i])
+      if (late < 0 && passed_over[i].data === data)
+        late = i;
+    ahead = -1;
+    foreach (record_expect[i])
+      if (ahead < 0 && record_expect[i].data === data)
+        ahead = i;
+    if (record_beats > 1 && data === last_record)
+      error($sformatf("record beat sent twice (beat %0d)", record_beats));
+    else if (late >= 0) begin
+      error($sformatf("record beat %0d sent after later beats", passed_over[late].tag));
+      passed_over.delete(late);
+    end else if (ahead > 0) begin
+      error($sformatf("record beat %0d sent ahead of %0d earlier beats", record_expect[ahead].tag, ahead));
+      for (int i = 0; i < ahead; i++)
+        passed_over.push_back(record_expect.pop_front());
+      void'(record_expect.pop_front());
+    end else if (record_expect.size() == 0)
+      error("record beat without a record payload pair");
+    else begin
+      expected = record_expect.pop_front();
+      error($sformatf("record beat %0d differs: got %h expected %h", expected.tag, data, expected.data));
+    end
+  endfunction
+
   function automatic void tx_cycle();
     operation_t operation;
-    beat_t expected;
+    ready_low = ch_tx_ready ? 0 : ready_low + 1;
+    if (ready_low > ready_low_longest)
+      ready_low_longest = ready_low;
     if (!(ch_tx_valid && ch_tx_ready))
       return;
     occupancy++;
@@ -286,13 +370,13 @@ module rs_codec_sequencer_model
     record_beats++;
     if (burst_quiet)
       error($sformatf("record beat on device-out inside the scrub burst at 0x%06x", burst_addr));
-    if (record_expect.size() == 0)
-      error("record beat without a record payload pair");
-    else begin
-      expected = record_expect.pop_front();
-      if (ch_tx_data !== expected.data)
-        error($sformatf("record beat %0d differs: got %h expected %h", expected.tag, ch_tx_data,
-                        expected.data));
+    check_record(ch_tx_data);
+    last_record = ch_tx_data;
+    if (tx_measure) begin
+      if (tx_count == 0)
+        tx_first = cycle;
+      tx_last = cycle;
+      tx_count++;
     end
     operation = '{kind: 2'(OP_RECORD), addr: '0, beats: 5'd1, last: 1'b0, data: ch_tx_data};
     operations.push_back(operation);

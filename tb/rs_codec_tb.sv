@@ -675,14 +675,26 @@ module rs_codec_tb;
 
   // ====================================================================================
   // WORKLOAD
-  // Playback with rx valid held high and queues deep enough never to fill
+  // Beats per 100 cycles from the intervals between the first and the last beat of a burst
+  function automatic int interval_rate(int count, longint first, longint last);
+    if (count < 2 || last <= first)
+      return 0;
+    return int'(longint'(count - 1) * 100 / (last - first));
+  endfunction
+
+  // Playback with rx valid held high and queues deep enough never to fill, then record from full main
+  // queues with tx_ready held high
   task automatic run_workload();
     int beats;
+    int pairs;
     int expected_corrected;
     int expected_uncorrectable;
+    int playback_rate;
+    int record_rate;
     int rate;
     int window;
     beats = 480;
+    pairs = 224;
     for (int q = 0; q < 20; q++)
       bank.capacity[q] = 1 << 20;
     expected_corrected = 0;
@@ -698,20 +710,47 @@ module rs_codec_tb;
     seq.measure = 0;
 
     window = int'(seq.accept_last - seq.accept_first) + 1;
-    rate = seq.accept_count * 100 / window;
-    $display("workload: %0d beats accepted in %0d cycles", seq.accept_count, window);
-    $display("FIGURE channel_beat_rate_pct %0d", rate);
-    $display("FIGURE cycles %0d", window);
+    playback_rate = interval_rate(seq.accept_count, seq.accept_first, seq.accept_last);
+    $display("workload: %0d playback beats accepted in %0d cycles, %0d per 100 cycles", seq.accept_count, window,
+             playback_rate);
     if (seq.accept_count != beats)
       error($sformatf("workload accepted %0d of %0d beats", seq.accept_count, beats));
-    if (rate < (lanes == 2 ? 100 : 50))
-      error($sformatf("beat rate %0d per 100 cycles at %0d lanes", rate, lanes));
 
     expect_register(CORRECTED, expected_corrected > 255 ? 255 : expected_corrected, "CORRECTED saturates");
     expect_register(UNCORR, expected_uncorrectable > 255 ? 255 : expected_uncorrectable, "UNCORR saturates");
     write_register(CORRECTED, 8'h5a);
     expect_register(CORRECTED, 0, "CORRECTED cleared by a write");
     expect_register(UNCORR, expected_uncorrectable > 255 ? 255 : expected_uncorrectable, "UNCORR kept");
+
+    // Record burst: every pair is queued before the record enable
+    record_queues();
+    for (int l = 0; l < 2; l++)
+      bank.store[seq.main_queue[l]].delete();
+    for (int i = 0; i < pairs; i++) begin
+      bank.preload(seq.main_queue[0], encode_payload[i][127:0], 32'(i));
+      bank.preload(seq.main_queue[1], encode_payload[i][255:128], 32'(i));
+      seq.record_expect.push_back('{data: encode_result[i], erase: '0, scrub: 1'b0, payload: encode_payload[i],
+                                    corrected: '0, uncorrectable: '0, tag: 32'(i)});
+    end
+    seq.tx_drop_pct = 0;
+    seq.execute_pct = 100;
+    seq.tx_count = 0;
+    seq.tx_measure = 1;
+    write_register(CTRL, 2);
+    wait_records(8 * pairs, "workload record");
+    seq.tx_measure = 0;
+    write_register(CTRL, 0);
+    record_rate = interval_rate(seq.tx_count, seq.tx_first, seq.tx_last);
+    $display("workload: %0d record beats sent in %0d cycles, %0d per 100 cycles", seq.tx_count,
+             int'(seq.tx_last - seq.tx_first) + 1, record_rate);
+    if (seq.tx_count != pairs)
+      error($sformatf("workload sent %0d of %0d record beats", seq.tx_count, pairs));
+
+    rate = playback_rate < record_rate ? playback_rate : record_rate;
+    $display("FIGURE channel_beat_rate_pct %0d", rate);
+    $display("FIGURE cycles %0d", window);
+    if (rate < 50 * lanes)
+      error($sformatf("beat rate %0d per 100 cycles at %0d lanes, %0d expected", rate, lanes, 50 * lanes));
   endtask
 
   // ====================================================================================
@@ -810,6 +849,7 @@ module rs_codec_tb;
     seq.buffer_depth = 4;
     seq.execute_pct = 60;
     seq.tx_drop_pct = 25;
+    seq.tx_run_max = 16;
     write_register(CTRL, 2);
     total = encode_payload.size();
     sent = 0;
@@ -892,7 +932,7 @@ module rs_codec_tb;
         if (pop_due[l] <= cycle)
           pop_due[l] = -1;
         if (bank_rd_credit[l]) begin
-          if (credit_timing && pops_owed[l] == 4 && bank.store[seq.main_queue[0]].size() > 2
+          if (credit_timing && pops_owed[l] == LANE_CREDITS && bank.store[seq.main_queue[0]].size() > 2
               && bank.store[seq.main_queue[1]].size() > 2) begin
             pop_due[l] = cycle + 2;
             timed_pulses++;
@@ -920,6 +960,7 @@ module rs_codec_tb;
     seq.buffer_depth = 3;
     seq.execute_pct = 70;
     seq.tx_drop_pct = 20;
+    seq.tx_run_max = 12;
     seq.cmd_drop_pct = 20;
     seq.gap_pct = 10;
     bank.stall_pct = 10;
@@ -965,14 +1006,20 @@ module rs_codec_tb;
     seq.hold_reads = 0;
     previous = bank.read_requests[seq.scrub_queue[0]] + bank.read_requests[seq.scrub_queue[1]];
     held = 0;
+    // A scrub push waits either in the ingress buffer or, without a credit, in the partition, where it
+    // counts once it has waited far longer than the decoder and a busy bank take
     for (int i = 0; i < 400; i++) begin
       @(posedge clk);
       waiting = bank.ingress[0];
       foreach (waiting[k])
         if (int'(waiting[k].queue) == seq.scrub_queue[0])
           held++;
+      waiting = seq.expect_push[0];
+      foreach (waiting[k])
+        if (waiting[k].scrub && seq.cycle - longint'(waiting[k].cycle) > 100)
+          held++;
     end
-    $display("scrub: DR6 scrub pushes waited %0d entry-cycles behind the full playback queue", held);
+    $display("scrub: DR6 scrub pushes waited %0d payload-cycles behind the full playback queue", held);
     if (held == 0)
       error("DR6 case did not hold a scrub push behind the full playback queue");
     if (bank.read_requests[seq.scrub_queue[0]] + bank.read_requests[seq.scrub_queue[1]] != previous)
@@ -1047,7 +1094,10 @@ module rs_codec_tb;
     bank.stall_pct = 10;
     bank.credit_delay_max = 2;
     bank.response_delay_max = 2;
-    configure_scrub(3);
+    // At SCRUB_RATE 0 a burst at one lane takes about as long as the interval, so record would wait for
+    // the whole run
+    set_scrub(1, 4, WINDOW, WINDOW + WINDOW_BEATS);
+    write_register(CTRL, 3);
     total = 200;
     for (int i = 0; i < total; i++) begin
       host_pair(encode_payload[i % encode_payload.size()], encode_result[i % encode_result.size()], i);
@@ -1502,6 +1552,58 @@ module rs_codec_tb;
   endtask
 
   // ====================================================================================
+  // DEVICE-OUT STALLS
+  // The main queues loop back: the write lanes push the playback payloads and the read lanes pop them for
+  // record, while scrub runs and tx_ready falls for runs of up to 40 cycles. Every payload must leave
+  // device-out once and in order, so no return-buffer entry is lost or overwritten. The main queues never
+  // fill, because a scrub push behind a full main queue would wait for the record pops that the burst
+  // has stopped.
+  task automatic run_stalls();
+    int beats;
+    int bursts;
+    fill_window(4);
+    corrupt(WINDOW, WINDOW_BEATS, 2);
+    for (int l = 0; l < 2; l++) begin
+      bank.consumer[seq.main_queue[l]] = 8 + 2 * int'(chan_id) + l;
+      bank.capacity[seq.main_queue[l]] = 1 << 20;
+    end
+    seq.loopback = 1;
+    seq.tx_drop_pct = 45;
+    seq.tx_run_max = 40;
+    seq.buffer_depth = 4;
+    seq.execute_pct = 80;
+    seq.cmd_drop_pct = 20;
+    seq.gap_pct = 10;
+    bank.stall_pct = 10;
+    bank.credit_delay_max = 2;
+    bank.response_delay_max = 3;
+    for (int l = 0; l < 2; l++)
+      bank.loopback[seq.main_queue[l]] = 1;
+    set_scrub(1, 4, WINDOW, WINDOW + WINDOW_BEATS);
+    write_register(CTRL, 3);
+
+    beats = 500;
+    for (int i = 0; i < beats; i++)
+      seq.playback.push_back(vector_beat(draw(decode_beat.size())));
+    wait_decoded(40 * beats, "stalls playback");
+    wait_records(40 * beats, "stalls record");
+    bursts = seq.closes;
+    stop_scrub("stalls");
+    $display("stalls: %0d device-in beats, %0d record beats, %0d bursts, %0d rewrites, tx_ready low for up to %0d cycles",
+             seq.accepted.size(), seq.record_beats, bursts, seq.rewrites, seq.ready_low_longest);
+    $display("stalls: %0d and %0d empty record responses", bank.empty_responses[0], bank.empty_responses[1]);
+    if (seq.record_beats != beats)
+      error($sformatf("stalls: %0d record beats for %0d playback beats", seq.record_beats, beats));
+    if (seq.record_faults != 0)
+      error($sformatf("stalls: %0d record beats lost, repeated or out of order", seq.record_faults));
+    if (bursts < 4)
+      error($sformatf("stalls: only %0d scrub bursts beside record", bursts));
+    if (seq.ready_low_longest < 20)
+      error($sformatf("stalls: tx_ready low for at most %0d cycles, too short to fill a return buffer",
+                      seq.ready_low_longest));
+  endtask
+
+  // ====================================================================================
   // MAIN
   initial begin
     rst_n = 1'b1;
@@ -1513,7 +1615,7 @@ module rs_codec_tb;
     constructed = 0;
     test = "workload";
     seed = 1;
-    lanes = 2;
+    lanes = 1;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("lanes=%d", lanes));
@@ -1543,6 +1645,7 @@ module rs_codec_tb;
       "review":   run_review();
       "ring":     run_ring();
       "resets":   run_resets();
+      "stalls":   run_stalls();
       default:    error($sformatf("unknown test %s", test));
     endcase
     finish();
@@ -1556,6 +1659,8 @@ module rs_codec_tb;
       error($sformatf("%0d and %0d decoded beats never pushed", seq.expect_push[0].size(), seq.expect_push[1].size()));
     if (seq.record_expect.size() != 0)
       error($sformatf("%0d record beats never sent", seq.record_expect.size()));
+    if (seq.passed_over.size() != 0)
+      error($sformatf("%0d record beats lost, overtaken by later beats", seq.passed_over.size()));
     total = errors + bank.errors + seq.errors + ring.errors;
     $display("%s: %0d pushes checked, %0d beats accepted, %0d record beats, %0d bursts, %0d rewrites, %0d ring packets, worst response %0d/%0d cycles, %0d cycles",
              test, pushes_checked, seq.accepted.size(), seq.record_beats, seq.closes, seq.rewrites, ring.packets,

@@ -68,6 +68,9 @@ package rs_codec_tb_pkg;
   // Inputs change this long after a clock edge, so that flops on gated clocks never see them early
   localparam real DRIVE_NS = 0.5;
 
+  // Credits of every write and read lane, equal to the entries of the top's ingress buffer
+  localparam int LANE_CREDITS = 2;
+
   // Device d carries payload byte d for d < 16 and parity byte d - 16 above
   function automatic logic [159:0] encode_codeword(logic [127:0] payload);
     logic [7:0] remainder [4];
