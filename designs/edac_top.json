@@ -68,7 +68,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 25,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
       "+test=playback +seed=1",
@@ -80,7 +80,8 @@
       "+test=ring +seed=5",
       "+test=reset_core +seed=6",
       "+test=reset_ring +seed=7",
-      "+test=reset_cross +seed=8"
+      "+test=reset_cross +seed=8",
+      "+test=host_rate +seed=11"
     ]
   },
   "spec": "doc/plan.rst",

@@ -12,6 +12,8 @@
   int  rate_cmd;
   int  rate_host_in;
   int  rate_host_out [2];
+  int  run_tx;                  // with a rate below 100, ready keeps each level for 1 to this many cycles
+  int  run_host_out;
 
   logic [127:0] host_in_data [2][LIST_DEPTH];
   int           host_in_dest [2][LIST_DEPTH];
@@ -20,8 +22,13 @@
 
   // measured
   longint cycle;
-  longint first_offer [4];
+  longint first_accept [4];
   longint last_accept [4];
+  longint record_first [4];
+  longint record_last [4];
+  logic [319:0] last_record [4];
+  int     record_faults [4];
+  int     host_out_faults [2];
   int     rx_accepted [4];
   int     host_out_count [2];
   int     host_out_user [2];
@@ -154,6 +161,8 @@
         codec_uncorr[c] += ones({30'd0, mem_unc[c][rx_address[c]]});
       end else begin
         playback_sent[c]++;
+        if (rx_accepted[c] == 0)
+          first_accept[c] = cycle;
         rx_accepted[c]++;
         last_accept[c] = cycle;
         codec_corrected[c] += ones({30'd0, dec_corr[rx_vector[c]]});
@@ -173,8 +182,6 @@
     if (scrub_waiting && (!playback_waiting || $urandom_range(1) == 0)) begin
       present_scrub(c);
     end else if (playback_waiting && (playback_rate >= 100 || $urandom_range(99) < playback_rate)) begin
-      if (first_offer[c] < 0)
-        first_offer[c] = cycle;
       present_playback(c);
     end else begin
       rx_valid[c] <= 1'b0;
@@ -202,6 +209,59 @@
     end
   endtask
 
+  // READY PATTERNS
+  int  tx_run_left [4];
+  bit  tx_run_low [4];
+  int  hout_run_left [2];
+  bit  hout_run_low [2];
+
+  function automatic bit tx_ready_draw(int c);
+    if (rate_tx >= 100)
+      return 1'b1;
+    if (run_tx == 0)
+      return $urandom_range(99) < rate_tx;
+    if (tx_run_left[c] == 0) begin
+      tx_run_low[c] = $urandom_range(99) >= rate_tx;
+      tx_run_left[c] = 1 + $urandom_range(run_tx - 1);
+    end
+    tx_run_left[c]--;
+    return !tx_run_low[c];
+  endfunction
+
+  function automatic bit hout_ready_draw(int h);
+    if (rate_host_out[h] >= 100)
+      return 1'b1;
+    if (run_host_out == 0)
+      return $urandom_range(99) < rate_host_out[h];
+    if (hout_run_left[h] == 0) begin
+      hout_run_low[h] = $urandom_range(99) >= rate_host_out[h];
+      hout_run_left[h] = 1 + $urandom_range(run_host_out - 1);
+    end
+    hout_run_left[h]--;
+    return !hout_run_low[h];
+  endfunction
+
+  // PAYLOAD ORDER
+  // A payload that is not the head of its queue is named as a repeat of the one before it, or as one
+  // taken from further down the queue, so that lost, repeated and reordered payloads read differently
+  function automatic int entries_ahead(int q, logic [127:0] data);
+    for (int k = 1; k < queue_level(q); k++)
+      if (mq_data[q][(mq_head[q] + k) % MODEL_DEPTH] === data)
+        return k;
+    return 0;
+  endfunction
+
+  function automatic int pairs_ahead(int c, logic [319:0] data);
+    int q0;
+    int q1;
+    q0 = main_q[c][0];
+    q1 = main_q[c][1];
+    for (int k = 1; k < queue_level(q0) && k < queue_level(q1); k++)
+      if (encode_beat({mq_data[q1][(mq_head[q1] + k) % MODEL_DEPTH], mq_data[q0][(mq_head[q0] + k) % MODEL_DEPTH]}) === data)
+        return k;
+    return 0;
+  endfunction
+
   // DEVICE OUT
   task automatic device_out(int c);
     logic [127:0] lane_a;
@@ -209,6 +269,7 @@
     logic         user;
     logic [319:0] expected;
     int           a;
+    int           ahead;
     bit           got_a;
     bit           got_b;
     if (tx_valid[c] && tx_ready[c]) begin
@@ -226,19 +287,33 @@
       end else begin
         if (record_hold[c])
           fail($sformatf("channel %0d: record beat inside an open scrub burst", c));
+        ahead = pairs_ahead(c, tx_data[c]);
         got_a = model_pop(main_q[c][0], 8 + 2*c, lane_a, user);
         got_b = model_pop(main_q[c][1], 8 + 2*c + 1, lane_b, user);
         if (!got_a || !got_b) begin
+          record_faults[c]++;
           fail($sformatf("channel %0d: record beat with no queued pair", c));
         end else begin
           expected = encode_beat({lane_b, lane_a});
-          if (tx_data[c] !== expected)
-            fail($sformatf("channel %0d: record beat %0d is %h, expected %h", c, record_beats[c], tx_data[c], expected));
+          if (tx_data[c] !== expected) begin
+            record_faults[c]++;
+            if (record_beats[c] > 0 && tx_data[c] === last_record[c])
+              fail($sformatf("channel %0d: record beat %0d repeats the beat before it", c, record_beats[c]));
+            else if (ahead > 0)
+              fail($sformatf("channel %0d: record beat %0d holds the pair %0d places behind the head", c,
+                             record_beats[c], ahead));
+            else
+              fail($sformatf("channel %0d: record beat %0d is %h, expected %h", c, record_beats[c], tx_data[c], expected));
+          end
         end
+        if (record_beats[c] == 0)
+          record_first[c] = cycle;
+        record_last[c] = cycle;
+        last_record[c] = tx_data[c];
         record_beats[c]++;
       end
     end
-    tx_ready[c] <= (rate_tx >= 100) || ($urandom_range(99) < rate_tx);
+    tx_ready[c] <= tx_ready_draw(c);
   endtask
 
   // SCRUB COMMANDS
@@ -331,6 +406,7 @@
 
   task automatic host_out(int h);
     int           q;
+    int           ahead;
     logic [127:0] data;
     logic         user;
     if (hout_valid[h] && hout_ready[h]) begin
@@ -338,11 +414,21 @@
       if (int'(hout_dest[h]) != q)
         fail($sformatf("host-out %0d: payload %0d from queue %0d, expected queue %0d", h, host_out_count[h], hout_dest[h], q));
       q = int'(hout_dest[h]);
+      ahead = (q < QUEUES) ? entries_ahead(q, hout_data[h]) : 0;
       if (!model_pop(q, 18 + h, data, user)) begin
+        host_out_faults[h]++;
         fail($sformatf("host-out %0d: payload %h from queue %0d, which holds nothing for it", h, hout_data[h], q));
       end else begin
-        if (hout_data[h] !== data)
-          fail($sformatf("host-out %0d: queue %0d payload %h, expected %h", h, q, hout_data[h], data));
+        if (hout_data[h] !== data) begin
+          host_out_faults[h]++;
+          if (mq_head[q] >= 2 && hout_data[h] === mq_data[q][(mq_head[q] - 2) % MODEL_DEPTH])
+            fail($sformatf("host-out %0d: queue %0d entry %0d repeats the entry before it", h, q, mq_head[q] - 1));
+          else if (ahead > 0)
+            fail($sformatf("host-out %0d: queue %0d entry %0d is the entry %0d places behind it", h, q, mq_head[q] - 1,
+                           ahead));
+          else
+            fail($sformatf("host-out %0d: queue %0d payload %h, expected %h", h, q, hout_data[h], data));
+        end
         if (hout_user[h] !== user)
           fail($sformatf("host-out %0d: queue %0d entry %0d tuser %b, expected %b", h, q, mq_head[q] - 1, hout_user[h], user));
       end
@@ -351,7 +437,7 @@
       if (hout_user[h])
         host_out_user[h]++;
     end
-    hout_ready[h] <= (rate_host_out[h] >= 100) || ($urandom_range(99) < rate_host_out[h]);
+    hout_ready[h] <= hout_ready_draw(h);
   endtask
 
   // Nothing is accepted or offered while the core is in reset

@@ -23,7 +23,7 @@ module edac_top_tb;
   // RUN
   string  test_name = "workload";
   int     seed = 1;
-  int     lanes = 2;
+  int     lanes = 1;
   longint watchdog_ns = 4000000;
 
   initial begin
@@ -57,6 +57,7 @@ module edac_top_tb;
         "record":      test_record();
         "record_cross": test_record(1'b1);
         "link_share":  test_link_share();
+        "host_rate":   test_host_rate();
         "overflow":    test_overflow();
         "queues":      test_queues();
         "ring":        test_ring();

@@ -25,14 +25,21 @@
     rate_host_in = 100;
     rate_host_out[0] = 100;
     rate_host_out[1] = 100;
+    run_tx = 0;
+    run_host_out = 0;
     dec_count = 0;
     enc_count = 0;
     for (int c = 0; c < 4; c++) begin
       playback_total[c] = 0;
       playback_sent[c] = 0;
       playback_on[c] = 1'b0;
-      first_offer[c] = -1;
+      first_accept[c] = -1;
       last_accept[c] = -1;
+      record_first[c] = -1;
+      record_last[c] = -1;
+      record_faults[c] = 0;
+      tx_run_left[c] = 0;
+      tx_run_low[c] = 1'b0;
       rx_accepted[c] = 0;
       record_beats[c] = 0;
       rx_is_scrub[c] = 1'b0;
@@ -45,6 +52,9 @@
       host_in_sent[h] = 0;
       host_out_count[h] = 0;
       host_out_user[h] = 0;
+      host_out_faults[h] = 0;
+      hout_run_left[h] = 0;
+      hout_run_low[h] = 1'b0;
     end
     for (int q = 0; q < QUEUES; q++) begin
       mq_pushes[q] = 0;
@@ -265,11 +275,22 @@
   endtask
 
   // WORKLOAD
+  // Beats per 100 cycles from the intervals between the first and the last beat of a burst
+  function automatic int interval_rate(int count, longint first, longint last);
+    if (count < 2 || last <= first)
+      return 0;
+    return int'(longint'(count - 1) * 100 / (last - first));
+  endfunction
+
+  // Playback on all four channels into main queues deep enough for the burst, with rx valid held high,
+  // then record of the same payloads from those queues with tx_ready held high
   task automatic test_workload();
     int beats;
     int rate;
+    int playback_slowest;
+    int record_slowest;
     int slowest;
-    int span;
+    bit done;
     beats = 224;
 
     // main queues deep enough for the whole burst, and no pops to compete with the pushes
@@ -284,27 +305,53 @@
     playback_start = 1'b1;
     wait_playback(beats * 4, "workload");
 
-    slowest = 100;
+    playback_slowest = 100;
     for (int c = 0; c < 4; c++) begin
-      span = int'(last_accept[c] - first_offer[c]);
-      rate = (span > 0) ? (100 * rx_accepted[c]) / span : 0;
-      $display("channel %0d: %0d beats in %0d cycles", c, rx_accepted[c], span);
-      if (rate < slowest)
-        slowest = rate;
+      rate = interval_rate(rx_accepted[c], first_accept[c], last_accept[c]);
+      $display("workload: channel %0d: %0d playback beats in %0d cycles, %0d per 100 cycles", c, rx_accepted[c],
+               last_accept[c] - first_accept[c] + 1, rate);
+      if (rate < playback_slowest)
+        playback_slowest = rate;
     end
+
+    // the read lanes take over the main queues, which hold the whole burst
+    wait_cycles(40);
+    rate_tx = 100;
+    for (int c = 0; c < 4; c++)
+      for (int l = 0; l < 2; l++)
+        top_write('h30 + main_q[c][l], 8 + 2 * c + l);
+    for (int c = 0; c < 4; c++)
+      codec_write(c, 'h00, 2);
+    done = 1'b0;
+    for (int t = 0; t < beats * 4 && !done; t++) begin
+      @(posedge clk);
+      done = 1'b1;
+      for (int c = 0; c < 4; c++)
+        if (record_beats[c] < beats)
+          done = 1'b0;
+    end
+
+    record_slowest = 100;
+    for (int c = 0; c < 4; c++) begin
+      rate = interval_rate(record_beats[c], record_first[c], record_last[c]);
+      $display("workload: channel %0d: %0d record beats in %0d cycles, %0d per 100 cycles", c, record_beats[c],
+               record_last[c] - record_first[c] + 1, rate);
+      if (record_beats[c] != beats)
+        fail($sformatf("workload: channel %0d sent %0d of %0d record beats", c, record_beats[c], beats));
+      if (rate < record_slowest)
+        record_slowest = rate;
+    end
+    slowest = (playback_slowest < record_slowest) ? playback_slowest : record_slowest;
     $display("FIGURE channel_beat_rate_pct %0d", slowest);
     if (slowest < 50 * lanes)
-      fail($sformatf("workload: %0d beats per 100 cycles on the slowest channel, %0d expected at %0d lanes",
-                     slowest, 50 * lanes, lanes));
+      fail($sformatf("workload: %0d beats per 100 cycles on the slowest channel (playback %0d, record %0d), %0d expected at %0d lanes",
+                     slowest, playback_slowest, record_slowest, 50 * lanes, lanes));
 
-    // drain and check every payload
-    rate_host_out[0] = 100;
-    rate_host_out[1] = 90;
-    top_write('h54, 3);
-    drain_odd_channels(4000, "workload");
-    for (int h = 0; h < 2; h++)
-      if (host_out_count[h] != 4 * beats)
-        fail($sformatf("workload: host-out %0d gave %0d payloads, expected %0d", h, host_out_count[h], 4 * beats));
+    for (int c = 0; c < 4; c++)
+      codec_write(c, 'h00, 0);
+    wait_drained(main_queues(4'b1111), 100, "workload");
+    for (int q = 0; q < 16; q += 2)
+      reg_expect(0, 'ha0 + q, 0, "workload LEVEL");
     report_channels("workload");
   endtask
 
@@ -340,9 +387,11 @@
     end
     playback_rate = 80;
     rate_tx = 70;
+    run_tx = 16;
     rate_cmd = 70;
     rate_host_out[0] = 60;
     rate_host_out[1] = 60;
+    run_host_out = 24;
     for (int c = 0; c < 4; c++)
       codec_write(c, 'h00, 1);
     playback_start = 1'b1;
@@ -391,6 +440,8 @@
         fail($sformatf("playback: host-out %0d raised tuser %0d times, expected %0d", h, host_out_user[h], expected_user));
       if (host_out_count[h] != 400)
         fail($sformatf("playback: host-out %0d gave %0d payloads, expected 400", h, host_out_count[h]));
+      if (host_out_faults[h] != 0)
+        fail($sformatf("playback: host-out %0d gave %0d payloads lost, repeated or out of order", h, host_out_faults[h]));
     end
     report_channels("playback");
   endtask
@@ -434,6 +485,7 @@
       scrub_window(c, 1);
     end
     rate_tx = 60;
+    run_tx = 16;
     rate_cmd = 80;
     rate_host_in = 70;
     rate_host_out[0] = 50;
@@ -455,6 +507,8 @@
     for (c = 0; c < 4; c++) begin
       if (record_beats[c] != pairs)
         fail($sformatf("record: channel %0d sent %0d beats, expected %0d", c, record_beats[c], pairs));
+      if (record_faults[c] != 0)
+        fail($sformatf("record: channel %0d sent %0d beats lost, repeated or out of order", c, record_faults[c]));
       codec_write(c, 'h00, 0);
     end
     wait_bursts_closed(2000, "record");
@@ -478,8 +532,13 @@
     int v;
     int span;
     int record_while_pushing;
+    int far_pairs;
+    int recorded_near;
+    int bursts_before;
+    bit link_held;
     beats = 128;
     pairs = 64;
+    far_pairs = 64;
 
     // both flows in the west half, host-out 0 off until they start
     top_write('h54, 2);
@@ -539,7 +598,186 @@
       reg_expect(0, 'ha0 + main_default(0, l), 0, "link_share LEVEL");
       reg_expect(0, 'ha0 + main_default(1, l), 0, "link_share LEVEL");
     end
+
+    // DR16: channel 2 pops far while the other east requesters hold the cross link. Channel 3 plays back
+    // into channel 1's queues, and host stream 1 pushes and pops queues 16 and 17 of bank 8. Every pair
+    // must leave once and in order, and scrub bursts afterwards show that both read lanes are idle again.
+    for (int k = 0; k < far_pairs; k++) begin
+      v = (pairs + k) % enc_count;
+      add_host_in(0, main_default(0, 0), enc_payload[v][127:0]);
+      add_host_in(0, main_default(0, 1), enc_payload[v][255:128]);
+    end
+    wait_host_in(1000, "link_share far pops");
+    top_write('h54, 1);
+    wait_cycles(16);
+    for (int q = 16; q < 18; q++) begin
+      top_write('h10 + q, 17);
+      top_write('h30 + q, 19);
+    end
+    top_write('h52, 16);
+    top_write('h53, 17);
+    top_write('h54, 3);
+    for (int k = 0; k < 600; k++)
+      add_host_in(1, 16 + k % 2, random_payload());
+    add_playback(3, 200, 30);
+    wait_cycles(30);
+
+    recorded_near = record_beats[2];
+    record_beats[2] = 0;
+    record_first[2] = -1;
+    codec_write(2, 'h00, 2);
+    for (int t = 0; t < 6000 && record_beats[2] < far_pairs; t++)
+      @(posedge clk);
+    link_held = host_in_sent[1] < host_in_total[1] && playback_sent[3] < playback_total[3];
+    codec_write(2, 'h00, 0);
+    $display("link_share: channel 2 recorded %0d far pairs in %0d cycles beside the held link, %0d per 100 cycles",
+             record_beats[2], record_last[2] - record_first[2] + 1,
+             interval_rate(record_beats[2], record_first[2], record_last[2]));
+    if (record_beats[2] != far_pairs)
+      fail($sformatf("link_share: channel 2 sent %0d of %0d far record beats", record_beats[2], far_pairs));
+    if (record_faults[2] != 0)
+      fail($sformatf("link_share: channel 2 sent %0d record beats lost, repeated or out of order", record_faults[2]));
+    if (!link_held)
+      fail("link_share: host stream 1 and channel 3 stopped using the cross link before the far pops ended");
+
+    wait_host_in(6000, "link_share far pops");
+    wait_playback(2000, "link_share far pops");
+    wait_drained(20'h30000 | main_queues(4'b0011), 2000, "link_share far pops");
+    memory_fill(2, 25, 5);
+    scrub_window(2, 0);
+    bursts_before = bursts_closed[2];
+    codec_write(2, 'h00, 1);
+    for (int t = 0; t < 3000 && bursts_closed[2] < bursts_before + 2; t++)
+      @(posedge clk);
+    codec_write(2, 'h00, 0);
+    wait_bursts_closed(2000, "link_share far pops");
+    if (bursts_closed[2] < bursts_before + 2)
+      fail($sformatf("link_share: channel 2 closed %0d scrub bursts after the far pops, its read lanes never idle",
+                     bursts_closed[2] - bursts_before));
+    for (int l = 0; l < 2; l++)
+      reg_expect(0, 'ha0 + main_default(0, l), 0, "link_share LEVEL after the far pops");
+    record_beats[2] += recorded_near;
+    reg_expect(0, 'ha0 + 16, 0, "link_share LEVEL[16]");
+    reg_expect(0, 'ha0 + 17, 0, "link_share LEVEL[17]");
     report_channels("link_share");
+  endtask
+
+  // HOST STREAMS AT ONE BEAT PER CYCLE
+  // Counts the cycles without a transfer on each stream between the first and the last transfer of a
+  // burst, with tvalid and tready held high by the bench
+  task automatic watch_host(int count_in, int count_out, string what);
+    int in_done [2];
+    int out_done [2];
+    int in_gaps [2];
+    int out_gaps [2];
+    bit busy;
+    for (int h = 0; h < 2; h++) begin
+      in_done[h] = 0;
+      out_done[h] = 0;
+      in_gaps[h] = 0;
+      out_gaps[h] = 0;
+    end
+    busy = 1'b1;
+    for (int t = 0; t < 4 * (count_in + count_out) + 400 && busy; t++) begin
+      @(posedge clk);
+      busy = 1'b0;
+      for (int h = 0; h < 2; h++) begin
+        if (in_done[h] < count_in) begin
+          if (hin_valid[h] && hin_ready[h])
+            in_done[h]++;
+          else if (in_done[h] != 0)
+            in_gaps[h]++;
+        end
+        if (out_done[h] < count_out) begin
+          if (hout_valid[h] && hout_ready[h])
+            out_done[h]++;
+          else if (out_done[h] != 0)
+            out_gaps[h]++;
+        end
+        if (in_done[h] < count_in || out_done[h] < count_out)
+          busy = 1'b1;
+      end
+    end
+    for (int h = 0; h < 2; h++) begin
+      $display("%s: host-in %0d took %0d beats with %0d idle cycles, host-out %0d gave %0d with %0d idle cycles", what,
+               h, in_done[h], in_gaps[h], h, out_done[h], out_gaps[h]);
+      if (in_done[h] != count_in || in_gaps[h] != 0)
+        fail($sformatf("%s: host-in %0d took %0d of %0d beats and missed %0d cycles", what, h, in_done[h], count_in,
+                       in_gaps[h]));
+      if (out_done[h] != count_out || out_gaps[h] != 0)
+        fail($sformatf("%s: host-out %0d gave %0d of %0d payloads and missed %0d cycles", what, h, out_done[h],
+                       count_out, out_gaps[h]));
+    end
+  endtask
+
+  // Host-in h fills two queues of its half at one beat per cycle. Host-out h then drains them while host-in
+  // fills two more, and finally each host-out drains the other stream's second pair over the cross link.
+  task automatic test_host_rate();
+    int burst;
+    int first_pair [2][2];
+    int second_pair [2][2];
+    burst = 240;
+    first_pair = '{'{0, 4}, '{2, 6}};
+    second_pair = '{'{8, 12}, '{10, 14}};
+
+    top_write('h54, 0);
+    for (int b = 0; b < 8; b++)
+      top_write(b, 'hf0);
+    for (int h = 0; h < 2; h++)
+      for (int k = 0; k < 2; k++) begin
+        top_write('h10 + first_pair[h][k], 16 + h);
+        top_write('h30 + first_pair[h][k], 18 + h);
+        top_write('h10 + second_pair[h][k], 16 + h);
+        top_write('h30 + second_pair[h][k], 19 - h);
+      end
+    for (int h = 0; h < 2; h++) begin
+      top_write('h50 + 2 * h, first_pair[h][0]);
+      top_write('h51 + 2 * h, first_pair[h][1]);
+    end
+    rate_host_in = 100;
+    rate_host_out[0] = 0;
+    rate_host_out[1] = 0;
+
+    for (int h = 0; h < 2; h++)
+      for (int k = 0; k < burst; k++)
+        add_host_in(h, first_pair[h][k % 2], random_payload());
+    watch_host(burst, 0, "host_rate fill");
+    wait_host_in(100, "host_rate fill");
+
+    // the return buffers fill while tready is low, then tready stays high
+    top_write('h54, 3);
+    wait_cycles(20);
+    for (int h = 0; h < 2; h++)
+      for (int k = 0; k < burst; k++)
+        add_host_in(h, second_pair[h][k % 2], random_payload());
+    rate_host_out[0] = 100;
+    rate_host_out[1] = 100;
+    watch_host(burst, burst, "host_rate near");
+    wait_host_in(100, "host_rate near");
+
+    // each stream drains the other half's queues
+    rate_host_out[0] = 0;
+    rate_host_out[1] = 0;
+    top_write('h54, 0);
+    wait_cycles(20);
+    for (int h = 0; h < 2; h++) begin
+      top_write('h50 + 2 * h, second_pair[1 - h][0]);
+      top_write('h51 + 2 * h, second_pair[1 - h][1]);
+    end
+    top_write('h54, 3);
+    wait_cycles(20);
+    rate_host_out[0] = 100;
+    rate_host_out[1] = 100;
+    watch_host(0, burst, "host_rate far");
+    wait_drained(main_queues(4'b1111), 200, "host_rate");
+    for (int h = 0; h < 2; h++) begin
+      if (host_out_count[h] != 2 * burst)
+        fail($sformatf("host_rate: host-out %0d gave %0d payloads, expected %0d", h, host_out_count[h], 2 * burst));
+      if (host_out_faults[h] != 0)
+        fail($sformatf("host_rate: host-out %0d gave %0d payloads lost, repeated or out of order", h,
+                       host_out_faults[h]));
+    end
+    report_channels("host_rate");
   endtask
 
   // STICKY OVERFLOW

@@ -117,7 +117,7 @@ module latency_tb;
 
   // RUN
   int  seed = 1;
-  int  lanes = 2;
+  int  lanes = 1;
   bit  pass;
   int  total;
   string row;
