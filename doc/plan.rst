@@ -123,6 +123,18 @@ declared in the RTL of both levels, with the outputs tied low until the chains a
 Verification
 ============
 
+Each testbench has a workload run that measures the beat rate and prints it as the goal figure
+``FIGURE channel_beat_rate_pct``. The run takes two bursts on every channel:
+
+- a sustained playback burst of at least 200 beats with rx valid held high;
+- a sustained record burst of at least 200 beats with tx ready held high.
+
+The rate of a burst on one channel is (beats - 1) x 100 divided by the cycles from its first to its last
+beat, rounded down. The figure takes the slowest channel of each burst and reports the lower of the two.
+At one lane it must be 50. At two lanes, which are built for area comparison only, it would stay 50,
+because device-out still carries one beat every two cycles through the one encoder, and the two push
+credits of a write lane hold playback to the same rate.
+
 .. include:: plan/tests_partition.rst
 
 .. include:: plan/tests_top.rst

@@ -20,7 +20,7 @@ decoded beat        [255:0]               lane 0 (codeword A) in [127:0], lane 1
 =================== ===================== =====================================================
 
 A symbol is erased when its device is set in the failed-device mask or its flag in ``chC_rx_erase`` is
-high. Both codewords of a beat share the erasure set, so one erasure locator serves both lanes.
+high. Both codewords of a beat share the erasure set, so one erasure locator serves both codewords.
 
 Decoding
 --------

@@ -1,12 +1,14 @@
 Decoder
 -------
 
-The decoder (``codec_decoder``) is a fixed pipeline of five register ranks. At two lanes it accepts one
-beat per cycle and presents it five cycles later. Every rank, the payload line included, is clocked by
-one ``clock_gate`` whose enable is the registered ``advance`` signal, so a stall freezes the whole pipeline
-at once and its outputs hold. A beat enters in a cycle with ``in_valid``, ``in_ready`` and ``advance``
-high, and leaves in a cycle with ``out_valid`` and ``advance`` high. Each rank carries a valid bit with
-an asynchronous reset, and the wide datapath registers have no reset.
+The decoder (``codec_decoder``) is a fixed pipeline of five register ranks. At one lane, the RTL's default,
+it accepts a beat every other cycle and presents it six cycles later. At two lanes, which are built for
+area comparison only, it accepts one beat per cycle and presents it five cycles later. Every rank, the
+payload line included, is clocked by one ``clock_gate`` whose enable is the registered ``advance`` signal,
+so a stall freezes the whole pipeline at once and its outputs hold. A beat enters in a cycle with
+``in_valid``, ``in_ready`` and ``advance`` high, and leaves in a cycle with ``out_valid`` and ``advance``
+high. Each rank carries a valid bit with an asynchronous reset, and the wide datapath registers have no
+reset.
 
 Pipeline
 ~~~~~~~~
@@ -16,20 +18,20 @@ at the slow corner (1.08 V, 125 C) without wires. The budget is about 5.5 ns of 
 period, and the rest is left for wires, the clock tree and repair.
 
 ===== ======================= ==================================================== ========= =========
-Rank  Unit                    Logic before the rank's register                     2 lanes   1 lane
+Rank  Unit                    Logic before the rank's register                     1 lane    2 lanes
 ===== ======================= ==================================================== ========= =========
 1     ``codec_rx``            port register of the beat, erasure set (mask OR      (input)   (input)
                               flags) sampled with the beat
-2     ``codec_rx``            syndromes S0 to S3 of each codeword                  3.0 ns    3.7 ns
-2     ``erasure_locator``     four erased positions picked, Gamma(x) as a product  4.2 ns    4.6 ns
+2     ``codec_rx``            syndromes S0 to S3 of each codeword                  3.7 ns    3.0 ns
+2     ``erasure_locator``     four erased positions picked, Gamma(x) as a product  4.6 ns    4.2 ns
                               of two quadratics, erasure count f
-3     ``key_solver``          Forney syndromes T, window T_f to T_3, unrolled      4.6 ns    4.9 ns
+3     ``key_solver``          Forney syndromes T, window T_f to T_3, unrolled      4.9 ns    4.6 ns
                               Berlekamp-Massey with its length L, sigma, Psi_1
                               and Psi_3
-4     ``chien_forney``        Omega, Chien search of sigma at the 20 devices,      4.5 ns    4.8 ns
+4     ``chien_forney``        Omega, Chien search of sigma at the 20 devices,      4.8 ns    4.5 ns
                               decision, Forney terms at 16 payload positions,
                               payload errata sorted into four slots
-5     ``chien_forney``,       four divisions, correction of the payload, output    3.8 ns    4.9 ns
+5     ``chien_forney``,       four divisions, correction of the payload, output    4.9 ns    3.8 ns
       ``codec_decoder``       register
 ===== ======================= ==================================================== ========= =========
 
@@ -62,9 +64,9 @@ the cycle that accepts a beat to the cycle that presents it.
 ====== ======== =================================================================================
 LANES  LATENCY  Beats accepted
 ====== ======== =================================================================================
-2      5        one per cycle, ``in_ready`` is constant high
 1      6        one every other cycle, ``in_ready`` is a register that is low for the cycle after
                 each acceptance
+2      5        one per cycle, ``in_ready`` is constant high (area comparison only)
 ====== ======== =================================================================================
 
 Arithmetic
@@ -108,11 +110,12 @@ flop, and the figures exclude the encoder and the partition's other units.
 ====== ======== ========= =============== ==============================================
 LANES  Cells    Flops     Area (um2)      Largest units (cells)
 ====== ======== ========= =============== ==============================================
-2      22,000   1,838     316,000         ``chien_forney`` 2 x 6,100, ``codec_rx`` 3,000
 1      13,600   1,264     195,000         ``chien_forney`` 6,200, ``codec_rx`` 2,800
+2      22,000   1,838     316,000         ``chien_forney`` 2 x 6,100, ``codec_rx`` 3,000
 ====== ======== ========= =============== ==============================================
 
-The payload line and the port register hold 1,344 of the flops at two lanes (320 + 3 x 256 + 256).
+The port register, the payload line and the output register hold 960 of the flops at one lane
+(320 + 3 x 128 + 256), and 1,344 at two (320 + 3 x 256 + 256).
 
 Encoder
 ~~~~~~~

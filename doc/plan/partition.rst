@@ -38,7 +38,7 @@ the same edge. Ready is also low in the cycle after it was high, because that cy
 of a beat just taken. Codeword B is issued in the next cycle with ``advance`` high, in which the next
 beat can be transferred. With rx valid held high this gives one beat every two cycles.
 
-At two lanes, which is built for area comparison only, ``ch_rx_ready`` is a second register loaded with
+In the two-lane build, which is for area comparison only, ``ch_rx_ready`` is a second register loaded with
 the same value as ``advance``, so a beat is transferred exactly in the cycles that the decoder's port
 register takes one. The two registers must not be merged by synthesis, because the ready register sits at
 the south pins and ``advance`` at the clock gates.
@@ -57,7 +57,7 @@ captured at edge 3, next push at edge 4), 2 credits keep one push every two cycl
 When the lane has a credit, its skid entry is pushed, or the arriving payload goes straight to the push
 register when the skid is empty. Without a credit, the payload enters the skid. The skid holds one entry,
 which the stall rule above keeps from overflowing, and one entry carries one payload every two cycles
-(section Buffers and credits). At two lanes the skid has two entries.
+(section Buffers and credits). The two-lane build has a skid of two entries.
 
 Each lane also counts the pushes that are still owed a credit up to and including its newest scrub push.
 Credits return in push order, because the ingress buffer of the top is in order. A lane is free of

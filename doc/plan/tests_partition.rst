@@ -34,12 +34,15 @@ leaves in that same cycle. A pop's response reaches the port 6 cycles after ``ba
 later when a bank is busy. A push to a full queue waits in its ingress buffer and blocks the pushes behind
 it. A pop from an empty queue, or by a lane that is not the queue's consumer, gets an empty response. Some
 cases add random busy cycles at every bank, random credit delays and random response delays. The host
-side pushes record payloads into the main queues and drains queues at a set rate.
+side pushes record payloads into the main queues, or finds them queued before the run, and drains queues
+at a set rate. A case can also loop the main queues back, so that the partition's read lanes pop the
+payloads that its write lanes pushed.
 
 Memory sequencer. Device-in beats are offered from a list and stay offered until accepted, also across
 a reset. Read bursts are answered from a memory image, each beat with its erase flags. Commands and
 device-out beats are executed in acceptance order from a buffer of a set depth, and ``ch_tx_ready``
-follows that buffer's free space, with random drops on top. When a case asks for it, a record beat that
+follows that buffer's free space, with random drops on top. A drop lasts one cycle, or, where a case sets
+a run length, ready keeps each drawn level for 1 to that many cycles. When a case asks for it, a record beat that
 reaches execution while a scrub burst is open is held until the burst closes and keeps its buffer entry,
 which is the case in which record beats could block the rewrite. On ``rst_n`` the sequencer ends the open
 burst and drops the rest of its read data.
@@ -56,11 +59,16 @@ How the bench checks
   vector's uncorrectable flag. Every push at the bank port must match the head of its lane's list, in order.
   At the end of a run no expected push may be left.
 - Credits: a lane's ingress buffer must never hold more than 2 requests. A pop of a queue must not be issued
-  while a push of the same lane to that queue still waits in the ingress buffer (DR6). Where a case asks
+  while a push of the same lane to that queue still waits in the ingress buffer (DR6), except on a
+  looped-back queue. Where a case asks
   for it, a read lane that has spent its 2 credits must launch its next pop in the cycle after the one in
   which its credit pulse arrived, because the captured pulse is counted at once.
 - Record: a device-out beat with ``scrub`` low must equal the encode vector of the next payload pair that
-  the host pushed. The bench's encoder is first held to all 458 encode vectors, and then predicts rewrites.
+  the host pushed, or with looped-back queues the encoding of the next playback beat's payloads. Every
+  pair must leave once and in order, and a beat that does not is named as a repeat of the beat before it,
+  as a beat sent after later ones, as a beat sent ahead of earlier ones (which count as lost unless they
+  follow), or as a corrupted beat. The bench's encoder is first held to all 458 encode vectors, and then
+  predicts rewrites.
 - Scrub: a read burst must have SCRUB_BEATS beats, follow the window (advance by the burst length, wrap at
   SCRUB_END to SCRUB_START) and start only after the previous burst closed. A rewrite must name a beat of
   the open burst that is corrected in some codeword and uncorrectable in none, in rising address order, and
@@ -86,40 +94,45 @@ ends with ``BENCH FAIL``. A watchdog ends a run at 3 ms of simulated time. ``+tr
 Runs
 ----
 
-Times are the sign-off command's Verilator run times, per seed, without the build.
+Sign-off runs the bench twelve times, once for each run and seed below.
 
-======================== ============================================================================ ============ =======
-Plusargs                 What it does and checks                                                      Covers       Time
-======================== ============================================================================ ============ =======
-``+test=workload``       480 playback beats from the decode vectors with rx valid held high and the   beat rate    0.1 s
-                         queues never drained. Prints ``FIGURE channel_beat_rate_pct``: accepted
-                         beats per 100 cycles from the first to the last accepted beat. It must
-                         read 100 at two lanes. Counters saturate at 255, a write clears.
-``+test=decode``         Every decode vector (2070), with random gaps on rx valid, busy banks,        DR4, DR8, S1 0.5 s
+======================== ============================================================================ ============
+Plusargs                 What it does and checks                                                      Covers
+======================== ============================================================================ ============
+``+test=workload``       480 playback beats from the decode vectors with rx valid held high and the   beat rate,
+                         queues never drained, then 224 record pairs queued in the main queues        DR15
+                         before the record enable, with ``ch_tx_ready`` held high. Prints
+                         ``FIGURE channel_beat_rate_pct`` (section Verification) and fails below
+                         50. Counters saturate at 255, and a write clears.
+``+test=decode``         Every decode vector (2070), with random gaps on rx valid, busy banks,        DR4, DR8, S1
 (seeds 1 and 2)          late credits and main queues of 48 entries drained at a changing rate, so
                          rx_ready falls. This includes the exhaustive f = 3, e = 1 magnitude
                          sweeps, f = 1 with two errors, and the collapsed Forney syndromes (f = 0
                          with S = (S0, 0, 0, 0), f = 1 and f = 2). Then the failed-device mask in
                          each FAILED register, with the per-beat flag both set and clear.
-``+test=record``         All 458 encode vectors as host payload pairs through the main queues, lane   DR3, S3      0.2 s
-                         0 sometimes leading lane 1 by up to 80 cycles, a sequencer buffer of 4
-                         beats executing 60 % of cycles, tx_ready dropped in 25 % of cycles, busy
-                         banks and late responses. No beat may be lost or mispaired. Then 64
-                         pairs with pop credits returned 12 cycles late, so the credits bound the
-                         pops: every pop after an exhausting credit pulse follows it by one cycle.
-``+test=scrub``          Two passes over a window of 8 bursts of 4 beats beside playback: a clean     DR1, DR5,    0.4 s
-(seeds 1 and 2)          burst, an error in codeword B only, one uncorrectable and one corrected      DR6, DR7
+``+test=record``         All 458 encode vectors as host payload pairs through the main queues, lane   DR3, S3
+(seed 1)                 0 sometimes leading lane 1 by up to 80 cycles, a sequencer buffer of 4
+                         beats executing 60 % of cycles, ``ch_tx_ready`` dropped in runs of 1 to 16
+                         cycles about a quarter of the time, busy banks and late responses. No beat
+                         may be lost, repeated, reordered or mispaired. Then 64 pairs with pop
+                         credits returned 12 cycles late, so the credits bound the pops: every pop
+                         after an exhausting credit pulse follows it by one cycle.
+``+test=scrub``          Two passes at SCRUB_RATE 0 over a window of 8 bursts of 4 beats beside       DR1, DR5,
+(seeds 1 and 2)          playback, with ``ch_tx_ready`` dropped in runs of 1 to 12 cycles: a clean    DR6, DR7
+                         burst, an error in codeword B only, one uncorrectable and one corrected
                          beat, an uncorrectable burst, errors and erasures in both codewords, and
                          vectors. Then a corrected burst whose pushes wait behind a full playback
                          queue for 400 cycles (no scrub pop and no rewrite allowed meanwhile),
                          three resets after a read burst, at least one inside an open burst, and
                          bursts of the default 16 beats over a corrupted window.
-``+test=review``         Record and scrub together with a sequencer buffer of 2 beats that holds      S2, S3, S6   0.2 s
-(seeds 1 and 2)          record beats meeting an open burst; half a record pair across three scrub
-                         intervals (no scrub pop until the pair completes); SCRUB_Q1 set to a queue
-                         the lane may not use, so the pops come back empty and the burst ends, then
-                         the right queue and four bursts that must rewrite the right data.
-``+test=ring``           Reset values for every ``chan_id``, two patterns and all ones in every       ring rules   0.9 s
+``+test=review``         Record and scrub together at SCRUB_RATE 1, with a sequencer buffer of 2      S2, S3, S6
+(seeds 1 and 2)          beats that holds record beats meeting an open burst. At SCRUB_RATE 0 the
+                         bursts would starve record (the Moundou-EDAC interface, section Channel
+                         flows). Then half a record pair across three scrub intervals (no scrub pop
+                         until the pair completes), and SCRUB_Q1 set to a queue the lane may not
+                         use, so the pops come back empty and the burst ends, then the right queue
+                         and four bursts that must rewrite the right data.
+``+test=ring``           Reset values for every ``chan_id``, two patterns and all ones in every       ring rules
                          writable register, SCRUB_BEATS limits, STATE and unlisted addresses,
                          packets for hops 1 to 15, status-only ops, a frame of seven bytes (bytes
                          after the fourth pass unchanged), a posted read, 8 pairs of commands one
@@ -131,7 +144,7 @@ Plusargs                 What it does and checks                                
                          take the two bytes 2, and expects a burst for each request that falls
                          64k cycles after the set and before the clear. At 32 ring cycles the
                          clear lands in the cycle of the third request, which must start nothing.
-``+test=resets``         Three rounds from random traffic (playback, scrub, ring): ``rst_n`` alone    DR5, resets  1.8 s
+``+test=resets``         Three rounds from random traffic (playback, scrub, ring): ``rst_n`` alone    DR5, resets
 (seeds 1 and 2)          for 200 ns with a packet to the node or past it, a beat held through the
                          reset and taken in the first ready cycle, ``ring_rst_n`` alone for 200 ns
                          with a packet cut by it and the first packet two ring cycles after it,
@@ -139,10 +152,20 @@ Plusargs                 What it does and checks                                
                          each of 64 core cycles from the start of a write handshake, and
                          ``ring_rst_n`` at 28 quarter ring cycles of one. Each access must end with
                          DONE or ERROR, take effect at most once, and leave the node working.
-======================== ============================================================================ ============ =======
+``+test=stalls``         The main queues loop back, with the read lanes as their consumers, so 500    DR3, DR15
+(seed 1)                 playback beats come back as record beats while scrub runs at SCRUB_RATE 1
+                         over a corrupted window. ``ch_tx_ready`` is dropped in runs of 1 to 40
+                         cycles nearly half of the time, beside busy banks, late credits and
+                         responses, command ready dropped and a sequencer buffer of 4 beats. Every
+                         playback beat must leave device-out once and in order, so no return
+                         entry is lost or overwritten. At least four bursts must close, and ready
+                         must stay low for 20 cycles or more at least once, long enough to fill a
+                         return buffer.
+======================== ============================================================================ ============
 
-The eleven runs take about 7 s together. DR2 (four channels in playback with scrub running) and the
-flagged-entry part of DR8 beyond the push flag need the top, and its testbench covers them.
+The runs have not been timed at one lane. Together they must stay under 40 s. DR2 (four channels in
+playback with scrub running), DR16 (far pops beside a held cross link) and the flagged-entry part of DR8
+beyond the push flag need the top, and its testbench covers them.
 
 Limits
 ------

@@ -28,6 +28,9 @@ flagged entries, and names an entry by its push order, so it needs no view of th
 - Device out: a record beat must equal the encoding of the heads of the channel's two main queues. The
   bench encoder is held to every encode vector at the start of each run, so a record beat is checked
   against the encode vectors.
+- Order: a host-out payload or record beat that does not match the head is reported as a repeat of the
+  one before it, as an entry taken from further down the queue, or as wrong data, so that a lost, repeated
+  or reordered payload reads differently from a corrupted one.
 - Scrub: the bench keeps a 64-beat memory image per channel, filled from the decode vectors. It answers
   each read burst with the image's beats and the erase sets of their vectors. A rewrite command must name
   a beat of the open burst that the vectors mark corrected in some codeword and uncorrectable in none, in
@@ -53,35 +56,52 @@ ends with ``BENCH FAIL``. A watchdog ends a run that stalls.
 Runs
 ----
 
+Sign-off runs the bench twelve times, once for each run below.
+
 ============================= ======================================================================================= ==================
 Plusargs                      What it checks                                                                          Covers
 ============================= ======================================================================================= ==================
-``+test=workload``            Main queues split at 240 entries and host-out disabled over the ring. ``FIGURE``, power
-                              224 beats on all four channels at once, rx valid held high. Prints
-                              ``FIGURE channel_beat_rate_pct`` for the slowest channel and fails
-                              below 100 at two lanes. Then drains every queue through host-out,
-                              channels 1 and 3 after pointing host-out at their queues.
+``+test=workload``            Main queues split at 240 entries and host-out disabled over the ring. 224 beats on      ``FIGURE``, power,
+                              all four channels at once, rx valid held high. Then the read lanes are made the         DR15
+                              consumers of the main queues and record runs on all four channels with tx_ready
+                              held high, until the same 224 payload pairs per channel have left on device-out.
+                              Prints ``FIGURE channel_beat_rate_pct`` (section Verification) and fails below 50.
+                              Every main queue must end empty.
 ``+test=playback``            Playback of 100 beats on every channel with random gaps, scrub of a                     DR1, DR2, DR3,
-                              64-beat window on all four channels at the fastest rate, host-out                       DR5, DR7, DR8,
-                              tready at 60 %. Three f = 5 beats per channel. Two full passes of                       S1
-                              the window: each corrected beat rewritten once, none other, the
-                              second pass closing every burst with a zero-beat write. Counters
-                              compared at the end.
+                              64-beat window on all four channels at SCRUB_RATE 0, tx_ready low about                 DR5, DR7, DR8,
+                              30 % of the time in runs of 1 to 16 cycles, host-out tready low about 40 %              S1
+                              of the time in runs of 1 to 24 cycles. Three f = 5 beats per channel. Two
+                              full passes of the window: each corrected beat rewritten once, none other,
+                              the second pass closing every burst with a zero-beat write. No host-out
+                              payload may be lost, repeated or reordered. Counters compared at the end.
 ``+test=record``              Host-in feeds the main queues, whose consumers are set to the read                      DR3, S2, S3
-                              lanes, and 64 pairs per channel leave on device-out with tx_ready
-                              at 60 % and host-in tvalid at 70 %. Scrub runs at the same time.
-                              Host-out, no longer a consumer, must stay silent.
+                              lanes, and 64 pairs per channel leave on device-out with tx_ready low
+                              about 40 % of the time in runs of 1 to 16 cycles and host-in tvalid at
+                              70 %. Scrub runs at the same time at SCRUB_RATE 1. No record beat may be
+                              lost, repeated or reordered. Host-out, no longer a consumer, must stay
+                              silent.
 ``+test=record_cross``        The record case with every channel's main queues moved to the                           cross link
                               main queues of the channel in the other half, so every push of
                               host-in and every record pop crosses the link while scrub runs
                               in the own half. Host-in starts after record is enabled, so far
                               pushes and far pops meet at the send arbiters.
-``+test=link_share``          Channel 3 plays back 128 beats into channel 1's main queues while                       cross link
+``+test=link_share``          Channel 3 plays back 128 beats into channel 1's main queues while                       cross link, DR16
                               channel 2 records 64 pairs from channel 0's, so channel 3's write
                               lanes and channel 2's read lanes share the east sender, and record
                               starts on empty queues. Every beat and pair must pass exactly once,
                               at least half the pairs while the pushes run, and the four queues
-                              must end empty.
+                              must end empty. Then channel 2 pops 64 more pairs from the far queues
+                              while channel 3's playback, host-in 1 and host-out 1 (600 beats
+                              through queues 16 and 17 of bank 8) keep the cross link busy. Both
+                              other flows must still be running when the far pops end, every pair
+                              must leave once and in order, and two scrub bursts of channel 2 must
+                              then close, so both read lanes are idle again.
+``+test=host_rate``           Host-in 0 and 1 each fill two queues of their own half with 240 beats                   host stream
+                              at one beat per cycle. Host-out h then drains them with tready held                     buffers
+                              high while host-in fills two more, and last each host-out drains the
+                              other half's second pair over the cross link. Between the first and
+                              the last transfer of a burst any cycle without a transfer on a stream
+                              fails, and every payload is checked in order.
 ``+test=overflow``            Six f = 5 beats among 16 in channel 0's queues with host-out off.                       DR8, S5
                               FLAGS reads four indices and the sticky bit. Clearing the bit over
                               the ring changes no flag: the first ten payloads of each queue (up
@@ -131,6 +151,8 @@ Plusargs                      What it checks                                    
                               in ERROR must leave no effect, and the next command at the earliest
                               cycle is not refused.
 ============================= ======================================================================================= ==================
+
+The runs have not been timed at one lane. Together they must stay under 40 s.
 
 Latency bench
 -------------
