@@ -108,3 +108,9 @@ Not checked
 - Timing after placement, hold, and the ``shift`` mode beyond the early checks.
 - ``LANES = 1`` was synthesized for area only. It is not the RTL's default and was not simulated or
   checked for equivalence.
+
+Since this run
+==============
+
+Revision 2 of the plan set ``LANES = 1`` as the RTL's default (commit 1b13f64), in place of the two lanes
+kept above. The per-unit areas at one lane are in the area record (``runs/area.rst``).
