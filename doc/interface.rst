@@ -272,9 +272,9 @@ Scrub, when enabled:
 The scrub address advances by the burst length and wraps from SCRUB_END back to SCRUB_START.
 
 Record pops stop for the whole of a burst, so the scrub rate sets how much of the time record can run.
-At one lane a burst of 4 beats takes about 59 cycles of the 64-cycle interval that SCRUB_RATE 0 gives, so
-record is starved at that rate: it gets only the few cycles between bursts. For bursts of 4 beats beside
-record, SCRUB_RATE should be 1 or more.
+At one lane a burst of 4 beats takes nearly all of the 64-cycle interval that SCRUB_RATE 0 gives, so
+record is starved at that rate: in the partition bench's ``review`` run at SCRUB_RATE 0, record beats
+waited over 12,000 cycles. For bursts of 4 beats beside record, SCRUB_RATE should be 1 or more.
 
 Register ring
 =============
