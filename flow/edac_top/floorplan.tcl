@@ -108,7 +108,8 @@ foreach flop [sram_pin_registers] {
 }
 set needed_rows [expr {($logic_area - $pin_register_area) * (1 + $growth) / $target_util}]
 set core_row_width [expr {$die_width - 2 * $core_inset_x}]
-set corridor_height [expr {max($corridor_min, $corridor_min + ($needed_rows - [lindex [free_rows $corridor_min] 0]) / $core_row_width)}]
+set corridor_cells [expr {$corridor_min + ($needed_rows - [lindex [free_rows $corridor_min] 0]) / $core_row_width}]
+set corridor_height [expr {max($corridor_min, $corridor_cells)}]
 set corridor_height [expr {ceil($corridor_height / $row_height) * $row_height}]
 lassign [free_rows $corridor_height] free_area field_y die_height
 
@@ -125,6 +126,7 @@ puts $stream [format "aspect %.2f" [expr {$die_width / $die_height}]]
 puts $stream [format "partition_um %.2f %.2f" $codec_width $codec_height]
 puts $stream [format "partition_row_x %.2f" $row_x]
 puts $stream [format "corridor_um %.2f" $corridor_height]
+puts $stream [format "corridor_need_um %.2f wires %.2f cells" $corridor_min $corridor_cells]
 puts $stream [format "corridor_y %.2f %.2f" [expr {$codec_y + $codec_height}] $field_y]
 puts $stream [format "bank_channel_um %.2f" $bank_channel]
 puts $stream [format "centre_bay_um %.2f" $bay_width]

@@ -29,7 +29,7 @@ set row_height 3.78
 # OUTLINE
 # The top's die width sets the partition's: four partitions, two plain channels, the spine and a
 # strip of rows with a halo at each end fill it
-set outline_width 4699.20
+set outline_width 4499.52
 set plain_channel 29.76   ;# codec0 to codec1 and codec2 to codec3, no wider than 30 um
 set spine_width   250.08  ;# codec1 to codec2
 set side_strip    20.0

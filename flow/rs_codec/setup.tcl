@@ -6,7 +6,7 @@ set design rs_codec
 set die_width [expr {floor(($outline_width - 2 * ($core_inset_x + $side_strip + $macro_halo) - 2 * $plain_channel \
   - $spine_width) / 4 / $site_width + 1e-6) * $site_width}]
 set target_util     0.68
-set growth          0.10    ;# the routed partition grew by 8.7% over its scan netlist
+set growth          0.12    ;# the routed partition grew by 11.3% over its scan netlist at one lane
 set die_height      {}   ;# frozen height, empty while it follows the netlist
 
 # LAYERS
