@@ -4,8 +4,8 @@ Design review
 
 The plan was reviewed before any design work against the requirements alone, by working concrete cases
 through it. A second review of the plan added cases S1 to S6, and the change of the bank round trip to a
-register on every long hop (C1) and the change of the top's floorplan to bank columns (B1 to B5) were
-reviewed the same way. Each row names the failing case, its severity,
+register on every long hop (C1), the change of the top's floorplan to bank columns (B1 to B5) and
+revision 2 of the outline (DR12 to DR17) were reviewed the same way. Each row names the failing case, its severity,
 the fix, and the test or run of this project that covers it.
 
 First review
@@ -188,17 +188,17 @@ requirements and the rest of the plan, with the figures of a built layout at han
        reserve and the supply via stacks under the TopMetal1 straps about 372 remain. The 370 nets fill 99%,
        and global routing overflows across the mouths of banks 2 to 7 (up to 486 against 371).
      - serious
-     - None yet. The detailed router closes every channel, so the overflow rests on the global router's
-       reserve. A wider channel needs a wider die, since the bay leaves 7 um a channel. Open in
-       ``signoff/pending``.
+     - At the outline of revision 2 the channels share the width that the die leaves beyond the band,
+       180.00 um each (DR17). Some overflow stays at the mouths of banks 2 to 5 (runs/outline.rst).
+       Open in ``signoff/pending``.
      - ``edac_top-route`` (router markers), top sign-off ``routing``
    * - B2
      - The corridor is sized by area and by the cross link, not by its east-west wiring. At x = 1410 the
        payloads alone need at least 1,280 wires against about 1,790 router tracks (72%), and the corridor
        overflows on Metal3 and Metal5 at x 500 to 1500 and 2250 to 3250.
      - moderate
-     - None yet, for the same reason as B1. Guides that hold each bank's write and response selects at its
-       channel mouth would cut the crossings. Open in ``signoff/pending``.
+     - At the outline of revision 2 the corridor is sized from the nets counted across its busiest cut
+       (2,286 on a placed design), on the Metal3 and Metal5 tracks that global routing can use (DR13).
      - ``edac_top-groute`` overflow, ``edac_top-route``
    * - B3
      - The plan gave no top power grid and no split of the drop, and whether a strap reaches every SRAM
@@ -219,3 +219,67 @@ requirements and the rest of the plan, with the figures of a built layout at han
      - minor
      - The die height is rounded up.
      - ``edac_top-floorplan`` report
+
+Revision 2: the outline
+=======================
+
+The outline of the first signed-off build (10.78 mm2 at 1.48:1) missed the requirements' under 7 mm2 at
+about 2.2:1, so the plan was revised: one lane, buffers sized from their turnaround, three measured
+attempts at the outline (runs/outline.rst). The revision was reviewed against the requirements and the
+project as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 10 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR12
+     - Bank controllers moved up into the band would each need about 1,130 nets from the corridor (six
+       128-bit push sources of the write-data select, requests, grants, response, status), 11,300 in all
+       against about 6,450 vertical tracks beside the columns.
+     - serious
+     - The arbiter, the queue state and the write-data select stay in the corridor. Only the granted
+       access, about 370 nets, climbs each bank channel.
+     - ``edac_top-groute`` overflow and congestion map (runs/outline.rst, 2,214 on the build kept)
+   * - DR13
+     - A corridor of 174 um cannot hold the half crossbars and host-out: after storage sizing their
+       scan flops alone need 233 um at 65% with growth.
+     - serious
+     - The corridor is the larger of its wire need and its cell need at 65%. The wire need counts every
+       net across its busiest cut, which gave 623.70 um.
+     - layout check ``corridor_height`` and ``corridor_utilization`` (``make edac_top-check``)
+   * - DR14
+     - A partition budget of 420,000 um2 would need most of the decoder removed, and with storage sizing
+       alone the die is about 10 mm2, so an outline fixed ahead of synthesis cannot close.
+     - serious
+     - No outline is fixed ahead of measurement. Three attempts (storage, unit area, floorplan), each
+       measured to global route with the per-unit breakdown, and the best outline stands open if 7 mm2 is
+       missed.
+     - runs/area.rst and runs/outline.rst; ``make area``
+   * - DR15
+     - Four return entries hold a record or scrub pop stream to 40 beats per 100 cycles, because an entry
+       reserved at edge 0 is free for a new pop only at edge 10.
+     - serious
+     - Entries are the turnaround over the issue interval, 5 for a read lane at one pop per two cycles.
+       The beat-rate figure takes the lower of a sustained playback and a sustained record burst.
+     - partition bench ``+test=workload`` and ``+test=stalls``, top bench ``+test=workload`` (50 at both
+       levels)
+   * - DR16
+     - Four pop credits against a two-entry read ingress: four far pops of one lane while the cross link
+       is held by other requesters overflow the ingress, the third pop is lost, its entry never fills, and
+       scrub STOP waits for ever.
+     - moderate
+     - Pop and push credits equal the ingress entries that they guard, two for a partition lane.
+     - top bench ``+test=link_share`` (far pops beside a held cross link, then two scrub bursts must close)
+   * - DR17
+     - The outline arithmetic did not close: 3924 x 1784 um is above 7 mm2, and four partitions of 893 um
+       with the channels, spine, strips and halos need 3,939 um.
+     - moderate
+     - The die width is set first and the partition width follows from it less the built margins. The
+       outline is 4499.52 x 2233.14 um at 2.01:1, and its area stays open.
+     - layout check ``outline_area`` and ``outline_ratio``; ``signoff/pending``
+

@@ -8,31 +8,42 @@ size below follows from the synthesized area, the pin counts and the wire counts
 flow computes the partition height, the channel width and the corridor height from these rules, and
 ``flow/rs_codec/setup.tcl`` and ``flow/edac_top/setup.tcl`` hold the margins.
 
+Outline
+=======
+
+The die width is chosen first and everything else follows from it. Four partitions, the two plain
+channels of 29.76 um, the spine of 250.08 um, and a strip of 20 um with a halo of 4 um and the core
+margin of 4.8 um at each end fill the width, so each partition is
+
+.. math::
+
+   w = \frac{W - 2 (4.8 + 20 + 4) - 2 \cdot 29.76 - 250.08}{4}
+
+rounded down to the site. The height then follows from the stack of foot, partitions, corridor, band
+and north margin, and the ratio from both. Because the partitions grow shorter as the die widens, the
+area changes little with the width, and the width sets the ratio. We chose W = 4499.52 um (9,374
+sites), which gives 2.01:1. At 4699.20 um (2.14:1) the detailed router twice left about 200 markers at
+the pin edge of one SRAM, ``u_bank7.u_sram.u_high``, and the extraction of the ECO stopped on them
+(runs/outline.rst). The width is ``outline_width`` in ``flow/lib/settings.tcl``.
+
 Partition
 =========
 
-The partition is 905.28 um wide, which is its slot in the top's row (1886 sites). Its height is
-set by the routed utilization of 68%:
+The partition is 1032.96 um wide. Its height is set by the routed utilization of 68%:
 
 * cell area with scan flops, from the synthesized netlist with each flop counted as its scan twin
   (``sg13g2_sdfrbpq_1``, 63.5 um2);
-* 10% of growth for the clock tree and repair. The first routed partition grew by 8.7% over its scan
-  netlist (744,341 to 809,222 um2), against the 17.5% that the first floorplan assumed, and reached
-  only 62.9%;
-* core width 895.68 um, inside a margin of 4.8 um on each side and one row at the top and bottom.
+* 12% of growth for the clock tree and repair, as measured on the routed partition at one lane (11.3%;
+  10.0% at two lanes);
+* core width 1023.36 um, inside a margin of 4.8 um on each side and one row at the top and bottom.
 
 =========================================== =================
-Figure                                      LANES = 2
+Figure                                      Value
 =========================================== =================
-cells (synthesis)                           41,236
-cell area with scan flops, um2              744,058
-rows of 3.78 um                             356
-partition, um                               905.28 x 1353.24
-routed cell area, um2                       818,274
-routed utilization                          67.9%
+cell area with scan flops, um2              484,175
+rows of 3.78 um                             207
+partition, um                               1032.96 x 790.02
 =========================================== =================
-
-The figures are from the build of commit 3bd2c1c; the partition's layout is the same as on beab23f.
 
 The south edge carries the 699 device-port pins on Metal2, spread evenly, device 0 westmost, each
 device's rx symbols, erasure flag and tx symbols together, and the channel's controls at the east
@@ -59,45 +70,59 @@ corridor, and no link passes another bank. Over an upright SRAM the free layers 
 east to west, and the top metals.
 
 A channel holds only the read-data and write-data registers at the SRAM pins and the buffers of the
-link, and is kept free of other logic (a soft blockage that the placer obeys and repair does not).
-Its mouth is sized for the nets that cross it, on Metal2 and Metal4 at a pitch of 0.48 um, with the
-links taking at most 65% of those tracks:
+link, and is kept free of other logic (a soft blockage that the placer obeys and repair does not). Its
+mouth needs room for the nets that cross it, on Metal2 and Metal4 at a pitch of 0.48 um, with the links
+taking at most 65% of those tracks:
 
 .. math::
 
-   w = \frac{370}{0.65 \cdot 2 / 0.48\ \mathrm{um}} = 136.6\ \mathrm{um}
+   w_{min} = \frac{370}{0.65 \cdot 2 / 0.48\ \mathrm{um}} = 136.6\ \mathrm{um}
 
 370 is the most nets that crossed the mouth of any channel in the first column placement (bank 6, with
 128 read data, 128 write data, address and controls, scan chains, the scan enable and repair
-buffers). The channels are 136.80 um wide. Banks stand 8 um apart, back to back, so their halos meet.
+buffers). Banks stand 8 um apart, back to back, so their halos meet.
 
-The even banks stand in the west half from the west edge of the core (bank 0 westmost), the odd banks in
-the east half from its east edge (bank 1 eastmost), so banks 8 and 9 face each other across the centre
-bay. The bay is what the two halves leave of the core width (171.12 um). It opens onto the corridor and
-carries the test pins from the north edge.
+The even banks stand in the west half (bank 0 westmost), the odd banks in the east half (bank 1
+eastmost), and banks 8 and 9 face each other across the centre bay, which lies over the spine and is as
+wide (250.08 um). The channels share whatever width the die leaves beyond the SRAMs, the back gaps and
+the bay, which makes them 180.00 um at this die width. Rows left at the ends of the band instead drew
+the host streams' logic there, 2 mm from its pins. The bay opens onto the corridor and carries the test
+pins from the north edge.
 
 Corridor
 ========
 
 The corridor holds the half crossbars, the bank controllers without their pin registers, the cross
-links, the host streams' logic, the top registers and the ring node. The spine is kept for the host
-streams' port wires, which take most of its vertical tracks, so it holds only their port buffers. The
-corridor is at least the 174 um that the cross link of 540 wires needs on 65% of the Metal3 and Metal5
-tracks at the centre, and tall enough that the rows outside the channels and the spine hold the top's
-cells with scan flops, less the pin registers (162,570 um2), with 17.5% of growth at 68%. The flow
-rounds this up to whole rows, which gives 529.20 um.
+links, the host streams' logic, the top registers and the ring node. Its height is the larger of two
+needs:
+
+* Wires. Every request head of a half crossbar reaches all five bank controllers of its half, every
+  bank's response reaches the half's five response registers, and the cross link joins the halves, so
+  far more nets run east to west than the cross link's 540. On a placement at a die width of 4,500 um,
+  2,286 nets crossed the busiest vertical cut of the corridor. Each needs a track of Metal3 or Metal5
+  that global routing can use, 0.7 and 0.85 of the tracks at 0.42 um:
+
+  .. math::
+
+     h_{wires} = \frac{2286}{(0.7 + 0.85) / 0.42\ \mathrm{um}} = 620\ \mathrm{um}
+
+* Cells. The rows outside the channels and the spine hold the top's cells with scan flops, less the
+  pin registers (162,570 um2), with 24% of growth (measured on the routed top of 3bd2c1c) at 65%. At
+  this die width that is 420 um.
+
+The wires set it, and the flow rounds it up to whole rows, 623.70 um. Sized for the cross link and its
+cells alone (348 um), the corridor overflowed by 70,749 at global route (runs/outline.rst).
 
 Port buffers
 ============
 
 Every device and ring port gets its own buffer, so the partitions' pins never meet the package
 directly. The channel pins stand straight below their partition pins, 699 of them along each
-partition's 905.28 um edge, which is about two rows of ``sg13g2_buf_2``. The partition row therefore
-stands on a foot of five rows, which leaves room for hold buffers and for the router's detours between
-the pins and the buffers. The ring ports sit level with the ring pins of ``u_codec0`` and
-``u_codec3``, and a strip of 20 um beside each outer partition holds their buffers. The scan and test
-ports on the north edge are buffered where they enter, and repair may then buffer their long wires to
-the partitions.
+partition's 1032.96 um edge, which is under two rows of ``sg13g2_buf_2``. The partition row stands on a
+foot of five rows, which leaves room for hold buffers and for the router's detours between the pins and
+the buffers. The ring ports sit level with the ring pins of ``u_codec0`` and ``u_codec3``, and a strip
+of 20 um beside each outer partition holds their buffers. The scan and test ports on the north edge
+are buffered where they enter, and repair may then buffer their long wires to the partitions.
 
 Die
 ===
@@ -108,25 +133,20 @@ From the south edge up:
 Item                                Height, um
 =================================== ===============
 partition foot (5 rows and halo)    26.88
-partition                           1353.24
-corridor                            529.20
+partition                           790.02
+corridor                            623.70
 SRAM columns                        784.48
 north margin                        8.00
-die (rounded to 0.42 um)            2701.86
+die (rounded to 0.42 um)            2233.14
 =================================== ===============
 
-The corridor is 45 um lower than it was without the foot and the strips, because their rows now count
-towards the top's cells. The die width is the partition row of 3930.72 um (4 x 905.28 + 2 x 29.76 +
-250.08) with a strip and a halo at each end and the core margin, 3988.32 um. The field is 10 banks of
-374.36 um, 8 gaps of 8 um and the 171.12 um bay within the core's 3978.72 um. The outline is
-3988.32 x 2701.86 um, 10.78 mm2 at 1.48:1.
+The outline is 4499.52 x 2233.14 um, 10.05 mm2 at 2.01:1. The die width holds the partition row of
+4441.44 um with a strip and a halo at each end and the core margin, and the band of ten banks of
+417.56 um, eight gaps of 8 um and the 250.08 um bay within the core's 4489.92 um.
 
-This misses the requirements' outline of under 7 mm2 at about 2.2:1. The two-lane partition alone is
-1.22 mm2, so the row of four takes 5.3 mm2 with the spine before any of the top is placed, and the
-top's own cells with scan flops and growth need about 2.6 mm2 of rows at 68%. The channels and the
-spine then hold only wires and registers at pins, about 1.4 mm2 of rows that the logic cannot use. One
-lane per partition would save about 0.4 mm2. The outline can therefore not be closed under 7 mm2 with
-the present RTL.
+This misses the specification's area of under 7 mm2. The band holds 1.86 mm2 of SRAM in 3.53 mm2, the
+partitions take 3.26 mm2 at 68%, and the corridor's height is set by its wires, so under 7 mm2 would
+need the corridor and the partitions near half their present size at once (runs/outline.rst).
 
 Power grid
 ==========
@@ -159,12 +179,13 @@ placement in the channel, in the row level with the pin that each serves. Read-d
 the SRAM's halo and write-data flops one flop further out, so each SRAM's 128 registers take two flop
 widths of the channel along its whole height.
 
-Placement guides
-================
+Placement
+=========
 
-The cross links have a guide, which keeps their registers and the logic between them at the centre of
-the corridor, cut to 65% fill. The half crossbars and the bank controllers are left free, because
-guides over the rest of the corridor leave no room for the repair buffers, which belong to no unit.
+The top is placed at a density of 0.70 without guides. A guide that kept the cross links at the centre
+of the corridor was applied only where the links filled less than 70% of it, and in each such trial it
+left an empty box over the spine with the congestion gathered around it (runs/outline.rst), so it was
+removed. A lower density with routability-driven placement spread the cells and lengthened the wires.
 
 Reset trees
 ===========

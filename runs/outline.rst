@@ -1,0 +1,143 @@
+=====================================
+Outline: three attempts at revision 2
+=====================================
+
+The signed-off build of commit 3bd2c1c met timing at two lanes on a die of 3988.32 x 2701.86 um
+(10.78 mm2, 1.48:1), against the specification's outline of under 7 mm2 at about 2.2:1 with the long
+side south. We made three attempts, each measured to global route at both levels, with the per-unit
+breakdown of each level in runs/area.rst.
+
+The figures below come from builds in folders of their own, each from an export of the commit named
+(with the flow files of the working tree where the row says so). Areas with scan flops are those of the
+flat synthesis. WNS is the slow corner at global route, with the estimates that the flow uses there.
+
+Attempt 1: one lane and storage
+===============================
+
+``LANES`` = 1, and every buffer and credit sized from its turnaround and the rate it carries (commits
+1b13f64 to 84bce10). The floorplan rules stayed those of 3bd2c1c: partitions 905.28 um wide, and the
+corridor sized for the top's cells at 68% with 17.5% of growth.
+
+Attempt 2: unit area
+====================
+
+The partition's port register now holds the device-in beat once, each response goes straight into its
+return entry, and one encoder serves both codewords (commits 4ef998f to 6536640). The top's three
+largest units were read and left as they are (runs/area.rst, section Attempt 2). Same floorplan rules.
+
+============================ ============== ============== ============== ==============
+Figure                       3bd2c1c        Attempt 1      Attempt 2      Attempt 3
+============================ ============== ============== ============== ==============
+partition, um2 with scan     743,582        544,829        484,175        484,175
+top's own logic, um2         1,506,262      1,297,722      1,297,669      1,297,669
+partition, um                905.28 x       905.28 x       905.28 x       1032.96 x
+                             1353.24        994.14         884.52         790.02
+corridor, um                 529.20         442.26         442.26         623.70
+bank channels, um            136.80         136.80         136.80         180.00
+die, um                      3988.32 x      3988.32 x      3988.32 x      4499.52 x
+                             2701.86        2255.82        2146.20        2233.14
+die, mm2                     10.78          9.00           8.56           10.05
+ratio                        1.48:1         1.77:1         1.86:1         2.01:1
+global route WNS, ns         (see note)     -0.968         -1.340         +0.238
+global route overflow        33,119         47,531         65,397         2,214
+============================ ============== ============== ============== ==============
+
+The 3bd2c1c column is the signed-off build (its global route ran with that commit's flow), and the
+attempt 3 column is the build kept, of commit 78986b7 (below). Attempts 1
+and 2 shrink the die by 16% and 21% but leave it at 1.77:1 and 1.86:1. Both lower the corridor with
+the top's cells, and global routing then overflows more, because the corridor's east-west wires do not
+shrink with its cells.
+
+Attempt 3: floorplan
+====================
+
+The die width is now set first, and the partition's width follows from it (four partitions, two plain
+channels, the spine, and a strip and a halo at each end). The partition's height follows from its area
+at 68% after routing, and the corridor is the larger of its wire need and its cell need at 65%. The
+trials below are in the order run. The first six used the RTL of attempt 1, the rest that of attempt 2.
+
+========= ========== ============================================= ============ ======== ========= ==========
+Trial     Die width  Change                                        Die, mm2     Ratio    WNS, ns   Overflow
+========= ========== ============================================= ============ ======== ========= ==========
+fp1       4499.52    corridor for cells (347.76 um), end bays of   9.16         2.21     -0.988    70,749
+                     216 um beside the band
+c550      4499.52    corridor 551.88 um                            10.08        2.01     -0.344    22,648
+c650      4499.52    corridor 650.16 um                            10.52        1.92     -0.670    107,858
+da        4499.52    placement density 0.52, routability, guides   9.16         2.21     -1.123    183,133
+                     for the host streams
+db        4499.52    as da, corridor 551.88 um                     10.08        2.01     -0.711    69,581
+e1        4499.52    no end bays (channels 180 um), corridor       10.08        2.01     +0.407    8,572
+                     551.88 um
+f4500     4499.52    as e1, corridor from 2,140 measured wires     9.79         2.07     +0.455    3,974
+                     (582.12 um)
+f4700     4699.20    as f4500                                      10.07        2.19     -1.158    107,902
+g1        4499.52    corridor from 2,286 wires (623.70 um)         9.98         2.03     -1.790    108,279
+h4500     4499.52    as g1, cross-link guide removed               9.98         2.03     +0.153    2,679
+h4700     4699.20    as g1, cross-link guide removed               10.26        2.15     +0.355    2,723
+========= ========== ============================================= ============ ======== ========= ==========
+
+What each trial showed:
+
+- fp1: the corridor sized for its cells is 348 um, and its east-west wires do not fit. We counted the
+  nets that cross the corridor at vertical cuts 100 um apart on the placed design: up to 2,140 at
+  x = 1,100 um, against 540 for the cross link alone. The rows left at the ends of the band drew the
+  host streams' logic there, 2 mm from its pins.
+- c550 and c650: a taller corridor helped at 552 um and hurt at 650 um. In c650 the placement left an
+  empty box over the spine and the congestion gathered around it.
+- da and db: a lower density and a routability-driven placement spread the cells, the wires grew
+  longer (Metal3 use 62% against 44%), and overflow rose. Guides for the host streams took the centre
+  and pushed the half crossbars to the ends. Both ideas were dropped.
+- e1 and f4500: without end bays the channels take the spare width (180 um), and the corridor sized
+  from the measured wires closes almost all overflow. f4500 went on to a routed top with 0 router
+  markers, setup +0.236 ns (+0.155 ns with the slow capacitance scaled) and hold +0.139 ns.
+- f4700 and g1 again left an empty box over the spine. The floorplan logs show why: in every run with
+  that box (c650, f4700, g1) the cross links' placement guide was applied, and in every other run it
+  had been left free because the cross links filled more than 70% of it. The guide had therefore never
+  acted in a signed-off build. It was removed.
+- h4500 and h4700: with the guide gone, both widths route with under 2,800 overflow. The busiest cut
+  of f4500 counted 2,286 nets, so the corridor is sized from that count.
+
+We first kept h4700, the width nearest 2.2:1. Built through detailed routing (commit 6afffc5, and again
+with the partition's growth set to the measured 12%), it left 206 and then 213 router markers, half of
+them at the pin edge of ``u_bank7.u_sram.u_high``, where a column of the core grid's via stacks under a
+TopMetal1 strap stands 0.5 um from the pins, and the rest as shorts on Metal5 over the band. The ECO's
+extraction stopped on them both times. The same flow at 4499.52 um routed with no marker, so we keep that
+width (commit 78986b7):
+
+=================================== ==========================
+Figure                              Build of 78986b7
+=================================== ==========================
+partition                           1032.96 x 790.02 um, final setup +0.276 ns, hold +0.046 ns
+die                                 4499.52 x 2233.14 um, 10.05 mm2, 2.01:1
+corridor                            623.70 um (wires 620 um, cells 420 um)
+global route                        +0.238 ns, overflow 2,214
+detailed route                      +0.327 ns, 0 markers
+final, slow capacitance x1.12       +0.363 ns (+0.114 ns), hold +0.137 ns
+=================================== ==========================
+
+Why 7 mm2 is not reached
+========================
+
+Near 2.2:1 the die area hardly depends on the width (9.98 mm2 at 4,500 um, 10.26 at 4,700 um in h4500
+and h4700), because the partitions change height as the die widens. What fills the die kept:
+
+============================================ ============
+Item                                         Area, mm2
+============================================ ============
+four partitions at 68% (1032.96 x 790.02)    3.26
+band of SRAM columns and channels            3.53
+corridor (623.70 um across the die)          2.81
+foot, strips, spine, margins                 0.45
+die                                          10.05
+============================================ ============
+
+The band alone holds 1.86 mm2 of SRAM, and the corridor's height is set by its wires, not its cells.
+Under 7 mm2 would need the corridor and the partitions near half their present size at once, which
+the RTL of attempt 2 does not allow. The outline therefore stays open at 10.05 mm2 (signoff/pending).
+
+Global route overflow
+=====================
+
+The remaining overflow (2,214 on the build kept) lies at the mouths of the bank channels, where their
+wires turn into the corridor, and in a few Metal2 and Metal4 columns of the corridor. The detailed
+router closes it with no marker. Zero overflow before detailed routing was not reached.
