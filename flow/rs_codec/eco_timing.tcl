@@ -10,7 +10,17 @@ foreach {corner factor} {slow 1.12 fast 0.88} {
   exec python3 scripts/scale_spef.py $build_dir/5_route.spef $build_dir/5_route_$corner.spef --factor $factor
   read_spef -corner $corner $build_dir/5_route_$corner.spef
 }
-set eco_hold_margin 0.03
+
+# SETUP ON EXTRACTED ROUTES
+# The routed partition read +0.276 ns with the nominal extraction and +0.023 ns at sign-off, whose slow
+# corner scales the capacitance, and a decoder path came out -0.004 ns in flat timing, where the top's
+# tree clocks the partition. Setup is therefore repaired on the scaled extraction with a margin.
+set eco_setup_margin 0.1
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
+
+# A ring reset removal check inside u_codec0 came out -0.003 ns at the slow corner in flat timing, so
+# hold keeps more margin than the fast corner alone asks for
+set eco_hold_margin 0.05
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # CROSSTALK AT RESET PINS

@@ -20,3 +20,13 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
 read_spef $build_dir/final.spef
 report_stage final
+
+# Sign-off times the slow corner with 1.12 times the extracted capacitance, as the ECO does
+# (eco_timing.tcl); the nominal figure above read 0.25 ns kinder on the partition
+exec python3 scripts/scale_spef.py $build_dir/final.spef $build_dir/final_slow.spef --factor 1.12
+read_spef -corner slow $build_dir/final_slow.spef
+set stream [open $build_dir/reports/final.rpt a]
+puts $stream [format "setup_wns_scaled_ns %.3f" [sta::worst_slack -max -corner slow]]
+puts $stream [format "setup_tns_scaled_ns %.3f" [sta::total_negative_slack -max -corner slow]]
+close $stream
+puts [exec cat $build_dir/reports/final.rpt]
