@@ -59,3 +59,24 @@ final-18,beab23f,edac_top,final,273173,1866266,0.148,0.000,0.124,33119,0,built i
 flat-12,beab23f,both,flat timing,,,0.080,0.000,0.107,,,func slow setup and fast hold; shift slow +3.660 ns; all four pass make flat-check
 final-19,3bd2c1c,edac_top,final,273146,1866640,0.148,0.000,0.124,33119,0,ECO last round: 11 scan-enable drivers upsized and one SRAM clock pin off the trunk; +0.066 ns with slow capacitance x1.12; SIGNOFF PASS 31 passed (setup +0.046 ns hold +0.121 ns)
 flat-13,3bd2c1c,both,flat timing,,,0.081,0.000,0.107,,,func slow setup and fast hold; shift slow +3.660 ns; all four pass make flat-check
+outline-a1,84bce10,rs_codec,final,72363,601980,0.311,0.000,0.053,,,attempt 1 (one lane and storage) at the floorplan rules of 3bd2c1c; 905.28 x 994.14 um
+outline-a1,84bce10,edac_top,global route,94646,1617224,-0.968,-3.833,0.039,47531,,attempt 1; die 3988.32 x 2255.82 um 9.00 mm2 1.77:1; corridor 442.26 um
+outline-a2,6536640,rs_codec,final,64249,538822,0.121,0.000,0.041,,,attempt 2 (unit area); 905.28 x 884.52 um
+outline-a2,6536640,edac_top,global route,92668,1597479,-1.340,-7.334,0.071,65397,,attempt 2; die 3988.32 x 2146.20 um 8.56 mm2 1.86:1; corridor 442.26 um
+outline-fp1,84bce10,edac_top,global route,97023,1645987,-0.988,-37.857,0.091,70749,,attempt 3 trial fp1 (working tree); die 4499.52 x 2036.58 um 9.16 mm2 2.21:1; corridor 347.76 um for cells; end bays 216 um
+outline-c550,84bce10,edac_top,global route,89852,1580887,-0.344,-0.872,0.091,22648,,trial c550 (working tree); corridor 551.88 um; die 10.08 mm2 2.01:1
+outline-c650,84bce10,edac_top,global route,95834,1649418,-0.670,-51.492,0.063,107858,,trial c650 (working tree); corridor 650.16 um; cross-link guide applied; empty box over the spine
+outline-da,84bce10,edac_top,global route,100090,1682274,-1.123,-138.269,0.091,183133,,trial da (working tree); density 0.52 and routability-driven placement; host guides; dropped
+outline-db,84bce10,edac_top,global route,96330,1684170,-0.711,-1.728,0.100,69581,,trial db (working tree); as da with corridor 551.88 um; dropped
+outline-e1,84bce10,edac_top,global route,90649,1591775,0.407,0.000,0.100,8572,,trial e1 (working tree); no end bays (channels 180 um); corridor 551.88 um
+outline-f4500,6536640,edac_top,global route,91697,1599403,0.455,0.000,0.100,3974,,"trial f4500 (working tree); corridor 582.12 um from 2,140 wires; die 4499.52 x 2176.44 um 9.79 mm2 2.07:1"
+outline-f4700,6536640,edac_top,global route,93014,1604381,-1.158,-49.766,0.045,107902,,trial f4700 (working tree); die 4699.20 x 2142.42 um 10.07 mm2 2.19:1; cross-link guide applied
+outline-g1,6536640,edac_top,global route,93320,1598646,-1.790,-89.839,0.058,108279,,"trial g1 (working tree); corridor 623.70 um from 2,286 wires; cross-link guide applied"
+outline-h4500,6536640,edac_top,global route,91570,1605853,0.153,0.000,0.100,2679,,trial h4500 (working tree); guide removed; die 4499.52 x 2218.02 um 9.98 mm2 2.03:1
+outline-h4700,6536640,edac_top,global route,89944,1579709,0.355,0.000,0.100,2723,,trial h4700 (working tree); guide removed; die 4699.20 x 2184.00 um 10.26 mm2 2.15:1
+outline-f4500,6536640,edac_top,final,340493,1631420,0.236,0.000,0.139,,,trial f4500 routed to the end; 0 router markers at detailed route; +0.155 ns with slow capacitance x1.12
+outline-w4500,78986b7,rs_codec,final,66101,540495,0.276,0.000,0.046,,,build kept at 4499.52 um; 1032.96 x 790.02 um
+outline-w4500,78986b7,edac_top,detailed route,90920,1585464,0.327,0.000,0.073,,0,"build kept; global route +0.238 ns overflow 2,214"
+outline-w4500,78986b7,edac_top,final,352014,1643346,0.363,0.000,0.137,,,build kept; die 4499.52 x 2233.14 um 10.05 mm2 2.01:1; +0.114 ns with slow capacitance x1.12; flat func slow -0.004 ns inside u_codec1
+outline-w4700,6afffc5,edac_top,detailed route,89944,1579709,0.313,0.000,0.073,2723,206,die width 4699.20 um; half the markers at the pin edge of u_bank7.u_sram.u_high beside a column of the grid's via stacks; ECO extraction stopped
+outline-w4700b,6afffc5,edac_top,detailed route,93518,1599481,0.000,0.000,0.095,1173,213,as outline-w4700 with partition growth 12% (working tree); the same SRAM pin edge; ECO extraction stopped
