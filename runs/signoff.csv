@@ -13,18 +13,18 @@ edac_top,setup_slack_ns,0.046217
 edac_top,synth_cells,64954
 edac_top,timed_endpoints,80155
 edac_top,wire_length_um,1.43827e+07
-rs_codec,bench_channel_beat_rate_pct,100
-rs_codec,bench_cycles,480
-rs_codec,cell_area_um2,818274
-rs_codec,core_area_um2,1.2053e+06
-rs_codec,die_area_um2,1.22506e+06
-rs_codec,excepted_endpoints,990
+rs_codec,bench_channel_beat_rate_pct,50
+rs_codec,bench_cycles,959
+rs_codec,cell_area_um2,540575
+rs_codec,core_area_um2,800738
+rs_codec,die_area_um2,816059
+rs_codec,excepted_endpoints,980
 rs_codec,exceptions,9
-rs_codec,hold_slack_ns,0.005107
+rs_codec,hold_slack_ns,0.024171
 rs_codec,max_delays_ns,6
 rs_codec,period_ns,6.667
-rs_codec,power_mw,60.171
-rs_codec,setup_slack_ns,0.203514
-rs_codec,synth_cells,41236
-rs_codec,timed_endpoints,25129
-rs_codec,wire_length_um,2.8699e+06
+rs_codec,power_mw,41.6109
+rs_codec,setup_slack_ns,0.138921
+rs_codec,synth_cells,27098
+rs_codec,timed_endpoints,17715
+rs_codec,wire_length_um,1.85384e+06
