@@ -86,8 +86,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 # from +0.066 to -0.424 ns (slow corner, capacitance scaled). This round therefore touches only those
 # two kinds of net. In the scan-enable network, which is constant in func and has over 3 ns of slack
 # in shift, a buffer or inverter with a load beyond the enable reach takes the strongest cell of its
-# kind. SRAM clock pins on the trunk move onto the nearest buffer that the trunk feeds, as their
-# neighbours are (one buffer later; that SRAM had 2.3 ns of setup slack on its read path and 1.2 ns of
+# kind. An SRAM clock pin on the trunk gets a buffer of its own beside it, one buffer later than on the
+# trunk, as its neighbours are (that SRAM had 2.3 ns of setup slack on its read path and 1.2 ns of
 # hold).
 puts "eco: last design-rule round"
 set before [cell_list]
@@ -143,39 +143,24 @@ set trunk [$block findNet clk_srams]
 if {$trunk eq "NULL"} {
   error "eco: no net clk_srams"
 }
-set trunk_buffers {}
 set trunk_srams {}
 foreach iterm [$trunk getITerms] {
-  if {[$iterm isOutputSignal]} {
-    continue
-  }
-  set inst [$iterm getInst]
-  if {[[$inst getMaster] getName] eq $sram_master} {
+  if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq $sram_master} {
     lappend trunk_srams $iterm
-  } elseif {[[$inst getMaster] getType] eq "CORE"} {
-    lappend trunk_buffers $inst
   }
 }
+# Each SRAM clock pin left on the trunk gets a buffer of its own beside it, driven by the trunk. Moved
+# onto the trunk's nearest buffers instead, three SRAMs of the top of 78986b7 overloaded one buffer (9
+# pins against the Liberty fanout limit of 8), and with that buffer passed over the fourth lay 927 um
+# from the next one.
 foreach iterm $trunk_srams {
-  if {[llength $trunk_buffers] == 0} {
-    error "eco: SRAM clock pins on clk_srams and no buffer to move them to"
-  }
+  set inst [$iterm getInst]
   set pin [$iterm getBBox]
-  set best {}
-  foreach buffer $trunk_buffers {
-    set box [$buffer getBBox]
-    set distance [expr {abs([$box xCenter] - [$pin xCenter]) + abs([$box yCenter] - [$pin yCenter])}]
-    if {$best eq {} || $distance < [lindex $best 0]} {
-      set best [list $distance $buffer]
-    }
-  }
-  set buffer [lindex $best 1]
-  set net [[$buffer findITerm X] getNet]
-  $iterm disconnect
-  $iterm connect $net
-  lappend rerouted $net
-  set microns [format %.1f [ord::dbu_to_microns [lindex $best 0]]]
-  puts "eco: [[$iterm getInst] getName] clock from clk_srams to [$net getName], $microns um from [$buffer getName]"
+  set location [list [ord::dbu_to_microns [$pin xCenter]] [ord::dbu_to_microns [$pin yCenter]]]
+  insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
+    -location $location -buffer_name sram_clock -net_name sram_clock
+  lappend rerouted [$iterm getNet]
+  puts "eco: [$inst getName] clock behind a $sram_clock_buffer of its own on clk_srams"
 }
 if {[llength $trunk_srams] > 0} {
   lappend rerouted $trunk

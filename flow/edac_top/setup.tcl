@@ -102,6 +102,7 @@ set eco_slew_margin    10    ;# percent
 set eco_cap_margin     15    ;# percent
 # The ECO's last round gives a scan-enable driver with a load further than this the strongest cell
 set enable_reach       1000  ;# um
+set sram_clock_buffer  sg13g2_buf_8   ;# for an SRAM clock pin that the tree left on its trunk
 set antenna_diode      sg13g2_antennanp
 set eco_antenna_passes 3
 set eco_antenna_margin 10    ;# percent
