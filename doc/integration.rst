@@ -24,7 +24,7 @@ File                                        Contents
 =========================================== ==============================================================
 ``edac_top.gds``                            full layout of the block, partitions included
 ``edac_top.v``, ``edac_top.spef``           final netlist and nominal extracted parasitics of the top
-``edac_top.lef``                            abstract, 3988.32 x 2701.86 um
+``edac_top.lef``                            abstract, 4499.52 x 2233.14 um
 ``edac_top_slow.lib``, ``_typ``, ``_fast``  timing views of the block, one corner each
 ``edac_top_func.sdc``, ``_shift.sdc``       constraints of the two modes
 ``edac_top_pins.csv``                       pins by side: side, index, pin, direction, layer, x_um, y_um
@@ -52,7 +52,7 @@ Things to know before reading them:
 Outline and pins
 ================
 
-The die is 3988.32 x 2701.86 um (10.78 mm2, 1.48:1, long side south). In ``edac_top_pins.csv`` the index
+The die is 4499.52 x 2233.14 um (10.05 mm2, 2.01:1, long side south). In ``edac_top_pins.csv`` the index
 counts west to east on the south and north sides and south to north on the west and east sides.
 
 ====== ===== ================ ===================================================================
@@ -204,11 +204,12 @@ Open items
 These stand in ``signoff/pending`` or the README. The other entries of ``signoff/pending`` are figures of
 intermediate layout stages that the final stage closes.
 
-- The outline is 10.78 mm2 at 1.48:1 against under 7 mm2 at about 2.2:1. The four two-lane partitions and
-  the spine alone take 5.3 mm2, so the outline cannot close with the present RTL (the Moundou-EDAC
-  specification, section Die). The chip floorplan must reserve the full 3988.32 x 2701.86 um.
-- Global route overflows by 33,119 on the derated tracks, at the bank channel mouths, in the corridor,
-  at the top of the spine and in the foot. The detailed router closes it with no marker, and sign-off's
+- The outline is 10.05 mm2 at 2.01:1 against under 7 mm2, after three attempts at revision 2 of the
+  plan (runs/outline.rst): the band of SRAM columns, the four partitions at 68% and the corridor, whose
+  height its east-west wires set, do not fit 7 mm2 (the Moundou-EDAC specification, section Die). The
+  chip floorplan must reserve the full 4499.52 x 2233.14 um.
+- Global route overflows by 2,005 on the derated tracks, at the bank channels' mouths and in a few
+  columns of the corridor. The detailed router closes it with no marker, and sign-off's
   routing check passes.
 - Crosstalk is not checked by sign-off. The reset trees' long nets have repeaters at a reach of 400 um
   (four ``ring_rst_n`` loads stay beyond it where a partition lies in the way), and the router's own

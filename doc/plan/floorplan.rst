@@ -218,8 +218,10 @@ The top's ECO repairs design rules and timing in rounds on the extracted routes,
 the routes that it makes itself. A last round after them touches two kinds of net that sign-off's timer
 reads worse than the router's. A buffer or inverter of the scan-enable network with a load beyond
 1,000 um takes the strongest cell of its kind; the enable is constant in both modes, so this costs no
-timing. An SRAM clock pin left on the SRAM branch's trunk, which runs 2.3 mm from the spine to the bank
-row, moves onto the trunk's nearest buffer, as the other SRAMs are (``flow/edac_top/eco.tcl``,
+timing. An SRAM clock pin left on the SRAM branch's trunk, which runs from the spine to the bank row,
+gets a ``sg13g2_buf_8`` of its own beside it, so it sits one buffer from the trunk as the other SRAMs
+do. Moving such pins onto the trunk's nearest buffer instead overloaded one buffer to 9 pins at the
+outline of revision 2, against the fanout limit of 8 (``flow/edac_top/eco.tcl``,
 ``runs/reset_crosstalk.rst``).
 
 Partition abstract
