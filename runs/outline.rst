@@ -141,3 +141,51 @@ Global route overflow
 The remaining overflow (2,214 on the build kept) lies at the mouths of the bank channels, where their
 wires turn into the corridor, and in a few Metal2 and Metal4 columns of the corridor. The detailed
 router closes it with no marker. Zero overflow before detailed routing was not reached.
+
+Closure at the outline
+======================
+
+The build kept was finished in two steps, each from the routed stage that it changed:
+
+- Commit 37e9b41. The partition of 78986b7 read +0.023 ns of setup at sign-off and -0.004 ns in flat
+  timing, on a decoder path of ``u_codec1`` (``lane_b_pending`` to ``syndromes[28]``), and a ring-reset
+  removal check inside ``u_codec0`` read -0.003 ns in flat timing at the slow corner. Its ECO now
+  repairs setup on the scaled extraction with 0.1 ns of margin, and hold with 0.05 ns. The partition then
+  read +0.111 ns with the slow capacitance scaled, and the top was built again on its new views.
+- Commit a1ca0b0. A first sign-off run of the top's slack and electrical checks failed on fanout: the
+  ECO's last round had moved three SRAM clock pins off the SRAM trunk onto one buffer, which then drove
+  9 pins against the Liberty limit of 8. Passing over full buffers left ``u_bank7.u_sram.u_high`` 927 um
+  from the next one, so each such pin now gets a ``sg13g2_buf_8`` of its own beside it.
+
+Sign-off on that build, partition first, each with ``--record``:
+
+.. code-block:: text
+
+    SIGNOFF PASS rs_codec: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+    figures: ... setup_slack_ns=0.13892 hold_slack_ns=0.024171 ... power_mw=41.611
+
+    PASS  drc          3 of 3 items passed, 5106 s
+    PASS  lvs          11 of 11 items passed, 2124 s
+    OPEN  goals        1 of 2 items passed, 0 s
+            fail die_area_um2: 1.0048e+07 (at most 7e+06)
+    SIGNOFF OPEN edac_top (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt,
+    faults, record
+
+The top's run took 85 minutes with 6 jobs, alone on the machine. Its static drop was 0.70% on VDD and
+0.67% on VSS (8.4 mV), the partition's 0.08%, and its power 248 mW.
+
+============================================ =========================================================
+Check (``make``)                             Result on the build of a1ca0b0
+============================================ =========================================================
+``flat-check``, func slow                    setup +0.111 ns, hold +0.236 ns
+``flat-check``, func fast                    setup +1.955 ns, hold +0.104 ns
+``flat-check``, shift slow and fast          setup +4.173 ns, hold +0.104 ns
+``latency``                                  7 edges for all 4 x 10 pairs
+``scan-flush``                               every chain of both levels, 0 errors
+``reset-x``                                  both levels pass
+``rs_codec-check``, ``edac_top-check``       all pass but ``outline_area`` (open)
+``reset-noise``                              partition clean; top 1 unnamed net (open)
+============================================ =========================================================
+
+Not run on this build: density and the stricter antenna deck at sign-off, which judges neither; both
+probes are in the section below.
