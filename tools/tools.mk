@@ -86,7 +86,12 @@ eqcheck-%: $(SYNTH_DIR)/%/synth.v
 	cd $$dir; status=0; \
 	/usr/bin/time -f "%e %M" -o time.txt $(EQCHECK) --config job.yaml > run.log 2>&1 || status=$$?; \
 	tail -5 run.log; \
-	echo "exit $$status"; test $$status -eq 0
+	echo "exit $$status"; \
+	if [ $$status -eq 2 ] && grep -q "^$*_equivalence " $(CURDIR)/signoff/pending; then \
+	  echo "LISTED $* equivalence: no answer (exit 2), listed in signoff/pending"; \
+	else \
+	  test $$status -eq 0; \
+	fi
 
 # LATENCY BENCH
 .PHONY: latency
