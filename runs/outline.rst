@@ -187,5 +187,31 @@ Check (``make``)                             Result on the build of a1ca0b0
 ``reset-noise``                              partition clean; top 1 unnamed net (open)
 ============================================ =========================================================
 
-Not run on this build: density and the stricter antenna deck at sign-off, which judges neither; both
-probes are in the section below.
+Sign-off judges neither density nor the antenna ratios that the kit's deck credits to drivers joined
+only above, so both were probed on this build's GDS:
+
+- A stricter copy of the kit's antenna deck, without that credit, found 0 markers in the partition's
+  GDS (6 minutes) and 0 in the top's GDS with the partitions merged (54 minutes).
+- The kit's density deck on the partition's GDS: Activ 37.1% and GatPoly 21.0% pass; Metal1 to Metal5
+  (31.1, 12.0, 21.5, 21.0 and 7.2%) and TopMetal1 and TopMetal2 (0%) lie under their minimums, because
+  the block draws no metal fill. The run on the top's GDS was stopped before it finished, to free the
+  machine for the equivalence runs below, so the top's density was not checked.
+
+Equivalence
+===========
+
+The clean-clone rehearsal of CI on f1b4536 built both levels byte for byte as above (same final DEFs)
+and passed every step up to the equivalence check, which gave no answer for the partition after 316 s
+(exit code 2). It found no relation between the registers of the reference and the netlist, named eight
+reference bits without a partner, the top byte of ``u_decoder.u_erasure_locator.gamma``, which the
+netlist does not keep, and asked for the resets to be named (the checker's lines are in
+``tools/equivalence_rs_codec.txt``).
+
+The same check gave the same answer on the partition's final netlist of 78986b7, before the ECO
+repaired setup, and on the synthesized netlist (after 6 minutes, with 1,229 registers of the reference
+left unknown), so the cause lies in the one-lane RTL and its synthesis, not in the layout. The top's
+netlist was proved equal in about two minutes. When this record was written, a run with the resets
+named had given no answer after 28 minutes, and one in the mode that starts both designs from the
+reset none after 13 minutes, when it was stopped. The partition's equivalence stays open in ``signoff/pending``
+(``rs_codec_equivalence``), CI reports it as listed, and sign-off's own equivalence check passes on both
+levels.

@@ -80,3 +80,6 @@ outline-w4500,78986b7,edac_top,detailed route,90920,1585464,0.327,0.000,0.073,,0
 outline-w4500,78986b7,edac_top,final,352014,1643346,0.363,0.000,0.137,,,build kept; die 4499.52 x 2233.14 um 10.05 mm2 2.01:1; +0.114 ns with slow capacitance x1.12; flat func slow -0.004 ns inside u_codec1
 outline-w4700,6afffc5,edac_top,detailed route,89944,1579709,0.313,0.000,0.073,2723,206,die width 4699.20 um; half the markers at the pin edge of u_bank7.u_sram.u_high beside a column of the grid's via stacks; ECO extraction stopped
 outline-w4700b,6afffc5,edac_top,detailed route,93518,1599481,0.000,0.000,0.095,1173,213,as outline-w4700 with partition growth 12% (working tree); the same SRAM pin edge; ECO extraction stopped
+final-20,37e9b41,rs_codec,final,66117,540575,0.282,0.000,0.063,13,0,1032.96 x 790.02 um; +0.111 ns with slow capacitance x1.12; SIGNOFF PASS 28 passed (setup +0.139 ns hold +0.024 ns); overflow at global route
+final-21,a1ca0b0,edac_top,final,354280,1635892,0.370,0.000,0.142,2005,0,die 4499.52 x 2233.14 um 10.05 mm2 2.01:1; +0.245 ns with slow capacitance x1.12; SIGNOFF OPEN 29 passed (setup +0.265 ns hold +0.143 ns) with the die-area goal open; overflow at global route
+flat-14,a1ca0b0,both,flat timing,,,0.111,0.000,0.104,,,func slow setup and fast hold; shift slow +4.173 ns; all four pass make flat-check

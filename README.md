@@ -3,67 +3,80 @@
 Moundou-EDAC is the cross-device Reed-Solomon error-correction and scrubbing subsystem of a space
 mass-memory controller, in IHP SG13G2 at 150 MHz. Each of four channels is a stripe of twenty x16 SDRAMs,
 and every device beat carries two interleaved RS(20,16) codewords. Four hardened codec partitions
-(`rs_codec`) decode device-in beats, encode device-out beats and scrub their channel. The buffer top
-(`edac_top`) holds ten banks of two 256 x 64 SRAMs, a crossbar split into two halves with a cross link,
-two AXI4-Stream host streams and the first node of the register ring.
+(`rs_codec`) decode device-in beats, encode device-out beats and scrub their channel. Each has one decode
+lane, which takes codeword A and then codeword B of a beat, so a channel takes a beat every other cycle.
+The buffer top (`edac_top`) holds ten banks of two 256 x 64 SRAMs, a crossbar split into two halves with
+a cross link, two AXI4-Stream host streams and the first node of the register ring.
 
-![edac_top routed](doc/images/edac_top_final.png)
+![edac_top placement by unit](doc/images/edac_top_final.png)
 
-The routed top `edac_top`, 3988.32 x 2701.86 um, with its signal wires: the four partitions (labelled) on
-a foot of port-buffer rows along the south edge, the corridor above them, and the ten bank columns of
-upright SRAMs facing their channels (build of commit `3bd2c1c`, `runs/reset_crosstalk.rst`).
+The routed top `edac_top`, 4499.52 x 2233.14 um, with its cells coloured by unit and the routing hidden:
+the four partitions on a foot of port-buffer rows along the south edge, the corridor above them with the
+half crossbars, bank controllers, cross links and host streams, and the ten bank columns of upright
+SRAMs facing their channels, with the registers at the SRAM pins in red (build of commit `a1ca0b0`).
 
 ## Status
 
-Both levels are routed to GDS from a clean build, and CI runs that build in full. The RTL is frozen at
-commit `6ce3bf0` (`doc/plan.rst`, section RTL freeze). **Both levels are signed off.** The layout built
-from commit `3bd2c1c` gave SIGNOFF PASS for `rs_codec` (29 passed) and then for `edac_top` (31 passed,
-DRC and LVS included), and passed flat timing, the scan flush, the reset-state check, the latency bench
-and the layout checks (`runs/reset_crosstalk.rst`, section Sign-off of the new layouts). The figures
-below are from that build. Flat timing across both levels meets setup by +0.081 ns at the slow corner and
-hold by +0.107 ns at the fast. The top's first run, on `beab23f`, failed the electrical check on four
-pins (three scan-enable pins and one SRAM clock pin, up to 0.052 ns over their slew limits), which a last
-ECO round now mends (`1b36c35`). A second run ended in an LVS error because a rebuilt partition stream
-carried a new timestamp; streams now have none (`3bd2c1c`).
+The RTL is frozen again at commit `4639dbe`, after revision 2 of the plan: one decode lane, every buffer
+sized from its turnaround, and three unit-area changes (`runs/area.rst`). Three attempts at the
+specification's outline are recorded in `runs/outline.rst`. The frozen outline is 4499.52 x 2233.14 um,
+10.05 mm2 at 2.01:1, with the long side south.
 
-Commit `beab23f` gave the reset trees repeaters against crosstalk, which sign-off does not judge, after the
-router's repair had estimated that switching neighbours could move four nets of the `rst_n` tree by up
-to 0.75 of the supply. The partition's estimate is now clean. The top's still counts one net ahead of
-reset pins or into a block that it does not mend or name (`signoff/pending`, `edac_top_reset_noise`).
+What is met and what is not:
 
-Open (`signoff/pending`): the outline (area and ratio), the global-route overflow that the detailed router
-closes, and that one net. Figures below name the run that made them; `runs/runs.csv` has every run.
+- **Not met: the outline's area.** 10.05 mm2 against under 7 mm2. The band of SRAM columns takes 3.53 mm2,
+  the four partitions 3.26 mm2 at 68%, and the corridor 2.81 mm2, whose height is set by its 2,286
+  east-west wires. It stands open in `signoff/pending` (`edac_top:goals:die_area_um2` and
+  `edac_top_layout_outline_area`), so the top is not signed off at its targets.
+- The partition `rs_codec` gave SIGNOFF PASS (28 passed) on the build of `37e9b41`, whose partition layout
+  is the one in the build of `a1ca0b0`.
+- The top `edac_top` gave SIGNOFF OPEN on the build of `a1ca0b0`: 29 checks passed, DRC and LVS included, and only the die-area goal is open.
+- Flat timing across both levels, the scan flush of every chain, the reset-state check, the latency
+  bench and the layout checks pass on the build of `a1ca0b0`.
+- Global routing of the top leaves 2,005 of overflow on the derated tracks, which the detailed router
+  closes with no marker (`edac_top_4_groute_overflow`). Zero overflow before detailed routing was not
+  reached.
+- The router's crosstalk estimate still counts one unnamed top net ahead of reset pins
+  (`edac_top_reset_noise`). Sign-off does not judge crosstalk.
+- The equivalence checker named in `tools/README.rst` gives no answer for the one-lane partition, on its
+  synthesized and its final netlist (`rs_codec_equivalence`, `runs/outline.rst`, section Equivalence).
+  The top's final netlist is proved equal, and sign-off's own equivalence check passes at both levels.
 
-| Target (requirements) | Measured | State |
+The figures below are from the build of `a1ca0b0` (the sign-off runs and `make flat-check`,
+`make scan-flush`, `make reset-x`, `make latency`, `make edac_top-check`), unless a row says otherwise.
+`runs/runs.csv` has every run.
+
+| Target (specification) | Measured | State |
 |---|---|---|
-| Core clock 150 MHz at the slow corner, setup | partition +0.204 ns, top +0.046 ns, top recovery +2.873 ns at sign-off | met |
-| Hold at the fast corner | partition +0.005 ns, top +0.121 ns at sign-off | met |
-| Flat timing with extracted parasitics | both levels' capacitance scaled as sign-off scales it: func setup +0.081 ns (slow, `u_xbar_east` to `u_link_east_west`), hold +0.107 ns (fast); shift setup +3.660 ns, hold +0.107 ns (`make flat-check`) | met |
+| Core clock 150 MHz at the slow corner, setup | partition +0.139 ns, top +0.265 ns at sign-off | met |
+| Hold at the fast corner | partition +0.024 ns, top +0.143 ns at sign-off | met |
+| Flat timing with extracted parasitics | both levels' capacitance scaled as sign-off scales it: func setup +0.111 ns (slow), hold +0.104 ns (fast); shift setup +4.173 ns, hold +0.104 ns (`make flat-check`) | met |
 | Bank read latency at most 7 cycles, every partition and bank | 7 for all 4 x 10 pairs (latency bench, RTL) | met |
-| One device beat per cycle per channel | `channel_beat_rate_pct` 100 in both benches | met |
-| Outline about 2.2:1 and under 7 mm2 | 3988.32 x 2701.86 um, 10.78 mm2, 1.48:1 | open: the two-lane partitions alone take 5.3 mm2 with the spine |
-| Partitions at 68% utilization after routing | 67.9% (905.28 x 1353.24 um) | met |
+| Channel beat rate, one lane (the locked goal of 50) | 50 in both benches, the lower of a sustained playback and a sustained record burst | met |
+| Outline about 2.2:1, long side south | 4499.52 x 2233.14 um, 2.01:1 | met within the layout check's 10% |
+| Outline under 7 mm2 | 10.05 mm2 after three attempts (`runs/outline.rst`) | open |
+| Partitions at 68% utilization after routing | 67.5% (1032.96 x 790.02 um) | met |
 | Plain channels at most 30 um | 29.76 um | met |
-| Top routes Metal1 to Metal5 | 0 router markers, sign-off's routing check passes; global-route overflow 33,119 on the derated tracks | routed |
-| Static IR drop within 3% (1% partition, 2% top) | partition 0.08% at its pins; top 0.85% (10.2 mV at `u_codec3`) fed at the north and west edges | met |
-| Every port buffered | sign-off's electrical check, port buffers included, passes | met |
-| Antenna rules | clean at sign-off's antenna check at both levels; a stricter copy of the kit's deck, without credit for drivers joined only above, found 0 markers in the top's GDS of `07254bb` (probe, `runs/signoff_clean.rst`; not repeated on the new GDS) | met at sign-off |
-| Gate-level simulation | both levels pass every run from three random starts and all ones, on the synthesized and the final netlists (22 of 22 each) | met |
-| DRC and LVS | clean at both levels: the top 0 markers from 862 rules, LVS 11 of 11 (273,146 instances, 108,852 nets), with the partition as a black box judged by its own run | met |
+| Top routes Metal1 to Metal5 | 0 router markers; global-route overflow 2,005 | routed; overflow open |
+| Static IR drop within 3% (1% partition, 2% top) | partition 0.08%; top 0.70% on VDD and 0.67% on VSS (8.4 mV), fed at the north and west edges | met |
+| Every port buffered | sign-off's electrical check passes at both levels | met |
+| Antenna rules | sign-off's antenna check at both levels; a stricter copy of the kit's deck, without credit for drivers joined only above, found 0 markers in the partition's GDS and in the top's GDS with the partitions merged (probes on the build of `a1ca0b0`, `runs/outline.rst`) | met at sign-off |
+| DRC and LVS | clean at both levels at sign-off (the top with the partition as a black box judged by its own run); LVS 11 of 11 at the top, 8 of 8 in the partition | met |
+| Metal density | the kit's density deck on the partition's GDS: Activ 37.1% and GatPoly 21.0% pass, Metal1 to TopMetal2 lie under their minimums, since no metal fill is drawn in the block; the top's GDS was not run through it | open: fill is the chip's |
 | Scan: chains 0 to 8, flushed on the last netlist | both levels pass the chain trace and the flush | met |
 | No control output unknown after reset | both levels pass | met |
-| Cells, partition / top own logic | 41,236 / 64,954 (synthesis) | above the estimates of 28,000 / 24,000 |
+| Cells, partition / top own logic | 27,098 / 58,745 (synthesis) | the partition near the estimate of 28,000; the top above 24,000 |
 
 ![edac_top global-route congestion](doc/images/edac_top_congestion.png)
 
-The top's congestion at global route, laid over its placement (build of commit `3bd2c1c`, the same as on `beab23f`): what remains sits
-at the bank channels' mouths, in the corridor under them, at the top of the spine and in the foot. The
-detailed router closes all of it.
+The top's congestion at global route over its cells (build of commit `a1ca0b0`): what remains sits at the
+mouths of the bank channels and in a few columns of the corridor over `u_codec1`, and the detailed router
+closes it.
 
-![rs_codec routed](doc/images/rs_codec_final.png)
+![rs_codec placement by unit](doc/images/rs_codec_final.png)
 
-The routed partition `rs_codec`, 905.28 x 1353.24 um, signed off (build of commit `3bd2c1c`, the same layout as
-on `beab23f`).
+The routed partition `rs_codec`, 1032.96 x 790.02 um, with its cells coloured by unit (build of commit
+`a1ca0b0`).
 
 Every miss stands in `signoff/pending` with its figure and cause.
 
@@ -88,16 +101,17 @@ The sign-off of the whole design:
 It builds both levels to GDS, runs `signoff run` on the partition and then on the top (the top's DRC and
 LVS look for the partition's passing run under `build/signoff`), and then the project's own checks: flat
 timing held to `signoff/pending` (`make flat-check`), the scan flush, the reset-state simulation, the
-latency bench and the layout checks. The top's run takes about 95 minutes with 6 jobs. Run it alone:
+latency bench and the layout checks. The top's run takes about 85 minutes with 6 jobs. Run it alone:
 beside a partition run and two layout builds on a 47 GB machine, its DRC was killed for want of memory.
 
 The views for chip integration, described in `doc/integration.rst`:
 
     make handoff
 
-Other targets: `make synth`, `make lanes`, `make rs_codec-final` (routed partition and GDS),
-`make edac_top-final` (routed top and GDS), `make flat-timing`, `make latency`,
-`make scan-flush`, `make reset-x`, `make equivalence`.
+Other targets: `make synth`, `make lanes`, `make area` (per-unit breakdown of both levels),
+`make rs_codec-final` (routed partition and GDS), `make edac_top-final` (routed top and GDS),
+`make pictures` (the layout pictures above), `make flat-timing`, `make latency`, `make scan-flush`,
+`make reset-x`, `make equivalence`.
 
 Tools the project needs:
 
@@ -115,4 +129,5 @@ Tools the project needs:
 - `doc/design_review.rst`: the review findings and the test or run that covers each.
 - `doc/integration.rst`: the hand-off views, outline, pins, power, clocks, budgets and what the chip
   must still check.
-- `runs/`: the run table (`runs.csv`) and a record of each run that decided something.
+- `runs/`: the run table (`runs.csv`) and a record of each run that decided something, among them the
+  three attempts at the outline (`runs/outline.rst`) and the per-unit area of each (`runs/area.rst`).
