@@ -30,7 +30,8 @@ What is met and what is not:
   `edac_top_layout_outline_area`), so the top is not signed off at its targets.
 - The partition `rs_codec` gave SIGNOFF PASS (28 passed) on the build of `37e9b41`, whose partition layout
   is the one in the build of `a1ca0b0`.
-- The top `edac_top` gave SIGNOFF OPEN on the build of `a1ca0b0`: 29 checks passed, DRC and LVS included, and only the die-area goal is open.
+- The top `edac_top` gave SIGNOFF OPEN on the build of `a1ca0b0`: 29 checks passed, DRC and LVS
+  included, and only the die-area goal is open.
 - Flat timing across both levels, the scan flush of every chain, the reset-state check, the latency
   bench and the layout checks pass on the build of `a1ca0b0`.
 - Global routing of the top leaves 2,005 of overflow on the derated tracks, which the detailed router
@@ -63,6 +64,8 @@ The figures below are from the build of `a1ca0b0` (the sign-off runs and `make f
 | Antenna rules | sign-off's antenna check at both levels; a stricter copy of the kit's deck, without credit for drivers joined only above, found 0 markers in the partition's GDS and in the top's GDS with the partitions merged (probes on the build of `a1ca0b0`, `runs/outline.rst`) | met at sign-off |
 | DRC and LVS | clean at both levels at sign-off (the top with the partition as a black box judged by its own run); LVS 11 of 11 at the top, 8 of 8 in the partition | met |
 | Metal density | the kit's density deck on the partition's GDS: Activ 37.1% and GatPoly 21.0% pass, Metal1 to TopMetal2 lie under their minimums, since no metal fill is drawn in the block; the top's GDS was not run through it | open: fill is the chip's |
+| Gate-level simulation | sign-off's gatesim check passes at both levels (24 of 24 each) | met |
+| Coverage and mutants | sign-off's coverage and mutant checks pass at both levels | met |
 | Scan: chains 0 to 8, flushed on the last netlist | both levels pass the chain trace and the flush | met |
 | No control output unknown after reset | both levels pass | met |
 | Cells, partition / top own logic | 27,098 / 58,745 (synthesis) | the partition near the estimate of 28,000; the top above 24,000 |
