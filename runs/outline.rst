@@ -210,8 +210,8 @@ netlist does not keep, and asked for the resets to be named (the checker's lines
 The same check gave the same answer on the partition's final netlist of 78986b7, before the ECO
 repaired setup, and on the synthesized netlist (after 6 minutes, with 1,229 registers of the reference
 left unknown), so the cause lies in the one-lane RTL and its synthesis, not in the layout. The top's
-netlist was proved equal in about two minutes. When this record was written, a run with the resets
-named had given no answer after 28 minutes, and one in the mode that starts both designs from the
-reset none after 13 minutes, when it was stopped. The partition's equivalence stays open in ``signoff/pending``
+netlist was proved equal in about two minutes. A run with the resets named gave no answer after 43
+minutes, when its search used up its share, and one in the mode that starts both designs from the reset
+none after 13 minutes, when it was stopped. The partition's equivalence stays open in ``signoff/pending``
 (``rs_codec_equivalence``), CI reports it as listed, and sign-off's own equivalence check passes on both
 levels.
