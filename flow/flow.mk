@@ -195,15 +195,20 @@ reset-noise: $(addprefix reset-noise-,$(RESET_NOISE_LEVELS))
 .PHONY: reset-noise
 
 # HAND-OFF
-# What chip integration takes from each level: GDS, netlist, nominal extracted parasitics, and the
-# constraints of both modes written with the port budgets resolved on the built tree. The top also
-# gets its abstract, a timing view for each corner and its pin order, the partition its abstract and
-# views, and the flat timing reports go with them.
+# What chip integration takes from each level: GDS (the top's with its partitions merged), netlist,
+# extracted parasitics at each corner, and the constraints of both modes and of the timing views
+# written with the port budgets resolved on the built tree. The top also gets its abstract and a
+# timing view for each corner, the partition its abstract and views, and each level its pin order,
+# which must equal the frozen order in designs/. The flat timing reports and the latency table go
+# with them, and MANIFEST gives every file's size and checksum.
 HANDOFF_DIR = $(LAYOUT_BUILD)/handoff
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_VIEWS = $(HANDOFF_DIR)/edac_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/edac_top_$(corner).lib) \
-  $(foreach level,$(LEVELS),$(HANDOFF_DIR)/$(level)_func.sdc $(HANDOFF_DIR)/$(level)_shift.sdc) \
-  $(HANDOFF_DIR)/edac_top_pins.csv
+  $(foreach level,$(LEVELS),$(HANDOFF_DIR)/$(level)_func.sdc $(HANDOFF_DIR)/$(level)_shift.sdc $(HANDOFF_DIR)/$(level)_views.sdc) \
+  $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(level)_$(corner).spef)) \
+  $(foreach level,$(LEVELS),$(HANDOFF_DIR)/$(level)_pins.csv)
+SDC_VIEWS_FILE_rs_codec = constraints/rs_codec_views.sdc
+SDC_VIEWS_FILE_edac_top = constraints/edac_top_views.sdc
 
 # handoff_view LEVEL VIEW SDC [VARIABLES]
 define handoff_view
@@ -226,23 +231,38 @@ $(HANDOFF_DIR)/%_func.sdc: $(LAYOUT_BUILD)/%/final.odb $(wildcard constraints/*.
 $(HANDOFF_DIR)/%_shift.sdc: $(LAYOUT_BUILD)/%/final.odb $(wildcard constraints/*.sdc) scripts/handoff_views.tcl
 	$(call handoff_view,$*,sdc_shift,constraints/$*_shift.sdc)
 
-$(HANDOFF_DIR)/edac_top_pins.csv: $(LAYOUT_BUILD)/edac_top/final.odb scripts/pin_order.py
-	@mkdir -p $(HANDOFF_DIR)
-	python3 scripts/pin_order.py $(LAYOUT_BUILD)/edac_top/final.def $@
+$(HANDOFF_DIR)/%_views.sdc: $(LAYOUT_BUILD)/%/final.odb $(wildcard constraints/*.sdc) scripts/handoff_views.tcl
+	$(call handoff_view,$*,sdc_views,$(SDC_VIEWS_FILE_$*))
 
-handoff: $(HANDOFF_VIEWS) $(ABSTRACT_FILES) $(foreach level,$(LEVELS),$(LAYOUT_BUILD)/$(level)/final.gds) flat-timing
+# Nominal extraction scaled by the corner's capacitance factor, as sign-off and flat timing read it
+define handoff_spef
+$(HANDOFF_DIR)/$(1)_$(2).spef: $(LAYOUT_BUILD)/$(1)/final.odb scripts/scale_spef.py
+	@mkdir -p $(HANDOFF_DIR)
+	python3 scripts/scale_spef.py $(LAYOUT_BUILD)/$(1)/final.spef $$@ --factor $(CAP_FACTOR_$(2))
+endef
+$(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef,$(level),$(corner)))))
+
+# The pin order read from the final layout; a pin that moved, changed layer or side fails
+$(HANDOFF_DIR)/%_pins.csv: $(LAYOUT_BUILD)/%/final.odb scripts/pin_order.py designs/%_pins.csv
+	@mkdir -p $(HANDOFF_DIR)
+	python3 scripts/pin_order.py $(LAYOUT_BUILD)/$*/final.def $@ --frozen designs/$*_pins.csv
+
+handoff: $(HANDOFF_VIEWS) $(ABSTRACT_FILES) $(foreach level,$(LEVELS),$(LAYOUT_BUILD)/$(level)/final.gds) flat-timing latency
 	@set -e; \
 	for level in $(LEVELS); do \
 	  cp $(LAYOUT_BUILD)/$$level/final.gds $(HANDOFF_DIR)/$$level.gds; \
 	  cp $(LAYOUT_BUILD)/$$level/final.v $(HANDOFF_DIR)/$$level.v; \
-	  cp $(LAYOUT_BUILD)/$$level/final.spef $(HANDOFF_DIR)/$$level.spef; \
 	done; \
 	cp $(ABSTRACT_FILES) $(HANDOFF_DIR)/; \
 	mkdir -p $(HANDOFF_DIR)/flat; \
 	cp $(FLAT_DIR)/flat_*.rpt $(HANDOFF_DIR)/flat/; \
+	sed -n '/^worst-case/,/^LATENCY/p' $(LATENCY_DIR)/latency.log > $(HANDOFF_DIR)/latency.txt; \
+	grep -q '^LATENCY PASS' $(HANDOFF_DIR)/latency.txt; \
 	commit=$$(git rev-parse HEAD)$$(git status --porcelain --untracked-files=no | grep -q . && echo ' with local changes' || true); \
 	cd $(HANDOFF_DIR); \
-	{ echo "built from commit $$commit"; find . -type f ! -path './logs/*' ! -name MANIFEST | sort | xargs md5sum; } > MANIFEST
+	{ echo "built from commit $$commit"; echo "bytes sha256 file"; \
+	  find . -type f ! -path './logs/*' ! -name MANIFEST | sort | while read -r file; do \
+	    echo "$$(stat -c %s "$$file") $$(sha256sum "$$file" | cut -d' ' -f1) $$file"; done; } > MANIFEST
 	@cat $(HANDOFF_DIR)/MANIFEST
 
 .PHONY: handoff

@@ -22,6 +22,15 @@ if {[regexp {^sdc_(func|shift)$} $view -> mode]} {
   exit
 }
 
+# CONSTRAINTS OF THE TIMING VIEWS
+# The port budgets that the level's timing views were written against, resolved on the built tree
+if {$view eq "sdc_views"} {
+  load_stage final
+  read_constraints_on_tree
+  write_sdc -no_timestamp $out_dir/${design}_views.sdc
+  exit
+}
+
 # TIMING VIEW OF A CORNER
 # One corner a session, since with several loaded the fast view takes the slow clock-to-output
 set corner $view

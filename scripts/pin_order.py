@@ -71,6 +71,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("csv_file")
+    parser.add_argument("--frozen", help="committed order that the written one must equal")
     args = parser.parse_args()
 
     units, die, pins = read_pins(args.def_file)
@@ -93,6 +94,34 @@ def main():
         writer.writerows(rows)
     counts = {side: sum(1 for row in rows if row[0] == side) for side in ("south", "west", "east", "north")}
     print("pin_order: " + ", ".join(f"{side} {count}" for side, count in counts.items()))
+    if args.frozen:
+        compare(args.csv_file, args.frozen)
+
+
+def read_rows(path):
+    with open(path, newline="") as stream:
+        return [row for row in csv.reader(stream) if row and not row[0].startswith("#")]
+
+
+def compare(written, frozen):
+    built = read_rows(written)
+    expected = read_rows(frozen)
+    if not expected or expected[0] != built[0]:
+        sys.exit(f"pin_order: {frozen} has no header line equal to {written}'s")
+    built_pins = {row[2]: row for row in built[1:]}
+    expected_pins = {row[2]: row for row in expected[1:]}
+    missing = sorted(set(expected_pins) - set(built_pins))
+    extra = sorted(set(built_pins) - set(expected_pins))
+    moved = [pin for pin in sorted(set(built_pins) & set(expected_pins)) if built_pins[pin] != expected_pins[pin]]
+    for pin in missing:
+        print(f"pin_order: {pin} is in the frozen order but not in the layout")
+    for pin in extra:
+        print(f"pin_order: {pin} is in the layout but not in the frozen order")
+    for pin in moved[:20]:
+        print(f"pin_order: {pin} frozen {','.join(expected_pins[pin])}, built {','.join(built_pins[pin])}")
+    if missing or extra or moved:
+        sys.exit(f"pin_order: differs from {frozen}: {len(missing)} missing, {len(extra)} extra, {len(moved)} moved")
+    print(f"pin_order: {len(built) - 1} pins equal to {frozen}")
 
 
 if __name__ == "__main__":
