@@ -64,7 +64,8 @@ BLACKBOXES_rs_codec =
 # The top is synthesized against the routed partition's slow view with the clock ideal. The view
 # on the built tree adds the partition's insertion delay to every output, which the top's tree
 # matches once it is built; read with ideal clocks, it made synthesis restructure the logic behind
-# the partition outputs, and that netlist placed 0.7 ns worse and overflowed seven times as much.
+# the partition outputs, and at global route that netlist read -0.724 ns against -0.095 ns and
+# overflowed seven times as much (187,501 against 27,464, on the floorplan of 94dd64a).
 RS_CODEC_SYNTH_LIB ?= $(BUILD)/rs_codec/abstract/rs_codec_slow_ideal.lib
 LIBS_edac_top = $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIB) $(RS_CODEC_SYNTH_LIB)
 LEFS_edac_top = $(STDCELL_LEF) $(SRAM_LEF)
@@ -102,7 +103,7 @@ LATENCY_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('de
 LATENCY_MODELS = $(KIT_REF)/sg13g2_sram/verilog/$(SRAM_NAME).v $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 # CONTINUOUS INTEGRATION
-# The sign-off command judges function and the placed layout of each level; the stage checks hold the
+# The sign-off command judges function and the placed layout of each level. The stage checks hold the
 # layout's slack and overflow to signoff/pending, and the layout checks hold it to the floorplan.
 SIGNOFF ?= signoff
 CI_DIR = $(BUILD)/ci

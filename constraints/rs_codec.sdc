@@ -42,13 +42,14 @@ set ring [at_mean_arrival ring_clk]
 set device_in [get_ports -filter "direction == input" ch_*]
 set device_out [get_ports -filter "direction == output" ch_*]
 set_input_delay {*}$core -max 3.0 $device_in
-# The top's device inputs also run straight to these pins, and the flat design at the fast corner
-# showed the partition's registers up to 0.1 ns behind the top's, so the inputs are held 0.2 ns longer
+# The top's device inputs also run straight to these pins, and flat timing at the fast corner showed
+# the partition's registers behind the top's (run record Top routed in bank columns), so the inputs
+# are held 0.2 ns longer
 set_input_delay {*}$core -min -0.2 $device_in
 set_output_delay {*}$core -max 3.0 $device_out
 # At the top these outputs run straight to the ports, whose budget counts from the top's registers.
-# The two trees differ by up to 0.3 ns at the fast corner, so the outputs are held 0.4 ns past the
-# partition's own edge.
+# The two trees differ at the fast corner, so the outputs are held 0.4 ns past the partition's own
+# edge.
 set_output_delay {*}$core -min -0.4 $device_out
 
 # bank port

@@ -121,7 +121,7 @@ $(eval $(call layout_level,edac_top,$(ABSTRACT_FILES)))
 # Each timing view is written in a session with its corner alone, so that the fast view
 # does not take the slow corner's clock-to-output. The typical view is for sign-off alone, and
 # the slow view with the clock ideal for the top's synthesis.
-# The extraction rules are nominal; sign-off times the slow corner with 1.12 times their capacitance
+# The extraction rules are nominal. Sign-off times the slow corner with 1.12 times their capacitance
 # and the fast corner with 0.88 times it (its corners check). The partition's views and flat timing
 # take the same factors, and so does the top's ECO (slow_cap_factor and fast_cap_factor in
 # flow/edac_top/setup.tcl).
@@ -178,9 +178,9 @@ flat-check: flat-timing
 
 .PHONY: flat-check
 
-# Crosstalk ahead of reset pins, which sign-off does not judge: the router's design repair on a copy
-# of each final layout names the nets that switching neighbours could flip; any such net fails
-# unless signoff/pending lists the level (tools/README.rst)
+# Crosstalk ahead of reset pins, which sign-off does not judge. The router's design repair on a copy
+# of each final layout names the nets that switching neighbours could flip, and any such net fails
+# unless signoff/pending lists the level (the tools' notes, section Crosstalk ahead of reset pins).
 RESET_NOISE_LEVELS = rs_codec edac_top
 
 reset-noise-%: $(LAYOUT_BUILD)/%/final.odb scripts/reset_noise.tcl
@@ -242,7 +242,7 @@ $(HANDOFF_DIR)/$(1)_$(2).spef: $(LAYOUT_BUILD)/$(1)/final.odb scripts/scale_spef
 endef
 $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef,$(level),$(corner)))))
 
-# The pin order read from the final layout; a pin that moved, changed layer or side fails
+# The pin order as the final layout has it. A pin that moved or changed layer or side fails.
 $(HANDOFF_DIR)/%_pins.csv: $(LAYOUT_BUILD)/%/final.odb scripts/pin_order.py designs/%_pins.csv
 	@mkdir -p $(HANDOFF_DIR)
 	python3 scripts/pin_order.py $(LAYOUT_BUILD)/$*/final.def $@ --frozen designs/$*_pins.csv

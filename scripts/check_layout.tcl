@@ -101,8 +101,9 @@ set used [cell_area [core_insts]]
 set utilization [expr {$used / $row_area}]
 verdict utilization [expr {$utilization <= $target_util}] \
   [format "%.1f%% of the rows, target %.0f%% after routing" [expr {100 * $utilization}] [expr {100 * $target_util}]]
+
 # OUTLINE
-# About 2.2:1 with the long side south, under 7 mm2; about is taken as within 10%
+# About 2.2:1 with the long side south, under 7 mm2, with about taken as within 10%
 if {$level eq "edac_top"} {
   lassign [box_um [$block getDieArea]] die_x1 die_y1 die_x2 die_y2
   set die_width [expr {$die_x2 - $die_x1}]
@@ -114,8 +115,8 @@ if {$level eq "edac_top"} {
   verdict outline_long_side_south [expr {$die_width >= $die_height}] [format "south edge %.2f um, west edge %.2f um" $die_width $die_height]
 
   # CORRIDOR
-  # Between the partitions' north edges and the SRAMs' south edges, as tall as the cross link needs
-  # and filled to no more than the routed utilization
+  # Between the partitions' north edges and the SRAMs' south edges, as tall as its east-west wires
+  # need and filled to no more than the routed utilization
   set corridor_y1 0.0
   set corridor_y2 $die_height
   foreach inst [$block getInsts] {
@@ -335,6 +336,7 @@ if {$level eq "edac_top"} {
 
 # SCAN CHAINS
 # Each chain is traced from its scan_in port along SCD and Q, through the partitions, to scan_out
+
 # Next stop of a chain from a net: a scan input of a flop or partition, or the scan_out port.
 # Buffers and inverter pairs that repair put into the chain are passed through.
 proc scan_next {net out_bterm} {

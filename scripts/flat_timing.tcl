@@ -1,7 +1,3 @@
-# Flat timing of the top with every partition copy in place, one mode and one corner a session.
-# The top's own nets take the SPEF of its last stage, each partition copy the partition's extracted SPEF,
-# both with the corner's capacitance factor.
-
 set corner $::env(CORNER)
 set mode $::env(MODE)
 set out $::env(OUT)

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Prints the [power] feed points of a top level: one on each supply strap where it meets the west
-edge (TopMetal2) and the north edge (TopMetal1), as the pad ring feeds it."""
 import argparse
 import re
 import sys

@@ -1,6 +1,6 @@
 # CROSSTALK AHEAD OF RESET PINS
 # Sign-off does not judge crosstalk. The router's design repair estimates, from the extracted
-# routes, which nets ahead of set or reset pins switching neighbours could flip; it runs here on the
+# routes, which nets ahead of set or reset pins switching neighbours could flip. It runs here on the
 # final layout of one level and nothing is saved. The make rule reads its log.
 source $::env(FLOW_DIR)/lib/procs.tcl
 source $::env(FLOW_DIR)/$::env(LEVEL)/setup.tcl

@@ -35,7 +35,7 @@ class PortError(Exception):
     pass
 
 
-# Port list of the module's ANSI header; a line that is not a port, a comment or blank fails
+# Port list of the module's ANSI header. A line that is not a port, a comment or blank fails.
 def read_ports(path, top):
     with open(path) as stream:
         text = stream.read()

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Writes a copy of a SPEF file with every capacitance scaled by a factor."""
 import argparse
 import re
 import sys

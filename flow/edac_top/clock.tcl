@@ -37,8 +37,8 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
 
 # BRANCHES FROM THE PORT
 # The partitions' registers sit about 1.6 ns behind their clock pins at the slow corner, and the
-# shortest branch to those pins takes about 0.8 ns, so the top's own tree starts behind a few
-# buffers in series to meet them
+# shortest branch to those pins takes about 0.8 ns (run record Top routed in bank columns), so the
+# top's own tree starts behind a few buffers in series to meet them
 set tree_roots {}
 foreach iterm [$clock_net getITerms] {
   if {[$iterm isInputSignal]} {

@@ -17,8 +17,10 @@ remove_fillers
 # ROUNDS
 # Each round edits, legalizes and routes the changed nets again. The nets that a round routes again
 # come out longer than the extraction that its edits were judged on, so each later round repairs
-# what the one before left. With two rounds, the second left -0.027 ns on two ends and its own
-# routes took that to -0.057 ns at the final extraction (slow corner, capacitance scaled).
+# what the one before left. With two rounds on the tree of 7c8d498, the second left -0.027 ns on
+# two ends and its own routes took that to -0.057 ns at the final extraction (slow corner,
+# capacitance scaled).
+
 # Legalizes the cells that differ from the list taken before the edits (only they move) and routes
 # again every signal net at them, and the nets given
 proc legalize_and_route {before {nets {}}} {

@@ -1,8 +1,8 @@
 # RESET TREES
-# Repair buffered the core reset (about 2,450 reset pins) and the rst_n wires to the partitions as
-# strings of small cells, over 30 deep: the core reset reached its last pins 6 ns after the
-# synchronizer and missed recovery, and rst_n reached u_codec0 5.4 ns after the port; ring_rst_n
-# went through 43 buffers to the ring node's synchronizer (4.85 ns of its 6 ns). These nets get
+# Repair on the build of 28cacb6 buffered the core reset (about 2,450 reset pins) and the rst_n
+# wires to the partitions as strings of small cells, over 30 deep. The core reset reached its last
+# pins 6 ns after the synchronizer and missed recovery, and rst_n reached u_codec0 5.4 ns after the
+# port. On 07254bb ring_rst_n went through 43 buffers to the ring node's synchronizer (4.85 ns of its 6 ns). These nets get
 # a tree of their own on the timing-driven placement, and the trees are kept out of every later
 # repair: repair left free strung small buffers along them again and sized their upper levels down.
 # No load of a tree lies beyond reset_reach from its driver: repeaters take the far ones, so that
@@ -81,7 +81,7 @@ proc flatten_buffers {root_net} {
 }
 
 # Where a tree net's load lies: a block's pin where it stands, else the cell's centre. With the
-# block's centre, the leaf buffer for u_codec2 and u_codec3 went down between them to the foot, and
+# block's centre, the leaf buffer for u_codec2 and u_codec3 on 07254bb went down between them to the foot, and
 # its wire ran 3,401 um down and up again to their pins on the north edge.
 proc load_point {iterm} {
   set inst [$iterm getInst]
@@ -141,7 +141,7 @@ proc point_off_blocks {x y margin} {
 # Repeaters on a tree net whose loads lie farther from its driver than reach (database units): the
 # far loads on each side of the driver go to a repeater placed toward them at that reach, and so on
 # along the way, so that no wire of the tree runs long from one driver. A long wire that one buffer
-# drives picks up its neighbours' switching: the router's repair estimated that rst_n_tree_1_1_out
+# drives picks up its neighbours' switching. On 07254bb the router's repair estimated that rst_n_tree_1_1_out
 # (2,488 um) could move by 0.75 of the supply, ahead of the partitions' reset pins.
 proc split_long_net {net driver prefix master reach margin depth} {
   if {$depth > 32} {
@@ -204,7 +204,7 @@ proc split_long_net {net driver prefix master reach margin depth} {
   return $count
 }
 
-# Tree from a net's driver to its loads, level by level from clusters of nearby loads; the leaves
+# Tree from a net's driver to its loads, level by level from clusters of nearby loads. The leaves
 # take leaf_fanout loads each, every upper buffer upper_fanout buffers
 proc build_net_tree {root_net prefix leaf_name leaf_fanout upper_name upper_fanout} {
   set block [ord::get_db_block]

@@ -59,7 +59,8 @@ if {$::env(ROUTE_STEP) eq "global"} {
   global_connect
 
   # Only the diodes move into free sites, since legalizing around them had moved the corridor's
-  # cells by up to tens of microns (setup -2.0 ns at global route)
+  # cells by up to tens of microns (setup -2.0 ns at global route, run record Top from a clean
+  # build, port buffers)
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && ![string match partition_diode_* [$inst getName]]} {

@@ -10,17 +10,17 @@ foreach corner $corners {
 # partition row, the corridor and the SRAM columns stacked from the south edge. The corridor is as
 # tall as the larger of its wire need and its cell need.
 # The wire need counts every net that crosses the corridor east to west at its busiest cut, 2,286 on
-# a placement at a die width of 4,500 um (the cross link alone is 540), each on a track of Metal3 or
-# Metal5 that global routing can use (0.7 and 0.85 of the tracks at 0.42 um). Sized for the cross
-# link alone, at 348 um, the corridor overflowed by 70,749.
+# the placement of trial f4500 at a die width of 4,500 um (the cross link alone is 540), each on a
+# track of Metal3 or Metal5 that global routing can use (0.7 and 0.85 of the tracks at 0.42 um).
+# Sized for its cells alone, at 348 um (trial fp1), the corridor overflowed by 70,749.
 set corridor_nets   2286
 set north_margin    8.0
 set target_util     0.65   ;# of the rows left beside the macros, after routing
-set growth          0.24    ;# routed cell area over the scan netlist, measured on the build of 3bd2c1c
+set growth          0.24    ;# routed cell area over the scan netlist, measured on the build of 3bd2c1c (26.2% on that of a1ca0b0)
 
 # PORT BUFFERS
 # Rows under the partitions and beside the outer two hold the buffers of the channel and ring ports.
-# A partition has 699 channel pins along its 905 um edge, about two rows of sg13g2_buf_2, so five
+# A partition has 699 channel pins along its 1,033 um edge, about two rows of sg13g2_buf_2, so five
 # rows leave room for hold buffers and the router's detours.
 set foot_rows       5
 set codec_y [expr {ceil(($core_inset_y + $foot_rows * $row_height + $macro_halo) / $track_pitch_y) * $track_pitch_y}]
@@ -31,12 +31,14 @@ set codec_y [expr {ceil(($core_inset_y + $foot_rows * $row_height + $macro_halo)
 set bank_link_wires 370     ;# nets across the mouth of the busiest channel, from its placement
 set link_track_fill 0.65    ;# of the raw Metal2 and Metal4 tracks at the channel mouth
 set back_gap        8.0     ;# between the backs of neighbouring banks
+
 # LAYERS
 set signal_layers   {Metal1 Metal2 Metal3 Metal4 Metal5}
 set route_min_layer Metal2
 set route_max_layer Metal5
 
-# The channel mouths need every vertical track, so the top keeps less in reserve than the partition
+# The channel mouths need every track they can get, so the top keeps less of Metal2 and Metal3 in
+# reserve than the defaults
 set route_adjust(Metal2) 0.3
 set route_adjust(Metal3) 0.3
 
@@ -72,7 +74,7 @@ set reset_leaf_buffer  sg13g2_buf_8
 set reset_upper_buffer sg13g2_buf_16
 set reset_fanout       8    ;# core reset pins a leaf buffer: the cells' Liberty allows a fanout of 8
 set reset_upper_fanout 4    ;# buffers an upper buffer, whose loads lie far apart
-set reset_port_fanout  2    ;# rst_n: the partitions lie up to 3 mm apart, so its tree splits in two
+set reset_port_fanout  2    ;# rst_n: the outer partitions lie 3.4 mm apart, so its tree splits in two
 set reset_reach        400  ;# um from a tree buffer to its farthest load; beyond it a repeater (buf_16)
 set reset_reach_margin 12   ;# um between a repeater's place and a block's edge
 
@@ -113,9 +115,9 @@ set eco_antenna_margin 10    ;# percent
 # against 3.02 ns at the slow corner on the build of 50d5481), so the host-out paths, whose
 # registers stand in the corridor up to 1.9 mm of wire from their pins, met the top's budget with
 # +0.15 ns and missed flat by 0.34 ns. Repair from the clock tree on takes those paths against a
-# budget tightened by this margin; every report and sign-off keep the constraints' own. Placement
-# keeps the plain budget: applied to the timing-driven placement as well, the margin moved the
-# corridor's cells, and global-route overflow rose from 23,241 to 41,996.
+# budget tightened by this margin. Every report and sign-off keep the constraints' own. Placement
+# keeps the plain budget. Applied to the timing-driven placement as well, in a first try on 40266e7,
+# the margin moved the corridor's cells, and global-route overflow rose from 23,241 to 42,918.
 set host_out_setup_margin 0.7
 proc host_out_margin {on} {
   set budget [expr {$::host_budget + ($on ? $::host_out_setup_margin : 0.0)}]
@@ -124,7 +126,7 @@ proc host_out_margin {on} {
 
 # ESTIMATES
 # The wire values alone (setRC.tcl) under-state the long wires between the corridor and the banks:
-# one build read -0.41 ns at global route and -1.56 ns on 1,172 ends once extracted, and the ECO
+# a build on 6b02696 read -0.41 ns at global route and -1.56 ns on 1,172 ends once extracted, and the ECO
 # ended at -0.12 ns with the slow capacitance scaled. With estimates from the extraction rules, the
 # same netlist read +0.03 ns at global route and -1.04 ns on 425 ends extracted, and the ECO met
 # timing. The partition's estimates stay as they are.

@@ -18,7 +18,7 @@ proc read_corner_libraries {} {
   }
 }
 
-# Wire values for every step that times the design; the constraints carry the derates. A level that
+# Wire values for every step that times the design. The constraints carry the derates. A level that
 # sets estimate_by_extraction_rules has its estimates made from the extraction rules as well.
 proc set_timing_context {} {
   source $::platform_dir/setRC.tcl
@@ -137,7 +137,6 @@ proc cell_area {insts} {
   }
   return $area
 }
-
 
 # Area covered by a set of rectangles {x1 y1 x2 y2}, overlaps counted once
 proc union_area {boxes} {

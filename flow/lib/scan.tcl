@@ -1,6 +1,3 @@
-# Mux-D scan: flops are swapped for their scan twins after the floorplan and stitched by location
-# after a first global placement. Chains never mix clocks.
-
 proc scan_twin {master_name} {
   return [regsub {^sg13g2_} $master_name sg13g2_s]
 }
@@ -192,6 +189,7 @@ proc stitch_chain {index flops} {
   }
 }
 
+# Chains never mix clocks
 proc stitch_scan_chains {} {
   set block [ord::get_db_block]
   set core_flops {}

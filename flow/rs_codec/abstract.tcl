@@ -4,11 +4,11 @@ source $::env(FLOW_DIR)/rs_codec/setup.tcl
 # ABSTRACT FOR THE TOP'S ROUTER
 # Two changes to the written abstract, both toward what sign-off judges:
 # - The DRC deck spaces Metal3 to Metal5 lines 0.24 um apart once either is wider than 0.195 um
-#   along a run of over 1 um (M4.e and kin); the technology LEF asks that only from 0.39 um on, so
+#   along a run of over 1 um (M4.e and kin). The technology LEF asks that only from 0.39 um on, so
 #   the top's router left 0.225 um beside a partition strap under an obstruction's off-track edge.
 #   The obstructions on those layers grow by the difference, within the outline.
 # - The abstract gives an input's gate area with the layer at which the partition's own wire joins
-#   the gate; sign-off counts that gate on every layer, so the top's antenna repair did not see the
+#   the gate. Sign-off counts that gate on every layer, so the top's antenna repair did not see the
 #   partition's gate behind its Metal2 wires. The layer is dropped, so the gate counts on all.
 set obstruction_growth 0.04
 set grown_layers {Metal3 Metal4 Metal5}
@@ -84,8 +84,8 @@ if {$view eq "lef"} {
     set_propagated_clock [all_clocks]
   }
   set_timing_context
-  # The corner's capacitance factor, as sign-off scales the nominal extraction: a view from the
-  # nominal SPEF gave the top partition outputs 0.14 ns earlier than flat timing at the slow corner
+  # The corner's capacitance factor, as sign-off scales the nominal extraction. A view from the
+  # nominal SPEF gave the top the partition's outputs earlier than flat timing at the slow corner.
   if {[file exists $build_dir/$::env(ABSTRACT_FROM).spef]} {
     set scaled $build_dir/$::env(ABSTRACT_FROM)_$view.spef
     exec python3 scripts/scale_spef.py $build_dir/$::env(ABSTRACT_FROM).spef $scaled --factor $::env(CAP_FACTOR)

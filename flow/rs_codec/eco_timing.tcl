@@ -12,19 +12,19 @@ foreach {corner factor} {slow 1.12 fast 0.88} {
 }
 
 # SETUP ON EXTRACTED ROUTES
-# The routed partition read +0.276 ns with the nominal extraction and +0.023 ns at sign-off, whose slow
+# The routed partition of 78986b7 read +0.276 ns with the nominal extraction and +0.023 ns at sign-off, whose slow
 # corner scales the capacitance, and a decoder path came out -0.004 ns in flat timing, where the top's
 # tree clocks the partition. Setup is therefore repaired on the scaled extraction with a margin.
 set eco_setup_margin 0.1
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
 
-# A ring reset removal check inside u_codec0 came out -0.003 ns at the slow corner in flat timing, so
-# hold keeps more margin than the fast corner alone asks for
+# A ring reset removal check inside u_codec0 came out -0.003 ns at the slow corner in flat timing on
+# the build of 78986b7, so hold keeps more margin than the fast corner alone asks for
 set eco_hold_margin 0.05
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # CROSSTALK AT RESET PINS
-# The router's repair, run on the final layout, found a net ahead of reset pins (a buf_4 driving
-# repair buffers) that switching neighbours could flip; it cures such nets by sizing or buffering.
+# The router's repair, run on the final layout of 07254bb, found a net ahead of reset pins (a buf_4
+# driving repair buffers) that switching neighbours could flip. It cures such nets by sizing or buffering.
 # No limit is broken there, so the hold repair above does not reach it.
 repair_design

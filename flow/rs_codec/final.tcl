@@ -21,8 +21,8 @@ write_spef $build_dir/final.spef
 read_spef $build_dir/final.spef
 report_stage final
 
-# Sign-off times the slow corner with 1.12 times the extracted capacitance, as the ECO does
-# (eco_timing.tcl); the nominal figure above read 0.25 ns kinder on the partition
+# Sign-off times the slow corner with 1.12 times the extracted capacitance, as the ECO does. The
+# nominal figure above read 0.171 ns kinder on the build of a1ca0b0 (+0.282 against +0.111 ns).
 exec python3 scripts/scale_spef.py $build_dir/final.spef $build_dir/final_slow.spef --factor 1.12
 read_spef -corner slow $build_dir/final_slow.spef
 set stream [open $build_dir/reports/final.rpt a]

@@ -6,7 +6,7 @@ set design rs_codec
 set die_width [expr {floor(($outline_width - 2 * ($core_inset_x + $side_strip + $macro_halo) - 2 * $plain_channel \
   - $spine_width) / 4 / $site_width + 1e-6) * $site_width}]
 set target_util     0.68
-set growth          0.12    ;# the routed partition grew by 11.3% over its scan netlist at one lane
+set growth          0.12    ;# routed cell area over the scan netlist, 11.6% on the build of a1ca0b0
 set die_height      {}   ;# frozen height, empty while it follows the netlist
 
 # LAYERS
