@@ -4,56 +4,86 @@ Moundou-EDAC integration notes
 
 ``edac_top`` is the Reed-Solomon error-correction and scrubbing subsystem of the mass-memory controller,
 in IHP SG13G2 with a 150 MHz core clock. It contains four hardened copies of the channel codec
-``rs_codec`` (``u_codec0`` to ``u_codec3``) in a row along its south edge, and above them the crossbar,
-the two host streams, the first node of the register ring and ten banks of two SRAMs. The block is placed
-in the north corner of the die, with the pad ring along its north and west edges. The memory sequencer's
-strip abuts the south edge, and every wide interface, the host streams included, enters there.
+``rs_codec`` (``u_codec0`` to ``u_codec3``, one decode lane each) in a row along its south edge, and above
+them the corridor with the crossbar, the two host streams and the first node of the register ring, and
+then ten banks of two upright SRAMs. The block is placed in the north corner of the die, with the pad
+ring along its north and west edges. The memory sequencer's strip abuts the south edge, and every wide
+interface, the host streams included, enters there.
 
-All figures below are from the build of commit 3bd2c1c unless another build or run is named. That build
-gave SIGNOFF PASS at both levels (the run record Crosstalk at the reset pins, section Sign-off of the new
-layouts).
+The RTL is frozen at commit 4639dbe. The figures below come from the build of commit a1ca0b0, whose final
+DEFs a clean-clone run of CI reproduced byte for byte. Each figure names the run that made it: the
+sign-off of that build, its flat timing (``make flat-check``, whose port report gives each port group's
+margins and clock arrivals), or its hand-off views (``make handoff``).
 
 Hand-off
 ========
 
-``make handoff`` runs flat timing and writes the views into ``build/handoff``. Its ``MANIFEST`` names the
-commit (marked "with local changes" when the working tree differed from it) and the md5 sum of each file.
+``make handoff`` writes the views into ``build/handoff``, together with flat timing and the latency
+table. Its ``MANIFEST`` names the commit (marked "with local changes" when the working tree differed from
+it) and gives the size and sha256 sum of every file.
 
 =========================================== ==============================================================
 File                                        Contents
 =========================================== ==============================================================
-``edac_top.gds``                            full layout of the block, partitions included
-``edac_top.v``, ``edac_top.spef``           final netlist and nominal extracted parasitics of the top
-``edac_top.lef``                            abstract, 4499.52 x 2233.14 um
+``edac_top.gds``                            full layout, with the partitions and SRAMs merged in
+``edac_top.v``                              final netlist of the top, partitions as instances
+``edac_top_slow.spef``, ``_typ``, ``_fast``  extracted parasitics of the top, one corner each
+``edac_top.lef``                            abstract, 4499.52 x 2233.14 um, with antenna figures on pins
 ``edac_top_slow.lib``, ``_typ``, ``_fast``  timing views of the block, one corner each
-``edac_top_func.sdc``, ``_shift.sdc``       constraints of the two modes
-``edac_top_pins.csv``                       pins by side: side, index, pin, direction, layer, x_um, y_um
-``rs_codec.gds``, ``.v``, ``.spef``         the partition alone
-``rs_codec.lef``, ``rs_codec_*.lib``        partition abstract and views (slow, typ, fast)
-``rs_codec_func.sdc``, ``_shift.sdc``       partition constraints with its port budgets
+``edac_top_func.sdc``, ``_shift.sdc``       constraints of the two modes, budgets resolved on the tree
+``edac_top_views.sdc``                      constraints that the timing views were written against
+``edac_top_pins.csv``                       pins: side, index, pin, direction, layer, x_um, y_um
+``rs_codec.gds``, ``.v``, ``.lef``          the partition alone
+``rs_codec_*.spef``, ``rs_codec_*.lib``     partition parasitics and timing views, slow, typ and fast
+``rs_codec_*.sdc``                          partition constraints of both modes and of its views
+``rs_codec_pins.csv``                       partition pins, same columns
 ``flat/``                                   flat timing reports, both modes at the slow and fast corners
-``MANIFEST``                                commit and md5 sums
+``latency.txt``                             worst bank read latency of every partition and bank
+``MANIFEST``                                commit, sizes and sha256 sums
 =========================================== ==============================================================
 
 Things to know before reading them:
 
-- The SPEF files are nominal. Sign-off scales their capacitance by 1.12 at the slow corner and 0.88 at the
-  fast corner, and the timing views and flat timing were made with the same factors (``CAP_FACTOR_*`` in
-  ``flow/flow.mk``). A chip-level run that reads the SPEF should apply them too.
-- The constraints were written by the timing tool with the port budgets resolved on the built clock tree.
-  Each port delay names a register clock pin with ``-reference_pin``, so it counts from the clock tree's
-  mean arrival at the registers and not from the ``clk`` port.
-- The timing views cover ``func`` and were written without ``set_driving_cell``
-  (``constraints/edac_top_views.sdc``), so the chip's own drivers are counted on every input arc.
-- When the views were written, the timing tool warned that the model leaves out path exceptions given with
+- The extraction rules are nominal. Sign-off times the slow corner with 1.12 times their capacitance
+  and the fast corner with 0.88 times it, and the SPEF files of the hand-off are already scaled that way
+  (``CAP_FACTOR_*`` in ``flow/flow.mk``). The typical SPEF is the nominal extraction. A chip-level run
+  reads them as they are and must not scale them again.
+- Each port delay in the constraints names a register clock pin with ``-reference_pin``, so the budgets
+  count from that register's clock arrival and not from the ``clk`` port (section Clocks).
+- The timing views cover ``func`` and were written without ``set_driving_cell``, so the chip's own
+  drivers are counted on every input arc.
+- When the views were written, the timing tool warned that a model leaves out path exceptions given with
   ``-to`` or ``-through``. In this block those are the exceptions between ``clk`` and ``ring_clk``, so
   the views can be tighter than the block.
+- ``make handoff`` writes both pin files from the final layouts and fails when either differs from the
+  frozen order kept in ``designs/`` (a pin missing, added, or moved in side, index, layer or place).
 
-Outline and pins
-================
+Outline and origin
+==================
 
-The die is 4499.52 x 2233.14 um (10.05 mm2, 2.01:1, long side south). In ``edac_top_pins.csv`` the index
-counts west to east on the south and north sides and south to north on the west and east sides.
+The die is 4499.52 x 2233.14 um (10.05 mm2, 2.01:1, long side south). The abstract's origin is its south
+west corner, at (0, 0), and the block is used in R0 with the south edge toward the sequencer. The four
+partitions stand in R0 at y = 26.88 um:
+
+============ ================ ==================================
+Instance     Origin, um       Covers
+============ ================ ==================================
+``u_codec0`` (28.80, 26.88)   channel 0, 1032.96 x 790.02 um
+``u_codec1`` (1091.52, 26.88) channel 1
+``u_codec2`` (2374.56, 26.88) channel 2
+``u_codec3`` (3437.28, 26.88) channel 3
+============ ================ ==================================
+
+Between ``u_codec0`` and ``u_codec1``, and between ``u_codec2`` and ``u_codec3``, lies a plain channel of
+29.76 um, and between ``u_codec1`` and ``u_codec2`` the spine of 250.08 um. The block routes signals on
+Metal1 to Metal5 and uses TopMetal1 and TopMetal2 for its supply. The chip floorplan must reserve the
+full outline, which misses the specification's area (section Open items).
+
+Pins
+====
+
+All positions are from ``edac_top_pins.csv`` of the hand-off. The index counts west to east on the south
+and north sides and south to north on the west and east sides.
 
 ====== ===== ================ ===================================================================
 Side   Pins  Layer            Contents, in index order
@@ -65,44 +95,57 @@ east   9     Metal3           ``ring_out_frame``, ``ring_out_data[7:0]``
 north  20    Metal2           ``scan_en``, ``test_mode``, ``scan_in[8:0]``, ``scan_out[8:0]``
 ====== ===== ================ ===================================================================
 
-The south order is the sequencer's pad order, which is frozen:
+The south side follows the memory sequencer's pad order, which is frozen:
 
-- Each channel has 699 pins on Metal2, each straight below the matching pin of its partition.
-- Within a channel, device 0 is westmost. A device's group holds its 16 ``rx_data`` bits, its ``rx_erase``
-  flag and its 16 ``tx_data`` bits, and the channel's 39 valid, ready, scrub and command pins close the
-  channel at its east end.
-- The host streams (271 pins each), ``clk`` and ``rst_n`` sit in the spine between channels 1 and 2. The
-  spine has fewer Metal2 tracks than pins, so neighbouring pins alternate between Metal2 and Metal4 and
-  each pair shares an x position (``flow/edac_top/pins.tcl``).
+- The channels run from x = 33.60 um to 4465.44 um. Each channel has 699 pins on Metal2, each straight
+  below the matching pin of its partition.
+- Within a channel, device 0 is westmost. A device's group holds its 16 ``rx_data`` bits (both symbols),
+  its ``rx_erase`` flag and its 16 ``tx_data`` bits. The channel's 39 valid, ready, scrub and command pins
+  close the channel at its east end.
+- Host stream 0 (271 pins), host stream 1 (271 pins), ``clk`` and ``rst_n`` sit in the spine between
+  channels 1 and 2, from x = 2130.72 um to 2368.80 um. The spine has fewer Metal2 tracks than pins, so
+  neighbouring pins alternate between Metal2 and Metal4 and each pair shares an x position. ``clk`` is on
+  Metal2 and ``rst_n`` on Metal4, both at x = 2368.80 um.
 
-The ring pins stand level with the ring pins of ``u_codec0`` and ``u_codec3``. The test pins are over the
-centre bay between banks 8 and 9, the way down to the partitions that no SRAM blocks.
+The ring enters on the west edge and leaves on the east edge, both on Metal3 between y = 421.68 um and
+434.28 um, level with the ring pins of ``u_codec0`` and ``u_codec3``. The test pins stand on the north
+edge from x = 2148.96 um to 2351.04 um, over the centre bay between banks 8 and 9, which is the way down
+to the partitions that no SRAM blocks.
 
-Power
-=====
+Supply
+======
 
-The supply pins are straps of 6 um at a pitch of 60 um over the whole die, VDD and VSS alternating. The
-TopMetal1 straps run north to south and the TopMetal2 straps east to west. Inside, the Metal1 rails reach
+The supply pins are straps of 6 um at a pitch of 60 um over the whole die, VDD and VSS alternating.
+TopMetal1 straps run north to south and TopMetal2 straps east to west. Inside, the Metal1 rails reach
 TopMetal1 through via stacks under each strap, and TopMetal1 lands on the partitions' Metal5 straps and on
-the SRAMs' Metal4 supply pins. The block routes signals on Metal1 to Metal5 only.
+the SRAMs' Metal4 supply pins.
 
-Static IR drop was analysed with the supply fed where each strap meets the north edge (TopMetal1) or the
-west edge (TopMetal2), 111 points on each net (``[power]`` in ``signoff/edac_top.toml``, generated by
-``scripts/power_sources.py``). The pad ring must feed the block at those points. Any drop in the chip's
-grid up to them adds to the figures below.
+The pad ring must feed the block where each strap meets the north edge (TopMetal1, at y = 2230.14 um) or
+the west edge (TopMetal2, at x = 3.00 um). That makes 111 feed points on VDD (74 on the north edge, 37 on
+the west edge) and 112 on VSS (75 and 37). They are listed in ``[power]`` of ``signoff/edac_top.toml``,
+generated by ``scripts/power_sources.py`` from the routed top, and sign-off's static analysis fed the
+block at exactly these points with ideal supplies.
 
-======================= ============ =========================================================
-Level                   Share of 3%  Measured
-======================= ============ =========================================================
-``rs_codec``            1%           0.08% (0.96 mV), fed at its Metal5 pins
-``edac_top``            2%           0.85% (10.2 mV at ``u_codec3``)
-======================= ============ =========================================================
+The specification allows 3% of static drop on each rail, shared between the levels because their drops
+add. Sign-off of the build of a1ca0b0 gave:
 
-Sign-off gives 334 mW for ``edac_top`` and 60.2 mW for one partition alone, both on the workload run of
-the testbench. The partition's run notes that glitch power is left out.
+=============== ======== ================================= ========================================
+Level           Share    VDD                               VSS
+=============== ======== ================================= ========================================
+``rs_codec``    1%       0.082% (0.99 mV), fed at its 45   0.070% (0.84 mV), fed at its 48 Metal5
+                         Metal5 pin shapes                 pin shapes
+``edac_top``    2%       0.698% (8.38 mV, at ``u_codec3``) 0.673% (8.07 mV, at ``u_codec2``)
+=============== ======== ================================= ========================================
 
-Clocks and resets
-=================
+Added, the worst of both levels is 0.78% on VDD, an upper bound since the two worst points lie in
+different places. Any drop in the chip's grid ahead of the feed points adds to it.
+
+Sign-off gives 248 mW for ``edac_top``, which counts each partition with the 41.6 mW of its own run.
+Both are estimates at the typical corner from the testbench's workload run, whose activity comes from a
+simulation without cell delays, so glitch power is left out.
+
+Clocks
+======
 
 =============== ================== ========================= ==========================
 Clock           Pin                ``func``                  ``shift``
@@ -114,110 +157,206 @@ Clock           Pin                ``func``                  ``shift``
 The two clocks are asynchronous and must be kept unrelated at chip level. Every crossing is inside a
 ``ring_node``.
 
-Each level builds its own tree. The partitions' registers sit about 1.6 ns behind their clock pins at the
-slow corner, and the top's tree brings them and the top's own registers to a common arrival, with the
-SRAMs on an earlier branch. The port budgets count from the mean of that arrival. On the
-build of 50d5481 the top's reference register saw the clock 3.02 ns after the port at the slow corner
-(``runs/top_flat_margins.rst``). The views' arcs start at the ``clk`` port and include this insertion
-delay, so the chip's tree should clock the sequencer and the host router in step with the block's
-registers rather than with its ``clk`` pin. At sign-off the clock skew was 0.175 ns and the skew at
-port registers 0.081 ns.
+Each level builds its own tree. The top's tree brings the partitions' registers close to its own, with
+the SRAMs on an earlier branch of their own. At the slow corner the partitions' port registers see the
+clock 0.3 to 0.4 ns ahead of the top's port registers. The port budgets count from one register of the
+top, named in the constraints with ``-reference_pin``:
+``u_xbar_east.g_pop[0].u_ingress.g_single.stored_data[11]`` for ``clk`` and ``u_ring_node.aborted`` for
+``ring_clk``. The insertion delays from the pins, in ns, early (derated by 0.95) to late (derated by 1.05)
+over the registers behind each port group:
 
-``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are asserted asynchronously and
-released through a reset synchronizer in each domain at each level, so the logic leaves reset two cycles
-of its own clock after the pin rises. Each must be held low for at least 200 ns (5 ring cycles, 30 core
-cycles), alone or together, with both clocks running. While ``rst_n`` is low, every ready and valid output
-of the core ports is low. The constraints bound the paths from the reset pins at 6 ns and check no hold on
-them.
+===================================================== =========== =========== ==============================
+Sinks                                                 Slow        Fast        Source
+===================================================== =========== =========== ==============================
+``clk``, device port registers in the partitions      1.91-2.27   0.91-1.12   flat timing, port report
+``clk``, host port registers and their clock gates    1.58-2.63   0.76-1.27   flat timing, port report
+``ring_clk``, ring input registers                    1.80-2.01   0.81-0.91   flat timing, port report
+``ring_clk``, ring output registers in ``u_codec3``   1.71-1.93   0.83-0.93   flat timing, port report
+``clk``, mean of the top's registers                  2.45        1.15        sign-off, partitions by views
+``clk``, clock tree paths of the views                0.68-2.45   0.40-1.20   hand-off views, input slew 0
+===================================================== =========== =========== ==============================
+
+The typical view's ``clk`` tree paths span 0.51 to 1.66 ns. The short end of the views' ``clk`` range is
+the SRAM branch. The views' arcs start at the pins and include these delays, so the chip's tree should
+clock the sequencer and the host router in step with the block's reference register rather than with its
+``clk`` pin. Sign-off read a skew of 0.104 ns at the top's port registers on ``clk`` and 0.011 ns on
+``ring_clk`` at the slow corner, and 0.065 ns and 0.022 ns in the partition.
+
+Resets
+======
+
+``rst_n`` resets the core domain of both levels and ``ring_rst_n`` the ring domain. Both are asserted
+asynchronously and released through a reset synchronizer in each domain at each level, so the logic
+leaves reset two cycles of its own clock after the pin rises. Each must be held low for at least 200 ns
+(5 ring cycles, 30 core cycles), alone or together, with both clocks running. That length covers the
+synchronizer stages that each side needs to see the other's reset and to end a pending handshake.
+
+While ``rst_n`` is low, every ready and valid output of the core ports is low and the ring still
+forwards packets. While ``ring_rst_n`` is low, ``ring_out_frame`` is low and the core keeps running.
+The constraints bound the paths from the reset pins at 6 ns and check no hold on them. Sign-off's worst
+recovery margin at the top was +3.089 ns at the slow corner, from ``ring_rst_n``. In ``shift`` the tester
+holds both reset pins high (section Scan).
 
 Port budgets
 ============
 
-The budgets are external delays counted from the mean clock arrival described above, with 0.2 ns of setup
-and 0.05 ns of hold uncertainty and a 5% derate on cells and wires. Sign-off assumed a ``sg13g2_buf_4``
+The budgets are external delays counted from the reference register above, with 0.2 ns of setup and
+0.05 ns of hold uncertainty and a 5% derate on cells and wires. Sign-off assumed a ``sg13g2_buf_4``
 driving every input, 10 fF on every output and 20 fF on the host stream outputs.
 
-=================================== ============ ========== ========= ============================
-Ports                               Clock        Max (ns)   Min (ns)  Note
-=================================== ============ ========== ========= ============================
-``chC_rx_*``, ``chC_tx_*``,         ``clk``      2.7        0.0       the sequencer abuts the edge
-``chC_cmd_*``
-``hostH_in_*``, ``hostH_out_*``     ``clk``      3.3        0.0       the host router is across the die
-``ring_in_*``, ``ring_out_*``       ``ring_clk`` 18.0       0.0
-``scan_in``, ``scan_out``           both         18.0       0.0       ``shift`` only, chain 8 on ``ring_clk``
-``scan_out`` in ``func``            both         1.0        0.0       the last flop of each chain still drives it
-=================================== ============ ========== ========= ============================
+========================================= ============ ========== ========= =================================
+Top ports                                 Clock        Max (ns)   Min (ns)  Note
+========================================= ============ ========== ========= =================================
+``chC_rx_*``, ``chC_tx_*``, ``chC_cmd_*`` ``clk``      2.7        0.0       the sequencer abuts the edge
+``hostH_in_*``, ``hostH_out_*``           ``clk``      3.3        0.0       the host router is across the die
+``ring_in_*``, ``ring_out_*``             ``ring_clk`` 18.0       0.0
+``scan_in``, ``scan_out``                 both         18.0       0.0       ``shift`` only, chain 8 on
+                                                                            ``ring_clk``
+``scan_out`` in ``func``                  both         1.0        0.0       the last flop of each chain
+                                                                            still drives it
+``rst_n``, ``ring_rst_n``                 none         6.0 bound            no hold check
+========================================= ============ ========== ========= =================================
+
+The partition is timed alone against budgets of its own, derived in the Moundou-EDAC specification,
+section Partition port budgets. They count from the partition's own mean clock arrival, with 10 fF on
+every output:
+
+========================================= ============ ========== ========= =================================
+Partition ports                           Clock        Max (ns)   Min (ns)  Note
+========================================= ============ ========== ========= =================================
+``ch_rx_*``, ``ch_tx_*``, ``ch_cmd_*``    ``clk``      3.0        -0.2 in,  the top's 2.7 ns, its port buffer
+                                                                  -0.4 out  and about 27 um of wire
+``bank_*``                                ``clk``      4.0        0.0       one cycle to the half crossbar
+``chan_id``                               ``clk``      2.7        0.0       a tie cell at the top
+``ring_in_*``, ``ring_out_*``             ``ring_clk`` 18.0       0.0
+``scan_in``, ``scan_out``                 both         18.0       0.0       ``shift`` only
+``rst_n``, ``ring_rst_n``                 none         6.0 bound            no hold check
+========================================= ============ ========== ========= =================================
+
+Flat timing's port report gives the worst margins at the top's ports below, setup at the slow corner
+and hold at the fast corner. Flat timing counts the budgets from the mean clock arrival over the flat
+design's registers, the partitions' included, while the hand-off constraints count from a register of the top
+(section Clocks), so these margins differ a little from those against the hand-off constraints.
+
+=============== ================= ================
+Ports           Setup, slow (ns)  Hold, fast (ns)
+=============== ================= ================
+device inputs   +0.759            +0.287
+device outputs  +1.104            +0.328
+host inputs     +0.563            +0.112
+host outputs    +0.637            +0.341
+ring inputs     +16.931           +0.183
+ring outputs    +20.678           +0.164
+=============== ================= ================
+
+Sign-off, which times the partitions by their views and counts from the mean of the top's registers,
+read +1.150 ns of output setup at the host ports. The thinnest margins are those for hold at the host
+inputs and the ring ports, 0.11 to 0.18 ns at the fast corner. The chip's registers on these paths must
+therefore not see the clock more than that ahead of the reference register where they drive an input,
+or behind it where they take an output.
 
 Memory sequencer
 ================
 
-Each partition's scrub sequencer reads a burst, corrects it and writes the corrected beats back through the
-memory sequencer. It relies on the sequencer to execute the commands in order, to keep other writes off a
-burst's addresses until the command that closes it, and to end open bursts when ``rst_n`` is asserted,
-among other rules. The full contract is in the Moundou-EDAC interface (``doc/interface.rst``), section
-Scrub commands, and the chip's sequencer must meet all of it.
+Each partition's scrub sequencer reads a burst, corrects it and writes the corrected beats back through
+the memory sequencer. The contract is defined in the Moundou-EDAC interface, section Scrub commands, and
+the chip's sequencer must meet all of it. In short:
+
+- It executes commands in order.
+- It keeps every other write off a burst's addresses from the read burst command until the command with
+  ``last``.
+- It writes every record beat that it accepted before a read burst command before it executes that
+  command.
+- Its ``chC_tx_ready`` depends only on its own buffer space.
+- It ends every open burst when ``rst_n`` is asserted.
+
+The partition sends at most one device-out beat and one command every other cycle, and takes a
+device-in beat at most every other cycle. A refused beat or command is offered again unchanged.
+
+Register ring
+=============
+
+The ring is a chain of nodes on ``ring_clk``: the top's node, then ``u_codec0`` to ``u_codec3``. It enters
+the top's node from the west pins and leaves ``u_codec3``'s node through the east pins, so the chip's
+previous ring node drives ``ring_in_*`` and the next one takes ``ring_out_*``. Each node delays the ring by
+one ring cycle, five in all across the block. The hop count addresses the top's node as hop 0 and
+``u_codec0`` to ``u_codec3`` as hops 1 to 4. Packets, registers and the status byte are specified in the
+Moundou-EDAC interface, section Register ring.
 
 Scan
 ====
 
 The block has full scan with mux-D flops and nine chains. Chains 0 to 7 are on ``clk`` and chain 8 is on
-``ring_clk``, so no chain mixes clocks. At the top, chain k runs through ``u_codec0`` to ``u_codec3``
-and then the top's own segment before ``scan_out[k]``. The ``shift`` mode has ``scan_en`` and
-``test_mode`` high and both clocks at 25 MHz, and ``func`` has both low. In ``test_mode`` the reset
-synchronizers pass the reset pins straight to the flops, so the tester must hold ``rst_n`` and
-``ring_rst_n`` high while the chains shift. Every chain was flushed in simulation on the last netlist of
-each level.
+``ring_clk``, so no chain mixes clocks. At the top, chain k runs through ``u_codec0`` to ``u_codec3`` and
+then the top's own segment before ``scan_out[k]``. The ``shift`` mode has ``scan_en`` and ``test_mode``
+high and both clocks at 25 MHz, and ``func`` has both low. In ``test_mode`` the reset synchronizers pass
+the reset pins straight to the flops, so the tester must hold ``rst_n`` and ``ring_rst_n`` high while the
+chains shift. Every chain of both levels was flushed in simulation on the final netlists of the build of
+a1ca0b0.
 
 Sign-off
 ========
 
 The sign-off command ran on each level, the partition first, because the top's DRC and LVS take the
-partition as a black box judged by its own run. Flat timing (``make flat-timing``) times every partition
-copy by its netlist and scaled parasitics.
+partition as a black box judged by its own run. Flat timing times every partition copy by its netlist and
+scaled parasitics.
 
-========================== ====================================================================
-Run                        Result
-========================== ====================================================================
-``rs_codec``               SIGNOFF PASS, 29 checks: setup +0.204 ns, hold +0.005 ns, utilization
-                           67.9%
-``edac_top``               SIGNOFF PASS, 31 checks: setup +0.046 ns, hold +0.121 ns, recovery
-                           +2.873 ns, shift setup +3.664 ns, 0 DRC markers from 862 rules,
-                           LVS 11 of 11, antenna clean
-flat timing                ``func`` setup +0.081 ns (slow), hold +0.107 ns (fast), ``shift``
-                           setup +3.660 ns, hold +0.107 ns
-========================== ====================================================================
+=========================== ===================================================================
+Run on the build of a1ca0b0 Result
+=========================== ===================================================================
+``rs_codec`` sign-off       SIGNOFF PASS, 28 passed: setup +0.139 ns, hold +0.024 ns, IR drop
+                            0.08%, 41.6 mW, DRC, LVS and antennas clean
+``edac_top`` sign-off       SIGNOFF OPEN, 29 passed, only the die-area goal open: setup
+                            +0.265 ns, hold +0.143 ns, IR drop 0.70% on VDD and 0.67% on VSS,
+                            248 mW, DRC, LVS and antennas clean
+flat timing                 ``func`` setup +0.111 ns (slow) and hold +0.104 ns (fast),
+                            ``shift`` setup +4.173 ns and hold +0.104 ns
+latency bench               7 edges for all 4 x 10 pairs of partition and bank
+=========================== ===================================================================
 
-At chip level we still need:
+The run record Outline: three attempts at revision 2, section Closure at the outline, gives the
+sign-off lines and the other checks of this build.
 
-- Antennas on the chip's wires into the block. The LEF pins carry the block's antenna figures (partial
-  metal and cut areas, gate and diffusion areas), and the block's own check saw only its side of the edge.
-  Inside the block, a stricter copy of the kit's deck found no marker.
-- Density. The DRC deck did not check it at either level.
-- LVS of the merged chip, since the top's LVS treated the partitions as black boxes.
-- The chip's real drivers and loads against the views, in particular loads above the 10 fF and 20 fF that
+What the chip must still check
+==============================
+
+- DRC, LVS and antennas of the merged chip with the pad ring. The top's DRC and LVS treated the partitions
+  and the SRAMs as black boxes, each judged by its own run or the kit. The LEF pins carry the block's
+  antenna figures (partial metal and cut areas, gate and diffusion areas), and the block's own check saw
+  only its side of the edge. Inside the block, a stricter copy of the kit's antenna deck found no marker
+  on the top's GDS with the partitions merged (a probe on this build, in the run record Outline: three
+  attempts at revision 2, section Closure at the outline).
+- Density after the chip's fill. The block draws no metal fill. Its DRC runs did not check density, the
+  partition's metals lie under their minimum density, and the top's density was not checked (section Open
+  items).
+- Timing of the paths into the sequencer and the host router, with the chip's clock tree, drivers and
+  loads in place of the reference register's arrival, the ``sg13g2_buf_4`` and the 10 fF and 20 fF that
   sign-off assumed.
-- The supply at the 111 feed points on each net, with the chip grid's own drop.
+- The supply at the feed points, with the chip grid's own drop added to the block's.
 
 Open items
 ==========
 
-These stand in ``signoff/pending`` or the README. The other entries of ``signoff/pending`` are figures of
-intermediate layout stages that the final stage closes.
+These stand in ``signoff/pending`` or the README.
 
-- The outline is 10.05 mm2 at 2.01:1 against under 7 mm2, after three attempts at revision 2 of the
-  plan (runs/outline.rst): the band of SRAM columns, the four partitions at 68% and the corridor, whose
-  height its east-west wires set, do not fit 7 mm2 (the Moundou-EDAC specification, section Die). The
-  chip floorplan must reserve the full 4499.52 x 2233.14 um.
-- Global route overflows by 2,005 on the derated tracks, at the bank channels' mouths and in a few
-  columns of the corridor. The detailed router closes it with no marker, and sign-off's
-  routing check passes.
-- Crosstalk is not checked by sign-off. The reset trees' long nets have repeaters at a reach of 400 um
-  (four ``ring_rst_n`` loads stay beyond it where a partition lies in the way), and the router's own
-  estimate on the final layouts names no net. At the top it still counts one net ahead of reset pins or
-  into a partition that switching neighbours could flip, which it neither mends nor names
-  (``edac_top_reset_noise``). A glitch on such a net would reset logic asynchronously.
-- The setup margins are thin: +0.081 ns in flat timing at the slow corner, from
-  ``u_xbar_east.pop_pending[12]`` to ``u_link_east_west.head_record[128]``, and +0.046 ns at sign-off,
-  which times the partitions by their views as the block's views do, from ``host0_in_tdest[2]``. Timing
-  from the views can be kinder than flat timing on ends that leave a partition, so the device and host
-  ports must be loaded and budgeted no worse than sign-off assumed.
+- The outline is 10.05 mm2 at 2.01:1 against the specification's area of under 7 mm2, after three
+  attempts (``edac_top:goals:die_area_um2`` and ``edac_top_layout_outline_area``). The band of SRAM
+  columns takes 3.53 mm2, the four partitions 3.26 mm2 at 68%, and the corridor 2.81 mm2, whose height
+  its 2,286 east-west wires set (the run record Outline: three attempts at revision 2, section Why 7 mm2
+  is not reached).
+- Global routing of the top overflows by 2,005 on the derated tracks, at the bank channels' mouths and in
+  a few columns of the corridor (``edac_top_4_groute_overflow``). The detailed router closes it with no
+  marker, and sign-off's routing check passes.
+- The equivalence checker gives no answer for the one-lane partition, on its synthesized and its final
+  netlist (``rs_codec_equivalence``). The top's final netlist is proved equal, and sign-off's own
+  equivalence check passes at both levels (the run record Outline: three attempts at revision 2,
+  section Equivalence).
+- Crosstalk is not checked by sign-off. The router's estimate on the final top still counts one net ahead
+  of reset pins or into a partition that switching neighbours could flip, which it neither mends nor
+  names (``edac_top_reset_noise``). A glitch on such a net would reset logic asynchronously. The
+  partition's estimate names no net.
+- Metal density. The kit's density deck on the partition's GDS passes Activ (37.1%) and GatPoly (21.0%),
+  and finds Metal1 to Metal5 (31.1, 12.0, 21.5, 21.0 and 7.2%) and TopMetal1 and TopMetal2 (0%) under
+  their minimums, because the block draws no fill. The chip's fill must bring them up. The run on the
+  top's GDS was stopped before it finished, so the top's density was not checked (probes on this build,
+  in the run record Outline: three attempts at revision 2, section Closure at the outline).
