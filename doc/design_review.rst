@@ -76,19 +76,24 @@ First review
      - serious
      - Size by area with scan flops and growth, fill each decoder stage to the period, and report both values
        of ``LANES`` with the die each gives before choosing the outline.
-     - first synthesis and placement, per level (runs)
+     - first synthesis and placement, per level (*First synthesis of both levels*, *Placement and global
+       route*)
    * - DR10
      - A single crossbar at the corridor centre needed about 2,000 east-west wires through 690 tracks and
        more cell area than the corridor holds.
      - serious
      - Two half crossbars joined by a cross link of about 540 wires, with equal latency for near and far
        banks.
-     - top global route with congestion map (runs); latency bench, near and far equal
+     - top global route with congestion map (*Placement and global route*); latency bench, near and far
+       equal (*Bank read latency*)
    * - DR11
      - The vertical gaps between bank columns were loaded to 73 to 76 % of their tracks.
      - serious
-     - Gaps sized for at most 65 %: west 200, middle 400, east 200 um.
-     - top global route with congestion map, overflow zero (runs)
+     - Gaps sized for at most 65 %: west 200, middle 400, east 200 um. Superseded by the bank columns
+       (B1 to B5).
+     - top global route with congestion map (*Placement and global route*). Overflow was never brought
+       to zero before detailed routing: 2,005 on the build of a1ca0b0, which the detailed router closes
+       with no marker.
 
 Second review
 =============
@@ -130,7 +135,8 @@ Second review
      - serious
      - Each SRAM's half of a link enters through its nearest gap, and the channels are sized for 270 wires at
        each end.
-     - top placement and global route (runs), channels of 87.36 um
+     - top placement and global route of the SRAM rows, channels of 87.36 um (no record of that run is
+       kept); superseded by the bank columns (B1 to B5)
    * - S5
      - Clearing the sticky overflow bit over the ring lets unindexed uncorrectable payloads leave without
        TUSER, while keeping it until reset marks every later good payload.
@@ -165,7 +171,8 @@ Changes after review
      - A far request passes a cross-link request register and a near request a pad register, so every
        request reaches its bank arbiter at edge 3 and every response reaches the partition at edge 7. That
        is within the requirement of 7.
-     - latency bench (4 x 10 table)
+     - latency bench (4 x 10 table), 7 edges for every pair on the build of a1ca0b0 (*Outline: three
+       attempts at revision 2*, section Closure at the outline)
 
 Bank columns
 ============
@@ -189,8 +196,8 @@ requirements and the rest of the plan, with the figures of a built layout at han
        and global routing overflows across the mouths of banks 2 to 7 (up to 486 against 371).
      - serious
      - At the outline of revision 2 the channels share the width that the die leaves beyond the band,
-       180.00 um each (DR17). Some overflow stays at the mouths of banks 2 to 5 (runs/outline.rst).
-       Open in ``signoff/pending``.
+       180.00 um each (DR17). Some overflow stays at the mouths of banks 2 to 5 (*Outline: three
+       attempts at revision 2*, section Global route overflow). Open in ``signoff/pending``.
      - ``edac_top-route`` (router markers), top sign-off ``routing``
    * - B2
      - The corridor is sized by area and by the cross link, not by its east-west wiring. At x = 1410 the
@@ -198,7 +205,8 @@ requirements and the rest of the plan, with the figures of a built layout at han
        overflows on Metal3 and Metal5 at x 500 to 1500 and 2250 to 3250.
      - moderate
      - At the outline of revision 2 the corridor is sized from the nets counted across its busiest cut
-       (2,286 on a placed design), on the Metal3 and Metal5 tracks that global routing can use (DR13).
+       (2,286 on the placement of trial f4500), on the Metal3 and Metal5 tracks that global routing can
+       use (DR13).
      - ``edac_top-groute`` overflow, ``edac_top-route``
    * - B3
      - The plan gave no top power grid and no split of the drop, and whether a strap reaches every SRAM
@@ -211,7 +219,8 @@ requirements and the rest of the plan, with the figures of a built layout at han
      - The spine's 544 port wires fill about 84% of its vertical tracks, and global routing overflows in
        its top 150 um.
      - minor
-     - None yet. The detailed router closes it. Open in ``signoff/pending``.
+     - None yet. The detailed router closes it (0 markers on the build of a1ca0b0). Open in
+       ``signoff/pending``.
      - ``edac_top-route``
    * - B5
      - The die height was rounded to the nearest 0.42 um, here downwards, so the north margin was 7.94 um
@@ -225,8 +234,8 @@ Revision 2: the outline
 
 The outline of the first signed-off build (10.78 mm2 at 1.48:1) missed the requirements' under 7 mm2 at
 about 2.2:1, so the plan was revised: one lane, buffers sized from their turnaround, three measured
-attempts at the outline (runs/outline.rst). The revision was reviewed against the requirements and the
-project as built.
+attempts at the outline (*Outline: three attempts at revision 2*). The revision was reviewed against the
+requirements and the project as built.
 
 .. list-table::
    :header-rows: 1
@@ -244,13 +253,14 @@ project as built.
      - serious
      - The arbiter, the queue state and the write-data select stay in the corridor. Only the granted
        access, about 370 nets, climbs each bank channel.
-     - ``edac_top-groute`` overflow and congestion map (runs/outline.rst, 2,214 on the build kept)
+     - ``edac_top-groute`` overflow and congestion map (2,214 on the build of 78986b7 in *Outline:
+       three attempts at revision 2*, 2,005 on the build of a1ca0b0)
    * - DR13
      - A corridor of 174 um cannot hold the half crossbars and host-out: after storage sizing their
        scan flops alone need 233 um at 65% with growth.
      - serious
      - The corridor is the larger of its wire need and its cell need at 65%. The wire need counts every
-       net across its busiest cut, which gave 623.70 um.
+       net across its busiest cut, which gave 623.70 um on the build of a1ca0b0.
      - layout check ``corridor_height`` and ``corridor_utilization`` (``make edac_top-check``)
    * - DR14
      - A partition budget of 420,000 um2 would need most of the decoder removed, and with storage sizing
@@ -259,7 +269,7 @@ project as built.
      - No outline is fixed ahead of measurement. Three attempts (storage, unit area, floorplan), each
        measured to global route with the per-unit breakdown, and the best outline stands open if 7 mm2 is
        missed.
-     - runs/area.rst and runs/outline.rst; ``make area``
+     - *Per-unit area breakdown* and *Outline: three attempts at revision 2*; ``make area``
    * - DR15
      - Four return entries hold a record or scrub pop stream to 40 beats per 100 cycles, because an entry
        reserved at edge 0 is free for a new pop only at edge 10.
@@ -267,7 +277,7 @@ project as built.
      - Entries are the turnaround over the issue interval, 5 for a read lane at one pop per two cycles.
        The beat-rate figure takes the lower of a sustained playback and a sustained record burst.
      - partition bench ``+test=workload`` and ``+test=stalls``, top bench ``+test=workload`` (50 at both
-       levels)
+       levels in the sign-off runs on the frozen RTL)
    * - DR16
      - Four pop credits against a two-entry read ingress: four far pops of one lane while the cross link
        is held by other requesters overflow the ingress, the third pop is lost, its entry never fills, and
@@ -280,6 +290,6 @@ project as built.
        with the channels, spine, strips and halos need 3,939 um.
      - moderate
      - The die width is set first and the partition width follows from it less the built margins. The
-       outline is 4499.52 x 2233.14 um at 2.01:1, and its area stays open.
+       outline of the build of a1ca0b0 is 4499.52 x 2233.14 um at 2.01:1, and its area stays open.
      - layout check ``outline_area`` and ``outline_ratio``; ``signoff/pending``
 

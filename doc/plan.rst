@@ -9,7 +9,7 @@ each codeword one erasure. We decode on the way in, encode on the way out, buffe
 banks, and scrub each channel in the background. The design is in IHP SG13G2 with a 150 MHz core clock.
 
 Ports, registers and every protocol that can be seen from outside are specified in the Moundou-EDAC
-interface note. This document gives the structure behind them.
+interface. This document gives the structure behind them.
 
 Levels
 ======
@@ -21,8 +21,9 @@ partition  ``rs_codec``  ``u_codec0`` to ``u_codec3``, R0 one channel's codec, h
 top        ``edac_top``  one                              crossbar, ten banks (20 SRAMs), host streams, ring node
 ========== ============= ================================ =======================================================
 
-``rs_codec`` has the sizing parameter ``LANES`` (1 or 2), which is 1. At the first synthesis one lane came
-nearest the requirements' estimate of 28,000 cells per partition (36,161 cells against 45,643 at two lanes).
+``rs_codec`` has the sizing parameter ``LANES`` (1 or 2), which is 1. At the first synthesis, on commit
+e59099f, one lane came nearest the requirements' estimate of 28,000 cells per partition (36,161 cells
+against 45,643 at two lanes). The frozen RTL synthesizes to 27,098 cells at one lane (build of a1ca0b0).
 A channel then takes a device beat every other cycle, and the decoder takes codeword A and then codeword B
 of a beat through its one lane. The channel ports stay two codewords wide, so each write lane and each
 read lane carries at most one request every two cycles. Two lanes remain in the RTL for area comparison
@@ -67,11 +68,12 @@ Clock gates are ``sg13g2_slgcp_1`` behind the wrapper ``clock_gate``, with the s
 ``test_mode`` so that every gated register shifts in scan mode. The decode pipeline, the payload line and the
 return buffers are clock gated.
 
-Each level builds its own tree. The partition's tree runs from its ``clk`` pin on the north edge and
-carries about 1.5 ns of latency at the slow corner. At the top, the tree for the registers starts at the
-``clk`` port in the spine, and the macros hang on branches of their own from the same port. The partitions'
-registers sit about 1.6 ns behind their clock pins at the slow corner, and the shortest branch to the pins
-takes about 0.8 ns, so the top's own tree starts behind three buffers in series to meet them. The SRAMs'
+Each level builds its own tree. The partition's tree runs from its ``clk`` pin on the north edge. At the
+top, the tree for the registers starts at the ``clk`` port in the spine, and the macros hang on branches
+of their own from the same port. In flat timing of the first routed tops, the partitions' registers sat
+1.5 to 1.6 ns behind their clock pins at the slow corner, and the shortest branch to the pins took about
+0.8 ns (*Top clock tree and flat timing trial* and *Top routed in bank columns*, section Timing on the
+routes). The top's own tree therefore starts behind three buffers in series to meet them. The SRAMs'
 branch has no such buffers, so that the SRAMs sample early and the read-data registers gain the
 difference on the read path.
 
@@ -131,9 +133,10 @@ Each testbench has a workload run that measures the beat rate and prints it as t
 
 The rate of a burst on one channel is (beats - 1) x 100 divided by the cycles from its first to its last
 beat, rounded down. The figure takes the slowest channel of each burst and reports the lower of the two.
-At one lane it must be 50. At two lanes, which are built for area comparison only, it would stay 50,
-because device-out still carries one beat every two cycles through the one encoder, and the two push
-credits of a write lane hold playback to the same rate.
+At one lane it must be 50, and both benches read 50 in the sign-off runs on the frozen RTL. At two lanes,
+which are built for area comparison only, it would stay 50, because device-out still carries one beat
+every two cycles through the one encoder, and the two push credits of a write lane hold playback to the
+same rate. The benches have not been run at two lanes on the frozen RTL.
 
 .. include:: plan/tests_partition.rst
 
@@ -143,11 +146,12 @@ RTL freeze
 ==========
 
 The RTL is frozen again at commit 4639dbe, the last of revision 2 of the outline (one lane, buffers
-sized from their turnaround, and the three unit-area changes of runs/area.rst). The first freeze, at
-6ce3bf0, held the two-lane design of the first signed-off build. A later RTL change needs a reason from
+sized from their turnaround, and the three unit-area changes recorded in *Per-unit area breakdown*,
+section Attempt 2). The first freeze, at 6ce3bf0, held the two-lane design of the first signed-off
+build. A later RTL change needs a reason from
 a report, a review or a failing test, given in its commit message.
 
-The outline frozen with it:
+The outline frozen with it, as the floorplan report of the build of a1ca0b0 gives it:
 
 =============================== =========================================
 Figure                          Value
@@ -159,5 +163,5 @@ ratio                           2.01:1, long side south
 partition                       1032.96 x 790.02 um, four in a row, R0
 =============================== =========================================
 
-The outline misses the specification's area of under 7 mm2 after three attempts (runs/outline.rst),
-and the layout check and sign-off's goal hold it as an open item.
+The outline misses the specification's area of under 7 mm2 after three attempts (*Outline: three
+attempts at revision 2*), and the layout check and sign-off's goal hold it as an open item.

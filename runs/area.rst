@@ -5,8 +5,9 @@ Per-unit area breakdown
 The outline of revision 2 is closed unit by unit, so each attempt is measured with a breakdown of both
 levels. The partition ``rs_codec`` is broken down by the instances of its data path, and the top
 ``edac_top`` by the kind of its first-level instances. This record holds the breakdown of commit
-3bd2c1c, the first signed-off build. Its RTL equals the frozen RTL of 6ce3bf0 (``git diff 6ce3bf0
-3bd2c1c -- rtl`` is empty).
+3bd2c1c, the first signed-off build, whose RTL equals the first frozen RTL of 6ce3bf0 (``git diff 6ce3bf0
+3bd2c1c -- rtl`` is empty), and of the first two attempts of revision 2 (commits 84bce10 and 6536640).
+The RTL of 6536640 is the RTL frozen again at 4639dbe, which every build of the third attempt uses.
 
 How the figures were made
 =========================

@@ -44,7 +44,8 @@ Level            Netlist                        Chains 0 to 7     Chain 8 (``rin
 ================ ============================== ================= ====================== ===========
 
 The last pair of runs used the routed partition (``final.v``, with fill cells) and the top's global-route
-netlist, both with the port buffers of the current flow. The top's own segments are 2060 or 2061 flops (55 on the ring chain), as its report states. Every chain
+netlist, both with the port buffers of the flow at commit fdb19f9, which added this record. The top's own
+segments are 2060 or 2061 flops (55 on the ring chain), as its report states. Every chain
 carried all 160 bits with no error. A run takes 4 s at the partition and 12 to 18 s at the top, of which
 the trace takes about 3 and 8 s.
 
@@ -114,6 +115,13 @@ left undriven
 top RTL with the fixed ``host_egress`` copy,    ``host0_in_tready``, ``host1_in_tready`` unknown,
 reset of ``host_ingress`` ``credit`` removed    RESET X FAIL
 =============================================== ============================================================
+
+On the build of a1ca0b0
+=======================
+
+``make scan-flush`` and ``make reset-x`` pass at both levels on the build of a1ca0b0, the flush on the
+last netlist of each level with 0 errors in every chain (*Outline: three attempts at revision 2*, section
+Closure at the outline).
 
 Not checked
 ===========

@@ -31,12 +31,14 @@ reset state, both levels            RESET X PASS
 equivalence, both levels            EQUIVALENT, exit 0 (scan_en and test_mode held at 0)
 =================================== ============================================================
 
-The partition's ``final.def`` from this clone has the same SHA-256 as the one that passed the full sign-off.
-The remaining mutant survivors and their reasons are in ``runs/coverage.rst``.
+The partition's ``final.def`` from this clone has the same SHA-256 as the one that passed the full
+sign-off. The remaining mutant survivors and their reasons are in the coverage record (*Coverage and
+surviving mutants*).
 
 The stage check was seen to fail on a report with a negative slack and no pending row, and on reports
 with three router DRC markers and with two unrouted nets. The layout check was seen to fail on a DEF with
 one SRAM flipped and on one with two south pins swapped.
 
-Not run in CI: the top's clock tree, detailed routing and GDS, flat timing and the full sign-off runs, which
-take longer than the CI budget (``runs/partition_signoff.rst``, ``runs/top_clock.rst``).
+Not run in CI: the top's clock tree, detailed routing and GDS, flat timing and the full sign-off runs,
+which take longer than the CI budget (*First full sign-off of rs_codec*, *Top clock tree and flat timing
+trial*).

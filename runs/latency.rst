@@ -49,9 +49,16 @@ Partition    b0   b1   b2   b3   b4   b5   b6   b7   b8   b9
 
 The testbench printed ``LATENCY PASS``. Every entry is exactly 7, near and far banks alike, so the
 requirement is met with no margin and the design's aim of a uniform latency holds. Seeds 2 and 3, which
-change the ring clock's phase and the payloads, gave the same table. The four-state simulator listed in
-``tools/README.rst`` gave the same table as well, both with this stand-in and with the kit's own cell model
-for the clock gate.
+change the ring clock's phase and the payloads, gave the same table. The four-state simulator of the
+tools' notes (*Tools*) gave the same table as well, both with this stand-in and with the kit's own cell
+model for the clock gate.
+
+On the frozen RTL
+=================
+
+``make latency`` on the RTL frozen at 4639dbe, one lane, gives the same table with 4,800 pops measured
+and ``LATENCY PASS``. It is the figure of the build of a1ca0b0 in *Outline: three attempts at revision
+2*, section Closure at the outline.
 
 Fixes to the testbench
 ======================

@@ -5,7 +5,7 @@ Outline: three attempts at revision 2
 The signed-off build of commit 3bd2c1c met timing at two lanes on a die of 3988.32 x 2701.86 um
 (10.78 mm2, 1.48:1), against the specification's outline of under 7 mm2 at about 2.2:1 with the long
 side south. We made three attempts, each measured to global route at both levels, with the per-unit
-breakdown of each level in runs/area.rst.
+breakdown of each level in the area record (*Per-unit area breakdown*).
 
 The figures below come from builds in folders of their own, each from an export of the commit named
 (with the flow files of the working tree where the row says so). Areas with scan flops are those of the
@@ -22,8 +22,9 @@ Attempt 2: unit area
 ====================
 
 The partition's port register now holds the device-in beat once, each response goes straight into its
-return entry, and one encoder serves both codewords (commits 4ef998f to 6536640). The top's three
-largest units were read and left as they are (runs/area.rst, section Attempt 2). Same floorplan rules.
+return entry, and one encoder serves both codewords (commits 4ef998f to 6536640). The top's three largest
+units were read and left as they are (*Per-unit area breakdown*, section Attempt 2). Same floorplan
+rules.
 
 ============================ ============== ============== ============== ==============
 Figure                       3bd2c1c        Attempt 1      Attempt 2      Attempt 3

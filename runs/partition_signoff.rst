@@ -92,5 +92,5 @@ power                          60.2 mW on the workload run
 cell area, utilization         818,264 um2, 67.9% of the rows
 ============================== ==============================
 
-The mutant check left the two control survivors of ``runs/coverage.rst``, and the RTL check again rests
-434 of 17,872 compare points on random simulation.
+The mutant check left the two control survivors of the coverage record (*Coverage and surviving
+mutants*), and the RTL check again rests 434 of 17,872 compare points on random simulation.

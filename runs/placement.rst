@@ -1,9 +1,10 @@
 Placement and global route
 ==========================
 
-We ran the layout chain from empty layout folders, with the netlists of the current RTL: both levels
-synthesized, the partition placed and abstracted, then the top placed and globally routed. Every step ran
-with 4 threads, pinned to 4 cores. The chain is the CI sequence below, and it took 7 minutes.
+We ran the layout chain from empty layout folders, with the netlists of the RTL of commit e7cac2b, which
+added this record: both levels synthesized, the partition placed and abstracted, then the top placed and
+globally routed. Every step ran with 4 threads, pinned to 4 cores. The chain is the CI sequence below,
+and it took 7 minutes.
 
 ========================== ========== ================================================================
 Target                     Wall time  Output

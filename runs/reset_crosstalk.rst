@@ -4,10 +4,10 @@ Crosstalk at the reset pins
 
 The sign-off command does not judge crosstalk. The router's design repair estimates how far switching
 neighbours can move a net that feeds set or reset pins or a hardened block, and it cures such nets where
-it may touch them. Run on the signed-off layouts of 07254bb (``runs/signoff_clean.rst``), it counted four
-nets of the top's ``rst_n`` tree, the worst ``rst_n_tree_1_1_out`` at 0.75 of the supply, and one partition
-net ahead of reset pins. This record gives the causes, the changes of commit beab23f, the runs that led to
-them and the sign-off of the new layouts.
+it may touch them. Run on the signed-off layouts of 07254bb (*Sign-off from a clean checkout*), it
+counted four nets of the top's ``rst_n`` tree, the worst ``rst_n_tree_1_1_out`` at 0.75 of the supply,
+and one partition net ahead of reset pins. This record gives the causes, the changes of commit beab23f,
+the runs that led to them and the sign-off of the new layouts.
 
 Causes
 ======
@@ -41,13 +41,13 @@ Where                              Change
                                    values (``estimate_by_extraction_rules``), see below.
 ``flow/rs_codec/eco_timing.tcl``   A design repair after the hold repair, on the extracted routes.
 ``make reset-noise``               The estimate on both final layouts as a check, in CI and ``make
-                                   signoff`` (``tools/README.rst``).
+                                   signoff`` (*Tools*).
 ================================== ======================================================================
 
 Runs
 ====
 
-Runs 1 to 8 and 10 ran on work trees on top of commit 6b02696 (``6b02696+`` in ``runs/runs.csv``). Each
+Runs 1 to 8 and 10 ran on work trees on top of commit 6b02696 (``6b02696+`` in the run table). Each
 built the top from placement on, with the partition that its line names. "Scaled" is setup at
 the slow corner with 1.12 times the extracted capacitance, as sign-off takes it; the ECO stops repairing
 at +0.3 ns on that figure.
@@ -203,6 +203,6 @@ Not run
 =======
 
 - Crosstalk beyond the router's estimate.
-- The stricter antenna deck of ``runs/signoff_clean.rst`` on the new GDS.
+- The stricter antenna deck of *Sign-off from a clean checkout* on the new GDS.
 - Density, at either level (sign-off notes that it was not checked).
 - A tree for ``ring_rst_n`` that follows the routes round the partitions.

@@ -83,7 +83,7 @@ A trial repair of the reset nets
 The trees are held out of repair because free repair had strung small buffers along them and sized their
 upper levels down. As a trial, ``flow/edac_top/eco_reset_crosstalk.tcl`` (commit 8d69a02) freed only the
 trees' nets, kept their buffers held, and ran the default ECO's repairs on the routed top. It never
-became the default ECO, and it was removed once the trees got repeaters (runs/reset_crosstalk.rst).
+became the default ECO, and it was removed once the trees got repeaters (*Crosstalk at the reset pins*).
 It ran as:
 
 .. code-block:: text
@@ -107,7 +107,7 @@ The added buffers take sites and tracks in the corridor and the foot, and the wi
 again come out longer. A fourth round was added because each round repairs what the reroute of the one
 before left. The trial does not meet timing, so it is not in the flow. A fix needs the trees' long nets
 split where the tree is built, before the timing-driven stages, and then a new sign-off. Commit beab23f
-made that change, and its layouts were signed off again (``runs/reset_crosstalk.rst``).
+made that change, and its layouts were signed off again (*Crosstalk at the reset pins*).
 
 Not run
 =======

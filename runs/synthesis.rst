@@ -79,7 +79,8 @@ Constraints
 
 The early sign-off checks (lock, sdc, constrained, exceptions) ran on each synthesized netlist with
 configurations kept under ``build/``, since the project's own sign-off configurations were not written
-yet. The partition's configuration listed the port budgets of ``doc/plan/budgets.rst``.
+yet. The partition's configuration listed the port budgets of the specification, section Partition port
+budgets.
 
 - ``edac_top``: all four passed (SIGNOFF PARTIAL). Paths into ``rs_codec`` were not judged, as it has no
   Liberty view yet.
@@ -87,7 +88,7 @@ yet. The partition's configuration listed the port budgets of ``doc/plan/budgets
   ``scan_out`` matches no path while the RTL ties ``scan_out`` low. It matches once the chains are
   stitched, so the early check has to run on the placed database. On the placed partition it still
   matched nothing, and ``scan_out`` is now held to its clock's cycle in ``func`` instead (early check:
-  SIGNOFF PARTIAL at both levels, ``runs/ci.rst``).
+  SIGNOFF PARTIAL at both levels, *CI sequence*).
 
 Choice of LANES
 ===============
@@ -113,4 +114,4 @@ Since this run
 ==============
 
 Revision 2 of the plan set ``LANES = 1`` as the RTL's default (commit 1b13f64), in place of the two lanes
-kept above. The per-unit areas at one lane are in the area record (``runs/area.rst``).
+kept above. The per-unit areas at one lane are in the area record (*Per-unit area breakdown*).

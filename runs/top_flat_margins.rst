@@ -3,11 +3,11 @@ Top: host-out margin and corner-scaled partition views
 ======================================================
 
 Flat timing on the build of commit 50d5481 missed setup by 0.342 ns on nine host-out ports while the
-top's sign-off, which times the partitions by their views, passed them (``runs/top_reset_trees.rst``).
-This record covers that miss, a second one that a consistent flat run then showed, the fixes in
-commits 40266e7 and 07254bb, and the sign-off runs on the builds of 50d5481 and 07254bb. Every layout
-run used 4 threads a stage. The partition's layout is the one of 50d5481 throughout (same final DEF);
-only its timing views changed.
+top's sign-off, which times the partitions by their views, passed them (*Top: reset trees, abstract,
+ECO*). This record covers that miss, a second one that a consistent flat run then showed, the fixes in
+commits 40266e7 and 07254bb, and the sign-off runs on the builds of 50d5481 and 07254bb. Every layout run
+used 4 threads a stage. The partition's layout is the one of 50d5481 throughout (same final DEF); only
+its timing views changed.
 
 Causes
 ======

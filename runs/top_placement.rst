@@ -82,4 +82,4 @@ same top places at +0.214 ns and its global route overflows by 675,177, now also
 beside the spine, where the host streams climb.
 
 Not run here: detailed routing and extraction at the top. The top's first clock tree is in
-``runs/top_clock.rst``.
+*Top clock tree and flat timing trial*.

@@ -2,7 +2,7 @@
 Top from a clean build, port buffers
 ====================================
 
-The routed top of ``runs/top_route.rst`` came from a build whose synthesis had run before the
+The routed top of *Top routed in bank columns* came from a build whose synthesis had run before the
 partition's views were rewritten, and a clean build did not reproduce it. Its sign-off run also found
 2,814 ports without a buffer. This record covers both fixes and the top's sign-off run on the result.
 Every layout run used 4 threads a stage. A clean build of both levels from synthesis to GDS now takes

@@ -2,7 +2,7 @@
 Top: reset trees, abstract, ECO
 ====================================
 
-The top's full sign-off run on the clean build of commit 28cacb6 (``runs/top_port_buffers.rst``)
+The top's full sign-off run on the clean build of commit 28cacb6 (*Top from a clean build, port buffers*)
 failed three checks: slack, antenna and DRC. This record covers the causes found, the fixes in
 commits d51543c, 9bb7d28, 7c8d498 and 50d5481, and the sign-off runs on the builds that followed.
 Every layout run used 4 threads a stage; each build below ran from the top's placement (the

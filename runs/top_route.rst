@@ -3,7 +3,7 @@ Top routed in bank columns
 ============================
 
 The top's global route over the field of SRAM rows overflowed by 699,175 (CI on 1f351e5), and no
-corridor height cut it below 250,000 (``runs/top_placement.rst``). This record covers the change to
+corridor height cut it below 250,000 (*Top placement at the SRAM pins*). This record covers the change to
 upright bank columns, the timing work that followed on the routed top, and the top's first full
 sign-off runs. All layout runs here use 4 threads a stage unless marked, and a whole top from the
 floorplan to GDS takes about 5 minutes.
@@ -50,7 +50,7 @@ partitions. A soft blockage now keeps the spine, and the channels, for wires and
 The detailed router closed the top from its clock tree in 48 s with one spacing marker at a partition
 corner, against a global-route overflow of 40,170. The overflow rests on the global router's reserve
 (30% on Metal2 and Metal3, 15% above) and stays listed in ``signoff/pending``, as do the review cases
-B1, B2 and B4 (``doc/design_review.rst``).
+B1, B2 and B4 (*Design review*).
 
 Timing on the routes
 ====================
@@ -164,6 +164,6 @@ Clean build
 ===========
 
 A clean build of commit 4e696ed did not reproduce the routed top: it overflowed by 187,501 at global
-route and its detailed route did not converge. The cause was the top's synthesis against the
-partition's views on the built tree, and the fix is in ``runs/top_port_buffers.rst``, which also covers
-the port buffers and the top's next sign-off run.
+route and its detailed route did not converge. The cause was the top's synthesis against the partition's
+views on the built tree, and the fix is in *Top from a clean build, port buffers*, which also covers the
+port buffers and the top's next sign-off run.

@@ -85,8 +85,8 @@ Reference model
 
 The model in ``model/`` is written in Python with the standard library only. Its decoder (``rs_code.py``)
 follows the steps above, and the queue model (``bank_queues.py``) follows the flagged-entry rule of the
-interface note, section Queues and banks. ``make -C model check`` runs three checks in under 20 s, and
-``make -C model vectors`` writes the vector files.
+Moundou-EDAC interface, section Queues and banks. ``make -C model check`` runs three checks in under 20
+s, and ``make -C model vectors`` writes the vector files.
 
 The decoder check compares every output of the model with a brute-force decoder on about 19,000
 codewords from a fixed seed. The brute-force decoder tries every set of e <= (4 - f) / 2 unerased devices

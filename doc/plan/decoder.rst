@@ -117,6 +117,11 @@ LANES  Cells    Flops     Area (um2)      Largest units (cells)
 The port register, the payload line and the output register hold 960 of the flops at one lane
 (320 + 3 x 128 + 256), and 1,344 at two (320 + 3 x 256 + 256).
 
+No run record holds the synthesis behind these estimates. On the frozen RTL the per-unit breakdown of
+commit 6536640, whose RTL is that of 4639dbe, gives the decoder 14,006 cells and 1,264 flops, 218,835 um2
+with every flop at its scan size, and ``chien_forney`` 4,130 cells (*Per-unit area breakdown*, section
+Attempt 2).
+
 Encoder
 ~~~~~~~
 

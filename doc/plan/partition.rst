@@ -200,13 +200,13 @@ starts an access only while it sees the ring out of reset.
 Registers and counters
 ----------------------
 
-``codec_regs`` holds the partition registers of the interface note (section Partition registers). The
-queue registers store their difference from the channel default, so their reset value is a constant and
-they read the default of ``chan_id`` after reset. SCRUB_BEATS stores the clamped value (a write of 0 reads
-back 1, above 16 reads back 16). The counters count at the decoder output for both playback and scrub
-beats (CORRECTED, UNCORR, one per codeword), at the acceptance of a command with ``last`` (BURSTS), at the
-acceptance of a rewrite beat on device-out (REWRITES) and at the empty pair (EMPTY). A write to a counter
-clears it, and the write wins over a count in the same cycle.
+``codec_regs`` holds the partition registers of the Moundou-EDAC interface (section Partition registers).
+The queue registers store their difference from the channel default, so their reset value is a constant
+and they read the default of ``chan_id`` after reset. SCRUB_BEATS stores the clamped value (a write of 0
+reads back 1, above 16 reads back 16). The counters count at the decoder output for both playback and
+scrub beats (CORRECTED, UNCORR, one per codeword), at the acceptance of a command with ``last`` (BURSTS),
+at the acceptance of a rewrite beat on device-out (REWRITES) and at the empty pair (EMPTY). A write to a
+counter clears it, and the write wins over a count in the same cycle.
 
 Flows of a channel
 ------------------

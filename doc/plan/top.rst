@@ -234,10 +234,12 @@ Size
 ----
 
 A synthesis of the top against the partition's slow view, on the slow library and without scan, gives the
-figures below. Most registers are required by the interface or by the derivation in section Buffers and
-credits: the ingress buffers (2 entries of 143 bits for each partition lane, 3 for host-in), eight return
-entries per host-out stream, the access and read-data registers of each bank and a response register per
-read lane.
+figures below, from the per-unit breakdown of commit 84bce10, whose top RTL is the frozen one (*Per-unit
+area breakdown*, section Attempt 1). The synthesis of the build of a1ca0b0 gives 58,712 cells
+and the same 13,785 registers. Most registers are required by the interface or by the derivation in
+section Buffers and credits: the ingress buffers (2 entries of 143 bits for each partition lane, 3 for
+host-in), eight return entries per host-out stream, the access and read-data registers of each bank and a
+response register per read lane.
 
 =================================== ===============
 Figure                              Value
@@ -253,4 +255,4 @@ cross link                          690 registers
 top registers                       530 registers
 =================================== ===============
 
-These are estimates from synthesis, not sign-off results.
+These are figures from synthesis, not sign-off results.
