@@ -326,9 +326,9 @@ What the chip must still check
   only its side of the edge. Inside the block, a stricter copy of the kit's antenna deck found no marker
   on the top's GDS with the partitions merged (a probe on this build, in the run record Outline: three
   attempts at revision 2, section Closure at the outline).
-- Density after the chip's fill. The block draws no metal fill. Its DRC runs did not check density, the
-  partition's metals lie under their minimum density, and the top's density was not checked (section Open
-  items).
+- Density after the chip's fill. The block draws no fill, and sign-off's DRC does not judge density. The
+  top's Activ and every metal lie under their minimum density (section Open items), so the chip's fill
+  must add Activ as well as metal.
 - Timing of the paths into the sequencer and the host router, with the chip's clock tree, drivers and
   loads in place of the reference register's arrival, the ``sg13g2_buf_4`` and the 10 fF and 20 fF that
   sign-off assumed.
@@ -355,8 +355,12 @@ These stand in ``signoff/pending`` or the README.
   of reset pins or into a partition that switching neighbours could flip, which it neither mends nor
   names (``edac_top_reset_noise``). A glitch on such a net would reset logic asynchronously. The
   partition's estimate names no net.
-- Metal density. The kit's density deck on the partition's GDS passes Activ (37.1%) and GatPoly (21.0%),
-  and finds Metal1 to Metal5 (31.1, 12.0, 21.5, 21.0 and 7.2%) and TopMetal1 and TopMetal2 (0%) under
-  their minimums, because the block draws no fill. The chip's fill must bring them up. The run on the
-  top's GDS was stopped before it finished, so the top's density was not checked (probes on this build,
-  in the run record Outline: three attempts at revision 2, section Closure at the outline).
+- Density. The block draws no fill, and sign-off does not judge density, so the kit's density deck was
+  run as a probe on each level's GDS. The partition passes Activ (37.1%) and GatPoly (21.0%), and its
+  Metal1 to Metal5 (31.1, 12.0, 21.5, 21.0 and 7.2%) and TopMetal1 and TopMetal2 (0%) lie under their
+  minimums (run record Outline: three attempts at revision 2, section Closure at the outline). The top
+  with its partitions merged passes GatPoly (23.41%) and misses the minimum of 35% on Activ (34.28%) and
+  on Metal1 to Metal5 (27.65, 15.70, 21.54, 22.46 and 11.99%), and that of 25% on TopMetal1 and
+  TopMetal2 (20.09 and 19.88%). It also has 197 windows of 800 x 800 um under the minimum coverage of
+  Metal1 to Metal5 and no marker of the slit rules (run record Release 1.0, section Density of the
+  top). The chip's fill must bring them up.

@@ -216,3 +216,34 @@ minutes, when its search used up its share, and one in the mode that starts both
 none after 13 minutes, when it was stopped. The partition's equivalence stays open in ``signoff/pending``
 (``rs_codec_equivalence``), CI reports it as listed, and sign-off's own equivalence check passes on both
 levels.
+
+Four more runs on the final netlist of a1ca0b0 (4 threads, one at a time, under 2.1 GB each) looked for
+the cause. Their log lines are in the tools' equivalence excerpt.
+
+=========================================================== ==========================================
+Run                                                         Result
+=========================================================== ==========================================
+job as in CI, with the reference's x values as don't care   no answer after 291 s, 438 points of
+                                                            ``u_tx.ch_tx_data`` not decided
+the checker's open-goal report on that job                  15,738 of 16,228 goals proved; the rest
+                                                            fail in a state that no run reaches
+resets named, 3 cycles, unset registers chosen after reset  no answer after 1,752 s, 474 points differ
+                                                            under the relation found
+the same with the x values as don't care                    no answer after 1,721 s
+=========================================================== ==========================================
+
+- The eight reference bits without a partner are ``gamma[4]`` of the erasure locator, which the key
+  solver never reads (its loops stop at ``gamma[3]``). Synthesis removes that register as unused, and the
+  checker classes it as dead. It does not block the proof.
+- What blocks it is an x in the reference. The read lane's return buffer has 5 entries and a 3-bit head
+  pointer, and ``head_empty``, ``head_scrub`` and ``head_data`` read the entry at that pointer. For the
+  values 5 to 7 the reference reads x. The pointer wraps at 4 and never reaches them from reset, but the
+  checker has to know that as an invariant, and it does not find one. Every point that it could not
+  decide lies downstream of that read (``u_regs.count_empty``, ``u_tx.ch_tx_data``, ``ch_tx_valid``).
+- A side-by-side simulation of the RTL and the synthesized netlist over 3,000 random cycles from reset
+  saw no output differ. Its stimulus did not write the ring registers, so record and scrub never ran, and
+  it is no substitute for the proof.
+
+The RTL is frozen, so the out-of-range read stays as it is. Either a return buffer of a power of two
+entries or a defined value for an out-of-range read would give the checker nothing to assume, and either
+is a change of the RTL for a later revision.
