@@ -83,3 +83,6 @@ outline-w4700b,6afffc5,edac_top,detailed route,93518,1599481,0.000,0.000,0.095,1
 final-20,37e9b41,rs_codec,final,66117,540575,0.282,0.000,0.063,13,0,1032.96 x 790.02 um; +0.111 ns with slow capacitance x1.12; SIGNOFF PASS 28 passed (setup +0.139 ns hold +0.024 ns); overflow at global route
 final-21,a1ca0b0,edac_top,final,354280,1635892,0.370,0.000,0.142,2005,0,die 4499.52 x 2233.14 um 10.05 mm2 2.01:1; +0.245 ns with slow capacitance x1.12; SIGNOFF OPEN 29 passed (setup +0.265 ns hold +0.143 ns) with the die-area goal open; overflow at global route
 flat-14,a1ca0b0,both,flat timing,,,0.111,0.000,0.104,,,func slow setup and fast hold; shift slow +4.173 ns; all four pass make flat-check
+release-1,60e60a5,rs_codec,final,66117,540575,0.282,0.000,0.063,,0,"release run from a fresh clone in an empty build folder; final DEF and GDS equal to those of a1ca0b0; +0.111 ns with slow capacitance x1.12; SIGNOFF PASS 29 passed (setup +0.139 ns hold +0.024 ns); release run SIGNOFF PASS"
+release-1,60e60a5,edac_top,final,354280,1635892,0.370,0.000,0.142,2005,0,"release run; final DEF and GDS equal to those of a1ca0b0; +0.245 ns with slow capacitance x1.12; SIGNOFF OPEN 30 passed (setup +0.265 ns hold +0.143 ns) with the die-area goal open; overflow at global route"
+release-1-flat,60e60a5,both,flat timing,,,0.111,0.000,0.104,,,"release run: func slow setup and fast hold; shift slow +4.173 ns; all four pass make flat-check"
