@@ -13,75 +13,90 @@ a cross link, two AXI4-Stream host streams and the first node of the register ri
 The routed top `edac_top`, 4499.52 x 2233.14 um, with its cells coloured by unit and the routing hidden:
 the four partitions on a foot of port-buffer rows along the south edge, the corridor above them with the
 half crossbars, bank controllers, cross links and host streams, and the ten bank columns of upright
-SRAMs facing their channels, with the registers at the SRAM pins in red (build of commit `a1ca0b0`).
+SRAMs facing their channels, with the registers at the SRAM pins in red (release build, whose layout is
+byte for byte that of commit `a1ca0b0` from which the picture was drawn).
 
-## Status
+## Release 1.0
 
-The RTL is frozen again at commit `4639dbe`, after revision 2 of the plan: one decode lane, every buffer
-sized from its turnaround, and three unit-area changes (`runs/area.rst`). Three attempts at the
-specification's outline are recorded in `runs/outline.rst`. The frozen outline is 4499.52 x 2233.14 um,
-10.05 mm2 at 2.01:1, with the long side south.
+Release 1.0 carries the git tag `v1.0`. Its design, flow and constraints are those of commit `60e60a5`,
+which the release run built from a fresh clone in an empty build folder (`runs/release.rst`); the
+commits from there to the tag add only documents and run records. The RTL is frozen at commit `4639dbe`
+with the outline of revision 2: 4499.52 x 2233.14 um, 10.05 mm2 at 2.01:1, long side south.
 
-What is met and what is not:
+What is signed off and what is not:
 
-- **Not met: the outline's area.** 10.05 mm2 against under 7 mm2. The band of SRAM columns takes 3.53 mm2,
-  the four partitions 3.26 mm2 at 68%, and the corridor 2.81 mm2, whose height is set by its 2,286
-  east-west wires. It stands open in `signoff/pending` (`edac_top:goals:die_area_um2` and
-  `edac_top_layout_outline_area`), so the top is not signed off at its targets.
-- The partition `rs_codec` gave SIGNOFF PASS (28 passed) on the build of `37e9b41`, whose partition layout
-  is the one in the build of `a1ca0b0`.
-- The top `edac_top` gave SIGNOFF OPEN on the build of `a1ca0b0`: 29 checks passed, DRC and LVS
-  included, and only the die-area goal is open.
-- Flat timing across both levels, the scan flush of every chain, the reset-state check, the latency
-  bench and the layout checks pass on the build of `a1ca0b0`.
-- Global routing of the top leaves 2,005 of overflow on the derated tracks, which the detailed router
-  closes with no marker (`edac_top_4_groute_overflow`). Zero overflow before detailed routing was not
-  reached.
-- The router's crosstalk estimate still counts one unnamed top net ahead of reset pins
-  (`edac_top_reset_noise`). Sign-off does not judge crosstalk.
-- The equivalence checker named in `tools/README.rst` gives no answer for the one-lane partition, on its
-  synthesized and its final netlist (`rs_codec_equivalence`, `runs/outline.rst`, section Equivalence).
-  The top's final netlist is proved equal, and sign-off's own equivalence check passes at both levels.
+- The partition `rs_codec` is signed off: SIGNOFF PASS, 29 passed, in `make signoff`, and it passes
+  the sign-off command's release bars as well (`signoff run --release`).
+- The top `edac_top` is **not signed off at its targets**: SIGNOFF OPEN, 30 passed, with one open item,
+  the die-area goal. Under the release bars, where nothing may be open, it fails on that goal alone
+  (SIGNOFF FAIL, 30 passed).
+- **The outline's area misses the specification**: 10.05 mm2 against under 7 mm2 after three attempts
+  (`runs/outline.rst`). The band of SRAM columns takes 3.53 mm2, the four partitions 3.26 mm2 at 68%,
+  and the corridor 2.81 mm2, whose height its 2,286 east-west wires set. It stands in `signoff/pending` as
+  `edac_top:goals:die_area_um2` and `edac_top_layout_outline_area`.
+- Flat timing across both levels, the scan flush of every chain, the reset-state check, the latency bench,
+  the layout checks and the pin orders pass on the release build.
 
-The figures below are from the build of `a1ca0b0` (the sign-off runs and `make flat-check`,
-`make scan-flush`, `make reset-x`, `make latency`, `make edac_top-check`), unless a row says otherwise.
-`runs/runs.csv` has every run.
+Open items, each with its row in `signoff/pending`:
+
+| Item | Where it stands | Row |
+|---|---|---|
+| Outline under 7 mm2 | 10.05 mm2 after three attempts, limited by the SRAM band, the partitions and the corridor's wires | `edac_top:goals:die_area_um2`, `edac_top_layout_outline_area` |
+| Zero global-route overflow before detailed routing | 2,005 at the bank channels' mouths and in a few corridor columns; the detailed router leaves 0 markers | `edac_top_4_groute_overflow` |
+| Equivalence of the partition | the checker gives no answer: the read lane's 5-entry return buffer is read at a 3-bit pointer, so the RTL reads x at pointer values that reset never reaches, and the checker does not find that invariant (`runs/outline.rst`, section Equivalence); sign-off's own equivalence check passes, though 131 of the partition's 12,319 compare points rest on random simulation; the top is proved equal | `rs_codec_equivalence` |
+| Crosstalk ahead of reset pins | the router's estimate counts one unnamed top net; sign-off does not judge crosstalk | `edac_top_reset_noise` |
+| Placed timing before the clock tree | placed setup and hold misses that the tree and repair mend | `rs_codec_2_place_setup`, `rs_codec_2_place_hold`, `edac_top_2_place_hold` |
+
+Not judged by sign-off and left to the chip: density (the block draws no fill; the top's Activ and every
+metal lie under their minimums, `runs/release.rst`), and DRC, LVS and antennas with the pad ring
+(`doc/integration.rst`, section What the chip must still check).
+
+The targets against the release run (`runs/release.rst`):
 
 | Target (specification) | Measured | State |
 |---|---|---|
 | Core clock 150 MHz at the slow corner, setup | partition +0.139 ns, top +0.265 ns at sign-off | met |
 | Hold at the fast corner | partition +0.024 ns, top +0.143 ns at sign-off | met |
-| Flat timing with extracted parasitics | both levels' capacitance scaled as sign-off scales it: func setup +0.111 ns (slow), hold +0.104 ns (fast); shift setup +4.173 ns, hold +0.104 ns (`make flat-check`) | met |
+| Flat timing with extracted parasitics | func setup +0.111 ns (slow), hold +0.104 ns (fast); shift setup +4.173 ns, hold +0.104 ns (`make flat-check`) | met |
 | Bank read latency at most 7 cycles, every partition and bank | 7 for all 4 x 10 pairs (latency bench, RTL) | met |
 | Channel beat rate, one lane (the locked goal of 50) | 50 in both benches, the lower of a sustained playback and a sustained record burst | met |
 | Outline about 2.2:1, long side south | 4499.52 x 2233.14 um, 2.01:1 | met within the layout check's 10% |
-| Outline under 7 mm2 | 10.05 mm2 after three attempts (`runs/outline.rst`) | open |
+| Outline under 7 mm2 | 10.05 mm2 | open |
 | Partitions at 68% utilization after routing | 67.5% (1032.96 x 790.02 um) | met |
 | Plain channels at most 30 um | 29.76 um | met |
 | Top routes Metal1 to Metal5 | 0 router markers; global-route overflow 2,005 | routed; overflow open |
-| Static IR drop within 3% (1% partition, 2% top) | partition 0.08%; top 0.70% on VDD and 0.67% on VSS (8.4 mV), fed at the north and west edges | met |
+| Static IR drop within 3% (1% partition, 2% top) | partition 0.08%; top 0.70% on VDD and 0.67% on VSS, fed at the north and west edges | met |
 | Every port buffered | sign-off's electrical check passes at both levels | met |
-| Antenna rules | sign-off's antenna check at both levels; a stricter copy of the kit's deck, without credit for drivers joined only above, found 0 markers in the partition's GDS and in the top's GDS with the partitions merged (probes on the build of `a1ca0b0`, `runs/outline.rst`) | met at sign-off |
+| Antenna rules | sign-off's antenna check at both levels; a stricter copy of the kit's deck found 0 markers in both levels' GDS (probe on the same GDS, `runs/outline.rst`) | met at sign-off |
 | DRC and LVS | clean at both levels at sign-off (the top with the partition as a black box judged by its own run); LVS 11 of 11 at the top, 8 of 8 in the partition | met |
-| Metal density | the kit's density deck on the partition's GDS: Activ 37.1% and GatPoly 21.0% pass, Metal1 to TopMetal2 lie under their minimums, since no metal fill is drawn in the block; the top's GDS was not run through it | open: fill is the chip's |
+| Metal density | the kit's density deck: partition Activ and GatPoly pass, metals under their minimums; top Activ 34.28% and every metal under their minimums (no fill drawn in the block) | open: fill is the chip's |
 | Gate-level simulation | sign-off's gatesim check passes at both levels (24 of 24 each) | met |
-| Coverage and mutants | sign-off's coverage and mutant checks pass at both levels | met |
+| Coverage and mutants | sign-off's coverage and mutant checks pass at both levels; survivors in `runs/coverage.rst` | met |
 | Scan: chains 0 to 8, flushed on the last netlist | both levels pass the chain trace and the flush | met |
 | No control output unknown after reset | both levels pass | met |
-| Cells, partition / top own logic | 27,098 / 58,745 (synthesis) | the partition near the estimate of 28,000; the top above 24,000 |
+| Cells, partition / top own logic | 27,098 / 58,712 (synthesis) | the partition near the estimate of 28,000; the top above 24,000 |
+
+What the release contains: `make handoff` builds, from a clean checkout, the top's GDS with its
+partitions merged and the partition's GDS, both final netlists, SPEF of both levels at the slow, typical
+and fast corners, the top's and the partition's LEF abstracts and timing views at each corner with the
+constraints they were written against, the constraints of both levels in `func` and `shift`, both pin
+orders checked against the frozen ones in `designs/`, the flat timing reports and the latency table.
+`runs/release.rst` lists every file with its size and SHA-256 sum, and `doc/integration.rst` says how to
+use them.
+
+## Layout
 
 ![edac_top global-route congestion](doc/images/edac_top_congestion.png)
 
-The top's congestion at global route over its cells (build of commit `a1ca0b0`): what remains sits at the
-mouths of the bank channels and in a few columns of the corridor over `u_codec1`, and the detailed router
-closes it.
+The top's congestion at global route over its cells: what remains sits at the mouths of the bank
+channels and in a few columns of the corridor over `u_codec1`, and the detailed router closes it.
 
 ![rs_codec placement by unit](doc/images/rs_codec_final.png)
 
-The routed partition `rs_codec`, 1032.96 x 790.02 um, with its cells coloured by unit (build of commit
-`a1ca0b0`).
+The routed partition `rs_codec`, 1032.96 x 790.02 um, with its cells coloured by unit.
 
-Every miss stands in `signoff/pending` with its figure and cause.
+Both pictures, like the one above, were drawn by `make pictures` from the build of commit `a1ca0b0`,
+whose layouts the release run reproduced byte for byte.
 
 ## Using the repository
 
@@ -104,12 +119,17 @@ The sign-off of the whole design:
 It builds both levels to GDS, runs `signoff run` on the partition and then on the top (the top's DRC and
 LVS look for the partition's passing run under `build/signoff`), and then the project's own checks: flat
 timing held to `signoff/pending` (`make flat-check`), the scan flush, the reset-state simulation, the
-latency bench and the layout checks. The top's run takes about 85 minutes with 6 jobs. Run it alone:
+latency bench and the layout checks. The top's run takes about 80 minutes with 6 jobs. Run it alone:
 beside a partition run and two layout builds on a 47 GB machine, its DRC was killed for want of memory.
 
 The views for chip integration, described in `doc/integration.rst`:
 
     make handoff
+
+The release bars, under which nothing may be open (`runs/release.rst`):
+
+    signoff run signoff/rs_codec.toml --release
+    signoff run signoff/edac_top.toml --release
 
 Other targets: `make synth`, `make lanes`, `make area` (per-unit breakdown of both levels),
 `make rs_codec-final` (routed partition and GDS), `make edac_top-final` (routed top and GDS),
