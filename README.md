@@ -19,8 +19,9 @@ byte for byte that of commit `a1ca0b0` from which the picture was drawn).
 ## Release 1.0
 
 Release 1.0 carries the git tag `v1.0`. Its design, flow and constraints are those of commit `60e60a5`,
-which the release run built from a fresh clone in an empty build folder (`runs/release.rst`); the
-commits from there to the tag add only documents and run records. The RTL is frozen at commit `4639dbe`
+which the release run built from a fresh clone in an empty build folder (`runs/release.rst`). The
+commits from there to the tag change only documents, run records, the reason of one row in
+`signoff/pending` and a log excerpt under `tools/`. The RTL is frozen at commit `4639dbe`
 with the outline of revision 2: 4499.52 x 2233.14 um, 10.05 mm2 at 2.01:1, long side south.
 
 What is signed off and what is not:
