@@ -138,7 +138,9 @@ Bank port
 =========
 
 Each partition has two write lanes and two read lanes toward the banks of the top. Lane 0 carries
-codeword A, lane 1 codeword B.
+codeword A, lane 1 codeword B. A lane's request fields (``bank_wr_queue``, ``bank_wr_data`` and
+``bank_wr_flag`` of a write lane, ``bank_rd_queue`` of a read lane) change only in a cycle with a request
+and hold their values between requests.
 
 Write lanes use credits. After reset a partition holds 2 credits for each write lane. Each push
 (``bank_wr_valid`` high) spends one. The top returns it with a one-cycle pulse on ``bank_wr_credit``

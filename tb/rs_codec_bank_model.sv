@@ -61,6 +61,11 @@ module rs_codec_bank_model
   int max_ingress [4];
   int worst_response [2];
   longint request_cycle [int][$];
+  bit held_known;                  // the fields below were sampled in the previous cycle out of reset
+  logic [9:0]   held_wr_queue;
+  logic [255:0] held_wr_data;
+  logic [1:0]   held_wr_flag;
+  logic [9:0]   held_rd_queue;
 
   function automatic void error(string text);
     errors++;
@@ -186,6 +191,7 @@ module rs_codec_bank_model
       credit_due[i].delete();
     for (int q = 0; q < 20; q++)
       store[q].delete();
+    held_known = 0;
   endfunction
 
   function automatic void return_credit(int port);
@@ -265,9 +271,28 @@ module rs_codec_bank_model
   endfunction
 
   // PORT SAMPLING
+  // The request fields of a lane change only with a request, so an idle lane must show the fields of
+  // the cycle before
+  function automatic void check_held();
+    for (int l = 0; l < 2; l++) begin
+      if (held_known && !bank_wr_valid[l]
+          && (bank_wr_queue[5*l +: 5] !== held_wr_queue[5*l +: 5] || bank_wr_data[128*l +: 128] !== held_wr_data[128*l +: 128]
+              || bank_wr_flag[l] !== held_wr_flag[l]))
+        error($sformatf("write lane %0d changed its push fields without bank_wr_valid", l));
+      if (held_known && !bank_rd_valid[l] && bank_rd_queue[5*l +: 5] !== held_rd_queue[5*l +: 5])
+        error($sformatf("read lane %0d changed bank_rd_queue without bank_rd_valid", l));
+    end
+    held_wr_queue = bank_wr_queue;
+    held_wr_data = bank_wr_data;
+    held_wr_flag = bank_wr_flag;
+    held_rd_queue = bank_rd_queue;
+    held_known = 1;
+  endfunction
+
   function automatic void sample();
     push_t request;
     push_t waiting [$];
+    check_held();
     for (int l = 0; l < 2; l++) begin
       if (bank_wr_valid[l]) begin
         request = '{queue: bank_wr_queue[5*l +: 5], flag: bank_wr_flag[l], data: bank_wr_data[128*l +: 128],

@@ -63,6 +63,9 @@ How the bench checks
   looped-back queue. Where a case asks
   for it, a read lane that has spent its 2 credits must launch its next pop in the cycle after the one in
   which its credit pulse arrived, because the captured pulse is counted at once.
+- Idle lanes: a write lane without ``bank_wr_valid`` must hold ``bank_wr_queue``, ``bank_wr_data`` and
+  ``bank_wr_flag`` as they were in the cycle before, and a read lane without ``bank_rd_valid`` its
+  ``bank_rd_queue`` (interface, section Bank port).
 - Record: a device-out beat with ``scrub`` low must equal the encode vector of the next payload pair that
   the host pushed, or with looped-back queues the encoding of the next playback beat's payloads. Every
   pair must leave once and in order, and a beat that does not is named as a repeat of the beat before it,
