@@ -519,6 +519,28 @@
       reg_expect(0, 'ha0 + q, 0, "record LEVEL");
     if (host_out_count[0] != 0 || host_out_count[1] != 0)
       fail("record: host-out gave payloads of queues it does not consume");
+
+    // across the link the write lanes also push far, each channel playing back into the queues that it
+    // recorded from, which host-out of their half then drains
+    if (far) begin
+      for (c = 0; c < 4; c++)
+        for (int l = 0; l < 2; l++) begin
+          top_write('h10 + main_q[c][l], 2 * c + l);
+          top_write('h30 + main_q[c][l], (c == 0 || c == 3) ? 19 : 18);
+        end
+      for (c = 0; c < 4; c++)
+        add_playback(c, pairs, 30);
+      playback_start = 1'b1;
+      wait_playback(2000, "record far playback");
+      drain_odd_channels(2000, "record far playback");
+      for (int h = 0; h < 2; h++) begin
+        if (host_out_count[h] != 4 * pairs)
+          fail($sformatf("record: host-out %0d gave %0d far playback payloads, expected %0d", h, host_out_count[h],
+                         4 * pairs));
+        if (host_out_faults[h] != 0)
+          fail($sformatf("record: host-out %0d gave %0d payloads lost, repeated or out of order", h, host_out_faults[h]));
+      end
+    end
     report_channels("record");
   endtask
 
@@ -770,9 +792,30 @@
     rate_host_out[1] = 100;
     watch_host(0, burst, "host_rate far");
     wait_drained(main_queues(4'b1111), 200, "host_rate");
+
+    // each stream fills the other half's first pair at one beat per cycle, which needs four far pushes
+    // in flight, and host-out of that half then drains it
+    rate_host_out[0] = 0;
+    rate_host_out[1] = 0;
+    top_write('h54, 0);
     for (int h = 0; h < 2; h++) begin
-      if (host_out_count[h] != 2 * burst)
-        fail($sformatf("host_rate: host-out %0d gave %0d payloads, expected %0d", h, host_out_count[h], 2 * burst));
+      top_write('h10 + first_pair[1 - h][0], 16 + h);
+      top_write('h10 + first_pair[1 - h][1], 16 + h);
+      top_write('h50 + 2 * h, first_pair[h][0]);
+      top_write('h51 + 2 * h, first_pair[h][1]);
+    end
+    for (int h = 0; h < 2; h++)
+      for (int k = 0; k < burst; k++)
+        add_host_in(h, first_pair[1 - h][k % 2], random_payload());
+    watch_host(burst, 0, "host_rate far fill");
+    wait_host_in(100, "host_rate far fill");
+    top_write('h54, 3);
+    rate_host_out[0] = 100;
+    rate_host_out[1] = 100;
+    wait_drained(main_queues(4'b1111), 1000, "host_rate far fill");
+    for (int h = 0; h < 2; h++) begin
+      if (host_out_count[h] != 3 * burst)
+        fail($sformatf("host_rate: host-out %0d gave %0d payloads, expected %0d", h, host_out_count[h], 3 * burst));
       if (host_out_faults[h] != 0)
         fail($sformatf("host_rate: host-out %0d gave %0d payloads lost, repeated or out of order", h,
                        host_out_faults[h]));

@@ -84,7 +84,9 @@ Plusargs                      What it checks                                    
                               main queues of the channel in the other half, so every push of
                               host-in and every record pop crosses the link while scrub runs
                               in the own half. Host-in starts after record is enabled, so far
-                              pushes and far pops meet at the send arbiters.
+                              pushes and far pops meet at the send arbiters. Last each channel
+                              plays back 64 beats into the queues that it recorded from, so
+                              every write lane pushes across the link, and host-out drains them.
 ``+test=link_share``          Channel 3 plays back 128 beats into channel 1's main queues while                       cross link, DR16
                               channel 2 records 64 pairs from channel 0's, so channel 3's write
                               lanes and channel 2's read lanes share the east sender, and record
@@ -99,9 +101,11 @@ Plusargs                      What it checks                                    
 ``+test=host_rate``           Host-in 0 and 1 each fill two queues of their own half with 240 beats                   host stream
                               at one beat per cycle. Host-out h then drains them with tready held                     buffers
                               high while host-in fills two more, and last each host-out drains the
-                              other half's second pair over the cross link. Between the first and
-                              the last transfer of a burst any cycle without a transfer on a stream
-                              fails, and every payload is checked in order.
+                              other half's second pair over the cross link. Last each host-in
+                              fills the other half's first pair at one beat per cycle, which
+                              needs four far pushes in flight, and host-out drains it. Between
+                              the first and the last transfer of a burst any cycle without a
+                              transfer on a stream fails, and every payload is checked in order.
 ``+test=overflow``            Six f = 5 beats among 16 in channel 0's queues with host-out off.                       DR8, S5
                               FLAGS reads four indices and the sticky bit. Clearing the bit over
                               the ring changes no flag: the first ten payloads of each queue (up
