@@ -42,3 +42,11 @@ one SRAM flipped and on one with two south pins swapped.
 Not run in CI: the top's clock tree, detailed routing and GDS, flat timing and the full sign-off runs,
 which take longer than the CI budget (*First full sign-off of rs_codec*, *Top clock tree and flat timing
 trial*).
+Rehearsal after release 1.0
+===========================
+
+We ran ``.ci/run`` on a clean clone of commit 436bfcd, with an empty HOME and an empty build folder. It
+took 21 min 37 s and ended with exit 0. Function checks with the new benches: bench 16 of 16 at each
+level, coverage and mutants as in the coverage record (section Survivors of the release run). Both final
+DEFs have the MD5 sums of the release run (``0da3718b...`` top, ``4ab55ada...`` partition). The
+partition's equivalence printed LISTED (no answer, exit 2) and the top's EQUIVALENT (exit 0).

@@ -92,6 +92,71 @@ inverted as the load condition of ``reg_addr``,             address, data and di
                                                             the same.
 =========================================================== ==============================================
 
+Survivors of the release run
+----------------------------
+
+The mutant check of the release run (commit 60e60a5) left four survivors at each level. Three of them are
+the rows above: ``timer[4]``, ``counting`` in ``counting && beat_out``, and ``core_stage``. For each of the
+others we sharpened a check or found the reason below. We applied each of them by hand to a copy of the
+RTL and ran the bench on it, with and without the mutation, except the one in ``gf_pkg.sv``. That one
+rests on the reasoning in its row and on one lemma proved by a SAT run on the key solver's next-state
+logic. The run's scripts were kept outside the project, and a SAT run on the whole decision with the
+flags left free did not finish within its time limit.
+
+=========================================================== ==============================================
+Survivor                                                    Test or reason
+=========================================================== ==============================================
+rs_codec: ``write_lane.sv`` line 168, ``push`` stuck at 1   The partition bench's bank model now checks in
+as the load condition of ``bank_wr_data`` (lane 0)          every cycle that a write lane without a push
+                                                            holds ``bank_wr_queue``, ``bank_wr_data`` and
+                                                            ``bank_wr_flag``, and that a read lane without
+                                                            a pop holds ``bank_rd_queue``. With the
+                                                            mutation 11 of the 12 runs fail (``write lane
+                                                            0 changed its push fields without
+                                                            bank_wr_valid``). Only ``record`` passes.
+rs_codec: ``gf_pkg.sv`` line 153, the update of             No effect at the ports. The mutation changes
+``seen_two`` inverted in ``error_selection``                only the low-end two-below flags, which reach
+                                                            the decision through ``at_least[2]`` alone.
+                                                            That bit needs three roots of sigma, and the
+                                                            decision reads it only at ``bm_length`` 2. A
+                                                            SAT run on the key solver's next-state logic
+                                                            proved that length 2 never comes with a zero
+                                                            sigma (the same run at length 3 finds one).
+                                                            A nonzero sigma of degree 2 or less has at
+                                                            most two roots among the 20 distinct Chien
+                                                            points.
+edac_top: ``read_lane.sv`` line 67, ``bank_rd_valid`` of    No effect at the top's ports. Without its
+``u_codec0`` read lane 1 never reset                        reset the flop loads ``pop`` at every edge,
+                                                            and ``pop`` is 0 while the partition's core
+                                                            reset is low. Both clocks run during a reset,
+                                                            so the flop differs only from the fall of
+                                                            ``rst_n`` to the next clock edge. Its only
+                                                            load, the pop ingress of requester 9 in the
+                                                            west half, is reset by the same ``rst_n`` in
+                                                            that time and released at the same edge as
+                                                            the partition. In ``reset_core`` the mutated
+                                                            flop was high as ``rst_n`` fell and at the
+                                                            next edge, and every run passed.
+edac_top: ``xbar_half.sv`` line 251, the test               No west write lane ever pushed far. The run
+``pending != FLIGHT`` stuck at 0 in the west                ``record_cross`` now ends with far playback:
+``send_candidate``                                          each channel plays back 64 beats into the
+                                                            other half's queues that it recorded from,
+                                                            and host-out drains them in order. With the
+                                                            mutation at any of the four west write lanes
+                                                            the run fails (``playback stalled, accepted
+                                                            6/64``).
+edac_top: ``xbar_half.sv`` line 224, ``pending == v``       The mutation allows only three far pushes of
+inverted at v = 3 in the east host-in's                     host-in 1 in flight where the queue has room
+``room_ok``                                                 for four. The run ``host_rate`` now ends with
+                                                            each host-in stream filling the other half's
+                                                            first pair of queues at one beat per cycle,
+                                                            which needs all four. With the mutation
+                                                            host-in 1 misses 78 cycles and the run fails.
+=========================================================== ==============================================
+
+The two runs grew from 5173 to 6851 cycles (``host_rate``) and from 9191 to 12354 (``record_cross``),
+well within the bench's time limit.
+
 Cross-link sharing
 ==================
 
@@ -120,5 +185,12 @@ Findings
   host-out stream. The queues run empties that queue with a core reset instead.
 - ``ring_partial`` in the top bench counted cut packets but was never checked. The ring run now expects
   exactly one, from its frame of seven bytes.
+
+The mutant check of a clean-clone CI rehearsal on commit 436bfcd, which carries these bench changes,
+caught 29 of 30 and 18 of 20 of the control draw in the partition, and 29 of 30 and 19 of 20 at the top.
+The three survivors that got a sharper check were caught. What survived were ``gf_pkg.sv`` line 153,
+``scrub_sequencer.sv`` lines 110 and 221, ``read_lane.sv`` line 67 and ``ring_node.sv`` line 237, each
+with its reason above. Coverage in that run: partition lines 94.63% and branches 96.85%, top lines
+95.19% and branches 96.44%. Every bench run passed at both levels.
 
 Not run here: gate-level simulation, and mutant draws with other seeds.

@@ -85,6 +85,10 @@ orders checked against the frozen ones in `designs/`, the flat timing reports an
 `runs/release.rst` lists every file with its size and SHA-256 sum, and `doc/integration.rst` says how to
 use them.
 
+After the tag, the benches gained checks for three of the release run's mutant survivors, and the
+reasons for two more are recorded (`runs/coverage.rst`, section Survivors of the release run). The
+design, flow and constraints are unchanged since `60e60a5`.
+
 ## Layout
 
 ![edac_top global-route congestion](doc/images/edac_top_congestion.png)
