@@ -143,6 +143,23 @@ The remaining overflow (2,214 on the build kept) lies at the mouths of the bank 
 wires turn into the corridor, and in a few Metal2 and Metal4 columns of the corridor. The detailed
 router closes it with no marker. Zero overflow before detailed routing was not reached.
 
+On the final build (a1ca0b0, and the release run) the global router's last table gives 2,005: 634 on
+Metal2, 483 on Metal3, 631 on Metal4 and 257 on Metal5, no edge more than 3 tracks over. After the
+release we tried one cause in a scratch build of f06e3c9: soft keep-outs 40 um deep under each bank
+channel's mouth during global placement, so that the corridor's logic stands back from the mouths. The
+overflow fell only to 1,759 (Metal2 642, Metal3 328, Metal4 613, Metal5 176), with setup +0.144 ns at
+global route against +0.181 ns, and the trial was not kept. Its congestion report shows where the rest
+sits:
+
+- Vertical overflow lies mostly inside the channels, in their lowest 70 um (y = 1,425 to 1,500 um; the
+  SRAMs start at 1,440.6 um), in gcells that the SRAMs' obstructions leave 2 to 24 tracks. These are the
+  bank links climbing to the registers at the SRAM pins, not corridor logic.
+- Horizontal overflow lies along the row at y = 1,433 um under the SRAMs' south edges (response data of
+  banks 6 and 8 among its nets), and in the corridor at x = 3,000 to 3,250 um and 1,250 to 1,750 um.
+
+The next step is therefore in the channels themselves (where the registers at the SRAM pins stand and
+how the link enters), not in the corridor's density.
+
 Closure at the outline
 ======================
 
