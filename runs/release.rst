@@ -113,7 +113,9 @@ Hand-off
 
 ``make handoff`` took 98 s after ``make signoff`` and ended with exit 0. It wrote both pin orders and
 found them equal to the frozen ones (1,289 pins of the partition and 3,380 of the top), passed the
-latency bench again, and wrote its ``MANIFEST`` on commit 60e60a5 with no local changes. The views, with
+latency bench again, and wrote its ``MANIFEST`` on commit 60e60a5 with no local changes. The pin-order
+comparison was seen to fail (exit 1) on a copy of the partition's frozen order with one pin's layer
+changed (``1 moved``) and on one with a pin left out (``1 extra``). The views, with
 the sizes and SHA-256 sums of that manifest:
 
 ================================== =========== ================================================================
