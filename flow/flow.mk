@@ -69,7 +69,8 @@ $(LAYOUT_BUILD)/$(1)/3_cts.odb: $(LAYOUT_BUILD)/$(1)/2_place.odb flow/$(1)/clock
 
 $(LAYOUT_BUILD)/$(1)/4_groute.odb: $(LAYOUT_BUILD)/$(1)/$$(GROUTE_FROM_$(1)).odb flow/$(1)/route.tcl $$(wildcard flow/$(1)/reset_tree.tcl)
 	$$(call run_stage,$(1),route,ROUTE_STEP=global ROUTE_FROM=$$(GROUTE_FROM_$(1)),groute)
-	$$(call pnr_overflow,$(LAYOUT_BUILD)/$(1)/logs/groute.log) >> $(LAYOUT_BUILD)/$(1)/reports/4_groute.rpt
+	grep -q '^overflow ' $(LAYOUT_BUILD)/$(1)/reports/4_groute.rpt || \
+	  $$(call pnr_overflow,$(LAYOUT_BUILD)/$(1)/logs/groute.log) >> $(LAYOUT_BUILD)/$(1)/reports/4_groute.rpt
 
 $(LAYOUT_BUILD)/$(1)/5_route.odb: $(LAYOUT_BUILD)/$(1)/4_groute.odb flow/$(1)/route.tcl $$(wildcard flow/$(1)/reset_tree.tcl)
 	$$(call run_stage,$(1),route,ROUTE_STEP=detail ROUTE_FROM=4_groute,droute)

@@ -74,7 +74,8 @@ if {$::env(ROUTE_STEP) eq "global"} {
   }
 
   # GLOBAL ROUTE
-  global_route -congestion_report_file $build_dir/reports/congestion.rpt -allow_congestion -verbose
+  global_route -congestion_report_file $build_dir/reports/congestion.rpt -allow_congestion -verbose \
+    -congestion_iterations $route_rounds
 
   # REPAIR ON THE ROUTES
   # The long wires from the corridor into the bank channels are slower on their routes than the
@@ -84,7 +85,8 @@ if {$::env(ROUTE_STEP) eq "global"} {
     repair_design
     global_route -start_incremental
     detailed_placement
-    global_route -end_incremental -congestion_report_file $build_dir/reports/congestion.rpt
+    global_route -end_incremental -congestion_report_file $build_dir/reports/congestion.rpt \
+      -congestion_iterations $route_incremental_rounds
     estimate_parasitics -global_routing
     hold_enable_tree $scan_enable_port 1
     host_out_margin 1
@@ -93,7 +95,8 @@ if {$::env(ROUTE_STEP) eq "global"} {
     repair_hold $hold_margin $port_hold_margin
     global_route -start_incremental
     detailed_placement
-    global_route -end_incremental -congestion_report_file $build_dir/reports/congestion.rpt
+    global_route -end_incremental -congestion_report_file $build_dir/reports/congestion.rpt \
+      -congestion_iterations $route_incremental_rounds
     hold_enable_tree $scan_enable_port 0
   }
 
@@ -104,9 +107,28 @@ if {$::env(ROUTE_STEP) eq "global"} {
   hold_reset_trees 1
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $build_dir/reports/congestion.rpt
+  file delete $build_dir/reports/congestion.rpt
+  global_route -end_incremental -congestion_report_file $build_dir/reports/congestion.rpt \
+    -congestion_iterations $route_incremental_rounds
   estimate_parasitics -global_routing -spef_file $build_dir/4_groute.spef
   report_stage 4_groute
+
+  # OVERFLOW
+  # The last route's congestion report lists every gcell edge over its derated tracks with the excess.
+  # The router writes none when no edge is over.
+  set overflow 0
+  if {[file exists $build_dir/reports/congestion.rpt]} {
+    set stream [open $build_dir/reports/congestion.rpt r]
+    foreach {match excess} [regexp -all -inline {congestion:(\d+)} [read $stream]] {
+      incr overflow $excess
+    }
+    close $stream
+  } else {
+    close [open $build_dir/reports/congestion.rpt w]
+  }
+  set stream [open $build_dir/reports/4_groute.rpt a]
+  puts $stream "overflow $overflow"
+  close $stream
   save_stage 4_groute
 } else {
 

@@ -88,8 +88,18 @@ set top_strap_width   6.0
 set top_strap_pitch   60.0
 set top_strap_offset  20.0
 
+# A stack from a rail up to a TopMetal1 strap took 14 cuts across the strap's width on every layer,
+# and its pads closed 12 of the 125 Metal2 and Metal4 tracks under each strap. Three cuts carry the
+# rail's current and leave those tracks to the bank links.
+set rail_via_columns  3
+
 # PLACEMENT
 set place_density    0.70
+
+# GLOBAL ROUTE
+# The first route was still gaining at its 50th round, the default limit
+set route_rounds             200
+set route_incremental_rounds 100
 
 # TIMING REPAIR
 # Hold into the SRAMs needs more than the kit's models show at the fast corner
