@@ -11,8 +11,9 @@ VIEW         = QT_QPA_PLATFORM=offscreen $(VIEW_EXE) -exit -no_splash -no_init
 CHECK        = $(VIEW_EXE) -exit -no_splash -no_init
 
 # OVERFLOW
-# The router's congestion table in its log ends with the total overflow of the last global route
-pnr_overflow = awk '/^Total .*\/.*\//{value = $$NF} END{print "overflow", value + 0}' $(1)
+# The router's congestion table in its log gives the total overflow of the last full global route. A
+# log without the table fails.
+pnr_overflow = awk '/^Total .*\/.*\//{value = $$NF; found = 1} END{if (!found) exit 1; print "overflow", value}' $(1)
 
 # CROSSTALK AHEAD OF RESET PINS
 # The router's design repair, run on a copy of a final layout, names nets ahead of set or reset pins
