@@ -128,6 +128,7 @@ ci-early: ci-layout
 
 ci-checks: ci-layout
 	python3 scripts/check_stage.py rs_codec $(BUILD)/rs_codec/reports/2_place.rpt signoff/pending
+	python3 scripts/check_stage.py rs_codec $(BUILD)/rs_codec/reports/4_groute.rpt signoff/pending
 	python3 scripts/check_stage.py rs_codec $(BUILD)/rs_codec/reports/5_route.rpt signoff/pending
 	python3 scripts/check_stage.py rs_codec $(BUILD)/rs_codec/reports/final.rpt signoff/pending
 	python3 scripts/check_stage.py edac_top $(BUILD)/edac_top/reports/2_place.rpt signoff/pending
