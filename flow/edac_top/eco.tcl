@@ -60,6 +60,20 @@ proc legalize_and_route {before {nets {}}} {
   return [llength $changed]
 }
 
+# Extracts the routes and reads them at each corner with sign-off's scaling of capacitance
+proc read_extracted_routes {round} {
+  if {$round == 1} {
+    define_process_corner -ext_model_index 0 typical
+  }
+  set_cut_resistance
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $::build_dir/5_route.spef
+  foreach {corner factor} [list slow $::slow_cap_factor fast $::fast_cap_factor] {
+    exec python3 scripts/scale_spef.py $::build_dir/5_route.spef $::build_dir/5_route_$corner.spef --factor $factor
+    read_spef -corner $corner $::build_dir/5_route_$corner.spef
+  }
+}
+
 proc cell_list {} {
   set before {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -77,6 +91,45 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   source $::env(ECO_SCRIPT)
   legalize_and_route $before
 }
+
+# LAST SETUP ROUND
+# On the top of f0c48f1 the repair of the last two rounds was taken back once timed in full, and
+# sign-off found a sg13g2_nand3_1 from the first round's remap driving 134 fF into bank 4's channel at
+# an output slew of 1.84 ns (-0.0004 ns at the slow corner). That cell has no stronger size, and the
+# repair's own buffering of it was taken back too. On every path within the last margin of sign-off,
+# a driver whose output slew passes the weak-driver limit at the slow corner gets a buffer beside it
+# that drives its net.
+puts "eco: last setup round"
+set before [cell_list]
+global_route -start_incremental
+read_extracted_routes [expr {$eco_rounds + 1}]
+set weak {}
+set ends [find_timing_paths -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1 \
+  -slack_max $eco_last_margin]
+foreach end $ends {
+  foreach point [get_property $end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] eq "output" && [get_property $pin slew_max] > $eco_weak_slew} {
+      dict set weak [get_full_name $pin] $pin
+    }
+  }
+}
+set buffers 0
+dict for {name pin} $weak {
+  set slew [get_property $pin slew_max]
+  set iterm [sta::sta_to_db_pin $pin]
+  set box [$iterm getBBox]
+  set location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+  insert_buffer -buffer_cell $eco_weak_buffer -net [get_nets -of_objects $pin] -location $location \
+    -buffer_name weak_driver -net_name weak_driver
+  puts "eco: $name, at a slew of [format %.2f $slew] ns, behind a $eco_weak_buffer"
+  incr buffers
+}
+puts "eco: [llength $ends] ends within $eco_last_margin ns, $buffers weak drivers buffered"
+hold_enable_tree $scan_enable_port 1
+repair_hold $hold_margin $port_hold_margin
+hold_enable_tree $scan_enable_port 0
+puts "eco: last setup round changed [legalize_and_route $before] cells"
 
 # LAST DESIGN-RULE ROUND
 # No round repairs the routes that it makes itself, and the router's timer reads slews on long wires

@@ -9,16 +9,7 @@ source $::env(FLOW_DIR)/edac_top/scan.tcl
 # -0.117, and the nominal extraction +0.095). The wires that the ECO routes again come out longer
 # than before, so repair keeps margins on slew, capacitance and setup. Buffer removal is off, since it took out
 # port buffers and the buffers at partition outputs.
-if {$round == 1} {
-  define_process_corner -ext_model_index 0 typical
-}
-set_cut_resistance
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_route.spef
-foreach {corner factor} [list slow $slow_cap_factor fast $fast_cap_factor] {
-  exec python3 scripts/scale_spef.py $build_dir/5_route.spef $build_dir/5_route_$corner.spef --factor $factor
-  read_spef -corner $corner $build_dir/5_route_$corner.spef
-}
+read_extracted_routes $round
 # The reset trees are freed for this repair alone, which also buffers nets ahead of reset pins that
 # switching neighbours could flip. On the extracted routes of a build on 6b02696 it found three of
 # the trees' nets.

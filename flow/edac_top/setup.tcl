@@ -111,6 +111,9 @@ set eco_area_per_period 10   ;# percent of area that 1 % of the period is worth 
 set slow_cap_factor    1.12  ;# extracted capacitance at the slow corner, as sign-off takes it
 set fast_cap_factor    0.88
 set eco_slew_margin    10    ;# percent
+set eco_last_margin    0.1   ;# ns of setup at the slow corner, capacitance scaled, in the last round
+set eco_weak_slew      0.75  ;# ns: a cell driving well past its load, a third of the Liberty limit
+set eco_weak_buffer    sg13g2_buf_8
 set eco_cap_margin     15    ;# percent
 # The ECO's last round gives a scan-enable driver with a load further than this the strongest cell
 set enable_reach       1000  ;# um
