@@ -65,6 +65,17 @@ EQCHECK_DIR = $(BUILD)/eqcheck
 equivalence_netlist = $(or $(FINAL_NETLIST_$(1)),$(SYNTH_NETLIST_$(1)))
 equivalence_libs = $(filter-out $(RS_CODEC_SYNTH_LIB),$(LIBS_$(1)))
 
+# Partition job
+# The reference reads x past the five entries of the read lanes' return buffers, so the job takes x as
+# don't care, starts from the reset and proves the invariants that eqcheck_hints.py writes. It runs on
+# two threads, because on four the search did not show that the reset leads into them (exit 2).
+EQCHECK_GOLDEN_X_rs_codec = dont_care
+EQCHECK_RESET_rs_codec = {rst_n: 0, ring_rst_n: 0}
+EQCHECK_RESET_CYCLES_rs_codec = 2
+EQCHECK_THREADS_rs_codec = 2
+EQCHECK_HINTS_rs_codec = --at-most u_read.reserve_ptr=4 --at-most u_read.fill_ptr=4 --at-most u_read.head_ptr=4 \
+  --alike u_write.g_single.entry_
+
 .PHONY: eqcheck
 eqcheck: $(addprefix eqcheck-,$(LEVELS))
 
@@ -80,9 +91,14 @@ eqcheck-%: $(SYNTH_DIR)/%/synth.v
 	test -f $$dir/in/ref.v.boxes || : > $$dir/in/ref.v.boxes; \
 	python3 tools/drop_outputs.py $(call equivalence_netlist,$*) $* $$dir/in/net.v scan_out; \
 	cp -r $(SYNTH_DIR)/$*/stages $$dir/in/stages; \
+	hints=""; \
+	$(if $(EQCHECK_HINTS_$*),python3 tools/eqcheck_hints.py $$dir/in/ref.v $$dir/in/net.v $$dir/in/invariants.lec \
+	  $(EQCHECK_HINTS_$*); hints=in/invariants.lec;) \
 	libs=$$(for lib in $(call equivalence_libs,$*); do printf "'%s', " $$(realpath $$lib); done); \
-	sed -e "s|@TOP@|$*|" -e "s|@LIBS@|$${libs%, }|" -e "s|@THREADS@|$(EQCHECK_THREADS)|" \
-	  -e "s|@WALL@|$(EQCHECK_WALL_S)|" tools/eqcheck_job.yaml > $$dir/job.yaml; \
+	sed -e "s|@TOP@|$*|" -e "s|@LIBS@|$${libs%, }|" -e "s|@THREADS@|$(or $(EQCHECK_THREADS_$*),$(EQCHECK_THREADS))|" \
+	  -e "s|@WALL@|$(EQCHECK_WALL_S)|" -e "s|@GOLDEN_X@|$(or $(EQCHECK_GOLDEN_X_$*),free)|" -e "s|@HINTS@|$${hints:+, '$$hints'}|" \
+	  tools/eqcheck_job.yaml > $$dir/job.yaml; \
+	$(if $(EQCHECK_RESET_$*),printf 'reset: %s\nreset_cycles: %s\n' '$(EQCHECK_RESET_$*)' '$(EQCHECK_RESET_CYCLES_$*)' >> $$dir/job.yaml;) \
 	cd $$dir; status=0; \
 	/usr/bin/time -f "%e %M" -o time.txt $(EQCHECK) --config job.yaml > run.log 2>&1 || status=$$?; \
 	tail -5 run.log; \
