@@ -92,8 +92,8 @@ First review
      - Gaps sized for at most 65 %: west 200, middle 400, east 200 um. Superseded by the bank columns
        (B1 to B5).
      - top global route with congestion map (*Placement and global route*). Overflow was never brought
-       to zero before detailed routing: 2,005 on the build of a1ca0b0, which the detailed router closes
-       with no marker.
+       to zero before detailed routing: 1,868 on the build of a1ca0b0 (2,005 after its first route),
+       and 267 on the build of f0c48f1, which the detailed router closes with no marker.
 
 Second review
 =============
@@ -196,8 +196,10 @@ requirements and the rest of the plan, with the figures of a built layout at han
        and global routing overflows across the mouths of banks 2 to 7 (up to 486 against 371).
      - serious
      - At the outline of revision 2 the channels share the width that the die leaves beyond the band,
-       180.00 um each (DR17). Some overflow stays at the mouths of banks 2 to 5 (*Outline: three
-       attempts at revision 2*, section Global route overflow). Open in ``signoff/pending``.
+       180.00 um each (DR17). From commit f0c48f1 the rail stacks under the straps have three cuts in
+       place of fourteen, which gives most of their tracks back. About 60 of overflow stays in the two
+       gcell rows under the SRAMs at the mouths of banks 4, 5 and 7 (*Outline: three attempts at
+       revision 2*, section Rail stacks and routing rounds). Open in ``signoff/pending``.
      - ``edac_top-route`` (router markers), top sign-off ``routing``
    * - B2
      - The corridor is sized by area and by the cross link, not by its east-west wiring. At x = 1410 the
@@ -254,7 +256,7 @@ requirements and the project as built.
      - The arbiter, the queue state and the write-data select stay in the corridor. Only the granted
        access, about 370 nets, climbs each bank channel.
      - ``edac_top-groute`` overflow and congestion map (2,214 on the build of 78986b7 in *Outline:
-       three attempts at revision 2*, 2,005 on the build of a1ca0b0)
+       three attempts at revision 2*, 1,868 on the build of a1ca0b0, 267 on that of f0c48f1)
    * - DR13
      - A corridor of 174 um cannot hold the half crossbars and host-out: after storage sizing their
        scan flops alone need 233 um at 65% with growth.

@@ -16,6 +16,11 @@ the build of commit a1ca0b0, so a figure that names that build is the same in th
 names the run that made it: sign-off, flat timing (``make flat-check``, whose port report gives each port
 group's margins and clock arrivals), or the hand-off views (``make handoff``).
 
+The build of commit 333b60b, after the release, changes the top's layout inside the same outline, pins
+and feed points: the Metal1 rails reach TopMetal1 through stacks of three cuts, and a last ECO round
+buffers weak drivers. Its sign-off figures are in the README. These notes and the views they describe
+are those of release 1.0 until a release run is made of that build.
+
 Hand-off
 ========
 
@@ -345,15 +350,16 @@ These stand in ``signoff/pending`` or the README.
   columns takes 3.53 mm2, the four partitions 3.26 mm2 at 68%, and the corridor 2.81 mm2, whose height
   its 2,286 east-west wires set (the run record Outline: three attempts at revision 2, section Why 7 mm2
   is not reached).
-- Global routing of the top overflows by 2,005 on the derated tracks, at the bank channels' mouths and in
-  a few columns of the corridor (``edac_top_4_groute_overflow``). The detailed router closes it with no
-  marker, and sign-off's routing check passes.
-- The equivalence checker gives no answer for the one-lane partition, on its synthesized and its final
-  netlist (``rs_codec_equivalence``). The reference reads x from the read lane's 5-entry return buffer
-  at head-pointer values that reset never reaches, and the checker does not find that invariant. The
-  top's final netlist is proved equal, and sign-off's own equivalence check passes at both levels,
-  though at the partition 131 of its 12,319 compare points rest on random simulation (the run record
-  Outline: three attempts at revision 2, section Equivalence, and Release 1.0, section Sign-off).
+- Global routing of the top overflows by 1,868 on the derated tracks before detailed routing (2,005
+  after its first route), at the bank channels' mouths and in a few columns of the corridor
+  (``edac_top_4_groute_overflow``). The detailed router closes it with no marker, and sign-off's routing
+  check passes. The build of 333b60b brings it to 267.
+- In release 1.0 the equivalence checker gave no answer for the one-lane partition. The reference reads x
+  from the read lane's 5-entry return buffer at head-pointer values that reset never reaches, and the
+  checker did not find that invariant. Since commit 236a293 the job hands it that invariant as a hint,
+  which it proves, and the partition's final netlist, unchanged since the release, is proved equal
+  (the run record Outline: three attempts at revision 2, section Proof with invariants). The top's
+  final netlist is proved equal as well.
 - Crosstalk is not checked by sign-off. The router's estimate on the final top still counts one net ahead
   of reset pins or into a partition that switching neighbours could flip, which it neither mends nor
   names (``edac_top_reset_noise``). A glitch on such a net would reset logic asynchronously. The
