@@ -160,6 +160,71 @@ sits:
 The next step is therefore in the channels themselves (where the registers at the SRAM pins stand and
 how the link enters), not in the corridor's density.
 
+Rail stacks and routing rounds
+------------------------------
+
+Two findings changed the reading of that overflow:
+
+- The figure of 2,005 was the table of the first global route only. The stage reroutes three more
+  times (after design repair, after timing and hold repair, after the antenna diodes), and the router's
+  last count before detailed routing on that build was 1,868. From commit f0c48f1 the stage report
+  takes the total of the last route's congestion report, which is what detailed routing receives.
+- The gcells with 2 to 24 tracks in the channels were not narrowed by the SRAMs alone. Every rail of
+  the top met every TopMetal1 strap (6 um wide, every 30 um, power and ground in turn) with a stack of
+  14 cuts across the strap's width on Via1 to Via4, and the stack's pads closed about 12 of the 125
+  Metal2 and Metal4 tracks under each strap, rail after rail. In a 180 um channel that is three straps.
+
+The trials below ran in scratch folders from the placed netlist of the build of a1ca0b0, each
+changing one thing named in the row; figures are the router's counts after the first route and before
+detailed routing, and setup at global route.
+
+================================================ ============ ============= ============
+Trial                                            First route  Before detail Setup, ns
+================================================ ============ ============= ============
+flow of 68cc4ff (build of a1ca0b0)               2,005        1,868         +0.181
+200 rounds on the first route                    1,481        1,605         +0.131
+``-routability_driven`` placement                2,005        1,868         +0.181
+placement density 0.55                           7,220        7,500         +0.013
+rail stacks of 4 cuts                            449          454           +0.175
+rail stacks of 2 cuts                            387          381           +0.277
+rail stacks of 3 cuts                            347          312           +0.250
+3 cuts, 200 and 100 rounds (kept)                248          267           +0.228
+3 cuts, corridor for 2,410 wires (657.72 um)     709          665           +0.079
+3 cuts, corridor for 2,470 wires (672.84 um)     916          842           +0.150
+4 cuts, density 0.55, 200 rounds                 195          179           +0.077
+kept, crossbar ingress registers padded 2 sites  429          521           -0.288
+kept, crossbar ingress registers padded 4 sites  76           154           +0.162
+kept, crossbar ingress registers padded 6 sites  206          201           +0.271
+kept, every crossbar register padded 4 sites     174          229           +0.237
+kept, every cell padded 1 site                   329          328           +0.448
+kept, TopMetal1 straps on the gcell grid         212          315           +0.147
+kept, stacks' Metal3 and Metal5 at least width   248          267           +0.228
+kept, placement swelling coefficient 4           192          304           +0.443
+kept, routability target 0.9                     461          462           +0.431
+kept, Metal3 and Metal5 tracks off the rails     234          277           +0.430
+kept, stacks' Metal2 to Metal5 at least width    720          749           +0.044
+kept, non-default rule on the clock root only    436          452           +0.230
+================================================ ============ ============= ============
+
+The rail stacks are the one change with a large and steady effect: every trial with short stacks ends
+between 150 and 850, against 1,600 to 7,500 without. We kept three cuts (commit f0c48f1), with 200
+rounds on the first route and 100 on each reroute, since the first route was still gaining when the
+default of 50 stopped it. The trials after it move the figure between 154 and 749 and none reaches zero.
+Their spread is that of the placement itself, so we kept none of them.
+
+On the build kept, the overflow before detailed routing is 267 tracks on 260 gcell edges, none more
+than 2 over. Its congestion report places it so:
+
+- About 200 on Metal3 and Metal5 in the corridor at x = 1,250 to 1,600 um and y = 800 to 1,100 um,
+  beside the west half crossbar's push ingress registers above ``u_codec1``. The nets there are mostly
+  short ones between those registers, their selects and the repair buffers, and the gcells over full are
+  the ones under TopMetal1 straps, whose rail stacks take 3 of about 25 horizontal tracks.
+- About 60 on Metal2 and Metal4 in the two gcell rows under the SRAMs' south edges at the mouths of
+  banks 4, 5 and 7.
+
+A taller corridor did not help (the two corridor trials), because the crowding is local to the ingress
+registers and not the east-west count across the corridor.
+
 Closure at the outline
 ======================
 
@@ -215,6 +280,66 @@ only above, so both were probed on this build's GDS:
   the block draws no metal fill. The run on the top's GDS was stopped before it finished, to free the
   machine for the equivalence runs below, so the top's density was not checked.
 
+Closure after the rail stacks
+=============================
+
+The top of commit f0c48f1 (rail stacks of three cuts, more routing rounds, the partition as before) was
+built from an empty stage state with ``make signoff PNR_THREADS=4 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record``.
+Its global route reproduced the scratch trial above exactly (248 after the first route, 267 before
+detailed routing), detailed routing left 0 markers, and the partition's layout came out byte for byte
+that of release 1.0 (SIGNOFF PASS, 28 passed, setup +0.139 ns, hold +0.024 ns).
+
+The ECO ended at +0.017 ns of setup on the scaled extraction, against +0.245 ns on the release build, and
+sign-off's slack check failed by 0.0004 ns:
+
+.. code-block:: text
+
+    FAIL  slack        41 of 42 items passed, 665 s
+            fail setup/func/slow_1p08V_125C: -0.000398 ns (at least 0),
+            u_link_east_west.head_record[141]$_DFF_P_/Q to u_bank4.sram_wdata[103]$_DFF_P_/D
+
+The path ends in a ``sg13g2_a22oi_1`` driving 74 fF at a slew of 1.0 ns and a ``sg13g2_nand3_1``, put in
+by the first ECO round's remap, driving 134 fF into bank 4's channel at a slew of 1.84 ns (1.88 ns of
+delay). The library has neither cell in a stronger size, and the repair of the second and third rounds
+was taken back each time once timed in full. We stopped that run and added a last setup round to the
+ECO (commit 333b60b). On every path within 0.1 ns of sign-off at the slow corner, with the capacitance
+scaled, a driver whose output slew passes 0.75 ns gets a ``sg13g2_buf_8`` beside it that drives its net.
+On this build the round found 8 such ends and buffered 13 drivers, and the scaled setup rose to +0.109
+ns. A first version of the round that only sized cells changed nothing on that path.
+
+Sign-off of the top of 333b60b (``signoff run signoff/edac_top.toml -j 6 --record``), beside the stricter
+antenna probe and a few short runs, and then the project's checks (``make flat-check scan-flush reset-x
+latency rs_codec-check edac_top-check reset-noise``), which all passed:
+
+.. code-block:: text
+
+    PASS  slack        42 of 42 items passed, 622 s
+    PASS  ir           2 of 2 items passed, 1304 s
+    PASS  drc          3 of 3 items passed, 5004 s
+    OPEN  goals        1 of 2 items passed, 0 s
+            fail die_area_um2: 1.0048e+07 (at most 7e+06)
+    figures: ... power_mw=247.39 period_ns=6.667 setup_slack_ns=0.069072 hold_slack_ns=0.13896 ...
+    SIGNOFF OPEN edac_top (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt,
+    faults, record
+
+======================================== =======================================================
+Check                                    Result on the build of 333b60b
+======================================== =======================================================
+sign-off setup, func slow                +0.069 ns (+0.265 on the release build)
+sign-off hold, func fast                 +0.139 ns (+0.143)
+static drop, VDD and VSS                 8.79 mV (0.73%) and 8.10 mV (0.68%), against 8.38 and 8.07
+``flat-check``, func slow                setup +0.109 ns, hold +0.278 ns
+``flat-check``, func fast                setup +1.981 ns, hold +0.104 ns
+``flat-check``, shift slow and fast      setup +4.235 ns, hold +0.104 ns
+``eqcheck-edac_top``                     equivalent (exit 0, 7 s)
+``latency``                              7 edges for all 4 x 10 pairs
+``scan-flush``                           every chain of both levels, 0 errors
+``reset-x``                              both levels pass
+``rs_codec-check``, ``edac_top-check``   all pass but ``outline_area`` (open)
+``reset-noise``                          no net at either level (the top had 1 on the release build)
+stricter antenna deck, top GDS           0 markers (40 minutes, beside the sign-off run)
+======================================== =======================================================
+
 Equivalence
 ===========
 
@@ -264,3 +389,34 @@ the same with the x values as don't care                    no answer after 1,72
 The RTL is frozen, so the out-of-range read stays as it is. Either a return buffer of a power of two
 entries or a defined value for an out-of-range read would give the checker nothing to assume, and either
 is a change of the RTL for a later revision.
+
+Proof with invariants
+---------------------
+
+The checker takes hint files whose lines it proves along with the design and believes none of. From
+commit 236a293 the partition's job gives it two kinds, written from the reference by a script under
+``tools/``:
+
+- Every reserve, fill and head pointer of the read lanes stays at 4 or below (6 lines). With these alone
+  the open-goal report proved 16,174 of 16,228 goals, against 15,738 before.
+- The skid entry of each write lane (payload, flag and scrub bit) equals its namesake in the netlist (6
+  lines). Random runs seldom load that entry, and the search left it without a partner. With these the
+  step holds on all 16,228 goals.
+
+The job also takes the reference's x as don't care, and starts from ``rst_n`` and ``ring_rst_n`` held
+low for 2 cycles. From there the checker showed that the reset leads into the invariants, which it had
+not with 3 cycles. On the final netlist of the build of f0c48f1 (equal to the release's) ``make
+eqcheck-rs_codec`` now passes in 35 s with exit 0. Its pass line names what it lets off: registers free
+rather than paired, ``scan_en`` and ``test_mode`` held at 0, the reset, the golden's unreset registers
+powering up as serves, x as don't care, no glitch rule, and the 33,116 fill cells dropped.
+
+- The job runs on 2 threads. The same job on 4 threads ended with no answer after 259 s, and two more
+  runs on 4 threads were stopped after 4 and 30 minutes. On 2 threads it passed five times in five, in
+  33 to 52 s. The thread count is pinned in the tools' make include, and a later version of the
+  checker may need another.
+- The check was seen to fail (exit 1, 96 s) on a copy of the final netlist with the two slot inputs of
+  one head-data gate of lane 0 swapped, and it named that gate.
+- The hints name registers of the one-lane RTL, and the script stops when a name matches none.
+
+The partition's equivalence is therefore closed, and its row left ``signoff/pending``. The top's netlist
+of the build of 333b60b was proved equal too (7 s).

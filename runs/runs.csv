@@ -86,3 +86,9 @@ flat-14,a1ca0b0,both,flat timing,,,0.111,0.000,0.104,,,func slow setup and fast 
 release-1,60e60a5,rs_codec,final,66117,540575,0.282,0.000,0.063,,0,"release run from a fresh clone in an empty build folder; final DEF and GDS equal to those of a1ca0b0; +0.111 ns with slow capacitance x1.12; SIGNOFF PASS 29 passed (setup +0.139 ns hold +0.024 ns); release run SIGNOFF PASS"
 release-1,60e60a5,edac_top,final,354280,1635892,0.370,0.000,0.142,2005,0,"release run; final DEF and GDS equal to those of a1ca0b0; +0.245 ns with slow capacitance x1.12; SIGNOFF OPEN 30 passed (setup +0.265 ns hold +0.143 ns) with the die-area goal open; overflow at global route"
 release-1-flat,60e60a5,both,flat timing,,,0.111,0.000,0.104,,,"release run: func slow setup and fast hold; shift slow +4.173 ns; all four pass make flat-check"
+stacks-0,68cc4ff,edac_top,global route,91062,1582228,0.181,0.000,0.100,1868,,"scratch trial from the placed netlist of a1ca0b0, flow of 68cc4ff; 2,005 after the first route, 1,868 before detailed routing (runs/outline.rst, Rail stacks and routing rounds)"
+stacks-3,68cc4ff,edac_top,global route,89978,1569588,0.250,0.000,0.100,312,,"scratch trial: rail stacks of three cuts; 347 after the first route"
+stacks-3-rounds,f0c48f1,edac_top,global route,89187,1567495,0.228,0.000,0.100,267,,"rail stacks of three cuts, 200 and 100 rounds; 248 after the first route; the build of f0c48f1 and 333b60b reproduce it"
+f0c48f1-1,f0c48f1,edac_top,final,353445,1607932,0.297,0.000,0.137,267,0,"+0.017 ns with slow capacitance x1.12; sign-off slack FAIL -0.0004 ns on u_bank4.sram_wdata[103] behind a sg13g2_nand3_1 at 1.84 ns of slew; run stopped"
+333b60b-1,333b60b,edac_top,final,353446,1608353,0.297,0.000,0.137,267,0,"last ECO round buffers 13 weak drivers; +0.109 ns with slow capacitance x1.12; SIGNOFF OPEN 29 passed (setup +0.069 ns hold +0.139 ns) with the die-area goal open; overflow before detailed routing; partition as in release 1.0 (SIGNOFF PASS 28 passed)"
+333b60b-1-flat,333b60b,both,flat timing,,,0.109,0.000,0.104,,,"func slow setup and fast hold; shift slow +4.235 ns; all four pass make flat-check"

@@ -13,95 +13,103 @@ a cross link, two AXI4-Stream host streams and the first node of the register ri
 The routed top `edac_top`, 4499.52 x 2233.14 um, with its cells coloured by unit and the routing hidden:
 the four partitions on a foot of port-buffer rows along the south edge, the corridor above them with the
 half crossbars, bank controllers, cross links and host streams, and the ten bank columns of upright
-SRAMs facing their channels, with the registers at the SRAM pins in red (release build, whose layout is
-byte for byte that of commit `a1ca0b0` from which the picture was drawn).
+SRAMs facing their channels, with the registers at the SRAM pins in red (build of commit `333b60b`).
 
-## Release 1.0
+## Status
 
-Release 1.0 carries the git tag `v1.0`. Its design, flow and constraints are those of commit `60e60a5`,
-which the release run built from a fresh clone in an empty build folder (`runs/release.rst`). The
-commits from there to the tag change only documents, run records, the reason of one row in
-`signoff/pending` and a log excerpt under `tools/`. The RTL is frozen at commit `4639dbe`
-with the outline of revision 2: 4499.52 x 2233.14 um, 10.05 mm2 at 2.01:1, long side south.
+The RTL is frozen at commit `4639dbe` with the outline of revision 2: 4499.52 x 2233.14 um, 10.05 mm2 at
+2.01:1, long side south. The figures below come from the build of commit `333b60b`, whose design, flow and
+constraints this checkout still has (later commits change documents, run records and
+`signoff/pending`). Its partition is byte for byte that of release 1.0. Its top differs from the
+release in three places, each recorded in `runs/outline.rst` (sections Rail stacks and routing rounds,
+and Closure after the rail stacks):
+
+- the Metal1 rails reach the TopMetal1 straps through stacks of three cuts in place of fourteen, which
+  gives the bank links back most of the tracks under the straps;
+- the global route runs 200 rounds at first and 100 on each reroute;
+- a last ECO round buffers weak drivers on the paths within 0.1 ns of sign-off.
 
 What is signed off and what is not:
 
-- The partition `rs_codec` is signed off: SIGNOFF PASS, 29 passed, in `make signoff`, and it passes
-  the sign-off command's release bars as well (`signoff run --release`).
-- The top `edac_top` is **not signed off at its targets**: SIGNOFF OPEN, 30 passed, with one open item,
-  the die-area goal. Under the release bars, where nothing may be open, it fails on that goal alone
-  (SIGNOFF FAIL, 30 passed).
+- The partition `rs_codec` is signed off: SIGNOFF PASS, 28 passed.
+- The top `edac_top` is **not signed off at its targets**: SIGNOFF OPEN, 29 passed, with one open item,
+  the die-area goal.
 - **The outline's area misses the specification**: 10.05 mm2 against under 7 mm2 after three attempts
   (`runs/outline.rst`). The band of SRAM columns takes 3.53 mm2, the four partitions 3.26 mm2 at 68%,
   and the corridor 2.81 mm2, whose height its 2,286 east-west wires set. It stands in `signoff/pending` as
   `edac_top:goals:die_area_um2` and `edac_top_layout_outline_area`.
+- **Global routing of the top still overflows**: 267 tracks before detailed routing, against the
+  specification's zero, down from 1,868 on the release build. The detailed router closes it with no
+  marker.
 - Flat timing across both levels, the scan flush of every chain, the reset-state check, the latency bench,
-  the layout checks and the pin orders pass on the release build.
+  the layout checks and the equivalence of both levels' final netlists to their RTL pass on this build.
+  The router's crosstalk estimate ahead of reset pins now counts no net at either level (one at the top
+  on the release build); sign-off does not judge crosstalk.
 
 Open items, each with its row in `signoff/pending`:
 
 | Item | Where it stands | Row |
 |---|---|---|
 | Outline under 7 mm2 | 10.05 mm2 after three attempts, limited by the SRAM band, the partitions and the corridor's wires | `edac_top:goals:die_area_um2`, `edac_top_layout_outline_area` |
-| Zero global-route overflow before detailed routing | 2,005 at the bank channels' mouths and in a few corridor columns; the detailed router leaves 0 markers | `edac_top_4_groute_overflow` |
-| Equivalence of the partition | the checker gives no answer: the read lane's 5-entry return buffer is read at a 3-bit pointer, so the RTL reads x at pointer values that reset never reaches, and the checker does not find that invariant (`runs/outline.rst`, section Equivalence); sign-off's own equivalence check passes, though 131 of the partition's 12,319 compare points rest on random simulation; the top is proved equal | `rs_codec_equivalence` |
-| Crosstalk ahead of reset pins | the router's estimate counts one unnamed top net; sign-off does not judge crosstalk | `edac_top_reset_noise` |
-| Placed timing before the clock tree | placed setup and hold misses that the tree and repair mend | `rs_codec_2_place_setup`, `rs_codec_2_place_hold`, `edac_top_2_place_hold` |
+| Zero global-route overflow before detailed routing | 267 on Metal2 to Metal5, none more than 2 over: about 200 in the corridor beside the west half crossbar's push ingress registers and about 60 under the SRAMs at the mouths of banks 4, 5 and 7; 23 trials are recorded, none reached zero | `edac_top_4_groute_overflow` |
+| Timing before detailed routing | placed setup and hold misses, and the partition's setup at global route, that the tree, routing and repair mend; the partition's global route overflows by 13 | `rs_codec_2_place_setup`, `rs_codec_2_place_hold`, `rs_codec_4_groute_setup`, `rs_codec_4_groute_overflow`, `edac_top_2_place_hold` |
 
 Not judged by sign-off and left to the chip: density (the block draws no fill; the top's Activ and every
-metal lie under their minimums, `runs/release.rst`), and DRC, LVS and antennas with the pad ring
-(`doc/integration.rst`, section What the chip must still check).
+metal lie under their minimums on the release build, `runs/release.rst`), and DRC, LVS and antennas with
+the pad ring (`doc/integration.rst`, section What the chip must still check).
 
-The targets against the release run (`runs/release.rst`):
+The targets against the build of `333b60b`:
 
 | Target (specification) | Measured | State |
 |---|---|---|
-| Core clock 150 MHz at the slow corner, setup | partition +0.139 ns, top +0.265 ns at sign-off | met |
-| Hold at the fast corner | partition +0.024 ns, top +0.143 ns at sign-off | met |
-| Flat timing with extracted parasitics | func setup +0.111 ns (slow), hold +0.104 ns (fast); shift setup +4.173 ns, hold +0.104 ns (`make flat-check`) | met |
+| Core clock 150 MHz at the slow corner, setup | partition +0.139 ns, top +0.069 ns at sign-off | met |
+| Hold at the fast corner | partition +0.024 ns, top +0.139 ns at sign-off | met |
+| Flat timing with extracted parasitics | func setup +0.109 ns (slow), hold +0.104 ns (fast); shift setup +4.235 ns, hold +0.104 ns (`make flat-check`) | met |
 | Bank read latency at most 7 cycles, every partition and bank | 7 for all 4 x 10 pairs (latency bench, RTL) | met |
 | Channel beat rate, one lane (the locked goal of 50) | 50 in both benches, the lower of a sustained playback and a sustained record burst | met |
 | Outline about 2.2:1, long side south | 4499.52 x 2233.14 um, 2.01:1 | met within the layout check's 10% |
 | Outline under 7 mm2 | 10.05 mm2 | open |
 | Partitions at 68% utilization after routing | 67.5% (1032.96 x 790.02 um) | met |
 | Plain channels at most 30 um | 29.76 um | met |
-| Top routes Metal1 to Metal5 | 0 router markers; global-route overflow 2,005 | routed; overflow open |
-| Static IR drop within 3% (1% partition, 2% top) | partition 0.08%; top 0.70% on VDD and 0.67% on VSS, fed at the north and west edges | met |
+| Top routes Metal1 to Metal5 | 0 router markers; global-route overflow 267 | routed; overflow open |
+| Static IR drop within 3% (1% partition, 2% top) | partition 0.08%; top 0.73% on VDD and 0.68% on VSS, fed at the north and west edges | met |
 | Every port buffered | sign-off's electrical check passes at both levels | met |
-| Antenna rules | sign-off's antenna check at both levels; a stricter copy of the kit's deck found 0 markers in both levels' GDS (probe on the same GDS, `runs/outline.rst`) | met at sign-off |
-| DRC and LVS | clean at both levels at sign-off (the top with the partition as a black box judged by its own run); LVS 11 of 11 at the top, 8 of 8 in the partition | met |
-| Metal density | the kit's density deck: partition Activ and GatPoly pass, metals under their minimums; top Activ 34.28% and every metal under their minimums (no fill drawn in the block) | open: fill is the chip's |
+| Antenna rules | sign-off's antenna check at both levels; a stricter copy of the kit's deck found 0 markers in the top's GDS of this build and in the partition's (`runs/outline.rst`) | met at sign-off |
+| DRC and LVS | clean at both levels at sign-off (the top with the partition as a black box judged by its own run) | met |
+| Metal density | the kit's density deck on the release build: partition Activ and GatPoly pass, metals under their minimums; top Activ 34.28% and every metal under their minimums (no fill drawn in the block) | open: fill is the chip's |
 | Gate-level simulation | sign-off's gatesim check passes at both levels (24 of 24 each) | met |
 | Coverage and mutants | sign-off's coverage and mutant checks pass at both levels; survivors in `runs/coverage.rst` | met |
 | Scan: chains 0 to 8, flushed on the last netlist | both levels pass the chain trace and the flush | met |
 | No control output unknown after reset | both levels pass | met |
+| Equivalence of each final netlist to its RTL | both proved (`make equivalence`); the partition with checked invariants on the read lanes' pointers (`runs/outline.rst`, section Proof with invariants) | met |
 | Cells, partition / top own logic | 27,098 / 58,712 (synthesis) | the partition near the estimate of 28,000; the top above 24,000 |
 
-What the release contains: `make handoff` builds, from a clean checkout, the top's GDS with its
-partitions merged and the partition's GDS, both final netlists, SPEF of both levels at the slow, typical
-and fast corners, the top's and the partition's LEF abstracts and timing views at each corner with the
-constraints they were written against, the constraints of both levels in `func` and `shift`, both pin
-orders checked against the frozen ones in `designs/`, the flat timing reports and the latency table.
-`runs/release.rst` lists every file with its size and SHA-256 sum, and `doc/integration.rst` says how to
-use them.
+## Release 1.0
 
-After the tag, the benches gained checks for three of the release run's mutant survivors, and the
-reasons for two more are recorded (`runs/coverage.rst`, section Survivors of the release run). The
-design, flow and constraints are unchanged since `60e60a5`.
+Release 1.0 carries the git tag `v1.0`. Its design, flow and constraints are those of commit `60e60a5`,
+which the release run built from a fresh clone in an empty build folder (`runs/release.rst`). There the
+partition passed sign-off and its release bars, and the top was SIGNOFF OPEN (30 passed) with the
+die-area goal alone open, which fails it under the release bars. `make handoff` builds the views for
+chip integration, listed with their sizes and SHA-256 sums in `runs/release.rst` and described in
+`doc/integration.rst`.
+
+The top's layout of `333b60b` differs from the release's as listed above, and the partition's
+equivalence is now proved. No release run has been made of it, so its hand-off views are not released.
 
 ## Layout
 
 ![edac_top global-route congestion](doc/images/edac_top_congestion.png)
 
-The top's congestion at global route over its cells: what remains sits at the mouths of the bank
-channels and in a few columns of the corridor over `u_codec1`, and the detailed router closes it.
+The top's congestion before detailed routing, over its cells: what remains (267 tracks, none more than
+15% over) sits in the corridor over the west part of `u_codec1`, beside the west half crossbar's push
+ingress registers, and at a few bank channels' mouths. The detailed router closes it.
 
 ![rs_codec placement by unit](doc/images/rs_codec_final.png)
 
 The routed partition `rs_codec`, 1032.96 x 790.02 um, with its cells coloured by unit.
 
-Both pictures, like the one above, were drawn by `make pictures` from the build of commit `a1ca0b0`,
-whose layouts the release run reproduced byte for byte.
+Both pictures, like the one above, were drawn by `make pictures` from the build of commit `333b60b`.
+The partition's layout there is byte for byte that of release 1.0.
 
 ## Using the repository
 
