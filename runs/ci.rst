@@ -50,3 +50,13 @@ took 21 min 37 s and ended with exit 0. Function checks with the new benches: be
 level, coverage and mutants as in the coverage record (section Survivors of the release run). Both final
 DEFs have the MD5 sums of the release run (``0da3718b...`` top, ``4ab55ada...`` partition). The
 partition's equivalence printed LISTED (no answer, exit 2) and the top's EQUIVALENT (exit 0).
+
+Rehearsal of the build of 333b60b
+=================================
+
+We ran ``.ci/run`` on a clean clone of commit 22e8161 (the design of 333b60b with its records), with an
+empty HOME and an empty build folder. It took 17 min 18 s and ended with exit 0. The final DEFs have the
+MD5 sums of the signed-off build (``9c8736c2...`` top, ``4ab55ada...`` partition, the latter that of
+release 1.0). The stage checks now include the partition's global route (setup -0.457 ns and overflow
+13, both listed), and the top's read overflow 267. Both equivalence checks printed EQUIVALENT (exit 0),
+the partition's in 35 s on 2 threads.
