@@ -174,24 +174,27 @@ Two findings changed the reading of that overflow:
   14 cuts across the strap's width on Via1 to Via4, and the stack's pads closed about 12 of the 125
   Metal2 and Metal4 tracks under each strap, rail after rail. In a 180 um channel that is three straps.
 
-The trials below ran in scratch folders from the placed netlist of the build of a1ca0b0, each
-changing one thing named in the row; figures are the router's counts after the first route and before
-detailed routing, and setup at global route.
+The trials below ran in scratch folders from the netlists of the build of a1ca0b0, each changing what
+its row names. "Kept" is the configuration kept (three cuts, 200 and 100 rounds), and "padded 4" has the
+crossbar's ingress registers padded by 4 sites. The figures are the router's counts after the first
+route and before detailed routing, and setup at global route.
 
 ================================================ ============ ============= ============
 Trial                                            First route  Before detail Setup, ns
 ================================================ ============ ============= ============
 flow of 68cc4ff (build of a1ca0b0)               2,005        1,868         +0.181
-200 rounds on the first route                    1,481        1,605         +0.131
+200 rounds on every route                        1,481        1,605         +0.131
 ``-routability_driven`` placement                2,005        1,868         +0.181
 placement density 0.55                           7,220        7,500         +0.013
 rail stacks of 4 cuts                            449          454           +0.175
 rail stacks of 2 cuts                            387          381           +0.277
 rail stacks of 3 cuts                            347          312           +0.250
 3 cuts, 200 and 100 rounds (kept)                248          267           +0.228
-3 cuts, corridor for 2,410 wires (657.72 um)     709          665           +0.079
-3 cuts, corridor for 2,470 wires (672.84 um)     916          842           +0.150
+4 cuts, corridor for 2,410 wires (657.72 um)     709          665           +0.079
+4 cuts, corridor for 2,470 wires (672.84 um)     916          842           +0.150
 4 cuts, density 0.55, 200 rounds                 195          179           +0.077
+4 cuts, 200 rounds                                458          412           +0.177
+2 cuts, 200 and 100 rounds                       608          606           +0.181
 kept, crossbar ingress registers padded 2 sites  429          521           -0.288
 kept, crossbar ingress registers padded 4 sites  76           154           +0.162
 kept, crossbar ingress registers padded 6 sites  206          201           +0.271
@@ -200,10 +203,14 @@ kept, every cell padded 1 site                   329          328           +0.4
 kept, TopMetal1 straps on the gcell grid         212          315           +0.147
 kept, stacks' Metal3 and Metal5 at least width   248          267           +0.228
 kept, placement swelling coefficient 4           192          304           +0.443
-kept, routability target 0.9                     461          462           +0.431
+3 cuts, routability-driven, target 0.9           461          462           +0.431
 kept, Metal3 and Metal5 tracks off the rails     234          277           +0.430
-kept, stacks' Metal2 to Metal5 at least width    720          749           +0.044
+kept, padded 4, stacks' Metal2 to 5 least width  720          749           +0.044
 kept, non-default rule on the clock root only    436          452           +0.230
+kept, padded 4, straps on the gcell grid         220          346           +0.133
+4 cuts, kept rounds, padded 4, straps on grid    722          713           +0.276
+kept, padded 4, stacks' Metal3, 5 least width    76           154           +0.162
+kept, Metal5 tracks off the rails, Metal3 least  580          617           +0.282
 ================================================ ============ ============= ============
 
 The rail stacks are the one change with a large and steady effect: every trial with short stacks ends

@@ -51,7 +51,7 @@ Open items, each with its row in `signoff/pending`:
 | Item | Where it stands | Row |
 |---|---|---|
 | Outline under 7 mm2 | 10.05 mm2 after three attempts, limited by the SRAM band, the partitions and the corridor's wires | `edac_top:goals:die_area_um2`, `edac_top_layout_outline_area` |
-| Zero global-route overflow before detailed routing | 267 on Metal2 to Metal5, none more than 2 over: about 200 in the corridor beside the west half crossbar's push ingress registers and about 60 under the SRAMs at the mouths of banks 4, 5 and 7; 23 trials are recorded, none reached zero | `edac_top_4_groute_overflow` |
+| Zero global-route overflow before detailed routing | 267 on Metal2 to Metal5, none more than 2 over: about 200 in the corridor beside the west half crossbar's push ingress registers and about 60 under the SRAMs at the mouths of banks 4, 5 and 7; 29 trials are recorded, none reached zero | `edac_top_4_groute_overflow` |
 | Timing before detailed routing | placed setup and hold misses, and the partition's setup at global route, that the tree, routing and repair mend; the partition's global route overflows by 13 | `rs_codec_2_place_setup`, `rs_codec_2_place_hold`, `rs_codec_4_groute_setup`, `rs_codec_4_groute_overflow`, `edac_top_2_place_hold` |
 
 Not judged by sign-off and left to the chip: density (the block draws no fill; the top's Activ and every
