@@ -338,7 +338,7 @@ static drop, VDD and VSS                 8.79 mV (0.73%) and 8.10 mV (0.68%), ag
 ``flat-check``, func slow                setup +0.109 ns, hold +0.278 ns
 ``flat-check``, func fast                setup +1.981 ns, hold +0.104 ns
 ``flat-check``, shift slow and fast      setup +4.235 ns, hold +0.104 ns
-``eqcheck-edac_top``                     equivalent (exit 0, 7 s)
+``equivalence-edac_top``                 equivalent (exit 0, 7 s)
 ``latency``                              7 edges for all 4 x 10 pairs
 ``scan-flush``                           every chain of both levels, 0 errors
 ``reset-x``                              both levels pass
@@ -413,7 +413,7 @@ commit 236a293 the partition's job gives it two kinds, written from the referenc
 The job also takes the reference's x as don't care, and starts from ``rst_n`` and ``ring_rst_n`` held
 low for 2 cycles. From there the checker showed that the reset leads into the invariants, which it had
 not with 3 cycles. On the final netlist of the build of f0c48f1 (equal to the release's) ``make
-eqcheck-rs_codec`` now passes in 35 s with exit 0. Its pass line names what it lets off: registers free
+equivalence-rs_codec`` now passes in 35 s with exit 0. Its pass line names what it lets off: registers free
 rather than paired, ``scan_en`` and ``test_mode`` held at 0, the reset, the golden's unreset registers
 powering up as serves, x as don't care, no glitch rule, and the 33,116 fill cells dropped.
 
