@@ -33,7 +33,12 @@ def main():
     keys = pending_keys(pending)
     misses = []
     stage = figures.get("stage", "?")
-    for name in ("setup_wns_ns", "hold_wns_ns"):
+    # The finished layout is judged as sign-off times it: setup at the slow corner on the extraction
+    # scaled by 1.12 and hold at the fast corner on the one scaled by 0.88
+    slacks = ("setup_wns_ns", "hold_wns_ns")
+    if stage == "final":
+        slacks = ("setup_wns_scaled_ns", "hold_wns_scaled_ns")
+    for name in slacks:
         if name not in figures:
             sys.exit(f"{report}: no {name}")
         key = f"{level}_{stage}_{name.split('_')[0]}"

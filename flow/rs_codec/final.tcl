@@ -21,12 +21,15 @@ write_spef $build_dir/final.spef
 read_spef $build_dir/final.spef
 report_stage final
 
-# Sign-off times the slow corner with 1.12 times the extracted capacitance, as the ECO does. The
-# nominal figure above read 0.171 ns kinder on the build of a1ca0b0 (+0.282 against +0.111 ns).
+# Sign-off times the slow corner with 1.12 times the extracted capacitance and the fast corner with
+# 0.88 times it, as the ECO does, and the stage check judges these two figures
 exec python3 scripts/scale_spef.py $build_dir/final.spef $build_dir/final_slow.spef --factor 1.12
+exec python3 scripts/scale_spef.py $build_dir/final.spef $build_dir/final_fast.spef --factor 0.88
 read_spef -corner slow $build_dir/final_slow.spef
+read_spef -corner fast $build_dir/final_fast.spef
 set stream [open $build_dir/reports/final.rpt a]
 puts $stream [format "setup_wns_scaled_ns %.3f" [sta::worst_slack -max -corner slow]]
 puts $stream [format "setup_tns_scaled_ns %.3f" [sta::total_negative_slack -max -corner slow]]
+puts $stream [format "hold_wns_scaled_ns %.3f" [sta::worst_slack -min -corner fast]]
 close $stream
 puts [exec cat $build_dir/reports/final.rpt]
