@@ -273,6 +273,7 @@ the chip's sequencer must meet all of it. In short:
   ``last``.
 - It writes every record beat that it accepted before a read burst command before it executes that
   command.
+- After it accepts a read burst command, it sends that burst's beats before any further playback beat.
 - Its ``chC_tx_ready`` depends only on its own buffer space.
 - It ends every open burst when ``rst_n`` is asserted.
 

@@ -100,7 +100,8 @@ A device-in beat is transferred in a cycle where ``ch_rx_valid`` and ``ch_rx_rea
 Beats with ``ch_rx_scrub`` low are playback beats. Beats with ``ch_rx_scrub`` high answer the last scrub
 read command, in address order, exactly ``chC_cmd_beats`` of them. ``ch_rx_ready`` is high at most every
 other cycle, so a channel takes at most one beat every two cycles, and it does so as long as the playback
-and scrub queues accept pushes.
+and scrub queues accept pushes, except from each scrub burst request until its read command is accepted
+(section Channel flows).
 
 A device-out beat is transferred when ``ch_tx_valid`` and ``ch_tx_ready`` are both high. The partition registers
 ``ch_tx_ready`` before using it, so it sends at most one device-out beat every other cycle.
@@ -119,8 +120,8 @@ transfer, and a refused command is offered again unchanged.
 Command                   Fields
 ========================= ==============================================================================
 read burst                ``write`` 0, ``addr`` first beat, ``beats`` 1 to 16, ``last`` 0
-rewrite of one beat       ``write`` 1, ``addr`` beat address, ``beats`` 1, ``last`` on the final rewrite
-close without rewrite     ``write`` 1, ``addr`` first beat of the burst, ``beats`` 0, ``last`` 1
+rewrite of one beat       ``write`` 1, ``addr`` beat address, ``beats`` 1, ``last`` as in Channel flows
+zero-beat close           ``write`` 1, ``addr`` first beat of the burst, ``beats`` 0, ``last`` 1
 ========================= ==============================================================================
 
 Contract with the memory sequencer:
@@ -131,6 +132,9 @@ Contract with the memory sequencer:
 - It writes every record beat that it accepted before a read burst command before it executes that
   command. The partition sends no record beat between a read burst command and the acceptance of the
   burst's last rewrite beat, so record beats can never block a rewrite.
+- After it accepts a read burst command, it sends no playback beat until it has sent every beat of that
+  burst. Record pops stay stopped until the burst closes, so a playback push to a full main queue would
+  otherwise hold the burst's beats behind it.
 - ``ch_tx_ready`` depends only on its own buffer space.
 - It ends every open burst when ``rst_n`` is asserted.
 
@@ -198,7 +202,7 @@ A split of 0 leaves queue 2b without entries, so it is always both full and empt
 bank's SPLIT only while both of its queues are empty, and a queue's PRODUCER or CONSUMER only while no
 request of the old or new requester to that queue is in flight. Otherwise the outcome is undefined. A lane's scrub queue must be in a bank of the partition's own
 half, because a far push returns its credit when it enters the cross link, before the far bank takes it,
-and the scrub sequencer pops a burst once every credit of it has returned.
+and the scrub sequencer pops a scrub entry once the credit of its push has returned.
 
 Each bank serves one access per cycle and arbitrates round robin among the requests that name it. The
 order between a push and a pop of one queue in one cycle is decided by arbitration. A pop never returns
@@ -259,24 +263,30 @@ scrub pop is issued until the pair is complete. Host-in must therefore deliver r
 
 Scrub, when enabled:
 
-1. Once every scrub interval the partition stops issuing record pops, waits until every popped record pair
-   has left on device-out, and sends a read burst of SCRUB_BEATS beats at the current scrub address.
+1. Once every scrub interval the partition stops taking device-in beats and waits, with record running,
+   until every beat it has taken is decoded and every push has its credit back. It then stops issuing
+   record pops, waits until every popped record pair has left on device-out, sends a read burst of
+   SCRUB_BEATS beats at the current scrub address, and takes device-in beats again once the command is
+   accepted.
 2. The returned beats are decoded and pushed to the scrub queues. A beat joins the rewrite mask when it was
    corrected and holds no uncorrectable codeword.
-3. When the credit of every push of the burst has returned, the partition pops the burst in pairs. Each
-   masked beat gets a rewrite command and a device-out beat with ``scrub`` high. Other beats are dropped.
-4. The burst closes with ``last`` on the final rewrite, or with a zero-beat close when nothing is rewritten.
-   Record pops resume when the last rewrite beat has been accepted on device-out.
+3. The partition pops the burst in pairs, each pair once the credits of both its pushes have returned, so
+   a scrub queue may hold fewer entries than a burst. Each masked beat gets a rewrite command and a
+   device-out beat with ``scrub`` high. Other beats are dropped.
+4. The final rewrite carries ``last`` when every beat of the burst was decoded before the rewrite command
+   was loaded. Otherwise, and when nothing is rewritten, the burst closes with a zero-beat close after its
+   pairs. Record pops resume when the command with ``last`` and the last rewrite beat have been accepted.
 5. An empty response in either lane during the pops ends the burst. The partition sends a zero-beat
-   close with ``last``, counts the event, and then pops and discards both scrub queues until both return
-   empty and no pop is outstanding, so the next burst starts from empty queues.
+   close unless a rewrite has already carried ``last``, and counts the event. It then pops and discards
+   both scrub queues until every push of the burst has its credit back, both queues return empty and no
+   pop is outstanding, so the next burst starts from empty queues.
 
 The scrub address advances by the burst length and wraps from SCRUB_END back to SCRUB_START.
 
-Record pops stop for the whole of a burst, so the scrub rate sets how much of the time record can run.
-At one lane a burst of 4 beats takes nearly all of the 64-cycle interval that SCRUB_RATE 0 gives, so
-record is starved at that rate: in the partition bench's ``review`` run at SCRUB_RATE 0, record beats
-waited over 12,000 cycles. For bursts of 4 beats beside record, SCRUB_RATE should be 1 or more.
+Record pops stop from the end of the flush in step 1 until the burst closes, so the scrub rate sets how
+much of the time record can run. At one lane a burst of 4 beats takes nearly all of the 64-cycle interval
+that SCRUB_RATE 0 gives, so record is starved at that rate. For bursts of 4 beats beside record,
+SCRUB_RATE should be 1 or more.
 
 Register ring
 =============

@@ -251,7 +251,7 @@ module bank_ctrl (
     end
 
     assign first_free_slot = ~slot_valid[j] & (slot_valid[j] + 4'd1);
-    assign slot_take       = !overflow[j] && (first_free_slot != 4'd0);
+    assign slot_take       = (first_free_slot != 4'd0);
 
     logic [8:0] count_up;
     logic [8:0] count_down;
@@ -265,7 +265,7 @@ module bank_ctrl (
     assign tail_now[j]     = ({8{resplit}} & base[j]) | ({8{grew[j]}} & tail_step) | ({8{!resplit && !grew[j]}} & tail[j]);
     assign count_now[j]    = ({9{grew[j]}} & count_up) | ({9{shrank[j]}} & count_down) | ({9{held[j]}} & count[j]);
 
-    // While unindexed entries are queued, a new flagged entry moves the overflow index
+    // A flagged push without a free slot moves the overflow index to itself
     always_comb begin
       slot_now[j]     = slot_valid[j];
       overflow_now[j] = overflow[j];

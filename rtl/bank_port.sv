@@ -12,7 +12,8 @@ module bank_port #(
   input  logic [1:0]   beat_uncorrectable,
   output logic         advance,
   output logic         advance_next,
-  output logic [1:0]   scrub_busy,
+  output logic [1:0]   write_idle,
+  output logic [1:0]   scrub_credit,
 
   // QUEUE SELECTION
   input  logic [1:0][4:0] main_queue,
@@ -81,7 +82,8 @@ module bank_port #(
       .main_queue     (main_queue[l]),
       .scrub_queue    (scrub_queue[l]),
       .room_next      (room_next[l]),
-      .scrub_busy     (scrub_busy[l]),
+      .idle           (write_idle[l]),
+      .scrub_credit   (scrub_credit[l]),
       .bank_wr_valid  (bank_wr_valid[l]),
       .bank_wr_queue  (bank_wr_queue[5*l +: 5]),
       .bank_wr_data   (bank_wr_data[128*l +: 128]),

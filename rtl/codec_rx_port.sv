@@ -13,6 +13,7 @@ module codec_rx_port #(
 
   input  logic         advance,
   input  logic         advance_next,
+  input  logic         hold,
   input  logic         decoder_ready,
   output logic         beat_valid,
   output logic [319:0] beat_data,
@@ -32,7 +33,7 @@ module codec_rx_port #(
       if (!rst_n) begin
         ch_rx_ready <= 1'b0;
       end else begin
-        ch_rx_ready <= advance_next;
+        ch_rx_ready <= advance_next && !hold;
       end
     end
 
@@ -56,7 +57,7 @@ module codec_rx_port #(
       if (!rst_n) begin
         ch_rx_ready <= 1'b0;
       end else begin
-        ch_rx_ready <= advance_next && !ch_rx_ready && (decoder_ready || advance);
+        ch_rx_ready <= advance_next && !ch_rx_ready && (decoder_ready || advance) && !hold;
       end
     end
 

@@ -88,7 +88,9 @@ module rs_codec #(
   logic [1:0]   decoded_uncorrectable;
   logic         beat_out;
 
-  logic [1:0]   scrub_busy;
+  logic         rx_hold;
+  logic [1:0]   write_idle;
+  logic [1:0]   scrub_credit;
   logic [1:0]   pop;
   logic [1:0]   record_pop;
   logic [1:0]   scrub_pop;
@@ -177,6 +179,7 @@ module rs_codec #(
     .ch_rx_scrub   (ch_rx_scrub),
     .advance       (advance),
     .advance_next  (advance_next),
+    .hold          (rx_hold),
     .decoder_ready (decoder_ready),
     .beat_valid    (rx_valid),
     .beat_data     (rx_data),
@@ -221,7 +224,8 @@ module rs_codec #(
     .beat_uncorrectable (decoded_uncorrectable),
     .advance            (advance),
     .advance_next       (advance_next),
-    .scrub_busy         (scrub_busy),
+    .write_idle         (write_idle),
+    .scrub_credit       (scrub_credit),
     .main_queue         (main_queue),
     .scrub_queue        (scrub_queue),
     .pop                (pop),
@@ -281,11 +285,15 @@ module rs_codec #(
     .scrub_beats        (scrub_beats),
     .scrub_start        (scrub_start),
     .scrub_end          (scrub_end),
+    .rx_ready           (ch_rx_ready),
+    .beat_in            (ch_rx_valid && ch_rx_ready),
+    .rx_hold            (rx_hold),
     .beat_out           (beat_out),
     .beat_scrub         (decoded_scrub),
     .beat_corrected     (decoded_corrected),
     .beat_uncorrectable (decoded_uncorrectable),
-    .scrub_busy         (scrub_busy),
+    .write_idle         (write_idle),
+    .scrub_credit       (scrub_credit),
     .record_stop        (record_stop),
     .record_drained     (record_drained),
     .can_pop            (can_pop),

@@ -10,12 +10,18 @@ module scrub_sequencer (
   input  logic [23:0] scrub_start,
   input  logic [23:0] scrub_end,
 
-  // DECODED BEATS
+  // DEVICE IN AND DECODED BEATS
+  input  logic        rx_ready,
+  input  logic        beat_in,
+  output logic        rx_hold,
   input  logic        beat_out,
   input  logic        beat_scrub,
   input  logic [1:0]  beat_corrected,
   input  logic [1:0]  beat_uncorrectable,
-  input  logic [1:0]  scrub_busy,
+
+  // WRITE LANES
+  input  logic [1:0]  write_idle,
+  input  logic [1:0]  scrub_credit,
 
   // RECORD PATH
   output logic        record_stop,
@@ -51,9 +57,9 @@ module scrub_sequencer (
 
   typedef enum logic [2:0] {
     S_IDLE,
+    S_FLUSH,
     S_STOP,
     S_READ,
-    S_COLLECT,
     S_POP,
     S_CLOSE,
     S_DRAIN,
@@ -74,11 +80,18 @@ module scrub_sequencer (
   logic        finish;
   logic        burst_open;
 
+  logic [3:0]  in_flight;        // beats taken and not yet decoded
+  logic        flushed;
+  logic [1:0][4:0] landed;      // scrub pushes of the burst with their credit back
+  logic        all_landed;
+
   logic [15:0] mask;
+  logic [15:0] later_mask;
+  logic        beat_masked;
   logic [4:0]  decoded;
   logic [4:0]  popped;
   logic [4:0]  processed;
-  logic        rewritten;
+  logic        last_sent;
   logic        counting;
   logic        collect;
 
@@ -89,6 +102,7 @@ module scrub_sequencer (
   logic        pop_burst;
   logic [1:0]  drain_empty;
   logic [1:0]  drain_head;
+  logic        drain_fresh;
   logic        close_pending;
   logic        drained;
 
@@ -152,13 +166,48 @@ module scrub_sequencer (
 
   assign burst_closed = cmd_accepted && ch_cmd_last;
 
+  // DEVICE-IN FLUSH
+  // Before the read burst every beat already taken must reach its queue with record still running,
+  // because a playback push to a full main queue would otherwise hold the burst's beats behind it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_flight <= 4'd0;
+    end else begin
+      in_flight <= in_flight + 4'(beat_in) - 4'(beat_out);
+    end
+  end
+
+  assign flushed = (in_flight == 4'd0) && !rx_ready && (&write_idle);
+
+  // LANDED PUSHES
+  assign all_landed = (decoded == burst_beats) && (landed[0] == burst_beats) && (landed[1] == burst_beats);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      landed <= '0;
+    end else if (state == S_STOP) begin
+      landed <= '0;
+    end else begin
+      for (int l = 0; l < 2; l++) begin
+        if (scrub_credit[l] && landed[l] != burst_beats) begin
+          landed[l] <= landed[l] + 5'd1;
+        end
+      end
+    end
+  end
+
   // PAIR HANDLING
+  // A pair is popped once both of its pushes are in their queues, so a scrub queue may be smaller
+  // than the burst and an empty response always means a lost entry
+  assign beat_masked  = mask[processed[3:0]];
+  assign later_mask   = (mask >> processed[3:0]) >> 1;
   assign scrub_pair   = (&head_valid) && (&head_scrub);
   assign pair_empty   = scrub_pair && (|head_empty);
-  assign pair_rewrite = scrub_pair && !(|head_empty) && mask[0] && tx_free && cmd_free;
-  assign pair_drop    = scrub_pair && !(|head_empty) && !mask[0];
+  assign pair_rewrite = scrub_pair && !(|head_empty) && beat_masked && tx_free && cmd_free;
+  assign pair_drop    = scrub_pair && !(|head_empty) && !beat_masked;
 
-  assign pop_burst  = (state == S_POP) && (popped != burst_beats) && (&can_pop);
+  assign pop_burst  = (state == S_POP) && (popped != burst_beats) && (&can_pop)
+                   && (landed[0] != popped) && (landed[1] != popped);
   assign drain_head = head_valid & head_scrub;
 
   always_comb begin
@@ -173,8 +222,10 @@ module scrub_sequencer (
         rewrite_load = pair_rewrite;
         empty_event  = pair_empty;
       end
+      // Empty responses count only for pops issued after every push of the burst has landed
       S_DRAIN: begin
-        scrub_pop  = can_pop & ~drain_empty & ~(drain_head & head_empty);
+        scrub_pop  = drain_fresh ? (can_pop & ~drain_empty & ~(drain_head & head_empty))
+                                 : (can_pop & {2{!all_landed}});
         scrub_take = drain_head;
       end
       default: begin
@@ -182,7 +233,7 @@ module scrub_sequencer (
     endcase
   end
 
-  assign drained = (&drain_empty) && (&read_idle) && !close_pending;
+  assign drained = drain_fresh && (&drain_empty) && (&read_idle) && !close_pending;
 
   // COMMANDS
   always_comb begin
@@ -197,9 +248,10 @@ module scrub_sequencer (
         cmd_write_next = 1'b0;
         cmd_beats_next = burst_beats;
       end
+      // Last goes on a rewrite only when no later beat of the burst can still need one
       S_POP: begin
         cmd_load       = pair_rewrite;
-        cmd_last_next  = (mask[15:1] == 15'd0);
+        cmd_last_next  = (decoded == burst_beats) && (later_mask == 16'd0);
         cmd_addr_next  = burst_addr + {19'd0, processed};
         cmd_beats_next = 5'd1;
       end
@@ -217,7 +269,7 @@ module scrub_sequencer (
   end
 
   // REWRITE MASK
-  assign counting = (state == S_READ) || (state == S_COLLECT);
+  assign counting = (state == S_POP) || (state == S_DRAIN);
   assign collect  = counting && beat_out && beat_scrub && (decoded != burst_beats);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -230,8 +282,6 @@ module scrub_sequencer (
     end else if (collect) begin
       mask[decoded[3:0]] <= (|beat_corrected) && !(|beat_uncorrectable);
       decoded            <= decoded + 5'd1;
-    end else if (pair_rewrite || pair_drop) begin
-      mask <= {1'b0, mask[15:1]};
     end
   end
 
@@ -242,6 +292,7 @@ module scrub_sequencer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state         <= S_IDLE;
+      rx_hold       <= 1'b0;
       record_stop   <= 1'b0;
       burst_open    <= 1'b0;
       scrub_addr    <= 24'd0;
@@ -249,8 +300,9 @@ module scrub_sequencer (
       burst_beats   <= 5'd1;
       popped        <= 5'd0;
       processed     <= 5'd0;
-      rewritten     <= 1'b0;
+      last_sent     <= 1'b0;
       drain_empty   <= 2'b00;
+      drain_fresh   <= 1'b0;
       close_pending <= 1'b0;
     end else begin
       if (cmd_load && !cmd_write_next) begin
@@ -263,14 +315,21 @@ module scrub_sequencer (
         // An address outside the window restarts the walk at its start
         S_IDLE: begin
           if (start) begin
-            record_stop <= 1'b1;
+            rx_hold     <= 1'b1;
             burst_beats <= scrub_beats;
             if (scrub_addr < scrub_start || scrub_addr >= scrub_end) begin
               burst_addr <= scrub_start;
             end else begin
               burst_addr <= scrub_addr;
             end
-            state <= S_STOP;
+            state <= S_FLUSH;
+          end
+        end
+
+        S_FLUSH: begin
+          if (flushed) begin
+            record_stop <= 1'b1;
+            state       <= S_STOP;
           end
         end
 
@@ -278,22 +337,18 @@ module scrub_sequencer (
           if (cmd_load) begin
             popped      <= 5'd0;
             processed   <= 5'd0;
-            rewritten   <= 1'b0;
+            last_sent   <= 1'b0;
             drain_empty <= 2'b00;
+            drain_fresh <= 1'b0;
             state       <= S_READ;
           end
         end
 
+        // Device-in opens again once the sequencer has the read burst, whose beats come first
         S_READ: begin
           if (!cmd_full) begin
-            state <= S_COLLECT;
-          end
-        end
-
-        // Pops wait until every push of the burst has been credited
-        S_COLLECT: begin
-          if (decoded == burst_beats && !(|scrub_busy)) begin
-            state <= S_POP;
+            rx_hold <= 1'b0;
+            state   <= S_POP;
           end
         end
 
@@ -304,15 +359,14 @@ module scrub_sequencer (
           if (pair_rewrite || pair_drop) begin
             processed <= processed + 5'd1;
           end
-          if (pair_rewrite) begin
-            rewritten <= 1'b1;
+          if (pair_rewrite && cmd_last_next) begin
+            last_sent <= 1'b1;
           end
           if (pair_empty) begin
-            drain_empty   <= head_empty;
-            close_pending <= !rewritten || (mask[15:0] != 16'd0);
+            close_pending <= !last_sent;
             state         <= S_DRAIN;
           end else if (processed == burst_beats) begin
-            state <= rewritten ? S_FINISH : S_CLOSE;
+            state <= last_sent ? S_FINISH : S_CLOSE;
           end
         end
 
@@ -326,7 +380,11 @@ module scrub_sequencer (
           if (cmd_load) begin
             close_pending <= 1'b0;
           end
-          drain_empty <= drain_empty | (drain_head & head_empty);
+          if (!drain_fresh) begin
+            drain_fresh <= all_landed && (&read_idle);
+          end else begin
+            drain_empty <= drain_empty | (drain_head & head_empty);
+          end
           if (drained) begin
             state <= S_FINISH;
           end

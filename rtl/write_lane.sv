@@ -13,7 +13,8 @@ module write_lane #(
   input  logic [4:0]   main_queue,
   input  logic [4:0]   scrub_queue,
   output logic         room_next,        // an entry is free after this edge
-  output logic         scrub_busy,       // a scrub push is buffered or not yet credited
+  output logic         idle,             // nothing buffered and every credit back
+  output logic         scrub_credit,     // the returned credit was a scrub push's
 
   output logic         bank_wr_valid,
   output logic [4:0]   bank_wr_queue,
@@ -31,12 +32,13 @@ module write_lane #(
   logic [127:0]           buffered_payload;
   logic                   buffered_flag;
   logic                   buffered_scrub;
-  logic                   scrub_waiting;     // a scrub payload is anywhere in the skid
 
   logic                   credit_in;
   logic [CREDIT_BITS-1:0] credits;
   logic [CREDIT_BITS-1:0] credits_next;
-  logic [CREDIT_BITS-1:0] scrub_outstanding;
+  logic [CREDITS-1:0]     scrub_tags;        // scrub bit of each push awaiting its credit, oldest first
+  logic [CREDITS-1:0]     scrub_tags_next;
+  logic [CREDIT_BITS-1:0] awaiting;
 
   logic                   can_push;
   logic                   push;
@@ -87,7 +89,6 @@ module write_lane #(
     assign buffered_payload = entry_payload;
     assign buffered_flag    = entry_flag;
     assign buffered_scrub   = entry_scrub;
-    assign scrub_waiting    = buffered && entry_scrub;
   end else begin : g_double
     logic [127:0] entry_payload [2];
     logic         entry_flag    [2];
@@ -120,8 +121,6 @@ module write_lane #(
     assign buffered_payload = entry_payload[read_ptr];
     assign buffered_flag    = entry_flag[read_ptr];
     assign buffered_scrub   = entry_scrub[read_ptr];
-    assign scrub_waiting    = (count == COUNT_BITS'(2)) ? (entry_scrub[0] || entry_scrub[1])
-                            : buffered && entry_scrub[read_ptr];
   end
 
   // CREDITS
@@ -135,18 +134,29 @@ module write_lane #(
     end
   end
 
-  // Credits return in push order, so this counts the pushes up to the newest scrub push
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      scrub_outstanding <= '0;
-    end else if (push && source_scrub) begin
-      scrub_outstanding <= CREDIT_BITS'(CREDITS) - credits_next;
-    end else if (credit_in && scrub_outstanding != '0) begin
-      scrub_outstanding <= scrub_outstanding - CREDIT_BITS'(1);
+  assign idle = !buffered && (credits == CREDIT_BITS'(CREDITS));
+
+  // SCRUB CREDITS
+  // Credits return in push order, so the oldest tag names the push that a returned credit belongs to
+  assign awaiting     = CREDIT_BITS'(CREDITS) - credits - CREDIT_BITS'(credit_in);
+  assign scrub_credit = credit_in && scrub_tags[0];
+
+  always_comb begin
+    scrub_tags_next = credit_in ? (scrub_tags >> 1) : scrub_tags;
+    for (int i = 0; i < CREDITS; i++) begin
+      if (push && awaiting == CREDIT_BITS'(i)) begin
+        scrub_tags_next[i] = source_scrub;
+      end
     end
   end
 
-  assign scrub_busy = scrub_waiting || (scrub_outstanding != '0);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scrub_tags <= '0;
+    end else begin
+      scrub_tags <= scrub_tags_next;
+    end
+  end
 
   // PUSH PORT
   always_ff @(posedge clk or negedge rst_n) begin

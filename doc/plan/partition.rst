@@ -59,9 +59,9 @@ register when the skid is empty. Without a credit, the payload enters the skid. 
 which the stall rule above keeps from overflowing, and one entry carries one payload every two cycles
 (section Buffers and credits). The two-lane build has a skid of two entries.
 
-Each lane also counts the pushes that are still owed a credit up to and including its newest scrub push.
-Credits return in push order, because the ingress buffer of the top is in order. A lane is free of
-scrub work when this count is zero and no scrub payload waits in its skid.
+Each lane tags every push that still awaits its credit with the push's scrub bit. Credits return in push
+order, because the ingress buffer of the top is in order, so the oldest tag tells the sequencer whether a
+returned credit belongs to a scrub push. A lane is idle when its skid is empty and both credits are back.
 
 Read lanes
 ----------
@@ -116,18 +116,20 @@ waiting is dropped.
 =========== =================================================================== ======================
 State       Work                                                                Next
 =========== =================================================================== ======================
-IDLE        record runs                                                         STOP on a request
+IDLE        record runs                                                         FLUSH on a request
+FLUSH       device-in ready held low, record runs; waits until every beat       STOP
+            taken has left the decoder and both write lanes are idle
 STOP        record stopped; waits until no record pop, entry or beat is left    READ after the read
             in the lanes or the device-out register; loads the read command     command is loaded
-READ        waits until the read command is accepted                            COLLECT
-COLLECT     builds the rewrite mask from the first SCRUB_BEATS scrub beats      POP
-            out of the decoder; waits until both lanes are free of scrub work
-POP         pops both SCRUB queues in pairs, SCRUB_BEATS pairs; handles the     DRAIN on an empty
-            pairs in order (see below)                                          response, else CLOSE
-                                                                                or FINISH
+READ        waits until the read command is accepted                            POP, device-in opens
+POP         builds the rewrite mask from the first SCRUB_BEATS scrub beats      DRAIN on an empty
+            out of the decoder; pops both SCRUB queues in pairs, SCRUB_BEATS    response, else CLOSE
+            pairs, each once both its pushes have their credit back; handles    or FINISH
+            the pairs in order (see below)
 CLOSE       loads the zero-beat close                                           FINISH
 DRAIN       loads the zero-beat close if the burst is open; pops each lane      FINISH
-            until it returns an empty response; discards every scrub entry
+            until every push of the burst has its credit back, then until it
+            returns an empty response; discards every scrub entry
 FINISH      waits until the last command and the last rewrite beat are          IDLE
             accepted; advances the scrub address; record resumes
 =========== =================================================================== ======================
@@ -140,12 +142,20 @@ k-th pair (k from 0) is handled as follows:
   the re-encoded beat with ``ch_tx_scrub`` high are loaded together, once both port registers are free;
 - otherwise the pair is dropped.
 
-``last`` is set on the rewrite of the highest masked beat. A burst without a masked beat ends with the
+``last`` is set on the rewrite of the highest masked beat when all SCRUB_BEATS beats have left the decoder
+by the cycle it is loaded. Otherwise, and in a burst without a masked beat, the burst ends with the
 zero-beat close (``write`` 1, ``addr`` burst address, ``beats`` 0, ``last`` 1) after all its pairs have
 been handled. After an empty response the zero-beat close is sent unless ``last`` has already been sent,
-so every burst has exactly one command with ``last``. DRAIN ends when each lane has returned an empty
-response and no pop is outstanding. The scrub queues are then empty, because no scrub beat arrives
-outside a burst.
+so every burst has exactly one command with ``last``. DRAIN counts an empty response only for a pop issued
+after every push of the burst has its credit back and every earlier pop has returned. It ends when each
+lane has returned such a response and no pop is outstanding. The scrub queues are then empty, because no
+scrub beat arrives outside a burst.
+
+A pair is popped only when both of its pushes are in their queues, so an empty response means a lost
+entry, and pops and pushes of one burst overlap. A scrub queue can therefore hold fewer entries than the
+burst. FLUSH lets every playback beat already taken reach its main queue while record can still drain that
+queue. Without it, a channel whose record consumes its own main queues would hold the burst's beats behind
+a playback push to a full queue, with record waiting for the burst.
 
 The burst address is the scrub address, or SCRUB_START when the scrub address lies outside
 [SCRUB_START, SCRUB_END). At FINISH the scrub address becomes the burst address plus SCRUB_BEATS, or
@@ -222,16 +232,18 @@ pop launched on ``bank_rd_valid`` to its record beat     9 without contention (r
 launched on ``ch_tx_valid``                              the return buffer at 7, codeword A encoded at 8)
 ======================================================== ===================================================
 
-Playback: with rx valid held high and every push granted, a channel takes one beat every two cycles.
+Playback: with rx valid held high and every push granted, a channel takes one beat every two cycles,
+except from each scrub request until its read command is accepted.
 
 Record: pairs are popped as long as both lanes have credits and free entries. Because of the device-out
 handshake a channel sends at most one record beat every two cycles, which matches the 128-bit rate of one
 host-in stream. With 5 return entries and 2 pop credits a lane keeps one pop every two cycles, so a record
 burst also runs at one beat every two cycles.
 
-Scrub: a burst of n beats takes the record drain, the read command, the memory sequencer's read time, the
-decoder latency, the push credits, n pairs of pops and one command and one device-out beat per masked
-beat, each at most one every two cycles.
+Scrub: a burst of n beats takes the device-in flush, the record drain, the read command, the memory
+sequencer's read time, the decoder latency, the push credits, n pairs of pops and one command and one
+device-out beat per masked beat, each at most one every two cycles. Pops start with the first pair that
+has its credits back.
 
 Resets
 ------
