@@ -98,8 +98,8 @@ Device ports
 
 A device-in beat is transferred in a cycle where ``ch_rx_valid`` and ``ch_rx_ready`` are both high.
 Beats with ``ch_rx_scrub`` low are playback beats. Beats with ``ch_rx_scrub`` high answer the last scrub
-read command, in address order, exactly ``chC_cmd_beats`` of them. ``ch_rx_ready`` is high at most every
-other cycle, so a channel takes at most one beat every two cycles, and it does so as long as the playback
+read command, in address order, exactly ``chC_cmd_beats`` of them. At one lane (the delivered build),
+``ch_rx_ready`` is high at most every other cycle, so a channel takes at most one beat every two cycles, and it does so as long as the playback
 and scrub queues accept pushes, except from each scrub burst request until its read command is accepted
 (section Channel flows).
 
@@ -249,7 +249,8 @@ is full, and a stream that is not held up takes one beat a cycle.
 its enable bit is set. An empty response is discarded and the same queue is popped again, so payloads
 leave in pairs. ``tdest`` gives the queue of each payload, and ``tuser`` is high on a flagged entry.
 Host-out has a return buffer of 8 entries and pops only against a free entry, so lowering ``tready``
-loses nothing. QA and QB must name different queues: both sides pop without waiting for each other, so
+loses nothing. Whatever pushes to a host-out stream's QA and QB must push them in pairs, as host-in must
+for record. QA and QB must name different queues: both sides pop without waiting for each other, so
 one queue named twice can leave its entries out of order.
 
 Channel flows
@@ -300,7 +301,8 @@ Byte   Sent                    Returned by the addressed node
 ====== ======================= =================================================================
 0      op [7:6], hop [3:0]     hop count as forwarded
 1      register address        unchanged
-2      write data              data of the node's last completed access
+2      write data              data of the node's last completed access, kept through
+                               ``ring_rst_n`` and undefined before the first access after power-up
 3      0                       status of the node
 ====== ======================= =================================================================
 
@@ -348,6 +350,20 @@ Address   Name         Bits  Reset   Meaning
 0x15      STATE        3     0       read only: [0] burst open, [1] record stopped, [2] draining
 ========= ============ ===== ======= ================================================================
 
+Each STATE bit is high during one part of a scrub burst:
+
+===== ============== ===========================================================================
+Bit   Name           High
+===== ============== ===========================================================================
+0     burst open     from the offer of the read burst command until the command with ``last`` is
+                     accepted
+1     record stopped from the end of the device-in flush (Channel flows, step 1) until the burst's
+                     command with ``last`` and its last rewrite beat are accepted
+2     draining       from an empty response until every push of the burst has its credit back, both
+                     scrub queues have returned empty and the zero-beat close, where one is due, is
+                     loaded
+===== ============== ===========================================================================
+
 Top registers
 -------------
 
@@ -361,7 +377,8 @@ Address   Name         Bits  Reset   Meaning
 0x51      HOUT0_QB     5     4       second queue of host-out 0
 0x52      HOUT1_QA     5     2       first queue of host-out 1
 0x53      HOUT1_QB     5     6       second queue of host-out 1
-0x54      HOUT_EN      2     0x3     [h] enable of host-out h
+0x54      HOUT_EN      2     0x3     [h] enable of host-out h. Clearing bit h stops host-out h's pops, and
+                                     payloads already popped still leave.
 0x60-73   FLAGS[q]     4     0       [2:0] flagged indices stored, [3] sticky overflow status; a write clears [3]
 0x80-93   DROPS[q]     8     0       pushes dropped at queue q, saturating; a write clears
 0xa0-b3   LEVEL[q]     8     0       read only: entries in queue q, 255 when 255 or more
@@ -380,8 +397,11 @@ domain at each level, so the logic leaves reset two cycles of its own clock afte
 
 While ``rst_n`` is low, ``chC_rx_ready``, ``chC_tx_valid``, ``chC_cmd_valid``, ``hostH_in_tready`` and
 ``hostH_out_tvalid`` are low, and the ring still forwards packets. A packet to a node whose core is in
-reset ends with ERROR set. While ``ring_rst_n`` is low, ``ring_out_frame`` is low, packets are lost, and the
-core keeps running with its registers unchanged. A handshake cut by either reset ends without effect.
+reset ends with ERROR set. An access whose byte 2 passes less than 4 ring cycles after ``rst_n`` rises may
+still end with ERROR. While ``ring_rst_n`` is low, ``ring_out_frame`` is low, packets are lost, and the
+core keeps running with its registers unchanged. A handshake cut by ``rst_n`` ends without effect. An
+access cut by ``ring_rst_n`` ends without effect unless the core has already performed it, and the ring
+side loses its status either way.
 
 Each reset must be held low for at least 200 ns (5 ring cycles, 30 core cycles), alone or together.
 That covers the two synchronizer stages that each side needs to see the other side's reset and to end a

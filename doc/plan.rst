@@ -87,9 +87,10 @@ synchronizers pass the port directly, so scan controls every reset.
 A reset of the core alone clears every decoder stage, queue pointer, ingress buffer, return buffer, scrub
 state, counter and configuration register, and holds every core port closed (ready and valid outputs low).
 The ring keeps forwarding packets, and an access to a node whose core is in reset ends with ERROR. A reset
-of the ring alone clears the ring registers and the ring side of every handshake. The core keeps running,
-its configuration is unchanged, and a handshake cut by the reset ends without effect, because the core side
-sees the request fall and drops its acknowledge.
+of the ring alone clears the ring registers and the ring side of every handshake, and keeps the data of
+each node's last completed access. The core keeps running and its configuration is unchanged. An access
+cut by the ring reset ends without effect unless the core has already performed it, because the core side
+sees the request fall and drops its acknowledge, and the ring side loses its status either way.
 
 The minimum length of each reset is 200 ns (5 ring cycles or 30 core cycles), alone or together, with
 both clocks running:

@@ -238,7 +238,8 @@ except from each scrub request until its read command is accepted.
 Record: pairs are popped as long as both lanes have credits and free entries. Because of the device-out
 handshake a channel sends at most one record beat every two cycles, which matches the 128-bit rate of one
 host-in stream. With 5 return entries and 2 pop credits a lane keeps one pop every two cycles, so a record
-burst also runs at one beat every two cycles.
+burst also runs at one beat every two cycles when the two main queues lie in different banks and at most
+one of them is in the far half.
 
 Scrub: a burst of n beats takes the device-in flush, the record drain, the read command, the memory
 sequencer's read time, the decoder latency, the push credits, n pairs of pops and one command and one

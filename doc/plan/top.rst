@@ -165,9 +165,9 @@ Flagged entries
 Each queue has four flag slots and an overflow state, as in the Moundou-EDAC interface, section Flagged
 entries. The rules below are exactly those of the reference queue model.
 
-- A flagged push takes the lowest free slot, unless every slot is in use or the overflow state is active.
-  Then the overflow state is set (or kept), its index moves to the new entry, and the sticky status bit is
-  set.
+- A flagged push takes the lowest free slot, also while the overflow state is active. A flagged push
+  while every slot is in use sets (or keeps) the overflow state, moves its index to the new entry and sets
+  the sticky status bit.
 - A popped entry is flagged when its index is in a slot or the overflow state is active. A matching slot is
   freed. Popping the entry at the overflow index ends the overflow state.
 - FLAGS[q][2:0] is the number of slots in use. A write to FLAGS[q] clears bit 3. A status set in the same
