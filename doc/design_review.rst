@@ -5,7 +5,8 @@ Design review
 The plan was reviewed before any design work against the requirements alone, by working concrete cases
 through it. A second review of the plan added cases S1 to S6, and the change of the bank round trip to a
 register on every long hop (C1), the change of the top's floorplan to bank columns (B1 to B5) and
-revision 2 of the outline (DR12 to DR17) were reviewed the same way. Each row names the failing case, its severity,
+revision 2 of the outline (DR12 to DR17) and the scrub sequencer's device-in flush and pops per pair
+(SQ1 to SQ5) were reviewed the same way. Each row names the failing case, its severity,
 the fix, and the test or run of this project that covers it.
 
 First review
@@ -58,8 +59,10 @@ First review
      - A scrub pop could overtake its own push when the write path was blocked by a full playback queue, and
        the burst was rewritten with an empty payload or at the wrong address.
      - serious
-     - Pop a burst only after every push of it has been granted. An empty response ends the burst.
-     - partition bench ``+test=scrub``
+     - Pop each pair of a burst only after both of its pushes have been granted. An empty response ends
+       the burst.
+     - partition bench ``+test=scrub`` (the bank model fails an empty response to a pop whose own push
+       still waits)
    * - DR7
      - One uncorrectable beat stopped the rewrite of its whole burst, so a correctable beat next to a
        permanently bad one was never scrubbed.
@@ -295,3 +298,59 @@ requirements and the project as built.
        outline of the build of a1ca0b0 is 4499.52 x 2233.14 um at 2.01:1, and its area stays open.
      - layout check ``outline_area`` and ``outline_ratio``; ``signoff/pending``
 
+Scrub flush and pops per pair
+=============================
+
+The scrub sequencer was changed so that every burst ends with a scrub queue smaller than the burst and on
+a channel whose record consumes its own playback: device-in closes from the burst request until the read
+burst is accepted, while everything already taken reaches its queue, and a scrub pair is popped as soon as
+both of its pushes are in their queues. The change was reviewed against the requirements and the
+specification alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 10 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - SQ1
+     - A memory sequencer that accepts a read burst only once its read-ahead playback beats have been
+       taken, or whose ``cmd_ready`` follows the ``cmd_valid`` of the cycle before, never accepts the
+       command while device-in is closed, and the channel hangs.
+     - serious
+     - The contract asks ``cmd_ready`` to depend only on the sequencer's own command space and states that
+       device-in stays closed until the read burst is accepted.
+     - none at the ports; the bench sequencers follow the contract
+   * - SQ2
+     - A playback beat offered during the flush and still offered when the read burst is accepted is taken
+       ahead of the burst's beats. With the main queues full and record stopped, the burst never gets its
+       beats.
+     - serious
+     - ``ch_rx_valid`` may fall without a transfer, and the sequencer withdraws an offered playback beat
+       when it accepts a read burst.
+     - top bench ``+test=record`` and ``+test=record_cross`` (a channel recording its own playback), whose
+       sequencer withdraws the beat
+   * - SQ3
+     - Beats of a burst ended by ``rst_n`` and sent after the reset arrive outside any burst, are pushed to
+       the scrub queues and are popped by the next burst as its own, which rewrites them at wrong addresses.
+     - serious
+     - The contract asks the sequencer to send none of an ended burst's remaining beats. The partition still
+       pushes a scrub beat that arrives outside a burst, as the plan states.
+     - partition bench ``+test=resets``, whose sequencer drops them
+   * - SQ4
+     - The documents gave three instants for record resuming: the acceptance of ``last``, that and the last
+       rewrite beat, or the return of every pop.
+     - minor
+     - One wording: when every pair is handled or the drain has ended, and the command with ``last`` and the
+       last rewrite beat are accepted.
+     - partition bench ``+test=review`` (no record beat before the last rewrite beat)
+   * - SQ5
+     - A scrub queue whose consumer is not its lane's read lane gives empty responses to every pop. Each
+       burst drains with entries left, and after eight bursts a push waits for ever and device-in stays
+       closed.
+     - minor
+     - A rule: SCRUB_Q[l] has write lane l as producer, read lane l as consumer and at least one entry.
+     - none (a configuration rule)

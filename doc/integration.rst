@@ -273,9 +273,10 @@ the chip's sequencer must meet all of it. In short:
   ``last``.
 - It writes every record beat that it accepted before a read burst command before it executes that
   command.
-- After it accepts a read burst command, it sends that burst's beats before any further playback beat.
-- Its ``chC_tx_ready`` depends only on its own buffer space.
-- It ends every open burst when ``rst_n`` is asserted.
+- After it accepts a read burst command, it sends that burst's beats before any further playback beat, and
+  withdraws a playback beat that it is offering.
+- Its ``chC_cmd_ready`` and ``chC_tx_ready`` depend only on its own command and buffer space.
+- It ends every open burst when ``rst_n`` is asserted and sends none of that burst's remaining beats.
 
 The partition sends at most one device-out beat and one command every other cycle, and takes a
 device-in beat at most every other cycle. A refused beat or command is offered again unchanged.

@@ -97,6 +97,7 @@ Device ports
 ============
 
 A device-in beat is transferred in a cycle where ``ch_rx_valid`` and ``ch_rx_ready`` are both high.
+``ch_rx_valid`` may fall, and the offered beat change, without a transfer.
 Beats with ``ch_rx_scrub`` low are playback beats. Beats with ``ch_rx_scrub`` high answer the last scrub
 read command, in address order, exactly ``chC_cmd_beats`` of them. At one lane (the delivered build),
 ``ch_rx_ready`` is high at most every other cycle, so a channel takes at most one beat every two cycles, and it does so as long as the playback
@@ -133,10 +134,13 @@ Contract with the memory sequencer:
   command. The partition sends no record beat between a read burst command and the acceptance of the
   burst's last rewrite beat, so record beats can never block a rewrite.
 - After it accepts a read burst command, it sends no playback beat until it has sent every beat of that
-  burst. Record pops stay stopped until the burst closes, so a playback push to a full main queue would
-  otherwise hold the burst's beats behind it.
-- ``ch_tx_ready`` depends only on its own buffer space.
-- It ends every open burst when ``rst_n`` is asserted.
+  burst, and it withdraws a playback beat that it is offering. Record pops stay stopped until the burst
+  ends, so a playback push to a full main queue would otherwise hold the burst's beats behind it.
+- ``ch_cmd_ready`` and ``ch_tx_ready`` depend only on its own command and buffer space. Device-in stays
+  closed from a scrub request until the read burst command is accepted, so the sequencer must accept that
+  command without first sending beats to the partition.
+- It ends every open burst when ``rst_n`` is asserted, and it sends none of that burst's remaining beats.
+  A scrub beat that arrives outside a burst would be popped by the next one.
 
 Bank port
 =========
@@ -202,7 +206,8 @@ A split of 0 leaves queue 2b without entries, so it is always both full and empt
 bank's SPLIT only while both of its queues are empty, and a queue's PRODUCER or CONSUMER only while no
 request of the old or new requester to that queue is in flight. Otherwise the outcome is undefined. A lane's scrub queue must be in a bank of the partition's own
 half, because a far push returns its credit when it enters the cross link, before the far bank takes it,
-and the scrub sequencer pops a scrub entry once the credit of its push has returned.
+and the scrub sequencer pops a scrub entry once the credit of its push has returned. SCRUB_Q[l] must have
+write lane l of its channel as producer and read lane l as consumer, and at least one entry.
 
 Each bank serves one access per cycle and arbitrates round robin among the requests that name it. The
 order between a push and a pop of one queue in one cycle is decided by arbitration. A pop never returns
@@ -274,9 +279,11 @@ Scrub, when enabled:
 3. The partition pops the burst in pairs, each pair once the credits of both its pushes have returned, so
    a scrub queue may hold fewer entries than a burst. Each masked beat gets a rewrite command and a
    device-out beat with ``scrub`` high. Other beats are dropped.
-4. The final rewrite carries ``last`` when every beat of the burst was decoded before the rewrite command
-   was loaded. Otherwise, and when nothing is rewritten, the burst closes with a zero-beat close after its
-   pairs. Record pops resume when the command with ``last`` and the last rewrite beat have been accepted.
+4. The final rewrite carries ``last`` when every beat of the burst was decoded before the cycle in which
+   the rewrite command is loaded. Otherwise, and when nothing is rewritten, the burst closes with a
+   zero-beat close after its pairs. The burst ends, and record pops resume, when every pair has been
+   handled (or step 5 has ended) and the command with ``last`` and the last rewrite beat have been
+   accepted.
 5. An empty response in either lane during the pops ends the burst. The partition sends a zero-beat
    close unless a rewrite has already carried ``last``, and counts the event. It then pops and discards
    both scrub queues until every push of the burst has its credit back, both queues return empty and no
@@ -284,8 +291,9 @@ Scrub, when enabled:
 
 The scrub address advances by the burst length and wraps from SCRUB_END back to SCRUB_START.
 
-Record pops stop from the end of the flush in step 1 until the burst closes, so the scrub rate sets how
-much of the time record can run. At one lane a burst of 4 beats takes nearly all of the 64-cycle interval
+Record pops stop from the end of the flush in step 1 until the burst ends, so the scrub rate sets how much
+of the time record can run. SCRUB_BEATS is taken at the burst request. Clearing the scrub enable stops
+further requests, and a burst already requested runs to its end. At one lane a burst of 4 beats takes nearly all of the 64-cycle interval
 that SCRUB_RATE 0 gives, so record is starved at that rate. For bursts of 4 beats beside record,
 SCRUB_RATE should be 1 or more.
 
@@ -357,11 +365,11 @@ Bit   Name           High
 ===== ============== ===========================================================================
 0     burst open     from the offer of the read burst command until the command with ``last`` is
                      accepted
-1     record stopped from the end of the device-in flush (Channel flows, step 1) until the burst's
-                     command with ``last`` and its last rewrite beat are accepted
+1     record stopped from the end of the device-in flush (Channel flows, step 1) until the burst
+                     ends (step 4)
 2     draining       from an empty response until every push of the burst has its credit back, both
-                     scrub queues have returned empty and the zero-beat close, where one is due, is
-                     loaded
+                     scrub queues have returned empty, no pop is outstanding and the zero-beat close,
+                     where one is due, is loaded
 ===== ============== ===========================================================================
 
 Top registers

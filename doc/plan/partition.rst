@@ -90,7 +90,7 @@ stopped. Pops go out in pairs, one on each lane in the same cycle. At the heads 
 - a payload whose partner lane has no payload at its head waits there.
 
 While a payload waits, no pair is popped. The other lane pops alone, once it has no pop in flight and no
-entry, and repeats until a payload comes back. These single pops go on while record is stopped, so a pair
+entry, and repeats until a payload comes back. These single pops go on while record is stopped or disabled, so a pair
 is complete before any scrub pop.
 
 The device-out register is loaded when it is free. ``ch_tx_ready`` is seen only through its port register,
@@ -143,7 +143,7 @@ k-th pair (k from 0) is handled as follows:
 - otherwise the pair is dropped.
 
 ``last`` is set on the rewrite of the highest masked beat when all SCRUB_BEATS beats have left the decoder
-by the cycle it is loaded. Otherwise, and in a burst without a masked beat, the burst ends with the
+before the cycle in which it is loaded. Otherwise, and in a burst without a masked beat, the burst ends with the
 zero-beat close (``write`` 1, ``addr`` burst address, ``beats`` 0, ``last`` 1) after all its pairs have
 been handled. After an empty response the zero-beat close is sent unless ``last`` has already been sent,
 so every burst has exactly one command with ``last``. DRAIN counts an empty response only for a pop issued
@@ -160,8 +160,8 @@ a playback push to a full queue, with record waiting for the burst.
 The burst address is the scrub address, or SCRUB_START when the scrub address lies outside
 [SCRUB_START, SCRUB_END). At FINISH the scrub address becomes the burst address plus SCRUB_BEATS, or
 SCRUB_START once that sum reaches SCRUB_END. A burst is always SCRUB_BEATS long, so a window whose length
-is not a multiple of it is read past SCRUB_END at its last burst. SCRUB_BEATS is taken at the start of
-each burst, and the scrub address survives a clear of CTRL.scrub.
+is not a multiple of it is read past SCRUB_END at its last burst. SCRUB_BEATS is taken at the burst
+request, and the scrub address survives a clear of CTRL.scrub.
 
 A scrub beat that arrives outside a burst, or beyond SCRUB_BEATS, is pushed to the scrub queue but not
 counted. The memory sequencer must not send one, because the next burst would pop it.
