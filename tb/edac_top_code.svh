@@ -180,6 +180,18 @@
     return pool_good[$urandom_range(good_count - 1)];
   endfunction
 
+  // A beat whose codewords need no correction
+  function automatic int pick_clean();
+    int v;
+    for (int tries = 0; tries < 1000; tries++) begin
+      v = pick_good();
+      if (dec_corr[v] == 2'b00)
+        return v;
+    end
+    fail("no clean decode vector found");
+    return pick_good();
+  endfunction
+
   function automatic int pick_fixed();
     return pool_fixed[$urandom_range(fixed_count - 1)];
   endfunction

@@ -166,8 +166,8 @@
       for (int s = 3; s >= 0; s--)
         if (mq_slot[q][s] < 0)
           free = s;
-      // While the overflow state is active a flagged push moves its index, even when a slot is free
-      if (free >= 0 && mq_overflow[q] < 0) begin
+      // A free slot is taken even while the overflow state is active, which then ends at its own entry
+      if (free >= 0) begin
         mq_slot[q][free] = seq;
       end else begin
         mq_overflow[q] = seq;

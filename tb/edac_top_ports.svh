@@ -1,6 +1,7 @@
   // TRAFFIC SETTINGS
   localparam int LIST_DEPTH = 1024;
   localparam int WINDOW = 64;
+  localparam int MEMORY = 128;
 
   int  playback_vector [4][LIST_DEPTH];
   int  playback_total [4];
@@ -37,21 +38,27 @@
   int     codec_corrected [4];
   int     codec_uncorr [4];
   bit     host_out_phase [2];
+  int     user_trace_queue;     // host-out 0 keeps the tuser of this queue's payloads in order
+  logic   user_trace [$];
   bit     in_reset;
   bit     ports_checked;
 
   // SEQUENCER MODEL
-  logic [319:0] mem_beat [4][WINDOW];
-  logic [19:0]  mem_erase [4][WINDOW];
-  logic [255:0] mem_payload [4][WINDOW];
-  logic [1:0]   mem_corr [4][WINDOW];
-  logic [1:0]   mem_unc [4][WINDOW];
-  bit           mem_needs [4][WINDOW];
-  int           mem_rewrites [4][WINDOW];
+  logic [319:0] mem_beat [4][MEMORY];
+  logic [19:0]  mem_erase [4][MEMORY];
+  logic [255:0] mem_payload [4][MEMORY];
+  logic [1:0]   mem_corr [4][MEMORY];
+  logic [1:0]   mem_unc [4][MEMORY];
+  bit           mem_needs [4][MEMORY];
+  int           mem_rewrites [4][MEMORY];
   int  scrub_rx_addr [4][32];
   int  scrub_rx_head [4];
   int  scrub_rx_tail [4];
   bit  rx_is_scrub [4];
+  bit  rx_offering [4];         // rx_valid as driven from this edge on
+  bit  scrub_hold [4];          // the bench keeps the beats of an accepted read burst back
+  longint scrub_taken [4];      // cycle in which the last owed scrub beat was taken
+  longint cmd_first [4];        // cycle in which the command now offered was first seen valid
   int  rx_vector [4];
   int  rx_address [4];
   bit  burst_open [4];
@@ -70,6 +77,11 @@
   bit  record_hold [4];
   int  scrub_next_addr [4];
   int  bursts_closed [4];
+  int  zero_closes [4];
+  longint read_at [4];          // cycle of the last read burst and of the last close
+  longint rx_taken_at [4];      // cycle of the last device-in beat taken
+  bit  read_offered [4];        // a read burst command is offered and not yet accepted
+  longint close_at [4];
   int  rewrites_seen [4];
   int  reads_seen [4];
 
@@ -84,15 +96,20 @@
       beat_tail[c] = 0;
       rewrites_due[c] = 0;
       record_hold[c] = 1'b0;
+      scrub_hold[c] = 1'b0;
+      scrub_taken[c] = -1;
+      cmd_first[c] = -1;
+      rx_taken_at[c] = -1;
+      read_offered[c] = 1'b0;
       scrub_next_addr[c] = 0;
     end
   endtask
 
   // Memory image of a channel's scrub window: clean beats, corrected beats and flagged beats
-  task automatic memory_fill(int c, int fixed_percent, int flagged_percent);
+  task automatic memory_fill(int c, int fixed_percent, int flagged_percent, int first = 0, int count = WINDOW);
     int v;
     int pick;
-    for (int a = 0; a < WINDOW; a++) begin
+    for (int a = first; a < first + count; a++) begin
       pick = $urandom_range(99);
       if (pick < flagged_percent)
         v = ($urandom_range(1) == 0) ? pick_five() : pick_bad();
@@ -121,6 +138,7 @@
       if (rx_is_scrub[c]) begin
         rx_valid[c] <= 1'b0;
         rx_is_scrub[c] = 1'b0;
+        rx_offering[c] = 1'b0;
       end
     end
     host_out_phase[0] = 1'b0;
@@ -136,6 +154,7 @@
     rx_erase[c] <= dec_erase[v];
     rx_scrub[c] <= 1'b0;
     rx_is_scrub[c] = 1'b0;
+    rx_offering[c] = 1'b1;
     rx_vector[c] = v;
   endtask
 
@@ -147,7 +166,20 @@
     rx_erase[c] <= mem_erase[c][a];
     rx_scrub[c] <= 1'b1;
     rx_is_scrub[c] = 1'b1;
+    rx_offering[c] = 1'b1;
     rx_address[c] = a;
+  endtask
+
+  // A playback beat still offered when a read burst is accepted makes way for the burst's beats
+  task automatic withdraw_playback(int c);
+    if (!rx_offering[c] || rx_is_scrub[c])
+      return;
+    if (!scrub_hold[c]) begin
+      present_scrub(c);
+    end else begin
+      rx_valid[c] <= 1'b0;
+      rx_offering[c] = 1'b0;
+    end
   endtask
 
   task automatic device_in(int c);
@@ -155,8 +187,14 @@
     bit scrub_waiting;
     bit playback_waiting;
     if (rx_valid[c] && rx_ready[c]) begin
+      if (read_offered[c] || (cmd_valid[c] && !cmd_write[c]))
+        fail($sformatf("channel %0d: device-in beat taken while the read burst at %0d waits for acceptance", c,
+                       cmd_addr[c]));
+      rx_taken_at[c] = cycle;
       if (rx_is_scrub[c]) begin
         scrub_rx_head[c]++;
+        if (scrub_rx_head[c] == scrub_rx_tail[c])
+          scrub_taken[c] = cycle;
         codec_corrected[c] += ones({30'd0, mem_corr[c][rx_address[c]]});
         codec_uncorr[c] += ones({30'd0, mem_unc[c][rx_address[c]]});
       end else begin
@@ -177,15 +215,17 @@
     if (offered)
       return;
 
+    // Every beat of an accepted read burst goes ahead of the next playback beat
     scrub_waiting = scrub_rx_tail[c] != scrub_rx_head[c];
     playback_waiting = playback_on[c] && playback_sent[c] < playback_total[c];
-    if (scrub_waiting && (!playback_waiting || $urandom_range(1) == 0)) begin
+    if (scrub_waiting && !scrub_hold[c]) begin
       present_scrub(c);
-    end else if (playback_waiting && (playback_rate >= 100 || $urandom_range(99) < playback_rate)) begin
+    end else if (!scrub_waiting && playback_waiting && (playback_rate >= 100 || $urandom_range(99) < playback_rate)) begin
       present_playback(c);
     end else begin
       rx_valid[c] <= 1'b0;
       rx_is_scrub[c] = 1'b0;
+      rx_offering[c] = 1'b0;
     end
   endtask
 
@@ -317,12 +357,27 @@
   endtask
 
   // SCRUB COMMANDS
+  // A read burst is offered only after the push of every beat taken has its credit back: at one lane the
+  // push leaves 6 edges after the beat is taken, its credit is captured 3 edges later, and the command
+  // register loads at the edge after that, which the bench samples one cycle on.
+  localparam int FLUSH_CYCLES = 6 + 3 + 2;
+
   task automatic scrub_command(int c);
     int a;
+    if (cmd_valid[c] && cmd_first[c] < 0)
+      cmd_first[c] = cycle;
+    if (cmd_valid[c] && !cmd_write[c] && !read_offered[c]) begin
+      read_offered[c] = 1'b1;
+      if (lanes == 1 && rx_taken_at[c] >= 0 && cycle - rx_taken_at[c] < FLUSH_CYCLES)
+        fail($sformatf("channel %0d: read burst at %0d offered %0d cycles after a device-in beat was taken, before its push can have its credit back",
+                       c, cmd_addr[c], cycle - rx_taken_at[c]));
+    end
     if (cmd_valid[c] && cmd_ready[c]) begin
       a = int'(cmd_addr[c]);
       if (!cmd_write[c]) begin
         reads_seen[c]++;
+        read_at[c] = cycle;
+        read_offered[c] = 1'b0;
         if (burst_open[c])
           fail($sformatf("channel %0d: read burst at %0d while the burst at %0d is open", c, a, burst_addr[c]));
         if (cmd_last[c])
@@ -331,7 +386,7 @@
           fail($sformatf("channel %0d: read burst at %0d, expected %0d", c, a, scrub_next_addr[c]));
         if (int'(cmd_beats[c]) != scrub_beats[c])
           fail($sformatf("channel %0d: read burst of %0d beats, expected %0d", c, cmd_beats[c], scrub_beats[c]));
-        if (a + int'(cmd_beats[c]) > WINDOW || cmd_beats[c] == 0 || cmd_beats[c] > 16) begin
+        if (a + int'(cmd_beats[c]) > MEMORY || cmd_beats[c] == 0 || cmd_beats[c] > 16) begin
           fail($sformatf("channel %0d: read burst %0d+%0d outside the bench memory", c, a, cmd_beats[c]));
         end else begin
           burst_open[c] = 1'b1;
@@ -350,6 +405,7 @@
           scrub_next_addr[c] = a + burst_beats[c];
           if (scrub_next_addr[c] >= scrub_end[c])
             scrub_next_addr[c] = scrub_start[c];
+          withdraw_playback(c);
         end
       end else if (!burst_open[c]) begin
         fail($sformatf("channel %0d: write command at %0d outside a burst", c, a));
@@ -365,24 +421,34 @@
         write_tail[c]++;
         match_rewrites(c);
         if (cmd_last[c]) begin
+          // last on a rewrite needs every beat of the burst decoded, so all of them taken before it was offered
+          if (scrub_rx_head[c] != scrub_rx_tail[c] || scrub_taken[c] >= cmd_first[c])
+            fail($sformatf("channel %0d: rewrite of address %0d offered with last in cycle %0d, before beat %0d of the burst at %0d was taken",
+                           c, a, cmd_first[c], burst_beats[c] - (scrub_rx_tail[c] - scrub_rx_head[c]), burst_addr[c]));
           if (burst_done[c] != burst_mask[c])
             fail($sformatf("channel %0d: burst at %0d closed with rewrites %04h of %04h", c, burst_addr[c], burst_done[c], burst_mask[c]));
           burst_open[c] = 1'b0;
           bursts_closed[c]++;
+          close_at[c] = cycle;
         end
       end else if (cmd_beats[c] == 5'd0) begin
         if (!cmd_last[c])
           fail($sformatf("channel %0d: zero-beat write without last", c));
         if (a != burst_addr[c])
           fail($sformatf("channel %0d: close at %0d for the burst at %0d", c, a, burst_addr[c]));
-        if (burst_mask[c] != '0 || burst_done[c] != '0)
-          fail($sformatf("channel %0d: burst at %0d closed without its rewrites (%04h)", c, burst_addr[c], burst_mask[c]));
+        if (burst_done[c] != burst_mask[c])
+          fail($sformatf("channel %0d: burst at %0d closed with rewrites %04h of %04h", c, burst_addr[c], burst_done[c],
+                         burst_mask[c]));
         burst_open[c] = 1'b0;
-        record_hold[c] = 1'b0;
+        if (rewrites_due[c] == 0)
+          record_hold[c] = 1'b0;
         bursts_closed[c]++;
+        zero_closes[c]++;
+        close_at[c] = cycle;
       end else begin
         fail($sformatf("channel %0d: write command of %0d beats", c, cmd_beats[c]));
       end
+      cmd_first[c] = -1;
     end
     cmd_ready[c] <= (rate_cmd >= 100) || ($urandom_range(99) < rate_cmd);
   endtask
@@ -432,6 +498,8 @@
         if (hout_user[h] !== user)
           fail($sformatf("host-out %0d: queue %0d entry %0d tuser %b, expected %b", h, q, mq_head[q] - 1, hout_user[h], user));
       end
+      if (h == 0 && int'(hout_dest[h]) == user_trace_queue)
+        user_trace.push_back(hout_user[h]);
       host_out_phase[h] = !host_out_phase[h];
       host_out_count[h]++;
       if (hout_user[h])

@@ -53,12 +53,24 @@ module edac_top_tb;
     if (errors == 0) begin
       case (test_name)
         "workload":    test_workload();
-        "playback":    test_playback();
-        "record":      test_record();
-        "record_cross": test_record(1'b1);
+        "playback": begin
+          test_playback();
+          test_small_scrub_queue();
+        end
+        "record": begin
+          test_record();
+          test_record_own_playback(600, 1'b1, 50, 1, "own record");
+        end
+        "record_cross": begin
+          test_record(1'b1);
+          test_record_own_playback(200, 1'b0, 5, 3, "own record slow");
+        end
         "link_share":  test_link_share();
         "host_rate":   test_host_rate();
-        "overflow":    test_overflow();
+        "overflow": begin
+          test_overflow();
+          test_flag_free_slot();
+        end
         "queues":      test_queues();
         "ring":        test_ring();
         "reset_core":  test_reset_core();

@@ -43,10 +43,13 @@
       rx_accepted[c] = 0;
       record_beats[c] = 0;
       rx_is_scrub[c] = 1'b0;
+      rx_offering[c] = 1'b0;
       bursts_closed[c] = 0;
+      zero_closes[c] = 0;
       rewrites_seen[c] = 0;
       reads_seen[c] = 0;
     end
+    user_trace_queue = -1;
     for (int h = 0; h < 2; h++) begin
       host_in_total[h] = 0;
       host_in_sent[h] = 0;
@@ -68,7 +71,7 @@
   endtask
 
   task automatic memory_fill_clean(int c);
-    for (int a = 0; a < WINDOW; a++) begin
+    for (int a = 0; a < MEMORY; a++) begin
       mem_beat[c][a] = '0;
       mem_erase[c][a] = '0;
       mem_payload[c][a] = '0;
@@ -374,7 +377,7 @@
     end
 
     // channel 1's lane 0 queue holds 48 entries and is not drained at first, so its write lane
-    // blocks behind a full playback queue while scrub bursts are decoded
+    // blocks behind a full playback queue and its next scrub burst must wait for that push
     top_write('h04, 48);
 
     // three f = 5 beats on every channel, so no queue holds more than four flagged entries
@@ -444,6 +447,127 @@
         fail($sformatf("playback: host-out %0d gave %0d payloads lost, repeated or out of order", h, host_out_faults[h]));
     end
     report_channels("playback");
+  endtask
+
+  // SCRUB QUEUE SMALLER THAN THE BURST
+  // Channel 2's lane 0 scrub queue holds four entries and its bursts sixteen clean beats, so the pops of a
+  // burst must overlap its pushes. The bench holds back the beats of the second burst while BURSTS is read.
+  task automatic wait_reads(int c, int target, int limit);
+    for (int t = 0; t < limit && reads_seen[c] < target; t++)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_closes(int c, int target, int limit);
+    for (int t = 0; t < limit && bursts_closed[c] < target; t++)
+      @(posedge clk);
+  endtask
+
+  task automatic scrub_diagnosis(string what);
+    int level_3;
+    int level_7;
+    int state;
+    reg_read(0, 'ha0 + 3, level_3);
+    reg_read(0, 'ha0 + 7, level_7);
+    reg_read(3, 'h15, state);
+    $display("%s: LEVEL[3] %0d, LEVEL[7] %0d, channel 2 STATE %02h", what, level_3, level_7, state);
+  endtask
+
+  task automatic test_small_scrub_queue();
+    int     reads_before;
+    int     closes_before;
+    int     zero_before;
+    longint first_read;
+    longint first_close;
+    longint second_read;
+    longint latest;
+
+    core_reset(200.0);
+    wait_cycles(8);
+    rate_cmd = 100;
+    rate_tx = 100;
+    run_tx = 0;
+    for (int a = 'h40; a < 'h80; a++) begin
+      int v;
+      v = pick_clean();
+      mem_beat[2][a] = dec_beat[v];
+      mem_erase[2][a] = dec_erase[v];
+      mem_payload[2][a] = dec_payload[v];
+      mem_corr[2][a] = dec_corr[v];
+      mem_unc[2][a] = dec_unc[v];
+      mem_needs[2][a] = 1'b0;
+      mem_rewrites[2][a] = 0;
+    end
+
+    // queue 3 keeps entries 252 to 255
+    top_write('h01, 252);
+    codec_write(2, 'h06, 'h40);
+    codec_write(2, 'h09, 'h80);
+    codec_write(2, 'h0a, 0);
+    codec_write(2, 'h05, 16);
+    codec_write(2, 'h04, 0);
+    scrub_next_addr[2] = 'h40;
+    reads_before = reads_seen[2];
+    closes_before = bursts_closed[2];
+    zero_before = zero_closes[2];
+    codec_write(2, 'h00, 1);
+
+    wait_reads(2, reads_before + 1, 64 + 40);
+    if (reads_seen[2] == reads_before) begin
+      fail("small scrub queue: no read burst within an interval of the scrub enable");
+      return;
+    end
+    first_read = read_at[2];
+
+    // all sixteen beats go in, although the scrub queue holds four
+    for (int t = 0; t < 300 && scrub_rx_head[2] != scrub_rx_tail[2]; t++)
+      @(posedge clk);
+    if (scrub_rx_head[2] != scrub_rx_tail[2]) begin
+      fail($sformatf("small scrub queue: channel 2 took %0d of the 16 beats of the burst at 64, rx_ready low since",
+                     16 - (scrub_rx_tail[2] - scrub_rx_head[2])));
+      scrub_diagnosis("small scrub queue");
+      return;
+    end
+
+    // a clean burst closes with a zero-beat close, and the next burst is held back by the bench
+    scrub_hold[2] = 1'b1;
+    wait_closes(2, closes_before + 1, 300);
+    if (bursts_closed[2] == closes_before) begin
+      fail("small scrub queue: the burst at 64 never closed after its 16 beats");
+      scrub_diagnosis("small scrub queue");
+      return;
+    end
+    first_close = close_at[2];
+    if (zero_closes[2] != zero_before + 1)
+      fail("small scrub queue: the clean burst at 64 closed without a zero-beat close");
+
+    // the next interval starts at the first read or, when the burst outlasted it, at the close
+    latest = (first_read + 64 > first_close) ? first_read + 64 : first_close;
+    wait_reads(2, reads_before + 2, int'(latest - cycle) + 200);
+    second_read = read_at[2];
+    if (reads_seen[2] != reads_before + 2 || second_read > latest + 16)
+      fail($sformatf("small scrub queue: no read burst within 16 cycles of cycle %0d, the later of the close and one interval after the read at %0d",
+                     latest, first_read));
+    else if (second_read - first_read < 64 - 2)
+      fail($sformatf("small scrub queue: read bursts %0d cycles apart at SCRUB_RATE 0", second_read - first_read));
+    $display("small scrub queue: read bursts at cycles %0d and %0d, the first closed at %0d", first_read, second_read,
+             first_close);
+    reg_expect(3, 'h12, 1, "small scrub queue BURSTS after one burst");
+    reg_expect(3, 'h15, 'h03, "small scrub queue STATE while a burst waits for its beats");
+
+    // the second burst completes, then scrub stops
+    scrub_hold[2] = 1'b0;
+    for (int t = 0; t < 300 && scrub_rx_head[2] != scrub_rx_tail[2]; t++)
+      @(posedge clk);
+    wait_closes(2, closes_before + 2, 300);
+    codec_write(2, 'h00, 0);
+    wait_bursts_closed(600, "small scrub queue");
+    if (scrub_rx_head[2] != scrub_rx_tail[2])
+      fail($sformatf("small scrub queue: %0d beats of the second burst never taken", scrub_rx_tail[2] - scrub_rx_head[2]));
+    reg_expect(3, 'h12, bursts_closed[2] - closes_before, "small scrub queue BURSTS");
+    reg_expect(3, 'h13, 0, "small scrub queue REWRITES");
+    reg_expect(3, 'h14, 0, "small scrub queue EMPTY");
+    reg_expect(0, 'ha0 + 3, 0, "small scrub queue LEVEL[3]");
+    reg_expect(0, 'ha0 + 7, 0, "small scrub queue LEVEL[7]");
   endtask
 
   // RECORD
@@ -542,6 +666,101 @@
       end
     end
     report_channels("record");
+  endtask
+
+  // RECORD OF A CHANNEL'S OWN PLAYBACK BESIDE SCRUB
+  // Channel 2's read lanes consume its own main queues, so each playback beat leaves again as a record
+  // beat, while scrub bursts of eight beats stop record and device-in in turn
+  task automatic test_record_own_playback(int beats, bit small_queues, int tx_percent, int rate, string what);
+    int record_before;
+    int faults_before;
+    int reads_before;
+    int closes_before;
+    int rewrites_before;
+    int closes_mid;
+    int sent;
+    int idle;
+    int level_2;
+    int level_6;
+    int state;
+
+    core_reset(200.0);
+    wait_cycles(8);
+    rate_cmd = 100;
+    rate_tx = tx_percent;
+    run_tx = 0;
+    playback_rate = 100;
+    memory_fill(2, 25, 0, 'h40, 'h40);
+
+    top_write('h54, 0);
+    if (small_queues) begin
+      top_write('h01, 8);
+      top_write('h03, 8);
+    end
+    top_write('h30 + 2, 12);
+    top_write('h30 + 6, 13);
+    codec_write(2, 'h06, 'h40);
+    codec_write(2, 'h09, 'h80);
+    codec_write(2, 'h0a, 0);
+    codec_write(2, 'h05, 8);
+    codec_write(2, 'h04, rate);
+    scrub_next_addr[2] = 'h40;
+    record_before = record_beats[2];
+    faults_before = record_faults[2];
+    reads_before = reads_seen[2];
+    closes_before = bursts_closed[2];
+    rewrites_before = rewrites_seen[2];
+    codec_write(2, 'h00, 3);
+
+    for (int k = 0; k < beats; k++)
+      add_playback_vector(2, pick_clean());
+    // a stall of 2000 cycles ends the phase, because record and scrub never stop device-in for that long
+    playback_on[2] = 1'b1;
+    idle = 0;
+    while (playback_sent[2] < playback_total[2] && idle < 2000) begin
+      sent = playback_sent[2];
+      @(posedge clk);
+      idle = (playback_sent[2] == sent) ? idle + 1 : 0;
+    end
+    if (playback_sent[2] < playback_total[2]) begin
+      fail($sformatf("%s: channel 2 took %0d of %0d playback beats, none in the last %0d cycles", what,
+                     beats - (playback_total[2] - playback_sent[2]), beats, idle));
+      reg_read(0, 'ha0 + 2, level_2);
+      reg_read(0, 'ha0 + 6, level_6);
+      reg_read(3, 'h15, state);
+      $display("%s: %0d record beats, %0d read bursts, %0d closed; LEVEL[2] %0d, LEVEL[6] %0d, STATE %02h", what,
+               record_beats[2] - record_before, reads_seen[2] - reads_before, bursts_closed[2] - closes_before,
+               level_2, level_6, state);
+      playback_total[2] = playback_sent[2];
+      return;
+    end
+
+    // every playback beat leaves as a record beat, in order, and bursts go on closing after the last
+    for (int t = 0; t < beats * 40 && record_beats[2] - record_before < beats; t++)
+      @(posedge clk);
+    closes_mid = bursts_closed[2];
+    wait_closes(2, closes_mid + 2, 4 * 64 * (rate + 1) + 400);
+    codec_write(2, 'h00, 0);
+    wait_bursts_closed(2000, what);
+    $display("%s: %0d playback beats, %0d record beats, %0d read bursts, %0d closed, %0d rewrites", what, beats,
+             record_beats[2] - record_before, reads_seen[2] - reads_before, bursts_closed[2] - closes_before,
+             rewrites_seen[2] - rewrites_before);
+    if (record_beats[2] - record_before != beats)
+      fail($sformatf("%s: channel 2 sent %0d record beats for %0d playback beats", what, record_beats[2] - record_before,
+                     beats));
+    if (record_faults[2] != faults_before)
+      fail($sformatf("%s: channel 2 sent %0d record beats lost, repeated or out of order", what,
+                     record_faults[2] - faults_before));
+    if (bursts_closed[2] < closes_mid + 2)
+      fail($sformatf("%s: %0d scrub bursts closed after the last record beat, expected 2", what,
+                     bursts_closed[2] - closes_mid));
+    if (scrub_rx_head[2] != scrub_rx_tail[2])
+      fail($sformatf("%s: %0d scrub beats never taken", what, scrub_rx_tail[2] - scrub_rx_head[2]));
+    reg_expect(3, 'h12, bursts_closed[2] - closes_before, {what, " BURSTS"});
+    reg_expect(3, 'h13, rewrites_seen[2] - rewrites_before, {what, " REWRITES"});
+    reg_expect(3, 'h14, 0, {what, " EMPTY"});
+    reg_expect(0, 'ha0 + 2, 0, {what, " LEVEL[2]"});
+    reg_expect(0, 'ha0 + 6, 0, {what, " LEVEL[6]"});
   endtask
 
   // CROSS-LINK SHARING
@@ -890,6 +1109,76 @@
       fail($sformatf("overflow: tuser on %0d payloads of the odd queues, expected 8", host_out_user[0] - user_before));
     reg_expect(0, 'h61, 'h00, "overflow FLAGS[1] drained");
     reg_expect(0, 'h65, 'h00, "overflow FLAGS[5] drained");
+  endtask
+
+  // FLAGGED PUSH INTO A FREE SLOT DURING OVERFLOW
+  // Eight flagged entries overflow queue 0, host-out pops the first five, and a flagged push after them takes
+  // a free index slot. The overflow state must then end at the eighth entry, so the clean entry after it
+  // leaves unflagged.
+  task automatic test_flag_free_slot();
+    logic expected_user [11] = '{1, 1, 1, 1, 1, 1, 1, 1, 0, 1, 0};
+    int   out_before;
+    string got;
+    string wanted;
+
+    core_reset(200.0);
+    wait_cycles(8);
+    rate_host_in = 100;
+    rate_host_out[0] = 100;
+    run_host_out = 0;
+    top_write('h54, 0);
+    top_write('h10 + 16, 16);
+    top_write('h30 + 16, 18);
+    top_write('h50, 0);
+    top_write('h51, 16);
+    top_write('h10 + 4, NONE);
+    user_trace.delete();
+    user_trace_queue = 0;
+
+    // F1 to F8 flagged in codeword A, then U9
+    for (int k = 0; k < 8; k++)
+      add_playback_vector(0, pick_five());
+    add_playback_vector(0, pick_clean());
+    playback_on[0] = 1'b1;
+    wait_playback(400, "flag slot");
+    wait_cycles(100);
+    reg_expect(0, 'ha0, 9, "flag slot LEVEL[0]");
+    reg_expect(0, 'h60, 'h0c, "flag slot FLAGS[0] after eight flagged pushes");
+
+    // host-out pops ahead of QB, which stays empty, and delivers F1
+    out_before = host_out_count[0];
+    top_write('h54, 1);
+    for (int t = 0; t < 300 && host_out_count[0] == out_before; t++)
+      @(posedge clk);
+    if (host_out_count[0] != out_before + 1)
+      fail($sformatf("flag slot: host-out 0 gave %0d payloads with queue 16 empty, expected 1",
+                     host_out_count[0] - out_before));
+    wait_cycles(60);
+
+    // F10 and U11 after the status bit is cleared
+    top_write('h60, 0);
+    add_playback_vector(0, pick_five());
+    add_playback_vector(0, pick_clean());
+    wait_playback(400, "flag slot");
+    wait_cycles(100);
+    reg_expect(0, 'h60, 'h01, "flag slot FLAGS[0] after a flagged push into a free slot");
+
+    // queue 16 lets host-out drain queue 0
+    for (int k = 0; k < 10; k++)
+      add_host_in(0, 16, random_payload());
+    wait_host_in(400, "flag slot");
+    wait_drained(20'h10001, 1000, "flag slot");
+    got = "";
+    wanted = "";
+    foreach (user_trace[i])
+      got = {got, $sformatf("%0d", user_trace[i])};
+    foreach (expected_user[i])
+      wanted = {wanted, $sformatf("%0d", expected_user[i])};
+    $display("flag slot: queue 0 payloads left with tuser %s", got);
+    if (got != wanted)
+      fail($sformatf("flag slot: queue 0 payloads left with tuser %s, expected %s", got, wanted));
+    user_trace_queue = -1;
+    reg_expect(0, 'h60, 'h00, "flag slot FLAGS[0] drained");
   endtask
 
   // QUEUE CONFIGURATION

@@ -32,11 +32,13 @@ module rs_codec_bank_model
   int consumer [20];
   bit drain [20];
   bit loopback [20];               // the partition's own record pops may pass its pushes
+  bit entries_lost;                // the test loses scrub entries, so pops may find their queue empty
   int drain_pct;                   // host-out pop requests per 100 cycles
   int stall_pct;                   // cycles in which a bank serves another partition
   int credit_delay_max;            // extra cycles before a credit pulse
   int read_credit_delay;           // fixed extra cycles before a pop credit pulse
   int response_delay_max;          // extra cycles on the response path
+  int push_delay [2];              // extra cycles before a bank may take a push of write lane l
   logic [31:0] random_state;
 
   // STATE
@@ -52,6 +54,7 @@ module rs_codec_bank_model
   push_t write_log [int][$];       // pushes as launched, for the checker
   entry_t drained [int][$];
   int drops [20];
+  int full_waits [20];             // cycles in which a producer's push waits for room in the queue
   int pushes [20];
   int pops [20];
   int empty_responses [2];
@@ -108,6 +111,7 @@ module rs_codec_bank_model
       end
     end
     channel = channel_number;
+    entries_lost = 0;
   endfunction
 
   initial begin
@@ -135,12 +139,14 @@ module rs_codec_bank_model
     credit_delay_max = 0;
     read_credit_delay = 0;
     response_delay_max = 0;
+    push_delay = '{0, 0};
     random_state = seed_state(1, 11);
     cycle = 0;
     host_out_next = 0;
     errors = 0;
     for (int q = 0; q < 20; q++) begin
       drops[q] = 0;
+      full_waits[q] = 0;
       pushes[q] = 0;
       pops[q] = 0;
       read_requests[q] = 0;
@@ -246,6 +252,8 @@ module rs_codec_bank_model
     int q;
     if (ingress[port].size() == 0 || ingress[port][0].cycle >= 64'(now))
       return 0;
+    if ((port == WRITE0 || port == WRITE1) && ingress[port][0].cycle + 64'(push_delay[port]) >= 64'(now))
+      return 0;
     q = int'(ingress[port][0].queue);
     if ((port == WRITE0 || port == WRITE1 || port == HOST_IN)
         && producer[q] == requester(port) && store[q].size() >= capacity[q])
@@ -257,6 +265,13 @@ module rs_codec_bank_model
   function automatic void arbitrate();
     int port;
     bit served;
+    int q;
+    for (int l = 0; l < 2; l++)
+      if (ingress[WRITE0 + l].size() != 0) begin
+        q = int'(ingress[WRITE0 + l][0].queue);
+        if (q < 20 && producer[q] == requester(WRITE0 + l) && store[q].size() >= capacity[q])
+          full_waits[q]++;
+      end
     for (int b = 0; b < 10; b++) begin
       served = stall_pct > 0 && draw(100) < stall_pct;
       for (int i = 0; i < PORTS; i++) begin
@@ -289,9 +304,33 @@ module rs_codec_bank_model
     held_known = 1;
   endfunction
 
+  // A lane pops a queue that it feeds itself only once the push of the entry has landed, so the entries
+  // already in the queue outnumber the pops of that lane still waiting for it
+  function automatic void check_landed(int lane, int queue);
+    int ahead;
+    if (entries_lost || loopback[queue] || producer[queue] != requester(WRITE0 + lane)
+        || consumer[queue] != requester(READ0 + lane))
+      return;
+    ahead = 0;
+    foreach (ingress[READ0 + lane][i])
+      if (int'(ingress[READ0 + lane][i].queue) == queue)
+        ahead++;
+    if (store[queue].size() <= ahead)
+      error($sformatf("read lane %0d pops queue %0d before the push of its entry has landed (%0d queued, %0d pops ahead, %0d pushes waiting)",
+                      lane, queue, store[queue].size(), ahead, waiting_pushes(lane, queue)));
+  endfunction
+
+  function automatic int waiting_pushes(int lane, int queue);
+    int count;
+    count = 0;
+    foreach (ingress[WRITE0 + lane][i])
+      if (int'(ingress[WRITE0 + lane][i].queue) == queue)
+        count++;
+    return count;
+  endfunction
+
   function automatic void sample();
     push_t request;
-    push_t waiting [$];
     check_held();
     for (int l = 0; l < 2; l++) begin
       if (bank_wr_valid[l]) begin
@@ -309,17 +348,12 @@ module rs_codec_bank_model
       end
       if (bank_rd_valid[l]) begin
         request = '{queue: bank_rd_queue[5*l +: 5], flag: 1'b0, data: '0, scrub: 1'b0, tag: '0, cycle: 64'(cycle)};
-        // A pop that overtakes a push of its own lane to the same queue could read an empty queue
-        waiting = ingress[WRITE0 + l];
-        foreach (waiting[i])
-          if (waiting[i].queue == request.queue && producer[int'(request.queue)] == requester(WRITE0 + l)
-              && !loopback[int'(request.queue)])
-            error($sformatf("read lane %0d pops queue %0d while a push to it waits in the ingress buffer",
-                            l, request.queue));
         if (bank_rd_queue[5*l +: 5] > 5'd19)
           error($sformatf("read lane %0d pops queue %0d", l, bank_rd_queue[5*l +: 5]));
-        else
+        else begin
           read_requests[int'(request.queue)]++;
+          check_landed(l, int'(request.queue));
+        end
         ingress[READ0 + l].push_back(request);
         request_cycle[l].push_back(cycle);
         if (ingress[READ0 + l].size() > max_ingress[2 + l])

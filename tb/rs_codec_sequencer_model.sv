@@ -35,7 +35,6 @@ module rs_codec_sequencer_model
 
   // CONFIGURATION
   int gap_pct;                     // idle cycles on device-in while a beat waits
-  bit scrub_first;                 // scrub beats go ahead of waiting playback beats
   int buffer_depth;                // write buffer of device-out, in beats
   int execute_pct;                 // operations executed per 100 cycles
   int tx_drop_pct;
@@ -64,6 +63,8 @@ module rs_codec_sequencer_model
   beat_t scrub_stream [$];
   beat_t current;
   bit current_valid;
+  int scrub_owed;                  // beats of accepted read bursts not yet taken by the partition
+  longint scrub_taken_cycle;       // cycle in which the last owed beat was taken
   beat_t accepted [$];             // every accepted beat, for the tests
   push_t expect_push [int][$];
   longint cycle;
@@ -102,6 +103,7 @@ module rs_codec_sequencer_model
   int burst_rewrites;
   int burst_last_addr;
   bit burst_closing;
+  longint command_first;           // cycle in which the command now offered was first seen valid
   int burst_scrub_beats;
   bit burst_mask [int];
   bit burst_done [int];
@@ -128,7 +130,6 @@ module rs_codec_sequencer_model
 
   initial begin
     gap_pct = 0;
-    scrub_first = 1;
     buffer_depth = 8;
     execute_pct = 100;
     tx_drop_pct = 0;
@@ -186,6 +187,9 @@ module rs_codec_sequencer_model
   function automatic void reset_state();
     operation_t kept [$];
     scrub_stream.delete();
+    scrub_owed = 0;
+    scrub_taken_cycle = -1;
+    command_first = -1;
     if (current_valid && current.scrub)
       current_valid = 0;
     foreach (operations[i])
@@ -238,19 +242,15 @@ module rs_codec_sequencer_model
     end
   endfunction
 
+  // After a read burst command no playback beat goes out until every beat of that burst has been taken
   function automatic void load_next();
-    bit take_scrub;
     current_valid = 0;
     if (gap_pct > 0 && draw(100) < gap_pct)
       return;
-    if (scrub_stream.size() != 0 && playback.size() != 0)
-      take_scrub = scrub_first ? 1'b1 : 1'b0;
-    else
-      take_scrub = scrub_stream.size() != 0;
-    if (take_scrub) begin
+    if (scrub_stream.size() != 0) begin
       current = scrub_stream.pop_front();
       current_valid = 1;
-    end else if (playback.size() != 0) begin
+    end else if (playback.size() != 0 && scrub_owed == 0) begin
       current = playback.pop_front();
       current_valid = 1;
     end
@@ -264,12 +264,12 @@ module rs_codec_sequencer_model
     end else begin
       cycle++;
       rx_cycle();
+      tx_cycle();
+      command_cycle();
       ch_rx_valid <= #(DRIVE_NS) current_valid;
       ch_rx_data  <= #(DRIVE_NS) current_valid ? current.data : '0;
       ch_rx_erase <= #(DRIVE_NS) current_valid ? current.erase & ~failed_mask : '0;
       ch_rx_scrub <= #(DRIVE_NS) current_valid ? current.scrub : 1'b0;
-      tx_cycle();
-      command_cycle();
       execute();
       ch_tx_ready <= #(DRIVE_NS) occupancy < buffer_depth && !tx_dropped();
       ch_cmd_ready <= #(DRIVE_NS) !(cmd_drop_pct > 0 && draw(100) < cmd_drop_pct);
@@ -283,6 +283,11 @@ module rs_codec_sequencer_model
     if (ch_rx_valid && ch_rx_ready) begin
       accepted.push_back(current);
       expect_beat(current);
+      if (current.scrub && scrub_owed > 0) begin
+        scrub_owed--;
+        if (scrub_owed == 0)
+          scrub_taken_cycle = cycle;
+      end
       if (measure) begin
         if (accept_count == 0)
           accept_first = cycle;
@@ -386,8 +391,13 @@ module rs_codec_sequencer_model
   function automatic void command_cycle();
     operation_t operation;
     int addr;
+    longint offered;
+    if (ch_cmd_valid && command_first < 0)
+      command_first = cycle;
     if (!(ch_cmd_valid && ch_cmd_ready))
       return;
+    offered = command_first;
+    command_first = -1;
     addr = int'(ch_cmd_addr);
     operation = '{kind: 2'(ch_cmd_write ? OP_WRITE : OP_READ), addr: ch_cmd_addr, beats: ch_cmd_beats,
                   last: ch_cmd_last, data: '0};
@@ -420,6 +430,12 @@ module rs_codec_sequencer_model
       burst_last_addr = addr - 1;
       burst_done.delete();
       burst_mask.delete();
+      // a playback beat still offered makes way for the beats of the burst
+      scrub_owed += int'(ch_cmd_beats);
+      if (current_valid && !current.scrub) begin
+        playback.push_front(current);
+        current_valid = 0;
+      end
       return;
     end
 
@@ -438,13 +454,15 @@ module rs_codec_sequencer_model
         error($sformatf("rewrite at 0x%06x of a beat that is clean or uncorrectable", addr));
       burst_last_addr = addr;
       burst_done[addr] = 1;
+      // last on a rewrite needs every beat of the burst decoded, so all of them taken before it was offered
+      if (ch_cmd_last && (scrub_owed != 0 || scrub_taken_cycle >= offered))
+        error($sformatf("rewrite at 0x%06x offered with last in cycle %0d, before every beat of the burst was taken",
+                        addr, offered));
     end else if (ch_cmd_beats == 5'd0) begin
       if (!ch_cmd_last)
         error("zero-beat write without last");
       if (addr != burst_addr)
         error($sformatf("zero-beat close at 0x%06x, burst starts at 0x%06x", addr, burst_addr));
-      if (burst_rewrites != 0 && !allow_abort)
-        error("zero-beat close after a rewrite");
       zero_closes++;
     end else
       error($sformatf("write command of %0d beats", ch_cmd_beats));

@@ -950,12 +950,20 @@ module rs_codec_tb;
     write_register(CTRL, enable_bits);
   endtask
 
+  function automatic bit main_push_waiting();
+    foreach (bank.ingress[0][k])
+      if (int'(bank.ingress[0][k].queue) == seq.main_queue[0])
+        return 1;
+    return 0;
+  endfunction
+
   task automatic run_scrub();
     int previous;
     int rewrites;
     int held;
     int interrupted;
-    push_t waiting [$];
+    int scrub_pops;
+    int full_waits;
     fill_window(0);
     seq.buffer_depth = 3;
     seq.execute_pct = 70;
@@ -989,50 +997,39 @@ module rs_codec_tb;
     $display("scrub: %0d bursts, %0d zero-beat closes, %0d rewrites", seq.closes, seq.zero_closes, seq.rewrites);
     clear_counters();
 
-    // DR6: playback queue full while a corrected scrub burst waits for its pushes
+    // DR6: a playback push waits behind a full playback queue when the scrub interval ends. The read
+    // burst must wait until that push has its credit back, so that no scrub push can queue behind it.
     fill_window(1);
+    corrupt(WINDOW, WINDOW_BEATS, 1);
     seq.gap_pct = 0;
-    seq.hold_reads = 1;
     bank.drain[seq.main_queue[0]] = 0;
-    previous = seq.reads;
-    write_register(CTRL, 1);
-    wait_reads(previous, 4000, "DR6 read");
-    corrupt(seq.burst_addr, 4, 1);
     bank.fill(seq.main_queue[0], bank.capacity[seq.main_queue[0]] - bank.store[seq.main_queue[0]].size());
-    seq.scrub_first = 0;
     for (int i = 0; i < 3; i++)
       seq.playback.push_back(vector_beat(i));
-    wait_cycles(2);
-    seq.hold_reads = 0;
-    previous = bank.read_requests[seq.scrub_queue[0]] + bank.read_requests[seq.scrub_queue[1]];
+    for (int i = 0; i < 400 && !main_push_waiting(); i++)
+      @(posedge clk);
+    previous = seq.reads;
+    scrub_pops = bank.read_requests[seq.scrub_queue[0]] + bank.read_requests[seq.scrub_queue[1]];
+    write_register(CTRL, 1);
     held = 0;
-    // A scrub push waits either in the ingress buffer or, without a credit, in the partition, where it
-    // counts once it has waited far longer than the decoder and a busy bank take
     for (int i = 0; i < 400; i++) begin
       @(posedge clk);
-      waiting = bank.ingress[0];
-      foreach (waiting[k])
-        if (int'(waiting[k].queue) == seq.scrub_queue[0])
-          held++;
-      waiting = seq.expect_push[0];
-      foreach (waiting[k])
-        if (waiting[k].scrub && seq.cycle - longint'(waiting[k].cycle) > 100)
-          held++;
+      if (main_push_waiting())
+        held++;
     end
-    $display("scrub: DR6 scrub pushes waited %0d payload-cycles behind the full playback queue", held);
-    if (held == 0)
-      error("DR6 case did not hold a scrub push behind the full playback queue");
-    if (bank.read_requests[seq.scrub_queue[0]] + bank.read_requests[seq.scrub_queue[1]] != previous)
-      error("scrub queues popped while the burst's pushes wait behind a full playback queue");
-    if (seq.burst_rewrites != 0)
-      error("rewrite sent while the burst's pushes wait behind a full playback queue");
+    $display("scrub: DR6 playback push waited %0d cycles behind the full playback queue", held);
+    if (held < 400)
+      error($sformatf("DR6 case held a playback push behind the full playback queue for %0d of 400 cycles", held));
+    if (seq.reads != previous)
+      error("read burst sent while a playback push waits behind a full playback queue");
+    if (bank.read_requests[seq.scrub_queue[0]] + bank.read_requests[seq.scrub_queue[1]] != scrub_pops)
+      error("scrub queues popped while a playback push waits behind a full playback queue");
     bank.drain[seq.main_queue[0]] = 1;
     wait_closes(1, 4000, "DR6 burst");
     stop_scrub("DR6");
     if (seq.rewrites == rewrites)
       error("DR6 burst rewrote nothing");
     expect_register(EMPTY, 0, "DR6 burst ends without an empty response");
-    seq.scrub_first = 1;
     wait_decoded(4000, "DR6 playback");
     interrupted = 0;
 
@@ -1058,18 +1055,30 @@ module rs_codec_tb;
     if (interrupted == 0)
       error("no reset landed inside an open scrub burst");
 
-    // Bursts of the default length
+    // Bursts of the default length. Lane 0's scrub queue holds two entries, so its pushes wait for the
+    // pops of the same burst, and lane 1's pushes wait six more cycles for their bank, so the two lanes'
+    // credits come back at different times.
     fill_window(3);
     corrupt(WINDOW, WINDOW_BEATS, 3);
     rewrites = seq.rewrites;
     previous = seq.closes;
+    full_waits = bank.full_waits[seq.scrub_queue[0]];
+    bank.capacity[seq.scrub_queue[0]] = 2;
+    bank.push_delay[1] = 6;
     set_scrub(0, 16, WINDOW, WINDOW + WINDOW_BEATS);
     write_register(CTRL, 1);
     wait_closes(2, 12000, "16-beat bursts");
     stop_scrub("16-beat bursts");
-    $display("scrub: %0d bursts of 16 beats, %0d rewrites", seq.closes - previous, seq.rewrites - rewrites);
+    bank.capacity[seq.scrub_queue[0]] = 128;
+    bank.push_delay[1] = 0;
+    full_waits = bank.full_waits[seq.scrub_queue[0]] - full_waits;
+    $display("scrub: %0d bursts of 16 beats, %0d rewrites, lane 0 scrub pushes held by a full queue for %0d cycles",
+             seq.closes - previous, seq.rewrites - rewrites, full_waits);
     if (seq.rewrites == rewrites)
       error("16-beat bursts rewrote nothing");
+    if (full_waits == 0)
+      error("16-beat bursts never filled the lane 0 scrub queue of two entries");
+    expect_register(EMPTY, 0, "16-beat bursts through a small scrub queue");
   endtask
 
   // ====================================================================================
@@ -1151,6 +1160,7 @@ module rs_codec_tb;
     corrupt(WINDOW, WINDOW_BEATS, 1);
     write_register(SCRUB_Q1, 16);
     seq.allow_abort = 1;
+    bank.entries_lost = 1;
     previous = seq.zero_closes;
     configure_scrub(1);
     wait_closes(2, 8000, "bursts with a wrong scrub queue");
@@ -1165,6 +1175,7 @@ module rs_codec_tb;
       error($sformatf("lane 0 scrub queue holds %0d entries after the drain", bank.store[seq.scrub_queue[0]].size()));
     write_register(SCRUB_Q1, default_scrub_queue(1));
     seq.allow_abort = 0;
+    bank.entries_lost = 0;
     previous = seq.rewrites;
     write_register(CTRL, 1);
     wait_closes(4, 12000, "bursts after the scrub queue is set right");
