@@ -10,16 +10,18 @@ then ten banks of two upright SRAMs. The block is placed in the north corner of 
 ring along its north and west edges. The memory sequencer's strip abuts the south edge, and every wide
 interface, the host streams included, enters there.
 
-The RTL is frozen at commit 4639dbe. The figures below come from the release run of release 1.0, which
-built commit 60e60a5 from a fresh clone (run record Release 1.0). Its layouts are byte for byte those of
-the build of commit a1ca0b0, so a figure that names that build is the same in the release. Each figure
-names the run that made it: sign-off, flat timing (``make flat-check``, whose port report gives each port
-group's margins and clock arrivals), or the hand-off views (``make handoff``).
+The RTL is frozen at commit 123a6e6, which mends the scrub sequencer and the flag slots (run record
+Scrub and flag-slot mends). The sequencer contract below is that of this RTL. The other figures below come
+from the release run of release 1.0, which built commit 60e60a5 from a fresh clone (run record Release
+1.0). Its layouts are byte for byte those of the build of commit a1ca0b0, so a figure that names that
+build is the same in the release. Each figure names the run that made it: sign-off, flat timing (``make
+flat-check``, whose port report gives each port group's margins and clock arrivals), or the hand-off
+views (``make handoff``).
 
-The build of commit 333b60b, after the release, changes the top's layout inside the same outline, pins
-and feed points: the Metal1 rails reach TopMetal1 through stacks of three cuts, and a last ECO round
-buffers weak drivers. Its sign-off figures are in the README. These notes and the views they describe
-are those of release 1.0 until a release run is made of that build.
+Release 1.0 predates the mends, so its netlists and GDS carry the three faults that the run record names.
+The build of the mended RTL keeps the outline, pins and feed points of the release, and its sign-off
+figures are in the README. No release run has been made of it, so these notes describe the views of
+release 1.0 until one is.
 
 Hand-off
 ========
