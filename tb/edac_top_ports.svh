@@ -186,7 +186,7 @@
     bit offered;
     bit scrub_waiting;
     bit playback_waiting;
-    if (rx_valid[c] && rx_ready[c]) begin
+    if (!in_reset && rx_valid[c] && rx_ready[c]) begin
       if (read_offered[c] || (cmd_valid[c] && !cmd_write[c]))
         fail($sformatf("channel %0d: device-in beat taken while the read burst at %0d waits for acceptance", c,
                        cmd_addr[c]));
@@ -312,7 +312,7 @@
     int           ahead;
     bit           got_a;
     bit           got_b;
-    if (tx_valid[c] && tx_ready[c]) begin
+    if (!in_reset && tx_valid[c] && tx_ready[c]) begin
       if (tx_scrub[c]) begin
         if (rewrites_due[c] == 0) begin
           fail($sformatf("channel %0d: scrub beat beyond the rewrites of the burst", c));
@@ -364,15 +364,15 @@
 
   task automatic scrub_command(int c);
     int a;
-    if (cmd_valid[c] && cmd_first[c] < 0)
+    if (!in_reset && cmd_valid[c] && cmd_first[c] < 0)
       cmd_first[c] = cycle;
-    if (cmd_valid[c] && !cmd_write[c] && !read_offered[c]) begin
+    if (!in_reset && cmd_valid[c] && !cmd_write[c] && !read_offered[c]) begin
       read_offered[c] = 1'b1;
       if (lanes == 1 && rx_taken_at[c] >= 0 && cycle - rx_taken_at[c] < FLUSH_CYCLES)
         fail($sformatf("channel %0d: read burst at %0d offered %0d cycles after a device-in beat was taken, before its push can have its credit back",
                        c, cmd_addr[c], cycle - rx_taken_at[c]));
     end
-    if (cmd_valid[c] && cmd_ready[c]) begin
+    if (!in_reset && cmd_valid[c] && cmd_ready[c]) begin
       a = int'(cmd_addr[c]);
       if (!cmd_write[c]) begin
         reads_seen[c]++;
@@ -455,7 +455,7 @@
 
   // HOST STREAMS
   task automatic host_in(int h);
-    if (hin_valid[h] && hin_ready[h]) begin
+    if (!in_reset && hin_valid[h] && hin_ready[h]) begin
       model_push(host_in_dest[h][host_in_sent[h]], 16 + h, host_in_data[h][host_in_sent[h]], 1'b0);
       host_in_sent[h]++;
     end else if (hin_valid[h]) begin
@@ -475,7 +475,7 @@
     int           ahead;
     logic [127:0] data;
     logic         user;
-    if (hout_valid[h] && hout_ready[h]) begin
+    if (!in_reset && hout_valid[h] && hout_ready[h]) begin
       q = host_out_phase[h] ? hout_qb[h] : hout_qa[h];
       if (int'(hout_dest[h]) != q)
         fail($sformatf("host-out %0d: payload %0d from queue %0d, expected queue %0d", h, host_out_count[h], hout_dest[h], q));
@@ -527,6 +527,9 @@
   endtask
 
   // CYCLE ENGINE
+  // No port output is taken as a transfer in a cycle that sees rst_n low. In the first such cycle the
+  // core may still hold its start state, because a reset synchronizer that starts low clears the
+  // logic behind it only at that clock edge.
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (rst_n === 1'b0) begin
