@@ -79,8 +79,8 @@ EQCHECK_THREADS_rs_codec = 2
 # The partition's final netlist of the mended scrub sequencer gives no answer within an hour (exit 2), with
 # the read-lane credits of lane 0 false under the relation in a state that no run reaches, while its
 # synthesized netlist passes in about two minutes. The final job is therefore listed in signoff/pending
-# and cut at 600 s, 17 times what it needed before, and the synthesized netlist's job must pass.
-EQCHECK_WALL_S_rs_codec = 600
+# and cut at 300 s, 8 times what it needed before, and the synthesized netlist's job must pass.
+EQCHECK_WALL_S_rs_codec = 300
 EQUIVALENCE_SYNTH_LEVELS = rs_codec
 EQCHECK_HINTS_rs_codec = --at-most u_read.reserve_ptr=4 --at-most u_read.fill_ptr=4 --at-most u_read.head_ptr=4 \
   --alike u_write.g_single.entry_
