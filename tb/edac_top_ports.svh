@@ -368,6 +368,9 @@
       cmd_first[c] = cycle;
     if (!in_reset && cmd_valid[c] && !cmd_write[c] && !read_offered[c]) begin
       read_offered[c] = 1'b1;
+      if (scrub_rx_head[c] != scrub_rx_tail[c])
+        fail($sformatf("channel %0d: read burst at %0d offered with %0d beats of the burst before it still to be taken",
+                       c, cmd_addr[c], scrub_rx_tail[c] - scrub_rx_head[c]));
       if (lanes == 1 && rx_taken_at[c] >= 0 && cycle - rx_taken_at[c] < FLUSH_CYCLES)
         fail($sformatf("channel %0d: read burst at %0d offered %0d cycles after a device-in beat was taken, before its push can have its credit back",
                        c, cmd_addr[c], cycle - rx_taken_at[c]));

@@ -56,6 +56,7 @@ module edac_top_tb;
         "playback": begin
           test_playback();
           test_small_scrub_queue();
+          test_scrub_empty();
         end
         "record": begin
           test_record();

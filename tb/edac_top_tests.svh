@@ -570,6 +570,106 @@
     reg_expect(0, 'ha0 + 7, 0, "small scrub queue LEVEL[7]");
   endtask
 
+  // EMPTY RESPONSE DURING THE SCRUB POPS
+  // Channel 1's lane 1 scrub queue is set to queue 17, which has no producer and no consumer, so every lane 1
+  // scrub push is dropped and every lane 1 pop comes back empty. Each burst must end with a zero-beat close
+  // and count in EMPTY. The first pair comes back while later beats of the 16-beat burst are still to come,
+  // so the drain must wait for all of them before the next burst, and leave the lane 0 scrub queue empty.
+  // Clean beats keep the rewrite mask empty, so no rewrite is due.
+  task automatic test_scrub_empty();
+    int closes_before;
+    int zero_before;
+    int rewrites_before;
+    int reads_before;
+    int bursts;
+
+    core_reset(200.0);
+    wait_cycles(8);
+    rate_cmd = 70;
+    rate_tx = 100;
+    run_tx = 0;
+    memory_fill_clean(1);
+    codec_write(1, 'h0f, 17);
+    codec_write(1, 'h05, 16);
+    scrub_window(1, 0);
+    closes_before = bursts_closed[1];
+    zero_before = zero_closes[1];
+    reads_before = reads_seen[1];
+    codec_write(1, 'h00, 1);
+
+    // the first burst's beats are held back after the third, so its drain starts long before its last push
+    wait_reads(1, reads_before + 1, 200);
+    for (int t = 0; t < 200 && scrub_rx_tail[1] - scrub_rx_head[1] > 13; t++)
+      @(posedge clk);
+    scrub_hold[1] = 1'b1;
+    wait_cycles(150);
+    scrub_hold[1] = 1'b0;
+    wait_closes(1, closes_before + 3, 2000);
+    codec_write(1, 'h00, 0);
+    wait_bursts_closed(600, "scrub empty");
+    bursts = bursts_closed[1] - closes_before;
+    $display("scrub empty: %0d bursts ended by an empty response, %0d with a zero-beat close", bursts,
+             zero_closes[1] - zero_before);
+    if (bursts < 3)
+      fail($sformatf("scrub empty: channel 1 closed %0d bursts with an empty lane 1, expected 3", bursts));
+    if (zero_closes[1] - zero_before != bursts)
+      fail($sformatf("scrub empty: %0d of %0d bursts ended with a zero-beat close", zero_closes[1] - zero_before, bursts));
+    reg_expect(2, 'h14, bursts, "scrub empty EMPTY");
+    reg_expect(2, 'h12, bursts, "scrub empty BURSTS");
+    reg_expect(2, 'h13, 0, "scrub empty REWRITES");
+    reg_expect(2, 'h15, 0, "scrub empty STATE");
+    reg_expect(0, 'h80 + 17, 16 * bursts, "scrub empty DROPS[17]");
+    reg_expect(0, 'ha0 + scrub_q[1][0], 0, "scrub empty LEVEL of the lane 0 scrub queue");
+
+    // the right queue again, over corrected beats
+    memory_fill(1, 50, 0, 0, WINDOW);
+    codec_write(1, 'h0f, main_default(1, 1) + 1);
+    codec_write(1, 'h05, 4);
+    closes_before = bursts_closed[1];
+    rewrites_before = rewrites_seen[1];
+    codec_write(1, 'h00, 1);
+    wait_closes(1, closes_before + 2, 2000);
+    codec_write(1, 'h00, 0);
+    wait_bursts_closed(600, "scrub empty");
+    if (rewrites_seen[1] == rewrites_before)
+      fail("scrub empty: no rewrite after the lane 1 scrub queue was set right");
+    reg_expect(2, 'h14, bursts, "scrub empty EMPTY after the queue was set right");
+    reg_expect(2, 'h13, rewrites_seen[1] - rewrites_before, "scrub empty REWRITES after the queue was set right");
+
+    // Only the first beat of each burst is corrected, and the memory sequencer holds the last beat back and
+    // refuses commands until long after it. The rewrite goes out without last, and the zero-beat close
+    // waits for the command port.
+    memory_fill_clean(1);
+    for (int a = 0; a < WINDOW; a += 4)
+      memory_fill(1, 100, 0, a, 1);
+    zero_before = zero_closes[1];
+    rewrites_before = rewrites_seen[1];
+    codec_write(1, 'h00, 1);
+    for (int k = 0; k < 2; k++) begin
+      reads_before = reads_seen[1];
+      closes_before = bursts_closed[1];
+      wait_reads(1, reads_before + 1, 400);
+      // the third beat is already offered when the hold starts
+      for (int t = 0; t < 200 && scrub_rx_tail[1] - scrub_rx_head[1] > 2; t++)
+        @(posedge clk);
+      scrub_hold[1] = 1'b1;
+      rate_cmd = 0;
+      wait_cycles(80);
+      scrub_hold[1] = 1'b0;
+      for (int t = 0; t < 200 && scrub_rx_tail[1] != scrub_rx_head[1]; t++)
+        @(posedge clk);
+      wait_cycles(50);
+      rate_cmd = 70;
+      wait_closes(1, closes_before + 1, 400);
+    end
+    codec_write(1, 'h00, 0);
+    wait_bursts_closed(600, "scrub empty");
+    $display("scrub empty: %0d rewrites and %0d zero-beat closes in bursts with a late last beat",
+             rewrites_seen[1] - rewrites_before, zero_closes[1] - zero_before);
+    if (rewrites_seen[1] - rewrites_before < 2 || zero_closes[1] - zero_before < 2)
+      fail("scrub empty: bursts with a late last beat did not each end with a rewrite and a zero-beat close");
+  endtask
+
   // RECORD
   task automatic record_host_in(int pairs);
     int c;

@@ -41,6 +41,7 @@ module rs_codec_sequencer_model
   int tx_run_max;                  // with drops, ready keeps each level for 1 to this many cycles
   int cmd_drop_pct;
   bit hold_reads;                  // keep accepted read bursts from executing
+  int tail_delay;                  // cycles that the last beat of a read burst is held back
   bit park_records;                // a record write that meets an open burst waits for its close
   bit allow_abort;                 // a burst may close early after an empty response
   bit loopback;                    // record pops the playback payloads of the main queues
@@ -64,6 +65,9 @@ module rs_codec_sequencer_model
   beat_t current;
   bit current_valid;
   int scrub_owed;                  // beats of accepted read bursts not yet taken by the partition
+  beat_t tail_beat;
+  bit tail_waiting;
+  longint tail_release;
   longint scrub_taken_cycle;       // cycle in which the last owed beat was taken
   beat_t accepted [$];             // every accepted beat, for the tests
   push_t expect_push [int][$];
@@ -104,6 +108,8 @@ module rs_codec_sequencer_model
   int burst_last_addr;
   bit burst_closing;
   longint command_first;           // cycle in which the command now offered was first seen valid
+  int burst_pushes [2];            // scrub pushes of the open burst, as the bank saw them launched
+  longint burst_pushed_cycle;      // cycle in which the bank saw the latest of them
   int burst_scrub_beats;
   bit burst_mask [int];
   bit burst_done [int];
@@ -136,6 +142,7 @@ module rs_codec_sequencer_model
     tx_run_max = 0;
     cmd_drop_pct = 0;
     hold_reads = 0;
+    tail_delay = 0;
     park_records = 0;
     allow_abort = 0;
     loopback = 0;
@@ -187,6 +194,7 @@ module rs_codec_sequencer_model
   function automatic void reset_state();
     operation_t kept [$];
     scrub_stream.delete();
+    tail_waiting = 0;
     scrub_owed = 0;
     scrub_taken_cycle = -1;
     command_first = -1;
@@ -250,6 +258,12 @@ module rs_codec_sequencer_model
     if (scrub_stream.size() != 0) begin
       current = scrub_stream.pop_front();
       current_valid = 1;
+    end else if (tail_waiting) begin
+      if (cycle >= tail_release) begin
+        current = tail_beat;
+        current_valid = 1;
+        tail_waiting = 0;
+      end
     end else if (playback.size() != 0 && scrub_owed == 0) begin
       current = playback.pop_front();
       current_valid = 1;
@@ -388,12 +402,32 @@ module rs_codec_sequencer_model
   endfunction
 
   // SCRUB COMMANDS AS THE PARTITION SENDS THEM
+  function automatic int final_rewrite();
+    int highest;
+    highest = -1;
+    foreach (burst_mask[a])
+      if (burst_mask[a] && a > highest)
+        highest = a;
+    return highest;
+  endfunction
+
+  // The bench reports every scrub push that the bank saw, with its cycle
+  function automatic void scrub_pushed(int lane, longint at);
+    burst_pushes[lane]++;
+    if (at > burst_pushed_cycle)
+      burst_pushed_cycle = at;
+  endfunction
+
   function automatic void command_cycle();
     operation_t operation;
     int addr;
     longint offered;
-    if (ch_cmd_valid && command_first < 0)
+    if (ch_cmd_valid && command_first < 0) begin
       command_first = cycle;
+      if (!ch_cmd_write && (scrub_owed != 0 || tail_waiting))
+        error($sformatf("read burst at 0x%06x offered with %0d beats of the burst before it still to be taken",
+                        ch_cmd_addr, scrub_owed));
+    end
     if (!(ch_cmd_valid && ch_cmd_ready))
       return;
     offered = command_first;
@@ -430,6 +464,8 @@ module rs_codec_sequencer_model
       burst_last_addr = addr - 1;
       burst_done.delete();
       burst_mask.delete();
+      burst_pushes = '{0, 0};
+      burst_pushed_cycle = -1;
       // a playback beat still offered makes way for the beats of the burst
       scrub_owed += int'(ch_cmd_beats);
       if (current_valid && !current.scrub) begin
@@ -458,6 +494,11 @@ module rs_codec_sequencer_model
       if (ch_cmd_last && (scrub_owed != 0 || scrub_taken_cycle >= offered))
         error($sformatf("rewrite at 0x%06x offered with last in cycle %0d, before every beat of the burst was taken",
                         addr, offered));
+      // A pushed beat has left the decoder, so a final rewrite loaded after every push of the burst carries last
+      if (!ch_cmd_last && !allow_abort && addr == final_rewrite() && burst_pushes[0] >= burst_length
+          && burst_pushes[1] >= burst_length && offered > burst_pushed_cycle)
+        error($sformatf("final rewrite at 0x%06x offered in cycle %0d without last, after the last push of the burst in cycle %0d",
+                        addr, offered, burst_pushed_cycle));
     end else if (ch_cmd_beats == 5'd0) begin
       if (!ch_cmd_last)
         error("zero-beat write without last");
@@ -518,7 +559,12 @@ module rs_codec_sequencer_model
           read_count[a] = read_count.exists(a) ? read_count[a] + 1 : 1;
           beat = stored(a);
           beat.scrub = 1'b1;
-          scrub_stream.push_back(beat);
+          if (tail_delay > 0 && head.beats > 1 && a == int'(head.addr) + int'(head.beats) - 1) begin
+            tail_beat = beat;
+            tail_waiting = 1;
+            tail_release = cycle + longint'(tail_delay);
+          end else
+            scrub_stream.push_back(beat);
         end
       end
       default: begin

@@ -357,6 +357,8 @@ module rs_codec_tb;
         end
         want = seq.expect_push[l].pop_front();
         pushes_checked++;
+        if (want.scrub)
+          seq.scrub_pushed(l, longint'(got.cycle));
         if (got.queue != want.queue)
           error($sformatf("lane %0d push of %s to queue %0d, expected %0d", l, describe(want.tag), got.queue,
                           want.queue));
@@ -964,6 +966,7 @@ module rs_codec_tb;
     int interrupted;
     int scrub_pops;
     int full_waits;
+    int reads;
     fill_window(0);
     seq.buffer_depth = 3;
     seq.execute_pct = 70;
@@ -1079,6 +1082,33 @@ module rs_codec_tb;
     if (full_waits == 0)
       error("16-beat bursts never filled the lane 0 scrub queue of two entries");
     expect_register(EMPTY, 0, "16-beat bursts through a small scrub queue");
+
+    // Only the first beat of each burst is masked, and the memory sequencer holds the last beat back and
+    // refuses commands until long after it. The rewrite goes out without last, and the zero-beat close
+    // waits for the command port.
+    seq.memory.delete();
+    corrupt(WINDOW, WINDOW_BEATS, 4);
+    seq.tail_delay = 60;
+    rewrites = seq.rewrites;
+    previous = seq.zero_closes;
+    set_scrub(0, 4, WINDOW, WINDOW + WINDOW_BEATS);
+    write_register(CTRL, 1);
+    for (int k = 0; k < 2; k++) begin
+      reads = seq.reads;
+      wait_reads(reads, 4000, "bursts with a late last beat");
+      seq.cmd_drop_pct = 100;
+      for (int i = 0; i < 400 && (seq.tail_waiting || seq.scrub_owed != 0); i++)
+        @(posedge clk);
+      wait_cycles(50);
+      seq.cmd_drop_pct = 20;
+      wait_closes(1, 2000, "bursts with a late last beat");
+    end
+    stop_scrub("bursts with a late last beat");
+    seq.tail_delay = 0;
+    $display("scrub: %0d rewrites and %0d zero-beat closes in bursts with a late last beat", seq.rewrites - rewrites,
+             seq.zero_closes - previous);
+    if (seq.rewrites - rewrites < 2 || seq.zero_closes - previous < 2)
+      error("bursts with a late last beat did not each end with a rewrite and a zero-beat close");
   endtask
 
   // ====================================================================================
@@ -1152,7 +1182,8 @@ module rs_codec_tb;
     write_register(CTRL, 0);
     wait_cycles(100);
 
-    // Empty response in lane 1 during the pops, then the right queue again
+    // Empty response in lane 1 during the pops, then the right queue again. The last beat of each burst
+    // comes late, so the drain starts before its push.
     bank.set_defaults(int'(chan_id));
     seq.park_records = 0;
     clear_counters();
@@ -1161,6 +1192,7 @@ module rs_codec_tb;
     write_register(SCRUB_Q1, 16);
     seq.allow_abort = 1;
     bank.entries_lost = 1;
+    seq.tail_delay = 100;
     previous = seq.zero_closes;
     configure_scrub(1);
     wait_closes(2, 8000, "bursts with a wrong scrub queue");
@@ -1176,6 +1208,7 @@ module rs_codec_tb;
     write_register(SCRUB_Q1, default_scrub_queue(1));
     seq.allow_abort = 0;
     bank.entries_lost = 0;
+    seq.tail_delay = 0;
     previous = seq.rewrites;
     write_register(CTRL, 1);
     wait_closes(4, 12000, "bursts after the scrub queue is set right");
