@@ -10,79 +10,86 @@ a cross link, two AXI4-Stream host streams and the first node of the register ri
 
 ![edac_top placement by unit](doc/images/edac_top_final.png)
 
-The routed top `edac_top`, 4499.52 x 2233.14 um, with its cells coloured by unit and the routing hidden:
+The routed top `edac_top`, 4499.52 x 2236.92 um, with its cells coloured by unit and the routing hidden:
 the four partitions on a foot of port-buffer rows along the south edge, the corridor above them with the
 half crossbars, bank controllers, cross links and host streams, and the ten bank columns of upright
-SRAMs facing their channels, with the registers at the SRAM pins in red (build of commit `333b60b`).
+SRAMs facing their channels, with the registers at the SRAM pins in red (build of commit `123a6e6`).
 
 ## Status
 
-The RTL is frozen at commit `4639dbe` with the outline of revision 2: 4499.52 x 2233.14 um, 10.05 mm2 at
-2.01:1, long side south. The figures below come from the build of commit `333b60b`, whose design, flow and
-constraints this checkout still has (later commits change documents, run records and
-`signoff/pending`). Its partition is byte for byte that of release 1.0. Its top differs from the
-release in three places, each recorded in `runs/outline.rst` (sections Rail stacks and routing rounds,
-and Closure after the rail stacks):
-
-- the Metal1 rails reach the TopMetal1 straps through stacks of three cuts in place of fourteen, which
-  gives the bank links back most of the tracks under the straps;
-- the global route runs 200 rounds at first and 100 on each reroute;
-- a last ECO round buffers weak drivers on the paths within 0.1 ns of sign-off.
+The RTL is frozen at commit `123a6e6`, which mends three faults of the scrub sequencer and the flag slots
+(`runs/scrub_mends.rst`): a scrub queue smaller than a burst, or a channel whose record consumes its own
+playback, hung the channel at its first scrub burst, and a flagged push in the overflow state was refused
+a free index slot. The figures below come from the build of `123a6e6`, made from an empty build folder,
+whose design, flow and constraints this checkout still has (later commits change benches, documents, run
+records, the equivalence job and `signoff/pending`). The outline is that of revision 2 with the
+partitions one row taller (793.80 um, for the larger sequencer): 4499.52 x 2236.92 um, 10.07 mm2 at
+2.01:1, long side south.
 
 What is signed off and what is not:
 
-- The partition `rs_codec` is signed off: SIGNOFF PASS, 28 passed.
-- The top `edac_top` is **not signed off at its targets**: SIGNOFF OPEN, 29 passed, with one open item,
-  the die-area goal.
-- **The outline's area misses the specification**: 10.05 mm2 against under 7 mm2 after three attempts
-  (`runs/outline.rst`). The band of SRAM columns takes 3.53 mm2, the four partitions 3.26 mm2 at 68%,
-  and the corridor 2.81 mm2, whose height its 2,286 east-west wires set. It stands in `signoff/pending` as
+- The partition `rs_codec` is signed off: SIGNOFF PASS, 28 passed, with the benches of `da62d37`. The
+  later benches pass its bench, coverage, mutant and gate-level checks again (`runs/scrub_mends.rst`).
+- The top `edac_top` is **not signed off at its targets**: its full sign-off run on this build had not ended when this was
+  committed, with the last deck of its DRC (one core) still running after 2 hours 10 minutes. Of the 27
+  checks reported by then, 26 passed, and gatesim failed 4 of 24 runs on a fault of the bench that took
+  the random output of the first reset cycle as a read burst. With the bench mended (`282b4d5`) the
+  gatesim check run alone passed 24 of 24. The top's DRC, levels and goals verdicts on this build, and so
+  the run's verdict, are not known. On the build of `333b60b` the top was SIGNOFF OPEN with the die-area
+  goal alone open.
+- **The outline's area misses the specification**: 10.07 mm2 against under 7 mm2 after three attempts
+  (`runs/outline.rst`), limited by the band of SRAM columns, the four partitions at 68% and the corridor,
+  whose height its 2,286 east-west wires set. It stands in `signoff/pending` as
   `edac_top:goals:die_area_um2` and `edac_top_layout_outline_area`.
-- **Global routing of the top still overflows**: 267 tracks before detailed routing, against the
-  specification's zero, down from 1,868 on the release build. The detailed router closes it with no
-  marker.
+- **Global routing of the top still overflows**: 502 tracks before detailed routing on this build (267
+  on the build of `333b60b`, 1,868 on the release build), against the specification's zero. The detailed
+  router closes it with no marker.
+- **The partition's final netlist is not proved equal to its RTL by the project's equivalence check**,
+  which gives no answer since the mends. The synthesized netlist is proved equal, and sign-off's equiv
+  check (final against synthesized netlist) and rtl check (final netlist against the RTL) pass. The top's
+  final netlist is proved equal.
 - Flat timing across both levels, the scan flush of every chain, the reset-state check, the latency bench,
-  the layout checks and the equivalence of both levels' final netlists to their RTL pass on this build.
-  The router's crosstalk estimate ahead of reset pins now counts no net at either level (one at the top
-  on the release build); sign-off does not judge crosstalk.
+  the layout checks and the router's crosstalk estimate at reset pins (no net at either level) pass on
+  this build. Sign-off does not judge crosstalk.
 
 Open items, each with its row in `signoff/pending`:
 
 | Item | Where it stands | Row |
 |---|---|---|
-| Outline under 7 mm2 | 10.05 mm2 after three attempts, limited by the SRAM band, the partitions and the corridor's wires | `edac_top:goals:die_area_um2`, `edac_top_layout_outline_area` |
-| Zero global-route overflow before detailed routing | 267 on Metal2 to Metal5, none more than 2 over: about 200 in the corridor beside the west half crossbar's push ingress registers and about 60 under the SRAMs at the mouths of banks 4, 5 and 7; 29 trials are recorded, none reached zero | `edac_top_4_groute_overflow` |
-| Timing before detailed routing | placed setup and hold misses, and the partition's setup at global route, that the tree, routing and repair mend; the partition's global route overflows by 13 | `rs_codec_2_place_setup`, `rs_codec_2_place_hold`, `rs_codec_4_groute_setup`, `rs_codec_4_groute_overflow`, `edac_top_2_place_hold` |
+| Outline under 7 mm2 | 10.07 mm2 after three attempts, limited by the SRAM band, the partitions and the corridor's wires | `edac_top:goals:die_area_um2`, `edac_top_layout_outline_area` |
+| Zero global-route overflow before detailed routing | 502 on Metal2 to Metal5, in columns of gcells under the TopMetal1 straps beside both half crossbars and at the bank mouths; 29 trials on the earlier netlist are recorded in `runs/outline.rst`, none reached zero | `edac_top_4_groute_overflow` |
+| Equivalence of the partition's final netlist | no answer (exit 2) from the project's check; its synthesized netlist is proved equal | `rs_codec_equivalence` |
+| Timing before detailed routing | placed setup and hold misses and setup at global route at both levels, which the tree, routing and repair mend; the partition's global route overflows by 53 | `rs_codec_2_place_setup`, `rs_codec_2_place_hold`, `rs_codec_4_groute_setup`, `rs_codec_4_groute_overflow`, `edac_top_2_place_hold`, `edac_top_4_groute_setup` |
 
 Not judged by sign-off and left to the chip: density (the block draws no fill; the top's Activ and every
 metal lie under their minimums on the release build, `runs/release.rst`), and DRC, LVS and antennas with
 the pad ring (`doc/integration.rst`, section What the chip must still check).
 
-The targets against the build of `333b60b`:
+The targets against the build of `123a6e6`:
 
 | Target (specification) | Measured | State |
 |---|---|---|
-| Core clock 150 MHz at the slow corner, setup | partition +0.139 ns, top +0.069 ns at sign-off | met |
-| Hold at the fast corner | partition +0.024 ns, top +0.139 ns at sign-off | met |
-| Flat timing with extracted parasitics | func setup +0.109 ns (slow), hold +0.104 ns (fast); shift setup +4.235 ns, hold +0.104 ns (`make flat-check`) | met |
+| Core clock 150 MHz at the slow corner, setup | partition +0.060 ns, top +0.335 ns at sign-off | met |
+| Hold at the fast corner | partition +0.021 ns, top +0.141 ns at sign-off | met |
+| Flat timing with extracted parasitics | func setup +0.063 ns (slow), hold +0.125 ns (fast); shift setup +3.816 ns, hold +0.125 ns (`make flat-check`) | met |
 | Bank read latency at most 7 cycles, every partition and bank | 7 for all 4 x 10 pairs (latency bench, RTL) | met |
 | Channel beat rate, one lane (the locked goal of 50) | 50 in both benches, the lower of a sustained playback and a sustained record burst | met |
-| Outline about 2.2:1, long side south | 4499.52 x 2233.14 um, 2.01:1 | met within the layout check's 10% |
-| Outline under 7 mm2 | 10.05 mm2 | open |
-| Partitions at 68% utilization after routing | 67.5% (1032.96 x 790.02 um) | met |
+| Outline about 2.2:1, long side south | 4499.52 x 2236.92 um, 2.01:1 | met within the layout check's 10% |
+| Outline under 7 mm2 | 10.07 mm2 | open |
+| Partitions at 68% utilization after routing | 67.3% (1032.96 x 793.80 um) | met |
 | Plain channels at most 30 um | 29.76 um | met |
-| Top routes Metal1 to Metal5 | 0 router markers; global-route overflow 267 | routed; overflow open |
-| Static IR drop within 3% (1% partition, 2% top) | partition 0.08%; top 0.73% on VDD and 0.68% on VSS, fed at the north and west edges | met |
+| Top routes Metal1 to Metal5 | 0 router markers; global-route overflow 502 | routed; overflow open |
+| Static IR drop within 3% (1% partition, 2% top) | partition 0.09%; top 0.80% on VDD and 0.77% on VSS, fed at the north and west edges | met |
 | Every port buffered | sign-off's electrical check passes at both levels | met |
-| Antenna rules | sign-off's antenna check at both levels; a stricter copy of the kit's deck found 0 markers in the top's GDS of this build and in the partition's (`runs/outline.rst`) | met at sign-off |
-| DRC and LVS | clean at both levels at sign-off (the top with the partition as a black box judged by its own run) | met |
+| Antenna rules | sign-off's antenna check at both levels | met at sign-off |
+| DRC and LVS | partition clean at sign-off; top LVS clean, its DRC not ended at this commit (clean on the build of `333b60b`) | partition met; top DRC open |
 | Metal density | the kit's density deck on the release build: partition Activ and GatPoly pass, metals under their minimums; top Activ 34.28% and every metal under their minimums (no fill drawn in the block) | open: fill is the chip's |
-| Gate-level simulation | sign-off's gatesim check passes at both levels (24 of 24 each) | met |
-| Coverage and mutants | sign-off's coverage and mutant checks pass at both levels; survivors in `runs/coverage.rst` | met |
+| Gate-level simulation | sign-off's gatesim check passes at both levels | met |
+| Coverage and mutants | sign-off's coverage and mutant checks pass at both levels (partition 94.8% lines, 97.0% branches, 28 of 30 and 18 of 20 mutants caught); survivors of earlier runs in `runs/coverage.rst` | met |
 | Scan: chains 0 to 8, flushed on the last netlist | both levels pass the chain trace and the flush | met |
 | No control output unknown after reset | both levels pass | met |
-| Equivalence of each final netlist to its RTL | both proved (`make equivalence`); the partition with checked invariants on the read lanes' pointers (`runs/outline.rst`, section Proof with invariants) | met |
-| Cells, partition / top own logic | 27,098 / 58,712 (synthesis) | the partition near the estimate of 28,000; the top above 24,000 |
+| Equivalence of each final netlist to its RTL | the top proved (`make equivalence`); the partition's synthesized netlist proved and its final netlist open (see above) | partition open |
+| Cells, partition / top own logic | 27,408 / 58,480 (synthesis) | the partition near the estimate of 28,000; the top above 24,000 |
 
 ## Release 1.0
 
@@ -93,23 +100,22 @@ die-area goal alone open, which fails it under the release bars. `make handoff` 
 chip integration, listed with their sizes and SHA-256 sums in `runs/release.rst` and described in
 `doc/integration.rst`.
 
-The top's layout of `333b60b` differs from the release's as listed above, and the partition's
-equivalence is now proved. No release run has been made of it, so its hand-off views are not released.
+Release 1.0 predates the scrub and flag-slot mends, so its netlists and GDS carry those faults. No
+release run has been made of the mended design, so its hand-off views are not released.
 
 ## Layout
 
 ![edac_top global-route congestion](doc/images/edac_top_congestion.png)
 
-The top's congestion before detailed routing, over its cells: what remains (267 tracks, none more than
-15% over) sits in the corridor over the west part of `u_codec1`, beside the west half crossbar's push
-ingress registers, and at a few bank channels' mouths. The detailed router closes it.
+The top's congestion before detailed routing, over its cells: the 502 overflowing tracks sit in columns
+of gcells under the TopMetal1 straps beside both half crossbars and at a few bank channels' mouths. The
+detailed router closes them.
 
 ![rs_codec placement by unit](doc/images/rs_codec_final.png)
 
-The routed partition `rs_codec`, 1032.96 x 790.02 um, with its cells coloured by unit.
+The routed partition `rs_codec`, 1032.96 x 793.80 um, with its cells coloured by unit.
 
-Both pictures, like the one above, were drawn by `make pictures` from the build of commit `333b60b`.
-The partition's layout there is byte for byte that of release 1.0.
+Both pictures, like the one above, were drawn by `make pictures` from the build of commit `123a6e6`.
 
 ## Using the repository
 
@@ -122,8 +128,9 @@ both levels, the latency bench, synthesis, the partition through detailed routin
 abstract, the top through detailed routing, its ECO, fill and GDS, the early sign-off checks on each
 placed DEF, the stage checks (slack, overflow, router DRC and unrouted nets against `signoff/pending`),
 the layout checks (outline, channels, pins, keep-outs and scan chains), the scan flush and reset-state
-simulations, and the equivalence check of the last netlist of each level. It does not run the full
-sign-off or flat timing, which take longer (`make flat-timing`, `signoff run`).
+simulations, and the equivalence checks of the last netlist of each level and of the partition's
+synthesized netlist. It does not run the full sign-off or flat timing, which take longer
+(`make flat-timing`, `signoff run`).
 
 The sign-off of the whole design:
 
@@ -132,7 +139,7 @@ The sign-off of the whole design:
 It builds both levels to GDS, runs `signoff run` on the partition and then on the top (the top's DRC and
 LVS look for the partition's passing run under `build/signoff`), and then the project's own checks: flat
 timing held to `signoff/pending` (`make flat-check`), the scan flush, the reset-state simulation, the
-latency bench and the layout checks. The top's run takes about 80 minutes with 6 jobs. Run it alone:
+latency bench and the layout checks. The top's run takes about 80 minutes with 6 jobs alone, and took 2.5 hours on the build of `123a6e6` beside other runs. Run it alone:
 beside a partition run and two layout builds on a 47 GB machine, its DRC was killed for want of memory.
 
 The views for chip integration, described in `doc/integration.rst`:
@@ -166,4 +173,5 @@ Tools the project needs:
 - `doc/integration.rst`: the hand-off views, outline, pins, power, clocks, budgets and what the chip
   must still check.
 - `runs/`: the run table (`runs.csv`) and a record of each run that decided something, among them the
-  three attempts at the outline (`runs/outline.rst`) and the per-unit area of each (`runs/area.rst`).
+  three attempts at the outline (`runs/outline.rst`), the per-unit area of each (`runs/area.rst`) and the
+  scrub and flag-slot mends (`runs/scrub_mends.rst`).
