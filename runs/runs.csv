@@ -92,6 +92,6 @@ stacks-3-rounds,f0c48f1,edac_top,global route,89187,1567495,0.228,0.000,0.100,26
 f0c48f1-1,f0c48f1,edac_top,final,353445,1607932,0.297,0.000,0.137,267,0,"+0.017 ns with slow capacitance x1.12; sign-off slack FAIL -0.0004 ns on u_bank4.sram_wdata[103] behind a sg13g2_nand3_1 at 1.84 ns of slew; run stopped"
 333b60b-1,333b60b,edac_top,final,353446,1608353,0.297,0.000,0.137,267,0,"last ECO round buffers 13 weak drivers; +0.109 ns with slow capacitance x1.12; SIGNOFF OPEN 29 passed (setup +0.069 ns hold +0.139 ns) with the die-area goal open; overflow before detailed routing; partition as in release 1.0 (SIGNOFF PASS 28 passed)"
 333b60b-1-flat,333b60b,both,flat timing,,,0.109,0.000,0.104,,,"func slow setup and fast hold; shift slow +4.235 ns; all four pass make flat-check"
-123a6e6-1,123a6e6,rs_codec,final,66228,541466,0.220,0.000,0.062,53,0,"scrub and flag mends; 1032.96 x 793.80 um (one row taller); +0.063 ns setup with slow capacitance x1.12 and +0.053 ns hold with fast x0.88; -0.644 ns at global route; SIGNOFF PASS 28 passed (setup +0.060 ns hold +0.021 ns)"
-123a6e6-1,123a6e6,edac_top,final,353503,1665372,0.404,0.000,0.120,502,0,"scrub and flag mends; 4499.52 x 2236.92 um; +0.309 ns setup with slow capacitance x1.12 and +0.133 ns hold with fast x0.88; -0.097 ns at global route; sign-off setup +0.335 ns hold +0.141 ns, gatesim failed on a bench fault and passed alone after its mend; overflow before detailed routing"
+123a6e6-1,123a6e6,rs_codec,final,66228,541466,0.220,0.000,0.062,53,0,"scrub and flag mends; 1032.96 x 793.80 um (one row taller); +0.063 ns setup with slow capacitance x1.12 and +0.053 ns hold with fast x0.88; -0.644 ns at global route; SIGNOFF PASS 28 passed (setup +0.060 ns hold +0.021 ns), again at c4040e2"
+123a6e6-1,123a6e6,edac_top,final,353503,1665372,0.404,0.000,0.120,502,0,"scrub and flag mends; 4499.52 x 2236.92 um; +0.309 ns setup with slow capacitance x1.12 and +0.133 ns hold with fast x0.88; -0.097 ns at global route; sign-off setup +0.335 ns hold +0.141 ns, gatesim failed on a bench fault and passed alone after its mend; full sign-off at c4040e2 SIGNOFF OPEN 29 passed with the die-area goal alone open (DRC 10669 s); overflow before detailed routing"
 123a6e6-1-flat,123a6e6,both,flat timing,,,0.063,0.000,0.125,,,"func slow setup and fast hold; shift slow +3.816 ns; all four pass make flat-check"

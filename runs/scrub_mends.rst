@@ -144,11 +144,11 @@ The top's run, beside the partition's function checks on the later benches and t
     PASS  ir           2 of 2 items passed, 4465 s
     PASS  mutants      2 of 2 items passed, 5991 s
 
-Its DRC had not ended when these records were committed: one of its rule decks, on one core, was still
-running after 2 hours 10 minutes, beside the other runs, and the run's verdict, with the levels and goals
-checks, is therefore not recorded here. The 27 checks reported by then passed but for gatesim. Setup
-is +0.335 ns at the slow corner and hold +0.141 ns at the fast one (the timing check's own tables), and
-the static drop 0.80% on VDD and 0.77% on VSS.
+That run's DRC had not ended when the session that started it had to stop: one of its rule decks, on one
+core, was still running after 2 hours 10 minutes, beside the other runs, and the stop ended the run. The
+27 checks reported by then passed but for gatesim. Setup is +0.335 ns at the slow corner and hold
++0.141 ns at the fast one (the timing check's own tables), and the static drop 0.80% on VDD and 0.77% on
+VSS.
 
 The top's gatesim check failed 4 of 24 runs, workload and reset_ring from a random start state
 (seed 3), with ``channel 2: device-in beat taken while the read burst at 0 waits for acceptance``. The
@@ -180,6 +180,40 @@ and change nothing at the ports: STOP clears the mask and count before any burst
 ``burst_beats`` reloads the same SCRUB_BEATS in every idle cycle and is read only outside IDLE. The lost
 reset of ``bank_rd_valid`` is seen by the partition bench's check of bank requests in reset, not at the
 top's ports. The others are in *Coverage and surviving mutants*.
+
+Both levels were then signed off again at commit c4040e2, whose design, flow, constraints and layout
+are those of 123a6e6 and whose benches are those of 7309f39. The partition (``signoff run signoff/rs_codec.toml -j 4 --record``):
+
+.. code-block:: text
+
+    PASS  bench        16 of 16 items passed, 1444 s
+    PASS  coverage     3 of 3 items passed, 1453 s
+    PASS  gatesim      24 of 24 items passed, 1597 s
+    PASS  drc          3 of 3 items passed, 1687 s
+    PASS  mutants      2 of 2 items passed, 1767 s
+    figures: ... power_mw=41.413 period_ns=6.667 setup_slack_ns=0.06033 hold_slack_ns=0.02137 ...
+    SIGNOFF PASS rs_codec: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+
+The top (``signoff run signoff/edac_top.toml -j 8 --record``), started first, with nothing else running
+until the partition's run above joined it while its DRC ran:
+
+.. code-block:: text
+
+    PASS  slack        42 of 42 items passed, 848 s
+    PASS  gatesim      24 of 24 items passed, 1943 s
+    PASS  lvs          11 of 11 items passed, 2641 s
+    PASS  mutants      2 of 2 items passed, 3008 s
+    PASS  drc          3 of 3 items passed, 10669 s
+    PASS  levels       1 of 1 items passed, 0 s
+    OPEN  goals        1 of 2 items passed, 0 s
+            fail die_area_um2: 1.0065e+07 (at most 7e+06) [open: 10,065,020 um2 (4499.52 x 2236.92 um) ...]
+    figures: ... power_mw=247.56 period_ns=6.667 setup_slack_ns=0.33502 hold_slack_ns=0.14131 ...
+    SIGNOFF OPEN edac_top (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, faults, record
+
+The top's only open item is the die-area goal, listed in ``signoff/pending``. Its DRC took 10,669 s,
+against 5,004 s on the build of 333b60b; the single-core front-end deck ran from about 1,200 s into the
+run to its end. The cause of the longer run was not looked into. The runs' figures are in
+``runs/signoff.csv``, which both runs rewrote (the partition's unchanged).
 
 The project's checks on this build (``make flat-check scan-flush reset-x latency rs_codec-check
 edac_top-check reset-noise``) all passed:

@@ -28,15 +28,11 @@ partitions one row taller (793.80 um, for the larger sequencer): 4499.52 x 2236.
 
 What is signed off and what is not:
 
-- The partition `rs_codec` is signed off: SIGNOFF PASS, 28 passed, with the benches of `da62d37`. The
-  later benches pass its bench, coverage, mutant and gate-level checks again (`runs/scrub_mends.rst`).
-- The top `edac_top` is **not signed off at its targets**: its full sign-off run on this build had not ended when this was
-  committed, with the last deck of its DRC (one core) still running after 2 hours 10 minutes. Of the 27
-  checks reported by then, 26 passed, and gatesim failed 4 of 24 runs on a fault of the bench that took
-  the random output of the first reset cycle as a read burst. With the bench mended (`282b4d5`) the
-  gatesim check run alone passed 24 of 24. The top's DRC, levels and goals verdicts on this build, and so
-  the run's verdict, are not known. On the build of `333b60b` the top was SIGNOFF OPEN with the die-area
-  goal alone open.
+- The partition `rs_codec` is signed off: SIGNOFF PASS, 28 passed, in a full run at commit `c4040e2`
+  (the layout of `123a6e6` with the benches of `7309f39`).
+- The top `edac_top` is **not signed off at its targets**: SIGNOFF OPEN in a full run at commit
+  `c4040e2`, 29 passed, with the die-area goal alone open and listed (DRC, LVS, levels, timing, IR,
+  gatesim, coverage and mutants pass). Its DRC took 10,669 s of the run.
 - **The outline's area misses the specification**: 10.07 mm2 against under 7 mm2 after three attempts
   (`runs/outline.rst`), limited by the band of SRAM columns, the four partitions at 68% and the corridor,
   whose height its 2,286 east-west wires set. It stands in `signoff/pending` as
@@ -82,10 +78,10 @@ The targets against the build of `123a6e6`:
 | Static IR drop within 3% (1% partition, 2% top) | partition 0.09%; top 0.80% on VDD and 0.77% on VSS, fed at the north and west edges | met |
 | Every port buffered | sign-off's electrical check passes at both levels | met |
 | Antenna rules | sign-off's antenna check at both levels | met at sign-off |
-| DRC and LVS | partition clean at sign-off; top LVS clean, its DRC not ended at this commit (clean on the build of `333b60b`) | partition met; top DRC open |
+| DRC and LVS | both levels clean at sign-off | met |
 | Metal density | the kit's density deck on the release build: partition Activ and GatPoly pass, metals under their minimums; top Activ 34.28% and every metal under their minimums (no fill drawn in the block) | open: fill is the chip's |
 | Gate-level simulation | sign-off's gatesim check passes at both levels | met |
-| Coverage and mutants | sign-off's coverage and mutant checks pass at both levels (partition 94.8% lines, 97.0% branches, 28 of 30 and 18 of 20 mutants caught); survivors of earlier runs in `runs/coverage.rst` | met |
+| Coverage and mutants | sign-off's coverage and mutant checks pass at both levels (partition 94.8% lines, 97.3% branches, 29 of 30 and 18 of 20 mutants caught; top 96.6%, 98.4%, 28 of 30 and 19 of 20); survivors in `runs/scrub_mends.rst` and `runs/coverage.rst` | met |
 | Scan: chains 0 to 8, flushed on the last netlist | both levels pass the chain trace and the flush | met |
 | No control output unknown after reset | both levels pass | met |
 | Equivalence of each final netlist to its RTL | the top proved (`make equivalence`); the partition's synthesized netlist proved and its final netlist open (see above) | partition open |
@@ -139,8 +135,10 @@ The sign-off of the whole design:
 It builds both levels to GDS, runs `signoff run` on the partition and then on the top (the top's DRC and
 LVS look for the partition's passing run under `build/signoff`), and then the project's own checks: flat
 timing held to `signoff/pending` (`make flat-check`), the scan flush, the reset-state simulation, the
-latency bench and the layout checks. The top's run takes about 80 minutes with 6 jobs alone, and took 2.5 hours on the build of `123a6e6` beside other runs. Run it alone:
-beside a partition run and two layout builds on a 47 GB machine, its DRC was killed for want of memory.
+latency bench and the layout checks. The top's run took about 85 minutes with 6 jobs alone on the build
+of `333b60b`, and 2 hours 58 minutes with 8 jobs on the build of `123a6e6`, where one single-core DRC deck
+ran for most of it. Run it alone: beside a partition run and two layout builds on a 47 GB machine, its
+DRC was killed for want of memory.
 
 The views for chip integration, described in `doc/integration.rst`:
 
