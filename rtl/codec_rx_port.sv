@@ -22,9 +22,9 @@ module codec_rx_port #(
 );
 
   if (LANES == 2) begin : g_full_rate
-    // The decoder's own port register takes the beat. Ready is a copy of advance, so a beat is
-    // transferred exactly when the frozen pipeline would take it.
-    assign beat_valid = ch_rx_valid;
+    // The decoder's own port register takes the beat in every cycle of advance, and ready implies
+    // advance, so only a transferred beat is marked valid.
+    assign beat_valid = ch_rx_valid && ch_rx_ready;
     assign beat_data  = ch_rx_data;
     assign beat_erase = ch_rx_erase;
     assign beat_scrub = ch_rx_scrub;

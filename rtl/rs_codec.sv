@@ -89,6 +89,7 @@ module rs_codec #(
   logic         beat_out;
 
   logic         rx_hold;
+  logic         playback_hold;
   logic [1:0]   write_idle;
   logic [1:0]   scrub_credit;
   logic [1:0]   pop;
@@ -222,6 +223,7 @@ module rs_codec #(
     .beat_scrub         (decoded_scrub),
     .beat_payload       (decoded_payload),
     .beat_uncorrectable (decoded_uncorrectable),
+    .playback_hold      (playback_hold),
     .advance            (advance),
     .advance_next       (advance_next),
     .write_idle         (write_idle),
@@ -285,6 +287,7 @@ module rs_codec #(
     .scrub_beats        (scrub_beats),
     .scrub_start        (scrub_start),
     .scrub_end          (scrub_end),
+    .rx_valid           (ch_rx_valid),
     .rx_ready           (ch_rx_ready),
     .beat_in            (ch_rx_valid && ch_rx_ready),
     .rx_hold            (rx_hold),
@@ -296,6 +299,7 @@ module rs_codec #(
     .scrub_credit       (scrub_credit),
     .record_stop        (record_stop),
     .record_drained     (record_drained),
+    .playback_hold      (playback_hold),
     .can_pop            (can_pop),
     .read_idle          (read_idle),
     .head_valid         (head_valid),

@@ -11,6 +11,7 @@ module scrub_sequencer (
   input  logic [23:0] scrub_end,
 
   // DEVICE IN AND DECODED BEATS
+  input  logic        rx_valid,
   input  logic        rx_ready,
   input  logic        beat_in,
   output logic        rx_hold,
@@ -26,6 +27,7 @@ module scrub_sequencer (
   // RECORD PATH
   output logic        record_stop,
   input  logic        record_drained,
+  output logic        playback_hold,
 
   // READ LANES
   input  logic [1:0]  can_pop,
@@ -116,6 +118,9 @@ module scrub_sequencer (
   logic        cmd_full;
   logic        cmd_accepted;
   logic        cmd_free;
+  logic        withdraw;
+  logic        retry;
+  logic        burst_accepted;
 
   // INTERVAL TIMER
   assign expire = (timer == 14'd0);
@@ -140,6 +145,10 @@ module scrub_sequencer (
   assign cmd_accepted = cmd_shown && cmd_ready_sample;
   assign cmd_free     = !cmd_full || cmd_accepted;
 
+  // A playback beat taken while the read burst waits is ahead of it, and record must land it, so the
+  // command is withdrawn and the flush runs again before it is offered once more
+  assign withdraw = (state == S_READ) && beat_in && !cmd_accepted;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cmd_ready_sample <= 1'b0;
@@ -153,8 +162,8 @@ module scrub_sequencer (
     end else begin
       cmd_ready_sample <= ch_cmd_ready;
       cmd_shown        <= ch_cmd_valid;
-      cmd_full         <= cmd_load || (cmd_full && !cmd_accepted);
-      ch_cmd_valid     <= cmd_load || (cmd_full && cmd_shown && !cmd_ready_sample);
+      cmd_full         <= cmd_load || (cmd_full && !cmd_accepted && !withdraw);
+      ch_cmd_valid     <= cmd_load || (cmd_full && cmd_shown && !cmd_ready_sample && !withdraw);
       if (cmd_load) begin
         ch_cmd_write <= cmd_write_next;
         ch_cmd_last  <= cmd_last_next;
@@ -167,8 +176,27 @@ module scrub_sequencer (
   assign burst_closed = cmd_accepted && ch_cmd_last;
 
   // DEVICE-IN FLUSH
-  // Before the read burst every beat already taken must reach its queue with record still running,
-  // because a playback push to a full main queue would otherwise hold the burst's beats behind it.
+  // Before record stops every beat already taken must reach its queue, because a playback push to a
+  // full main queue would otherwise hold the burst's beats behind it. While the read burst waits,
+  // device-in opens only in the cycles between two offers, so no beat is taken in the cycle of an
+  // acceptance.
+  assign rx_hold = ((state == S_FLUSH) && !retry) || (state == S_STOP)
+                || ((state == S_READ) && !ch_cmd_valid && !cmd_accepted);
+
+  // After a withdrawal the flush waits for a cycle without an offered beat, so that a sequencer which
+  // hands over its beats before it takes a command keeps its playback rate
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      retry <= 1'b0;
+    end else begin
+      retry <= withdraw || (retry && rx_valid);
+    end
+  end
+
+  // Once every push of the burst has its credit back, no scrub push can wait behind a held playback
+  // payload, so the write lanes hold playback only until then
+  assign playback_hold = record_stop && !(all_landed && burst_accepted);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_flight <= 4'd0;
@@ -177,7 +205,7 @@ module scrub_sequencer (
     end
   end
 
-  assign flushed = (in_flight == 4'd0) && !rx_ready && (&write_idle);
+  assign flushed = (in_flight == 4'd0) && !rx_ready && (&write_idle) && !retry;
 
   // LANDED PUSHES
   assign all_landed = (decoded == burst_beats) && (landed[0] == burst_beats) && (landed[1] == burst_beats);
@@ -269,7 +297,8 @@ module scrub_sequencer (
   end
 
   // REWRITE MASK
-  assign counting = (state == S_POP) || (state == S_DRAIN);
+  assign counting       = (state == S_POP) || (state == S_DRAIN);
+  assign burst_accepted = counting || (state == S_CLOSE) || (state == S_FINISH);
   assign collect  = counting && beat_out && beat_scrub && (decoded != burst_beats);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -292,7 +321,6 @@ module scrub_sequencer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state         <= S_IDLE;
-      rx_hold       <= 1'b0;
       record_stop   <= 1'b0;
       burst_open    <= 1'b0;
       scrub_addr    <= 24'd0;
@@ -307,7 +335,7 @@ module scrub_sequencer (
     end else begin
       if (cmd_load && !cmd_write_next) begin
         burst_open <= 1'b1;
-      end else if (burst_closed) begin
+      end else if (burst_closed || withdraw) begin
         burst_open <= 1'b0;
       end
 
@@ -315,7 +343,6 @@ module scrub_sequencer (
         // An address outside the window restarts the walk at its start
         S_IDLE: begin
           if (start) begin
-            rx_hold     <= 1'b1;
             burst_beats <= scrub_beats;
             if (scrub_addr < scrub_start || scrub_addr >= scrub_end) begin
               burst_addr <= scrub_start;
@@ -344,11 +371,12 @@ module scrub_sequencer (
           end
         end
 
-        // Device-in opens again once the sequencer has the read burst, whose beats come first
         S_READ: begin
-          if (!cmd_full) begin
-            rx_hold <= 1'b0;
-            state   <= S_POP;
+          if (cmd_accepted) begin
+            state <= S_POP;
+          end else if (withdraw) begin
+            record_stop <= 1'b0;
+            state       <= scrub_enable ? S_FLUSH : S_IDLE;
           end
         end
 
@@ -406,5 +434,12 @@ module scrub_sequencer (
   end
 
   assign state_bits = {state == S_DRAIN, record_stop, burst_open};
+
+  // PROTOCOL CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!((state == S_READ) && beat_in && ch_cmd_valid));
+    end
+  end
 
 endmodule

@@ -12,6 +12,7 @@ module write_lane #(
   input  logic         arrive_scrub,
   input  logic [4:0]   main_queue,
   input  logic [4:0]   scrub_queue,
+  input  logic         playback_hold,
   output logic         room_next,        // an entry is free after this edge
   output logic         idle,             // nothing buffered and every credit back
   output logic         scrub_credit,     // the returned credit was a scrub push's
@@ -40,25 +41,63 @@ module write_lane #(
   logic [CREDITS-1:0]     scrub_tags_next;
   logic [CREDIT_BITS-1:0] awaiting;
 
+  logic                   held;
+  logic [127:0]           held_payload;
+  logic                   held_flag;
+  logic                   held_take;
+  logic                   held_go;
+
+  logic                   arrive_kept;
+  logic                   head_scrub;
+  logic                   head_go;
   logic                   can_push;
   logic                   push;
+  logic                   push_held;
+  logic                   push_head;
   logic                   enqueue;
   logic                   dequeue;
   logic [127:0]           source_payload;
   logic                   source_flag;
   logic                   source_scrub;
 
+  // HELD PLAYBACK
+  // A playback payload that arrives while record is stopped can stand ahead of a scrub burst's payloads,
+  // and its main queue may stay full until record runs again. It waits here until the burst's pushes
+  // have landed, scrub payloads pass it, and later playback payloads wait behind it.
+  assign held_take = arrive && !arrive_scrub && playback_hold && !held;
+  assign held_go   = held && !playback_hold;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held <= 1'b0;
+    end else begin
+      held <= held_take || (held && !push_held);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (held_take) begin
+      held_payload <= arrive_payload;
+      held_flag    <= arrive_flag;
+    end
+  end
+
   // PUSH DECISION
   // A credit captured this cycle is spent at once, which is what makes two credits enough
-  assign buffered = (count != '0);
-  assign can_push = (credits != '0) || credit_in;
-  assign push     = can_push && (buffered || arrive);
-  assign dequeue  = push && buffered;
-  assign enqueue  = arrive && !(push && !buffered);
+  assign buffered    = (count != '0);
+  assign arrive_kept = arrive && !held_take;
+  assign head_scrub  = buffered ? buffered_scrub : arrive_scrub;
+  assign head_go     = (buffered || arrive_kept) && (head_scrub || !held);
+  assign can_push    = (credits != '0) || credit_in;
+  assign push_held   = can_push && held_go;
+  assign push_head   = can_push && !held_go && head_go;
+  assign push        = push_held || push_head;
+  assign dequeue     = push_head && buffered;
+  assign enqueue     = arrive_kept && !(push_head && !buffered);
 
-  assign source_payload = buffered ? buffered_payload : arrive_payload;
-  assign source_flag    = buffered ? buffered_flag    : arrive_flag;
-  assign source_scrub   = buffered ? buffered_scrub   : arrive_scrub;
+  assign source_payload = held_go ? held_payload : (buffered ? buffered_payload : arrive_payload);
+  assign source_flag    = held_go ? held_flag    : (buffered ? buffered_flag    : arrive_flag);
+  assign source_scrub   = !held_go && (buffered ? buffered_scrub : arrive_scrub);
 
   assign count_next   = count + COUNT_BITS'(enqueue) - COUNT_BITS'(dequeue);
   assign credits_next = credits - CREDIT_BITS'(push) + CREDIT_BITS'(credit_in);
@@ -134,7 +173,7 @@ module write_lane #(
     end
   end
 
-  assign idle = !buffered && (credits == CREDIT_BITS'(CREDITS));
+  assign idle = !buffered && !held && (credits == CREDIT_BITS'(CREDITS));
 
   // SCRUB CREDITS
   // Credits return in push order, so the oldest tag names the push that a returned credit belongs to
@@ -183,6 +222,7 @@ module write_lane #(
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(enqueue && !dequeue && count == COUNT_BITS'(SKID)));
+      assert (!(held_take && buffered && !buffered_scrub));
     end
   end
 
