@@ -302,10 +302,14 @@ Scrub flush and pops per pair
 =============================
 
 The scrub sequencer was changed so that every burst ends with a scrub queue smaller than the burst and on
-a channel whose record consumes its own playback: device-in closes from the burst request until the read
-burst is accepted, while everything already taken reaches its queue, and a scrub pair is popped as soon as
-both of its pushes are in their queues. The change was reviewed against the requirements and the
-specification alone.
+a channel whose record consumes its own playback: device-in closes from the burst request until
+everything already taken reaches its queue, and a scrub pair is popped as soon as both of its pushes are in
+their queues. The change was reviewed against the requirements and the specification alone. The fixes of
+SQ1 and SQ2 first took the form of contract rules, which forbade sequencer behaviour that the interface
+allowed. They were replaced by a change of the design: device-in no longer waits on the command port, a
+playback beat taken before the read burst is accepted withdraws the command until record has landed it,
+and a playback payload decoded while record is stopped is held in its write lane until the burst ends.
+That change was reviewed in the same way (SQ6 onwards).
 
 .. list-table::
    :header-rows: 1
@@ -321,18 +325,20 @@ specification alone.
        taken, or whose ``cmd_ready`` follows the ``cmd_valid`` of the cycle before, never accepts the
        command while device-in is closed, and the channel hangs.
      - serious
-     - The contract asks ``cmd_ready`` to depend only on the sequencer's own command space and states that
-       device-in stays closed until the read burst is accepted.
-     - none at the ports; the bench sequencers follow the contract
+     - Device-in never waits on the command port. While the read burst is offered, device-in takes beats
+       between the offers, and a playback beat taken before the acceptance withdraws the command until
+       record has landed the beat.
+     - top bench ``+test=handover`` (a sequencer that accepts a command only with no beat offered)
    * - SQ2
      - A playback beat offered during the flush and still offered when the read burst is accepted is taken
        ahead of the burst's beats. With the main queues full and record stopped, the burst never gets its
        beats.
      - serious
-     - ``ch_rx_valid`` may fall without a transfer, and the sequencer withdraws an offered playback beat
-       when it accepts a read burst.
+     - The write lanes hold a playback payload decoded while record is stopped, let the burst's scrub
+       payloads pass it and push it when record resumes. The contract keeps one rule: the sequencer sends a
+       burst's beats before any playback beat that it has not yet offered.
      - top bench ``+test=record`` and ``+test=record_cross`` (a channel recording its own playback), whose
-       sequencer withdraws the beat
+       sequencer keeps the offered beat
    * - SQ3
      - Beats of a burst ended by ``rst_n`` and sent after the reset arrive outside any burst, are pushed to
        the scrub queues and are popped by the next burst as its own, which rewrites them at wrong addresses.
@@ -354,3 +360,51 @@ specification alone.
      - minor
      - A rule: SCRUB_Q[l] has write lane l as producer, read lane l as consumer and at least one entry.
      - none (a configuration rule)
+   * - SQ6
+     - A memory sequencer that accepts a command only while it offers no playback beat sends playback right
+       after a burst's beats. The first playback payload is held until the burst ends, the next one waits
+       in the skid and stalls the decoder, and the sequencer refuses the rewrite or close while its next
+       beat waits. The channel hangs even with host-out draining its main queues.
+     - serious
+     - The held payload is pushed once every push of the burst has its credit back, since no scrub push can
+       then wait behind it. Where record empties the main queues, they can fill while record is stopped,
+       so the contract asks that the acceptance of a burst's rewrite or close never waits on a device-in
+       transfer.
+     - top bench ``+test=handover``
+   * - SQ7
+     - The same sequencer with unbroken playback finds a beat offered at every offer of the read command.
+       Each withdrawal takes one beat and flushes again, so playback falls to about a sixth of its rate,
+       and clearing the scrub enable does not end the retries.
+     - serious
+     - After a withdrawal, device-in stays open until the sequencer offers no beat for a cycle, and a
+       withdrawal with the scrub enable clear drops the burst. The burst waits while the sequencer keeps
+       offering playback and refusing the command, which the contract allows.
+     - top bench ``+test=handover``
+   * - SQ8
+     - A sequencer whose ``cmd_ready`` follows the ``cmd_valid`` of the cycle before never meets an offer,
+       because a command is offered every other cycle.
+     - serious
+     - The contract states that ``cmd_ready`` never depends on ``cmd_valid``, present or past.
+     - none at the ports; the bench sequencers' ``cmd_ready`` never follows ``cmd_valid``
+   * - SQ9
+     - A sequencer offers a playback beat, drops it, offers another, accepts the read burst with the second
+       one offered and then sends the first before the burst. That beat waits behind the held one, and the
+       burst never gets its beats.
+     - serious
+     - The contract names the one playback beat that may come before a burst's last beat: the one offered
+       in the cycle of the acceptance, which stays offered until it is taken.
+     - none at the ports; the bench sequencers follow the rule
+   * - SQ10
+     - One memory sequencer serves all four channels. With channel 1 recording channel 0's playback, a
+       channel 1 burst stops the record that empties queue 0, and a sequencer that makes channel 1's read
+       burst wait on channel 0's stuck beat hangs both channels.
+     - serious
+     - The contract states that the ports of one channel never wait on those of another. Record has stopped
+       for every burst since the first plan, so the case was open before the flush.
+     - none at the ports
+   * - SQ11
+     - The rate statements left out the stall behind a held playback payload and the repeated flush after a
+       withdrawal.
+     - minor
+     - The interface's Device ports and the plan's rates name both.
+     - none (a document fix)

@@ -275,9 +275,13 @@ the chip's sequencer must meet all of it. In short:
   ``last``.
 - It writes every record beat that it accepted before a read burst command before it executes that
   command.
-- After it accepts a read burst command, it sends that burst's beats before any further playback beat, and
-  withdraws a playback beat that it is offering.
-- Its ``chC_cmd_ready`` and ``chC_tx_ready`` depend only on its own command and buffer space.
+- After it accepts a read burst command, the only playback beat that it sends before the burst's last beat
+  is the one that it was offering in the cycle of the acceptance, which stays offered until it is taken.
+- Its ``chC_cmd_ready`` never depends on ``chC_cmd_valid``, and its ``chC_tx_ready`` depends only on its
+  own buffer space.
+- On a channel whose main queues are emptied by record, it does not make the acceptance of a burst's
+  rewrite or zero-beat close wait on a device-in transfer.
+- The ports of one channel never wait on those of another.
 - It ends every open burst when ``rst_n`` is asserted and sends none of that burst's remaining beats.
 
 The partition sends at most one device-out beat and one command every other cycle, and takes a

@@ -101,8 +101,9 @@ A device-in beat is transferred in a cycle where ``ch_rx_valid`` and ``ch_rx_rea
 Beats with ``ch_rx_scrub`` low are playback beats. Beats with ``ch_rx_scrub`` high answer the last scrub
 read command, in address order, exactly ``chC_cmd_beats`` of them. At one lane (the delivered build),
 ``ch_rx_ready`` is high at most every other cycle, so a channel takes at most one beat every two cycles, and it does so as long as the playback
-and scrub queues accept pushes, except from each scrub burst request until its read command is accepted
-(section Channel flows).
+and scrub queues accept pushes. The exceptions are the flush, record drain and read command of each scrub
+burst, again after each withdrawal of that command (section Channel flows, step 1), and a playback beat
+that waits behind a held one (step 2). None of them waits on the command port.
 
 A device-out beat is transferred when ``ch_tx_valid`` and ``ch_tx_ready`` are both high. The partition registers
 ``ch_tx_ready`` before using it, so it sends at most one device-out beat every other cycle.
@@ -133,12 +134,20 @@ Contract with the memory sequencer:
 - It writes every record beat that it accepted before a read burst command before it executes that
   command. The partition sends no record beat between a read burst command and the acceptance of the
   burst's last rewrite beat, so record beats can never block a rewrite.
-- After it accepts a read burst command, it sends no playback beat until it has sent every beat of that
-  burst, and it withdraws a playback beat that it is offering. Record pops stay stopped until the burst
-  ends, so a playback push to a full main queue would otherwise hold the burst's beats behind it.
-- ``ch_cmd_ready`` and ``ch_tx_ready`` depend only on its own command and buffer space. Device-in stays
-  closed from a scrub request until the read burst command is accepted, so the sequencer must accept that
-  command without first sending beats to the partition.
+- After it accepts a read burst command, the only playback beat that it sends before the last beat of
+  that burst is the one that it was offering in the cycle of the acceptance, if any. That beat stays
+  offered until it is taken. The partition holds it until every beat of the burst has reached its scrub
+  queue, and it has room for one such beat only, because record is stopped for the burst and may be the
+  only consumer of the main queue.
+- ``ch_cmd_ready`` never depends on ``ch_cmd_valid``, present or past. The partition offers a command for
+  one cycle and offers it again only after it has seen the refusal, so a ready that follows valid never
+  meets it.
+- ``ch_tx_ready`` depends only on its own buffer space.
+- Where a channel's main queues are emptied by record, record is stopped while a burst is open, and
+  device-in stops taking playback beats once those queues are full. On such a channel the sequencer does
+  not make the acceptance of a burst's rewrite or zero-beat close wait on a device-in transfer.
+- The ports of one channel never wait on those of another. A burst stops its channel's record, which can
+  be the consumer of another channel's playback.
 - It ends every open burst when ``rst_n`` is asserted, and it sends none of that burst's remaining beats.
   A scrub beat that arrives outside a burst would be popped by the next one.
 
@@ -271,11 +280,18 @@ Scrub, when enabled:
 
 1. Once every scrub interval the partition stops taking device-in beats and waits, with record running,
    until every beat it has taken is decoded and every push has its credit back. It then stops issuing
-   record pops, waits until every popped record pair has left on device-out, sends a read burst of
-   SCRUB_BEATS beats at the current scrub address, and takes device-in beats again once the command is
-   accepted.
+   record pops, waits until every popped record pair has left on device-out, and offers a read burst of
+   SCRUB_BEATS beats at the current scrub address. While the command waits, device-in takes beats only in
+   the cycles between two offers of it. A playback beat taken there, before the command is accepted,
+   withdraws the command and record resumes. Once a cycle has passed without an offered device-in beat,
+   step 1 starts again from the flush, so that record lands the beat, and the command is then offered
+   again unchanged. When the scrub enable has been cleared, the withdrawn burst is dropped instead. Once
+   the command is accepted, device-in takes beats as usual.
 2. The returned beats are decoded and pushed to the scrub queues. A beat joins the rewrite mask when it was
-   corrected and holds no uncorrectable codeword.
+   corrected and holds no uncorrectable codeword. A playback beat decoded while record is stopped and
+   before every push of the burst has its credit back (the beat offered at the acceptance, or one after
+   the burst's beats) is held in the partition. Scrub beats pass it, later playback beats wait behind it,
+   and it is pushed once every push of the burst has its credit back.
 3. The partition pops the burst in pairs, each pair once the credits of both its pushes have returned, so
    a scrub queue may hold fewer entries than a burst. Each masked beat gets a rewrite command and a
    device-out beat with ``scrub`` high. Other beats are dropped.
@@ -291,9 +307,9 @@ Scrub, when enabled:
 
 The scrub address advances by the burst length and wraps from SCRUB_END back to SCRUB_START.
 
-Record pops stop from the end of the flush in step 1 until the burst ends, so the scrub rate sets how much
-of the time record can run. SCRUB_BEATS is taken at the burst request. Clearing the scrub enable stops
-further requests, and a burst already requested runs to its end. At one lane a burst of 4 beats takes nearly all of the 64-cycle interval
+Record pops stop from the end of the flush in step 1 until the burst ends or its read command is
+withdrawn, so the scrub rate sets how much of the time record can run. SCRUB_BEATS is taken at the burst request. Clearing the scrub enable stops
+further requests, and a burst already requested runs to its end unless its read command is withdrawn. At one lane a burst of 4 beats takes nearly all of the 64-cycle interval
 that SCRUB_RATE 0 gives, so record is starved at that rate. For bursts of 4 beats beside record,
 SCRUB_RATE should be 1 or more.
 
@@ -364,9 +380,9 @@ Each STATE bit is high during one part of a scrub burst:
 Bit   Name           High
 ===== ============== ===========================================================================
 0     burst open     from the offer of the read burst command until the command with ``last`` is
-                     accepted
+                     accepted, or until the command is withdrawn (Channel flows, step 1)
 1     record stopped from the end of the device-in flush (Channel flows, step 1) until the burst
-                     ends (step 4)
+                     ends (step 4) or its read command is withdrawn
 2     draining       from an empty response until every push of the burst has its credit back, both
                      scrub queues have returned empty, no pop is outstanding and the zero-beat close,
                      where one is due, is loaded

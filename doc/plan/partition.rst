@@ -11,7 +11,7 @@ Unit                            Instance           Job
 =============================== ================== ===================================================================
 ``codec_rx_port``               ``u_rx_port``      registered ``ch_rx_ready``
 ``bank_port``                   ``u_bank_port``    decoder stall register, two ``write_lane``, two ``read_lane``
-``write_lane``                  ``u_write`` (x2)   one-entry skid buffer, push credits, push port register
+``write_lane``                  ``u_write`` (x2)   one-entry skid buffer, held playback entry, push credits, push port register
 ``read_lane``                   ``u_read`` (x2)    pop credits, pop port register, return buffer
 ``codec_tx``                    ``u_tx``           record pops and pairs, ``codec_encoder``, device-out port register
 ``scrub_sequencer`` ``u_scrub`` burst timer, scrub state machine, rewrite mask, command port
@@ -38,10 +38,10 @@ the same edge. Ready is also low in the cycle after it was high, because that cy
 of a beat just taken. Codeword B is issued in the next cycle with ``advance`` high, in which the next
 beat can be transferred. With rx valid held high this gives one beat every two cycles.
 
-In the two-lane build, which is for area comparison only, ``ch_rx_ready`` is a second register loaded with
-the same value as ``advance``, so a beat is transferred exactly in the cycles that the decoder's port
-register takes one. The two registers must not be merged by synthesis, because the ready register sits at
-the south pins and ``advance`` at the clock gates.
+In the two-lane build, which is for area comparison only, the decoder's port register loads the pins in
+every cycle of ``advance``. ``ch_rx_ready`` is a register of its own, high only in cycles of ``advance``,
+and the beat is marked valid in the port register only when it is transferred, so a beat offered while
+ready is low is never decoded.
 
 Write lanes
 -----------
@@ -61,7 +61,16 @@ which the stall rule above keeps from overflowing, and one entry carries one pay
 
 Each lane tags every push that still awaits its credit with the push's scrub bit. Credits return in push
 order, because the ingress buffer of the top is in order, so the oldest tag tells the sequencer whether a
-returned credit belongs to a scrub push. A lane is idle when its skid is empty and both credits are back.
+returned credit belongs to a scrub push.
+
+A playback payload that arrives while record is stopped for a scrub burst, and before every push of the
+burst has its credit back, is held in an entry of its own instead of being pushed. Its main queue may be
+full, and only record may empty it, so a push would wait in the top's ingress buffer with the burst's
+scrub pushes behind it. Scrub payloads pass the held entry. A later playback payload waits in the skid
+behind it, which stalls the decoder, because playback must reach its main queue in order. The held entry
+is pushed first once every push of the burst has its credit back, since no scrub push can then wait
+behind it, or once record resumes. A lane is idle when its skid and held entry are empty and both credits
+are back.
 
 Read lanes
 ----------
@@ -118,10 +127,14 @@ State       Work                                                                
 =========== =================================================================== ======================
 IDLE        record runs                                                         FLUSH on a request
 FLUSH       device-in ready held low, record runs; waits until every beat       STOP
-            taken has left the decoder and both write lanes are idle
+            taken has left the decoder and both write lanes are idle; after a
+            withdrawal, ready is held low only from a cycle without rx valid
 STOP        record stopped; waits until no record pop, entry or beat is left    READ after the read
             in the lanes or the device-out register; loads the read command     command is loaded
-READ        waits until the read command is accepted                            POP, device-in opens
+READ        offers the read command; device-in ready may be high only in the    POP once the command
+            cycle after an offer; a beat taken before the acceptance withdraws  is accepted, FLUSH
+            the command and restarts record                                     on a withdrawal, IDLE
+                                                                                if scrub is cleared
 POP         builds the rewrite mask from the first SCRUB_BEATS scrub beats      DRAIN on an empty
             out of the decoder; pops both SCRUB queues in pairs, SCRUB_BEATS    response, else CLOSE
             pairs, each once both its pushes have their credit back; handles    or FINISH
@@ -156,6 +169,17 @@ entry, and pops and pushes of one burst overlap. A scrub queue can therefore hol
 burst. FLUSH lets every playback beat already taken reach its main queue while record can still drain that
 queue. Without it, a channel whose record consumes its own main queues would hold the burst's beats behind
 a playback push to a full queue, with record waiting for the burst.
+
+Device-in is never held waiting on the command port, because a memory sequencer may accept a command only
+once it has handed over the beat that it is offering. In READ the command is offered every other cycle,
+and ``ch_rx_ready`` may be high only in the cycles between, so a beat and the command are never transferred
+in one cycle. A beat taken in such a cycle before the command is accepted is ahead of the burst, and record
+must land it, so the command is withdrawn (it is not offered again), record resumes and the sequencer
+returns to FLUSH. There device-in stays open until the memory sequencer offers no beat for a cycle, so a
+sequencer that hands over its playback before it takes a command keeps its rate, and the same command is
+then offered again from STOP. A beat taken after the acceptance is either the playback beat that the
+memory sequencer was offering, which the write lanes hold until the burst's pushes have landed, or a beat
+of the burst.
 
 The burst address is the scrub address, or SCRUB_START when the scrub address lies outside
 [SCRUB_START, SCRUB_END). At FINISH the scrub address becomes the burst address plus SCRUB_BEATS, or
@@ -233,7 +257,7 @@ launched on ``ch_tx_valid``                              the return buffer at 7,
 ======================================================== ===================================================
 
 Playback: with rx valid held high and every push granted, a channel takes one beat every two cycles,
-except from each scrub request until its read command is accepted.
+except in FLUSH, STOP and READ of each scrub burst and while a playback payload waits behind a held one.
 
 Record: pairs are popped as long as both lanes have credits and free entries. Because of the device-out
 handshake a channel sends at most one record beat every two cycles, which matches the 128-bit rate of one
