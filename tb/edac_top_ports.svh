@@ -11,6 +11,8 @@
   bit  playback_start;
   int  rate_tx;
   int  rate_cmd;
+  bit  withdraw_at_read;        // a playback beat offered when a read burst is accepted is taken back
+  bit  command_after_beat;      // no new playback beat while a command waits, and cmd_ready low while one is offered
   int  rate_host_in;
   int  rate_host_out [2];
   int  run_tx;                  // with a rate below 100, ready keeps each level for 1 to this many cycles
@@ -187,9 +189,6 @@
     bit scrub_waiting;
     bit playback_waiting;
     if (!in_reset && rx_valid[c] && rx_ready[c]) begin
-      if (read_offered[c] || (cmd_valid[c] && !cmd_write[c]))
-        fail($sformatf("channel %0d: device-in beat taken while the read burst at %0d waits for acceptance", c,
-                       cmd_addr[c]));
       rx_taken_at[c] = cycle;
       if (rx_is_scrub[c]) begin
         scrub_rx_head[c]++;
@@ -218,6 +217,8 @@
     // Every beat of an accepted read burst goes ahead of the next playback beat
     scrub_waiting = scrub_rx_tail[c] != scrub_rx_head[c];
     playback_waiting = playback_on[c] && playback_sent[c] < playback_total[c];
+    if (command_after_beat && (cmd_first[c] >= 0 || (!in_reset && cmd_valid[c])))
+      playback_waiting = 1'b0;
     if (scrub_waiting && !scrub_hold[c]) begin
       present_scrub(c);
     end else if (!scrub_waiting && playback_waiting && (playback_rate >= 100 || $urandom_range(99) < playback_rate)) begin
@@ -364,6 +365,7 @@
 
   task automatic scrub_command(int c);
     int a;
+    bit ready;
     if (!in_reset && cmd_valid[c] && cmd_first[c] < 0)
       cmd_first[c] = cycle;
     if (!in_reset && cmd_valid[c] && !cmd_write[c] && !read_offered[c]) begin
@@ -408,7 +410,8 @@
           scrub_next_addr[c] = a + burst_beats[c];
           if (scrub_next_addr[c] >= scrub_end[c])
             scrub_next_addr[c] = scrub_start[c];
-          withdraw_playback(c);
+          if (withdraw_at_read)
+            withdraw_playback(c);
         end
       end else if (!burst_open[c]) begin
         fail($sformatf("channel %0d: write command at %0d outside a burst", c, a));
@@ -453,7 +456,10 @@
       end
       cmd_first[c] = -1;
     end
-    cmd_ready[c] <= (rate_cmd >= 100) || ($urandom_range(99) < rate_cmd);
+    ready = (rate_cmd >= 100) || ($urandom_range(99) < rate_cmd);
+    if (command_after_beat && rx_offering[c] && !rx_is_scrub[c])
+      ready = 1'b0;
+    cmd_ready[c] <= ready;
   endtask
 
   // HOST STREAMS

@@ -57,15 +57,22 @@ module edac_top_tb;
           test_playback();
           test_small_scrub_queue();
           test_scrub_empty();
+          test_command_wait(300, "command wait");
         end
         "record": begin
           test_record();
-          test_record_own_playback(600, 1'b1, 50, 1, "own record");
+          test_record_own_playback(600, 1'b1, 50, 1, 1'b0, "own record");
         end
         "record_cross": begin
           test_record(1'b1);
-          test_record_own_playback(200, 1'b0, 5, 3, "own record slow");
+          test_record_own_playback(200, 1'b0, 5, 3, 1'b1, "own record slow, withdrawn beat");
+          test_record_own_playback(600, 1'b0, 5, 3, 1'b0, "own record slow");
         end
+        "own_record": begin
+          test_record_own_playback(600, 1'b1, 50, 1, 1'b0, "own record");
+          test_record_own_playback(600, 1'b0, 5, 3, 1'b0, "own record slow");
+        end
+        "command_wait": test_command_wait(300, "command wait");
         "link_share":  test_link_share();
         "host_rate":   test_host_rate();
         "overflow": begin

@@ -22,6 +22,8 @@
     playback_start = 1'b0;
     rate_tx = 100;
     rate_cmd = 100;
+    withdraw_at_read = 1'b0;
+    command_after_beat = 1'b0;
     rate_host_in = 100;
     rate_host_out[0] = 100;
     rate_host_out[1] = 100;
@@ -770,8 +772,11 @@
 
   // RECORD OF A CHANNEL'S OWN PLAYBACK BESIDE SCRUB
   // Channel 2's read lanes consume its own main queues, so each playback beat leaves again as a record
-  // beat, while scrub bursts of eight beats stop record and device-in in turn
-  task automatic test_record_own_playback(int beats, bit small_queues, int tx_percent, int rate, string what);
+  // beat, while scrub bursts of eight beats stop record and device-in in turn. With withdraw clear, the
+  // playback beat offered when a read burst is accepted stays offered, so it goes in ahead of the
+  // burst's beats, and with the main queues full its push must not hold them back.
+  task automatic test_record_own_playback(int beats, bit small_queues, int tx_percent, int rate, bit withdraw,
+                                          string what);
     int record_before;
     int faults_before;
     int reads_before;
@@ -786,6 +791,7 @@
 
     core_reset(200.0);
     wait_cycles(8);
+    withdraw_at_read = withdraw;
     rate_cmd = 100;
     rate_tx = tx_percent;
     run_tx = 0;
@@ -832,6 +838,7 @@
                record_beats[2] - record_before, reads_seen[2] - reads_before, bursts_closed[2] - closes_before,
                level_2, level_6, state);
       playback_total[2] = playback_sent[2];
+      withdraw_at_read = 1'b0;
       return;
     end
 
@@ -842,6 +849,7 @@
     wait_closes(2, closes_mid + 2, 4 * 64 * (rate + 1) + 400);
     codec_write(2, 'h00, 0);
     wait_bursts_closed(2000, what);
+    withdraw_at_read = 1'b0;
     $display("%s: %0d playback beats, %0d record beats, %0d read bursts, %0d closed, %0d rewrites", what, beats,
              record_beats[2] - record_before, reads_seen[2] - reads_before, bursts_closed[2] - closes_before,
              rewrites_seen[2] - rewrites_before);
@@ -861,6 +869,97 @@
     reg_expect(3, 'h14, 0, {what, " EMPTY"});
     reg_expect(0, 'ha0 + 2, 0, {what, " LEVEL[2]"});
     reg_expect(0, 'ha0 + 6, 0, {what, " LEVEL[6]"});
+  endtask
+
+  // SEQUENCER THAT TAKES A COMMAND ONLY BETWEEN PLAYBACK BEATS
+  // Channel 0 plays back into its main queues, which host-out 0 drains, while scrub bursts of four beats
+  // run at SCRUB_RATE 0. The sequencer hands over the beat in hand before it takes the next command, so
+  // cmd_ready is low in every cycle in which a playback beat is offered.
+  task automatic test_command_wait(int beats, string what);
+    int reads_before;
+    int closes_before;
+    int rewrites_before;
+    int hout_before;
+    int faults_before;
+    int closes_mid;
+    int sent;
+    int idle;
+    int level_0;
+    int level_4;
+    int state;
+
+    core_reset(200.0);
+    wait_cycles(8);
+    rate_cmd = 100;
+    rate_tx = 100;
+    run_tx = 0;
+    rate_host_out[0] = 100;
+    run_host_out = 0;
+    playback_rate = 100;
+    memory_fill(0, 25, 0, 'h40, 'h40);
+
+    codec_write(0, 'h06, 'h40);
+    codec_write(0, 'h09, 'h80);
+    codec_write(0, 'h0a, 0);
+    codec_write(0, 'h05, 4);
+    codec_write(0, 'h04, 0);
+    scrub_next_addr[0] = 'h40;
+    reads_before = reads_seen[0];
+    closes_before = bursts_closed[0];
+    rewrites_before = rewrites_seen[0];
+    hout_before = host_out_count[0];
+    faults_before = host_out_faults[0];
+    command_after_beat = 1'b1;
+    for (int k = 0; k < beats; k++)
+      add_playback_vector(0, pick_clean());
+    playback_on[0] = 1'b1;
+    codec_write(0, 'h00, 1);
+
+    idle = 0;
+    while (playback_sent[0] < playback_total[0] && idle < 2000) begin
+      sent = playback_sent[0];
+      @(posedge clk);
+      idle = (playback_sent[0] == sent) ? idle + 1 : 0;
+    end
+    if (playback_sent[0] < playback_total[0]) begin
+      fail($sformatf("%s: channel 0 took %0d of %0d playback beats, none in the last %0d cycles", what,
+                     beats - (playback_total[0] - playback_sent[0]), beats, idle));
+      reg_read(0, 'ha0 + 0, level_0);
+      reg_read(0, 'ha0 + 4, level_4);
+      reg_read(1, 'h15, state);
+      $display("%s: %0d read bursts, %0d closed, read burst offered %b; LEVEL[0] %0d, LEVEL[4] %0d, STATE %02h", what,
+               reads_seen[0] - reads_before, bursts_closed[0] - closes_before, read_offered[0], level_0, level_4,
+               state);
+      command_after_beat = 1'b0;
+      playback_total[0] = playback_sent[0];
+      return;
+    end
+
+    // bursts go on closing after the last beat, and every payload leaves host-out 0
+    closes_mid = bursts_closed[0];
+    wait_closes(0, closes_mid + 2, 2000);
+    codec_write(0, 'h00, 0);
+    wait_bursts_closed(2000, what);
+    command_after_beat = 1'b0;
+    wait_drained(main_queues(4'b0001), 4000, what);
+    $display("%s: %0d playback beats, %0d read bursts, %0d closed, %0d rewrites, %0d host-out payloads", what, beats,
+             reads_seen[0] - reads_before, bursts_closed[0] - closes_before, rewrites_seen[0] - rewrites_before,
+             host_out_count[0] - hout_before);
+    if (bursts_closed[0] - closes_before < 2)
+      fail($sformatf("%s: channel 0 closed %0d scrub bursts", what, bursts_closed[0] - closes_before));
+    if (bursts_closed[0] < closes_mid + 2)
+      fail($sformatf("%s: %0d scrub bursts closed after the last playback beat, expected 2", what,
+                     bursts_closed[0] - closes_mid));
+    if (host_out_count[0] - hout_before != 2 * beats)
+      fail($sformatf("%s: host-out 0 gave %0d payloads for %0d beats", what, host_out_count[0] - hout_before, beats));
+    if (host_out_faults[0] != faults_before)
+      fail($sformatf("%s: host-out 0 gave %0d payloads lost, repeated or out of order", what,
+                     host_out_faults[0] - faults_before));
+    if (scrub_rx_head[0] != scrub_rx_tail[0])
+      fail($sformatf("%s: %0d scrub beats never taken", what, scrub_rx_tail[0] - scrub_rx_head[0]));
+    reg_expect(1, 'h12, bursts_closed[0] - closes_before, {what, " BURSTS"});
+    reg_expect(1, 'h13, rewrites_seen[0] - rewrites_before, {what, " REWRITES"});
+    reg_expect(1, 'h14, 0, {what, " EMPTY"});
   endtask
 
   // CROSS-LINK SHARING

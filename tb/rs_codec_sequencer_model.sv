@@ -45,6 +45,7 @@ module rs_codec_sequencer_model
   bit park_records;                // a record write that meets an open burst waits for its close
   bit allow_abort;                 // a burst may close early after an empty response
   bit loopback;                    // record pops the playback payloads of the main queues
+  bit withdraw_at_read;            // a playback beat offered when a read burst is accepted is taken back
   int main_queue [2];
   int scrub_queue [2];
   int scrub_start;
@@ -146,6 +147,7 @@ module rs_codec_sequencer_model
     park_records = 0;
     allow_abort = 0;
     loopback = 0;
+    withdraw_at_read = 0;
     main_queue = '{0, 4};
     scrub_queue = '{1, 5};
     scrub_start = 0;
@@ -466,9 +468,9 @@ module rs_codec_sequencer_model
       burst_mask.delete();
       burst_pushes = '{0, 0};
       burst_pushed_cycle = -1;
-      // a playback beat still offered makes way for the beats of the burst
+      // a playback beat still offered stays offered until it is taken, unless it is withdrawn
       scrub_owed += int'(ch_cmd_beats);
-      if (current_valid && !current.scrub) begin
+      if (withdraw_at_read && current_valid && !current.scrub) begin
         playback.push_front(current);
         current_valid = 0;
       end

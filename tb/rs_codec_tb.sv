@@ -982,7 +982,9 @@ module rs_codec_tb;
     bank.drain_pct = 60;
     configure_scrub(1);
 
-    // Two passes over the window with playback beside it
+    // Two passes over the window with playback beside it, from a sequencer that takes back a playback
+    // beat offered when it accepts a read burst
+    seq.withdraw_at_read = 1;
     for (int i = 0; i < 120; i++)
       seq.playback.push_back(vector_beat(draw(decode_beat.size())));
     seq.read_count.delete();
@@ -991,6 +993,7 @@ module rs_codec_tb;
     wait_decoded(4000, "scrub playback");
     rewrites = seq.rewrites;
     stop_scrub("scrub passes");
+    seq.withdraw_at_read = 0;
     expect_register(BURSTS, seq.closes, "BURSTS");
     expect_register(REWRITES, seq.rewrites, "REWRITES");
     expect_register(EMPTY, 0, "EMPTY");
@@ -1648,6 +1651,60 @@ module rs_codec_tb;
   endtask
 
   // ====================================================================================
+  // DEVICE-IN THROUGH THE SCRUB FLUSH
+  // Playback beats are offered back to back, each held until it is taken, into drained main queues while
+  // four-beat bursts run at SCRUB_RATE 0. Every push must carry a transferred beat, in order, and the
+  // bursts must close.
+  task automatic run_flush();
+    int beats;
+    int taken;
+    int idle;
+    int closes_before;
+    logic [7:0] state;
+
+    beats = 600;
+    seq.memory.delete();
+    corrupt(WINDOW, WINDOW_BEATS, 3);
+    for (int l = 0; l < 2; l++)
+      bank.drain[seq.main_queue[l]] = 1;
+    bank.drain_pct = 100;
+    set_scrub(0, 4, 'h40, 'h80);
+    closes_before = seq.closes;
+    for (int i = 0; i < beats; i++)
+      seq.playback.push_back(vector_beat(draw(decode_beat.size())));
+    write_register(CTRL, 1);
+
+    idle = 0;
+    while ((seq.playback.size() != 0 || seq.current_valid) && idle < 2000) begin
+      taken = seq.accepted.size();
+      @(posedge clk);
+      idle = (seq.accepted.size() == taken) ? idle + 1 : 0;
+    end
+    if (seq.playback.size() != 0 || seq.current_valid) begin
+      read_register(STATE, state);
+      $display("flush: device-in stalled at %0d lanes: %0d beats taken, %0d playback beats left, none taken in the last %0d cycles; %0d pushes checked, %0d reads, %0d closes, STATE %02h",
+               lanes, seq.accepted.size(), seq.playback.size() + int'(seq.current_valid && !seq.current.scrub), idle,
+               pushes_checked, seq.reads, seq.closes - closes_before, state);
+      error("flush: device-in stalled");
+      seq.playback.delete();
+      return;
+    end
+
+    wait_closes(2, 2000, "flush");
+    stop_scrub("flush");
+    wait_decoded(2000, "flush");
+    check_pushes();
+    $display("flush: %0d lanes, %0d beats taken, %0d pushes checked, %0d reads, %0d closes, %0d rewrites", lanes,
+             seq.accepted.size(), pushes_checked, seq.reads, seq.closes - closes_before, seq.rewrites);
+    if (pushes_checked != 2 * seq.accepted.size())
+      error($sformatf("flush: %0d pushes for %0d transferred beats", pushes_checked, seq.accepted.size()));
+    if (seq.closes - closes_before < 2)
+      error($sformatf("flush: %0d scrub bursts closed", seq.closes - closes_before));
+    expect_register(BURSTS, seq.closes - closes_before, "flush BURSTS");
+    expect_register(EMPTY, 0, "flush EMPTY");
+  endtask
+
+  // ====================================================================================
   // MAIN
   initial begin
     rst_n = 1'b1;
@@ -1690,6 +1747,7 @@ module rs_codec_tb;
       "ring":     run_ring();
       "resets":   run_resets();
       "stalls":   run_stalls();
+      "flush":    run_flush();
       default:    error($sformatf("unknown test %s", test));
     endcase
     finish();
