@@ -222,3 +222,27 @@ $(RESET_X_TARGETS): reset-x-%:
 	grep -E '^(ERROR|FATAL|RESET X|[0-9]+ control)' $$dir/sim.log | head -60 || tail -20 $$dir/sim.log; \
 	echo "simulator exit $$status, $$(tail -1 $$dir/time.txt | cut -d' ' -f1) s"; \
 	test $$status -eq 0 && grep -q '^RESET X PASS' $$dir/sim.log
+
+# PARTITION BENCH AT TWO LANES
+# The partition bench's flush run with rs_codec built at LANES = 2, where device-in feeds the decoder's
+# own port register. The sign-off bench instantiates the partition with its default parameters, so the
+# configuration in tb/rs_codec_tb_lanes2.sv sets LANES on the bench's instance.
+BENCH_LANES_SEEDS ?= 1 2
+BENCH_LANES_FILES = $(shell python3 -c "import json; d = json.load(open('designs/rs_codec.json')); print(' '.join(d['files'] + d['bench']['files']))")
+
+.PHONY: bench-lanes
+bench-lanes:
+	@set -e; \
+	dir=$(CHECKS_DIR)/bench_lanes2; \
+	mkdir -p $$dir; \
+	status=0; \
+	for seed in $(BENCH_LANES_SEEDS); do \
+	  run=0; \
+	  $(POPPY_CHECK) --top rs_codec_tb_lanes2 --cache $$dir/cache $(POPPY_CELLS) $(BENCH_LANES_FILES) \
+	    tb/rs_codec_tb_lanes2.sv +test=flush +lanes=2 +seed=$$seed > $$dir/flush_seed$$seed.log 2>&1 || run=$$?; \
+	  grep -E '^ERROR' $$dir/flush_seed$$seed.log | head -6 || true; \
+	  grep -E '^(flush|BENCH)' $$dir/flush_seed$$seed.log || tail -20 $$dir/flush_seed$$seed.log; \
+	  echo "flush at two lanes, seed $$seed: simulator exit $$run"; \
+	  if [ $$run -ne 0 ] || ! grep -q '^BENCH PASS' $$dir/flush_seed$$seed.log; then status=1; fi; \
+	done; \
+	test $$status -eq 0
