@@ -16,6 +16,7 @@ help:
 	@echo "make signoff               every level to GDS, the sign-off command on each, and the project's checks"
 	@echo "make handoff               the views that chip integration takes, into $(BUILD)/handoff"
 	@echo "make reset-noise           the router's crosstalk estimate at reset pins on each final layout"
+	@echo "make bench-lanes           the partition bench's flush run with rs_codec at LANES=2"
 
 # KIT
 PDK_ROOT ?= /opt/pdk
@@ -137,9 +138,9 @@ ci-checks: ci-layout
 	python3 scripts/check_stage.py edac_top $(BUILD)/edac_top/reports/final.rpt signoff/pending
 	$(MAKE) rs_codec-check edac_top-check reset-noise
 
-# The scan flush runs on the last netlist of each level, the reset check on the RTL
+# The scan flush runs on the last netlist of each level, the reset check and the two-lane bench on the RTL
 ci-simulation: ci-layout
-	$(MAKE) scan-flush reset-x
+	$(MAKE) scan-flush reset-x bench-lanes
 
 # SIGN-OFF
 # Every level to GDS from this checkout, then the sign-off command on the partition and on the top, and
