@@ -52,6 +52,7 @@ module rs_codec_bank_model
 
   // OBSERVATION
   push_t write_log [int][$];       // pushes as launched, for the checker
+  longint credit_log [int][$];     // cycle of each push credit, in push order
   entry_t drained [int][$];
   int drops [20];
   int full_waits [20];             // cycles in which a producer's push waits for room in the queue
@@ -131,6 +132,7 @@ module rs_codec_bank_model
     for (int l = 0; l < 2; l++) begin
       response[l] = {};
       write_log[l] = {};
+      credit_log[l] = {};
       request_cycle[l] = {};
     end
     set_defaults(0);
@@ -165,7 +167,8 @@ module rs_codec_bank_model
   // HOST STREAM ACCESS
   function automatic void host_push(int queue, logic [127:0] data, logic [31:0] tag);
     push_t request;
-    request = '{queue: 5'(queue), flag: 1'b0, data: data, scrub: 1'b0, tag: tag, cycle: 64'(cycle)};
+    request = '{queue: 5'(queue), flag: 1'b0, data: data, scrub: 1'b0, tag: tag, cycle: 64'(cycle),
+                burst: '0, ahead: 1'b0, passed: 1'b0};
     ingress[HOST_IN].push_back(request);
   endfunction
 
@@ -195,6 +198,8 @@ module rs_codec_bank_model
     end
     for (int i = 0; i < 4; i++)
       credit_due[i].delete();
+    for (int l = 0; l < 2; l++)
+      credit_log[l].delete();
     for (int q = 0; q < 20; q++)
       store[q].delete();
     held_known = 0;
@@ -226,7 +231,8 @@ module rs_codec_bank_model
       if (port != HOST_IN)
         return_credit(port);
     end else begin
-      answer = '{queue: request.queue, flag: 1'b1, data: '0, scrub: 1'b0, tag: '0, cycle: 64'(cycle + 4)};
+      answer = '{queue: request.queue, flag: 1'b1, data: '0, scrub: 1'b0, tag: '0, cycle: 64'(cycle + 4),
+                 burst: '0, ahead: 1'b0, passed: 1'b0};
       if (consumer[q] == requester(port) && store[q].size() != 0) begin
         entry = store[q].pop_front();
         pops[q]++;
@@ -335,7 +341,7 @@ module rs_codec_bank_model
     for (int l = 0; l < 2; l++) begin
       if (bank_wr_valid[l]) begin
         request = '{queue: bank_wr_queue[5*l +: 5], flag: bank_wr_flag[l], data: bank_wr_data[128*l +: 128],
-                    scrub: 1'b0, tag: '0, cycle: 64'(cycle)};
+                    scrub: 1'b0, tag: '0, cycle: 64'(cycle), burst: '0, ahead: 1'b0, passed: 1'b0};
         ingress[WRITE0 + l].push_back(request);
         write_log[l].push_back(request);
         if (ingress[WRITE0 + l].size() > max_ingress[l])
@@ -347,7 +353,8 @@ module rs_codec_bank_model
           error($sformatf("write lane %0d pushes to queue %0d", l, bank_wr_queue[5*l +: 5]));
       end
       if (bank_rd_valid[l]) begin
-        request = '{queue: bank_rd_queue[5*l +: 5], flag: 1'b0, data: '0, scrub: 1'b0, tag: '0, cycle: 64'(cycle)};
+        request = '{queue: bank_rd_queue[5*l +: 5], flag: 1'b0, data: '0, scrub: 1'b0, tag: '0, cycle: 64'(cycle),
+                    burst: '0, ahead: 1'b0, passed: 1'b0};
         if (bank_rd_queue[5*l +: 5] > 5'd19)
           error($sformatf("read lane %0d pops queue %0d", l, bank_rd_queue[5*l +: 5]));
         else begin
@@ -374,7 +381,8 @@ module rs_codec_bank_model
     for (int i = 0; i < 20; i++) begin
       q = (host_out_next + i) % 20;
       if (drain[q]) begin
-        request = '{queue: 5'(q), flag: 1'b0, data: '0, scrub: 1'b0, tag: '0, cycle: 64'(cycle)};
+        request = '{queue: 5'(q), flag: 1'b0, data: '0, scrub: 1'b0, tag: '0, cycle: 64'(cycle),
+                    burst: '0, ahead: 1'b0, passed: 1'b0};
         ingress[HOST_OUT].push_back(request);
         host_out_next = q + 1;
         return;
@@ -406,6 +414,7 @@ module rs_codec_bank_model
         if (credit_due[WRITE0 + l].size() != 0 && credit_due[WRITE0 + l][0] <= cycle) begin
           void'(credit_due[WRITE0 + l].pop_front());
           wr_credit[l] = 1'b1;
+          credit_log[l].push_back(cycle);
         end
         if (credit_due[READ0 + l].size() != 0 && credit_due[READ0 + l][0] <= cycle) begin
           void'(credit_due[READ0 + l].pop_front());

@@ -242,7 +242,8 @@ module rs_codec_sequencer_model
     beat_t expected;
     for (int l = 0; l < 2; l++) begin
       entry = '{queue: 5'(beat.scrub ? scrub_queue[l] : main_queue[l]), flag: beat.uncorrectable[l],
-                data: beat.payload[128*l +: 128], scrub: beat.scrub, tag: beat.tag, cycle: 64'(cycle)};
+                data: beat.payload[128*l +: 128], scrub: beat.scrub, tag: beat.tag, cycle: 64'(cycle),
+                burst: 16'(reads), ahead: !beat.scrub && scrub_owed > 0, passed: 1'b0};
       expect_push[l].push_back(entry);
     end
     if (loopback && !beat.scrub) begin

@@ -345,30 +345,127 @@ module rs_codec_tb;
   endfunction
 
   // PUSH CHECKER
+  // Main-queue and scrub-queue pushes are each checked in transfer order. A scrub push may pass one
+  // playback push only, the beat taken after its own burst's read command was accepted, and that held
+  // payload must then wait until every scrub push of the burst on both lanes has its credit back.
+  int pushes_seen [2];             // pushes launched on each lane since the last reset
+  int last_scrub_push [int][int];  // per lane and burst, push number of its latest scrub push
+  int held_passes;                 // scrub pushes that went ahead of a held playback payload
+  int held_releases;
+
+  initial begin
+    pushes_seen = '{0, 0};
+    held_passes = 0;
+    held_releases = 0;
+  end
+
+  always @(negedge rst_n) begin
+    pushes_seen = '{0, 0};
+    last_scrub_push.delete();
+  end
+
+  // The expected entry that a push answers: the first of its stream, told apart by queue, else by payload
+  function automatic int match_push(int lane, push_t got);
+    int main;
+    int scrub;
+    main = -1;
+    scrub = -1;
+    foreach (seq.expect_push[lane][i]) begin
+      if (main < 0 && !seq.expect_push[lane][i].scrub)
+        main = i;
+      if (scrub < 0 && seq.expect_push[lane][i].scrub)
+        scrub = i;
+    end
+    if (main < 0 || scrub < 0)
+      return main < 0 ? scrub : main;
+    if (got.queue != seq.expect_push[lane][main].queue && got.queue == seq.expect_push[lane][scrub].queue)
+      return scrub;
+    if (got.queue == seq.expect_push[lane][main].queue && got.queue != seq.expect_push[lane][scrub].queue)
+      return main;
+    if (got.data != seq.expect_push[lane][main].data && got.data == seq.expect_push[lane][scrub].data)
+      return scrub;
+    return main < scrub ? main : scrub;
+  endfunction
+
+  function automatic void check_order(int lane, int pick, push_t want, push_t got, int number);
+    int passed;
+    int last;
+    passed = 0;
+    for (int i = 0; i < pick; i++) begin
+      if (want.scrub && !seq.expect_push[lane][i].scrub) begin
+        passed++;
+        if (!seq.expect_push[lane][i].ahead || seq.expect_push[lane][i].burst != want.burst)
+          error($sformatf("lane %0d scrub push of %s went ahead of %s, which is not the playback beat taken at its burst's acceptance",
+                          lane, describe(want.tag), describe(seq.expect_push[lane][i].tag)));
+        seq.expect_push[lane][i].passed = 1'b1;
+      end
+      if (!want.scrub && seq.expect_push[lane][i].scrub)
+        error($sformatf("lane %0d playback push of %s went ahead of the scrub beat %s", lane, describe(want.tag),
+                        describe(seq.expect_push[lane][i].tag)));
+    end
+    if (passed > 1)
+      error($sformatf("lane %0d scrub push of %s went ahead of %0d playback pushes", lane, describe(want.tag), passed));
+    if (passed > 0)
+      held_passes++;
+    if (want.scrub)
+      last_scrub_push[lane][int'(want.burst)] = number;
+
+    // A held payload goes once every scrub push of its burst has its credit back
+    if (!want.scrub && want.passed) begin
+      held_releases++;
+      for (int l = 0; l < 2; l++) begin
+        foreach (seq.expect_push[l][i])
+          if (seq.expect_push[l][i].scrub && seq.expect_push[l][i].burst == want.burst) begin
+            error($sformatf("lane %0d held payload of %s pushed before the scrub push of %s on lane %0d", lane,
+                            describe(want.tag), describe(seq.expect_push[l][i].tag), l));
+            break;
+          end
+        if (!last_scrub_push[l].exists(int'(want.burst)))
+          continue;
+        last = last_scrub_push[l][int'(want.burst)];
+        if (bank.credit_log[l].size() <= last || bank.credit_log[l][last] + 2 > longint'(got.cycle))
+          error($sformatf("lane %0d held payload of %s pushed in cycle %0d, before lane %0d's last scrub push of its burst had its credit back",
+                          lane, describe(want.tag), got.cycle, l));
+      end
+    end
+  endfunction
+
   function automatic void check_pushes();
     push_t got;
     push_t want;
-    for (int l = 0; l < 2; l++)
-      while (bank.write_log[l].size() != 0) begin
-        got = bank.write_log[l].pop_front();
-        if (seq.expect_push[l].size() == 0) begin
-          error($sformatf("lane %0d push to queue %0d with no decoded beat left", l, got.queue));
-          continue;
-        end
-        want = seq.expect_push[l].pop_front();
-        pushes_checked++;
-        if (want.scrub)
-          seq.scrub_pushed(l, longint'(got.cycle));
-        if (got.queue != want.queue)
-          error($sformatf("lane %0d push of %s to queue %0d, expected %0d", l, describe(want.tag), got.queue,
-                          want.queue));
-        if (got.data != want.data)
-          error($sformatf("lane %0d payload of %s: got %h expected %h", l, describe(want.tag), got.data,
-                          want.data));
-        if (!want.scrub && got.flag != want.flag)
-          error($sformatf("lane %0d flag of %s: got %b expected %b", l, describe(want.tag), got.flag,
-                          want.flag));
+    int lane;
+    int pick;
+    forever begin
+      // pushes of both lanes in launch order, so that a release is judged against both lanes' pushes
+      lane = -1;
+      for (int l = 0; l < 2; l++)
+        if (bank.write_log[l].size() != 0 && (lane < 0 || bank.write_log[l][0].cycle < bank.write_log[lane][0].cycle))
+          lane = l;
+      if (lane < 0)
+        break;
+      got = bank.write_log[lane].pop_front();
+      pushes_seen[lane]++;
+      if (seq.expect_push[lane].size() == 0) begin
+        error($sformatf("lane %0d push to queue %0d with no decoded beat left", lane, got.queue));
+        continue;
       end
+      pick = match_push(lane, got);
+      want = seq.expect_push[lane][pick];
+      check_order(lane, pick, want, got, pushes_seen[lane] - 1);
+      seq.expect_push[lane].delete(pick);
+      pushes_checked++;
+      if (want.scrub)
+        seq.scrub_pushed(lane, longint'(got.cycle));
+      if (got.queue != want.queue)
+        error($sformatf("lane %0d push of %s to queue %0d, expected %0d", lane, describe(want.tag), got.queue,
+                        want.queue));
+      if (got.data != want.data)
+        error($sformatf("lane %0d payload of %s: got %h expected %h", lane, describe(want.tag), got.data,
+                        want.data));
+      if (!want.scrub && got.flag != want.flag)
+        error($sformatf("lane %0d flag of %s: got %b expected %b", lane, describe(want.tag), got.flag,
+                        want.flag));
+    end
   endfunction
 
   always @(negedge clk)
@@ -1767,6 +1864,8 @@ module rs_codec_tb;
     $display("%s: %0d pushes checked, %0d beats accepted, %0d record beats, %0d bursts, %0d rewrites, %0d ring packets, worst response %0d/%0d cycles, %0d cycles",
              test, pushes_checked, seq.accepted.size(), seq.record_beats, seq.closes, seq.rewrites, ring.packets,
              bank.worst_response[0], bank.worst_response[1], cycle);
+    $display("%s: %0d scrub pushes ahead of a held playback payload, %0d held payloads released", test, held_passes,
+             held_releases);
     if (total == 0)
       $display("BENCH PASS");
     else begin

@@ -19,6 +19,9 @@ package rs_codec_tb_pkg;
     logic         scrub;           // expected entries only: push of a scrub beat
     logic [31:0]  tag;
     logic [63:0]  cycle;
+    logic [15:0]  burst;           // expected entries only: read bursts accepted before the transfer
+    logic         ahead;           // expected entries only: playback beat taken after a read burst's acceptance
+    logic         passed;          // expected entries only: a scrub push of its burst went ahead of it
   } push_t;
 
   typedef struct packed {
