@@ -46,6 +46,8 @@ module rs_codec_sequencer_model
   bit allow_abort;                 // a burst may close early after an empty response
   bit loopback;                    // record pops the playback payloads of the main queues
   bit withdraw_at_read;            // a playback beat offered when a read burst is accepted is taken back
+  bit command_when_idle;           // cmd_ready only in cycles without a playback beat on offer
+  bit pause_for_command;           // no new playback beat while a command is offered, or refused and not yet accepted
   int main_queue [2];
   int scrub_queue [2];
   int scrub_start;
@@ -148,6 +150,8 @@ module rs_codec_sequencer_model
     allow_abort = 0;
     loopback = 0;
     withdraw_at_read = 0;
+    command_when_idle = 0;
+    pause_for_command = 0;
     main_queue = '{0, 4};
     scrub_queue = '{1, 5};
     scrub_start = 0;
@@ -267,7 +271,8 @@ module rs_codec_sequencer_model
         current_valid = 1;
         tail_waiting = 0;
       end
-    end else if (playback.size() != 0 && scrub_owed == 0) begin
+    end else if (playback.size() != 0 && scrub_owed == 0
+                 && !(pause_for_command && (command_first >= 0 || ch_cmd_valid))) begin
       current = playback.pop_front();
       current_valid = 1;
     end
@@ -289,7 +294,8 @@ module rs_codec_sequencer_model
       ch_rx_scrub <= #(DRIVE_NS) current_valid ? current.scrub : 1'b0;
       execute();
       ch_tx_ready <= #(DRIVE_NS) occupancy < buffer_depth && !tx_dropped();
-      ch_cmd_ready <= #(DRIVE_NS) !(cmd_drop_pct > 0 && draw(100) < cmd_drop_pct);
+      ch_cmd_ready <= #(DRIVE_NS) !(cmd_drop_pct > 0 && draw(100) < cmd_drop_pct)
+                                  && !(command_when_idle && current_valid && !current.scrub);
     end
   end
 

@@ -1802,6 +1802,277 @@ module rs_codec_tb;
   endtask
 
   // ====================================================================================
+  // HANDOVER-FIRST SEQUENCER
+  // A read command offered in cycle t and refused, followed by a playback beat taken in t+1, is a
+  // withdrawal. The command must not be offered in t+2, and until the sequencer offers no beat for a
+  // cycle the partition keeps taking beats at its normal rate.
+  int withdrawals;
+  int read_offers;
+  int retry_stalls;
+  int offer_transfers;
+  bit refused_read;
+  bit withdrawn;
+  bit retry_window;
+  bit stalled_before;
+
+  initial begin
+    withdrawals = 0;
+    read_offers = 0;
+    retry_stalls = 0;
+    offer_transfers = 0;
+    refused_read = 0;
+    withdrawn = 0;
+    retry_window = 0;
+    stalled_before = 0;
+  end
+
+  always @(posedge clk)
+    if (!rst_n) begin
+      refused_read = 0;
+      withdrawn = 0;
+      retry_window = 0;
+      stalled_before = 0;
+    end else begin
+      if (withdrawn && ch_cmd_valid && !ch_cmd_write)
+        error("read command offered in the cycle after its withdrawal");
+      withdrawn = 0;
+      if (retry_window) begin
+        if (!ch_rx_valid)
+          retry_window = 0;
+        else if (!ch_rx_ready && stalled_before)
+          retry_stalls++;
+      end
+      stalled_before = ch_rx_valid && !ch_rx_ready;
+      if (ch_rx_valid && ch_rx_ready && ch_cmd_valid && !ch_cmd_write)
+        offer_transfers++;
+      if (refused_read && ch_rx_valid && ch_rx_ready && !ch_rx_scrub) begin
+        withdrawals++;
+        withdrawn = 1;
+        retry_window = 1;
+        stalled_before = 0;
+      end
+      if (ch_cmd_valid && !ch_cmd_write)
+        read_offers++;
+      refused_read = ch_cmd_valid && !ch_cmd_write && !ch_cmd_ready;
+    end
+
+  // Every phase starts from rst_n with the models at their defaults
+  task automatic fresh_phase();
+    core_reset(RESET_NS);
+    bank.set_defaults(int'(chan_id));
+    bank.drain_pct = 0;
+    bank.stall_pct = 0;
+    bank.credit_delay_max = 0;
+    bank.response_delay_max = 0;
+    seq.gap_pct = 0;
+    seq.buffer_depth = 8;
+    seq.execute_pct = 100;
+    seq.tx_drop_pct = 0;
+    seq.tx_run_max = 0;
+    seq.cmd_drop_pct = 0;
+    seq.loopback = 0;
+    seq.withdraw_at_read = 0;
+    seq.command_when_idle = 0;
+    seq.pause_for_command = 0;
+    seq.memory.delete();
+    default_mirrors();
+    wait_cycles(4);
+  endtask
+
+  task automatic wait_taken(int limit, string what);
+    int taken;
+    int idle;
+    logic [7:0] state;
+    idle = 0;
+    while ((seq.playback.size() != 0 || seq.current_valid) && idle < limit) begin
+      taken = seq.accepted.size();
+      @(posedge clk);
+      idle = (seq.accepted.size() == taken) ? idle + 1 : 0;
+    end
+    if (idle >= limit) begin
+      read_register(STATE, state);
+      error($sformatf("%s: device-in stalled with %0d playback beats left, %0d reads, %0d closes, STATE %02h", what,
+                      seq.playback.size(), seq.reads, seq.closes, state));
+      seq.playback.delete();
+    end
+  endtask
+
+  // The sequencer hands over its playback beat before it takes a command and sends playback right after
+  // a burst's beats. Every burst must close and every beat be taken, with the main queues drained.
+  task automatic run_handover();
+    int beats;
+    int closes_before;
+    int withdrawals_before;
+    int rate;
+
+    fresh_phase();
+    beats = 400;
+    corrupt(WINDOW, WINDOW_BEATS, 3);
+    for (int l = 0; l < 2; l++)
+      bank.drain[seq.main_queue[l]] = 1;
+    bank.drain_pct = 100;
+    seq.command_when_idle = 1;
+    seq.pause_for_command = 1;
+    set_scrub(0, 4, WINDOW, WINDOW + WINDOW_BEATS);
+    closes_before = seq.closes;
+    withdrawals_before = withdrawals;
+    for (int i = 0; i < beats; i++)
+      seq.playback.push_back(vector_beat(draw(decode_beat.size())));
+    write_register(CTRL, 1);
+    wait_taken(2000, "handover");
+    wait_closes(2, 2000, "handover");
+    stop_scrub("handover");
+    wait_decoded(2000, "handover");
+    $display("handover: %0d device-in beats, %0d reads, %0d closes, %0d withdrawals, %0d held payloads released",
+             seq.accepted.size(), seq.reads, seq.closes - closes_before, withdrawals - withdrawals_before,
+             held_releases);
+    if (seq.closes - closes_before < 4)
+      error($sformatf("handover: %0d scrub bursts closed", seq.closes - closes_before));
+    if (seq.burst_open)
+      error("handover: a scrub burst is still open");
+    if (withdrawals == withdrawals_before)
+      error("handover: no read command was withdrawn");
+    expect_register(BURSTS, seq.closes - closes_before, "handover BURSTS");
+
+    // Unbroken playback: the next beat is offered in the cycle after each transfer, so a withdrawn
+    // burst waits until the playback pauses, and the playback keeps its rate. The main queues are deep
+    // and not drained, because host-out pops in their banks would delay pushes and so the rate.
+    fresh_phase();
+    beats = 600;
+    corrupt(WINDOW, WINDOW_BEATS, 3);
+    for (int l = 0; l < 2; l++)
+      bank.capacity[seq.main_queue[l]] = 1 << 20;
+    seq.command_when_idle = 1;
+    set_scrub(0, 4, WINDOW, WINDOW + WINDOW_BEATS);
+    closes_before = seq.closes;
+    withdrawals_before = withdrawals;
+    retry_stalls = 0;
+    offer_transfers = 0;
+    for (int i = 0; i < beats; i++)
+      seq.playback.push_back(vector_beat(draw(decode_beat.size())));
+    seq.accept_count = 0;
+    seq.measure = 1;
+    write_register(CTRL, 1);
+    wait_taken(2000, "unbroken handover");
+    seq.measure = 0;
+    rate = interval_rate(seq.accept_count, seq.accept_first, seq.accept_last);
+    $display("unbroken handover: %0d beats at %0d per 100 cycles, %0d withdrawals, %0d bursts closed during playback",
+             seq.accept_count, rate, withdrawals - withdrawals_before, seq.closes - closes_before);
+    if (withdrawals == withdrawals_before)
+      error("unbroken handover: no read command was withdrawn");
+    if (retry_stalls != 0)
+      error($sformatf("unbroken handover: device-in stalled %0d times after a withdrawal, with beats still offered",
+                      retry_stalls));
+    if (rate < 48)
+      error($sformatf("unbroken handover: playback at %0d beats per 100 cycles, expected 50", rate));
+    if (offer_transfers != 0)
+      error($sformatf("unbroken handover: %0d beats taken in the cycle of a read command offer", offer_transfers));
+    closes_before = seq.closes;
+    wait_closes(2, 2000, "unbroken handover after playback");
+    wait_decoded(2000, "unbroken handover");
+
+    // Clearing the scrub enable while the read command is withdrawn drops the burst. Gaps in the playback
+    // let the flush run, so that a withdrawal follows each read command offer.
+    run_withdrawn_drop();
+  endtask
+
+  task automatic run_withdrawn_drop();
+    int withdrawals_before;
+    int reads_before;
+    int offers_before;
+    int waited;
+    bit dropped;
+    logic [7:0] state;
+
+    dropped = 0;
+    for (int trial = 0; trial < 6 && !dropped; trial++) begin
+      fresh_phase();
+      for (int l = 0; l < 2; l++)
+        bank.drain[seq.main_queue[l]] = 1;
+      bank.drain_pct = 100;
+      seq.command_when_idle = 1;
+      seq.gap_pct = 4;
+      set_scrub(0, 4, WINDOW, WINDOW + WINDOW_BEATS);
+      for (int i = 0; i < 1200; i++)
+        seq.playback.push_back(vector_beat(draw(decode_beat.size())));
+      write_register(CTRL, 1);
+      withdrawals_before = withdrawals;
+      for (waited = 0; waited < 4000 && withdrawals < withdrawals_before + 2; waited++)
+        @(posedge clk);
+      write_register(CTRL, 0);
+
+      // the next withdrawal, unless a burst was accepted first, which the contract also allows
+      reads_before = seq.reads;
+      withdrawals_before = withdrawals;
+      for (waited = 0; waited < 4000 && withdrawals == withdrawals_before && seq.reads == reads_before; waited++)
+        @(posedge clk);
+      if (withdrawals == withdrawals_before) begin
+        $display("withdrawn drop: trial %0d ended with an accepted burst, no withdrawal after the clear", trial);
+        seq.playback.delete();
+        wait_burst_idle(4000, "withdrawn drop");
+        continue;
+      end
+      dropped = 1;
+      reads_before = seq.reads;
+      offers_before = read_offers;
+      seq.playback.delete();
+      wait_taken(2000, "withdrawn drop");
+      wait_decoded(2000, "withdrawn drop");
+      wait_cycles(300);
+      read_register(STATE, state);
+      $display("withdrawn drop: trial %0d, %0d read offers and %0d read bursts after the withdrawal, STATE %02h", trial,
+               read_offers - offers_before, seq.reads - reads_before, state);
+      if (state != 8'h00)
+        error($sformatf("withdrawn drop: STATE reads %02h after a withdrawal with scrub cleared", state));
+      if (seq.reads != reads_before || read_offers != offers_before)
+        error($sformatf("withdrawn drop: %0d read offers and %0d read bursts after a withdrawal with scrub cleared",
+                        read_offers - offers_before, seq.reads - reads_before));
+    end
+    if (!dropped)
+      error("withdrawn drop: no withdrawal seen after the scrub enable was cleared");
+  endtask
+
+  // A channel that records its own playback into main queues of 8 entries, with the read burst accepted
+  // while a playback beat is offered. That beat is held while the burst's scrub pushes pass it.
+  task automatic run_own_record();
+    int beats;
+    int closes_before;
+    int passes_before;
+    int releases_before;
+
+    fresh_phase();
+    beats = 600;
+    fill_window(4);
+    corrupt(WINDOW, WINDOW_BEATS, 2);
+    for (int l = 0; l < 2; l++) begin
+      bank.consumer[seq.main_queue[l]] = 8 + 2 * int'(chan_id) + l;
+      bank.capacity[seq.main_queue[l]] = 8;
+      bank.loopback[seq.main_queue[l]] = 1;
+    end
+    seq.loopback = 1;
+    seq.tx_drop_pct = 50;
+    set_scrub(1, 8, WINDOW, WINDOW + WINDOW_BEATS);
+    write_register(CTRL, 3);
+    closes_before = seq.closes;
+    passes_before = held_passes;
+    releases_before = held_releases;
+    for (int i = 0; i < beats; i++)
+      seq.playback.push_back(vector_beat(draw(decode_beat.size())));
+    wait_taken(2000, "own record");
+    wait_records(4000, "own record");
+    wait_closes(2, 4000, "own record");
+    stop_scrub("own record");
+    $display("own record: %0d record beats, %0d bursts closed, %0d scrub pushes ahead of a held payload, %0d released",
+             seq.record_beats, seq.closes - closes_before, held_passes - passes_before, held_releases - releases_before);
+    if (seq.record_faults != 0)
+      error($sformatf("own record: %0d record beats lost, repeated or out of order", seq.record_faults));
+    if (seq.closes - closes_before < 4)
+      error($sformatf("own record: %0d scrub bursts closed", seq.closes - closes_before));
+    if (held_passes == passes_before)
+      error("own record: no scrub push went ahead of a held playback payload");
+  endtask
+
+  // ====================================================================================
   // MAIN
   initial begin
     rst_n = 1'b1;
@@ -1839,12 +2110,20 @@ module rs_codec_tb;
       "workload": run_workload();
       "decode":   run_decode();
       "record":   run_record();
-      "scrub":    run_scrub();
+      "scrub": begin
+        run_scrub();
+        run_handover();
+      end
       "review":   run_review();
       "ring":     run_ring();
       "resets":   run_resets();
-      "stalls":   run_stalls();
+      "stalls": begin
+        run_stalls();
+        run_own_record();
+      end
       "flush":    run_flush();
+      "handover": run_handover();
+      "own_record": run_own_record();
       default:    error($sformatf("unknown test %s", test));
     endcase
     finish();
