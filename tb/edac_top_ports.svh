@@ -13,6 +13,7 @@
   int  rate_cmd;
   bit  withdraw_at_read;        // a playback beat offered when a read burst is accepted is taken back
   bit  command_after_beat;      // no new playback beat while a command waits, and cmd_ready low while one is offered
+  bit  unbroken_playback;       // with command_after_beat, playback goes on while a command waits
   int  rate_host_in;
   int  rate_host_out [2];
   int  run_tx;                  // with a rate below 100, ready keeps each level for 1 to this many cycles
@@ -217,7 +218,7 @@
     // Every beat of an accepted read burst goes ahead of the next playback beat
     scrub_waiting = scrub_rx_tail[c] != scrub_rx_head[c];
     playback_waiting = playback_on[c] && playback_sent[c] < playback_total[c];
-    if (command_after_beat && (cmd_first[c] >= 0 || (!in_reset && cmd_valid[c])))
+    if (command_after_beat && !unbroken_playback && (cmd_first[c] >= 0 || (!in_reset && cmd_valid[c])))
       playback_waiting = 1'b0;
     if (scrub_waiting && !scrub_hold[c]) begin
       present_scrub(c);

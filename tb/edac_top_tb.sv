@@ -58,6 +58,7 @@ module edac_top_tb;
           test_small_scrub_queue();
           test_scrub_empty();
           test_command_wait(300, "command wait");
+          test_command_wait(600, "unbroken handover", 1'b1);
         end
         "record": begin
           test_record();
@@ -73,6 +74,10 @@ module edac_top_tb;
           test_record_own_playback(600, 1'b0, 5, 3, 1'b0, "own record slow");
         end
         "command_wait": test_command_wait(300, "command wait");
+        "handover": begin
+          test_command_wait(300, "command wait");
+          test_command_wait(600, "unbroken handover", 1'b1);
+        end
         "link_share":  test_link_share();
         "host_rate":   test_host_rate();
         "overflow": begin

@@ -24,6 +24,7 @@
     rate_cmd = 100;
     withdraw_at_read = 1'b0;
     command_after_beat = 1'b0;
+    unbroken_playback = 1'b0;
     rate_host_in = 100;
     rate_host_out[0] = 100;
     rate_host_out[1] = 100;
@@ -875,7 +876,9 @@
   // Channel 0 plays back into its main queues, which host-out 0 drains, while scrub bursts of four beats
   // run at SCRUB_RATE 0. The sequencer hands over the beat in hand before it takes the next command, so
   // cmd_ready is low in every cycle in which a playback beat is offered.
-  task automatic test_command_wait(int beats, string what);
+  // With unbroken playback the next beat is offered in the cycle after each transfer, so the read burst
+  // waits until the playback ends, and the playback must keep its rate.
+  task automatic test_command_wait(int beats, string what, bit unbroken = 1'b0);
     int reads_before;
     int closes_before;
     int rewrites_before;
@@ -887,6 +890,7 @@
     int level_0;
     int level_4;
     int state;
+    int rate;
 
     core_reset(200.0);
     wait_cycles(8);
@@ -910,6 +914,8 @@
     hout_before = host_out_count[0];
     faults_before = host_out_faults[0];
     command_after_beat = 1'b1;
+    unbroken_playback = unbroken;
+    rx_accepted[0] = 0;
     for (int k = 0; k < beats; k++)
       add_playback_vector(0, pick_clean());
     playback_on[0] = 1'b1;
@@ -931,9 +937,17 @@
                reads_seen[0] - reads_before, bursts_closed[0] - closes_before, read_offered[0], level_0, level_4,
                state);
       command_after_beat = 1'b0;
+      unbroken_playback = 1'b0;
       playback_total[0] = playback_sent[0];
       return;
     end
+
+    rate = interval_rate(rx_accepted[0], first_accept[0], last_accept[0]);
+    $display("%s: playback at %0d beats per 100 cycles, %0d bursts closed during playback", what, rate,
+             bursts_closed[0] - closes_before);
+    // host-out pops share the main queues' banks with the pushes, which costs a few beats per 100 cycles
+    if (unbroken && rate < 40)
+      fail($sformatf("%s: playback at %0d beats per 100 cycles, expected at least 40", what, rate));
 
     // bursts go on closing after the last beat, and every payload leaves host-out 0
     closes_mid = bursts_closed[0];
@@ -941,6 +955,7 @@
     codec_write(0, 'h00, 0);
     wait_bursts_closed(2000, what);
     command_after_beat = 1'b0;
+    unbroken_playback = 1'b0;
     wait_drained(main_queues(4'b0001), 4000, what);
     $display("%s: %0d playback beats, %0d read bursts, %0d closed, %0d rewrites, %0d host-out payloads", what, beats,
              reads_seen[0] - reads_before, bursts_closed[0] - closes_before, rewrites_seen[0] - rewrites_before,
