@@ -328,7 +328,8 @@ That change was reviewed in the same way (SQ6 onwards).
      - Device-in never waits on the command port. While the read burst is offered, device-in takes beats
        between the offers, and a playback beat taken before the acceptance withdraws the command until
        record has landed the beat.
-     - top bench ``+test=handover`` (a sequencer that accepts a command only with no beat offered)
+     - top bench ``+test=playback``, phase command wait (a sequencer that accepts a command only with no
+       beat offered), partition bench ``+test=scrub``, phase handover
    * - SQ2
      - A playback beat offered during the flush and still offered when the read burst is accepted is taken
        ahead of the burst's beats. With the main queues full and record stopped, the burst never gets its
@@ -338,7 +339,8 @@ That change was reviewed in the same way (SQ6 onwards).
        payloads pass it and push it when record resumes. The contract keeps one rule: the sequencer sends a
        burst's beats before any playback beat that it has not yet offered.
      - top bench ``+test=record`` and ``+test=record_cross`` (a channel recording its own playback), whose
-       sequencer keeps the offered beat
+       sequencer keeps the offered beat, partition bench ``+test=stalls``, phase own record, and the held
+       playback check of every partition run
    * - SQ3
      - Beats of a burst ended by ``rst_n`` and sent after the reset arrive outside any burst, are pushed to
        the scrub queues and are popped by the next burst as its own, which rewrites them at wrong addresses.
@@ -370,7 +372,7 @@ That change was reviewed in the same way (SQ6 onwards).
        then wait behind it. Where record empties the main queues, they can fill while record is stopped,
        so the contract asks that the acceptance of a burst's rewrite or close never waits on a device-in
        transfer.
-     - top bench ``+test=handover``
+     - top bench ``+test=playback``, phase command wait, partition bench ``+test=scrub``, phase handover
    * - SQ7
      - The same sequencer with unbroken playback finds a beat offered at every offer of the read command.
        Each withdrawal takes one beat and flushes again, so playback falls to about a sixth of its rate,
@@ -379,7 +381,8 @@ That change was reviewed in the same way (SQ6 onwards).
      - After a withdrawal, device-in stays open until the sequencer offers no beat for a cycle, and a
        withdrawal with the scrub enable clear drops the burst. The burst waits while the sequencer keeps
        offering playback and refusing the command, which the contract allows.
-     - top bench ``+test=handover``
+     - top bench ``+test=playback``, phase unbroken handover, partition bench ``+test=scrub``, phases
+       unbroken handover and withdrawn drop
    * - SQ8
      - A sequencer whose ``cmd_ready`` follows the ``cmd_valid`` of the cycle before never meets an offer,
        because a command is offered every other cycle.

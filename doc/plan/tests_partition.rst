@@ -39,7 +39,10 @@ at a set rate. A case can also loop the main queues back, so that the partition'
 payloads that its write lanes pushed.
 
 Memory sequencer. Device-in beats are offered from a list and stay offered until accepted, also across
-a reset. Read bursts are answered from a memory image, each beat with its erase flags. Commands and
+a reset. After a read burst is accepted, the next playback beat waits until every beat of that burst has
+been taken. Two settings give a handover-first sequencer: ``ch_cmd_ready`` is high only in cycles
+without a playback beat on offer, and, unless the playback is unbroken, no new playback beat is started
+while a command is offered or refused and not yet accepted. Read bursts are answered from a memory image, each beat with its erase flags. Commands and
 device-out beats are executed in acceptance order from a buffer of a set depth, and ``ch_tx_ready``
 follows that buffer's free space, with random drops on top. A drop lasts one cycle, or, where a case sets
 a run length, ready keeps each drawn level for 1 to that many cycles. When a case asks for it, a record beat that
@@ -56,8 +59,18 @@ How the bench checks
 
 - Pushes: when a device-in beat is accepted, the expected push of each lane is queued: the vector's
   payload for that codeword, the main or scrub queue that the registers name, and for playback the
-  vector's uncorrectable flag. Every push at the bank port must match the head of its lane's list, in order.
-  At the end of a run no expected push may be left.
+  vector's uncorrectable flag. Main-queue pushes must follow transfer order, and so must scrub-queue
+  pushes. At the end of a run no expected push may be left.
+- Held playback: a scrub push may go ahead of one playback push of its lane only, the playback beat taken
+  after its own burst's read command was accepted. That payload must then be pushed after every scrub
+  push of the burst, and at least two cycles after the credit of the last one on each lane. A playback
+  push never goes ahead of a scrub push. Each run prints how many scrub pushes went ahead of a held
+  payload.
+- Read command withdrawal: a read command offered and refused in one cycle, followed by a playback beat
+  taken in the next, is a withdrawal. The command must not be offered in the cycle after, and no beat may
+  be taken in a cycle in which a read command is offered. In the handover phases, once a withdrawal has
+  happened and until the sequencer offers no beat for a cycle, ``ch_rx_ready`` must not stay low for two
+  cycles in a row while a beat is offered.
 - Credits: a lane's ingress buffer must never hold more than 2 requests. A pop of a queue must not be issued
   while a push of the same lane to that queue still waits in the ingress buffer (DR6), except on a
   looped-back queue. Where a case asks
@@ -127,7 +140,17 @@ Plusargs                 What it does and checks                                
                          vectors. Then a corrected burst whose pushes wait behind a full playback
                          queue for 400 cycles (no scrub pop and no rewrite allowed meanwhile),
                          three resets after a read burst, at least one inside an open burst, and
-                         bursts of the default 16 beats over a corrupted window.
+                         bursts of the default 16 beats over a corrupted window. Three phases         SQ6, SQ7
+                         follow, each from ``rst_n``, with 4-beat bursts at SCRUB_RATE 0.
+                         *handover*: the handover-first sequencer sends 400 playback beats into
+                         drained main queues, right after each burst's beats. Every beat must be
+                         taken, at least four bursts must close and a withdrawal must occur.
+                         *unbroken handover*: the same sequencer with unbroken playback, 600 beats
+                         into deep undrained queues. Playback must keep 48 beats per 100 cycles or
+                         more (49 is measured), a withdrawal must occur and two bursts must close
+                         after the playback. *withdrawn drop*: playback with 4 % gaps, so that
+                         each read offer is withdrawn, then CTRL.scrub is cleared. After the next
+                         withdrawal no read command may be offered and STATE must read 0.
 ``+test=review``         Record and scrub together at SCRUB_RATE 1, with a sequencer buffer of 2      S2, S3, S6
 (seeds 1 and 2)          beats that holds record beats meeting an open burst. At SCRUB_RATE 0 the
                          bursts would starve record (the Moundou-EDAC interface, section Channel
@@ -162,9 +185,17 @@ Plusargs                 What it does and checks                                
                          responses, command ready dropped and a sequencer buffer of 4 beats. Every
                          playback beat must leave device-out once and in order, so no return
                          entry is lost or overwritten. At least four bursts must close, and ready
-                         must stay low for 20 cycles or more at least once, long enough to fill a
-                         return buffer.
+                         must stay low for 20 cycles or more at least once, long enough to fill a     SQ2
+                         return buffer. Then, from ``rst_n``, *own record*: main queues of 8
+                         entries that record empties, SCRUB_BEATS 8 at SCRUB_RATE 1, ``ch_tx_ready``
+                         at 50 % and command ready high, so the read burst is accepted with a beat
+                         offered. All 600 beats must be taken and recorded in order, at least four
+                         bursts must close, and scrub pushes must pass a held payload.
 ======================== ============================================================================ ============
+
+``+test=handover`` and ``+test=own_record`` run those phases alone. ``+test=flush`` offers 600
+playback beats back to back into drained main queues with 4-beat bursts at SCRUB_RATE 0, and ``make
+bench-lanes`` runs it with the partition built at LANES = 2.
 
 The runs have not been timed at one lane. Together they must stay under 40 s. DR2 (four channels in
 playback with scrub running), DR16 (far pops beside a held cross link) and the flagged-entry part of DR8

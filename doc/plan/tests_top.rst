@@ -74,12 +74,24 @@ Plusargs                      What it checks                                    
                               full passes of the window: each corrected beat rewritten once, none other,
                               the second pass closing every burst with a zero-beat write. No host-out
                               payload may be lost, repeated or reordered. Counters compared at the end.
+                              Then channel 0 alone, with host-out 0 draining its main queues and 4-beat bursts at     SQ1, SQ6, SQ7
+                              SCRUB_RATE 0, meets a handover-first sequencer, which raises cmd_ready only without a
+                              playback beat on offer. In *command wait* it starts no new playback beat while a
+                              command waits and sends playback right after each burst's beats (300 beats). In
+                              *unbroken handover* it offers the next beat in the cycle after each transfer (600
+                              beats), and playback must keep at least 40 beats per 100 cycles (44 measured, host-out
+                              pops share the banks). In both, every beat must be taken, bursts must close after the
+                              playback and every payload must leave host-out 0 in order.
 ``+test=record``              Host-in feeds the main queues, whose consumers are set to the read                      DR3, S2, S3
                               lanes, and 64 pairs per channel leave on device-out with tx_ready low
                               about 40 % of the time in runs of 1 to 16 cycles and host-in tvalid at
                               70 %. Scrub runs at the same time at SCRUB_RATE 1. No record beat may be
                               lost, repeated or reordered. Host-out, no longer a consumer, must stay
                               silent.
+                              Then channel 2 records its own playback from main queues of 8 entries, with SCRUB_BEATS SQ2
+                              8 at SCRUB_RATE 1 and tx_ready high about half of the time, and the sequencer keeps the
+                              offered beat when it accepts a read burst. All 600 beats must be taken and recorded in
+                              order, and bursts must go on closing.
 ``+test=record_cross``        The record case with every channel's main queues moved to the                           cross link
                               main queues of the channel in the other half, so every push of
                               host-in and every record pop crosses the link while scrub runs
@@ -87,6 +99,9 @@ Plusargs                      What it checks                                    
                               pushes and far pops meet at the send arbiters. Last each channel
                               plays back 64 beats into the queues that it recorded from, so
                               every write lane pushes across the link, and host-out drains them.
+                              Then the own-record case of channel 2 with the default split, tx_ready high about 5 %   SQ2
+                              of the time and SCRUB_RATE 3: 200 beats with a sequencer that takes back the offered
+                              beat at a read burst's acceptance, then 600 beats with one that keeps it.
 ``+test=link_share``          Channel 3 plays back 128 beats into channel 1's main queues while                       cross link, DR16
                               channel 2 records 64 pairs from channel 0's, so channel 3's write
                               lanes and channel 2's read lanes share the east sender, and record
