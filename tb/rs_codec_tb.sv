@@ -1971,8 +1971,7 @@ module rs_codec_tb;
     wait_closes(2, 2000, "unbroken handover after playback");
     wait_decoded(2000, "unbroken handover");
 
-    // Clearing the scrub enable while the read command is withdrawn drops the burst. Gaps in the playback
-    // let the flush run, so that a withdrawal follows each read command offer.
+    // Clearing the scrub enable while the read command is withdrawn drops the burst
     run_withdrawn_drop();
   endtask
 
@@ -1980,56 +1979,56 @@ module rs_codec_tb;
     int withdrawals_before;
     int reads_before;
     int offers_before;
+    int taken;
     int waited;
-    bit dropped;
     logic [7:0] state;
 
-    dropped = 0;
-    for (int trial = 0; trial < 6 && !dropped; trial++) begin
-      fresh_phase();
-      for (int l = 0; l < 2; l++)
-        bank.drain[seq.main_queue[l]] = 1;
-      bank.drain_pct = 100;
-      seq.command_when_idle = 1;
-      seq.gap_pct = 4;
-      set_scrub(0, 4, WINDOW, WINDOW + WINDOW_BEATS);
-      for (int i = 0; i < 1200; i++)
-        seq.playback.push_back(vector_beat(draw(decode_beat.size())));
-      write_register(CTRL, 1);
-      withdrawals_before = withdrawals;
-      for (waited = 0; waited < 4000 && withdrawals < withdrawals_before + 2; waited++)
-        @(posedge clk);
-      write_register(CTRL, 0);
-
-      // the next withdrawal, unless a burst was accepted first, which the contract also allows
-      reads_before = seq.reads;
-      withdrawals_before = withdrawals;
-      for (waited = 0; waited < 4000 && withdrawals == withdrawals_before && seq.reads == reads_before; waited++)
-        @(posedge clk);
-      if (withdrawals == withdrawals_before) begin
-        $display("withdrawn drop: trial %0d ended with an accepted burst, no withdrawal after the clear", trial);
-        seq.playback.delete();
-        wait_burst_idle(4000, "withdrawn drop");
-        continue;
-      end
-      dropped = 1;
-      reads_before = seq.reads;
-      offers_before = read_offers;
-      seq.playback.delete();
-      wait_taken(2000, "withdrawn drop");
-      wait_decoded(2000, "withdrawn drop");
-      wait_cycles(300);
-      read_register(STATE, state);
-      $display("withdrawn drop: trial %0d, %0d read offers and %0d read bursts after the withdrawal, STATE %02h", trial,
-               read_offers - offers_before, seq.reads - reads_before, state);
-      if (state != 8'h00)
-        error($sformatf("withdrawn drop: STATE reads %02h after a withdrawal with scrub cleared", state));
-      if (seq.reads != reads_before || read_offers != offers_before)
-        error($sformatf("withdrawn drop: %0d read offers and %0d read bursts after a withdrawal with scrub cleared",
-                        read_offers - offers_before, seq.reads - reads_before));
+    fresh_phase();
+    for (int l = 0; l < 2; l++)
+      bank.capacity[seq.main_queue[l]] = 1 << 20;
+    seq.command_when_idle = 1;
+    set_scrub(0, 4, WINDOW, WINDOW + WINDOW_BEATS);
+    for (int i = 0; i < 1500; i++)
+      seq.playback.push_back(vector_beat(draw(decode_beat.size())));
+    withdrawals_before = withdrawals;
+    write_register(CTRL, 1);
+    for (waited = 0; waited < 2000 && withdrawals == withdrawals_before; waited++)
+      @(posedge clk);
+    if (withdrawals == withdrawals_before) begin
+      error("withdrawn drop: no read command was withdrawn");
+      return;
     end
-    if (!dropped)
-      error("withdrawn drop: no withdrawal seen after the scrub enable was cleared");
+
+    // With scrub cleared, one cycle without a beat lets the flush run, and the read command offered
+    // after it meets the next playback beat and is withdrawn
+    write_register(CTRL, 0);
+    withdrawals_before = withdrawals;
+    reads_before = seq.reads;
+    seq.gap_pct = 100;
+    taken = seq.accepted.size();
+    while (seq.accepted.size() == taken)
+      @(posedge clk);
+    seq.gap_pct = 0;
+    for (waited = 0; waited < 1000 && withdrawals == withdrawals_before; waited++)
+      @(posedge clk);
+    if (withdrawals == withdrawals_before || seq.reads != reads_before) begin
+      error($sformatf("withdrawn drop: %0d withdrawals and %0d read bursts after the gap", withdrawals - withdrawals_before,
+                      seq.reads - reads_before));
+      return;
+    end
+    offers_before = read_offers;
+    seq.playback.delete();
+    wait_taken(2000, "withdrawn drop");
+    wait_decoded(2000, "withdrawn drop");
+    wait_cycles(300);
+    read_register(STATE, state);
+    $display("withdrawn drop: %0d read offers and %0d read bursts after the withdrawal, STATE %02h",
+             read_offers - offers_before, seq.reads - reads_before, state);
+    if (state != 8'h00)
+      error($sformatf("withdrawn drop: STATE reads %02h after a withdrawal with scrub cleared", state));
+    if (seq.reads != reads_before || read_offers != offers_before)
+      error($sformatf("withdrawn drop: %0d read offers and %0d read bursts after a withdrawal with scrub cleared",
+                      read_offers - offers_before, seq.reads - reads_before));
   endtask
 
   // A channel that records its own playback into main queues of 8 entries, with the read burst accepted
