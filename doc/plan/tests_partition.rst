@@ -148,9 +148,10 @@ Plusargs                 What it does and checks                                
                          *unbroken handover*: the same sequencer with unbroken playback, 600 beats
                          into deep undrained queues. Playback must keep 48 beats per 100 cycles or
                          more (49 is measured), a withdrawal must occur and two bursts must close
-                         after the playback. *withdrawn drop*: playback with 4 % gaps, so that
-                         each read offer is withdrawn, then CTRL.scrub is cleared. After the next
-                         withdrawal no read command may be offered and STATE must read 0.
+                         after the playback. *withdrawn drop*: unbroken playback until a
+                         withdrawal, then CTRL.scrub is cleared and one cycle without a beat lets
+                         the flush run, so the next read offer is withdrawn. After it no read
+                         command may be offered and STATE must read 0.
 ``+test=review``         Record and scrub together at SCRUB_RATE 1, with a sequencer buffer of 2      S2, S3, S6
 (seeds 1 and 2)          beats that holds record beats meeting an open burst. At SCRUB_RATE 0 the
                          bursts would starve record (the Moundou-EDAC interface, section Channel
