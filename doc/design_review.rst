@@ -336,8 +336,8 @@ That change was reviewed in the same way (SQ6 onwards).
        beats.
      - serious
      - The write lanes hold a playback payload decoded while record is stopped, let the burst's scrub
-       payloads pass it and push it when record resumes. The contract keeps one rule: the sequencer sends a
-       burst's beats before any playback beat that it has not yet offered.
+       payloads pass it and push it once the burst's pushes have landed. The contract keeps one rule: the
+       only playback beat sent before a burst's last beat is the one offered at the acceptance.
      - top bench ``+test=record`` and ``+test=record_cross`` (a channel recording its own playback), whose
        sequencer keeps the offered beat, partition bench ``+test=stalls``, phase own record, and the held
        playback check of every partition run
@@ -370,8 +370,9 @@ That change was reviewed in the same way (SQ6 onwards).
      - serious
      - The held payload is pushed once every push of the burst has its credit back, since no scrub push can
        then wait behind it. Where record empties the main queues, they can fill while record is stopped,
-       so the contract asks that the acceptance of a burst's rewrite or close never waits on a device-in
-       transfer.
+       and a scrub queue smaller than the burst takes its later pushes only as pairs are handled, so in
+       both cases the contract asks that the acceptance of a burst's rewrite or close never waits on a
+       device-in transfer.
      - top bench ``+test=playback``, phase command wait, partition bench ``+test=scrub``, phase handover
    * - SQ7
      - The same sequencer with unbroken playback finds a beat offered at every offer of the read command.

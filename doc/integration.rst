@@ -279,8 +279,9 @@ the chip's sequencer must meet all of it. In short:
   is the one that it was offering in the cycle of the acceptance, which stays offered until it is taken.
 - Its ``chC_cmd_ready`` never depends on ``chC_cmd_valid``, and its ``chC_tx_ready`` depends only on its
   own buffer space.
-- On a channel whose main queues are emptied by record, it does not make the acceptance of a burst's
-  rewrite or zero-beat close wait on a device-in transfer.
+- On a channel whose main queues are emptied by record, or whose scrub queue holds fewer entries than a
+  burst, it does not make the acceptance of a burst's rewrite or zero-beat close wait on a device-in
+  transfer.
 - The ports of one channel never wait on those of another.
 - It ends every open burst when ``rst_n`` is asserted and sends none of that burst's remaining beats.
 

@@ -143,9 +143,11 @@ Contract with the memory sequencer:
   one cycle and offers it again only after it has seen the refusal, so a ready that follows valid never
   meets it.
 - ``ch_tx_ready`` depends only on its own buffer space.
-- Where a channel's main queues are emptied by record, record is stopped while a burst is open, and
-  device-in stops taking playback beats once those queues are full. On such a channel the sequencer does
-  not make the acceptance of a burst's rewrite or zero-beat close wait on a device-in transfer.
+- Where a channel's main queues are emptied by record, or a scrub queue holds fewer entries than a
+  burst, the sequencer does not make the acceptance of a burst's rewrite or zero-beat close wait on a
+  device-in transfer. Record is stopped while a burst is open, so those main queues can fill, and a
+  small scrub queue takes the burst's later pushes only as the pairs are handled. Either can stop
+  device-in until the burst's commands are accepted.
 - The ports of one channel never wait on those of another. A burst stops its channel's record, which can
   be the consumer of another channel's playback.
 - It ends every open burst when ``rst_n`` is asserted, and it sends none of that burst's remaining beats.
