@@ -137,7 +137,7 @@ beat, rounded down. The figure takes the slowest channel of each burst and repor
 At one lane it must be 50, and both benches read 50 in the sign-off runs on the frozen RTL. At two lanes,
 which are built for area comparison only, it would stay 50, because device-out still carries one beat
 every two cycles through the one encoder, and the two push credits of a write lane hold playback to the
-same rate. The benches have not been run at two lanes on the frozen RTL.
+same rate. Of the benches, only the partition's flush run is run at two lanes (``make bench-lanes``).
 
 .. include:: plan/tests_partition.rst
 
@@ -150,19 +150,23 @@ The RTL is frozen again at commit 4639dbe, the last of revision 2 of the outline
 sized from their turnaround, and the three unit-area changes recorded in *Per-unit area breakdown*,
 section Attempt 2). The first freeze, at 6ce3bf0, held the two-lane design of the first signed-off
 build. A later RTL change needs a reason from
-a report, a review or a failing test, given in its commit message.
+a report, a review or a failing test, given in its commit message. Two such changes followed, each from
+failing tests of the scrub sequencer: 123a6e6 (scrub and flag-slot mends) and fa15198 (the flush no longer
+waits on the command port, and the write lanes hold a playback payload during a burst).
 
-The outline frozen with it, as the floorplan report of the build of a1ca0b0 gives it:
+The outline frozen with fa15198, as the floorplan report of its build gives it:
 
 =============================== =========================================
 Figure                          Value
 =============================== =========================================
-die                             4499.52 x 2233.14 um
-core                            4489.92 x 2225.58 um (inset 4.80 x 3.78 um)
-area                            10.05 mm2
-ratio                           2.01:1, long side south
-partition                       1032.96 x 790.02 um, four in a row, R0
+die                             4499.52 x 2278.50 um
+core                            4489.92 x 2270.94 um (inset 4.80 x 3.78 um)
+area                            10.25 mm2
+ratio                           1.97:1, long side south
+partition                       1032.96 x 835.38 um, four in a row, R0
 =============================== =========================================
 
 The outline misses the specification's area of under 7 mm2 after three attempts (*Outline: three
-attempts at revision 2*), and the layout check and sign-off's goal hold it as an open item.
+attempts at revision 2*), and the layout check and sign-off's goal hold it as an open item. Its ratio
+lies just outside the layout check's 10% around 2.2:1 since the partitions grew for fa15198, and is
+listed as well.

@@ -37,15 +37,15 @@ The partition is 1032.96 um wide. Its height is set by the routed utilization of
 * 12% of growth for the clock tree and repair;
 * core width 1023.36 um, inside a margin of 4.8 um on each side and one row at the top and bottom.
 
-The floorplan and final reports of the build of a1ca0b0 give:
+The floorplan and final reports of the build of fa15198 give:
 
 =========================================== =================================
 Figure                                      Value
 =========================================== =================================
-cell area with scan flops, um2              484,497
-rows of 3.78 um                             207
-partition, um                               1032.96 x 790.02
-routed cell area, um2                       540,575 (11.6% over the netlist)
+cell area with scan flops, um2              513,742
+rows of 3.78 um                             219
+partition, um                               1032.96 x 835.38
+routed cell area, um2                       571,175 (11.2% over the netlist)
 =========================================== =================================
 
 The south edge carries the 699 device-port pins on Metal2, spread evenly, device 0 westmost, each
@@ -141,14 +141,15 @@ From the south edge up:
 Item                                Height, um
 =================================== ===============
 partition foot (5 rows and halo)    26.88
-partition                           790.02
+partition                           835.38
 corridor                            623.70
 SRAM columns                        784.48
 north margin                        8.00
-die (rounded to 0.42 um)            2233.14
+die (rounded to 0.42 um)            2278.50
 =================================== ===============
 
-The outline of the build of a1ca0b0 is 4499.52 x 2233.14 um, 10.05 mm2 at 2.01:1. The die width holds the
+The outline of the build of fa15198 is 4499.52 x 2278.50 um, 10.25 mm2 at 1.97:1, which lies just outside
+the 10% that the layout check takes for about 2.2:1 and is listed as open. The die width holds the
 partition row of 4441.44 um with a strip and a halo at each end and the core margin, and the band of ten
 banks of 417.56 um, eight gaps of 8 um and the 250.08 um bay within the core's 4489.92 um.
 
