@@ -15,16 +15,16 @@ edac_top,timed_endpoints,68991
 edac_top,wire_length_um,1.30099e+07
 rs_codec,bench_channel_beat_rate_pct,50
 rs_codec,bench_cycles,959
-rs_codec,cell_area_um2,541466
-rs_codec,core_area_um2,804607
-rs_codec,die_area_um2,819964
-rs_codec,excepted_endpoints,1012
+rs_codec,cell_area_um2,571175
+rs_codec,core_area_um2,847158
+rs_codec,die_area_um2,862914
+rs_codec,excepted_endpoints,1016
 rs_codec,exceptions,9
-rs_codec,hold_slack_ns,0.02137
+rs_codec,hold_slack_ns,0.02537
 rs_codec,max_delays_ns,6
 rs_codec,period_ns,6.667
-rs_codec,power_mw,41.4132
-rs_codec,setup_slack_ns,0.06033
-rs_codec,synth_cells,27408
-rs_codec,timed_endpoints,17811
-rs_codec,wire_length_um,1.95027e+06
+rs_codec,power_mw,43.429
+rs_codec,setup_slack_ns,0.169397
+rs_codec,synth_cells,28488
+rs_codec,timed_endpoints,18855
+rs_codec,wire_length_um,1.94702e+06
