@@ -96,5 +96,5 @@ f0c48f1-1,f0c48f1,edac_top,final,353445,1607932,0.297,0.000,0.137,267,0,"+0.017 
 123a6e6-1,123a6e6,edac_top,final,353503,1665372,0.404,0.000,0.120,502,0,"scrub and flag mends; 4499.52 x 2236.92 um; +0.309 ns setup with slow capacitance x1.12 and +0.133 ns hold with fast x0.88; -0.097 ns at global route; sign-off setup +0.335 ns hold +0.141 ns, gatesim failed on a bench fault and passed alone after its mend; full sign-off at c4040e2 SIGNOFF OPEN 29 passed with the die-area goal alone open (DRC 10669 s); overflow before detailed routing"
 123a6e6-1-flat,123a6e6,both,flat timing,,,0.063,0.000,0.125,,,"func slow setup and fast hold; shift slow +3.816 ns; all four pass make flat-check"
 fa15198-1,fa15198,rs_codec,final,70136,571175,0.392,0.000,0.065,0,0,"flush without a wait on the command port and held playback entries; 1032.96 x 835.38 um (11 rows taller); +0.132 ns setup with slow capacitance x1.12 and +0.050 ns hold with fast x0.88; -0.230 ns at global route with no overflow; SIGNOFF PASS 28 passed (setup +0.169 ns hold +0.025 ns) at 79ae785"
-fa15198-1,fa15198,edac_top,final,352725,1700234,0.399,0.000,0.136,205,0,"flush without a wait on the command port; 4499.52 x 2278.50 um (1.97:1); +0.306 ns setup with slow capacitance x1.12 and +0.138 ns hold with fast x0.88; +0.228 ns at global route; overflow before detailed routing"
+fa15198-1,fa15198,edac_top,final,352725,1700234,0.399,0.000,0.136,205,0,"flush without a wait on the command port; 4499.52 x 2278.50 um (1.97:1); +0.306 ns setup with slow capacitance x1.12 and +0.138 ns hold with fast x0.88; +0.228 ns at global route; overflow before detailed routing; sign-off at 79ae785 SIGNOFF FAIL 26 passed (setup +0.320 ns hold +0.138 ns), DRC deck past the 180-minute limit, LVS inside the partition and levels run before the partition's pass"
 fa15198-1-flat,fa15198,both,flat timing,,,0.132,0.000,0.111,,,"func slow setup and fast hold; shift slow +4.415 ns; all four pass make flat-check"

@@ -160,8 +160,13 @@ Check                                    Result on the build of fa15198
 ``reset-noise``                          no net at either level
 ``equivalence``                          both final netlists and the partition's synthesized
                                          one proved equal (exit 0); the partition's final one in
-                                         132 s of its 300 s cut
+                                         132 s alone and 239 s in the CI rehearsal, of its 300 s
+                                         cut
 ======================================== =======================================================
+
+The CI rehearsal (``.ci/run`` in a clean clone of 0f2cfef with an empty HOME, beside the top's sign-off)
+passed in 45 minutes. It built every stage figure above again, byte for byte in the reports, and its
+two-lane flush runs passed.
 
 Sign-off
 ========
@@ -189,7 +194,60 @@ control logic are caught (one more proved equivalent). Both survivors were survi
 the drawn mutants touch the new logic (``withdraw`` stuck at 0 in the command's valid, ``!held`` stuck at
 0 in the held entry's load and ``counting`` inverted in the release) and all three are caught.
 
-The top (``signoff run signoff/edac_top.toml -j 6 --record``): not finished when this record was written.
+The top (``signoff run signoff/edac_top.toml -j 6 --record``) was started together with the partition's
+run, and a CI rehearsal ran beside it from about 40 minutes in:
+
+.. code-block:: text
+
+    PASS  slack        42 of 42 items passed, 1228 s
+    PASS  bench        16 of 16 items passed, 3513 s
+    ERROR lvs          11 of 12 items passed, 4202 s
+    PASS  coverage     3 of 3 items passed, 4256 s
+    PASS  gatesim      24 of 24 items passed, 4484 s
+    PASS  ir           2 of 2 items passed, 4881 s
+    PASS  mutants      2 of 2 items passed, 5626 s
+            note: survivor 95 (control): rtl/write_lane.sv:93: '!held_go' stuck at 1 in 'can_push && !held_go' ...
+    ERROR drc          2 of 3 items passed, 13549 s
+            error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out) ...
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail rs_codec: no run of its own has judged this GDS; see 'signoff help levels'
+    OPEN  goals        1 of 2 items passed, 0 s
+            fail die_area_um2: 1.0252e+07 (at most 7e+06) [open: 10,252,156 um2 (4499.52 x 2278.50 um) ...]
+    figures: ... power_mw=81.477 period_ns=6.667 setup_slack_ns=0.32024 hold_slack_ns=0.13753 ...
+    SIGNOFF FAIL edac_top (not signed off): 26 passed; failed: drc, lvs, levels; open: goals; ...
+
+Three checks did not judge this layout, and each failure is the run's, not the layout's:
+
+- DRC: the single-core front-end deck that took 157 minutes on the build of 123a6e6 had not finished when
+  the command's 180-minute limit for a deck ran out. The machine was loaded by the partition's run and
+  the CI rehearsal for most of that time. The other decks found no error.
+- LVS: the top's netlist matched (352,725 instances, 102,902 nets, 3,382 ports, no open or short), but
+  its item ``inside/rs_codec`` found no passing partition run on this GDS, because the partition's run
+  had only just started beside it. The levels check failed for the same reason, at the run's start.
+- The die-area goal is open and listed, as before.
+
+Setup is +0.320 ns at the slow corner and hold +0.138 ns at the fast one, and the static drop 0.22% on
+VDD and 0.23% on VSS. The workload's power reads 81.5 mW, against 247.6 mW at c4040e2, with the benches
+changed since. The cause was not looked into. Coverage is 96.69% of lines and 98.22% of branches. 28 of 30
+mutants and 17 of 20 in control logic are caught. Of the five survivors, ``start`` stuck at 1, the lost
+resets of ``bank_rd_valid`` and of an ingress ``head_valid``, and ``ring_node.sv:237`` were survivors
+before. The new one is in the held entry.
+``!held_go`` stuck at 1 lets a scrub payload at a lane's head be taken with the held payload's push in
+the cycle of its release. No scrub payload of the burst can be there then, because the release waits
+for every push of the burst to land. Only a scrub beat beyond SCRUB_BEATS, which the contract forbids
+and the specification has pushed, can reach it. A bench phase that sent such a beat at 24 offsets after
+a burst did not reach that cycle, and no test catches the mutant.
+
+With the partition's run passed, LVS and levels were run again alone (``signoff run
+signoff/edac_top.toml --only lvs,levels -j 8``, its own output folder):
+
+.. code-block:: text
+
+    PASS  lvs          11 of 11 items passed, 1848 s
+            note: black boxes, not checked inside: rs_codec (passed in build/signoff/rs_codec/report.json)
+    PASS  levels       1 of 1 items passed, 0 s
+
+The top's DRC on this layout is still to be run, alone.
 
 Not served or not checked
 =========================
@@ -203,4 +261,6 @@ Not served or not checked
   cycles. No check covers that rate.
 - A withdrawal under a cleared scrub enable is tested at the partition only.
 - The pin positions of the new build were not compared with the release's pin files.
+- The top's DRC on this layout has not been judged by sign-off (the deck's time-out above).
+- The held entry's survivor ``!held_go`` stuck at 1 is caught by no test.
 - No ECO script or metal patch outside the flow existed for the earlier layout, so none is kept.

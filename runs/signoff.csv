@@ -1,18 +1,18 @@
 name,figure,value
 edac_top,bench_channel_beat_rate_pct,50
-edac_top,cell_area_um2,1.67225e+06
-edac_top,core_area_um2,9.99645e+06
-edac_top,die_area_um2,1.00651e+07
+edac_top,cell_area_um2,1.70676e+06
+edac_top,core_area_um2,1.01831e+07
+edac_top,die_area_um2,1.02522e+07
 edac_top,excepted_endpoints,156
 edac_top,exceptions,10
-edac_top,hold_slack_ns,0.141309
+edac_top,hold_slack_ns,0.137535
 edac_top,max_delays_ns,6
 edac_top,period_ns,6.667
-edac_top,power_mw,247.557
-edac_top,setup_slack_ns,0.335017
-edac_top,synth_cells,58480
+edac_top,power_mw,81.4775
+edac_top,setup_slack_ns,0.320236
+edac_top,synth_cells,58660
 edac_top,timed_endpoints,68991
-edac_top,wire_length_um,1.30099e+07
+edac_top,wire_length_um,1.34224e+07
 rs_codec,bench_channel_beat_rate_pct,50
 rs_codec,bench_cycles,959
 rs_codec,cell_area_um2,571175
