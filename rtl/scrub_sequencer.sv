@@ -146,7 +146,8 @@ module scrub_sequencer (
   assign cmd_free     = !cmd_full || cmd_accepted;
 
   // A playback beat taken while the read burst waits is ahead of it, and record must land it, so the
-  // command is withdrawn and the flush runs again before it is offered once more
+  // command is withdrawn and the flush runs again before the same command is offered once more, with
+  // the scrub enable set or cleared, since the sequencer may be waiting for it
   assign withdraw = (state == S_READ) && beat_in && !cmd_accepted;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -376,7 +377,7 @@ module scrub_sequencer (
             state <= S_POP;
           end else if (withdraw) begin
             record_stop <= 1'b0;
-            state       <= scrub_enable ? S_FLUSH : S_IDLE;
+            state       <= S_FLUSH;
           end
         end
 
