@@ -388,7 +388,9 @@ That change was reviewed in the same way (SQ6 onwards).
      - A sequencer whose ``cmd_ready`` follows the ``cmd_valid`` of the cycle before never meets an offer,
        because a command is offered every other cycle.
      - serious
-     - The contract states that ``cmd_ready`` never depends on ``cmd_valid``, present or past.
+     - The contract states that a refused command comes back two cycles later for one cycle, so
+       ``cmd_ready`` must be high in a cycle of an offer, which a ready that follows the ``cmd_valid`` of
+       the cycle before never is.
      - none at the ports; the bench sequencers' ``cmd_ready`` never follows ``cmd_valid``
    * - SQ9
      - A sequencer offers a playback beat, drops it, offers another, accepts the read burst with the second

@@ -281,8 +281,10 @@ the chip's sequencer must meet all of it. In short:
   command.
 - After it accepts a read burst command, the only playback beat that it sends before the burst's last beat
   is the one that it was offering in the cycle of the acceptance, which stays offered until it is taken.
-- Its ``chC_cmd_ready`` never depends on ``chC_cmd_valid``, and its ``chC_tx_ready`` depends only on its
-  own buffer space.
+- A refused command is offered again two cycles later, one cycle at a time, until it is accepted (a
+  withdrawn read burst comes back after the flush), so its ``chC_cmd_ready`` must be high in a cycle of an
+  offer. A ready that follows the ``chC_cmd_valid`` of the cycle before never is.
+- Its ``chC_tx_ready`` depends only on its own buffer space.
 - On a channel whose main queues are emptied by record, or whose scrub queue holds fewer entries than a
   burst, it does not make the acceptance of a burst's rewrite or zero-beat close wait on a device-in
   transfer.

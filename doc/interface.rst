@@ -139,9 +139,9 @@ Contract with the memory sequencer:
   offered until it is taken. The partition holds it until every beat of the burst has reached its scrub
   queue, and it has room for one such beat only, because record is stopped for the burst and may be the
   only consumer of the main queue.
-- ``ch_cmd_ready`` never depends on ``ch_cmd_valid``, present or past. The partition offers a command for
-  one cycle and offers it again only after it has seen the refusal, so a ready that follows valid never
-  meets it.
+- A refused command is offered again two cycles later, one cycle at a time, until it is accepted (a
+  withdrawn read burst comes back after the flush, Channel flows, step 1), so ``ch_cmd_ready`` must be
+  high in a cycle of an offer. A ready that follows the ``ch_cmd_valid`` of the cycle before never is.
 - ``ch_tx_ready`` depends only on its own buffer space.
 - Where a channel's main queues are emptied by record, or a scrub queue holds fewer entries than a
   burst, the sequencer does not make the acceptance of a burst's rewrite or zero-beat close wait on a
