@@ -379,9 +379,10 @@ That change was reviewed in the same way (SQ6 onwards).
        Each withdrawal takes one beat and flushes again, so playback falls to about a sixth of its rate,
        and clearing the scrub enable does not end the retries.
      - serious
-     - After a withdrawal, device-in stays open until the sequencer offers no beat for a cycle, and a
-       withdrawal with the scrub enable clear drops the burst. The burst waits while the sequencer keeps
-       offering playback and refusing the command, which the contract allows.
+     - After a withdrawal, device-in stays open until the sequencer offers no beat for a cycle. The burst
+       waits while the sequencer keeps offering playback and refusing the command, which the contract
+       allows. The withdrawn command is offered again after the flush even when the scrub enable has been
+       cleared, because the sequencer may be waiting for it before it starts another beat.
      - top bench ``+test=playback``, phase unbroken handover, partition bench ``+test=scrub``, phases
        unbroken handover and withdrawn drop
    * - SQ8

@@ -287,8 +287,8 @@ Scrub, when enabled:
    the cycles between two offers of it. A playback beat taken there, before the command is accepted,
    withdraws the command and record resumes. Once a cycle has passed without an offered device-in beat,
    step 1 starts again from the flush, so that record lands the beat, and the command is then offered
-   again unchanged. When the scrub enable has been cleared, the withdrawn burst is dropped instead. Once
-   the command is accepted, device-in takes beats as usual.
+   again unchanged, also when the scrub enable has been cleared in the meantime. Once the command is
+   accepted, device-in takes beats as usual.
 2. The returned beats are decoded and pushed to the scrub queues. A beat joins the rewrite mask when it was
    corrected and holds no uncorrectable codeword. A playback beat decoded while record is stopped and
    before every push of the burst has its credit back (the beat offered at the acceptance, or one after
@@ -311,7 +311,8 @@ The scrub address advances by the burst length and wraps from SCRUB_END back to 
 
 Record pops stop from the end of the flush in step 1 until the burst ends or its read command is
 withdrawn, so the scrub rate sets how much of the time record can run. SCRUB_BEATS is taken at the burst request. Clearing the scrub enable stops
-further requests, and a burst already requested runs to its end unless its read command is withdrawn. At one lane a burst of 4 beats takes nearly all of the 64-cycle interval
+further requests, and a burst already requested runs to its end, its read command offered again after
+every withdrawal. At one lane a burst of 4 beats takes nearly all of the 64-cycle interval
 that SCRUB_RATE 0 gives, so record is starved at that rate. For bursts of 4 beats beside record,
 SCRUB_RATE should be 1 or more.
 

@@ -133,8 +133,7 @@ STOP        record stopped; waits until no record pop, entry or beat is left    
             in the lanes or the device-out register; loads the read command     command is loaded
 READ        offers the read command; device-in ready may be high only in the    POP once the command
             cycle after an offer; a beat taken before the acceptance withdraws  is accepted, FLUSH
-            the command and restarts record                                     on a withdrawal, IDLE
-                                                                                if scrub is cleared
+            the command and restarts record                                     on a withdrawal
 POP         builds the rewrite mask from the first SCRUB_BEATS scrub beats      DRAIN on an empty
             out of the decoder; pops both SCRUB queues in pairs, SCRUB_BEATS    response, else CLOSE
             pairs, each once both its pushes have their credit back; handles    or FINISH
@@ -174,10 +173,10 @@ Device-in is never held waiting on the command port, because a memory sequencer 
 once it has handed over the beat that it is offering. In READ the command is offered every other cycle,
 and ``ch_rx_ready`` may be high only in the cycles between, so a beat and the command are never transferred
 in one cycle. A beat taken in such a cycle before the command is accepted is ahead of the burst, and record
-must land it, so the command is withdrawn (it is not offered again), record resumes and the sequencer
-returns to FLUSH. There device-in stays open until the memory sequencer offers no beat for a cycle, so a
-sequencer that hands over its playback before it takes a command keeps its rate, and the same command is
-then offered again from STOP. A beat taken after the acceptance is either the playback beat that the
+must land it, so the command is withdrawn, record resumes and the sequencer returns to FLUSH, whether or
+not the scrub enable is still set. There device-in stays open until the memory sequencer offers no beat
+for a cycle, so a sequencer that hands over its playback before it takes a command keeps its rate, and the
+same command is then offered again from STOP. A beat taken after the acceptance is either the playback beat that the
 memory sequencer was offering, which the write lanes hold until the burst's pushes have landed, or a beat
 of the burst.
 
