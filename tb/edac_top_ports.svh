@@ -84,6 +84,15 @@
   longint read_at [4];          // cycle of the last read burst and of the last close
   longint rx_taken_at [4];      // cycle of the last device-in beat taken
   bit  read_offered [4];        // a read burst command is offered and not yet accepted
+  bit  read_refused [4];        // a read burst command was refused at the last edge
+  bit  refused_pending [4];     // a refused read burst command is owed an offer
+  int  refused_addr [4];
+  int  refused_beats [4];
+  bit  playback_taken [4];      // a playback beat was taken at this edge
+  int  read_offers [4];
+  int  read_withdrawals [4];
+  longint offer_at [4];         // cycle of the last new offer of a read burst, and of the last withdrawal
+  longint withdrawn_at [4];
   longint close_at [4];
   int  rewrites_seen [4];
   int  reads_seen [4];
@@ -104,6 +113,9 @@
       cmd_first[c] = -1;
       rx_taken_at[c] = -1;
       read_offered[c] = 1'b0;
+      read_refused[c] = 1'b0;
+      refused_pending[c] = 1'b0;
+      playback_taken[c] = 1'b0;
       scrub_next_addr[c] = 0;
     end
   endtask
@@ -189,6 +201,7 @@
     bit offered;
     bit scrub_waiting;
     bit playback_waiting;
+    playback_taken[c] = 1'b0;
     if (!in_reset && rx_valid[c] && rx_ready[c]) begin
       rx_taken_at[c] = cycle;
       if (rx_is_scrub[c]) begin
@@ -199,6 +212,7 @@
         codec_uncorr[c] += ones({30'd0, mem_unc[c][rx_address[c]]});
       end else begin
         playback_sent[c]++;
+        playback_taken[c] = 1'b1;
         if (rx_accepted[c] == 0)
           first_accept[c] = cycle;
         rx_accepted[c]++;
@@ -369,8 +383,29 @@
     bit ready;
     if (!in_reset && cmd_valid[c] && cmd_first[c] < 0)
       cmd_first[c] = cycle;
+
+    // A read refused at one edge and a playback beat taken at the next is a withdrawal, after which the
+    // command is offered anew, so it gets the offer checks again
+    if (!in_reset && read_refused[c] && playback_taken[c]) begin
+      read_withdrawals[c]++;
+      withdrawn_at[c] = cycle;
+      read_offered[c] = 1'b0;
+    end
+    if (!in_reset && cmd_valid[c] && !cmd_write[c] && refused_pending[c]
+        && (int'(cmd_addr[c]) != refused_addr[c] || int'(cmd_beats[c]) != refused_beats[c]))
+      fail($sformatf("channel %0d: read burst offered at %0d of %0d beats after the one at %0d of %0d beats was refused",
+                     c, cmd_addr[c], cmd_beats[c], refused_addr[c], refused_beats[c]));
+    read_refused[c] = !in_reset && cmd_valid[c] && !cmd_write[c] && !cmd_ready[c];
+    if (read_refused[c]) begin
+      refused_pending[c] = 1'b1;
+      refused_addr[c] = int'(cmd_addr[c]);
+      refused_beats[c] = int'(cmd_beats[c]);
+    end
+
     if (!in_reset && cmd_valid[c] && !cmd_write[c] && !read_offered[c]) begin
       read_offered[c] = 1'b1;
+      read_offers[c]++;
+      offer_at[c] = cycle;
       if (scrub_rx_head[c] != scrub_rx_tail[c])
         fail($sformatf("channel %0d: read burst at %0d offered with %0d beats of the burst before it still to be taken",
                        c, cmd_addr[c], scrub_rx_tail[c] - scrub_rx_head[c]));
@@ -384,6 +419,7 @@
         reads_seen[c]++;
         read_at[c] = cycle;
         read_offered[c] = 1'b0;
+        refused_pending[c] = 1'b0;
         if (burst_open[c])
           fail($sformatf("channel %0d: read burst at %0d while the burst at %0d is open", c, a, burst_addr[c]));
         if (cmd_last[c])
