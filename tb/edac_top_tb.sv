@@ -59,6 +59,8 @@ module edac_top_tb;
           test_scrub_empty();
           test_command_wait(300, "command wait");
           test_command_wait(600, "unbroken handover", 1'b1);
+          test_withdrawn_after_clear(0, 600, "withdrawn after clear");
+          test_withdrawn_after_clear(2, 600, "withdrawn after clear");
         end
         "record": begin
           test_record();
@@ -77,6 +79,10 @@ module edac_top_tb;
         "handover": begin
           test_command_wait(300, "command wait");
           test_command_wait(600, "unbroken handover", 1'b1);
+        end
+        "withdrawn_clear": begin
+          test_withdrawn_after_clear(0, 600, "withdrawn after clear");
+          test_withdrawn_after_clear(2, 600, "withdrawn after clear");
         end
         "link_share":  test_link_share();
         "host_rate":   test_host_rate();

@@ -51,6 +51,8 @@
       zero_closes[c] = 0;
       rewrites_seen[c] = 0;
       reads_seen[c] = 0;
+      read_offers[c] = 0;
+      read_withdrawals[c] = 0;
     end
     user_trace_queue = -1;
     for (int h = 0; h < 2; h++) begin
@@ -975,6 +977,151 @@
     reg_expect(1, 'h12, bursts_closed[0] - closes_before, {what, " BURSTS"});
     reg_expect(1, 'h13, rewrites_seen[0] - rewrites_before, {what, " REWRITES"});
     reg_expect(1, 'h14, 0, {what, " EMPTY"});
+  endtask
+
+  // READ BURST WITHDRAWN AFTER THE SCRUB ENABLE IS CLEARED
+  // The handover-first sequencer of the phase above, with host-out held off until the main queues are
+  // full and the flush waits on the credits of the last pushes. The scrub enable is cleared before
+  // host-out resumes, so the read command offered once the queues drain is refused for the beat in hand
+  // and withdrawn. The sequencer then offers no beat until the command comes back, so the command must be
+  // offered again unchanged and its burst must close before the playback can end.
+  task automatic test_withdrawn_after_clear(int c, int beats, string what);
+    int h;
+    int q0;
+    int q1;
+    int closes_before;
+    int hout_before;
+    int faults_before;
+    int reads_at_clear;
+    int offers_at_clear;
+    int withdrawals_at_clear;
+    int closes_at_clear;
+    int offers_after;
+    int reads_after;
+    int stalled;
+    int sent;
+    int idle;
+    int level_0;
+    int level_1;
+    int state;
+
+    h = c / 2;
+    q0 = main_q[c][0];
+    q1 = main_q[c][1];
+    core_reset(200.0);
+    wait_cycles(8);
+    rate_cmd = 100;
+    rate_tx = 100;
+    run_tx = 0;
+    rate_host_out[h] = 100;
+    run_host_out = 0;
+    playback_rate = 100;
+    for (int a = 'h40; a < 'h80; a++) begin
+      int v;
+      v = pick_clean();
+      mem_beat[c][a] = dec_beat[v];
+      mem_erase[c][a] = dec_erase[v];
+      mem_payload[c][a] = dec_payload[v];
+      mem_corr[c][a] = dec_corr[v];
+      mem_unc[c][a] = dec_unc[v];
+      mem_needs[c][a] = 1'b0;
+      mem_rewrites[c][a] = 0;
+    end
+
+    codec_write(c, 'h06, 'h40);
+    codec_write(c, 'h09, 'h80);
+    codec_write(c, 'h0a, 0);
+    codec_write(c, 'h05, 4);
+    codec_write(c, 'h04, 0);
+    scrub_next_addr[c] = 'h40;
+    closes_before = bursts_closed[c];
+    hout_before = host_out_count[h];
+    faults_before = host_out_faults[h];
+    command_after_beat = 1'b1;
+    unbroken_playback = 1'b0;
+    for (int k = 0; k < beats; k++)
+      add_playback_vector(c, pick_clean());
+    playback_on[c] = 1'b1;
+    codec_write(c, 'h00, 1);
+
+    // host-out stops after two bursts, and device-in stops with a playback beat offered
+    wait_closes(c, closes_before + 2, 2000);
+    rate_host_out[h] = 0;
+    stalled = 0;
+    for (int t = 0; t < 4000 && stalled < 300; t++) begin
+      @(posedge clk);
+      stalled = (rx_offering[c] && !rx_is_scrub[c] && !rx_ready[c]) ? stalled + 1 : 0;
+    end
+    reg_read(0, 'ha0 + q0, level_0);
+    reg_read(0, 'ha0 + q1, level_1);
+    $display("%s: channel %0d: LEVEL[%0d] %0d, LEVEL[%0d] %0d, device-in stopped for %0d cycles with a playback beat offered",
+             what, c, q0, level_0, q1, level_1, stalled);
+    if (stalled < 300 || level_0 != 128 || level_1 != 128 || playback_sent[c] >= playback_total[c])
+      fail($sformatf("%s: channel %0d never stopped device-in for 300 cycles with full main queues and beats to come",
+                     what, c));
+
+    // scrub enable cleared, then host-out resumes
+    reads_at_clear = reads_seen[c];
+    offers_at_clear = read_offers[c];
+    withdrawals_at_clear = read_withdrawals[c];
+    closes_at_clear = bursts_closed[c];
+    codec_write(c, 'h00, 0);
+    rate_host_out[h] = 100;
+
+    for (int t = 0; t < 2000 && read_withdrawals[c] == withdrawals_at_clear; t++)
+      @(posedge clk);
+    if (read_withdrawals[c] == withdrawals_at_clear)
+      fail($sformatf("%s: channel %0d withdrew no read command after the scrub enable was cleared", what, c));
+    for (int t = 0; t < 2000 && reads_seen[c] == reads_at_clear; t++)
+      @(posedge clk);
+    if (reads_seen[c] == reads_at_clear)
+      fail($sformatf("%s: channel %0d never offered again the read burst at %0d of %0d beats withdrawn in cycle %0d",
+                     what, c, refused_addr[c], refused_beats[c], withdrawn_at[c]));
+    else
+      $display("%s: channel %0d: read burst at %0d withdrawn in cycle %0d, offered again in cycle %0d, accepted in cycle %0d",
+               what, c, refused_addr[c], withdrawn_at[c], offer_at[c], read_at[c]);
+
+    // every playback beat goes in
+    idle = 0;
+    while (playback_sent[c] < playback_total[c] && idle < 2000) begin
+      sent = playback_sent[c];
+      @(posedge clk);
+      idle = (playback_sent[c] == sent) ? idle + 1 : 0;
+    end
+    if (playback_sent[c] < playback_total[c]) begin
+      fail($sformatf("%s: channel %0d took %0d of %0d playback beats, none in the last %0d cycles", what, c,
+                     beats - (playback_total[c] - playback_sent[c]), beats, idle));
+      playback_total[c] = playback_sent[c];
+    end
+
+    // the burst closes and no further request follows while the enable is clear
+    wait_closes(c, closes_at_clear + 1, 2000);
+    wait_bursts_closed(2000, what);
+    command_after_beat = 1'b0;
+    wait_cycles(320);
+    reg_read(c + 1, 'h15, state);
+    offers_after = read_offers[c] - offers_at_clear;
+    reads_after = reads_seen[c] - reads_at_clear;
+    wait_drained(main_queues(4'b0001 << c), 4000, what);
+    $display("%s: channel %0d: %0d playback beats, %0d read offers, %0d withdrawals, %0d read bursts and %0d closed after the clear, STATE %02h, %0d host-out payloads",
+             what, c, beats, offers_after, read_withdrawals[c] - withdrawals_at_clear, reads_after,
+             bursts_closed[c] - closes_at_clear, state, host_out_count[h] - hout_before);
+    if (bursts_closed[c] - closes_at_clear != 1)
+      fail($sformatf("%s: channel %0d closed %0d scrub bursts after the clear, expected the withdrawn one", what, c,
+                     bursts_closed[c] - closes_at_clear));
+    if (reads_after != 1 || offers_after != read_withdrawals[c] - withdrawals_at_clear + 1)
+      fail($sformatf("%s: channel %0d made %0d read offers and %0d read bursts after the clear, expected the withdrawn burst alone",
+                     what, c, offers_after, reads_after));
+    if (state != 0)
+      fail($sformatf("%s: channel %0d STATE reads %02h with the scrub enable clear, expected 00", what, c, state));
+    if (host_out_count[h] - hout_before != 2 * beats)
+      fail($sformatf("%s: host-out %0d gave %0d payloads for %0d beats", what, h, host_out_count[h] - hout_before, beats));
+    if (host_out_faults[h] != faults_before)
+      fail($sformatf("%s: host-out %0d gave %0d payloads lost, repeated or out of order", what, h,
+                     host_out_faults[h] - faults_before));
+    if (scrub_rx_head[c] != scrub_rx_tail[c])
+      fail($sformatf("%s: %0d scrub beats never taken", what, scrub_rx_tail[c] - scrub_rx_head[c]));
+    reg_expect(c + 1, 'h12, bursts_closed[c] - closes_before, {what, " BURSTS"});
   endtask
 
   // CROSS-LINK SHARING
