@@ -1805,8 +1805,12 @@ module rs_codec_tb;
   // HANDOVER-FIRST SEQUENCER
   // A read command offered in cycle t and refused, followed by a playback beat taken in t+1, is a
   // withdrawal. The command must not be offered in t+2, and until the sequencer offers no beat for a
-  // cycle the partition keeps taking beats at its normal rate.
+  // cycle the partition keeps taking beats at its normal rate. Every read offered after a refusal must
+  // carry the refused command's address and length.
   int withdrawals;
+  bit refused_pending;
+  int refused_addr;
+  int refused_beats;
   int read_offers;
   int retry_stalls;
   int offer_transfers;
@@ -1824,6 +1828,7 @@ module rs_codec_tb;
     withdrawn = 0;
     retry_window = 0;
     stalled_before = 0;
+    refused_pending = 0;
   end
 
   always @(posedge clk)
@@ -1832,6 +1837,7 @@ module rs_codec_tb;
       withdrawn = 0;
       retry_window = 0;
       stalled_before = 0;
+      refused_pending = 0;
     end else begin
       if (withdrawn && ch_cmd_valid && !ch_cmd_write)
         error("read command offered in the cycle after its withdrawal");
@@ -1851,8 +1857,15 @@ module rs_codec_tb;
         retry_window = 1;
         stalled_before = 0;
       end
-      if (ch_cmd_valid && !ch_cmd_write)
+      if (ch_cmd_valid && !ch_cmd_write) begin
         read_offers++;
+        if (refused_pending && (int'(ch_cmd_addr) != refused_addr || int'(ch_cmd_beats) != refused_beats))
+          error($sformatf("read command offered at 0x%06x of %0d beats after the one at 0x%06x of %0d beats was refused",
+                          ch_cmd_addr, ch_cmd_beats, refused_addr, refused_beats));
+        refused_pending = !ch_cmd_ready;
+        refused_addr = int'(ch_cmd_addr);
+        refused_beats = int'(ch_cmd_beats);
+      end
       refused_read = ch_cmd_valid && !ch_cmd_write && !ch_cmd_ready;
     end
 
@@ -1971,14 +1984,21 @@ module rs_codec_tb;
     wait_closes(2, 2000, "unbroken handover after playback");
     wait_decoded(2000, "unbroken handover");
 
-    // Clearing the scrub enable while the read command is withdrawn drops the burst
-    run_withdrawn_drop();
+    run_withdrawn_clear();
   endtask
 
-  task automatic run_withdrawn_drop();
+  // A read command withdrawn after the scrub enable is cleared is still owed to the sequencer, which
+  // from then on starts no playback beat while a command is offered or refused and not yet accepted.
+  // The same command must come back, be accepted and close, and then no request may follow.
+  task automatic run_withdrawn_clear();
     int withdrawals_before;
     int reads_before;
     int offers_before;
+    int closes_before;
+    int withdrawn_addr;
+    int withdrawn_beats;
+    int offers_after;
+    int reads_after;
     int taken;
     int waited;
     logic [7:0] state;
@@ -1995,7 +2015,7 @@ module rs_codec_tb;
     for (waited = 0; waited < 2000 && withdrawals == withdrawals_before; waited++)
       @(posedge clk);
     if (withdrawals == withdrawals_before) begin
-      error("withdrawn drop: no read command was withdrawn");
+      error("withdrawn after clear: no read command was withdrawn");
       return;
     end
 
@@ -2004,6 +2024,7 @@ module rs_codec_tb;
     write_register(CTRL, 0);
     withdrawals_before = withdrawals;
     reads_before = seq.reads;
+    closes_before = seq.closes;
     seq.gap_pct = 100;
     taken = seq.accepted.size();
     while (seq.accepted.size() == taken)
@@ -2012,23 +2033,39 @@ module rs_codec_tb;
     for (waited = 0; waited < 1000 && withdrawals == withdrawals_before; waited++)
       @(posedge clk);
     if (withdrawals == withdrawals_before || seq.reads != reads_before) begin
-      error($sformatf("withdrawn drop: %0d withdrawals and %0d read bursts after the gap", withdrawals - withdrawals_before,
-                      seq.reads - reads_before));
+      error($sformatf("withdrawn after clear: %0d withdrawals and %0d read bursts after the gap",
+                      withdrawals - withdrawals_before, seq.reads - reads_before));
       return;
     end
+    withdrawn_addr = refused_addr;
+    withdrawn_beats = refused_beats;
     offers_before = read_offers;
-    seq.playback.delete();
-    wait_taken(2000, "withdrawn drop");
-    wait_decoded(2000, "withdrawn drop");
+
+    // the sequencer now waits for the withdrawn command
+    seq.pause_for_command = 1;
+    wait_taken(2000, "withdrawn after clear");
+    wait_decoded(2000, "withdrawn after clear");
+    if (seq.reads != reads_before)
+      wait_closes(closes_before + 1 - seq.closes, 2000, "withdrawn after clear");
+    wait_burst_idle(2000, "withdrawn after clear");
+    offers_after = read_offers - offers_before;
+    reads_after = seq.reads - reads_before;
     wait_cycles(300);
     read_register(STATE, state);
-    $display("withdrawn drop: %0d read offers and %0d read bursts after the withdrawal, STATE %02h",
-             read_offers - offers_before, seq.reads - reads_before, state);
+    $display("withdrawn after clear: read command at 0x%06x of %0d beats withdrawn, then %0d read offers, %0d read bursts, %0d closes and %0d withdrawals, STATE %02h",
+             withdrawn_addr, withdrawn_beats, offers_after, reads_after, seq.closes - closes_before,
+             withdrawals - withdrawals_before, state);
+    if (reads_after != 1)
+      error($sformatf("withdrawn after clear: the read command withdrawn with the scrub enable clear was accepted %0d times, expected once",
+                      reads_after));
+    if (seq.closes - closes_before != 1)
+      error($sformatf("withdrawn after clear: %0d scrub bursts closed after the withdrawal, expected 1",
+                      seq.closes - closes_before));
     if (state != 8'h00)
-      error($sformatf("withdrawn drop: STATE reads %02h after a withdrawal with scrub cleared", state));
-    if (seq.reads != reads_before || read_offers != offers_before)
-      error($sformatf("withdrawn drop: %0d read offers and %0d read bursts after a withdrawal with scrub cleared",
-                      read_offers - offers_before, seq.reads - reads_before));
+      error($sformatf("withdrawn after clear: STATE reads %02h after the burst closed with scrub cleared", state));
+    if (read_offers != offers_before + offers_after || seq.reads != reads_before + reads_after)
+      error($sformatf("withdrawn after clear: %0d read offers and %0d read bursts after the burst closed with scrub cleared",
+                      read_offers - offers_before - offers_after, seq.reads - reads_before - reads_after));
   endtask
 
   // A channel that records its own playback into main queues of 8 entries, with the read burst accepted
