@@ -71,6 +71,7 @@ How the bench checks
   be taken in a cycle in which a read command is offered. In the handover phases, once a withdrawal has
   happened and until the sequencer offers no beat for a cycle, ``ch_rx_ready`` must not stay low for two
   cycles in a row while a beat is offered.
+  Every read command offered after a refusal must carry the refused command's address and length.
 - Credits: a lane's ingress buffer must never hold more than 2 requests. A pop of a queue must not be issued
   while a push of the same lane to that queue still waits in the ingress buffer (DR6), except on a
   looped-back queue. Where a case asks
@@ -148,10 +149,14 @@ Plusargs                 What it does and checks                                
                          *unbroken handover*: the same sequencer with unbroken playback, 600 beats
                          into deep undrained queues. Playback must keep 48 beats per 100 cycles or
                          more (49 is measured), a withdrawal must occur and two bursts must close
-                         after the playback. *withdrawn drop*: unbroken playback until a
-                         withdrawal, then CTRL.scrub is cleared and one cycle without a beat lets
-                         the flush run, so the next read offer is withdrawn. After it no read
-                         command may be offered and STATE must read 0.
+                         after the playback. *withdrawn after clear*: unbroken playback until a
+                         withdrawal, then CTRL.scrub is cleared and one cycle without a beat lets the
+                         flush run, so the next read offer is withdrawn. From then on the sequencer
+                         starts no beat while a command is offered or refused and not yet accepted.
+                         The withdrawn command must be offered again with the same address and length
+                         and accepted once, its burst must close and all 1500 beats must be taken.
+                         After 300 more cycles no other read may have been offered and STATE must
+                         read 0.
 ``+test=review``         Record and scrub together at SCRUB_RATE 1, with a sequencer buffer of 2      S2, S3, S6
 (seeds 1 and 2)          beats that holds record beats meeting an open burst. At SCRUB_RATE 0 the
                          bursts would starve record (the Moundou-EDAC interface, section Channel

@@ -38,6 +38,10 @@ flagged entries, and names an entry by its push order, so it needs no view of th
   The image then holds the rewritten beat. Every burst must close with exactly one command with ``last``
   (the last rewrite, or a zero-beat close at the burst's first address), read bursts follow the scrub
   window, and no record beat may leave between a read burst and the acceptance of its last rewrite beat.
+  A read burst may be offered only when every beat of the burst before it has been taken and, at one
+  lane, 11 cycles or more after the last device-in beat was taken. The offer after a withdrawal (a read
+  refused in one cycle and a playback beat taken in the next) is held to the same rules, and every read
+  offered after a refusal must carry the refused address and length.
 - Counters: CORRECTED, UNCORR, BURSTS, REWRITES and EMPTY of every partition are compared with the counts
   that the bench kept, saturated at 255.
 - Resets: while ``rst_n`` is low, ``chC_rx_ready``, ``chC_tx_valid``, ``chC_cmd_valid``,
@@ -81,7 +85,15 @@ Plusargs                      What it checks                                    
                               *unbroken handover* it offers the next beat in the cycle after each transfer (600
                               beats), and playback must keep at least 40 beats per 100 cycles (44 measured, host-out
                               pops share the banks). In both, every beat must be taken, bursts must close after the
-                              playback and every payload must leave host-out 0 in order.
+                              playback and every payload must leave host-out 0 in order. In *withdrawn after clear*
+                              the same sequencer, first on channel 0 and then on channel 2 with host-out 1, sends 600
+                              clean beats with no new beat while a command is offered or refused and not yet
+                              accepted. After two bursts host-out stops until both main queues hold 128 entries and
+                              device-in has stopped for 300 cycles with a beat offered. CTRL.scrub is then cleared
+                              and host-out resumes. The read command offered once the queues drain must be withdrawn,
+                              offered again with the same address and length and accepted, and its burst must close.
+                              STATE must then read 0 and no other read may be offered in the next 320 cycles. Every
+                              beat must be taken and every payload must leave host-out in order.
 ``+test=record``              Host-in feeds the main queues, whose consumers are set to the read                      DR3, S2, S3
                               lanes, and 64 pairs per channel leave on device-out with tx_ready low
                               about 40 % of the time in runs of 1 to 16 cycles and host-in tvalid at
