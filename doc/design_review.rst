@@ -383,8 +383,8 @@ That change was reviewed in the same way (SQ6 onwards).
        waits while the sequencer keeps offering playback and refusing the command, which the contract
        allows. The withdrawn command is offered again after the flush even when the scrub enable has been
        cleared, because the sequencer may be waiting for it before it starts another beat.
-     - top bench ``+test=playback``, phase unbroken handover, partition bench ``+test=scrub``, phases
-       unbroken handover and withdrawn drop
+     - top bench ``+test=playback``, phases unbroken handover and withdrawn after clear, partition bench
+       ``+test=scrub``, phases unbroken handover and withdrawn after clear
    * - SQ8
      - A sequencer whose ``cmd_ready`` follows the ``cmd_valid`` of the cycle before never meets an offer,
        because a command is offered every other cycle.
