@@ -222,6 +222,24 @@ if {[llength $trunk_srams] > 0} {
 }
 puts "eco: last round changed [legalize_and_route $before $rerouted] cells"
 
+# RESET-NOISE ROUND
+# The routes of the rounds above can leave nets ahead of reset pins open to switching neighbours: on
+# the top of c8c985f, two nets of the core reset behind a sg13g2_buf_8 each, which a design repair on
+# the final layout resized. The rounds read the fast corner with 0.88 times the extracted capacitance,
+# where the repair found neither, so this repair reads the nominal extraction at every corner, as the
+# reset-noise check does. The cells that it changes are routed again.
+puts "eco: reset-noise round"
+set before [cell_list]
+global_route -start_incremental
+set_cut_resistance
+extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+write_spef $::build_dir/5_route.spef
+read_spef $::build_dir/5_route.spef
+hold_reset_trees 0
+repair_design
+hold_reset_trees 1
+puts "eco: reset-noise round changed [legalize_and_route $before] cells"
+
 # ANTENNAS
 # The rounds route nets again, which can break antenna rules anew. The router's check counts the
 # partitions' input gates on every layer, as sign-off does (see the partition's abstract), and each
