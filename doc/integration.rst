@@ -10,9 +10,11 @@ then ten banks of two upright SRAMs. The block is placed in the north corner of 
 ring along its north and west edges. The memory sequencer's strip abuts the south edge, and every wide
 interface, the host streams included, enters there.
 
-The RTL is frozen at commit fa15198. It follows the scrub sequencer and flag-slot mends of 123a6e6 (run
+The RTL is frozen at commit c8c985f. It follows the scrub sequencer and flag-slot mends of 123a6e6 (run
 record Scrub and flag-slot mends) with a device-in flush that no longer waits on the command port (run
-record Scrub flush without a wait on the command port). The sequencer contract below is that of this RTL. The other figures below come
+record Scrub flush without a wait on the command port), whose withdrawn read burst is offered again after
+the scrub enable is cleared (run record Withdrawn read burst after a scrub clear). The sequencer contract
+below is that of this RTL. The other figures below come
 from the release run of release 1.0, which built commit 60e60a5 from a fresh clone (run record Release
 1.0). Its layouts are byte for byte those of the build of commit a1ca0b0, so a figure that names that
 build is the same in the release. Each figure names the run that made it: sign-off, flat timing (``make
@@ -20,12 +22,13 @@ flat-check``, whose port report gives each port group's margins and clock arriva
 views (``make handoff``).
 
 Release 1.0 predates the mends, so its netlists and GDS carry the faults that both run records name. The
-build of fa15198 does not keep the release's outline. Its partitions are 1032.96 x 835.38 um, against
-1032.96 x 790.02 um, and its die is 4499.52 x 2278.50 um (10.25 mm2, 1.97:1), against 4499.52 x 2233.14 um.
-The width, the partitions' origins and the south edge are unchanged. The north edge lies 45.36 um
-higher, and pins and supply feed points placed from the die height move with it. The pin positions of
-that build were not compared with the release's pin files. Its sign-off figures are in the README. No release
-run has been made of it, so these notes describe the views of release 1.0 until one is.
+build of c8c985f, like that of fa15198, does not keep the release's outline. Its partitions are 1032.96 x
+835.38 um, against 1032.96 x 790.02 um, and its die is 4499.52 x 2278.50 um (10.25 mm2, 1.97:1), against
+4499.52 x 2233.14 um. The width, the partitions' origins and the south edge are unchanged. The north edge
+lies 45.36 um higher, and pins and supply feed points placed from the die height move with it. The pin
+positions of that build were not compared with the release's pin files. Its sign-off figures are in the
+README. No release run has been made of it, so these notes describe the views of release 1.0 until one
+is.
 
 Hand-off
 ========

@@ -150,11 +150,12 @@ The RTL is frozen again at commit 4639dbe, the last of revision 2 of the outline
 sized from their turnaround, and the three unit-area changes recorded in *Per-unit area breakdown*,
 section Attempt 2). The first freeze, at 6ce3bf0, held the two-lane design of the first signed-off
 build. A later RTL change needs a reason from
-a report, a review or a failing test, given in its commit message. Two such changes followed, each from
-failing tests of the scrub sequencer: 123a6e6 (scrub and flag-slot mends) and fa15198 (the flush no longer
-waits on the command port, and the write lanes hold a playback payload during a burst).
+a report, a review or a failing test, given in its commit message. Three such changes followed, each
+from failing tests of the scrub sequencer: 123a6e6 (scrub and flag-slot mends), fa15198 (the flush no
+longer waits on the command port, and the write lanes hold a playback payload during a burst) and c8c985f
+(a read burst withdrawn after the scrub enable is cleared is offered again).
 
-The outline frozen with fa15198, as the floorplan report of its build gives it:
+The outline frozen with fa15198 and kept by c8c985f, as the floorplan report of its build gives it:
 
 =============================== =========================================
 Figure                          Value

@@ -37,15 +37,15 @@ The partition is 1032.96 um wide. Its height is set by the routed utilization of
 * 12% of growth for the clock tree and repair;
 * core width 1023.36 um, inside a margin of 4.8 um on each side and one row at the top and bottom.
 
-The floorplan and final reports of the build of fa15198 give:
+The floorplan and final reports of the build of c8c985f give:
 
 =========================================== =================================
 Figure                                      Value
 =========================================== =================================
-cell area with scan flops, um2              513,742
+cell area with scan flops, um2              512,265
 rows of 3.78 um                             219
 partition, um                               1032.96 x 835.38
-routed cell area, um2                       571,175 (11.2% over the netlist)
+routed cell area, um2                       571,690 (11.6% over the netlist)
 =========================================== =================================
 
 The south edge carries the 699 device-port pins on Metal2, spread evenly, device 0 westmost, each
@@ -148,10 +148,10 @@ north margin                        8.00
 die (rounded to 0.42 um)            2278.50
 =================================== ===============
 
-The outline of the build of fa15198 is 4499.52 x 2278.50 um, 10.25 mm2 at 1.97:1, which lies just outside
-the 10% that the layout check takes for about 2.2:1 and is listed as open. The die width holds the
-partition row of 4441.44 um with a strip and a halo at each end and the core margin, and the band of ten
-banks of 417.56 um, eight gaps of 8 um and the 250.08 um bay within the core's 4489.92 um.
+The outline of the builds of fa15198 and c8c985f is 4499.52 x 2278.50 um, 10.25 mm2 at 1.97:1, which lies
+just outside the 10% that the layout check takes for about 2.2:1 and is listed as open. The die width
+holds the partition row of 4441.44 um with a strip and a halo at each end and the core margin, and the
+band of ten banks of 417.56 um, eight gaps of 8 um and the 250.08 um bay within the core's 4489.92 um.
 
 This misses the specification's area of under 7 mm2. The band holds 1.86 mm2 of SRAM in 3.53 mm2, the
 partitions take 3.26 mm2 at 68%, and the corridor's height is set by its wires, so under 7 mm2 would need
