@@ -98,3 +98,6 @@ f0c48f1-1,f0c48f1,edac_top,final,353445,1607932,0.297,0.000,0.137,267,0,"+0.017 
 fa15198-1,fa15198,rs_codec,final,70136,571175,0.392,0.000,0.065,0,0,"flush without a wait on the command port and held playback entries; 1032.96 x 835.38 um (11 rows taller); +0.132 ns setup with slow capacitance x1.12 and +0.050 ns hold with fast x0.88; -0.230 ns at global route with no overflow; SIGNOFF PASS 28 passed (setup +0.169 ns hold +0.025 ns) at 79ae785"
 fa15198-1,fa15198,edac_top,final,352725,1700234,0.399,0.000,0.136,205,0,"flush without a wait on the command port; 4499.52 x 2278.50 um (1.97:1); +0.306 ns setup with slow capacitance x1.12 and +0.138 ns hold with fast x0.88; +0.228 ns at global route; overflow before detailed routing; sign-off at 79ae785 SIGNOFF FAIL 26 passed (setup +0.320 ns hold +0.138 ns), DRC deck past the 180-minute limit, LVS inside the partition and levels run before the partition's pass"
 fa15198-1-flat,fa15198,both,flat timing,,,0.132,0.000,0.111,,,"func slow setup and fast hold; shift slow +4.415 ns; all four pass make flat-check"
+c8c985f-1,c8c985f,rs_codec,final,69105,571690,0.206,0.000,0.062,63,0,"withdrawn read burst offered again after a scrub clear; 1032.96 x 835.38 um; +0.034 ns setup with slow capacitance x1.12 and +0.053 ns hold with fast x0.88; -0.421 ns at global route with overflow 63; SIGNOFF PASS 28 passed (setup +0.073 ns hold +0.027 ns) at 0bcfb65"
+8c30505-1,8c30505,edac_top,final,351522,1609520,0.154,0.000,0.141,1127,0,"partition of c8c985f; reset-noise round in the ECO (2 cells resized); 4499.52 x 2278.50 um; +0.110 ns setup with slow capacitance x1.12 and +0.142 ns hold with fast x0.88; +0.213 ns at global route; overflow before detailed routing; sign-off alone at 56deac4 SIGNOFF OPEN 29 passed, die area open (setup +0.106 ns hold +0.141 ns, DRC 10451 s)"
+8c30505-1-flat,8c30505,both,flat timing,,,0.034,0.000,0.097,,,"func slow setup and fast hold; shift slow +3.753 ns; all four pass make flat-check"

@@ -13,32 +13,29 @@ a cross link, two AXI4-Stream host streams and the first node of the register ri
 The routed top `edac_top`, 4499.52 x 2278.50 um, with its cells coloured by unit and the routing hidden:
 the four partitions on a foot of port-buffer rows along the south edge, the corridor above them with the
 half crossbars, bank controllers, cross links and host streams, and the ten bank columns of upright
-SRAMs facing their channels, with the registers at the SRAM pins in red (build of commit `fa15198`).
+SRAMs facing their channels, with the registers at the SRAM pins in red (build of commit `8c30505`).
 
 ## Status
 
-The RTL is frozen at commit `fa15198`. It follows the scrub and flag-slot mends of `123a6e6`
+The RTL is frozen at commit `c8c985f`. It follows the scrub and flag-slot mends of `123a6e6`
 (`runs/scrub_mends.rst`) with a device-in flush that no longer waits on the command port
 (`runs/scrub_handover.rst`): a channel recording its own playback, or a memory sequencer that takes a
 command only once its offered beat is taken, hung the channel at a scrub burst, and the two-lane build
 decoded beats that were never transferred. Each write lane now holds a playback payload that arrives
-while record is stopped for a burst, which made the partitions 41.58 um taller. The figures below come
-from the build of `fa15198`, whose design, flow and constraints this checkout still has (later commits
-change benches, documents, run records and `signoff/pending`). The outline is 4499.52 x 2278.50 um,
-10.25 mm2 at 1.97:1, long side south.
+while record is stopped for a burst, which made the partitions 41.58 um taller. A read burst withdrawn
+after the scrub enable is cleared is now offered again rather than dropped, which had stopped a
+sequencer that waits for a refused command (`runs/scrub_withdrawn_clear.rst`). The figures below come
+from the build of `8c30505`, the RTL of `c8c985f` with a reset-noise round in the top's ECO, whose
+design, flow and constraints this checkout still has (later commits change documents, run records and
+`signoff/pending`). The outline is 4499.52 x 2278.50 um, 10.25 mm2 at 1.97:1, long side south.
 
 What is signed off and what is not:
 
-- The partition `rs_codec` is signed off: SIGNOFF PASS, 28 passed, in a full run at commit `79ae785`
-  (the layout of `fa15198` with the final benches).
-- The top `edac_top` is **not signed off**: its full run at commit `79ae785` ended SIGNOFF FAIL, 26
-  passed. Its DRC did not run to its end: one single-core rule deck had not finished when the sign-off
-  command's 180-minute limit for it ran out, with the machine loaded by the partition's run and a CI
-  rehearsal (the same deck took 157 minutes on the build of `123a6e6`). LVS inside the partition and the
-  levels check failed because the top's run was started beside the partition's, before that run had
-  passed on this GDS. Both passed in a run of their own afterwards (`--only lvs,levels`). The DRC is
-  still to be run. The die-area goal is open and listed. Timing, IR, gatesim,
-  coverage and mutants pass.
+- The partition `rs_codec` is signed off: SIGNOFF PASS, 28 passed, in a full run at commit `0bcfb65`
+  (the layout of `c8c985f` with the final benches).
+- The top `edac_top` is **not signed off**: its full run at commit `56deac4`, alone and after the
+  partition's had passed on the same GDS, ended SIGNOFF OPEN, 29 passed, with only the die-area goal
+  open. DRC, LVS, levels, timing, IR, gatesim, coverage and mutants pass.
 - **The outline's area misses the specification**: 10.25 mm2 against under 7 mm2 after three attempts
   (`runs/outline.rst`), limited by the band of SRAM columns, the four partitions at 68% and the corridor,
   whose height its 2,286 east-west wires set. It stands in `signoff/pending` as
@@ -46,9 +43,10 @@ What is signed off and what is not:
 - **The outline's ratio misses the layout check's reading of about 2.2:1**: 1.97:1, just outside 10%,
   since the partitions grew. The one wider outline built through routing left router markers at the
   SRAM pins. Row `edac_top_layout_outline_ratio`.
-- **Global routing of the top still overflows**: 205 tracks before detailed routing on this build (502
-  on the build of `123a6e6`, 1,868 on the release build), against the specification's zero. The detailed
-  router closes it with no marker.
+- **Global routing still overflows at both levels**: 1,127 tracks at the top before detailed routing on
+  this build (205 on the build of `fa15198`, 502 on that of `123a6e6`, 1,868 on the release build), and
+  63 in the partition (0 on the build of `fa15198`), against the specification's zero. The detailed
+  router closes both with no marker.
 - **The memory-sequencer contract forbids four behaviours that no design with finite buffers can serve
   while record is stopped for a burst** (`doc/interface.rst`, Scrub commands; design review SQ6, SQ8 to
   SQ10): `cmd_ready` that follows `cmd_valid`, more than one playback beat ahead of a burst's beats, a
@@ -56,8 +54,7 @@ What is signed off and what is not:
   is smaller than the burst, and a wait across channels.
 - The equivalence check proves the final netlists of both levels and the partition's synthesized netlist
   equal to the RTL. The partition's final netlist gave no answer on the build of `123a6e6`, and on this
-  one it is proved in 132 s alone and in 239 s in the CI rehearsal, of its 300 s cut, so its row stays
-  listed.
+  one it is proved in 164 s beside a layout run, of its 300 s cut, so its row stays listed.
 - Flat timing across both levels, the scan flush of every chain, the reset-state check, the latency bench,
   the layout checks (but the two outline rows) and the router's crosstalk estimate at reset pins (no net
   at either level) pass on this build. Sign-off does not judge crosstalk.
@@ -68,39 +65,39 @@ Open items, each with its row in `signoff/pending`:
 |---|---|---|
 | Outline under 7 mm2 | 10.25 mm2 after three attempts, limited by the SRAM band, the partitions and the corridor's wires | `edac_top:goals:die_area_um2`, `edac_top_layout_outline_area` |
 | Outline about 2.2:1 | 1.97:1, outside the layout check's 10% | `edac_top_layout_outline_ratio` |
-| Zero global-route overflow before detailed routing | 205 on Metal2 to Metal5, in columns of gcells beside both half crossbars and at the bank mouths; 29 trials on an earlier netlist are recorded in `runs/outline.rst`, none reached zero | `edac_top_4_groute_overflow` |
-| Equivalence of the partition's final netlist within CI's cut | proved on this build (132 s alone, 239 s in the CI rehearsal, of 300 s), no answer on the build of `123a6e6` | `rs_codec_equivalence` |
+| Zero global-route overflow before detailed routing | top 1,127 on Metal2 to Metal5, in columns of gcells beside both half crossbars and at the bank mouths; 29 trials on an earlier netlist are recorded in `runs/outline.rst`, none reached zero; partition 63 | `edac_top_4_groute_overflow`, `rs_codec_4_groute_overflow` |
+| Equivalence of the partition's final netlist within CI's cut | proved on this build (164 s beside a layout run, of 300 s), no answer on the build of `123a6e6` | `rs_codec_equivalence` |
 | Timing before detailed routing | placed setup and hold misses at both levels and setup at the partition's global route, which the tree, routing and repair mend | `rs_codec_2_place_setup`, `rs_codec_2_place_hold`, `rs_codec_4_groute_setup`, `edac_top_2_place_hold` |
 
 Not judged by sign-off and left to the chip: density (the block draws no fill; the top's Activ and every
 metal lie under their minimums on the release build, `runs/release.rst`), and DRC, LVS and antennas with
 the pad ring (`doc/integration.rst`, section What the chip must still check).
 
-The targets against the build of `fa15198`:
+The targets against the build of `8c30505`:
 
 | Target (specification) | Measured | State |
 |---|---|---|
-| Core clock 150 MHz at the slow corner, setup | partition +0.169 ns, top +0.320 ns at sign-off | met |
-| Hold at the fast corner | partition +0.025 ns, top +0.138 ns at sign-off | met |
-| Flat timing with extracted parasitics | func setup +0.132 ns (slow), hold +0.111 ns (fast); shift setup +4.415 ns, hold +0.111 ns (`make flat-check`) | met |
+| Core clock 150 MHz at the slow corner, setup | partition +0.073 ns, top +0.106 ns at sign-off | met |
+| Hold at the fast corner | partition +0.027 ns, top +0.141 ns at sign-off | met |
+| Flat timing with extracted parasitics | func setup +0.034 ns (slow), hold +0.097 ns (fast); shift setup +3.753 ns, hold +0.097 ns (`make flat-check`) | met |
 | Bank read latency at most 7 cycles, every partition and bank | 7 for all 4 x 10 pairs (latency bench, RTL) | met |
 | Channel beat rate, one lane (the locked goal of 50) | 50 in both benches, the lower of a sustained playback and a sustained record burst | met |
 | Outline about 2.2:1, long side south | 4499.52 x 2278.50 um, 1.97:1 | open: outside the layout check's 10% |
 | Outline under 7 mm2 | 10.25 mm2 | open |
-| Partitions at 68% utilization after routing | 67.4% (1032.96 x 835.38 um) | met |
+| Partitions at 68% utilization after routing | 67.7% (1032.96 x 835.38 um) | met |
 | Plain channels at most 30 um | 29.76 um | met |
-| Top routes Metal1 to Metal5 | 0 router markers; global-route overflow 205 | routed; overflow open |
-| Static IR drop within 3% (1% partition, 2% top) | partition 0.09%; top 0.22% on VDD and 0.23% on VSS, fed at the north and west edges | met |
+| Top routes Metal1 to Metal5 | 0 router markers; global-route overflow 1,127 (partition 63) | routed; overflow open |
+| Static IR drop within 3% (1% partition, 2% top) | partition 0.09%; top 0.74% on VDD and 0.71% on VSS at 254.4 mW, fed at the north and west edges | met |
 | Every port buffered | sign-off's electrical check passes at both levels | met |
 | Antenna rules | sign-off's antenna check at both levels | met at sign-off |
-| DRC and LVS | partition clean at sign-off; the top's LVS passed in a run of its own and its DRC did not run to its end (see above) | open at the top |
+| DRC and LVS | both levels clean at sign-off (the top with the partition and the SRAMs as black boxes) | met |
 | Metal density | the kit's density deck on the release build: partition Activ and GatPoly pass, metals under their minimums; top Activ 34.28% and every metal under their minimums (no fill drawn in the block) | open: fill is the chip's |
 | Gate-level simulation | sign-off's gatesim check passes at both levels | met |
-| Coverage and mutants | sign-off's coverage and mutant checks pass at both levels (partition 94.9% lines, 97.4% branches, 29 of 30 and 19 of 20 mutants caught; top 96.7%, 98.2%, 28 of 30 and 17 of 20); survivors in `runs/scrub_handover.rst` and `runs/coverage.rst` | met |
+| Coverage and mutants | sign-off's coverage and mutant checks pass at both levels (partition 94.9% lines, 97.4% branches, 29 of 30 and 19 of 20 mutants caught; top 96.7%, 98.4%, 28 of 30 and 17 of 20); survivors in `runs/scrub_withdrawn_clear.rst`, `runs/scrub_handover.rst` and `runs/coverage.rst` | met |
 | Scan: chains 0 to 8, flushed on the last netlist | both levels pass the chain trace and the flush | met |
 | No control output unknown after reset | both levels pass | met |
 | Equivalence of each final netlist to its RTL | both proved (`make equivalence`); the partition's within CI's cut not assured (see above) | met |
-| Cells, partition / top own logic | 28,488 / 58,660 (synthesis) | the partition near the estimate of 28,000; the top above 24,000 |
+| Cells, partition / top own logic | 28,392 / 58,674 (synthesis) | the partition near the estimate of 28,000; the top above 24,000 |
 
 ## Release 1.0
 
@@ -118,14 +115,14 @@ release run has been made of the mended design, so its hand-off views are not re
 
 ![edac_top global-route congestion](doc/images/edac_top_congestion.png)
 
-The top's congestion before detailed routing, over its cells: the 205 overflowing tracks sit in columns
+The top's congestion before detailed routing, over its cells: the 1,127 overflowing tracks sit in columns
 of gcells beside both half crossbars and at a few bank channels' mouths. The detailed router closes them.
 
 ![rs_codec placement by unit](doc/images/rs_codec_final.png)
 
 The routed partition `rs_codec`, 1032.96 x 835.38 um, with its cells coloured by unit.
 
-Both pictures, like the one above, were drawn by `make pictures` from the build of commit `fa15198`.
+Both pictures, like the one above, were drawn by `make pictures` from the build of commit `8c30505`.
 
 ## Using the repository
 
@@ -152,7 +149,8 @@ timing held to `signoff/pending` (`make flat-check`), the scan flush, the reset-
 latency bench and the layout checks. The top's run took about 85 minutes with 6 jobs alone on the build
 of `333b60b`, and 2 hours 58 minutes with 8 jobs on the build of `123a6e6`, where one single-core DRC deck
 ran for most of it. On the build of `fa15198`, beside the partition's run and a CI rehearsal, that deck
-passed the command's 180-minute limit and the DRC was not judged. Run the top alone, and only once the
+passed the command's 180-minute limit and the DRC was not judged. Alone with 6 jobs on the build of
+`8c30505`, the run took 2 hours 54 minutes, that deck about 143 minutes. Run the top alone, and only once the
 partition's run has passed on the same GDS, because its levels check and its LVS inside the partition
 read that run when they start. Beside a partition run and two layout builds on a 47 GB machine, its DRC
 was once killed for want of memory.
@@ -189,5 +187,6 @@ Tools the project needs:
   must still check.
 - `runs/`: the run table (`runs.csv`) and a record of each run that decided something, among them the
   three attempts at the outline (`runs/outline.rst`), the per-unit area of each (`runs/area.rst`), the
-  scrub and flag-slot mends (`runs/scrub_mends.rst`) and the flush without a wait on the command port
-  (`runs/scrub_handover.rst`).
+  scrub and flag-slot mends (`runs/scrub_mends.rst`), the flush without a wait on the command port
+  (`runs/scrub_handover.rst`) and the withdrawn read burst after a scrub clear
+  (`runs/scrub_withdrawn_clear.rst`).
