@@ -33,17 +33,17 @@ Both benches got a phase with the handover-first sequencer, which starts no beat
 offered or refused and not yet accepted, and both hold every read offered after a refusal to the
 refused address and length.
 
-================================== ================================= ==========================================
-Case                               Run and phase                     On the sequencer RTL of 3d86218
-================================== ================================= ==========================================
-the issue's input, channel 0 and   top ``+test=playback``, withdrawn ``channel 0 never offered again the read
-channel 2 with host-out 1, 600     after clear                       burst at 116 of 4 beats withdrawn in cycle
-beats                                                                19762``, ``took 196 of 600 playback
-                                                                     beats``; channel 2 took 201 of 600
-withdrawal with CTRL.scrub clear   partition ``+test=scrub``,        ``device-in stalled with 1389 playback
-at the partition                   withdrawn after clear (replaces   beats left``, ``accepted 0 times,
-                                   withdrawn drop)                   expected once``
-================================== ================================= ==========================================
+====================================== ====================================== ==========================================
+Case                                   Run and phase                          On the sequencer RTL of 3d86218
+====================================== ====================================== ==========================================
+the issue's input on channel 0, and on top ``+test=playback``, phase        "channel 0 never offered again the read
+channel 2 with host-out 1, 600 beats   withdrawn after clear                  burst at 116 of 4 beats withdrawn in cycle
+                                                                              19762", "took 196 of 600 playback beats";
+                                                                              channel 2 took 201 of 600
+withdrawal with CTRL.scrub clear at    partition ``+test=scrub``, phase       "device-in stalled with 1389 playback beats
+the partition                          withdrawn after clear (in place of     left", "accepted 0 times, expected once"
+                                       withdrawn drop)
+====================================== ====================================== ==========================================
 
 On c8c985f both pass. The top phase prints "read burst at 116 withdrawn in cycle 19762, offered again
 in cycle 19775, accepted in cycle 19775" and then 600 beats, 1 read burst and 1 close after the clear,
