@@ -36,7 +36,7 @@ refused address and length.
 ====================================== ====================================== ==========================================
 Case                                   Run and phase                          On the sequencer RTL of 3d86218
 ====================================== ====================================== ==========================================
-the issue's input on channel 0, and on top ``+test=playback``, phase        "channel 0 never offered again the read
+the issue's input on channel 0, and on top ``+test=playback``, phase          "channel 0 never offered again the read
 channel 2 with host-out 1, 600 beats   withdrawn after clear                  burst at 116 of 4 beats withdrawn in cycle
                                                                               19762", "took 196 of 600 playback beats";
                                                                               channel 2 took 201 of 600
@@ -165,5 +165,8 @@ was not looked into.
 CI rehearsal
 ============
 
-A CI rehearsal (``.ci/run`` in a clean clone of e63b372 with an empty HOME) was started after the top's
-sign-off and had not ended when this record was written.
+A CI rehearsal (``.ci/run`` in a clean clone of e63b372 with an empty HOME), run after the top's
+sign-off with nothing beside it, passed in 38 minutes 29 seconds. Every stage report of both levels and
+the top's final DEF came out identical to the build above, the reset-noise check passed at both
+levels, and the equivalence job proved all three netlists (exit 0). Later commits change only run
+records, the README, pictures and ``runs/signoff.csv``.
